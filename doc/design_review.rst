@@ -1,0 +1,180 @@
+============================
+Causeway-SFL design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second review of the plan found six more
+cases. Each finding below was shown with a concrete failing case, and the
+plan now carries every fix. The findings of the first
+review are DR-1 to DR-13, those of the second SR-1 to SR-6, and the rule
+numbers refer to the Causeway-SFL specification, section 2.6. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-1
+     - At 0.5 commands per cycle the single-port RT was asked for four
+       accesses per command (2.0 per cycle), and two fixed-timing merge reads
+       could fall in one cycle.
+     - high
+     - No fixed-timing stage reads an SRAM. Rotation, generation and merged
+       bits live in flops and local responses in queues. PCT and RT take at
+       most two movable accesses per command, listed in the specification.
+     - ``workload``, with the RTL assertion that no SRAM sees two accesses in
+       one cycle
+   * - DR-2
+     - ``link_rst_n5`` alone cleared one side of port 5's buffers and stale
+       flits were replayed. ``fabric_rst_n`` alone reset half of a clock mux
+       and pclk showed a low phase under 40 ps.
+     - high
+     - Both sides of each buffer reset on either reset and leave it together.
+       The mux resets only on both resets. Control registers are in the fclk
+       domain.
+     - ``resets``, with the phase monitor on
+   * - DR-3
+     - A partial response ignored during a link reset left own command 0x12
+       waiting forever. A port cleared while 0x12 was outstanding took the
+       next response as 0x12's.
+     - high
+     - A port in error, reset or disable leaves every awaited set. Each
+       response is checked against the oldest awaited command of its port.
+       A timeout merges RETRY and puts the port in error.
+     - ``errors`` and ``modeswitch``, and the message model
+   * - DR-4
+     - A held-back local response for tag 0x40 was merged into the next
+       command on 0x40 and could grant ownership while a modified copy
+       stayed behind.
+     - high
+     - A generation bit per tag, returned with the local response. A wrong
+       or late one is dropped and counted.
+     - ``errors`` and ``tagreuse``, and the message model
+   * - DR-5
+     - Elastic buffers of 4 and 3 entries carry 0.84 and 0.68 flits per lclk
+       cycle, because the pointer round trip exceeds four lclk periods.
+     - high
+     - ``EB_DEPTH`` is 5 or 6, set by the synthesis count. The receive buffer
+       is written without a full check and flags overflow.
+     - ``linkrate`` (``link_flits_per_cycle``)
+   * - DR-6
+     - In link mode, forwarded commands and own combined responses in
+       alternate cycles need a flit every fclk cycle against 0.78 drained,
+       and a fixed-timing slot found the buffer full.
+     - high
+     - Fixed-timing slots enter slot queues and are packed into the next flit
+       accepted. Each slot type needs at most one flit in two cycles.
+     - ``linkrate`` and ``burst``
+   * - DR-7
+     - Port 3 could send line X only in its owned bank while other banks
+       sat idle, halving its rate, and interleaved lines overflowed a
+       one-line staging buffer.
+     - high
+     - Reads and ring-stop accesses take any free bank by per-bank
+       arbitration. A port sends one line at a time. The staging depth is
+       derived from a worst-case schedule.
+     - ``workload`` (``lb_beats_per_cycle``)
+   * - DR-8
+     - Own combined responses at cycles 200 and 202 met forwarded ones at
+       200, 201 and 202 on port 4, and a one-entry buffer overflowed.
+     - medium
+     - The forwarded queue depth (4) is derived from the admission rule over
+       a round trip, and overflow is an interrupt.
+     - ``burst``
+   * - DR-9
+     - Commands two cycles apart at their origins reached stage 0 in the same
+       cycle after independent crossing delays, and both needed the PCT.
+     - medium
+     - An 8-entry allocation queue in front of the PCT. The rate, not the
+       spacing, is budgeted.
+     - ``burst`` and ``linkrate``
+   * - DR-10
+     - During a port switch a later command left behind an earlier one at
+       cycle 91 rather than 72.
+     - medium
+     - Combined responses leave in issue order, and the ten cycles count from
+       the later of the last awaited response and the previous combined
+       response.
+     - ``modeswitch``, which checks the latency bound of every command
+   * - DR-11
+     - pclk reached 748 ps from the block pin against 595, and lclk 426 ps
+       against 350, with RVT clock cells and a gated buffer level.
+     - high
+     - Trunk at most 230 ps and at most 330 ps inside the partition. LVT or
+       SLVT clock cells, matching gate and OR on fclk sinks, one gate level
+       per gated group.
+     - the project's insertion and skew script after the clock tree
+   * - DR-12
+     - A ceiling of 44,000 cells lets the size check pass a 66,000-cell
+       partition.
+     - low
+     - No change. The ceiling bounds a count that synthesis settings move by
+       half. The planned 22,000 and 16,000 are held by the count at the first
+       synthesis and by the 58% utilization target.
+     - cell count in the trial-synthesis run record (``runs/``)
+   * - DR-13
+     - The fakeram Liberty gives about 2.8 mW per SRAM, so the eight LB banks
+       entered the drop analysis at 22.6 mW rather than 32 mW.
+     - low
+     - The top's configuration adds the required SRAM powers
+       (``power.macro_mw``), 38.5 mW in all.
+     - ``signoff`` ir check of the top with ``power.macro_mw``
+   * - SR-1
+     - A port that drops out before answering counts as "no copy", so a stale
+       line can be used.
+     - high
+     - Rule 1: a silent port merges RETRY, and so does a down port unless
+       ``FLUSHED`` is set.
+     - ``portdrop``, and the message model
+   * - SR-2
+     - A port reports idle while lines are still moving, and a mode change
+       destroys them.
+     - high
+     - Rule 2: ``IDLE`` requires every line, queue and buffer of the port to
+       be drained.
+     - ``drain`` and ``modeswitch``
+   * - SR-3
+     - Nothing enforces the fabric-wide command rate and remote commands
+       cannot be held back, so the allocation queue can overflow.
+     - high
+     - Rule 3: a token-bucket issue limiter per socket, queues sized from the
+       sum of bursts, and overflow as an interrupt.
+     - ``burst``, and the pipeline model
+   * - SR-4
+     - In link mode two slots of one type in adjacent cycles overwrite each
+       other in the transmit holding register.
+     - high
+     - Rule 4: a 4-entry queue per slot type, with the fixed latency ending
+       on entry.
+     - ``burst`` and ``linkrate``
+   * - SR-5
+     - A late partial response is taken for a new command that reuses its
+       tag, because the generation bit never crosses the link.
+     - high
+     - Rule 5: a 2-bit issue number in every slot, checked with the tag.
+     - ``tagreuse``, and the message model
+   * - SR-6
+     - The clock mux cannot select fclk while lclk is stopped, because its
+       lclk-side flops need lclk edges to reset.
+     - high
+     - Rule 6: an asynchronous clear of the lclk-side flops on both resets
+       together, to "fclk selected".
+     - ``clockstart``
+
+2. Status
+=========
+
+Each covering test or run must exist and pass, or be listed as a miss in
+``signoff/pending``. At the time of writing the testbench runs are being
+written, and their status is kept in the README. The insertion and skew
+script (DR-11) has not been run, because no clock tree has been built yet.
+The top's ir check with ``power.macro_mw`` (DR-13) has not been run, and the
+trial-synthesis run record (DR-12) does not exist yet.

@@ -1,0 +1,632 @@
+===========================
+Causeway-SFL interface
+===========================
+
+1. Interfaces
+=============
+
+``sfl_top`` is seen through eight PHY links, the ring-stop, the APB4 register
+port and the memory-controller pass-through, besides its clocks, resets and
+scan ports. The flit on the PHY links is laid out in the Causeway-SFL
+specification, section 2.1, and the clocks, modes and resets are described
+in its section 4. This document gives what can be observed at the pins.
+
+2. Ports of sfl_top
+===================
+
+Every port of ``sfl_top`` is listed in the following table, with i = 0 to 7.
+The reset value is the value while ``fabric_rst_n`` (or the reset of the
+named clock domain) is asserted and in the first cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 40 15
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+     - Reset value
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - fabric clock, 1.0 GHz
+     -
+   * - ``lclk<i>``
+     - in
+     - 1
+     -
+     - PHY word clock of port i, 781.25 MHz in link mode
+     -
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+     -
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+     -
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+     -
+   * - ``link_rst_n<i>``
+     - in
+     - 1
+     - async
+     - reset of port i's pclk and lclk logic, active low
+     -
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB interface reset, active low
+     -
+   * - ``phy<i>_rx_valid``
+     - in
+     - 1
+     - pclk<i>
+     - a flit is present, otherwise idle
+     -
+   * - ``phy<i>_rx_data``
+     - in
+     - 256
+     - pclk<i>
+     - received flit
+     -
+   * - ``phy<i>_tx_valid``
+     - out
+     - 1
+     - pclk<i>
+     - a flit is present, otherwise idle
+     - 0
+   * - ``phy<i>_tx_data``
+     - out
+     - 256
+     - pclk<i>
+     - transmitted flit
+     - 0
+   * - ``ring_cmd_valid``
+     - in
+     - 1
+     - fclk
+     - local command offered
+     -
+   * - ``ring_cmd_ready``
+     - out
+     - 1
+     - fclk
+     - local command accepted
+     - 0
+   * - ``ring_cmd_tag``, ``ring_cmd_op``, ``ring_cmd_addr``
+     - in
+     - 8, 3, 36
+     - fclk
+     - tag (own range), op, line address
+     -
+   * - ``ring_snp_valid``
+     - out
+     - 1
+     - fclk
+     - remote command offered to the local snoopers
+     - 0
+   * - ``ring_snp_ready``
+     - in
+     - 1
+     - fclk
+     - snoop accepted
+     -
+   * - ``ring_snp_tag``, ``ring_snp_gen``, ``ring_snp_op``, ``ring_snp_addr``
+     - out
+     - 8, 1, 3, 36
+     - fclk
+     - tag, generation bit, op, line address
+     - 0
+   * - ``ring_lresp_valid``
+     - in
+     - 1
+     - fclk
+     - local snoop response offered, for remote and own commands
+     -
+   * - ``ring_lresp_ready``
+     - out
+     - 1
+     - fclk
+     - local response accepted
+     - 0
+   * - ``ring_lresp_tag``, ``ring_lresp_gen``, ``ring_lresp_resp``
+     - in
+     - 8, 1, 3
+     - fclk
+     - tag, generation bit of the allocation it answers, response code
+     -
+   * - ``ring_cresp_valid``
+     - out
+     - 1
+     - fclk
+     - combined response, own or remote
+     - 0
+   * - ``ring_cresp_ready``
+     - in
+     - 1
+     - fclk
+     - combined response accepted
+     -
+   * - ``ring_cresp_tag``, ``ring_cresp_resp``
+     - out
+     - 8, 3
+     - fclk
+     - tag, response code
+     - 0
+   * - ``ring_rdata_valid``
+     - out
+     - 1
+     - fclk
+     - beat of a line for a local requester
+     - 0
+   * - ``ring_rdata_ready``
+     - in
+     - 1
+     - fclk
+     - beat accepted
+     -
+   * - ``ring_rdata_tag``, ``ring_rdata_beat``, ``ring_rdata_data``
+     - out
+     - 8, 3, 128
+     - fclk
+     - tag, beat index, beat
+     - 0
+   * - ``ring_wdata_valid``
+     - in
+     - 1
+     - fclk
+     - beat of a line that the local socket supplies
+     -
+   * - ``ring_wdata_ready``
+     - out
+     - 1
+     - fclk
+     - beat accepted
+     - 0
+   * - ``ring_wdata_tag``, ``ring_wdata_beat``, ``ring_wdata_data``
+     - in
+     - 8, 3, 128
+     - fclk
+     - tag, beat index, beat
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - APB4 control
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - byte address
+     -
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - write data
+     -
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - apb_clk
+     - write strobes, bytes 0 and 1 used
+     -
+   * - ``apb_pprot``
+     - in
+     - 3
+     - apb_clk
+     - ignored
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - read data, valid with ``apb_pready``
+     - not reset
+   * - ``apb_pready``
+     - out
+     - 1
+     - apb_clk
+     - transfer complete
+     - 0
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - unmapped or unaligned address
+     - 0
+   * - ``apb_irq``
+     - out
+     - 1
+     - apb_clk
+     - level interrupt, any enabled ``IRQ_STATUS`` bit
+     - 0
+   * - ``mc_in_data``, ``mc_in_side``
+     - in
+     - 512, 32
+     - fclk
+     - pass-through input
+     -
+   * - ``mc_out_data``, ``mc_out_side``
+     - out
+     - 512, 32
+     - fclk
+     - pass-through output, the input two fclk cycles earlier
+     - not reset
+   * - ``scan_in``
+     - in
+     - 36
+     - scan_clk
+     - chains 4i to 4i + 3 into partition i, 32 to 35 into the top
+     -
+   * - ``scan_out``
+     - out
+     - 36
+     - scan_clk
+     - chain outputs, tied low in the RTL
+     - 0
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable
+     -
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, ``scan_clk`` at every clock entry and resets bypassed
+     -
+
+``scan_en`` and ``scan_mode`` are 0 in functional operation. The pass-through
+stages have no reset, so ``mc_out_*`` follows ``mc_in_*`` with two fclk cycles
+of delay whatever the resets do.
+
+3. PHY links
+============
+
+Each PHY link carries one flit per pclk cycle in each direction, without
+flow control. A cycle with ``valid`` low carries an idle flit. The receiver
+checks the CRC of every valid flit and drops a failing flit, which puts the
+port in the error state. While the port is in reset, in the error state or
+switching mode, it ignores ``phy<i>_rx_*``. While it is in reset or disabled
+with nothing left to drain, it sends idle flits.
+
+In fabric mode the partner must run its link from the same reference, and
+the flit that leaves on ``phy<i>_tx_data`` is timed against fclk. In link mode
+the flits are timed against ``lclk<i>``, and the partner may send a valid
+flit in every lclk cycle.
+
+4. Ring-stop channels
+=====================
+
+The six ring-stop channels use valid/ready on fclk. A transfer takes place
+at a rising edge of fclk at which both ``valid`` and ``ready`` are high. The
+rules on the two sides are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Detail
+   * - Valid is held
+     - Once ``valid`` is high it stays high, with the payload unchanged, until
+       the transfer. This binds the unit for ``ring_snp``, ``ring_cresp`` and
+       ``ring_rdata`` and the ring-stop for the other three channels.
+   * - Valid does not wait for ready
+     - Neither side lowers or raises ``valid`` in response to ``ready`` in the
+       same cycle.
+   * - Ready of the unit
+     - Every ``ready`` output of the unit comes from a register and does not
+       depend on the same cycle's ``valid``. All are low while the unit is in
+       reset and may be high in the first cycle after it.
+   * - ``ring_cmd_ready``
+     - High when the issue limiter holds a token and the allocation queue and
+       the issue-order queue have room.
+   * - ``ring_lresp_ready``
+     - High outside reset. A local response is always taken, and one that
+       matches no waiting command is dropped and counted.
+   * - ``ring_wdata_ready``
+     - High when a beat can be written into a free LB bank in the next cycle.
+   * - Ready of the ring-stop
+     - ``ring_snp_ready``, ``ring_cresp_ready`` and ``ring_rdata_ready`` may stay
+       low for any time. A long stall of ``ring_snp_ready`` overflows the snoop
+       queue, whose commands then merge RETRY (section 6). A stall of
+       ``ring_cresp_ready`` holds combined responses in an 8-entry queue, and
+       overflow drops them with ``IRQ_STATUS`` bit 12.
+   * - Snoop window
+     - The local response must be accepted within the window of the
+       specification, section 2.8. The unit never waits for it.
+   * - Own tags
+     - ``ring_cmd_tag`` must lie in ``OWN_TAG_BASE`` to ``OWN_TAG_LIMIT``. A
+       command outside the range is accepted, dropped and flagged with
+       ``IRQ_STATUS`` bit 11, and spends no token.
+   * - Lines
+     - The ring-stop supplies the beats of one line contiguously on
+       ``ring_wdata``, in any beat order. The unit delivers the beats of one
+       line contiguously on ``ring_rdata``, in any beat order.
+
+5. APB registers
+================
+
+The registers are 32 bits wide at byte addresses, in the fclk domain, and
+reset by ``fabric_rst_n``. An access passes from apb_clk to fclk and back
+through two-flop synchronizers, so ``apb_pready`` rises a few apb_clk cycles
+after the setup phase. Only bits 15:0 are written, under ``apb_pstrb[1:0]``.
+The register map is given in the following table, with i = 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 16 14 38
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53464C01
+     - identification
+   * - 0x004
+     - ``OWN_TAGS``
+     - RW
+     - 0x0000
+     - [7:0] ``OWN_TAG_BASE``, [15:8] ``OWN_TAG_LIMIT`` (inclusive)
+   * - 0x008
+     - ``TIMEOUT``
+     - RW
+     - 1024
+     - [15:0] partial-response timeout in fclk cycles, 0 is off
+   * - 0x00C
+     - ``ISSUE``
+     - RW
+     - 0x0102
+     - [7:0] ``ISSUE_GAP``, [10:8] ``ISSUE_BURST``
+   * - 0x010
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [12:0] event bits (table below)
+   * - 0x014
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [12:0] one enable per ``IRQ_STATUS`` bit
+   * - 0x018
+     - ``STRAY_COUNT``
+     - RO, clear on write
+     - 0
+     - [15:0] partial responses dropped by the tag and seq check
+   * - 0x01C
+     - ``LATE_COUNT``
+     - RO, clear on write
+     - 0
+     - [15:0] local responses dropped as late or of the wrong generation
+   * - 0x020 + 4i
+     - ``PORT_CTRL[i]``
+     - RW
+     - 0
+     - [0] ``ENABLE``, [1] ``MODE`` (0 fabric, 1 link), [2] ``FLUSHED``, [6:4]
+       ``HOPS``, [8] ``ERR_CLEAR`` (write 1 to clear the error state, reads 0)
+   * - 0x040 + 4i
+     - ``PORT_STATUS[i]``
+     - RO
+     - 0
+     - [0] ``IDLE``, [1] ``ERROR``, [2] ``LINK_MODE``, [3] ``SWITCHING``, [4]
+       ``IN_RESET``, [15:8] own commands awaiting the port
+
+The ``IRQ_STATUS`` bits are given in the following table. ``apb_irq`` is high
+while any bit is set together with its enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bit
+     - Event
+   * - 0 to 7
+     - port i error: CRC error, receive overflow, transmit slot-queue
+       overflow, timeout, or a line abandoned by reset, error or mode change
+   * - 8
+     - allocation-queue or snoop-queue overflow
+   * - 9
+     - stray partial response (also counted in ``STRAY_COUNT``)
+   * - 10
+     - late or wrong-generation local response (also counted in
+       ``LATE_COUNT``)
+   * - 11
+     - local command with a tag outside the own range, or a ``ring_wdata``
+       line for an own tag
+   * - 12
+     - forwarded combined-response queue or ring-stop combined-response
+       queue overflow
+
+The access rules are these. A read or write of an address that is not in the
+map, or not a multiple of four, completes with ``apb_pslverr`` high and
+changes nothing. A write to a read-only register is ignored without an
+error. An ``ISSUE_GAP`` below 2 is written as 2, and an ``ISSUE_BURST`` below
+1 or above 4 as 1 or 4. The counters stop at 0xFFFF. ``LATE_COUNT`` and
+``STRAY_COUNT`` are cleared by any write, whatever its data.
+
+``FLUSHED`` is set only by software. The unit clears it when the port enters
+the error state or reset. ``HOPS`` is the hop count of own commands and own
+combined responses sent on the port.
+
+6. Collisions
+=============
+
+Requests can meet on one tag, bank, slot or register in the cases of the
+following table, which gives the outcome of each. Any order that is not
+listed here or in the specification, section 2.7, is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Two commands on one tag, which the software's tag ranges prevent
+     - Not checked. The second allocation replaces the PCT entry and toggles
+       the generation bit, so the first command's local response is dropped
+       as late and its passing response merges RETRY. Own commands keep
+       their issue order and seq numbers. If both move a line, the lines
+       share LB entry t and the data delivered is undefined, but every beat
+       is delivered once and nothing hangs.
+   * - A local command and a forwarded command in one cycle
+     - The forwarded command goes out. The local command waits and is sent
+       on every enabled port in the first cycle in which no port forwards a
+       command.
+   * - Remote commands on several ports and a local command allocating in one
+       cycle
+     - All enter the allocation queue in port order, the local command last.
+   * - Own and forwarded combined responses for one port in one cycle
+     - The own response goes out. The forwarded one waits in its port's
+       4-entry queue and goes out in the next cycle without an own response.
+   * - Receive write and transmit read on one LB bank
+     - The owner's receive write wins. The read waits for a cycle in which
+       the bank is free.
+   * - Two ports, or a port and the ring-stop, reading one bank
+     - Round-robin arbitration per bank among the eight ports and the
+       ring-stop.
+   * - ``ring_wdata`` write and a port read on one bank
+     - Both request the free bank, and the same round robin decides.
+   * - A partial response against a reused tag
+     - Checked by tag and seq against the oldest command awaited on its
+       port. A mismatch is dropped, counted in ``STRAY_COUNT`` and sets
+       ``IRQ_STATUS`` bit 9.
+   * - A partial response on a port that awaits no command, or a second
+       one for the same command
+     - Dropped and counted as stray.
+   * - A partial response arriving in the cycle in which its timeout expires
+     - The response wins, is merged normally, and the port does not go to
+       the error state.
+   * - A local response after its passing response has left, or with the
+       wrong generation
+     - Dropped, counted in ``LATE_COUNT``, sets ``IRQ_STATUS`` bit 10. The
+       passing response has already merged RETRY.
+   * - A local response for an own command after its merge
+     - Dropped and counted as late. The merge took RETRY for the local part.
+   * - An own command that awaits no port (every port down with
+       ``FLUSHED`` set)
+     - Its combined response is merged as if its last partial response had
+       arrived in the cycle in which it was issued, with the local response
+       if present, else RETRY.
+   * - APB access while ``apb_rst_n`` or ``fabric_rst_n`` is asserted
+     - ``apb_pready`` stays low. The access completes after both resets have
+       ended, and an access in the first cycle after them is served normally.
+   * - Software W1C and a new event on the same ``IRQ_STATUS`` bit in one cycle
+     - The event wins, and the bit stays set.
+   * - Clearing write to a counter and a counted event in one cycle
+     - The counter reads 1 afterwards, so the event is not lost.
+   * - ``ERR_CLEAR`` and a new error of the port in one cycle
+     - The error wins, and the port stays in the error state.
+   * - Software sets ``FLUSHED`` in the cycle in which the port goes down
+     - The hardware clear wins.
+   * - ``MODE`` written while the port is not idle
+     - The switch starts at once and acts as a reset of the port.
+   * - Two lines for one tag in flight at once
+     - Not checked. They share LB entry t, and the data delivered is
+       undefined.
+
+7. Partition interface
+======================
+
+Each ``sfl_port`` connects to the top through its ``fab_`` ports, all on fclk
+and registered at both ends. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 61
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fab_rst_n``, ``link_rst_n``
+     - in
+     - 1
+     - raw fabric and link resets, synchronized inside
+   * - ``fab_mode``
+     - in
+     - 1
+     - ``PORT_CTRL.MODE``, 0 fabric and 1 link
+   * - ``fab_enable``
+     - in
+     - 1
+     - ``PORT_CTRL.ENABLE``
+   * - ``fab_err_clear``
+     - in
+     - 1
+     - one-cycle pulse clearing the error state
+   * - ``fab_status``
+     - out
+     - 8
+     - bit 0 CRC error (sticky), 1 receive overflow (sticky), 2 link mode, 3
+       switching, 4 in reset, 5 transmit side empty, 6 receive side empty, 7
+       slot-queue overflow (sticky)
+   * - ``fab_rx_cmd``, ``fab_rx_presp``, ``fab_rx_cresp``
+     - out
+     - 53, 14, 17
+     - stage 2 output register, flit bits 52:0, 66:53 and 83:67, valid in
+       bit 0
+   * - ``fab_lbw_valid``, ``fab_lbw_tag``, ``fab_lbw_beat``, ``fab_lbw_data``
+     - out
+     - 1, 8, 3, 128
+     - staged beat for the LB, written into bank ``fab_lb_bank`` of the same
+       cycle
+   * - ``fab_lbw_first``
+     - out
+     - 1
+     - first beat of its line to be written, the top sets r
+   * - ``fab_lb_bank``
+     - in
+     - 3
+     - the bank that the port owns for the beat it sends this cycle,
+       (c + p) mod 8
+   * - ``fab_tx_cmd``, ``fab_tx_presp``, ``fab_tx_cresp``
+     - in
+     - 53, 14, 17
+     - stage 5 input register
+   * - ``fab_tx_lresp``
+     - in
+     - 4
+     - local response for ``fab_tx_presp``, bit 0 valid, bits 3:1 code
+   * - ``fab_tx_data_valid``, ``fab_tx_data_tag``, ``fab_tx_data_beat``,
+       ``fab_tx_data``
+     - in
+     - 1, 8, 3, 128
+     - beat to send, one per credit
+   * - ``fab_tx_data_credit``
+     - out
+     - 1
+     - one pulse per freed entry of the 8-beat transmit data queue
+
+The top holds 8 credits per port after reset and spends one per beat. The
+partition holds ``fab_lbw_valid`` low and returns no credit while in reset. It
+reports what it receives in ``fab_rx_*`` whether enabled or not, except while
+in reset or in the error state. The partition merges ``fab_tx_lresp`` into
+``fab_tx_presp`` by priority. A passing response without a local response
+arrives from the top with RETRY already merged.
+
+The other ports of the partition are ``fclk``, ``lclk``, ``scan_clk``,
+``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``scan_mode``, and the PHY
+ports ``phy_rx_valid``, ``phy_rx_data``, ``phy_tx_valid`` and ``phy_tx_data``,
+which go straight to the block pins of their port.
