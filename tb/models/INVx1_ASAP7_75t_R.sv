@@ -1,0 +1,11 @@
+// ----------------------------------------------------------------------------
+// INVx1_ASAP7_75t_R.sv                        Model of the kit inverter
+// ----------------------------------------------------------------------------
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule

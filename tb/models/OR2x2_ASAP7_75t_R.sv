@@ -1,0 +1,12 @@
+// ----------------------------------------------------------------------------
+// OR2x2_ASAP7_75t_R.sv                        Model of the kit OR2 cell
+// ----------------------------------------------------------------------------
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule
