@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// fakeram7_256x32.sv                          Model of the 256x32 SRAM macro
+// ----------------------------------------------------------------------------
+module fakeram7_256x32 (
+  output logic [31:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [31:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // A write also returns the old word, as the macro does. Read data holds
+  // while ce_in is low rather than going unknown.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

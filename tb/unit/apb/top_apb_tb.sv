@@ -1,0 +1,552 @@
+// ----------------------------------------------------------------------------
+// top_apb_tb.sv                                Smoke testbench of top_apb
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module top_apb_tb;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_OWN_TAGS    = 12'h004;
+  localparam logic [11:0] ADDR_TIMEOUT     = 12'h008;
+  localparam logic [11:0] ADDR_ISSUE       = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS  = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE  = 12'h014;
+  localparam logic [11:0] ADDR_STRAY_COUNT = 12'h018;
+  localparam logic [11:0] ADDR_LATE_COUNT  = 12'h01C;
+  localparam logic [11:0] ADDR_PORT_CTRL   = 12'h020;
+  localparam logic [11:0] ADDR_PORT_STATUS = 12'h040;
+
+  localparam int          WAIT_LIMIT       = 200;
+
+  // --- Clocks ---------------------------------------------------------------
+
+  logic apb_clk;
+  logic fclk;
+
+  // apb_clk starts off the fclk grid to keep the two clocks unrelated.
+  initial begin
+    apb_clk = 1'b0;
+    #2.3;
+    forever #5.0 apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    fclk = 1'b0;
+    forever #0.5 fclk = ~fclk;
+  end
+
+  // --- Design under test ----------------------------------------------------
+
+  logic        apb_rst_n      = 1'b0;
+  logic        fabric_rst     = 1'b1;
+  logic        apb_psel       = 1'b0;
+  logic        apb_penable    = 1'b0;
+  logic        apb_pwrite     = 1'b0;
+  logic [11:0] apb_paddr      = 12'h0;
+  logic [31:0] apb_pwdata     = 32'h0;
+  logic [3:0]  apb_pstrb      = 4'h0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  logic [7:0]  port_enable;
+  logic [7:0]  port_mode;
+  logic [7:0]  port_flushed;
+  logic [23:0] port_hops;
+  logic [7:0]  port_err_clear;
+  logic [7:0]  own_tag_base;
+  logic [7:0]  own_tag_limit;
+  logic [15:0] timeout_cycles;
+  logic [7:0]  issue_gap;
+  logic [2:0]  issue_burst;
+
+  logic [7:0]  port_idle      = 8'h0;
+  logic [7:0]  port_error     = 8'h0;
+  logic [7:0]  port_link_mode = 8'h0;
+  logic [7:0]  port_switching = 8'h0;
+  logic [7:0]  port_in_reset  = 8'h0;
+  logic [63:0] port_awaited   = 64'h0;
+  logic [12:0] irq_event      = 13'h0;
+  logic        stray_event    = 1'b0;
+  logic        late_event     = 1'b0;
+
+  top_apb dut (
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .fclk           (fclk),
+    .fabric_rst     (fabric_rst),
+    .scan_mode      (1'b0),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (3'b000),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq),
+    .port_enable    (port_enable),
+    .port_mode      (port_mode),
+    .port_flushed   (port_flushed),
+    .port_hops      (port_hops),
+    .port_err_clear (port_err_clear),
+    .own_tag_base   (own_tag_base),
+    .own_tag_limit  (own_tag_limit),
+    .timeout_cycles (timeout_cycles),
+    .issue_gap      (issue_gap),
+    .issue_burst    (issue_burst),
+    .port_idle      (port_idle),
+    .port_error     (port_error),
+    .port_link_mode (port_link_mode),
+    .port_switching (port_switching),
+    .port_in_reset  (port_in_reset),
+    .port_awaited   (port_awaited),
+    .irq_event      (irq_event),
+    .stray_event    (stray_event),
+    .late_event     (late_event)
+  );
+
+  // --- Checking -------------------------------------------------------------
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %0t ns: %s", $time, message);
+  endtask
+
+  task automatic expect_value(input string what, input logic [31:0] seen, input logic [31:0] wanted);
+    if (seen !== wanted)
+      fail($sformatf("%s is 0x%08h, expected 0x%08h", what, seen, wanted));
+  endtask
+
+  // pready may finish one transfer that was already acknowledged when a reset
+  // arrives, because the reset takes two apb_clk cycles to cross.
+  int reset_cycles;
+
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n || fabric_rst)
+      reset_cycles <= reset_cycles + 1;
+    else
+      reset_cycles <= 0;
+    if (reset_cycles >= 3 && apb_pready)
+      fail("apb_pready high during reset");
+  end
+
+  // ERR_CLEAR pulses, counted per port
+  int          clear_pulses [8];
+  logic [7:0]  err_clear_last;
+
+  always @(posedge fclk) begin
+    err_clear_last <= port_err_clear;
+    for (int i = 0; i < 8; i++) begin
+      if (port_err_clear[i] && !err_clear_last[i])
+        clear_pulses[i] <= clear_pulses[i] + 1;
+      if (port_err_clear[i] && err_clear_last[i])
+        fail($sformatf("port_err_clear[%0d] longer than one cycle", i));
+    end
+  end
+
+  initial begin
+    #20ms;
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // --- APB master -----------------------------------------------------------
+
+  logic [31:0] read_data;
+  logic        read_error;
+
+  // Signals are driven and sampled away from the rising edge. A transfer
+  // that follows another at once starts in the cycle after its completion.
+  task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, output logic [31:0] rdata, output logic slverr);
+    int waited;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    apb_pstrb   = write ? strb : 4'h0;
+
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+
+    waited = 0;
+    @(negedge apb_clk);
+    while (!apb_pready && waited < WAIT_LIMIT) begin
+      waited++;
+      @(negedge apb_clk);
+    end
+    if (!apb_pready)
+      fail($sformatf("no pready for address 0x%03h", addr));
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb = 4'hF,
+                           input logic wanted_error = 1'b0);
+    logic [31:0] unused_data;
+    logic        slverr;
+    apb_access(1'b1, addr, wdata, strb, unused_data, slverr);
+    if (slverr !== wanted_error)
+      fail($sformatf("write 0x%03h: pslverr %b, expected %b", addr, slverr, wanted_error));
+  endtask
+
+  task automatic apb_check(input logic [11:0] addr, input logic [31:0] wanted, input logic wanted_error = 1'b0);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b0, addr, 32'h0, 4'h0, rdata, slverr);
+    if (slverr !== wanted_error)
+      fail($sformatf("read 0x%03h: pslverr %b, expected %b", addr, slverr, wanted_error));
+    if (!wanted_error)
+      expect_value($sformatf("read 0x%03h", addr), rdata, wanted);
+  endtask
+
+  function automatic logic [31:0] status_word(input int i);
+    status_word = {16'h0, port_awaited[8*i +: 8], 3'b0, port_in_reset[i], port_switching[i],
+                   port_link_mode[i], port_error[i], port_idle[i]};
+  endfunction
+
+  // --- fclk stimulus --------------------------------------------------------
+
+  task automatic fclk_cycles(input int count);
+    repeat (count) @(negedge fclk);
+  endtask
+
+  task automatic pulse_irq(input logic [12:0] bits);
+    @(negedge fclk);
+    irq_event = bits;
+    @(negedge fclk);
+    irq_event = 13'h0;
+  endtask
+
+  task automatic pulse_stray(input int count);
+    repeat (count) begin
+      @(negedge fclk);
+      stray_event = 1'b1;
+      @(negedge fclk);
+      stray_event = 1'b0;
+    end
+  endtask
+
+  task automatic hold_stray(input int count);
+    @(negedge fclk);
+    stray_event = 1'b1;
+    repeat (count) @(negedge fclk);
+    stray_event = 1'b0;
+  endtask
+
+  task automatic pulse_late(input int count);
+    @(negedge fclk);
+    late_event = 1'b1;
+    repeat (count) @(negedge fclk);
+    late_event = 1'b0;
+  endtask
+
+  task automatic wait_irq(input logic wanted);
+    int waited = 0;
+    while (apb_irq !== wanted && waited < 10) begin
+      @(negedge apb_clk);
+      waited++;
+    end
+    if (apb_irq !== wanted)
+      fail($sformatf("apb_irq stays %b", apb_irq));
+  endtask
+
+  // --- Reset values ---------------------------------------------------------
+
+  task automatic check_reset_values();
+    apb_check(ADDR_ID,          32'h53464C01);
+    apb_check(ADDR_OWN_TAGS,    32'h0);
+    apb_check(ADDR_TIMEOUT,     32'd1024);
+    apb_check(ADDR_ISSUE,       32'h102);
+    apb_check(ADDR_IRQ_STATUS,  32'h0);
+    apb_check(ADDR_IRQ_ENABLE,  32'h0);
+    apb_check(ADDR_STRAY_COUNT, 32'h0);
+    apb_check(ADDR_LATE_COUNT,  32'h0);
+    for (int i = 0; i < 8; i++)
+      apb_check(ADDR_PORT_CTRL + 12'(4 * i), 32'h0);
+    expect_value("port_enable",    {24'h0, port_enable},    32'h0);
+    expect_value("port_mode",      {24'h0, port_mode},      32'h0);
+    expect_value("port_flushed",   {24'h0, port_flushed},   32'h0);
+    expect_value("port_hops",      {8'h0, port_hops},       32'h0);
+    expect_value("timeout_cycles", {16'h0, timeout_cycles}, 32'd1024);
+    expect_value("issue_gap",      {24'h0, issue_gap},      32'd2);
+    expect_value("issue_burst",    {29'h0, issue_burst},    32'd1);
+    expect_value("apb_irq",        {31'h0, apb_irq},        32'h0);
+  endtask
+
+  // --- Test sequence --------------------------------------------------------
+
+  logic [31:0] ctrl_value;
+  logic [11:0] ctrl_addr;
+
+  initial begin
+    // Transfer held through both resets, completing after release
+    fork
+      begin
+        apb_access(1'b0, ADDR_ID, 32'h0, 4'h0, read_data, read_error);
+        expect_value("ID read across reset", read_data, 32'h53464C01);
+      end
+      begin
+        repeat (20) @(negedge apb_clk);
+        @(negedge fclk);
+        fabric_rst = 1'b0;
+        repeat (3) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+
+    $display("reset values");
+    check_reset_values();
+
+    $display("read and write of every register");
+    apb_write(ADDR_ID, 32'hFFFFFFFF);
+    apb_check(ADDR_ID, 32'h53464C01);
+    apb_write(ADDR_OWN_TAGS, 32'hFFFF3A10);
+    apb_check(ADDR_OWN_TAGS, 32'h3A10);
+    expect_value("own_tag_base",  {24'h0, own_tag_base},  32'h10);
+    expect_value("own_tag_limit", {24'h0, own_tag_limit}, 32'h3A);
+    apb_write(ADDR_TIMEOUT, 32'hFFFF1234);
+    apb_check(ADDR_TIMEOUT, 32'h1234);
+    expect_value("timeout_cycles", {16'h0, timeout_cycles}, 32'h1234);
+    apb_write(ADDR_ISSUE, 32'h305);
+    apb_check(ADDR_ISSUE, 32'h305);
+    expect_value("issue_gap",   {24'h0, issue_gap},   32'h5);
+    expect_value("issue_burst", {29'h0, issue_burst}, 32'h3);
+    apb_write(ADDR_IRQ_ENABLE, 32'hFFFFFFFF);
+    apb_check(ADDR_IRQ_ENABLE, 32'h1FFF);
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    apb_check(ADDR_IRQ_ENABLE, 32'h0);
+    for (int i = 0; i < 8; i++) begin
+      ctrl_value = {25'h0, 3'(i), 1'b0, 3'(i + 3)};
+      apb_write(ADDR_PORT_CTRL + 12'(4 * i), 32'hFFFF0000 | ctrl_value);
+    end
+    for (int i = 0; i < 8; i++) begin
+      ctrl_value = {25'h0, 3'(i), 1'b0, 3'(i + 3)};
+      apb_check(ADDR_PORT_CTRL + 12'(4 * i), ctrl_value);
+      expect_value($sformatf("port %0d enable", i),  {31'h0, port_enable[i]},  {31'h0, ctrl_value[0]});
+      expect_value($sformatf("port %0d mode", i),    {31'h0, port_mode[i]},    {31'h0, ctrl_value[1]});
+      expect_value($sformatf("port %0d flushed", i), {31'h0, port_flushed[i]}, {31'h0, ctrl_value[2]});
+      expect_value($sformatf("port %0d hops", i),    {29'h0, port_hops[3*i +: 3]}, {29'h0, ctrl_value[6:4]});
+    end
+    for (int i = 0; i < 8; i++)
+      expect_value($sformatf("port %0d err_clear pulses", i), clear_pulses[i], 32'h0);
+
+    $display("byte strobes");
+    apb_write(ADDR_OWN_TAGS, 32'h0000AABB, 4'b0010);
+    apb_check(ADDR_OWN_TAGS, 32'hAA10);
+    apb_write(ADDR_OWN_TAGS, 32'h0000CCDD, 4'b0001);
+    apb_check(ADDR_OWN_TAGS, 32'hAADD);
+    apb_write(ADDR_OWN_TAGS, 32'h00000000, 4'b0000);
+    apb_check(ADDR_OWN_TAGS, 32'hAADD);
+    apb_write(ADDR_TIMEOUT, 32'h0000FF00, 4'b0010);
+    apb_check(ADDR_TIMEOUT, 32'hFF34);
+    ctrl_addr = ADDR_PORT_CTRL + 12'h8;
+    apb_write(ctrl_addr, 32'h00000070, 4'b1110);
+    apb_check(ctrl_addr, 32'h25);
+
+    $display("ISSUE clamp");
+    apb_write(ADDR_ISSUE, 32'h000);
+    apb_check(ADDR_ISSUE, 32'h102);
+    apb_write(ADDR_ISSUE, 32'h7FF);
+    apb_check(ADDR_ISSUE, 32'h4FF);
+    apb_write(ADDR_ISSUE, 32'h501);
+    apb_check(ADDR_ISSUE, 32'h402);
+    expect_value("issue_gap",   {24'h0, issue_gap},   32'h2);
+    expect_value("issue_burst", {29'h0, issue_burst}, 32'h4);
+
+    $display("IRQ_STATUS write-one-to-clear");
+    for (int b = 0; b < 13; b++)
+      pulse_irq(13'h1 << b);
+    apb_check(ADDR_IRQ_STATUS, 32'h1FFF);
+    expect_value("apb_irq masked", {31'h0, apb_irq}, 32'h0);
+    apb_write(ADDR_IRQ_ENABLE, 32'h0008);
+    wait_irq(1'b1);
+    apb_write(ADDR_IRQ_STATUS, 32'h0008, 4'b0000);
+    apb_check(ADDR_IRQ_STATUS, 32'h1FFF);
+    apb_write(ADDR_IRQ_STATUS, 32'h0008);
+    apb_check(ADDR_IRQ_STATUS, 32'h1FF7);
+    wait_irq(1'b0);
+    apb_write(ADDR_IRQ_STATUS, 32'h1F00, 4'b0010);
+    apb_check(ADDR_IRQ_STATUS, 32'h00F7);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFFFFFF);
+    apb_check(ADDR_IRQ_STATUS, 32'h0);
+    pulse_stray(1);
+    apb_check(ADDR_IRQ_STATUS, 32'h0200);
+    pulse_late(1);
+    apb_check(ADDR_IRQ_STATUS, 32'h0600);
+    apb_write(ADDR_IRQ_ENABLE, 32'h0400);
+    wait_irq(1'b1);
+    apb_write(ADDR_IRQ_STATUS, 32'h0600);
+    wait_irq(1'b0);
+
+    $display("event counters");
+    apb_write(ADDR_STRAY_COUNT, 32'h0);
+    apb_write(ADDR_LATE_COUNT, 32'h0);
+    pulse_stray(5);
+    apb_check(ADDR_STRAY_COUNT, 32'd5);
+    apb_check(ADDR_LATE_COUNT,  32'd0);
+    apb_write(ADDR_STRAY_COUNT, 32'h0, 4'b0000);
+    apb_check(ADDR_STRAY_COUNT, 32'd0);
+    hold_stray(70000);
+    apb_check(ADDR_STRAY_COUNT, 32'hFFFF);
+    apb_write(ADDR_STRAY_COUNT, 32'h0);
+    apb_check(ADDR_STRAY_COUNT, 32'd0);
+    pulse_late(3);
+    apb_check(ADDR_LATE_COUNT,  32'd3);
+    pulse_late(70000);
+    apb_check(ADDR_LATE_COUNT,  32'hFFFF);
+    apb_write(ADDR_LATE_COUNT, 32'h1234);
+    apb_check(ADDR_LATE_COUNT,  32'd0);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
+
+    $display("PORT_STATUS");
+    port_idle      = 8'b1010_0101;
+    port_error     = 8'b0000_0000;
+    port_link_mode = 8'b1100_0011;
+    port_switching = 8'b0001_1000;
+    port_in_reset  = 8'b0000_0000;
+    for (int i = 0; i < 8; i++)
+      port_awaited[8*i +: 8] = 8'(8'h11 * (i + 1));
+    for (int i = 0; i < 8; i++)
+      apb_check(ADDR_PORT_STATUS + 12'(4 * i), status_word(i));
+    port_error    = 8'b0100_0000;
+    port_in_reset = 8'b0000_0010;
+    for (int i = 0; i < 8; i++)
+      apb_check(ADDR_PORT_STATUS + 12'(4 * i), status_word(i));
+    port_error    = 8'h0;
+    port_in_reset = 8'h0;
+
+    $display("FLUSHED cleared by a port going down");
+    for (int i = 0; i < 8; i++)
+      apb_write(ADDR_PORT_CTRL + 12'(4 * i), 32'h0005);
+    expect_value("port_flushed", {24'h0, port_flushed}, 32'hFF);
+    @(negedge fclk);
+    port_error[2] = 1'b1;
+    fclk_cycles(2);
+    expect_value("port_flushed after error", {24'h0, port_flushed}, 32'hFB);
+    apb_check(ADDR_PORT_CTRL + 12'h08, 32'h0001);
+    apb_write(ADDR_PORT_CTRL + 12'h08, 32'h0005);
+    apb_check(ADDR_PORT_CTRL + 12'h08, 32'h0005);
+    @(negedge fclk);
+    port_in_reset[5] = 1'b1;
+    fclk_cycles(2);
+    expect_value("port_flushed after reset", {24'h0, port_flushed}, 32'hDF);
+    @(negedge fclk);
+    port_error[2]    = 1'b0;
+    port_in_reset[5] = 1'b0;
+    fclk_cycles(2);
+    expect_value("port_flushed after recovery", {24'h0, port_flushed}, 32'hDF);
+
+    $display("ERR_CLEAR pulses");
+    apb_write(ADDR_PORT_CTRL + 12'h10, 32'h0105);
+    apb_check(ADDR_PORT_CTRL + 12'h10, 32'h0005);
+    apb_write(ADDR_PORT_CTRL + 12'h1C, 32'h0100, 4'b0001);
+    apb_write(ADDR_PORT_CTRL + 12'h00, 32'h0100, 4'b0010);
+    apb_write(ADDR_PORT_CTRL + 12'h00, 32'h0100, 4'b0010);
+    fclk_cycles(4);
+    for (int i = 0; i < 8; i++)
+      expect_value($sformatf("port %0d err_clear pulses", i), clear_pulses[i], (i == 4) ? 1 : (i == 0) ? 2 : 0);
+    apb_check(ADDR_PORT_CTRL + 12'h00, 32'h0005);
+    apb_check(ADDR_PORT_CTRL + 12'h1C, 32'h0000);
+
+    $display("unmapped addresses");
+    apb_check(12'h060, 32'h0, 1'b1);
+    apb_check(12'h080, 32'h0, 1'b1);
+    apb_check(12'hFFC, 32'h0, 1'b1);
+    apb_check(12'h006, 32'h0, 1'b1);
+    apb_write(12'h024 | 12'h800, 32'h0001, 4'hF, 1'b1);
+    apb_write(12'h005, 32'hFFFF, 4'hF, 1'b1);
+    apb_check(ADDR_PORT_CTRL + 12'h04, 32'h0005);
+    apb_check(ADDR_OWN_TAGS, 32'hAADD);
+    apb_check(ADDR_PORT_STATUS + 12'h1C, status_word(7));
+
+    $display("APB reset alone");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0001);
+    pulse_irq(13'h0001);
+    wait_irq(1'b1);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (10) @(negedge apb_clk);
+    expect_value("apb_irq in APB reset", {31'h0, apb_irq}, 32'h1);
+    apb_rst_n = 1'b1;
+    apb_check(ADDR_OWN_TAGS, 32'hAADD);
+    apb_check(ADDR_TIMEOUT, 32'hFF34);
+    apb_check(ADDR_PORT_CTRL + 12'h04, 32'h0005);
+    expect_value("port_enable", {24'h0, port_enable}, 32'h7F);
+
+    $display("APB reset during a transfer");
+    fork
+      apb_access(1'b1, ADDR_OWN_TAGS, 32'h5566, 4'hF, read_data, read_error);
+      begin
+        @(negedge apb_clk);
+        @(negedge apb_clk);
+        apb_rst_n = 1'b0;
+        repeat (6) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    apb_check(ADDR_OWN_TAGS, 32'h5566);
+
+    // One-cycle APB resets at each point of a read of ID, after which the
+    // master reads OWN_TAGS at once. That read must not return ID's data.
+    for (int offset = 0; offset < 8; offset++) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = ADDR_ID;
+      repeat (offset) begin
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+      end
+      apb_rst_n = 1'b0;
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      apb_check(ADDR_OWN_TAGS, 32'h5566);
+    end
+
+    $display("fabric reset during a transfer");
+    fork
+      begin
+        apb_access(1'b1, ADDR_TIMEOUT, 32'h0077, 4'hF, read_data, read_error);
+        expect_value("pslverr", {31'h0, read_error}, 32'h0);
+      end
+      begin
+        @(negedge apb_clk);
+        @(negedge fclk);
+        fabric_rst = 1'b1;
+        repeat (10) @(negedge apb_clk);
+        @(negedge fclk);
+        fabric_rst = 1'b0;
+      end
+    join
+    apb_check(ADDR_TIMEOUT, 32'h0077);
+    wait_irq(1'b0);
+    apb_write(ADDR_TIMEOUT, 32'd1024);
+    check_reset_values();
+
+    $display("back-to-back transfers");
+    for (int i = 0; i < 8; i++) begin
+      apb_write(ADDR_PORT_CTRL + 12'(4 * i), 32'(i * 16 + 3));
+      apb_check(ADDR_PORT_CTRL + 12'(4 * i), 32'(i * 16 + 3));
+    end
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
