@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# mk/bench.mk                                 Top-level testbench on the RTL
+# ----------------------------------------------------------------------------
+BENCH_DIR     = $(BUILD)/bench
+BENCH_OBJ     = $(BENCH_DIR)/obj
+BENCH_THREADS = 4
+BENCH_PERIOD  = 1.0
+
+# File lists come from design.json, so that make and signoff build the same
+bench_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+BENCH_RTL       = $(call bench_json," ".join(d["files"]))
+BENCH_FILES     = $(call bench_json," ".join(d["bench"]["files"]))
+BENCH_TOP       = $(call bench_json,d["bench"]["top"])
+BENCH_TIMESCALE = $(call bench_json,d["bench"]["timescale"])
+BENCH_RUNS      = $(call bench_json," ".join(p.replace(" ", "%") for p in d["bench"]["plusargs"]))
+
+BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) \
+	--timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(BENCH_TOP) -Mdir $(BENCH_OBJ)
+
+# ============================================================================
+# Case files
+# ============================================================================
+cases:
+	python3 model/sfl_cases.py --out tests/cases
+
+# ============================================================================
+# Build and runs
+# ============================================================================
+bench-build:
+	@mkdir -p $(BENCH_OBJ)
+	$(BENCH_VERILATOR) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run must end with BENCH PASS as its last line, as signoff reads it.
+bench: bench-build
+	@failed=0; \
+	for entry in $(BENCH_RUNS); do \
+		args=$$(echo "$$entry" | tr '%' ' '); \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+		log=$(BENCH_DIR)/$$name.log; \
+		start=$$(date +%s%N); \
+		$(BENCH_OBJ)/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			printf "%-18s pass  %4d.%d s\n" "$$name" $$((tenths / 10)) $$((tenths % 10)); \
+		else \
+			printf "%-18s FAIL  %4d.%d s  %s\n" "$$name" $$((tenths / 10)) $$((tenths % 10)) \
+				"$$(grep -m1 -E 'ERROR|BENCH FAIL|watchdog|%Error' $$log)"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed bench runs failed, logs in $(BENCH_DIR)"; exit 1; }
+
+# ============================================================================
+# Clock-mux phases
+# ============================================================================
+# signoff refuses a bind into the unit, so the phase monitor has its own
+# build, and the runs that switch or reset the muxes are repeated in it.
+PHASE_OBJ  = $(BENCH_DIR)/phase
+PHASE_RUNS = modeswitch resets clockstart
+
+bench-phase:
+	@mkdir -p $(PHASE_OBJ)
+	$(BENCH_VERILATOR:$(BENCH_OBJ)=$(PHASE_OBJ)) $(BENCH_RTL) $(BENCH_FILES) tb/sfl_tb_bind.sv \
+		> $(PHASE_OBJ)/build.log 2>&1 || { tail -40 $(PHASE_OBJ)/build.log; exit 1; }
+	@for run in $(PHASE_RUNS); do \
+		$(PHASE_OBJ)/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $(PHASE_OBJ)/$$run.log 2>&1; \
+		printf "%-12s %-10s %s\n" "$$run" "$$(grep -v '^- ' $(PHASE_OBJ)/$$run.log | tail -n 1)" \
+			"$$(grep -m1 -E 'FIGURE min_mux|narrowest clock-mux' $(PHASE_OBJ)/$$run.log)"; \
+	done
+
+.PHONY: cases bench-build bench bench-phase

@@ -1,0 +1,716 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# sfl_cases.py                                Testbench case file generator
+# ----------------------------------------------------------------------------
+"""Writes tests/cases/<run>.*.hex for every run of the sfl_top testbench."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from sfl_model import (ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS, ADDR_ISSUE, ADDR_LATE_COUNT,   # noqa: E402
+                       ADDR_OWN_TAGS, ADDR_STRAY_COUNT, ADDR_TIMEOUT, ID_VALUE, KIND_CMD,
+                       KIND_CRESP, KIND_LINE, KIND_PRESP, LRESP_NONE, LRESP_WRONG_GEN, MODIFIED,
+                       NULL, PORTS, READ_EXCL, READ_SHARED, RETRY, SHARED, UPGRADE, Unit, self_test,
+                       port_ctrl, port_status)
+
+GENERATOR = "model/sfl_cases.py"
+
+OWN_BASE  = 0x00
+OWN_LIMIT = 0x3F
+HOPS      = 2
+
+# PORT_STATUS fields
+IDLE, ERROR, LINK_MODE, SWITCHING, IN_RESET = 1, 2, 4, 8, 16
+
+
+# ============================================================================
+# Common sequences
+# ============================================================================
+
+class Tags:
+    """Round-robin tag allocator, so that a tag is reused as late as possible."""
+
+    def __init__(self, first, last):
+        self.first, self.last, self.next = first, last, first
+
+    def take(self):
+        tag = self.next
+        self.next = self.first if self.next == self.last else self.next + 1
+        return tag
+
+
+def ctrl(enable=1, mode=0, flushed=0, hops=HOPS, clear=0):
+    return enable | mode << 1 | flushed << 2 | hops << 4 | clear << 8
+
+
+def release_resets(unit):
+    unit.step("WAIT", arg=8)
+    unit.step("APB_RESET", data=1)
+    unit.step("FABRIC_RESET", data=1)
+    for port in range(PORTS):
+        unit.step("LINK_RESET", port=port, data=1)
+    unit.step("WAIT", arg=24)
+    unit.step("PHASE_ARM")
+
+
+def configure(unit, mode=0, ports=range(PORTS), gap=2, burst=4, timeout=1024):
+    unit.apb_write(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8)
+    unit.apb_write(ADDR_ISSUE, gap | burst << 8)
+    unit.apb_write(ADDR_TIMEOUT, timeout)
+    unit.apb_write(ADDR_IRQ_ENABLE, 0x1FFF)
+    for port in ports:
+        if mode:
+            switch_mode(unit, port, 1, enable=False)
+        unit.apb_write(port_ctrl(port), ctrl(mode=mode))
+    for port in ports:
+        unit.apb_poll(port_status(port), mode * LINK_MODE, LINK_MODE | SWITCHING | IN_RESET | ERROR)
+    unit.step("TRAFFIC", port=0xFF, data=1)
+
+
+def bring_up(unit, **options):
+    release_resets(unit)
+    configure(unit, **options)
+
+
+def switch_mode(unit, port, mode, enable=True, flushed=0):
+    """Documented sequence: clear ENABLE, wait IDLE, write MODE, wait, set ENABLE."""
+    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1 - mode, flushed=flushed))
+    unit.apb_poll(port_status(port), IDLE, IDLE)
+    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode, flushed=flushed))
+    unit.port_down(port)
+    unit.apb_poll(port_status(port), mode * LINK_MODE, LINK_MODE | SWITCHING | IN_RESET)
+    unit.step("PARTNER_MODE", port=port, data=mode)
+    unit.port_down(port, False)
+    if enable:
+        unit.apb_write(port_ctrl(port), ctrl(mode=mode))
+
+
+def finish(unit, limit=4000):
+    unit.step("DRAIN", arg=limit // 16)
+
+
+def check_counters(unit, stray=0, late=0, irq=0):
+    unit.apb_read(ADDR_STRAY_COUNT, stray, 0xFFFF)
+    unit.apb_read(ADDR_LATE_COUNT, late, 0xFFFF)
+    unit.apb_read(ADDR_IRQ_STATUS, irq, 0x1FFF)
+
+
+# ============================================================================
+# Traffic builders
+# ============================================================================
+
+class Traffic:
+    def __init__(self, unit, seed):
+        self.unit = unit
+        self.random = random.Random(seed)
+        self.own_tags = Tags(OWN_BASE, OWN_LIMIT)
+        self.remote_tags = Tags(OWN_LIMIT + 1, 0xFF)
+
+    def address(self):
+        return self.random.getrandbits(36)
+
+    def snoop_code(self):
+        return self.random.choice([NULL, NULL, SHARED, SHARED, SHARED, RETRY])
+
+    def own_read(self, offset, line_port=None, **options):
+        """Own read; the line comes back on line_port, whose answer is MODIFIED."""
+        presp = [self.random.choice([NULL, SHARED]) for _ in range(PORTS)]
+        line_id = 0
+        if line_port is None:
+            line_port = 15
+        else:
+            presp[line_port] = MODIFIED
+            line_id = self.unit.new_line()
+        if self.random.random() < 0.1:
+            presp[self.random.randrange(PORTS)] = RETRY
+        op = self.random.choice([READ_SHARED, READ_EXCL])
+        return self.unit.own_command(offset, self.own_tags.take(), op, self.address(), presp,
+                                     lresp=self.random.choice([NULL, SHARED]), line_port=line_port,
+                                     line_id=line_id, **options)
+
+    def own_plain(self, offset, **options):
+        presp = [self.random.choice([NULL, SHARED, SHARED]) for _ in range(PORTS)]
+        return self.unit.own_command(offset, self.own_tags.take(), UPGRADE, self.address(), presp,
+                                     lresp=NULL, **options)
+
+    def remote(self, offset, port, hop=HOPS, line=None, line_port=None, presp_gap=24, cresp_gap=60,
+               lresp=None, lresp_delay=2, tag=None, **options):
+        """Remote command with its passing partial response, combined response and line.
+
+        line is None (no line), "local" (the ring-stop supplies it) or "pass" (it
+        arrives on line_port and leaves on the arrival port).
+        """
+        unit = self.unit
+        tag = self.remote_tags.take() if tag is None else tag
+        seq = self.random.randrange(4)
+        op = self.random.choice([READ_SHARED, READ_EXCL])
+        wline = 0
+        if lresp is None:
+            lresp = MODIFIED if line == "local" else self.random.choice([NULL, SHARED])
+        if line == "local":
+            wline = unit.new_line()
+        command = unit.remote_item(offset, port, KIND_CMD, tag, seq=seq, code=op, hop=hop,
+                                   addr=self.address(), line_id=wline, lresp=lresp,
+                                   lresp_delay=lresp_delay, **options)
+        if line == "pass":
+            unit.remote_item(offset + 16, line_port, KIND_LINE, tag, line_id=unit.new_line())
+        if presp_gap is not None:
+            unit.remote_item(offset + presp_gap, port, KIND_PRESP, tag, seq=seq, code=self.snoop_code())
+        if cresp_gap is not None:
+            unit.remote_item(offset + cresp_gap, port, KIND_CRESP, tag, seq=seq,
+                             code=self.random.choice([NULL, SHARED, MODIFIED]), hop=1)
+        return command
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def run_apb():
+    unit = Unit("apb", 0, 0)
+    release_resets(unit)
+
+    # reset values
+    unit.apb_read(ADDR_ID, ID_VALUE)
+    unit.apb_read(ADDR_OWN_TAGS, 0x0000, 0xFFFF)
+    unit.apb_read(ADDR_TIMEOUT, 1024, 0xFFFF)
+    unit.apb_read(ADDR_ISSUE, 2 | 1 << 8, 0x7FF)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 0x1FFF)
+    unit.apb_read(ADDR_IRQ_ENABLE, 0, 0x1FFF)
+    unit.apb_read(ADDR_STRAY_COUNT, 0, 0xFFFF)
+    unit.apb_read(ADDR_LATE_COUNT, 0, 0xFFFF)
+    for port in range(PORTS):
+        unit.apb_read(port_ctrl(port), 0, 0x1F7)
+        unit.apb_read(port_status(port), IDLE, 0xFF1F)
+
+    # read and write
+    unit.apb_write(ADDR_OWN_TAGS, 0x7F10)
+    unit.apb_read(ADDR_OWN_TAGS, 0x7F10, 0xFFFF)
+    unit.apb_write(ADDR_TIMEOUT, 0xBEEF)
+    unit.apb_read(ADDR_TIMEOUT, 0xBEEF, 0xFFFF)
+    unit.apb_write(ADDR_TIMEOUT, 1024)
+    unit.apb_write(ADDR_ISSUE, 5 | 3 << 8)
+    unit.apb_read(ADDR_ISSUE, 5 | 3 << 8, 0x7FF)
+    unit.apb_write(ADDR_IRQ_ENABLE, 0x0A5A)
+    unit.apb_read(ADDR_IRQ_ENABLE, 0x0A5A, 0x1FFF)
+    for port in range(PORTS):
+        value = ctrl(enable=0, flushed=port & 1, hops=port % 8)
+        unit.apb_write(port_ctrl(port), value)
+        unit.apb_read(port_ctrl(port), value, 0x1F7)
+    unit.apb_write(port_ctrl(2), ctrl(enable=0, hops=0, clear=1))
+    unit.apb_read(port_ctrl(2), ctrl(enable=0, hops=0), 0x1F7)
+    unit.apb_write(ADDR_ID, 0)
+    unit.apb_read(ADDR_ID, ID_VALUE)
+
+    # unmapped addresses answer with pslverr
+    unit.step("APB_SLVERR", arg=0x100, data=1)
+    unit.step("APB_SLVERR", arg=0xFFC, data=3)
+    unit.step("APB_SLVERR", arg=ADDR_ID, data=0)
+
+    # out-of-range local tag: IRQ bit 11, W1C, interrupt line
+    unit.apb_write(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8)
+    unit.apb_write(ADDR_IRQ_ENABLE, 1 << 11)
+    unit.next_phase()
+    unit.own_command(4, 0x80, READ_SHARED, 0x123456789, [NULL] * PORTS, dropped=True,
+                     lresp_mode=LRESP_NONE)
+    unit.step("WAIT", arg=200)
+    unit.apb_read(ADDR_IRQ_STATUS, 1 << 11, 0x1FFF)
+    unit.step("IRQ", arg=100, data=1)
+    unit.apb_write(ADDR_IRQ_STATUS, 1 << 10)
+    unit.apb_read(ADDR_IRQ_STATUS, 1 << 11, 0x1FFF)
+    unit.apb_write(ADDR_IRQ_STATUS, 1 << 11)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 0x1FFF)
+    unit.step("IRQ", arg=100, data=0)
+
+    # APB reset alone changes no register; first access right after it
+    unit.step("APB_RESET", data=0)
+    unit.step("WAIT", arg=100)
+    unit.step("APB_RESET", data=1)
+    unit.apb_read(ADDR_ID, ID_VALUE)
+    unit.apb_read(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8, 0xFFFF)
+    unit.apb_read(port_ctrl(7), ctrl(enable=0, flushed=1, hops=7), 0x1F7)
+    finish(unit)
+    return unit
+
+
+def run_workload():
+    """Fabric mode, a flit every cycle each way, 0.5 commands and 8 LB beats per cycle.
+
+    Every 64 cycles: 6 own reads whose line comes back from a port to the
+    ring-stop, 6 remote commands whose line the ring-stop supplies, and 20
+    remote commands whose line passes from one port to another.
+    """
+    unit = Unit("workload", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 1)
+    bring_up(unit)
+    unit.next_phase()
+
+    period = 64
+    periods = 36
+    lead = 32
+    remote_number = 0
+    own_number = 0
+    for k in range(periods):
+        start = lead + k * period
+        for j in range(6):
+            traffic.own_read(start + 3 + 10 * j, line_port=own_number % PORTS)
+            own_number += 1
+        for r in range(26):
+            port = remote_number % PORTS
+            offset = start + (r * period) // 26
+            if r % 13 in (2, 6, 10):
+                traffic.remote(offset, port, line="local")
+            else:
+                traffic.remote(offset, port, line="pass", line_port=(port + 3) % PORTS)
+            remote_number += 1
+
+    unit.step("WAIT", arg=lead + 8 * period)
+    unit.step("WINDOW", data=1)
+    unit.step("WAIT", arg=24 * period)
+    unit.step("WINDOW", arg=1, data=0)
+    finish(unit)
+    check_counters(unit)
+    return unit
+
+
+def run_linkrate():
+    """All ports in link mode, forwarding and combined responses on every port."""
+    unit = Unit("linkrate", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 2)
+    bring_up(unit, mode=1)
+    unit.next_phase()
+
+    for k in range(120):
+        start = 40 + 16 * k
+        traffic.own_read(start, line_port=k % PORTS)
+        traffic.own_plain(start + 8)
+        for port in range(PORTS):
+            line = "pass" if (k + port) % 4 == 0 else None
+            traffic.remote(start + 2 * port // 2 + (port % 2), port, line=line, line_port=(port + 5) % PORTS)
+
+    unit.step("WAIT", arg=40 + 16 * 20)
+    unit.step("WINDOW", data=1)
+    unit.step("WAIT", arg=16 * 80)
+    unit.step("WINDOW", arg=2, data=0)
+    finish(unit)
+    check_counters(unit)
+    return unit
+
+
+def run_modeswitch():
+    """Each port goes fabric -> link -> fabric under traffic on the others."""
+    unit = Unit("modeswitch", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 3)
+    bring_up(unit)
+
+    for port in range(PORTS):
+        for mode in (1, 0):
+            # traffic everywhere, then quiet own commands
+            unit.next_phase()
+            for k in range(6):
+                traffic.own_read(10 + 12 * k, line_port=(port + k) % PORTS)
+                for other in range(PORTS):
+                    traffic.remote(10 + 12 * k + other, other, presp_gap=20, cresp_gap=30)
+            finish(unit)
+
+            # disable; commands on the other seven ports while the port is idle
+            unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1 - mode, flushed=1))
+            unit.ports[port].enabled = False
+            unit.ports[port].flushed = True
+            unit.apb_poll(port_status(port), IDLE, IDLE)
+            unit.next_phase()
+            for k in range(4):
+                traffic.own_plain(4 + 6 * k)
+            quiet = [p for p in range(PORTS) if p not in (port, (port - 1) % PORTS)]
+            for k in range(12):
+                other = quiet[k % len(quiet)]
+                traffic.remote(4 + 10 * k, other, hop=0 if (other + 1) % PORTS == port else HOPS,
+                               presp_gap=20 if (other + 1) % PORTS != port else None, cresp_gap=None)
+            unit.step("WAIT", arg=60)
+
+            # switch while the remote traffic goes on
+            unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode))
+            unit.port_down(port)
+            unit.apb_poll(port_status(port), mode * LINK_MODE, LINK_MODE | SWITCHING | IN_RESET)
+            unit.step("PARTNER_MODE", port=port, data=mode)
+            unit.port_down(port, False)
+            finish(unit)
+            unit.apb_write(port_ctrl(port), ctrl(mode=mode))
+
+            # the port in its new mode
+            unit.next_phase()
+            for k in range(4):
+                traffic.own_read(10 + 12 * k, line_port=port)
+                traffic.remote(12 + 12 * k, port, line="pass", line_port=(port + 2) % PORTS)
+                traffic.remote(14 + 12 * k, (port - 1) % PORTS)
+            finish(unit)
+
+    unit.step("MUX_FIGURE", data=1)
+    check_counters(unit)
+    return unit
+
+
+def steady_traffic(unit, traffic, cycles):
+    for k in range(cycles // 16):
+        traffic.own_read(8 + 16 * k, line_port=k % PORTS)
+        for port in range(PORTS):
+            if (port + k) % 2 == 0:
+                traffic.remote(8 + 16 * k + port, port, line="pass" if port % 3 == 0 else None,
+                               line_port=(port + 4) % PORTS)
+
+
+def run_resets():
+    """Each reset alone in mid-traffic, and an access in the first cycle after it."""
+    unit = Unit("resets", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 4)
+    bring_up(unit)
+
+    # link reset of each port alone
+    for port in range(PORTS):
+        unit.next_phase()
+        steady_traffic(unit, traffic, 400)
+        unit.step("WAIT", arg=150)
+        unit.step("TOLERATE", data=1)
+        unit.step("LINK_RESET", port=port, data=0)
+        unit.step("WAIT", arg=40)
+        unit.step("LINK_RESET", port=port, data=1)
+        unit.apb_poll(port_status(port), 0, IN_RESET)
+        unit.step("WAIT", arg=500)
+        unit.step("FORGET")
+        unit.step("TOLERATE", data=0)
+        unit.apb_write(port_ctrl(port), ctrl(clear=1))
+        unit.apb_poll(port_status(port), 0, ERROR | IN_RESET)
+        unit.port_down(port, False)
+        unit.ports[port].enabled = True
+
+        # first flits after the port is back
+        unit.next_phase()
+        traffic.remote(0, port, line="pass", line_port=(port + 1) % PORTS)
+        traffic.own_read(2, line_port=port)
+        finish(unit)
+
+    # fabric reset alone: registers return to reset values, mux keeps running
+    unit.next_phase()
+    steady_traffic(unit, traffic, 400)
+    unit.step("WAIT", arg=150)
+    unit.step("TOLERATE", data=1)
+    unit.step("FABRIC_RESET", data=0)
+    unit.fabric_reset()
+    unit.step("WAIT", arg=40)
+    unit.step("FORGET")
+    unit.step("TOLERATE", data=0)
+    unit.next_phase()
+    unit.own_command(0, 0x00, READ_SHARED, 0xABCDE0123, [NULL] * PORTS, lresp=RETRY, lresp_delay=4)
+    unit.step("FABRIC_RESET", data=1)
+    unit.apb_read(ADDR_ID, ID_VALUE)
+    finish(unit)
+    configure(unit)
+    traffic.own_tags = Tags(OWN_BASE + 1, OWN_LIMIT)
+    unit.next_phase()
+    steady_traffic(unit, traffic, 200)
+    finish(unit)
+
+    # APB reset alone: traffic carries on untouched
+    unit.next_phase()
+    steady_traffic(unit, traffic, 600)
+    unit.step("WAIT", arg=100)
+    unit.step("APB_RESET", data=0)
+    unit.step("WAIT", arg=60)
+    unit.step("APB_RESET", data=1)
+    unit.apb_read(ADDR_ID, ID_VALUE)
+    unit.apb_read(port_ctrl(3), ctrl(), 0x1F7)
+    finish(unit)
+
+    unit.step("MUX_FIGURE", data=0)
+    return unit
+
+
+def run_errors():
+    unit = Unit("errors", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 5)
+    bring_up(unit, timeout=300)
+    unit.step("TRAFFIC", port=0xFF, data=0)
+
+    # CRC error on port 3 while own command A waits for it
+    unit.next_phase()
+    a = traffic.own_read(4, silent=1 << 3)
+    unit.remote_item(60, 3, KIND_PRESP, 0x90, seq=1, code=SHARED, corrupt=True)
+    unit.step("WAIT", arg=120)
+    unit.port_down(3)
+    unit.apb_read(port_status(3), ERROR, ERROR)
+    unit.apb_read(ADDR_IRQ_STATUS, 1 << 3, 1 << 3)
+
+    # commands while port 3 is in error end as RETRY; port 3 is not sent them
+    unit.next_phase()
+    traffic.own_read(4)
+    traffic.own_plain(10)
+    traffic.remote(20, 5, line="pass", line_port=6)
+    finish(unit)
+
+    # clear; the late answer for A is stray, as is a response with no command
+    unit.apb_write(port_ctrl(3), ctrl(clear=1))
+    unit.port_down(3, False)
+    unit.apb_poll(port_status(3), 0, ERROR)
+    unit.next_phase()
+    unit.remote_item(4, 3, KIND_PRESP, a.tag, code=NULL, own_seq=True)
+    unit.remote_item(8, 4, KIND_PRESP, 0x3E, seq=2, code=NULL)
+    traffic.own_read(30, line_port=3)
+    finish(unit)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    check_counters(unit, stray=2, irq=0)
+
+    # wrong issue number on an awaited port: stray, the right one still counts
+    unit.next_phase()
+    b = traffic.own_plain(4, delay=40)
+    unit.remote_item(20, 6, KIND_PRESP, b.tag, code=RETRY, own_seq=True, seq_delta=1)
+    finish(unit)
+    check_counters(unit, stray=3, irq=1 << 9)
+    unit.apb_write(ADDR_STRAY_COUNT, 0)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+
+    # timeout: port 5 never answers
+    unit.next_phase()
+    traffic.own_read(4, silent=1 << 5, exact=False)
+    unit.step("WAIT", arg=400)
+    unit.port_down(5)
+    unit.apb_read(port_status(5), ERROR, ERROR)
+    unit.apb_read(ADDR_IRQ_STATUS, 1 << 5, 1 << 5)
+    unit.next_phase()
+    traffic.own_plain(4)
+    finish(unit)
+    unit.apb_write(port_ctrl(5), ctrl(clear=1))
+    unit.port_down(5, False)
+    unit.apb_poll(port_status(5), 0, ERROR)
+
+    # late local response (DR-4): X answered late, tag reused for Y
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    unit.next_phase()
+    traffic.remote(4, 2, tag=0xA0, lresp=MODIFIED, lresp_delay=220, late=True, presp_gap=30, cresp_gap=40)
+    traffic.remote(120, 2, tag=0xA0, lresp=SHARED, lresp_delay=4, presp_gap=30, cresp_gap=40)
+    traffic.remote(130, 6, tag=0xA1, lresp=SHARED, lresp_mode=LRESP_WRONG_GEN, late=True,
+                   presp_gap=30, cresp_gap=None)
+    finish(unit)
+    check_counters(unit, late=2, irq=1 << 10)
+    return unit
+
+
+def run_portdrop():
+    """A port drops out before answering: error, link reset, disable."""
+    unit = Unit("portdrop", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 6)
+    bring_up(unit)
+    unit.step("TRAFFIC", port=0xFF, data=0)
+
+    for port, how in ((1, "error"), (4, "reset"), (6, "disable")):
+        # the port never answers these two; it then drops out
+        unit.next_phase()
+        traffic.own_read(4, silent=1 << port)
+        traffic.own_plain(8, silent=1 << port)
+        unit.step("WAIT", arg=60)
+        if how == "error":
+            unit.next_phase()
+            unit.remote_item(0, port, KIND_PRESP, 0x91, seq=0, code=NULL, corrupt=True)
+        elif how == "reset":
+            unit.step("LINK_RESET", port=port, data=0)
+        else:
+            unit.apb_write(port_ctrl(port), ctrl(enable=0))
+        unit.port_down(port)
+        unit.step("WAIT", arg=40)
+
+        # issued while the port is down and not FLUSHED: RETRY
+        unit.next_phase()
+        traffic.own_read(4)
+        finish(unit)
+
+        # FLUSHED set: the missing port no longer forces RETRY
+        unit.apb_write(port_ctrl(port), ctrl(enable=int(how != "disable"), flushed=1))
+        unit.ports[port].flushed = True
+        unit.next_phase()
+        traffic.own_read(4)
+        finish(unit)
+
+        # back up
+        if how == "reset":
+            unit.step("LINK_RESET", port=port, data=1)
+        unit.apb_write(port_ctrl(port), ctrl(clear=1))
+        unit.port_down(port, False)
+        unit.ports[port].enabled = True
+        unit.ports[port].flushed = False
+        unit.apb_poll(port_status(port), 0, ERROR | IN_RESET)
+        unit.next_phase()
+        traffic.own_read(4, line_port=port)
+        finish(unit)
+    check_counters(unit, irq=1 << 1)
+    return unit
+
+
+def run_drain():
+    """A port disabled while a line leaves or arrives on it reports IDLE only once drained."""
+    unit = Unit("drain", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 7)
+    bring_up(unit)
+
+    # line for an own read still to arrive on port 2 when it is disabled
+    unit.next_phase()
+    traffic.own_read(4, line_port=2, line_delay=400)
+    unit.step("WAIT", arg=80)
+    unit.apb_write(port_ctrl(2), ctrl(enable=0, flushed=1))
+    unit.ports[2].enabled = False
+    unit.ports[2].flushed = True
+    unit.apb_read(port_status(2), 0, IDLE)
+    unit.step("IDLE_DRAINED", port=2, arg=100)
+    finish(unit)
+    unit.apb_write(port_ctrl(2), ctrl())
+    unit.ports[2].enabled = True
+    unit.ports[2].flushed = False
+
+    # line held in port 5's transmit path by a stopped lclk when it is disabled
+    switch_mode(unit, 5, 1)
+    unit.next_phase()
+    traffic.remote(4, 5, line="pass", line_port=6, presp_gap=8, cresp_gap=None)
+    unit.step("WAIT", arg=22)
+    unit.step("LCLK", port=5, data=0)
+    unit.apb_write(port_ctrl(5), ctrl(enable=0, mode=1, flushed=1))
+    unit.ports[5].enabled = False
+    unit.ports[5].flushed = True
+    unit.step("WAIT", arg=100)
+    unit.apb_read(port_status(5), 0, IDLE)
+    unit.step("LCLK", port=5, data=1)
+    unit.step("IDLE_DRAINED", port=5, arg=100)
+    finish(unit)
+    switch_mode(unit, 5, 0, flushed=1)
+    unit.ports[5].flushed = False
+    return unit
+
+
+def run_burst():
+    """Issue limiter, allocation queue, packed link slots and the forwarded cresp queue."""
+    unit = Unit("burst", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 8)
+    bring_up(unit, gap=4, burst=4)
+
+    # a burst of local commands: four at once, then one per ISSUE_GAP
+    unit.next_phase()
+    for k in range(12):
+        traffic.own_plain(4)
+    finish(unit)
+
+    # DR-8: own combined responses meet forwarded ones on port 4
+    unit.next_phase()
+    for k in range(8):
+        traffic.own_plain(40 + 2 * k, delay=6)
+        unit.remote_item(20 + 2 * k, 3, KIND_CMD, 0x80 + k, seq=1, code=READ_SHARED, hop=0, addr=k,
+                         lresp=NULL)
+        unit.remote_item(40 + 2 * k, 3, KIND_PRESP, 0x80 + k, seq=1, code=NULL)
+        unit.remote_item(60 + k, 3, KIND_CRESP, 0x80 + k, seq=1, code=SHARED, hop=2)
+    finish(unit)
+
+    # link-mode crossings bunch commands on the allocation queue (DR-9)
+    for port in range(PORTS):
+        switch_mode(unit, port, 1)
+    unit.next_phase()
+    for k in range(6):
+        for port in range(PORTS):
+            traffic.remote(20 * k, port, presp_gap=12, cresp_gap=14)
+        traffic.own_plain(20 * k + 3)
+    finish(unit)
+    for port in range(PORTS):
+        switch_mode(unit, port, 0)
+    check_counters(unit)
+    return unit
+
+
+def run_tagreuse():
+    """Late answers for an earlier use of a tag are dropped by issue number and generation."""
+    unit = Unit("tagreuse", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 9)
+    bring_up(unit)
+    unit.step("TRAFFIC", port=0xFF, data=0)
+
+    # same tag four times in a row; each use sees its own answers
+    unit.next_phase()
+    for k in range(5):
+        unit.own_command(4 + 80 * k, 0x05, READ_SHARED, 0x1000 + k,
+                         [traffic.random.choice([NULL, SHARED]) for _ in range(PORTS)], lresp=SHARED)
+    finish(unit)
+
+    # an answer with the previous use's issue number is stray
+    unit.next_phase()
+    unit.own_command(4, 0x05, READ_SHARED, 0x2000, [SHARED] * PORTS, lresp=NULL, delay=30)
+    unit.remote_item(14, 2, KIND_PRESP, 0x05, code=RETRY, own_seq=True, seq_delta=3)
+    finish(unit)
+
+    # own local response after the merge: RETRY, then dropped and counted
+    unit.next_phase()
+    unit.own_command(4, 0x06, READ_SHARED, 0x3000, [NULL] * PORTS, lresp=SHARED, lresp_delay=200,
+                     late_lresp=True)
+    unit.own_command(300, 0x06, READ_SHARED, 0x3001, [NULL] * PORTS, lresp=SHARED)
+    finish(unit)
+    check_counters(unit, stray=1, late=1, irq=(1 << 9) | (1 << 10))
+    return unit
+
+
+def run_clockstart():
+    """Power-up with lclk stopped; a PHY that stops lclk before the switch back."""
+    unit = Unit("clockstart", OWN_BASE, OWN_LIMIT)
+    traffic = Traffic(unit, 10)
+    for port in range(PORTS):
+        unit.step("LCLK", port=port, data=0)
+    release_resets(unit)
+    configure(unit)
+    unit.next_phase()
+    steady_traffic(unit, traffic, 200)
+    finish(unit)
+    for port in range(PORTS):
+        unit.step("LCLK", port=port, data=1)
+
+    # port 6 to link mode, then its lclk stops before the switch back
+    switch_mode(unit, 6, 1)
+    unit.next_phase()
+    traffic.own_read(4, line_port=6)
+    finish(unit)
+    unit.apb_write(port_ctrl(6), ctrl(enable=0, mode=1, flushed=1))
+    unit.ports[6].enabled = False
+    unit.apb_poll(port_status(6), IDLE, IDLE)
+    unit.step("LCLK", port=6, data=0)
+    unit.apb_write(port_ctrl(6), ctrl(enable=0, mode=0))
+    unit.port_down(6)
+    unit.apb_poll(port_status(6), 0, LINK_MODE | SWITCHING | IN_RESET)
+    unit.step("PARTNER_MODE", port=6, data=0)
+    unit.port_down(6, False)
+    unit.apb_write(port_ctrl(6), ctrl())
+    unit.ports[6].enabled = True
+    unit.next_phase()
+    steady_traffic(unit, traffic, 200)
+    finish(unit)
+    unit.step("LCLK", port=6, data=1)
+    unit.step("MUX_FIGURE", data=0)
+    return unit
+
+
+RUNS = dict(workload=run_workload, linkrate=run_linkrate, modeswitch=run_modeswitch,
+            resets=run_resets, errors=run_errors, portdrop=run_portdrop, drain=run_drain,
+            burst=run_burst, tagreuse=run_tagreuse, clockstart=run_clockstart, apb=run_apb)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    args = parser.parse_args()
+
+    self_test()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.runs:
+        unit = RUNS[name]()
+        expected = unit.write(args.out, GENERATOR)
+        print(f"{name}: {len(unit.script)} steps, {len(unit.own)} own, {len(unit.remote)} remote, "
+              f"{len(expected['forwards'])} forwarded, {len(expected['rdata']) + len(expected['txlines'])} lines")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,413 @@
+# ----------------------------------------------------------------------------
+# sfl_model.py                                Causeway-SFL reference model
+# ----------------------------------------------------------------------------
+"""Transaction-level model of sfl_top and the case files for its testbench."""
+
+import os
+from dataclasses import dataclass, field
+
+# ============================================================================
+# Flit layout and response codes
+# ============================================================================
+
+CMD_VALID, CMD_TAG, CMD_SEQ, CMD_OP, CMD_HOP, CMD_ADDR = 0, 1, 9, 11, 14, 17
+PRESP_VALID, PRESP_TAG, PRESP_SEQ, PRESP_RESP = 53, 54, 62, 64
+CRESP_VALID, CRESP_TAG, CRESP_SEQ, CRESP_RESP, CRESP_HOP = 67, 68, 76, 78, 81
+DATA_VALID, DATA_TAG, DATA_BEAT, DATA_WORD = 84, 85, 93, 96
+CRC_LSB = 224
+
+NULL, SHARED, MODIFIED, RETRY = 0, 1, 2, 3
+READ_SHARED, READ_EXCL, UPGRADE, CASTOUT = 0, 1, 2, 3
+
+LRESP_NORMAL, LRESP_WRONG_GEN, LRESP_NONE = 0, 1, 2
+
+PORTS = 8
+
+# APB register map
+ADDR_ID          = 0x000
+ADDR_OWN_TAGS    = 0x004
+ADDR_TIMEOUT     = 0x008
+ADDR_ISSUE       = 0x00C
+ADDR_IRQ_STATUS  = 0x010
+ADDR_IRQ_ENABLE  = 0x014
+ADDR_STRAY_COUNT = 0x018
+ADDR_LATE_COUNT  = 0x01C
+ID_VALUE         = 0x53464C01
+
+
+def port_ctrl(port):
+    return 0x020 + 4 * port
+
+
+def port_status(port):
+    return 0x040 + 4 * port
+
+
+def merge(*codes):
+    """Combine response codes: RETRY > MODIFIED > SHARED > NULL, reserved as RETRY."""
+    result = NULL
+    for code in codes:
+        code = RETRY if code > RETRY else code
+        result = max(result, code)
+    return result
+
+
+def crc32(body):
+    """CRC-32 of a 224-bit flit body, polynomial 0x04C11DB7, bit 223 first."""
+    crc = 0xFFFFFFFF
+    for bit in range(223, -1, -1):
+        feedback = ((crc >> 31) ^ (body >> bit)) & 1
+        crc = (crc << 1) & 0xFFFFFFFF
+        if feedback:
+            crc ^= 0x04C11DB7
+    return crc ^ 0xFFFFFFFF
+
+
+def mix32(value):
+    x = value & 0xFFFFFFFF
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & 0xFFFFFFFF
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & 0xFFFFFFFF
+    x ^= x >> 16
+    return x
+
+
+def beat_data(line_id, beat):
+    """128-bit contents of one beat, a hash of line number and beat index."""
+    word = 0
+    for k in range(4):
+        word |= mix32((line_id << 16) | (beat << 8) | k) << (32 * k)
+    return word
+
+
+def self_test():
+    """CRC against zlib's reflected CRC-32 (the same polynomial, bits mirrored)."""
+    import zlib
+
+    def mirror(value, bits):
+        return int(f"{value:0{bits}b}"[::-1], 2)
+
+    for seed in range(4):
+        body = mix32(seed) << 192 | mix32(seed + 9) << 64 | mix32(seed + 5)
+        data = body.to_bytes(28, "big")
+        reference = mirror(zlib.crc32(bytes(mirror(b, 8) for b in data)), 32)
+        if crc32(body) != reference:
+            raise AssertionError(f"crc32 differs from zlib for seed {seed}")
+    if merge(NULL, SHARED, MODIFIED) != MODIFIED or merge(SHARED, 5) != RETRY:
+        raise AssertionError("merge order")
+
+
+# ============================================================================
+# Scenario items
+# ============================================================================
+
+@dataclass
+class PortState:
+    enabled: bool = False
+    mode: int = 0
+    hops: int = 0
+    flushed: bool = False
+    down: bool = False
+
+
+@dataclass
+class OwnCommand:
+    phase: int
+    offset: int
+    tag: int
+    op: int
+    addr: int
+    presp: list
+    lresp: int = NULL
+    lresp_delay: int = 2
+    lresp_mode: int = LRESP_NORMAL
+    silent: int = 0
+    delay: int = 4
+    slow_port: int = 15
+    slow_extra: int = 0
+    line_port: int = 15
+    line_id: int = 0
+    line_delay: int = 2
+    dropped: bool = False
+    late_lresp: bool = False
+    exact: bool = True
+    ports: list = field(default_factory=list)
+
+
+@dataclass
+class RemoteItem:
+    phase: int
+    offset: int
+    port: int
+    kind: int
+    tag: int
+    seq: int = 0
+    code: int = 0
+    hop: int = 0
+    addr: int = 0
+    line_id: int = 0
+    lresp: int = NULL
+    lresp_delay: int = 2
+    lresp_mode: int = LRESP_NORMAL
+    corrupt: bool = False
+    own_seq: bool = False
+    seq_delta: int = 0
+    late: bool = False
+    lost: bool = False
+    index: int = 0
+    ports: list = field(default_factory=list)
+
+
+KIND_CMD, KIND_PRESP, KIND_CRESP, KIND_LINE = 0, 1, 2, 3
+
+# script ops, as the testbench decodes them
+OP = dict(END=0x00, WAIT=0x01, APB_WRITE=0x02, APB_READ=0x03, APB_POLL=0x04, PHASE=0x05,
+          FABRIC_RESET=0x06, LINK_RESET=0x07, APB_RESET=0x08, LCLK=0x09, PARTNER_MODE=0x0A,
+          TRAFFIC=0x0B, WINDOW=0x0D, DRAIN=0x0E, APB_SLVERR=0x0F, RING_STALL=0x10,
+          MUX_FIGURE=0x11, PHASE_ARM=0x12, TOLERATE=0x13, FORGET=0x14, IDLE_DRAINED=0x15,
+          IRQ=0x16)
+
+
+# ============================================================================
+# Unit model
+# ============================================================================
+
+class Unit:
+    """Outcome of a scenario at the unit's ports, transaction by transaction.
+
+    The scenario is built phase by phase. Port states recorded with a phase
+    decide who is sent an own command and whether its combined response is
+    forced to RETRY. Cycle timing is left to the scenario, which spaces its
+    items so that the outcome does not depend on it.
+    """
+
+    def __init__(self, name, own_base, own_limit):
+        self.name = name
+        self.own_base = own_base
+        self.own_limit = own_limit
+        self.ports = [PortState() for _ in range(PORTS)]
+        self.phase = 0
+        self.phase_ports = {0: self.snapshot()}
+        self.script = []
+        self.own = []
+        self.remote = []
+        self.line_count = 0
+
+    # ------------------------------------------------------------------
+    # scenario building
+    # ------------------------------------------------------------------
+
+    def snapshot(self):
+        return [PortState(**vars(p)) for p in self.ports]
+
+    def is_own(self, tag):
+        return self.own_base <= tag <= self.own_limit
+
+    def step(self, op, port=0, arg=0, data=0, mask=0xFFFFFFFF):
+        self.script.append((OP[op], port, arg, data, mask))
+
+    def new_line(self):
+        self.line_count += 1
+        return self.line_count
+
+    def next_phase(self):
+        self.phase += 1
+        self.phase_ports[self.phase] = self.snapshot()
+        self.step("PHASE", arg=self.phase)
+        return self.phase
+
+    def apb_write(self, addr, data):
+        self.step("APB_WRITE", arg=addr, data=data)
+        if ADDR_OWN_TAGS == addr:
+            self.own_base, self.own_limit = data & 0xFF, (data >> 8) & 0xFF
+        if 0x020 <= addr < 0x040:
+            port = (addr - 0x020) // 4
+            state = self.ports[port]
+            state.enabled = bool(data & 1)
+            state.mode = (data >> 1) & 1
+            state.flushed = bool(data & 4)
+            state.hops = (data >> 4) & 7
+            if data & 0x100:
+                state.down = False
+
+    def apb_read(self, addr, data, mask=0xFFFFFFFF):
+        self.step("APB_READ", arg=addr, data=data, mask=mask)
+
+    def apb_poll(self, addr, data, mask):
+        self.step("APB_POLL", arg=addr, data=data, mask=mask)
+
+    def fabric_reset(self):
+        """Registers return to their reset values: every port disabled."""
+        self.ports = [PortState() for _ in range(PORTS)]
+        self.own_base, self.own_limit = 0, 0
+
+    def port_down(self, port, down=True):
+        """Error or reset of a port: it leaves every awaited set, FLUSHED clears."""
+        self.ports[port].down = down
+        if down:
+            self.ports[port].flushed = False
+
+    def own_command(self, offset, tag, op, addr, presp, **options):
+        command = OwnCommand(self.phase, offset, tag, op, addr, list(presp), **options)
+        self.own.append(command)
+        return command
+
+    def remote_item(self, offset, port, kind, tag, **options):
+        item = RemoteItem(self.phase, offset, port, kind, tag, **options)
+        self.remote.append(item)
+        return item
+
+    # ------------------------------------------------------------------
+    # expected outcome
+    # ------------------------------------------------------------------
+
+    def expect(self):
+        own_rows = []
+        for command in self.own:
+            ports = self.phase_ports[command.phase]
+            sent = 0
+            forced = False
+            codes = []
+            for p, state in enumerate(ports):
+                up = state.enabled and not state.down
+                if up:
+                    sent |= 1 << p
+                    codes.append(RETRY if command.silent >> p & 1 else command.presp[p])
+                elif not state.flushed:
+                    forced = True
+            if command.lresp_mode == LRESP_NORMAL and not command.late_lresp:
+                codes.append(command.lresp)
+            else:
+                codes.append(RETRY)
+            if forced:
+                codes.append(RETRY)
+            resp = merge(*codes)
+            fabric = all(s.mode == 0 for s in ports)
+            exact = (command.exact and fabric and command.silent == 0 and not forced
+                     and command.lresp_mode == LRESP_NORMAL and not command.late_lresp)
+            if command.dropped:
+                sent = 0
+            own_rows.append(dict(tag=command.tag, resp=resp, exact=exact, sent=sent,
+                                 dropped=command.dropped))
+
+        forwards, snoops, cresps, rdata, txlines = [], [], [], [], []
+        arrival = {}
+        local = {}
+        ordered = sorted(self.remote, key=lambda item: (item.phase, item.offset))
+        for number, item in enumerate(ordered, start=1):
+            item.index = number
+        self.remote = ordered
+
+        for command in self.own:
+            if command.line_port < PORTS and not command.dropped:
+                rdata.append(dict(tag=command.tag, line=command.line_id, phase=command.phase))
+
+        for item in ordered:
+            ports = self.phase_ports[item.phase]
+            source = ports[item.port]
+            after = (item.port + 1) % PORTS
+            target = ports[after]
+            heard = source.enabled and not source.down and not item.corrupt and not item.lost
+            passes = target.enabled and not target.down
+            exact = source.mode == 0 and target.mode == 0
+            if not heard:
+                continue
+            if item.kind == KIND_CMD:
+                if self.is_own(item.tag):
+                    continue
+                arrival[item.tag] = item.port
+                snoops.append(dict(tag=item.tag, op=item.code, addr=item.addr, phase=item.phase))
+                local[item.tag] = item
+                if item.hop > 0 and passes:
+                    forwards.append(dict(port=after, kind=0, tag=item.tag, seq=item.seq, code=item.code,
+                                         hop=item.hop - 1, addr=item.addr, source=item.index, exact=exact))
+                if item.line_id:
+                    txlines.append(dict(port=item.port, tag=item.tag, line=item.line_id, phase=item.phase))
+            elif item.kind == KIND_PRESP:
+                if self.is_own(item.tag):
+                    continue
+                command = local.get(item.tag)
+                lresp = RETRY
+                if command is not None and command.lresp_mode == LRESP_NORMAL and not command.late:
+                    lresp = command.lresp
+                if passes:
+                    forwards.append(dict(port=after, kind=1, tag=item.tag, seq=item.seq,
+                                         code=merge(item.code, lresp), hop=0, addr=0,
+                                         source=item.index, exact=exact))
+            elif item.kind == KIND_CRESP:
+                if self.is_own(item.tag):
+                    continue
+                cresps.append(dict(tag=item.tag, resp=item.code, phase=item.phase))
+                if item.hop > 0 and passes:
+                    forwards.append(dict(port=after, kind=2, tag=item.tag, seq=item.seq, code=item.code,
+                                         hop=item.hop - 1, addr=0, source=item.index, exact=False))
+            else:
+                if self.is_own(item.tag):
+                    rdata.append(dict(tag=item.tag, line=item.line_id, phase=item.phase))
+                else:
+                    txlines.append(dict(port=arrival[item.tag], tag=item.tag, line=item.line_id, phase=item.phase))
+
+        return dict(own=own_rows, forwards=forwards, snoops=snoops, cresps=cresps,
+                    rdata=rdata, txlines=txlines)
+
+    # ------------------------------------------------------------------
+    # case files
+    # ------------------------------------------------------------------
+
+    def write(self, folder, generator):
+        self.step("END")
+        expected = self.expect()
+        banner = f"// Generated by {generator} from the reference model; do not edit"
+
+        def emit(suffix, width, rows):
+            digits = (width + 3) // 4
+            path = os.path.join(folder, f"{self.name}.{suffix}.hex")
+            with open(path, "w") as handle:
+                handle.write(banner + "\n")
+                handle.write(f"{len(rows):0{digits}x}\n")
+                for row in rows:
+                    handle.write(f"{row:0{digits}x}\n")
+
+        script = [(op << 88) | (port << 80) | (arg << 64) | (data << 32) | mask
+                  for op, port, arg, data, mask in self.script]
+        emit("script", 96, script)
+
+        own = []
+        for c in self.own:
+            presp = 0
+            for p in range(PORTS):
+                presp |= c.presp[p] << (3 * p)
+            own.append(c.phase | c.offset << 8 | c.tag << 24 | c.op << 32 | c.addr << 35
+                       | c.lresp << 71 | c.lresp_delay << 74 | c.lresp_mode << 86 | presp << 88
+                       | c.silent << 112 | c.delay << 120 | c.slow_port << 128 | c.slow_extra << 132
+                       | c.line_port << 140 | c.line_id << 144 | c.line_delay << 160)
+        emit("own", 176, own)
+
+        rows = []
+        for row in expected["own"]:
+            rows.append(row["tag"] | row["resp"] << 8 | int(row["exact"]) << 11 | row["sent"] << 12
+                        | int(row["dropped"]) << 28)
+        emit("exp_own", 32, rows)
+
+        rows = []
+        for i in self.remote:
+            rows.append(i.phase | i.offset << 8 | i.port << 24 | i.kind << 27 | i.tag << 30 | i.seq << 38
+                        | i.code << 40 | i.hop << 43 | i.addr << 46 | i.line_id << 82 | i.lresp << 98
+                        | i.lresp_delay << 101 | i.lresp_mode << 113 | int(i.corrupt) << 115
+                        | int(i.own_seq) << 116 | i.seq_delta << 117)
+        emit("remote", 128, rows)
+
+        rows = []
+        for f in expected["forwards"]:
+            rows.append(f["port"] | f["kind"] << 3 | f["tag"] << 5 | f["seq"] << 13 | f["code"] << 15
+                        | f["hop"] << 18 | f["addr"] << 21 | f["source"] << 57 | int(f["exact"]) << 73)
+        emit("exp_fwd", 96, rows)
+
+        emit("exp_snp", 56, [s["tag"] | s["op"] << 8 | s["addr"] << 11 | s["phase"] << 47
+                             for s in expected["snoops"]])
+        emit("exp_cresp", 24, [c["tag"] | c["resp"] << 8 | c["phase"] << 16 for c in expected["cresps"]])
+        emit("exp_rdata", 32, [r["tag"] | r["line"] << 8 | r["phase"] << 24 for r in expected["rdata"]])
+        emit("exp_txline", 40, [t["port"] | t["tag"] << 3 | t["line"] << 11 | t["phase"] << 27
+                                for t in expected["txlines"]])
+        return expected

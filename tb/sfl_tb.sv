@@ -1,0 +1,796 @@
+// ----------------------------------------------------------------------------
+// sfl_tb.sv                                   Self-checking sfl_top testbench
+// ----------------------------------------------------------------------------
+module sfl_tb;
+
+  import sfl_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  localparam real LCLK_PERIOD_NS = 1.28;
+  localparam real APB_PERIOD_NS  = 10.0;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  real         fclk_period_ns;
+  real         lclk_period_ns [8];
+  logic        fclk;
+  logic [7:0]  lclk;
+  logic [7:0]  lclk_run;
+  logic        apb_clk;
+  logic        scan_clk;
+  logic        fabric_rst_n;
+  logic [7:0]  link_rst_n;
+  logic        apb_rst_n;
+
+  initial begin
+    fclk_period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", fclk_period_ns));
+    fclk = 1'b0;
+    forever #(fclk_period_ns / 2.0) fclk = ~fclk;
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #3.3;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // Each link clock is a little off 1.28 ns and starts at its own phase, so
+  // that the eight ports drift against fclk and against each other.
+  for (genvar i = 0; i < 8; i++) begin : g_lclk
+    initial begin
+      lclk[i] = 1'b0;
+      lclk_period_ns[i] = LCLK_PERIOD_NS * (1.0 + 0.0007 * (i - 3.5));
+      #(0.137 * (i + 1));
+      forever begin
+        #(lclk_period_ns[i] / 2.0);
+        if (lclk_run[i] || lclk[i])
+          lclk[i] = ~lclk[i];
+      end
+    end
+  end
+
+  always @(posedge fclk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Unit under test
+  // ==========================================================================
+
+  logic         phy_rx_valid [8];
+  logic [255:0] phy_rx_data  [8];
+  logic         phy_tx_valid [8];
+  logic [255:0] phy_tx_data  [8];
+
+  logic         ring_cmd_valid;
+  logic         ring_cmd_ready;
+  logic [7:0]   ring_cmd_tag;
+  logic [2:0]   ring_cmd_op;
+  logic [35:0]  ring_cmd_addr;
+  logic         ring_snp_valid;
+  logic         ring_snp_ready;
+  logic [7:0]   ring_snp_tag;
+  logic         ring_snp_gen;
+  logic [2:0]   ring_snp_op;
+  logic [35:0]  ring_snp_addr;
+  logic         ring_lresp_valid;
+  logic         ring_lresp_ready;
+  logic [7:0]   ring_lresp_tag;
+  logic         ring_lresp_gen;
+  logic [2:0]   ring_lresp_resp;
+  logic         ring_cresp_valid;
+  logic         ring_cresp_ready;
+  logic [7:0]   ring_cresp_tag;
+  logic [2:0]   ring_cresp_resp;
+  logic         ring_rdata_valid;
+  logic         ring_rdata_ready;
+  logic [7:0]   ring_rdata_tag;
+  logic [2:0]   ring_rdata_beat;
+  logic [127:0] ring_rdata_data;
+  logic         ring_wdata_valid;
+  logic         ring_wdata_ready;
+  logic [7:0]   ring_wdata_tag;
+  logic [2:0]   ring_wdata_beat;
+  logic [127:0] ring_wdata_data;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  logic [511:0] mc_in_data;
+  logic [31:0]  mc_in_side;
+  logic [511:0] mc_out_data;
+  logic [31:0]  mc_out_side;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+  logic         scan_en;
+  logic         scan_mode;
+
+  sfl_top dut (
+    .fclk             (fclk),
+    .lclk0            (lclk[0]),
+    .lclk1            (lclk[1]),
+    .lclk2            (lclk[2]),
+    .lclk3            (lclk[3]),
+    .lclk4            (lclk[4]),
+    .lclk5            (lclk[5]),
+    .lclk6            (lclk[6]),
+    .lclk7            (lclk[7]),
+    .apb_clk          (apb_clk),
+    .scan_clk         (scan_clk),
+    .fabric_rst_n     (fabric_rst_n),
+    .link_rst_n0      (link_rst_n[0]),
+    .link_rst_n1      (link_rst_n[1]),
+    .link_rst_n2      (link_rst_n[2]),
+    .link_rst_n3      (link_rst_n[3]),
+    .link_rst_n4      (link_rst_n[4]),
+    .link_rst_n5      (link_rst_n[5]),
+    .link_rst_n6      (link_rst_n[6]),
+    .link_rst_n7      (link_rst_n[7]),
+    .apb_rst_n        (apb_rst_n),
+    .phy0_rx_valid    (phy_rx_valid[0]),
+    .phy0_rx_data     (phy_rx_data[0]),
+    .phy0_tx_valid    (phy_tx_valid[0]),
+    .phy0_tx_data     (phy_tx_data[0]),
+    .phy1_rx_valid    (phy_rx_valid[1]),
+    .phy1_rx_data     (phy_rx_data[1]),
+    .phy1_tx_valid    (phy_tx_valid[1]),
+    .phy1_tx_data     (phy_tx_data[1]),
+    .phy2_rx_valid    (phy_rx_valid[2]),
+    .phy2_rx_data     (phy_rx_data[2]),
+    .phy2_tx_valid    (phy_tx_valid[2]),
+    .phy2_tx_data     (phy_tx_data[2]),
+    .phy3_rx_valid    (phy_rx_valid[3]),
+    .phy3_rx_data     (phy_rx_data[3]),
+    .phy3_tx_valid    (phy_tx_valid[3]),
+    .phy3_tx_data     (phy_tx_data[3]),
+    .phy4_rx_valid    (phy_rx_valid[4]),
+    .phy4_rx_data     (phy_rx_data[4]),
+    .phy4_tx_valid    (phy_tx_valid[4]),
+    .phy4_tx_data     (phy_tx_data[4]),
+    .phy5_rx_valid    (phy_rx_valid[5]),
+    .phy5_rx_data     (phy_rx_data[5]),
+    .phy5_tx_valid    (phy_tx_valid[5]),
+    .phy5_tx_data     (phy_tx_data[5]),
+    .phy6_rx_valid    (phy_rx_valid[6]),
+    .phy6_rx_data     (phy_rx_data[6]),
+    .phy6_tx_valid    (phy_tx_valid[6]),
+    .phy6_tx_data     (phy_tx_data[6]),
+    .phy7_rx_valid    (phy_rx_valid[7]),
+    .phy7_rx_data     (phy_rx_data[7]),
+    .phy7_tx_valid    (phy_tx_valid[7]),
+    .phy7_tx_data     (phy_tx_data[7]),
+    .ring_cmd_valid   (ring_cmd_valid),
+    .ring_cmd_ready   (ring_cmd_ready),
+    .ring_cmd_tag     (ring_cmd_tag),
+    .ring_cmd_op      (ring_cmd_op),
+    .ring_cmd_addr    (ring_cmd_addr),
+    .ring_snp_valid   (ring_snp_valid),
+    .ring_snp_ready   (ring_snp_ready),
+    .ring_snp_tag     (ring_snp_tag),
+    .ring_snp_gen     (ring_snp_gen),
+    .ring_snp_op      (ring_snp_op),
+    .ring_snp_addr    (ring_snp_addr),
+    .ring_lresp_valid (ring_lresp_valid),
+    .ring_lresp_ready (ring_lresp_ready),
+    .ring_lresp_tag   (ring_lresp_tag),
+    .ring_lresp_gen   (ring_lresp_gen),
+    .ring_lresp_resp  (ring_lresp_resp),
+    .ring_cresp_valid (ring_cresp_valid),
+    .ring_cresp_ready (ring_cresp_ready),
+    .ring_cresp_tag   (ring_cresp_tag),
+    .ring_cresp_resp  (ring_cresp_resp),
+    .ring_rdata_valid (ring_rdata_valid),
+    .ring_rdata_ready (ring_rdata_ready),
+    .ring_rdata_tag   (ring_rdata_tag),
+    .ring_rdata_beat  (ring_rdata_beat),
+    .ring_rdata_data  (ring_rdata_data),
+    .ring_wdata_valid (ring_wdata_valid),
+    .ring_wdata_ready (ring_wdata_ready),
+    .ring_wdata_tag   (ring_wdata_tag),
+    .ring_wdata_beat  (ring_wdata_beat),
+    .ring_wdata_data  (ring_wdata_data),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_pstrb        (apb_pstrb),
+    .apb_pprot        (apb_pprot),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .apb_irq          (apb_irq),
+    .mc_in_data       (mc_in_data),
+    .mc_in_side       (mc_in_side),
+    .mc_out_data      (mc_out_data),
+    .mc_out_side      (mc_out_side),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode)
+  );
+
+  // ==========================================================================
+  // Link partners and ring-stop
+  // ==========================================================================
+
+  for (genvar i = 0; i < 8; i++) begin : g_link
+    sfl_tb_partner #(.PORT(i)) u_partner (
+      .fclk     (fclk),
+      .lclk     (lclk[i]),
+      .rx_valid (phy_rx_valid[i]),
+      .rx_data  (phy_rx_data[i]),
+      .tx_valid (phy_tx_valid[i]),
+      .tx_data  (phy_tx_data[i])
+    );
+  end
+
+  sfl_tb_ring u_ring (
+    .fclk        (fclk),
+    .cmd_valid   (ring_cmd_valid),
+    .cmd_ready   (ring_cmd_ready),
+    .cmd_tag     (ring_cmd_tag),
+    .cmd_op      (ring_cmd_op),
+    .cmd_addr    (ring_cmd_addr),
+    .snp_valid   (ring_snp_valid),
+    .snp_ready   (ring_snp_ready),
+    .snp_tag     (ring_snp_tag),
+    .snp_gen     (ring_snp_gen),
+    .snp_op      (ring_snp_op),
+    .snp_addr    (ring_snp_addr),
+    .lresp_valid (ring_lresp_valid),
+    .lresp_ready (ring_lresp_ready),
+    .lresp_tag   (ring_lresp_tag),
+    .lresp_gen   (ring_lresp_gen),
+    .lresp_resp  (ring_lresp_resp),
+    .cresp_valid (ring_cresp_valid),
+    .cresp_ready (ring_cresp_ready),
+    .cresp_tag   (ring_cresp_tag),
+    .cresp_resp  (ring_cresp_resp),
+    .rdata_valid (ring_rdata_valid),
+    .rdata_ready (ring_rdata_ready),
+    .rdata_tag   (ring_rdata_tag),
+    .rdata_beat  (ring_rdata_beat),
+    .rdata_data  (ring_rdata_data),
+    .wdata_valid (ring_wdata_valid),
+    .wdata_ready (ring_wdata_ready),
+    .wdata_tag   (ring_wdata_tag),
+    .wdata_beat  (ring_wdata_beat),
+    .wdata_data  (ring_wdata_data)
+  );
+
+  // ==========================================================================
+  // Pass-through bus
+  // ==========================================================================
+
+  logic [543:0] mc_history [2];
+  logic [543:0] mc_next;
+  int           mc_filled;
+
+  initial begin
+    mc_in_data = '0;
+    mc_in_side = '0;
+    mc_filled  = 0;
+    scan_in    = '0;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+  end
+
+  // Two fclk stages exactly, whatever else the unit is doing
+  always @(negedge fclk) begin
+    if (mc_filled >= 2 && {mc_out_side, mc_out_data} !== mc_history[1])
+      fail("pass-through bus is not two stages behind its input");
+    for (int k = 0; k < 17; k++)
+      mc_next[32*k +: 32] = mix32(32'(cycle * 17 + k));
+    mc_history[1] = mc_history[0];
+    mc_history[0] = mc_next;
+    {mc_in_side, mc_in_data} = mc_next;
+    mc_filled++;
+  end
+
+  // ==========================================================================
+  // Nothing is accepted or sent from reset
+  // ==========================================================================
+
+  int fabric_low_cycles;
+  int apb_low_cycles;
+  int link_low_cycles [8];
+
+  always @(negedge fclk) begin
+    fabric_low_cycles = fabric_rst_n ? 0 : fabric_low_cycles + 1;
+    for (int i = 0; i < 8; i++)
+      link_low_cycles[i] = link_rst_n[i] ? 0 : link_low_cycles[i] + 1;
+    #0.001;
+    if (fabric_low_cycles > 3) begin
+      if (ring_cmd_ready || ring_lresp_ready || ring_wdata_ready)
+        fail("a ring-stop ready is high in fabric reset");
+      if (ring_snp_valid || ring_cresp_valid || ring_rdata_valid)
+        fail("a ring-stop valid is high in fabric reset");
+    end
+    for (int i = 0; i < 8; i++)
+      if ((fabric_low_cycles > 6 || link_low_cycles[i] > 6) && phy_tx_valid[i])
+        fail($sformatf("port %0d sends a valid flit in reset", i));
+  end
+
+  always @(negedge apb_clk) begin
+    apb_low_cycles = (apb_rst_n && fabric_rst_n) ? 0 : apb_low_cycles + 1;
+    if (apb_low_cycles > 3 && apb_pready)
+      fail("apb_pready is high in reset");
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    int waited;
+    @(negedge apb_clk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    apb_pstrb   = 4'hF;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waited      = 0;
+    forever begin
+      #0.001;
+      if (apb_pready)
+        break;
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("apb: no pready for address %03x", addr));
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (write)
+      shadow_write(addr, wdata);
+  endtask
+
+  // The checkers need the own tag range, hop counts and modes as written.
+  function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == 12'h004) begin
+      own_base  = data[7:0];
+      own_limit = data[15:8];
+    end
+    if (addr >= 12'h020 && addr < 12'h040) begin
+      port_enable[addr[4:2]] = data[0];
+      port_mode[addr[4:2]]   = data[1];
+      port_hops[addr[4:2]]   = data[6:4];
+    end
+  endfunction
+
+  function automatic void shadow_reset();
+    own_base    = 8'h00;
+    own_limit   = 8'h00;
+    port_enable = 8'h00;
+    port_mode   = 8'h00;
+    for (int i = 0; i < 8; i++)
+      port_hops[i] = 3'd0;
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  string test_name;
+
+  task automatic load_cases();
+    string prefix;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test=NAME");
+      $finish;
+    end
+    prefix = {"tests/cases/", test_name};
+    $readmemh({prefix, ".script.hex"}, script_mem);
+    $readmemh({prefix, ".own.hex"}, own_mem);
+    $readmemh({prefix, ".exp_own.hex"}, exp_own_mem);
+    $readmemh({prefix, ".remote.hex"}, remote_mem);
+    $readmemh({prefix, ".exp_fwd.hex"}, exp_fwd_mem);
+    $readmemh({prefix, ".exp_snp.hex"}, exp_snp_mem);
+    $readmemh({prefix, ".exp_cresp.hex"}, exp_cresp_mem);
+    $readmemh({prefix, ".exp_rdata.hex"}, exp_rdata_mem);
+    $readmemh({prefix, ".exp_txline.hex"}, exp_txline_mem);
+    own_count    = int'(own_mem[0]);
+    remote_count = int'(remote_mem[0]);
+    if (script_mem[0] === 'x || own_mem[0] === 'x || remote_mem[0] === 'x || exp_fwd_mem[0] === 'x)
+      fail($sformatf("case files of %s are missing or empty", test_name));
+  endtask
+
+  // ==========================================================================
+  // Run state and figures
+  // ==========================================================================
+
+  task automatic clear_state();
+    loaded   = 1'b0;
+    cycle    = 0;
+    phase    = 0;
+    errors   = 0;
+    tolerate = 1'b0;
+    window   = 1'b0;
+    own_issued    = 0;
+    own_ring_next = 1;
+    for (int t = 0; t < 256; t++) begin
+      own_index[t]    = -1;
+      remote_index[t] = 0;
+      tag_used[t]     = 1'b0;
+      tag_last_seq[t] = 2'd0;
+    end
+    for (int n = 0; n < MAX_OWN; n++) begin
+      own_sent_mask[n]   = 8'h00;
+      own_cresp_mask[n]  = 8'h00;
+      own_seq_known[n]   = 1'b0;
+      own_last_answer[n] = -1;
+    end
+    snoop_wait_max  = 0;
+    phase_monitors  = 0;
+    min_phase_ps    = 1.0e9;
+    phase_armed     = 1'b0;
+    min_phase_where = "";
+    shadow_reset();
+  endtask
+
+  always @(negedge fclk)
+    if (window)
+      window_cycles++;
+
+  task automatic window_open();
+    window_cycles   = 0;
+    window_cmds     = 0;
+    window_lb_beats = 0;
+    for (int i = 0; i < 8; i++) begin
+      window_rx_flits[i] = 0;
+      window_tx_flits[i] = 0;
+      window_lclk[i]     = 0;
+    end
+    window = 1'b1;
+  endtask
+
+  task automatic window_close(logic [15:0] figures);
+    real least;
+    real rate;
+    window = 1'b0;
+    if (window_cycles == 0) begin
+      fail("empty figure window");
+      return;
+    end
+    if (figures[0]) begin
+      least = 1.0e9;
+      for (int i = 0; i < 8; i++) begin
+        rate = real'(window_rx_flits[i]) / real'(window_cycles);
+        least = rate < least ? rate : least;
+        rate = real'(window_tx_flits[i]) / real'(window_cycles);
+        least = rate < least ? rate : least;
+      end
+      $display("FIGURE port_flits_per_cycle %0.4f", least);
+      $display("FIGURE cmds_per_cycle %0.4f", real'(window_cmds) / real'(window_cycles));
+      $display("FIGURE lb_beats_per_cycle %0.4f", real'(window_lb_beats) / real'(window_cycles));
+      $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
+    end
+    if (figures[1]) begin
+      least = 1.0e9;
+      for (int i = 0; i < 8; i++) begin
+        if (window_lclk[i] == 0) begin
+          fail($sformatf("port %0d saw no link clock in the window", i));
+          continue;
+        end
+        rate = real'(window_rx_flits[i]) / real'(window_lclk[i]);
+        least = rate < least ? rate : least;
+        rate = real'(window_tx_flits[i]) / real'(window_lclk[i]);
+        least = rate < least ? rate : least;
+        $display("port %0d: %0d flits in, %0d out, %0d lclk cycles", i, window_rx_flits[i], window_tx_flits[i],
+                 window_lclk[i]);
+      end
+      $display("FIGURE link_flits_per_cycle %0.4f", least);
+    end
+  endtask
+
+  // The monitor sits inside the unit, which the sign-off bench may not reach,
+  // so it is bound only in the phase build and its absence is reported.
+  task automatic mux_figure(bit print);
+    if (phase_monitors == 0) begin
+      $display("clock-mux phase not measured: no phase monitor is bound in this build");
+      return;
+    end
+    if (min_phase_ps > 1.0e8) begin
+      fail("no clock-mux phase was measured");
+      return;
+    end
+    if (print)
+      $display("FIGURE min_mux_phase_ps %0.1f", min_phase_ps);
+    else
+      $display("narrowest clock-mux phase %0.1f ps", min_phase_ps);
+    $display("narrowest phase at %s", min_phase_where);
+    if (min_phase_ps < 450.0)
+      fail($sformatf("clock-mux phase of %0.1f ps is under 450 ps", min_phase_ps));
+  endtask
+
+  // ==========================================================================
+  // Drain and idle
+  // ==========================================================================
+
+  function automatic int pending_all();
+    int total;
+    total = u_ring.pending();
+    total += g_link[0].u_partner.pending() + g_link[1].u_partner.pending();
+    total += g_link[2].u_partner.pending() + g_link[3].u_partner.pending();
+    total += g_link[4].u_partner.pending() + g_link[5].u_partner.pending();
+    total += g_link[6].u_partner.pending() + g_link[7].u_partner.pending();
+    return total;
+  endfunction
+
+  task automatic report_pending();
+    $display("phase %0d, own commands issued %0d of %0d, next combined response %0d, flits to port 0 %0d, from port 0 %0d",
+             phase, own_issued, own_count, own_ring_next, g_link[0].u_partner.flits_sent, g_link[0].u_partner.flits_seen);
+    $display("pending: ring %0d, ports %0d %0d %0d %0d %0d %0d %0d %0d", u_ring.pending(),
+             g_link[0].u_partner.pending(), g_link[1].u_partner.pending(), g_link[2].u_partner.pending(),
+             g_link[3].u_partner.pending(), g_link[4].u_partner.pending(), g_link[5].u_partner.pending(),
+             g_link[6].u_partner.pending(), g_link[7].u_partner.pending());
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (pending_all() > 0 && waited < limit) begin
+      @(negedge fclk);
+      waited++;
+    end
+    if (pending_all() > 0) begin
+      fail($sformatf("traffic not drained after %0d cycles", limit));
+      report_pending();
+    end
+  endtask
+
+  function automatic int line_work(int port);
+    case (port)
+      0: return g_link[0].u_partner.line_work();
+      1: return g_link[1].u_partner.line_work();
+      2: return g_link[2].u_partner.line_work();
+      3: return g_link[3].u_partner.line_work();
+      4: return g_link[4].u_partner.line_work();
+      5: return g_link[5].u_partner.line_work();
+      6: return g_link[6].u_partner.line_work();
+      default: return g_link[7].u_partner.line_work();
+    endcase
+  endfunction
+
+  // A port may report IDLE only once every line on it has fully moved.
+  task automatic idle_drained(int port, int limit);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          start;
+    start = cycle;
+    forever begin
+      apb_access(1'b0, 12'h040 + 12'(4 * port), 32'd0, rdata, slverr);
+      if (rdata[0]) begin
+        if (line_work(port) > 0)
+          fail($sformatf("port %0d reports IDLE with %0d line beats still to move", port, line_work(port)));
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("port %0d never reports IDLE", port));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Partner controls
+  // ==========================================================================
+
+  task automatic set_partners(logic [7:0] port, int what, bit value);
+    for (int i = 0; i < 8; i++) begin
+      if (port != 8'hFF && int'(port) != i)
+        continue;
+      case (i)
+        0: if (what == 0) g_link[0].u_partner.link_mode = value; else g_link[0].u_partner.traffic = value;
+        1: if (what == 0) g_link[1].u_partner.link_mode = value; else g_link[1].u_partner.traffic = value;
+        2: if (what == 0) g_link[2].u_partner.link_mode = value; else g_link[2].u_partner.traffic = value;
+        3: if (what == 0) g_link[3].u_partner.link_mode = value; else g_link[3].u_partner.traffic = value;
+        4: if (what == 0) g_link[4].u_partner.link_mode = value; else g_link[4].u_partner.traffic = value;
+        5: if (what == 0) g_link[5].u_partner.link_mode = value; else g_link[5].u_partner.traffic = value;
+        6: if (what == 0) g_link[6].u_partner.link_mode = value; else g_link[6].u_partner.traffic = value;
+        default: if (what == 0) g_link[7].u_partner.link_mode = value; else g_link[7].u_partner.traffic = value;
+      endcase
+    end
+  endtask
+
+  task automatic forget_all();
+    u_ring.forget();
+    g_link[0].u_partner.forget();
+    g_link[1].u_partner.forget();
+    g_link[2].u_partner.forget();
+    g_link[3].u_partner.forget();
+    g_link[4].u_partner.forget();
+    g_link[5].u_partner.forget();
+    g_link[6].u_partner.forget();
+    g_link[7].u_partner.forget();
+  endtask
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+
+  task automatic run_script();
+    logic [95:0] step;
+    logic [7:0]  op;
+    logic [7:0]  port;
+    logic [15:0] arg;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] rdata;
+    logic        slverr;
+    int          start;
+
+    for (int pc = 1; pc < MAX_SCRIPT; pc++) begin
+      step = script_mem[pc];
+      op   = step[95:88];
+      port = step[87:80];
+      arg  = step[79:64];
+      data = step[63:32];
+      mask = step[31:0];
+      case (op)
+        OP_END:
+          return;
+        OP_WAIT:
+          repeat (int'(arg)) @(negedge fclk);
+        OP_APB_WRITE:
+          apb_access(1'b1, arg[11:0], data, rdata, slverr);
+        OP_APB_READ: begin
+          apb_access(1'b0, arg[11:0], 32'd0, rdata, slverr);
+          if ((rdata & mask) !== (data & mask) || slverr !== 1'b0)
+            fail($sformatf("apb: read %03x gave %08x (slverr %0b), expected %08x under mask %08x",
+                           arg[11:0], rdata, slverr, data, mask));
+        end
+        OP_APB_POLL: begin
+          start = cycle;
+          forever begin
+            apb_access(1'b0, arg[11:0], 32'd0, rdata, slverr);
+            if ((rdata & mask) == (data & mask))
+              break;
+            if (cycle - start > 40000) begin
+              fail($sformatf("apb: %03x never reached %08x under mask %08x (last %08x)", arg[11:0], data, mask, rdata));
+              break;
+            end
+          end
+        end
+        OP_APB_SLVERR: begin
+          apb_access(data[1], arg[11:0], 32'd0, rdata, slverr);
+          if (slverr !== data[0])
+            fail($sformatf("apb: access to %03x gave pslverr %0b, expected %0b", arg[11:0], slverr, data[0]));
+        end
+        OP_PHASE: begin
+          phase = int'(arg);
+          phase_start[phase] = cycle;
+        end
+        OP_FABRIC_RESET: begin
+          @(negedge fclk);
+          fabric_rst_n = data[0];
+          if (!data[0]) begin
+            shadow_reset();
+            u_ring.forget_generations();
+            for (int t = 0; t < 256; t++)
+              tag_used[t] = 1'b0;
+          end
+        end
+        OP_LINK_RESET: begin
+          @(negedge fclk);
+          link_rst_n[port[2:0]] = data[0];
+        end
+        OP_APB_RESET: begin
+          @(negedge apb_clk);
+          apb_rst_n = data[0];
+        end
+        OP_LCLK:
+          lclk_run[port[2:0]] = data[0];
+        OP_PARTNER_MODE:
+          set_partners(port, 0, data[0]);
+        OP_TRAFFIC:
+          set_partners(port, 1, data[0]);
+        OP_WINDOW:
+          if (data[0])
+            window_open();
+          else
+            window_close(arg);
+        OP_DRAIN:
+          drain(int'(arg) * 16);
+        OP_RING_STALL:
+          u_ring.stall_pct = int'(data);
+        OP_MUX_FIGURE:
+          mux_figure(data[0]);
+        OP_IRQ: begin
+          repeat (int'(arg)) @(negedge fclk);
+          if (apb_irq !== data[0])
+            fail($sformatf("apb_irq is %0b, expected %0b", apb_irq, data[0]));
+        end
+        OP_PHASE_ARM: begin
+          min_phase_ps = 1.0e9;
+          phase_armed  = 1'b1;
+        end
+        OP_TOLERATE:
+          tolerate = data[0];
+        OP_FORGET:
+          forget_all();
+        OP_IDLE_DRAINED:
+          idle_drained(int'(port), int'(arg) * 16);
+        default:
+          fail($sformatf("script step %0d has unknown op %02x", pc, op));
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  int watchdog_cycles;
+
+  initial begin
+    fabric_rst_n = 1'b0;
+    link_rst_n   = 8'h00;
+    apb_rst_n    = 1'b0;
+    lclk_run     = 8'hFF;
+    apb_psel     = 1'b0;
+    apb_penable  = 1'b0;
+    apb_pwrite   = 1'b0;
+    apb_paddr    = '0;
+    apb_pwdata   = '0;
+    apb_pstrb    = '0;
+    apb_pprot    = '0;
+    clear_state();
+    load_cases();
+    loaded = 1'b1;
+
+    run_script();
+
+    if (errors == 0 && pending_all() > 0) begin
+      fail("the run ended with traffic outstanding");
+      report_pending();
+    end
+    $display("run %s ended at cycle %0d with %0d errors, longest snoop wait %0d cycles", test_name, cycle, errors,
+             snoop_wait_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    watchdog_cycles = 200000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    $display("watchdog: run %s still going at cycle %0d", test_name, cycle);
+    report_pending();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,396 @@
+// ----------------------------------------------------------------------------
+// sfl_tb_ring.sv                              Ring-stop and local snoopers
+// ----------------------------------------------------------------------------
+module sfl_tb_ring
+  import sfl_tb_pkg::*;
+(
+  input  logic         fclk,
+
+  output logic         cmd_valid,
+  input  logic         cmd_ready,
+  output logic [7:0]   cmd_tag,
+  output logic [2:0]   cmd_op,
+  output logic [35:0]  cmd_addr,
+
+  input  logic         snp_valid,
+  output logic         snp_ready,
+  input  logic [7:0]   snp_tag,
+  input  logic         snp_gen,
+  input  logic [2:0]   snp_op,
+  input  logic [35:0]  snp_addr,
+
+  output logic         lresp_valid,
+  input  logic         lresp_ready,
+  output logic [7:0]   lresp_tag,
+  output logic         lresp_gen,
+  output logic [2:0]   lresp_resp,
+
+  input  logic         cresp_valid,
+  output logic         cresp_ready,
+  input  logic [7:0]   cresp_tag,
+  input  logic [2:0]   cresp_resp,
+
+  input  logic         rdata_valid,
+  output logic         rdata_ready,
+  input  logic [7:0]   rdata_tag,
+  input  logic [2:0]   rdata_beat,
+  input  logic [127:0] rdata_data,
+
+  output logic         wdata_valid,
+  input  logic         wdata_ready,
+  output logic [7:0]   wdata_tag,
+  output logic [2:0]   wdata_beat,
+  output logic [127:0] wdata_data
+);
+
+  typedef struct {
+    logic [7:0] tag;
+    logic       gen;
+    logic [2:0] resp;
+    int         release_cycle;
+  } lresp_t;
+
+  typedef struct {
+    logic [7:0]  tag;
+    logic [15:0] line_id;
+    int          release_cycle;
+  } line_t;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  bit          active;
+  int          stall_pct;
+  int          own_next;
+  logic        own_gen [256];
+
+  lresp_t      lresp_list [$];
+  bit          lresp_busy;
+  lresp_t      lresp_now;
+
+  line_t       wdata_queue [$];
+  bit          wdata_busy;
+  line_t       wdata_now;
+  int          wdata_next_beat;
+
+  int          snp_expect   [256][$];
+  int          cresp_expect [256][$];
+  int          rdata_expect [256][$];
+  int          rdata_id     [256];
+  logic [7:0]  rdata_beats  [256];
+
+  bit          cmd_fire;
+  bit          lresp_fire;
+  bit          wdata_fire;
+
+  // ==========================================================================
+  // Expected outcomes
+  // ==========================================================================
+
+  task automatic load_expected();
+    int count;
+    count = int'(exp_snp_mem[0]);
+    for (int i = 1; i <= count; i++)
+      snp_expect[exp_snp_mem[i][7:0]].push_back(i);
+    count = int'(exp_cresp_mem[0]);
+    for (int i = 1; i <= count; i++)
+      cresp_expect[exp_cresp_mem[i][7:0]].push_back(i);
+    count = int'(exp_rdata_mem[0]);
+    for (int i = 1; i <= count; i++)
+      rdata_expect[exp_rdata_mem[i][7:0]].push_back(i);
+  endtask
+
+  function automatic int pending();
+    int total;
+    skip_dropped();
+    total = lresp_list.size() + int'(lresp_busy) + wdata_queue.size() + int'(wdata_busy);
+    total += int'(own_ring_next <= own_issued);
+    total += int'(own_next <= own_count && int'(own_mem[own_next][7:0]) <= phase);
+    for (int t = 0; t < 256; t++) begin
+      foreach (snp_expect[t][i])
+        total += owed(int'(exp_snp_mem[snp_expect[t][i]][54:47]));
+      foreach (cresp_expect[t][i])
+        total += owed(int'(exp_cresp_mem[cresp_expect[t][i]][23:16]));
+      foreach (rdata_expect[t][i])
+        total += owed(int'(exp_rdata_mem[rdata_expect[t][i]][31:24]));
+      total += int'(rdata_id[t] >= 0);
+    end
+    return total;
+  endfunction
+
+  function automatic void forget();
+    lresp_list.delete();
+    lresp_busy = 1'b0;
+    wdata_queue.delete();
+    wdata_busy = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      snp_expect[t]   = snp_expect[t].find(i) with (!owed(int'(exp_snp_mem[i][54:47])));
+      cresp_expect[t] = cresp_expect[t].find(i) with (!owed(int'(exp_cresp_mem[i][23:16])));
+      rdata_expect[t] = rdata_expect[t].find(i) with (!owed(int'(exp_rdata_mem[i][31:24])));
+      rdata_id[t]     = -1;
+    end
+    own_ring_next = own_issued + 1;
+  endfunction
+
+  // The unit's generation bit of an own tag is not visible here, so it is
+  // mirrored: cleared by reset and toggled at every own allocation.
+  function automatic void forget_generations();
+    for (int t = 0; t < 256; t++)
+      own_gen[t] = 1'b0;
+  endfunction
+
+  function automatic void push_lresp(logic [7:0] tag, logic gen, logic [2:0] resp, int due);
+    lresp_t entry;
+    entry.tag           = tag;
+    entry.gen           = gen;
+    entry.resp          = resp;
+    entry.release_cycle = due;
+    lresp_list.push_back(entry);
+  endfunction
+
+  function automatic void push_line(logic [7:0] tag, logic [15:0] line_id, int due);
+    line_t entry;
+    entry.tag           = tag;
+    entry.line_id       = line_id;
+    entry.release_cycle = due;
+    wdata_queue.push_back(entry);
+  endfunction
+
+  // ==========================================================================
+  // Transfers that took place at the last rising edge
+  // ==========================================================================
+
+  function automatic void command_taken();
+    logic [175:0] own;
+    int           n;
+    n   = own_next;
+    own = own_mem[n];
+    own_next++;
+    own_index[own[31:24]] = n;
+    own_issued            = n;
+    own_gen[own[31:24]]   = ~own_gen[own[31:24]];
+    if (own[87:86] != LRESP_NONE)
+      push_lresp(own[31:24], own_gen[own[31:24]] ^ (own[87:86] == LRESP_WRONG_GEN), own[73:71],
+                 cycle + int'(own[85:74]));
+    if (window)
+      window_cmds++;
+  endfunction
+
+  function automatic void snoop_seen();
+    logic [127:0] item;
+    int           index;
+    int           m;
+    if (snp_expect[snp_tag].size() == 0) begin
+      if (!tolerate)
+        fail($sformatf("ring: unexpected snoop tag %02x", snp_tag));
+      return;
+    end
+    index = snp_expect[snp_tag].pop_front();
+    if (snp_op != exp_snp_mem[index][10:8] || snp_addr != exp_snp_mem[index][46:11])
+      fail($sformatf("ring: snoop tag %02x op %0d addr %09x, expected op %0d addr %09x", snp_tag, snp_op, snp_addr,
+                     exp_snp_mem[index][10:8], exp_snp_mem[index][46:11]));
+    m = remote_index[snp_tag];
+    if (m < 1)
+      return;
+    item = remote_mem[m];
+    if (cycle - remote_drive_cycle[m] > snoop_wait_max)
+      snoop_wait_max = cycle - remote_drive_cycle[m];
+    if (item[114:113] != LRESP_NONE)
+      push_lresp(snp_tag, snp_gen ^ (item[114:113] == LRESP_WRONG_GEN), item[100:98], cycle + int'(item[112:101]));
+    if (item[97:82] != 16'd0)
+      push_line(snp_tag, item[97:82], cycle + int'(item[112:101]) + 2);
+  endfunction
+
+  // Commands that the unit must drop (tag out of range) get no response.
+  function automatic void skip_dropped();
+    while (own_ring_next <= own_issued && exp_own_mem[own_ring_next][28])
+      own_ring_next++;
+  endfunction
+
+  function automatic void cresp_seen();
+    int index;
+    int n;
+    if (is_own(cresp_tag)) begin
+      skip_dropped();
+      n = own_ring_next;
+      if (n > own_issued || own_index[cresp_tag] != n) begin
+        if (!tolerate)
+          fail($sformatf("ring: own combined response tag %02x out of issue order (next is %0d)", cresp_tag, n));
+        if (own_index[cresp_tag] >= n)
+          own_ring_next = own_index[cresp_tag] + 1;
+        return;
+      end
+      own_ring_next++;
+      if (cresp_resp != exp_own_mem[n][10:8] && !(tolerate && cresp_resp == RESP_RETRY))
+        fail($sformatf("ring: own combined response %0d tag %02x resp %0d, expected %0d", n, cresp_tag, cresp_resp,
+                       exp_own_mem[n][10:8]));
+      return;
+    end
+    if (cresp_expect[cresp_tag].size() == 0) begin
+      if (!tolerate)
+        fail($sformatf("ring: unexpected combined response tag %02x", cresp_tag));
+      return;
+    end
+    index = cresp_expect[cresp_tag].pop_front();
+    if (cresp_resp != exp_cresp_mem[index][10:8] && !tolerate)
+      fail($sformatf("ring: combined response tag %02x resp %0d, expected %0d", cresp_tag, cresp_resp,
+                     exp_cresp_mem[index][10:8]));
+  endfunction
+
+  function automatic void rdata_seen();
+    int index;
+    if (window)
+      window_lb_beats++;
+    if (rdata_id[rdata_tag] < 0) begin
+      if (rdata_expect[rdata_tag].size() == 0) begin
+        if (!tolerate)
+          fail($sformatf("ring: unexpected line beat tag %02x", rdata_tag));
+        return;
+      end
+      index                  = rdata_expect[rdata_tag].pop_front();
+      rdata_id[rdata_tag]    = int'(exp_rdata_mem[index][23:8]);
+      rdata_beats[rdata_tag] = 8'h00;
+    end
+    if (rdata_beats[rdata_tag][rdata_beat])
+      fail($sformatf("ring: beat %0d of tag %02x delivered twice", rdata_beat, rdata_tag));
+    if (rdata_data != beat_data(16'(rdata_id[rdata_tag]), rdata_beat))
+      fail($sformatf("ring: beat %0d of tag %02x (line %0d) carries wrong data", rdata_beat, rdata_tag,
+                     rdata_id[rdata_tag]));
+    rdata_beats[rdata_tag][rdata_beat] = 1'b1;
+    if (rdata_beats[rdata_tag] == 8'hFF)
+      rdata_id[rdata_tag] = -1;
+  endfunction
+
+  // ==========================================================================
+  // Channel drive for the next rising edge
+  // ==========================================================================
+
+  function automatic void drive_command();
+    logic [175:0] own;
+    cmd_valid = 1'b0;
+    while (own_next <= own_count && int'(own_mem[own_next][7:0]) < phase)
+      own_next++;
+    if (own_next > own_count)
+      return;
+    own = own_mem[own_next];
+    if (int'(own[7:0]) != phase || cycle < release_time(own[7:0], own[23:8]))
+      return;
+    cmd_valid = 1'b1;
+    cmd_tag   = own[31:24];
+    cmd_op    = own[34:32];
+    cmd_addr  = own[70:35];
+  endfunction
+
+  function automatic void drive_lresp();
+    int best;
+    if (!lresp_busy) begin
+      best = -1;
+      foreach (lresp_list[i])
+        if (lresp_list[i].release_cycle <= cycle && (best < 0 || lresp_list[i].release_cycle < lresp_list[best].release_cycle))
+          best = i;
+      if (best >= 0) begin
+        lresp_now  = lresp_list[best];
+        lresp_list.delete(best);
+        lresp_busy = 1'b1;
+      end
+    end
+    lresp_valid = lresp_busy;
+    lresp_tag   = lresp_now.tag;
+    lresp_gen   = lresp_now.gen;
+    lresp_resp  = lresp_now.resp;
+  endfunction
+
+  function automatic void drive_wdata();
+    if (!wdata_busy && wdata_queue.size() > 0 && wdata_queue[0].release_cycle <= cycle) begin
+      wdata_now       = wdata_queue.pop_front();
+      wdata_busy      = 1'b1;
+      wdata_next_beat = 0;
+    end
+    wdata_valid = wdata_busy;
+    wdata_tag   = wdata_now.tag;
+    wdata_beat  = 3'(wdata_next_beat);
+    wdata_data  = beat_data(wdata_now.line_id, 3'(wdata_next_beat));
+  endfunction
+
+  function automatic bit stall();
+    return int'(mix32(32'(cycle) ^ 32'h5A5A0000) % 100) < stall_pct;
+  endfunction
+
+  // ==========================================================================
+  // Fabric clock process
+  // ==========================================================================
+
+  initial begin
+    cmd_valid   = 1'b0;
+    cmd_tag     = '0;
+    cmd_op      = '0;
+    cmd_addr    = '0;
+    snp_ready   = 1'b0;
+    lresp_valid = 1'b0;
+    lresp_tag   = '0;
+    lresp_gen   = 1'b0;
+    lresp_resp  = '0;
+    cresp_ready = 1'b0;
+    rdata_ready = 1'b0;
+    wdata_valid = 1'b0;
+    wdata_tag   = '0;
+    wdata_beat  = '0;
+    wdata_data  = '0;
+    active      = 1'b0;
+    stall_pct   = 0;
+    own_next    = 1;
+    lresp_busy  = 1'b0;
+    wdata_busy  = 1'b0;
+    cmd_fire    = 1'b0;
+    lresp_fire  = 1'b0;
+    wdata_fire  = 1'b0;
+    for (int t = 0; t < 256; t++)
+      rdata_id[t] = -1;
+    forget_generations();
+
+    forever begin
+      @(negedge fclk);
+      if (!active) begin
+        if (!loaded)
+          continue;
+        load_expected();
+        active = 1'b1;
+      end
+
+      // transfers of the last edge
+      if (cmd_fire)
+        command_taken();
+      if (lresp_fire)
+        lresp_busy = 1'b0;
+      if (wdata_fire) begin
+        if (window)
+          window_lb_beats++;
+        wdata_next_beat++;
+        if (wdata_next_beat == 8)
+          wdata_busy = 1'b0;
+      end
+
+      // drive
+      drive_command();
+      drive_lresp();
+      drive_wdata();
+      snp_ready   = !stall();
+      cresp_ready = !stall();
+      rdata_ready = !stall();
+
+      // transfers at the next edge
+      #0.001;
+      cmd_fire   = cmd_valid && cmd_ready;
+      lresp_fire = lresp_valid && lresp_ready;
+      wdata_fire = wdata_valid && wdata_ready;
+      if (snp_valid && snp_ready)
+        snoop_seen();
+      if (cresp_valid && cresp_ready)
+        cresp_seen();
+      if (rdata_valid && rdata_ready)
+        rdata_seen();
+    end
+  end
+
+endmodule
