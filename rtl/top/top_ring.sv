@@ -1,0 +1,242 @@
+// ----------------------------------------------------------------------------
+// top_ring.sv                                 Ring-stop channels and issue limiter
+// ----------------------------------------------------------------------------
+module top_ring (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          rst_pin,
+
+  // local commands
+  input  logic          ring_cmd_valid,
+  output logic          ring_cmd_ready,
+  output logic          cmd_accept,
+  input  logic          local_busy,
+  input  logic          issue_full,
+  input  logic [3:0]    alloc_count,
+  input  logic [7:0]    issue_gap,
+  input  logic [2:0]    issue_burst,
+
+  // snoops, address and op from the table
+  input  logic          snoop_push,
+  input  logic [8:0]    snoop_data,
+  output logic          snoop_full,
+  output logic          snoop_valid,
+  output logic [8:0]    snoop_head,
+  input  logic          snoop_take,
+  input  logic          snoop_out_push,
+  input  logic [47:0]   snoop_out_data,
+  output logic [1:0]    snoop_out_count,
+  output logic          ring_snp_valid,
+  input  logic          ring_snp_ready,
+  output logic [7:0]    ring_snp_tag,
+  output logic          ring_snp_gen,
+  output logic [2:0]    ring_snp_op,
+  output logic [35:0]   ring_snp_addr,
+
+  // local responses
+  input  logic          ring_lresp_valid,
+  output logic          ring_lresp_ready,
+  input  logic [7:0]    ring_lresp_tag,
+  input  logic          ring_lresp_gen,
+  input  logic [2:0]    ring_lresp_resp,
+  output logic          lresp_valid,
+  output logic [7:0]    lresp_tag,
+  output logic          lresp_gen,
+  output logic [2:0]    lresp_resp,
+
+  // combined responses, own at push 0
+  input  logic [8:0]    cresp_push,
+  input  logic [98:0]   cresp_data,
+  output logic          cresp_overflow,
+  output logic          ring_cresp_valid,
+  input  logic          ring_cresp_ready,
+  output logic [7:0]    ring_cresp_tag,
+  output logic [2:0]    ring_cresp_resp,
+
+  // line beats to the local requester
+  input  logic          rdata_push,
+  input  logic [138:0]  rdata_data,
+  output logic [2:0]    rdata_count,
+  output logic          ring_rdata_valid,
+  input  logic          ring_rdata_ready,
+  output logic [7:0]    ring_rdata_tag,
+  output logic [2:0]    ring_rdata_beat,
+  output logic [127:0]  ring_rdata_data,
+
+  // line beats from the local socket
+  input  logic          ring_wdata_valid,
+  output logic          ring_wdata_ready,
+  input  logic [7:0]    ring_wdata_tag,
+  input  logic [2:0]    ring_wdata_beat,
+  input  logic [127:0]  ring_wdata_data,
+  output logic          wdata_valid,
+  output logic [138:0]  wdata_data,
+  input  logic          wdata_pop
+);
+
+  // Outputs are forced off from the reset pin onward, so nothing is offered
+  // or taken in the two cycles before the synchronized reset arrives. Internal
+  // handshakes leave the raw pin out, and the synchronized reset then clears
+  // whatever they moved in those cycles.
+  logic in_reset;
+  logic cmd_ready;
+  logic wdata_ready;
+
+  assign in_reset = rst || rst_pin;
+
+  // --- Issue limiter --------------------------------------------------------
+
+  logic [2:0] tokens_q;
+  logic [7:0] gap_q;
+  logic       refill;
+
+  assign refill = gap_q + 8'd1 >= issue_gap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tokens_q <= 3'd1;
+      gap_q    <= 8'd0;
+    end else begin
+      gap_q <= refill ? 8'd0 : gap_q + 8'd1;
+      if (refill && !cmd_accept && tokens_q < issue_burst)
+        tokens_q <= tokens_q + 3'd1;
+      else if (cmd_accept && !(refill && tokens_q <= issue_burst))
+        tokens_q <= tokens_q - 3'd1;
+    end
+  end
+
+  assign cmd_ready      = !rst && tokens_q != 3'd0 && !local_busy && !issue_full && alloc_count < 4'd8;
+  assign cmd_accept     = ring_cmd_valid && cmd_ready;
+  assign ring_cmd_ready = cmd_ready && !rst_pin;
+
+  // --- Snoop queues ---------------------------------------------------------
+
+  logic [3:0]  snoop_count;
+  logic        snoop_lost;
+  logic        snoop_out_valid;
+  logic [47:0] snoop_out_head;
+  logic        snoop_out_lost;
+
+  top_queue #(.WIDTH(9), .DEPTH(8), .PUSHES(1)) u_snoop_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (snoop_push),
+    .push_data  (snoop_data),
+    .pop        (snoop_take),
+    .head_valid (snoop_valid),
+    .head_data  (snoop_head),
+    .count      (snoop_count),
+    .overflow   (snoop_lost)
+  );
+
+  top_queue #(.WIDTH(48), .DEPTH(2), .PUSHES(1)) u_snoop_out (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (snoop_out_push),
+    .push_data  (snoop_out_data),
+    .pop        (snoop_out_valid && ring_snp_ready && !rst),
+    .head_valid (snoop_out_valid),
+    .head_data  (snoop_out_head),
+    .count      (snoop_out_count),
+    .overflow   (snoop_out_lost)
+  );
+
+  assign snoop_full     = snoop_count == 4'd8;
+  assign ring_snp_valid = snoop_out_valid && !in_reset;
+  assign ring_snp_tag   = snoop_out_head[7:0];
+  assign ring_snp_gen   = snoop_out_head[8];
+  assign ring_snp_op    = snoop_out_head[11:9];
+  assign ring_snp_addr  = snoop_out_head[47:12];
+
+  // --- Local responses ------------------------------------------------------
+
+  assign ring_lresp_ready = !in_reset;
+
+  always_ff @(posedge clk) begin
+    lresp_valid <= ring_lresp_valid && !rst;
+    lresp_tag   <= ring_lresp_tag;
+    lresp_gen   <= ring_lresp_gen;
+    lresp_resp  <= ring_lresp_resp;
+  end
+
+  // --- Combined responses ---------------------------------------------------
+
+  logic        cresp_head_valid;
+  logic [10:0] cresp_head;
+
+  top_queue #(.WIDTH(11), .DEPTH(8), .PUSHES(9)) u_cresp_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (cresp_push),
+    .push_data  (cresp_data),
+    .pop        (cresp_head_valid && ring_cresp_ready && !rst),
+    .head_valid (cresp_head_valid),
+    .head_data  (cresp_head),
+    .count      (),
+    .overflow   (cresp_overflow)
+  );
+
+  assign ring_cresp_valid = cresp_head_valid && !in_reset;
+  assign ring_cresp_tag   = cresp_head[7:0];
+  assign ring_cresp_resp  = cresp_head[10:8];
+
+  // --- Read data ------------------------------------------------------------
+
+  logic         rdata_head_valid;
+  logic [138:0] rdata_head;
+  logic         rdata_lost;
+
+  top_queue #(.WIDTH(139), .DEPTH(4), .PUSHES(1)) u_rdata_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (rdata_push),
+    .push_data  (rdata_data),
+    .pop        (rdata_head_valid && ring_rdata_ready && !rst),
+    .head_valid (rdata_head_valid),
+    .head_data  (rdata_head),
+    .count      (rdata_count),
+    .overflow   (rdata_lost)
+  );
+
+  assign ring_rdata_valid = rdata_head_valid && !in_reset;
+  assign ring_rdata_tag   = rdata_head[7:0];
+  assign ring_rdata_beat  = rdata_head[10:8];
+  assign ring_rdata_data  = rdata_head[138:11];
+
+  // --- Write data -----------------------------------------------------------
+
+  logic [1:0] wdata_count;
+  logic       wdata_lost;
+
+  top_queue #(.WIDTH(139), .DEPTH(2), .PUSHES(1)) u_wdata_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (ring_wdata_valid && wdata_ready),
+    .push_data  ({ring_wdata_data, ring_wdata_beat, ring_wdata_tag}),
+    .pop        (wdata_pop),
+    .head_valid (wdata_valid),
+    .head_data  (wdata_data),
+    .count      (wdata_count),
+    .overflow   (wdata_lost)
+  );
+
+  assign wdata_ready      = !rst && wdata_count != 2'd2;
+  assign ring_wdata_ready = wdata_ready && !rst_pin;
+
+  // --- Checks ---------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!snoop_lost);
+      assert (!snoop_out_lost);
+      assert (!rdata_lost);
+      assert (!wdata_lost);
+    end
+  end
+
+endmodule

@@ -1,0 +1,165 @@
+// ----------------------------------------------------------------------------
+// top_rt.sv                                   Response tracker and tag tables
+// ----------------------------------------------------------------------------
+module top_rt (
+  input  logic          clk,
+  input  logic          rst,
+
+  // tag tables
+  input  logic          cmd_load,
+  input  logic [7:0]    cmd_tag,
+  output logic [1:0]    accept_seq,
+  output logic          accept_gen,
+  input  logic          alloc_remote,
+  input  logic [7:0]    alloc_tag,
+  output logic          alloc_gen,
+
+  // completed lines with their destination
+  input  logic          push_valid,
+  input  logic [7:0]    push_tag,
+  input  logic [2:0]    push_rotation,
+  input  logic [3:0]    push_dest,
+
+  // line readers, ports 0 to 7 and the ring-stop at 8
+  input  logic [8:0]    want,
+  output logic [8:0]    grant,
+  output logic [71:0]   line_tag,
+  output logic [26:0]   line_rotation,
+  output logic [8:0]    list_empty
+);
+
+  localparam int LISTS = 9;
+
+  // --- Generation and issue number per tag ----------------------------------
+
+  logic       gen_q [256];
+  logic [1:0] seq_q [256];
+
+  assign accept_seq = seq_q[cmd_tag] + 2'd1;
+  assign accept_gen = !gen_q[cmd_tag];
+  assign alloc_gen  = !gen_q[alloc_tag];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 256; t++) begin
+      if (rst) begin
+        gen_q[t] <= 1'b0;
+        seq_q[t] <= 2'd0;
+      end else begin
+        gen_q[t] <= gen_q[t] ^ (cmd_load && cmd_tag == 8'(t)) ^ (alloc_remote && alloc_tag == 8'(t));
+        if (cmd_load && cmd_tag == 8'(t))
+          seq_q[t] <= accept_seq;
+      end
+    end
+  end
+
+  // --- Ready-line lists -----------------------------------------------------
+
+  // Each destination keeps a list of ready lines, linked through the SRAM.
+  // The word of a line holds the tag and rotation of the line queued behind
+  // it. Head and tail stay in flops, so a list of one line needs no access.
+  logic [8:0]  count_q      [LISTS];
+  logic [7:0]  head_tag_q   [LISTS];
+  logic [2:0]  head_rot_q   [LISTS];
+  logic        head_known_q [LISTS];
+  logic [7:0]  tail_q       [LISTS];
+  logic        read_pending_q;
+  logic [3:0]  read_list_q;
+  logic [3:0]  rr_q;
+
+  logic [LISTS-1:0] single_take;
+  logic [LISTS-1:0] read_want;
+  logic [LISTS-1:0] read_grant;
+  logic             push_write;
+  logic             read_issue;
+  logic [3:0]       read_list;
+  logic [31:0]      rdata;
+
+  always_comb begin
+    for (int d = 0; d < LISTS; d++) begin
+      single_take[d] = want[d] && head_known_q[d] && count_q[d] == 9'd1;
+      read_want[d]   = want[d] && head_known_q[d] && count_q[d] > 9'd1;
+    end
+  end
+
+  assign push_write = push_valid && count_q[push_dest] != 9'd0 && !single_take[push_dest];
+
+  // Round-robin over the lists that need their next head read
+  always_comb begin
+    read_issue = 1'b0;
+    read_list  = 4'd0;
+    read_grant = '0;
+    for (int k = 0; k < LISTS; k++) begin
+      if (!read_issue && !push_write && read_want[(32'(rr_q) + k) % LISTS]) begin
+        read_issue = 1'b1;
+        read_list  = 4'((32'(rr_q) + k) % LISTS);
+      end
+    end
+    if (read_issue)
+      read_grant[read_list] = 1'b1;
+  end
+
+  assign grant = single_take | read_grant;
+
+  always_comb begin
+    for (int d = 0; d < LISTS; d++) begin
+      line_tag[8*d +: 8]      = head_tag_q[d];
+      line_rotation[3*d +: 3] = head_rot_q[d];
+      list_empty[d]           = count_q[d] == 9'd0;
+    end
+  end
+
+  sfl_sram_256x32 u_sram (
+    .clk   (clk),
+    .ce    (push_write || read_issue),
+    .we    (push_write),
+    .addr  (push_write ? tail_q[push_dest] : head_tag_q[read_list]),
+    .wdata ({21'd0, push_rotation, push_tag}),
+    .rdata (rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending_q <= 1'b0;
+      rr_q           <= 4'd0;
+      for (int d = 0; d < LISTS; d++) begin
+        count_q[d]      <= 9'd0;
+        head_known_q[d] <= 1'b0;
+      end
+    end else begin
+      read_pending_q <= read_issue;
+      read_list_q    <= read_list;
+      if (read_issue)
+        rr_q <= read_list == 4'(LISTS - 1) ? 4'd0 : read_list + 4'd1;
+      for (int d = 0; d < LISTS; d++) begin
+        count_q[d] <= count_q[d] + {8'd0, push_valid && push_dest == 4'(d)} - {8'd0, grant[d]};
+        if (grant[d])
+          head_known_q[d] <= 1'b0;
+        if (read_pending_q && read_list_q == 4'(d)) begin
+          head_known_q[d] <= 1'b1;
+          head_tag_q[d]   <= rdata[7:0];
+          head_rot_q[d]   <= rdata[10:8];
+        end
+        if (push_valid && push_dest == 4'(d)) begin
+          tail_q[d] <= push_tag;
+          if (count_q[d] == 9'd0 || single_take[d]) begin
+            head_known_q[d] <= 1'b1;
+            head_tag_q[d]   <= push_tag;
+            head_rot_q[d]   <= push_rotation;
+          end
+        end
+      end
+    end
+  end
+
+  // --- Checks ---------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push_write && read_issue));
+      assert (!(push_valid && push_dest > 4'd8));
+      for (int d = 0; d < LISTS; d++)
+        assert (count_q[d] <= 9'd256);
+    end
+  end
+
+endmodule

@@ -1,0 +1,374 @@
+// ----------------------------------------------------------------------------
+// top_sched.sv                                Slot scheduler and forwarding
+// ----------------------------------------------------------------------------
+module top_sched (
+  input  logic          clk,
+  input  logic          rst,
+
+  // partition slots
+  input  logic [423:0]  port_rx_cmd,
+  input  logic [111:0]  port_rx_presp,
+  input  logic [135:0]  port_rx_cresp,
+  output logic [423:0]  port_tx_cmd,
+  output logic [111:0]  port_tx_presp,
+  output logic [31:0]   port_tx_lresp,
+  output logic [135:0]  port_tx_cresp,
+
+  // configuration and port state
+  input  logic [7:0]    own_tag_base,
+  input  logic [7:0]    own_tag_limit,
+  input  logic [23:0]   port_hops,
+  input  logic [7:0]    port_up,
+  input  logic [7:0]    port_flush,
+
+  // local command
+  input  logic          local_valid,
+  input  logic [7:0]    local_tag,
+  input  logic [2:0]    local_op,
+  input  logic [35:0]   local_addr,
+  input  logic [1:0]    local_seq,
+  output logic          local_send,
+
+  // own combined response, merge stage
+  input  logic          merge_valid,
+  input  logic [7:0]    merge_tag,
+  input  logic [1:0]    merge_seq,
+  input  logic [2:0]    merge_resp,
+
+  // local responses for remote commands
+  input  logic          lresp_valid,
+  input  logic [7:0]    lresp_tag,
+  input  logic          lresp_gen,
+  input  logic [2:0]    lresp_resp,
+  input  logic          lresp_own,
+
+  // allocation queue output
+  input  logic          alloc_pop,
+  input  logic [56:0]   alloc_entry,
+  input  logic          alloc_gen,
+  input  logic          snoop_full,
+  output logic          snoop_push,
+  output logic [8:0]    snoop_data,
+
+  // receive stage to the other units
+  output logic [111:0]  rx_presp,
+  output logic [7:0]    rx_presp_own,
+  output logic [7:0]    alloc_push,
+  output logic [455:0]  alloc_data,
+  output logic [7:0]    cresp_push,
+  output logic [87:0]   cresp_data,
+
+  // events and status
+  output logic [3:0]    stray_count,
+  output logic [3:0]    late_count,
+  output logic          forward_overflow,
+  output logic [7:0]    slots_empty
+);
+
+  localparam logic [2:0] RESP_RETRY = 3'd3;
+
+  function automatic logic in_range(input logic [7:0] tag, input logic [7:0] base, input logic [7:0] limit);
+    return tag >= base && tag <= limit;
+  endfunction
+
+  // --- Stage 3: receive registers -------------------------------------------
+
+  logic [52:0] cmd_q   [8];
+  logic [13:0] presp_q [8];
+  logic [16:0] cresp_q [8];
+  logic [7:0]  cmd_own_q;
+  logic [7:0]  presp_own_q;
+  logic [7:0]  cresp_own_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      cmd_q[i]       <= port_rx_cmd[53*i +: 53];
+      presp_q[i]     <= port_rx_presp[14*i +: 14];
+      cresp_q[i]     <= port_rx_cresp[17*i +: 17];
+      cmd_own_q[i]   <= in_range(port_rx_cmd[53*i+1 +: 8], own_tag_base, own_tag_limit);
+      presp_own_q[i] <= in_range(port_rx_presp[14*i+1 +: 8], own_tag_base, own_tag_limit);
+      cresp_own_q[i] <= in_range(port_rx_cresp[17*i+1 +: 8], own_tag_base, own_tag_limit);
+      if (rst) begin
+        cmd_q[i][0]   <= 1'b0;
+        presp_q[i][0] <= 1'b0;
+        cresp_q[i][0] <= 1'b0;
+      end
+    end
+  end
+
+  // --- Slot decode ----------------------------------------------------------
+
+  logic [7:0] remote_cmd;
+  logic [7:0] forward_cmd;
+  logic [7:0] passing;
+  logic [7:0] remote_cresp;
+  logic [7:0] forward_cresp;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      remote_cmd[i]    = cmd_q[i][0] && !cmd_own_q[i];
+      forward_cmd[i]   = remote_cmd[i] && cmd_q[i][16:14] != 3'd0;
+      passing[i]       = presp_q[i][0] && !presp_own_q[i];
+      remote_cresp[i]  = cresp_q[i][0] && !cresp_own_q[i];
+      forward_cresp[i] = remote_cresp[i] && cresp_q[i][16:14] != 3'd0;
+    end
+  end
+
+  assign local_send = local_valid && forward_cmd == 8'h0;
+
+  always_comb begin
+    stray_count = 4'd0;
+    for (int i = 0; i < 8; i++)
+      stray_count = stray_count + {3'd0, cmd_q[i][0] && cmd_own_q[i]};
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rx_presp[14*i +: 14] = presp_q[i];
+      rx_presp_own[i]      = presp_q[i][0] && presp_own_q[i];
+      cresp_push[i]        = remote_cresp[i];
+      cresp_data[11*i +: 11] = {cresp_q[i][13:11], cresp_q[i][8:1]};
+    end
+  end
+
+  // --- Local-response queues ------------------------------------------------
+
+  logic [7:0] lq_tag        [8][8];
+  logic [1:0] lq_seq        [8][8];
+  logic       lq_gen        [8][8];
+  logic       lq_gen_known  [8][8];
+  logic       lq_resp_valid [8][8];
+  logic [2:0] lq_resp       [8][8];
+  logic [2:0] lq_read_q     [8];
+  logic [2:0] lq_write_q    [8];
+  logic [3:0] lq_count_q    [8];
+  logic [7:0] lq_live       [8];
+
+  logic [7:0] lq_match      [8];
+  logic [7:0] lq_found;
+  logic [2:0] lq_hit        [8];
+  logic [2:0] lq_take_resp  [8];
+  logic [7:0] lq_room;
+  logic [7:0] lq_filled     [8];
+  logic       lresp_hit;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int e = 0; e < 8; e++)
+        lq_live[i][e] = 4'(3'(e) - lq_read_q[i]) < lq_count_q[i];
+      lq_room[i] = lq_count_q[i] != 4'd8;
+    end
+  end
+
+  // A passing response takes the oldest entry with its tag and seq. Older
+  // entries are discarded with it, because their responses can no longer pass
+  // on this port once a later command's response has.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int e = 0; e < 8; e++)
+        lq_match[i][e] = lq_live[i][e] && lq_tag[i][e] == presp_q[i][8:1] && lq_seq[i][e] == presp_q[i][10:9];
+      lq_found[i]     = 1'b0;
+      lq_hit[i]       = 3'd0;
+      lq_take_resp[i] = RESP_RETRY;
+      for (int k = 7; k >= 0; k--) begin
+        if (lq_match[i][3'(lq_read_q[i] + 3'(k))]) begin
+          lq_found[i] = 1'b1;
+          lq_hit[i]   = 3'(k);
+        end
+      end
+      if (lq_found[i] && lq_resp_valid[i][3'(lq_read_q[i] + lq_hit[i])])
+        lq_take_resp[i] = lq_resp[i][3'(lq_read_q[i] + lq_hit[i])];
+    end
+  end
+
+  always_comb begin
+    lresp_hit = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      for (int e = 0; e < 8; e++) begin
+        lq_filled[i][e] = lresp_valid && !lresp_own && lq_live[i][e] && lq_gen_known[i][e] && !lq_resp_valid[i][e]
+                          && lq_tag[i][e] == lresp_tag && lq_gen[i][e] == lresp_gen;
+        lresp_hit = lresp_hit || lq_filled[i][e];
+      end
+    end
+  end
+
+  // Snoop issue at allocation
+  logic       pop_remote;
+  logic [2:0] pop_port;
+  logic [2:0] pop_index;
+  logic       pop_dropped;
+
+  assign pop_remote  = alloc_pop && !alloc_entry[52];
+  assign pop_port    = alloc_entry[51:49];
+  assign pop_index   = alloc_entry[55:53];
+  assign pop_dropped = !alloc_entry[56] || snoop_full;
+  assign snoop_push  = pop_remote && !pop_dropped;
+  assign snoop_data  = {alloc_gen, alloc_entry[7:0]};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (rst || port_flush[i]) begin
+        lq_read_q[i]  <= 3'd0;
+        lq_write_q[i] <= 3'd0;
+        lq_count_q[i] <= 4'd0;
+      end else begin
+        lq_read_q[i]  <= lq_read_q[i] + (passing[i] && lq_found[i] ? lq_hit[i] + 3'd1 : 3'd0);
+        lq_write_q[i] <= lq_write_q[i] + {2'd0, remote_cmd[i] && lq_room[i]};
+        lq_count_q[i] <= lq_count_q[i]
+                         - (passing[i] && lq_found[i] ? {1'b0, lq_hit[i]} + 4'd1 : 4'd0)
+                         + {3'd0, remote_cmd[i] && lq_room[i]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int e = 0; e < 8; e++) begin
+        if (lq_filled[i][e]) begin
+          lq_resp_valid[i][e] <= 1'b1;
+          lq_resp[i][e]       <= lresp_resp;
+        end
+        if (pop_remote && pop_port == 3'(i) && pop_index == 3'(e) && lq_live[i][e] && !lq_gen_known[i][e]
+            && lq_tag[i][e] == alloc_entry[7:0]) begin
+          lq_gen_known[i][e] <= 1'b1;
+          lq_gen[i][e]       <= alloc_gen;
+          if (pop_dropped) begin
+            lq_resp_valid[i][e] <= 1'b1;
+            lq_resp[i][e]       <= RESP_RETRY;
+          end
+        end
+        if (remote_cmd[i] && lq_room[i] && lq_write_q[i] == 3'(e)) begin
+          lq_tag[i][e]        <= cmd_q[i][8:1];
+          lq_seq[i][e]        <= cmd_q[i][10:9];
+          lq_gen_known[i][e]  <= 1'b0;
+          lq_resp_valid[i][e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A local response also counts as late when the local-response queue or
+  // the snoop queue was full, because the passing response merges retry.
+  always_comb begin
+    late_count = {3'd0, lresp_valid && !lresp_own && !lresp_hit} + {3'd0, pop_remote && alloc_entry[56] && snoop_full};
+    for (int i = 0; i < 8; i++)
+      late_count = late_count + {3'd0, remote_cmd[i] && !lq_room[i]};
+  end
+
+  // --- Allocation requests --------------------------------------------------
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      alloc_push[i]          = remote_cmd[i];
+      alloc_data[57*i +: 57] = {lq_room[i], lq_write_q[i], 1'b0, 3'(i), cmd_q[i][10:9], cmd_q[i][52:17], cmd_q[i][13:11], cmd_q[i][8:1]};
+    end
+  end
+
+  // --- Stage 4: scheduler registers -----------------------------------------
+
+  logic [52:0] tx_cmd_q   [8];
+  logic [13:0] tx_presp_q [8];
+  logic [3:0]  tx_lresp_q [8];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      tx_cmd_q[j]   <= '0;
+      tx_presp_q[j] <= '0;
+      tx_lresp_q[j] <= '0;
+      if (!rst && port_up[j]) begin
+        if (forward_cmd[(j+7)%8])
+          tx_cmd_q[j] <= {cmd_q[(j+7)%8][52:17], cmd_q[(j+7)%8][16:14] - 3'd1, cmd_q[(j+7)%8][13:0]};
+        else if (local_send)
+          tx_cmd_q[j] <= {local_addr, port_hops[3*j +: 3], local_op, local_seq, local_tag, 1'b1};
+        if (passing[(j+7)%8]) begin
+          tx_presp_q[j] <= presp_q[(j+7)%8];
+          tx_lresp_q[j] <= {lq_take_resp[(j+7)%8], 1'b1};
+        end
+      end
+    end
+  end
+
+  // --- Forwarded combined responses -----------------------------------------
+
+  logic [7:0]  forward_head_valid;
+  logic [15:0] forward_head [8];
+  logic [7:0]  forward_lost;
+  logic [7:0]  forward_take;
+
+  for (genvar j = 0; j < 8; j++) begin : g_forward
+    top_queue #(.WIDTH(16), .DEPTH(4), .PUSHES(1)) u_queue (
+      .clk        (clk),
+      .rst        (rst),
+      .flush      (!port_up[j]),
+      .push_valid (forward_cresp[(j+7)%8] && port_up[j]),
+      .push_data  ({cresp_q[(j+7)%8][16:14] - 3'd1, cresp_q[(j+7)%8][13:9], cresp_q[(j+7)%8][8:1]}),
+      .pop        (forward_take[j]),
+      .head_valid (forward_head_valid[j]),
+      .head_data  (forward_head[j]),
+      .count      (),
+      .overflow   (forward_lost[j])
+    );
+  end
+
+  assign forward_overflow = |forward_lost;
+
+  // --- Stage 6: distribution registers --------------------------------------
+
+  logic [16:0] tx_cresp_q [8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      forward_take[j] = !merge_valid && forward_head_valid[j] && port_up[j];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      tx_cresp_q[j] <= '0;
+      if (!rst && port_up[j]) begin
+        if (merge_valid)
+          tx_cresp_q[j] <= {port_hops[3*j +: 3], merge_resp, merge_seq, merge_tag, 1'b1};
+        else if (forward_head_valid[j])
+          tx_cresp_q[j] <= {forward_head[j][15:13], forward_head[j][12:10], forward_head[j][9:8], forward_head[j][7:0], 1'b1};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      port_tx_cmd[53*j +: 53]   = tx_cmd_q[j];
+      port_tx_presp[14*j +: 14] = tx_presp_q[j];
+      port_tx_lresp[4*j +: 4]   = tx_lresp_q[j];
+      port_tx_cresp[17*j +: 17] = tx_cresp_q[j];
+      slots_empty[j]            = !forward_head_valid[j] && !tx_cmd_q[j][0] && !tx_presp_q[j][0] && !tx_cresp_q[j][0];
+    end
+  end
+
+  // --- Checks ---------------------------------------------------------------
+
+  // Fixed timing: a forwarded command or passing response of port i leaves
+  // for port i+1 one cycle after stage 3, and an own combined response
+  // reaches every up port one cycle after the merge.
+  logic [7:0] forward_due_q;
+  logic [7:0] passing_due_q;
+  logic [7:0] merge_due_q;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      forward_due_q[j] <= !rst && port_up[j] && forward_cmd[(j+7)%8];
+      passing_due_q[j] <= !rst && port_up[j] && passing[(j+7)%8];
+      merge_due_q[j]   <= !rst && port_up[j] && merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < 8; i++) begin
+        assert (lq_count_q[i] <= 4'd8);
+        assert (!forward_due_q[i] || tx_cmd_q[i][0]);
+        assert (!passing_due_q[i] || (tx_presp_q[i][0] && tx_lresp_q[i][0]));
+        assert (!merge_due_q[i] || tx_cresp_q[i][0]);
+      end
+    end
+  end
+
+endmodule
