@@ -12,19 +12,30 @@ module sfl_clkmux (
   output logic fclk_core,
   output logic pclk,
   output logic fclk_on,
-  output logic lclk_on
+  output logic lclk_on,
+  output logic lclk_stopped,
+  output logic lclk_forced_off
 );
 
-  logic fclk_entry;
-  logic lclk_entry;
-  logic fclk_enable;
-  logic lclk_enable;
-  logic lclk_enable_seen;
-  logic fclk_enable_seen;
-  logic select_seen;
-  logic fclk_gated;
-  logic lclk_gated;
-  logic core_gated;
+  localparam int QUIET_BITS = 4;
+
+  logic                  fclk_entry;
+  logic                  lclk_entry;
+  logic                  fclk_enable;
+  logic                  lclk_enable;
+  logic                  lclk_enable_seen;
+  logic                  fclk_enable_seen;
+  logic                  select_seen;
+  logic                  fclk_gated;
+  logic                  lclk_gated;
+  logic                  core_gated;
+  logic                  lclk_clear_n;
+  logic                  lclk_toggle;
+  logic                  toggle_seen;
+  logic                  toggle_last;
+  logic                  lclk_active;
+  logic [QUIET_BITS-1:0] quiet_cycles;
+  logic [2:0]            restart_edges;
 
   // --------------------------------------------------------------------------
   // DFT muxes at the clock entries
@@ -70,6 +81,75 @@ module sfl_clkmux (
   );
 
   // --------------------------------------------------------------------------
+  // lclk activity
+  // --------------------------------------------------------------------------
+  always_ff @(posedge lclk_entry or negedge clear_n) begin
+    if (!clear_n)
+      lclk_toggle <= 1'b0;
+    else
+      lclk_toggle <= ~lclk_toggle;
+  end
+
+  sfl_sync u_lclk_toggle_sync (
+    .clk (fclk_entry),
+    .d   (lclk_toggle),
+    .q   (toggle_seen)
+  );
+
+  always_ff @(posedge fclk_entry)
+    toggle_last <= toggle_seen;
+
+  assign lclk_active = toggle_seen ^ toggle_last;
+
+  // lclk counts as stopped after 15 fclk cycles without a toggle, so any
+  // lclk above 100 MHz always reads as running.
+  always_ff @(posedge fclk_entry or negedge clear_n) begin
+    if (!clear_n)
+      quiet_cycles <= '1;
+    else if (lclk_active)
+      quiet_cycles <= '0;
+    else if (!lclk_stopped)
+      quiet_cycles <= quiet_cycles + 1'b1;
+  end
+
+  assign lclk_stopped = &quiet_cycles;
+
+  // --------------------------------------------------------------------------
+  // lclk hold-off
+  // --------------------------------------------------------------------------
+  // The lclk half cannot turn itself off without lclk edges, so with fclk
+  // selected and lclk stopped its enable is held clear from the fclk side.
+  // The hold ends only after eight lclk edges, once the lclk synchronizers
+  // carry the fclk select. It also starts at power-on, when they hold no
+  // known value.
+  always_ff @(posedge fclk_entry or negedge clear_n) begin
+    if (!clear_n) begin
+      lclk_forced_off <= 1'b1;
+      restart_edges   <= '0;
+    end else begin
+      if (!select_link && lclk_stopped)
+        lclk_forced_off <= 1'b1;
+      else if (lclk_active && &restart_edges)
+        lclk_forced_off <= 1'b0;
+
+      if (!lclk_forced_off)
+        restart_edges <= '0;
+      else if (lclk_active)
+        restart_edges <= restart_edges + 1'b1;
+    end
+  end
+
+  // This clear crosses from fclk without a synchronizer. It is asserted only
+  // with lclk stopped and released only with the flop's input low, so
+  // neither edge can change the flop near an lclk edge. A stopped lclk must
+  // rest low, which leaves the gate's latch open to the cleared enable. An
+  // lclk parked high keeps the latch closed and set, so pclk stays high and
+  // the port stays switching until lclk falls, and the first pclk low phase
+  // after that can be short. scan_mode keeps this unscanned flop off the
+  // clear.
+  assign lclk_clear_n = clear_n & (~lclk_forced_off | scan_mode);
+
+  // --------------------------------------------------------------------------
   // lclk half
   // --------------------------------------------------------------------------
   sfl_sync u_select_sync (
@@ -84,8 +164,8 @@ module sfl_clkmux (
     .q   (fclk_enable_seen)
   );
 
-  always_ff @(posedge lclk_entry or negedge clear_n) begin
-    if (!clear_n)
+  always_ff @(posedge lclk_entry or negedge lclk_clear_n) begin
+    if (!lclk_clear_n)
       lclk_enable <= 1'b0;
     else
       lclk_enable <= select_seen & ~fclk_enable_seen;

@@ -71,6 +71,8 @@ module sfl_port
   logic        pclk;
   logic        fclk_on;
   logic        lclk_on;
+  logic        lclk_stopped;
+  logic        lclk_forced_off;
   logic        mux_clear_n;
   logic        select_link;
 
@@ -83,6 +85,8 @@ module sfl_port
   link_state_t link_next;
   mode_state_t mode_state;
   logic        mode_hold;
+  logic        select_ready;
+  logic        leave_stopped;
   logic        request_f;
   logic        hold_f;
   logic        port_rst_f;
@@ -129,17 +133,19 @@ module sfl_port
   assign mux_clear_n = fab_rst_n | link_rst_n | scan_mode;
 
   sfl_clkmux u_clkmux (
-    .fclk        (fclk),
-    .lclk        (lclk),
-    .scan_clk    (scan_clk),
-    .scan_mode   (scan_mode),
-    .scan_en     (scan_en),
-    .clear_n     (mux_clear_n),
-    .select_link (select_link),
-    .fclk_core   (fclk_core),
-    .pclk        (pclk),
-    .fclk_on     (fclk_on),
-    .lclk_on     (lclk_on)
+    .fclk            (fclk),
+    .lclk            (lclk),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .clear_n         (mux_clear_n),
+    .select_link     (select_link),
+    .fclk_core       (fclk_core),
+    .pclk            (pclk),
+    .fclk_on         (fclk_on),
+    .lclk_on         (lclk_on),
+    .lclk_stopped    (lclk_stopped),
+    .lclk_forced_off (lclk_forced_off)
   );
 
   // --------------------------------------------------------------------------
@@ -249,10 +255,21 @@ module sfl_port
   // The select and the mux halves clear only at power-on, with both raw
   // resets low. A fabric reset alone restarts this sequencer, which then
   // follows fab_mode again through a normal switch.
+  //
+  // A switch to fabric drops the select at once when lclk has stopped,
+  // because the pclk side of the reset handshake needs pclk edges, and the
+  // mux then hands pclk to fclk before the handshake runs. A switch to link
+  // waits while the mux still holds lclk off. A mode written during resume
+  // starts a new hold at once, so a switch back never waits on pclk.
+  assign leave_stopped = mode_hold && !fab_mode && select_link && lclk_stopped;
+  assign select_ready  = link_state == LINK_CLEAR && !(fab_mode && lclk_forced_off);
+
   always_ff @(posedge fclk_core or negedge mux_clear_n) begin
     if (!mux_clear_n)
       select_link <= 1'b0;
-    else if (mode_state == MODE_HOLD && link_state == LINK_CLEAR)
+    else if (leave_stopped)
+      select_link <= 1'b0;
+    else if (mode_state == MODE_HOLD && select_ready)
       select_link <= fab_mode;
   end
 
@@ -265,13 +282,15 @@ module sfl_port
           if (fab_mode != select_link)
             mode_state <= MODE_HOLD;
         MODE_HOLD:
-          if (link_state == LINK_CLEAR)
+          if (select_ready)
             mode_state <= MODE_SWITCH;
         MODE_SWITCH:
           if (select_link ? lclk_on : fclk_on)
             mode_state <= MODE_RESUME;
         default:
-          if (link_state == LINK_RUN)
+          if (fab_mode != select_link)
+            mode_state <= MODE_HOLD;
+          else if (link_state == LINK_RUN)
             mode_state <= MODE_IDLE;
       endcase
     end

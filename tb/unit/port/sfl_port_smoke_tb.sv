@@ -39,12 +39,19 @@ module sfl_port_smoke_tb;
   logic [3:0]   scan_out;
 
   int errors = 0;
+  bit lclk_run = 1'b0;
 
   // --------------------------------------------------------------------------
   // Clocks, link clock at the 25 GT/s word rate
   // --------------------------------------------------------------------------
   always #0.5 fclk = ~fclk;
-  always #0.64 lclk = ~lclk;
+
+  // lclk stops only in its low phase, as a PHY parks its word clock.
+  always begin
+    #0.64;
+    if (lclk_run || lclk)
+      lclk = ~lclk;
+  end
 
   sfl_port dut (
     .fclk               (fclk),
@@ -84,7 +91,8 @@ module sfl_port_smoke_tb;
     .fab_tx_data_credit (fab_tx_data_credit)
   );
 
-  wire pclk = dut.pclk;
+  wire pclk            = dut.pclk;
+  wire lclk_forced_off = dut.u_clkmux.lclk_forced_off;
 
   // owned bank steps by one each cycle
   always @(posedge fclk) fab_lb_bank <= fab_lb_bank + 3'd1;
@@ -359,6 +367,12 @@ module sfl_port_smoke_tb;
     stream_lines(12, 3, "fabric gaps");
     stream_lines(24, 9, "fabric long gaps");
 
+    // lclk starts after power-on
+    check(lclk_forced_off, "lclk held off while stopped from power-on");
+    lclk_run = 1'b1;
+    repeat (20) @(posedge fclk);
+    check(!lclk_forced_off, "lclk hold released once lclk runs");
+
     // CRC error and clear
     flit = seal(slots(3));
     flit[100] = ~flit[100];
@@ -412,6 +426,48 @@ module sfl_port_smoke_tb;
     switch_mode(1'b0);
     expect_rx(seal(slots(11)), 1'b1, "fabric rx again");
     expect_tx(12, "fabric tx again");
+
+    // lclk stops in link mode before the switch back
+    switch_mode(1'b1);
+    expect_rx(seal(slots(13)), 1'b1, "link rx before lclk stops");
+    lclk_run = 1'b0;
+    wait (!lclk);
+    repeat (40) @(posedge fclk);
+    check(fab_status[2] && !fab_status[3], "link mode kept while lclk is stopped");
+    switch_mode(1'b0);
+    check(lclk_forced_off, "lclk held off after the switch");
+    expect_rx(seal(slots(14)), 1'b1, "fabric rx with lclk stopped");
+    expect_tx(15, "fabric tx with lclk stopped");
+
+    // a switch to link waits for lclk, and can be withdrawn
+    fab_mode = 1'b1;
+    repeat (100) @(posedge fclk);
+    check(fab_status[3] && fab_status[4] && !fab_status[2], "switch to link waits for lclk");
+    switch_mode(1'b0);
+    expect_rx(seal(slots(16)), 1'b1, "fabric rx after the withdrawn switch");
+    fab_mode = 1'b1;
+    repeat (100) @(posedge fclk);
+    lclk_run = 1'b1;
+    switch_mode(1'b1);
+    check(!lclk_forced_off, "lclk hold released in link mode");
+    expect_rx(seal(slots(17)), 1'b1, "link rx after lclk restarts");
+    expect_tx(18, "link tx after lclk restarts");
+    switch_mode(1'b0);
+    expect_rx(seal(slots(19)), 1'b1, "fabric rx after link");
+
+    // lclk stops while a switch to link resumes, and software goes back
+    // mode sequencer in MODE_RESUME, reset handshake not yet in LINK_RUN
+    fab_mode = 1'b1;
+    wait (dut.mode_state == 2'd3 && dut.link_state != 2'd0);
+    lclk_run = 1'b0;
+    switch_mode(1'b0);
+    expect_rx(seal(slots(20)), 1'b1, "fabric rx after a stop in resume");
+    expect_tx(21, "fabric tx after a stop in resume");
+    lclk_run = 1'b1;
+    switch_mode(1'b1);
+    expect_tx(22, "link tx at the end");
+    switch_mode(1'b0);
+    expect_tx(23, "fabric tx at the end");
 
     check(!fab_status[0] && !fab_status[1] && !fab_status[7], "no sticky errors");
     check(min_phase >= 0.45, $sformatf("narrowest pclk phase %0.3f ns", min_phase));
