@@ -29,15 +29,39 @@ package sfl_port_pkg;
   // --------------------------------------------------------------------------
   // CRC-32 over bits 223..0, bit 223 first
   // --------------------------------------------------------------------------
-  function automatic logic [31:0] crc32 (input logic [PAYLOAD_BITS-1:0] payload);
+  function automatic logic [31:0] crc32_serial (input logic [PAYLOAD_BITS-1:0] payload, input logic [31:0] init);
     logic [31:0] state;
     logic        feedback;
-    state = 32'hFFFF_FFFF;
+    state = init;
     for (int i = PAYLOAD_BITS - 1; i >= 0; i--) begin
       feedback = state[31] ^ payload[i];
       state    = {state[30:0], 1'b0} ^ (feedback ? 32'h04C1_1DB7 : 32'h0);
     end
-    return ~state;
+    return state;
+  endfunction
+
+  // Flat mask vector: bit i*PAYLOAD_BITS + j is set when payload bit j
+  // reaches CRC bit i. Icarus takes no packed-array parameter.
+  function automatic logic [32*PAYLOAD_BITS-1:0] crc32_masks ();
+    logic [32*PAYLOAD_BITS-1:0] masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int j = 0; j < PAYLOAD_BITS; j++) begin
+      column = crc32_serial(PAYLOAD_BITS'(1) << j, 32'h0);
+      for (int i = 0; i < 32; i++)
+        masks[i*PAYLOAD_BITS + j] = column[i];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*PAYLOAD_BITS-1:0] CRC32_MASKS = crc32_masks();
+  localparam logic [31:0] CRC32_INIT = crc32_serial('0, 32'hFFFF_FFFF);
+
+  function automatic logic [31:0] crc32 (input logic [PAYLOAD_BITS-1:0] payload);
+    logic [31:0] state;
+    for (int i = 0; i < 32; i++)
+      state[i] = ^(payload & CRC32_MASKS[i*PAYLOAD_BITS +: PAYLOAD_BITS]);
+    return ~(state ^ CRC32_INIT);
   endfunction
 
   // --------------------------------------------------------------------------
