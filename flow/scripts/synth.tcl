@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# flow/scripts/synth.tcl                    Yosys mapping with clock gates
+# ----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ============================================================================
+# Kit cells in the wrappers
+# ============================================================================
+# Every kit cell present before mapping was instantiated by hand in rtl/lib
+# (clock gates, clock ORs, DFT muxes). Keep them, so that no pass folds an
+# always-enabled gate away.
+setattr -set keep 1 t:*_ASAP7_75t_*
+
+# ============================================================================
+# Coarse synthesis and hierarchy
+# ============================================================================
+synth -run :fine
+if {[env_var_exists_and_non_empty SYNTH_MINIMUM_KEEP_SIZE]} {
+  convert_liberty_areas
+  keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+} else {
+  keep_hierarchy
+}
+synth -flatten -run coarse:fine {*}[env_var_or_empty SYNTH_ARGS]
+synth -top $::env(DESIGN_NAME) -run fine: {*}[env_var_or_empty SYNTH_ARGS]
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+# The test enable of every inferred gate is tied low here and joined to
+# scan_en by flow/scripts/scan_swap.tcl, so that shift reaches gated flops.
+set gate_min_flops 8
+if {[env_var_exists_and_non_empty SFL_CLOCKGATE_MIN_FLOPS]} {
+  set gate_min_flops $::env(SFL_CLOCKGATE_MIN_FLOPS)
+}
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops
+setattr -set keep 1 t:ICGx1_ASAP7_75t_R
+
+# ============================================================================
+# Flip-flops, latches and logic
+# ============================================================================
+if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
+  techmap -map $::env(LATCH_MAP_FILE)
+}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ============================================================================
+# Reports and netlist
+# ============================================================================
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

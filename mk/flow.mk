@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# mk/flow.mk                                Port partition flow targets
+# ----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+
+PORT_WORK    = $(CURDIR)/$(BUILD)/sfl_port
+PORT_CONFIG  = $(CURDIR)/flow/sfl_port/config.mk
+PORT_THREADS = 6
+PORT_VARIANT = base
+PORT_RESULTS = $(PORT_WORK)/results/asap7/sfl_port/$(PORT_VARIANT)
+
+# The platform's config overwrites DONT_USE_CELLS, so it is given here on
+# the command line. DFFHQx4 has no scan twin and is kept out of mapping.
+PORT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PORT_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(PORT_WORK) \
+	FLOW_VARIANT=$(PORT_VARIANT) NUM_CORES=$(PORT_THREADS) \
+	DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_ARGS)
+
+PORT_OPENROAD = openroad -no_init -no_splash -threads $(PORT_THREADS) -exit
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+port-synth:
+	$(PORT_ORFS) synth
+
+port-floorplan:
+	$(PORT_ORFS) floorplan
+
+port-place:
+	$(PORT_ORFS) place
+
+# ============================================================================
+# Elastic-buffer depth count
+# ============================================================================
+# Synthesis alone at EB_DEPTH 5 and 6, each in its own variant. The override
+# reaches only the top module of this synthesis, never an instance.
+port-count:
+	for depth in 5 6; do \
+	  $(MAKE) --no-print-directory port-synth PORT_VARIANT=count$$depth \
+	    PORT_FLOW_ARGS=SFL_EB_DEPTH=$$depth || exit 1; \
+	done
+	for depth in 5 6; do \
+	  awk -v depth=$$depth '/design hierarchy/ {on = 1} on && $$3 == "sfl_port" \
+	    {print "EB_DEPTH " depth ": " $$1 " cells, " $$2 " um2"; exit}' \
+	    $(PORT_WORK)/reports/asap7/sfl_port/count$$depth/synth_stat.txt; \
+	done
+
+# ============================================================================
+# CI: through global placement, then the flow's own checks
+# ============================================================================
+PORT_CHECK_SDC    = flow fabric link shift
+PORT_CLOCK_PORTS  = fclk lclk scan_clk
+PORT_CHECK_ENV    = FLOW_HOME=$(FLOW_HOME) SFL_CLOCK_PORTS='$(PORT_CLOCK_PORTS)'
+
+port-gpl:
+	$(PORT_ORFS) $(PORT_RESULTS)/3_3_place_gp.odb
+	for mode in $(PORT_CHECK_SDC); do \
+	  $(PORT_CHECK_ENV) SFL_CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb \
+	  SFL_CHECK_SDC=constraints/sfl_port_$$mode.sdc \
+	  $(PORT_OPENROAD) flow/scripts/gpl_checks.tcl || exit 1; \
+	done
+
+# A constraint that matches nothing must fail the same check.
+port-gpl-bad:
+	! $(PORT_CHECK_ENV) SFL_CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb \
+	  SFL_CHECK_SDC=tests/cases/sfl_port_unmatched.sdc \
+	  $(PORT_OPENROAD) flow/scripts/gpl_checks.tcl > $(BUILD)/gpl_check_bad.log 2>&1
+	grep -q 'GPL CHECK FAIL' $(BUILD)/gpl_check_bad.log
+	grep 'FAIL sdc: STA-0363' $(BUILD)/gpl_check_bad.log
+
+# CI places through global placement only, so the early run reads that
+# database unless PORT_EARLY_ODB names a later one.
+PORT_EARLY_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
+
+port-early:
+	signoff run signoff/sfl_port.toml --early $(PORT_EARLY_ODB) \
+	  --out $(BUILD)/signoff_early_port
+
+# ============================================================================
+# Placed timing by mode at SS
+# ============================================================================
+PORT_TIMING_ODB = $(PORT_RESULTS)/3_place.odb
+
+port-timing:
+	for mode in fabric link shift; do \
+	  FLOW_HOME=$(FLOW_HOME) SFL_CHECK_ODB=$(PORT_TIMING_ODB) \
+	  SFL_CHECK_SDC=constraints/sfl_port_$$mode.sdc \
+	  $(PORT_OPENROAD) flow/scripts/mode_timing.tcl \
+	    > $(PORT_WORK)/reports/timing_$(PORT_VARIANT)_$$mode.txt 2>&1 || exit 1; \
+	  grep '^TIMING' $(PORT_WORK)/reports/timing_$(PORT_VARIANT)_$$mode.txt; \
+	done
+
+# ============================================================================
+# Placement picture for runs/
+# ============================================================================
+port-image:
+	SFL_CHECK_ODB=$(PORT_TIMING_ODB) SFL_DUMP=$(PORT_WORK)/placement_$(PORT_VARIANT).txt \
+	  $(PORT_OPENROAD) flow/scripts/placement_dump.tcl > /dev/null
+	python3 flow/scripts/placement_image.py $(PORT_WORK)/placement_$(PORT_VARIANT).txt \
+	  runs/sfl_port_place.png
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+# CI holds its globally placed database to the targets, and PORT_CHECK_ODB
+# names a later one.
+PORT_CHECK_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
+
+floorplan-check:
+	SFL_CHECK_ODB=$(PORT_CHECK_ODB) SFL_CHECK_SETTINGS=flow/sfl_port/config.mk \
+	  $(PORT_OPENROAD) scripts/check_floorplan.tcl
+
+# The bad settings file must make the check fail, and with its own message.
+floorplan-check-bad:
+	! SFL_CHECK_ODB=$(PORT_CHECK_ODB) SFL_CHECK_SETTINGS=tests/cases/check_floorplan_bad.mk \
+	  $(PORT_OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check_bad.log 2>&1
+	grep -q 'FLOORPLAN CHECK FAIL' $(BUILD)/floorplan_check_bad.log
+	grep 'FAIL ' $(BUILD)/floorplan_check_bad.log
+
+.PHONY: port-synth port-floorplan port-place port-count port-gpl port-gpl-bad \
+	port-early port-timing port-image floorplan-check floorplan-check-bad

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# sfl_port.toml                               Port partition sign-off configuration
+# ----------------------------------------------------------------------------
+include = "signoff/sfl_port.limits.toml"
+design  = "designs/sfl_port.json"
+
+# ============================================================================
+# Implementation
+# ============================================================================
+[files]
+synth = "build/sfl_port/results/asap7/sfl_port/base/1_2_yosys.v"
+odb   = "build/sfl_port/results/asap7/sfl_port/base/6_final.odb"
+gds   = "build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
+
+# Modes, each on the one layout
+[[mode]]
+name = "fabric"
+sdc  = ["constraints/sfl_port_fabric.sdc"]
+
+[[mode]]
+name = "link"
+sdc  = ["constraints/sfl_port_link.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sfl_port_shift.sdc"]
+
+# Port budgets: the top's share of each path plus its own buffer and wire
+[[timing.port]]
+name       = ["phy_*"]
+modes      = ["fabric", "link"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["fab_*"]
+modes      = ["fabric", "link"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["fabric", "link"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n", "link_rst_n"]
+modes  = ["fabric", "link"]
+reason = "raw resets, asynchronous at the pins, synchronized in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["fab_rst_n", "link_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers and holds the clock-mux clear off"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_eb*write_gray*", "u_tx_eb*write_gray*", "u_tx_eb*read_gray*"]
+reason = "Gray pointers of the elastic buffers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkmux*fclk_on*", "u_clkmux*lclk_enable*", "select_link*"]
+reason = "clock-mux handshake between the fclk and lclk halves"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hold_f*", "request_p*", "reset_p*"]
+reason = "port reset handshake between the fclk and pclk sides"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_eb*entries*", "u_tx_eb*stored*"]
+reason = "elastic-buffer words, read only after the synchronized Gray pointer shows them"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out*"]
+reason = "scan_out stays tied low until the chains are stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in*"]
+reason = "scan_in is read only once the chains are stitched after placement"
