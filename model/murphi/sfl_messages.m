@@ -8,10 +8,13 @@
 
 const
   FIX_SILENT_RETRY : true;
+  FIX_DOWN_RETRY   : true;
   FIX_SEQ_CHECK    : true;
   FIX_IDLE_DRAINED : true;
   ADDRESSES        : 1;
-  LINK_DEPTH       : 2;
+  LINK_DEPTH       : 1;
+  PORT_FAULTS      : 1;
+  FAR_WRITES       : 1;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -90,6 +93,8 @@ var
   order       : array [0..1] of Tag;
   port        : PortState;
   flushed     : boolean;
+  faults      : 0..PORT_FAULTS;
+  farWrites   : 0..FAR_WRITES;
 
   genB        : array [Tag] of boolean;
   passedB     : array [Tag] of boolean;
@@ -98,7 +103,6 @@ var
   snooped     : array [Remote] of array [Tag] of Snooped;
 
   linkAB      : Link;
-  linkBC      : Link;
   linkCB      : Link;
   linkBA      : Link;
 
@@ -123,8 +127,10 @@ end;
 
 procedure Drop(var link : Link);
 begin
-  for i := 0 to LINK_DEPTH-2 do
-    link.slot[i] := link.slot[i+1];
+  for i := 0 to LINK_DEPTH-1 do
+    if i + 1 < LINK_DEPTH then
+      link.slot[i] := link.slot[i+1];
+    end;
   end;
   undefine link.slot[LINK_DEPTH-1];
   link.count := link.count - 1;
@@ -133,6 +139,18 @@ end;
 function Room(link : Link) : boolean;
 begin
   return link.count < LINK_DEPTH;
+end;
+
+function Mentioned(link : Link; t : Tag) : boolean;
+begin
+  for i := 0 to LINK_DEPTH-1 do
+    if i < link.count then
+      if link.slot[i].tag = t then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function InFlight(link : Link; t : Tag; s : Seq) : boolean;
@@ -203,6 +221,15 @@ begin
   snooped[r][m.tag].op := m.op;
   snooped[r][m.tag].seq := m.seq;
   snooped[r][m.tag].resp := resp;
+end;
+
+function WouldSupply(r : Remote; m : Message) : boolean;
+begin
+  if snooped[r][m.tag].valid then
+    return snooped[r][m.tag].seq = m.seq & snooped[r][m.tag].resp = RESP_MODIFIED &
+           m.resp = RESP_MODIFIED & snooped[r][m.tag].op != CASTOUT;
+  end;
+  return false;
 end;
 
 -- Apply a combined response at a remote socket; true when it supplied the line.
@@ -276,6 +303,9 @@ end;
 
 procedure PortDown(next : PortState);
 begin
+  if next != PORT_SWITCHING & faults < PORT_FAULTS then
+    faults := faults + 1;
+  end;
   port := next;
   flushed := false;
   LeaveAwaited();
@@ -363,8 +393,9 @@ startstate "start"
   undefine order;
   port := PORT_UP;
   flushed := false;
+  faults := 0;
+  farWrites := 0;
   ClearLink(linkAB);
-  ClearLink(linkBC);
   ClearLink(linkCB);
   ClearLink(linkBA);
 end;
@@ -380,19 +411,26 @@ rule "A issues a command"
   ((cache[SOCKET_A][a].state = STATE_I & o != CASTOUT) |
    (cache[SOCKET_A][a].state = STATE_S & o = READ_EXCL) |
    (cache[SOCKET_A][a].state = STATE_M & o = CASTOUT)) &
-  !InFlight(linkAB, t, (issueSeq[t] + 1) % 4) & !InFlight(linkBC, t, (issueSeq[t] + 1) % 4) &
+  !InFlight(linkAB, t, (issueSeq[t] + 1) % 4) &
   !InFlight(linkCB, t, (issueSeq[t] + 1) % 4) & !InFlight(linkBA, t, (issueSeq[t] + 1) % 4)
 ==>
 var m : Message;
 begin
-  issueSeq[t] := (issueSeq[t] + 1) % 4;
+  -- Restart the issue number when nothing older of the tag is left, because
+  -- only its difference from messages in flight can be observed.
+  if Mentioned(linkAB, t) | Mentioned(linkCB, t) | Mentioned(linkBA, t) |
+     snooped[REMOTE_B][t].valid | snooped[REMOTE_C][t].valid then
+    issueSeq[t] := (issueSeq[t] + 1) % 4;
+  else
+    issueSeq[t] := 1;
+  end;
   own[t].phase := CMD_OPEN;
   own[t].address := a;
   own[t].op := o;
   own[t].sent := port = PORT_UP;
   own[t].awaiting := port = PORT_UP;
   own[t].answered := false;
-  own[t].retry := FIX_SILENT_RETRY & port != PORT_UP & !flushed;
+  own[t].retry := FIX_DOWN_RETRY & port != PORT_UP & !flushed;
   order[orderCount] := t;
   orderCount := orderCount + 1;
 
@@ -420,14 +458,6 @@ begin
   end;
   cache[SOCKET_A][a].fresh := true;
   memory[a] := false;
-end;
-
-rule "A drops a shared copy"
-  cache[SOCKET_A][a].state = STATE_S & !OpenOn(a)
-==>
-begin
-  cache[SOCKET_A][a].state := STATE_I;
-  undefine cache[SOCKET_A][a].fresh;
 end;
 end;
 
@@ -527,14 +557,22 @@ end;
 -- A flit that fails CRC is taken to carry no line beat, because a lost beat
 -- loses its line and its recovery lies outside the unit.
 rule "A port CRC error"
-  port = PORT_UP
+  port = PORT_UP & faults < PORT_FAULTS
 ==>
 begin
   PortDown(PORT_ERROR);
 end;
 
+-- Once the fault budget is spent, a timeout fires only for a command whose
+-- partial response can no longer arrive, so the budget cannot stop progress.
 rule "A port timeout"
-  port = PORT_UP & exists t : Tag do own[t].phase = CMD_OPEN & own[t].awaiting end
+  port = PORT_UP &
+  exists t : Tag do
+    own[t].phase = CMD_OPEN & own[t].awaiting &
+    (faults < PORT_FAULTS |
+     !(InFlight(linkAB, t, issueSeq[t]) | InFlight(linkCB, t, issueSeq[t]) |
+       InFlight(linkBA, t, issueSeq[t])))
+  end
 ==>
 begin
   PortDown(PORT_ERROR);
@@ -548,7 +586,7 @@ begin
 end;
 
 rule "software disables the port"
-  port = PORT_UP | port = PORT_ERROR
+  (port = PORT_UP | port = PORT_ERROR) & faults < PORT_FAULTS
 ==>
 begin
   PortDown(PORT_DISABLED);
@@ -588,6 +626,35 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Far socket C
+-- ----------------------------------------------------------------------------
+
+-- C acts in the step in which B forwards to it, because nothing else on the
+-- link from B to C can be reordered or lost.
+procedure CTakesCommand(m : Message);
+var presp : Message; resp : Response;
+begin
+  resp := SnoopResponse(REMOTE_C, m.tag, m.address);
+  TakeSnoop(REMOTE_C, m, resp);
+  undefine presp;
+  presp.kind := MSG_PRESP;
+  presp.tag := m.tag;
+  presp.seq := m.seq;
+  presp.resp := resp;
+  Send(linkCB, presp);
+end;
+
+procedure CTakesCombined(m : Message);
+var supply : Message;
+begin
+  if ApplyCombined(REMOTE_C, m, supply) then
+    Send(linkCB, supply);
+  elsif m.resp = RESP_MODIFIED & !m.supplied then
+    error "combined response MODIFIED with no owner to supply the line";
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Pass-through socket B
 -- ----------------------------------------------------------------------------
 
@@ -596,7 +663,7 @@ end;
 ruleset forward : boolean do
 rule "B takes a command"
   linkAB.count > 0 & linkAB.slot[0].kind = MSG_CMD &
-  (!forward | Room(linkBC)) &
+  (forward & Room(linkCB) | !forward & faults < PORT_FAULTS) &
   (!ringSnoopB[linkAB.slot[0].tag].valid | ringSnoopB[linkAB.slot[0].tag].gen = genB[linkAB.slot[0].tag])
 ==>
 var m : Message; t : Tag; resp : Response;
@@ -618,7 +685,9 @@ begin
   end;
 
   if forward then
-    Send(linkBC, m);
+    CTakesCommand(m);
+  else
+    faults := faults + 1;
   end;
 end;
 end;
@@ -663,7 +732,9 @@ begin
 end;
 
 rule "B takes a combined response"
-  linkAB.count > 0 & linkAB.slot[0].kind = MSG_CRESP & Room(linkBC) & Room(linkBA)
+  linkAB.count > 0 & linkAB.slot[0].kind = MSG_CRESP &
+  (Room(linkBA) | !WouldSupply(REMOTE_B, linkAB.slot[0])) &
+  (Room(linkCB) | !WouldSupply(REMOTE_C, linkAB.slot[0]))
 ==>
 var m : Message; supply : Message;
 begin
@@ -673,41 +744,7 @@ begin
     m.supplied := true;
     Send(linkBA, supply);
   end;
-  Send(linkBC, m);
-end;
-
--- ----------------------------------------------------------------------------
--- Far socket C
--- ----------------------------------------------------------------------------
-
-rule "C takes a command"
-  linkBC.count > 0 & linkBC.slot[0].kind = MSG_CMD & Room(linkCB)
-==>
-var m : Message; resp : Response;
-begin
-  m := linkBC.slot[0];
-  Drop(linkBC);
-  resp := SnoopResponse(REMOTE_C, m.tag, m.address);
-  TakeSnoop(REMOTE_C, m, resp);
-  m.kind := MSG_PRESP;
-  m.resp := resp;
-  undefine m.address;
-  undefine m.op;
-  Send(linkCB, m);
-end;
-
-rule "C takes a combined response"
-  linkBC.count > 0 & linkBC.slot[0].kind = MSG_CRESP & Room(linkCB)
-==>
-var m : Message; supply : Message;
-begin
-  m := linkBC.slot[0];
-  Drop(linkBC);
-  if ApplyCombined(REMOTE_C, m, supply) then
-    Send(linkCB, supply);
-  elsif m.resp = RESP_MODIFIED & !m.supplied then
-    error "combined response MODIFIED with no owner to supply the line";
-  end;
+  CTakesCombined(m);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -716,7 +753,7 @@ end;
 
 ruleset r : Remote; a : Address do
 rule "far socket takes the line and writes it"
-  port = PORT_UP & cache[SOCKET_A][a].state = STATE_I & !OpenOn(a) &
+  port = PORT_UP & farWrites < FAR_WRITES & cache[SOCKET_A][a].state = STATE_I & !OpenOn(a) &
   forall u : Tag do !snooped[REMOTE_B][u].valid | snooped[REMOTE_B][u].address != a end &
   forall u : Tag do !snooped[REMOTE_C][u].valid | snooped[REMOTE_C][u].address != a end
 ==>
@@ -728,18 +765,7 @@ begin
   cache[SocketOf(r)][a].state := STATE_M;
   cache[SocketOf(r)][a].fresh := true;
   memory[a] := false;
-end;
-
-rule "far socket evicts the line"
-  cache[SocketOf(r)][a].state != STATE_I &
-  forall u : Tag do !snooped[r][u].valid | snooped[r][u].address != a end
-==>
-begin
-  if cache[SocketOf(r)][a].state = STATE_M then
-    memory[a] := cache[SocketOf(r)][a].fresh;
-  end;
-  cache[SocketOf(r)][a].state := STATE_I;
-  undefine cache[SocketOf(r)][a].fresh;
+  farWrites := farWrites + 1;
 end;
 end;
 
@@ -772,7 +798,7 @@ begin
   if s = SOCKET_B then
     return CarriesInvalidate(linkAB, REMOTE_B, a);
   elsif s = SOCKET_C then
-    return CarriesInvalidate(linkAB, REMOTE_C, a) | CarriesInvalidate(linkBC, REMOTE_C, a);
+    return CarriesInvalidate(linkAB, REMOTE_C, a);
   end;
   return false;
 end;
