@@ -179,6 +179,7 @@
   "spec": "doc/spec.rst",
   "model": "model/sfl_model.py",
   "macros": [
+    "sfl_port",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32"

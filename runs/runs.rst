@@ -22,3 +22,28 @@ Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
 ``flow/sfl_port``. Shift mode has +805 ps (P3) and +803 ps (P4) of setup
 slack. Records port_02 and port_04 cover the flow's own faults and the CI
 checks on the database of run P3.
+
+Top level
+---------
+
+The table lists the runs of ``sfl_top``, with the same conventions. TNS
+counts every clock group of fabric mode. Runs T1 to T4 use a stand-in
+view of the partition (45 x 135 um), and T5 on the abstract of the placed
+partition of run P4. Area is the standard cells' (placement area for T5),
+without partitions and SRAMs.
+
+======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
+Run     Design                   Stage reached          WNS fab/link     TNS       Hold WNS  Overflow  DRC         Area                      Record
+======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
+T1      RTL, stand-in partition  synthesis              -431 (no wires)  --        --        --        not routed  11,050 um2, 99,632 cells  top_01
+T2      T1, stages fenced        3_3 failed (GPL-0307)  --               --        --        0.276     not routed  --                        top_02
+T3      T1, stages placed        3_5 placed             -842/-842        -925,848  -5.6      0.194     not routed  --                        top_02
+T4      T3, partial blockages    3_5 failed (DPL-0036)  --               --        --        --        not routed  --                        top_02
+T5      T1, partition abstract   3_5 placed             -732/-732        -885,922  +12.1     0.194     not routed  15,847 um2                top_03
+T6-T10  T5, early sign-off       --                     --               --        --        --        --          --                        top_04
+T11     later RTL                synthesis              --               --        --        --        not routed  10,200 um2, 85,561 cells  top_01
+======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
+
+Link mode has the same fclk slack as fabric mode in every run. Its PHY
+inputs are timed against the partition view's fclk arcs, which adds
+TNS that is not real (record top_03).

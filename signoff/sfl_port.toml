@@ -75,8 +75,14 @@ reason = "Gray pointers of the elastic buffers"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clkmux*fclk_on*", "u_clkmux*lclk_enable*", "select_link*"]
-reason = "clock-mux handshake between the fclk and lclk halves"
+from   = ["u_clkmux*fclk_on*", "u_clkmux*lclk_enable*", "u_clkmux*lclk_toggle*", "select_link*"]
+reason = "clock-mux handshake between the fclk and lclk halves, and the lclk activity toggle seen in fclk"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clkmux*lclk_forced_off*"]
+modes  = ["fabric", "link"]
+reason = "asynchronous clear of the lclk-side enable; it rises only while lclk is stopped and falls only once that flop's input is low, so neither edge meets an lclk edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# config.mk                                   ORFS settings for sfl_top
+# ----------------------------------------------------------------------------
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS  := $(PROJECT_ROOT)/flow/scripts
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sfl_top
+export DESIGN_NICKNAME = sfl_top
+
+# ============================================================================
+# Partition and SRAM views
+# ============================================================================
+
+# The partition's abstract comes from its own placed database (make
+# top-port-views). PORT_VIEWS holds sfl_port.lef and a Liberty per corner.
+export PORT_VIEWS ?= $(PROJECT_ROOT)/build/sfl_top/port_views
+export PORT_LEF    = $(PORT_VIEWS)/sfl_port.lef
+PORT_SLOW_LIB      = $(PORT_VIEWS)/sfl_port_slow.lib
+PORT_FAST_LIB      = $(PORT_VIEWS)/sfl_port_fast.lib
+
+SRAM_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+SRAM_LEFS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The partition's Liberty stays out of ADDITIONAL_LIBS: Yosys would then take
+# it for the module and reject the EB_DEPTH parameter that slang keeps on
+# each instance. SYNTH_BLACKBOXES keeps the RTL's ports and parameter.
+export ADDITIONAL_LEFS = $(PORT_LEF) $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/port/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SYNTH_SCRIPT            = $(TOP_SCRIPTS)/top_synth.tcl
+export SYNTH_ARGS              = -noabc
+export SFL_CLOCKGATE_MIN_FLOPS = 8
+export SYNTH_BLACKBOXES        = sfl_port
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+
+# The flow optimizes with the fabric budgets, the tightest of the modes, and
+# scan_en free. The sign-off modes read their own SDCs.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sfl_top_flow.sdc
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PORT_SLOW_LIB) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die: eight partition slots with 10 um channels and 10 um edges across the
+# width, and from south to north a 6 um port-buffer strip, the partition row,
+# a 15 um register band, the SRAM row (84 um) with 2 um halos and a 16 um
+# band for the ring-stop and APB logic.
+PORT_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(PORT_LEF) 2>/dev/null)
+export SLOT_CHANNEL  = 10
+export SLOT_EDGE     = 10
+export SOUTH_STRIP   = 6
+export REGISTER_BAND = 15
+export SRAM_HALO     = 2
+export NORTH_BAND    = 16
+DIE_WIDTH  := $(shell echo "$(PORT_SIZE)" | awk '{ printf "%.3f", 8 * $$1 + 7 * $(SLOT_CHANNEL) + 2 * $(SLOT_EDGE) }')
+DIE_HEIGHT := $(shell echo "$(PORT_SIZE)" | awk '{ printf "%.3f", $(SOUTH_STRIP) + $$2 + $(REGISTER_BAND) + 84 + 2 * $(SRAM_HALO) + $(NORTH_BAND) }')
+export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+CORE_MARGIN_UM := 1.08
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+                   $(shell echo "$(DIE_WIDTH) $(DIE_HEIGHT)" | awk '{ printf "%.3f %.3f", $$1 - $(CORE_MARGIN_UM), $$2 - $(CORE_MARGIN_UM) }')
+
+export POST_FLOORPLAN_TCL   = $(TOP_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export PDN_TCL              = $(TOP_SCRIPTS)/top_pdn.tcl
+export MAX_ROUTING_LAYER    = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_passthrough.tcl
+export PLACE_DENSITY                = 0.45
+export GPL_TIMING_DRIVEN            = 1
+export GPL_ROUTABILITY_DRIVEN       = 1
+export TNS_END_PERCENT              = 5
+
+# ============================================================================
+# Run control
+# ============================================================================
+
+export OR_SEED             = 7
+export NUM_CORES           = 4
+export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN   = 20

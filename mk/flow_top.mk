@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# mk/flow_top.mk                              Top-level implementation flow
+# ----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_WORK    := $(abspath $(BUILD)/sfl_top)
+TOP_VARIANT ?= base
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/sfl_top/$(TOP_VARIANT)
+TOP_PLACED  ?= 3_place.odb
+
+# DFFHQx4 has no scan twin; the platform overwrites DONT_USE_CELLS, so the
+# whole list goes on the command line.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Results named in TOP_KEEP are taken as current, so that a run restarts
+# from the stage that changed (make top-place TOP_KEEP=1_2_yosys.v).
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/sfl_top/config.mk) \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_VARIANT) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	$(foreach file,$(TOP_KEEP),-o $(TOP_RESULTS)/$(file))
+
+# Partition views from its placed database, one corner per session
+PORT_ODB  ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/3_place.odb
+PORT_VIEWS = $(TOP_WORK)/port_views
+
+top-port-views:
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner PORT_ODB=$(abspath $(PORT_ODB)) PORT_SDC=constraints/sfl_port_fabric.sdc \
+	    PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 4 flow/scripts/top_port_views.tcl || exit 1; \
+	done
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) place
+
+# Setup repair after placement. On the present netlist its first pass did
+# not end within 10 minutes, so top-place stops before it.
+top-place-repair:
+	$(TOP_ORFS) place_repair_timing
+
+top-timing:
+	for mode in fabric link shift; do \
+	    TOP_MODE=$$mode TOP_ODB=$(TOP_RESULTS)/$(TOP_PLACED) TOP_REPORT=$(TOP_WORK)/timing_$(TOP_VARIANT) \
+	    PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 4 flow/scripts/top_mode_timing.tcl || exit 1; \
+	done
+	cat $(TOP_WORK)/timing_$(TOP_VARIANT).fabric $(TOP_WORK)/timing_$(TOP_VARIANT).link $(TOP_WORK)/timing_$(TOP_VARIANT).shift
+
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef) $(PORT_VIEWS)/sfl_port.lef
+
+top-image:
+	echo "read_db $(TOP_RESULTS)/$(TOP_PLACED); write_def $(TOP_WORK)/3_place.def" | openroad -exit -no_splash
+	klayout -zz -r flow/scripts/top_image.py -rd source=$(TOP_WORK)/3_place.def \
+	    -rd lefs="$(TOP_LEFS)" -rd out=runs/sfl_top_place.png
+
+top-early:
+	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
+
+.PHONY: top-port-views top-synth top-floorplan top-place top-place-repair top-timing top-image top-early
