@@ -12,11 +12,13 @@ import sys
 
 # --- Settings ---------------------------------------------------------------
 
-# Data outputs, free to stay unknown after reset
+# Data outputs, free to stay unknown after reset. The ring-stop's tag, op,
+# generation, response and beat fields are payload that its valid qualifies.
 DATA_OUTPUTS = [
     r"phy\d+_tx_data",
     r"ring_\w+_data",
     r"ring_\w+_addr",
+    r"ring_\w+_(?:tag|gen|op|resp|beat)",
     r"apb_prdata",
     r"mc_out_\w+",
     r"scan_out",
