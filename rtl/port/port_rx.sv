@@ -33,8 +33,10 @@ module port_rx
 );
 
   logic                  crc_good;
-  logic                  accept;
-  logic                  pass;
+  logic                  receive;
+  logic                  slots_open;
+  logic                  slot_pass;
+  logic                  beat_pass;
   logic                  crc_fail;
   logic [CMD_BITS-1:0]   cmd_s1;
   logic [PRESP_BITS-1:0] presp_s1;
@@ -43,19 +45,24 @@ module port_rx
   // --------------------------------------------------------------------------
   // Stage 1, CRC check and slot decode
   // --------------------------------------------------------------------------
-  // The flit after a failing one is also ignored, because the error state
-  // register is only set one cycle after the failure is registered.
   assign crc_good = flit_data[255:CRC_LSB] == crc32(flit_data[PAYLOAD_BITS-1:0]);
-  assign accept   = flit_valid & ~rst & ~error & ~crc_fail;
+  assign receive  = flit_valid & ~rst;
 
-  assign pass = accept & crc_good;
+  // The error state closes only the three protocol slots. Line beats from
+  // flits with a good CRC are still taken, so that lines granted to other
+  // commands before the error still reach their requesters. The flit after
+  // a failing one also has its slots closed, because the error state
+  // register is set one cycle after the failure is registered.
+  assign slots_open = ~error & ~crc_fail;
+  assign slot_pass  = receive & crc_good & slots_open;
+  assign beat_pass  = receive & crc_good;
 
   always_ff @(posedge fclk) begin
-    crc_fail   <= accept & ~crc_good;
-    cmd_s1     <= {flit_data[CMD_LSB+1 +: CMD_BITS-1], pass & flit_data[CMD_LSB]};
-    presp_s1   <= {flit_data[PRESP_LSB+1 +: PRESP_BITS-1], pass & flit_data[PRESP_LSB]};
-    cresp_s1   <= {flit_data[CRESP_LSB+1 +: CRESP_BITS-1], pass & flit_data[CRESP_LSB]};
-    beat_valid <= pass & flit_data[DATA_LSB];
+    crc_fail   <= receive & slots_open & ~crc_good;
+    cmd_s1     <= {flit_data[CMD_LSB+1 +: CMD_BITS-1], slot_pass & flit_data[CMD_LSB]};
+    presp_s1   <= {flit_data[PRESP_LSB+1 +: PRESP_BITS-1], slot_pass & flit_data[PRESP_LSB]};
+    cresp_s1   <= {flit_data[CRESP_LSB+1 +: CRESP_BITS-1], slot_pass & flit_data[CRESP_LSB]};
+    beat_valid <= beat_pass & flit_data[DATA_LSB];
     beat_tag   <= flit_data[DATA_LSB+1 +: 8];
     beat_index <= flit_data[DATA_LSB+9 +: 3];
     beat_data  <= flit_data[DATA_LSB+12 +: 128];

@@ -5,7 +5,6 @@ module port_stage (
   input  logic         fclk,
   input  logic         rst,
   input  logic         scan_en,
-  input  logic         receiver_off,
 
   // stage 1 data beat
   input  logic         beat_valid,
@@ -108,7 +107,10 @@ module port_stage (
         present_next[l][beat_index] = 1'b1;
     end
 
-    assign close[l] = receiver_off | (start & receiving[l]) | (extend & receiving[l] & received[l] == 4'd7);
+    // Beats keep arriving in the error state, so that state closes no line.
+    // A line that lost a beat to a dropped flit stays open until a beat of
+    // another tag arrives or the port is reset.
+    assign close[l] = (start & receiving[l]) | (extend & receiving[l] & received[l] == 4'd7);
 
     always_ff @(posedge fclk) begin
       if (rst) begin

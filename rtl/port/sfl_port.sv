@@ -361,7 +361,6 @@ module sfl_port
     .fclk         (fclk_core),
     .rst          (port_rst_f),
     .scan_en      (scan_en),
-    .receiver_off (error),
     .beat_valid   (beat_valid),
     .beat_tag     (beat_tag),
     .beat_index   (beat_index),

@@ -296,18 +296,22 @@ module top_apb (
   logic [7:0]  error_seen;
   logic [7:0]  in_reset_seen;
   logic [7:0]  port_down;
+  logic [7:0]  port_disable;
+  logic [7:0]  flushed_set;
 
   assign port_select     = 8'h1 << port_index;
   assign port_ctrl_write = {8{write_access & port_ctrl_hit}} & port_select;
   assign port_down       = (port_error & ~error_seen) | (port_in_reset & ~in_reset_seen);
+  assign port_disable    = port_ctrl_write & port_enable & ~{8{write_value[0]}};
 
-  // A port going down clears FLUSHED even when software sets it in the same
-  // cycle, because the sockets behind that port may hold lines again.
+  // A port going down or being disabled clears FLUSHED even when software
+  // sets it in the same write, because the sockets behind that port may hold
+  // lines again.
   always_ff @(posedge fclk) begin
     if (fabric_rst) begin
       port_enable    <= 8'h0;
       port_mode      <= 8'h0;
-      port_flushed   <= 8'h0;
+      flushed_set    <= 8'h0;
       port_hops      <= 24'h0;
       port_err_clear <= 8'h0;
       error_seen     <= 8'h0;
@@ -320,14 +324,18 @@ module top_apb (
         if (port_ctrl_write[i]) begin
           port_enable[i]      <= write_value[0];
           port_mode[i]        <= write_value[1];
-          port_flushed[i]     <= write_value[2];
+          flushed_set[i]      <= write_value[2];
           port_hops[3*i +: 3] <= write_value[6:4];
         end
-        if (port_down[i])
-          port_flushed[i] <= 1'b0;
+        if (port_down[i] || port_disable[i])
+          flushed_set[i] <= 1'b0;
       end
     end
   end
+
+  // FLUSHED already reads 0 in the cycle in which a port goes down, because
+  // a command issued in that cycle takes its forced retry from this bit.
+  assign port_flushed = flushed_set & ~port_down;
 
   // --- Interrupt status -----------------------------------------------------
 

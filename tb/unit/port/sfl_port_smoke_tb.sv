@@ -288,6 +288,82 @@ module sfl_port_smoke_tb;
     check(!fab_status[0], {what, " no error"});
   endtask
 
+  // One line whose flits also carry the three protocol slots. A bad_beat
+  // of 0 to 7 corrupts that beat's flit, which must then be dropped whole.
+  task automatic mixed_line (input logic [7:0] tag, input int bad_beat, input bit slots_taken,
+                             input string what);
+    int written;
+    int first;
+    int rotation;
+    int commands;
+    int partials;
+    int combined;
+    int good_flits;
+    written    = 0;
+    first      = 0;
+    commands   = 0;
+    partials   = 0;
+    combined   = 0;
+    good_flits = (bad_beat >= 0 && bad_beat < 8) ? 7 : 8;
+    fork
+      begin
+        for (int j = 0; j < 8; j++) begin
+          logic [255:0] flit;
+          logic [223:0] payload;
+          payload         = slots(j + 40);
+          payload[84]     = 1'b1;
+          payload[92:85]  = tag;
+          payload[95:93]  = 3'(j);
+          payload[223:96] = {4{32'(j) + {tag, 24'h0}}};
+          flit            = seal(payload);
+          if (j == bad_beat)
+            flit[150] = ~flit[150];
+          @(negedge pclk);
+          phy_rx_valid = 1'b1;
+          phy_rx_data  = flit;
+        end
+        @(negedge pclk);
+        phy_rx_valid = 1'b0;
+      end
+      for (int t = 0; t < 60; t++) begin
+        @(posedge fclk);
+        #0.1;
+        commands += int'(fab_rx_cmd[0]);
+        partials += int'(fab_rx_presp[0]);
+        combined += int'(fab_rx_cresp[0]);
+        if (fab_lbw_valid) begin
+          check(fab_lbw_tag == tag, {what, " beat tag"});
+          if (bad_beat >= 0)
+            check(fab_lbw_beat != 3'(bad_beat), {what, " beat of the dropped flit"});
+          check(fab_lbw_data == {4{32'(fab_lbw_beat) + {tag, 24'h0}}}, {what, " beat data"});
+          if (fab_lbw_first) begin
+            first++;
+            rotation = int'(3'(fab_lb_bank - fab_lbw_beat));
+          end
+          check(fab_lb_bank == 3'(int'(fab_lbw_beat) + rotation), {what, " beat bank"});
+          written++;
+        end
+      end
+    join
+    check(written == good_flits && first == 1,
+          $sformatf("%s wrote %0d beats, %0d first", what, written, first));
+    if (slots_taken)
+      check(commands == good_flits && partials == good_flits && combined == good_flits,
+            $sformatf("%s passed %0d, %0d, %0d slots", what, commands, partials, combined));
+    else
+      check(commands == 0 && partials == 0 && combined == 0,
+            $sformatf("%s passed %0d, %0d, %0d slots", what, commands, partials, combined));
+  endtask
+
+  task automatic clear_error (input string what);
+    @(negedge fclk);
+    fab_err_clear = 1'b1;
+    @(negedge fclk);
+    fab_err_clear = 1'b0;
+    repeat (3) @(posedge fclk);
+    check(!fab_status[0], what);
+  endtask
+
   task automatic expect_data (input logic [7:0] tag, input string what);
     int credits;
     int beats;
@@ -379,13 +455,21 @@ module sfl_port_smoke_tb;
     expect_rx(flit, 1'b0, "bad CRC");
     check(fab_status[0] && !fab_status[1], "error state after a bad CRC");
     expect_rx(seal(slots(4)), 1'b0, "flit in error state");
-    @(negedge fclk);
-    fab_err_clear = 1'b1;
-    @(negedge fclk);
-    fab_err_clear = 1'b0;
-    repeat (3) @(posedge fclk);
-    check(!fab_status[0], "error cleared");
+
+    // line beats still taken in the error state
+    mixed_line(8'h23, -1, 1'b0, "line in error state");
+    mixed_line(8'h24, 5, 1'b0, "bad beat in error state");
+    mixed_line(8'h25, -1, 1'b0, "line after a lost beat");
+    check(fab_status[0] && fab_status[6], "receiver empty in error state");
+    clear_error("error cleared");
     expect_rx(seal(slots(5)), 1'b1, "after clear");
+    mixed_line(8'h26, -1, 1'b1, "line and slots after clear");
+
+    // error entered in the middle of a line
+    mixed_line(8'h27, 0, 1'b0, "bad first beat");
+    check(fab_status[0] && !fab_status[1], "error state after a bad first beat");
+    mixed_line(8'h28, -1, 1'b0, "line after a bad first beat");
+    clear_error("second error cleared");
 
     // link mode
     switch_mode(1'b1);
