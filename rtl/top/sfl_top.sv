@@ -546,11 +546,8 @@ module sfl_top (
   logic [8:0]   snoop_data;
   logic         snoop_full;
   logic         snoop_valid;
-  logic [8:0]   snoop_head;
-  logic         snoop_take;
-  logic         snoop_out_push;
-  logic [47:0]  snoop_out_data;
-  logic [1:0]   snoop_out_count;
+  logic [47:0]  snoop_head;
+  logic         snoop_pop;
 
   logic [7:0]   remote_cresp_push;
   logic [87:0]  remote_cresp_data;
@@ -566,6 +563,7 @@ module sfl_top (
   logic         wdata_valid;
   logic [138:0] wdata_data;
   logic         wdata_pop;
+  logic         wdata_own;
 
   logic [8:0]   line_push;
   logic [107:0] line_data;
@@ -682,6 +680,7 @@ module sfl_top (
     .sched_late       (sched_late),
     .alloc_overflow   (alloc_overflow || line_overflow),
     .forward_overflow (forward_overflow || cresp_overflow),
+    .wdata_own        (wdata_own),
     .irq_event        (irq_event),
     .stray_event      (stray_event),
     .late_event       (late_event)
@@ -697,12 +696,12 @@ module sfl_top (
     .alloc_overflow  (alloc_overflow),
     .alloc_pop       (alloc_pop),
     .alloc_entry     (alloc_entry),
+    .snoop_push      (snoop_push),
+    .snoop_data      (snoop_data),
+    .snoop_full      (snoop_full),
     .snoop_valid     (snoop_valid),
     .snoop_head      (snoop_head),
-    .snoop_out_count (snoop_out_count),
-    .snoop_take      (snoop_take),
-    .snoop_out_push  (snoop_out_push),
-    .snoop_out_data  (snoop_out_data),
+    .snoop_pop       (snoop_pop),
     .line_push       (line_push),
     .line_data       (line_data),
     .line_overflow   (line_overflow),
@@ -739,6 +738,8 @@ module sfl_top (
     .rst                 (rst),
     .own_tag_base        (own_tag_base),
     .own_tag_limit       (own_tag_limit),
+    .port_flush          (port_flush),
+    .port_in_reset       (port_in_reset),
     .port_lbw_valid      (port_lbw_valid),
     .port_lbw_tag        (port_lbw_tag),
     .port_lbw_beat       (port_lbw_beat),
@@ -753,6 +754,7 @@ module sfl_top (
     .wdata_valid         (wdata_valid),
     .wdata_data          (wdata_data),
     .wdata_pop           (wdata_pop),
+    .wdata_own           (wdata_own),
     .rdata_count         (rdata_count),
     .rdata_push          (rdata_push),
     .rdata_data          (rdata_data),
@@ -781,15 +783,9 @@ module sfl_top (
     .alloc_count      (alloc_count),
     .issue_gap        (issue_gap),
     .issue_burst      (issue_burst),
-    .snoop_push       (snoop_push),
-    .snoop_data       (snoop_data),
-    .snoop_full       (snoop_full),
     .snoop_valid      (snoop_valid),
     .snoop_head       (snoop_head),
-    .snoop_take       (snoop_take),
-    .snoop_out_push   (snoop_out_push),
-    .snoop_out_data   (snoop_out_data),
-    .snoop_out_count  (snoop_out_count),
+    .snoop_pop        (snoop_pop),
     .ring_snp_valid   (ring_snp_valid),
     .ring_snp_ready   (ring_snp_ready),
     .ring_snp_tag     (ring_snp_tag),

@@ -64,6 +64,7 @@ module top_crl (
   input  logic [3:0]    sched_late,
   input  logic          alloc_overflow,
   input  logic          forward_overflow,
+  input  logic          wdata_own,
   output logic [12:0]   irq_event,
   output logic          stray_event,
   output logic          late_event
@@ -344,6 +345,14 @@ module top_crl (
 
   logic [4:0] awaited_q  [8];
   logic [5:0] expected_q [8];
+  logic [7:0] line_owed;
+
+  // A port may also bring an own line whose answer was not MODIFIED (one
+  // merged as retry, or a line from memory), so the count stops at zero.
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      line_owed[p] = expected_q[p] != 6'd0 || modified_in[p];
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -355,7 +364,7 @@ module top_crl (
           awaited_q[p] <= 5'd0;
         else
           awaited_q[p] <= awaited_q[p] + {4'd0, local_send} - {4'd0, answer[p]};
-        expected_q[p] <= expected_q[p] + {5'd0, modified_in[p]} - {5'd0, own_line_done[p]};
+        expected_q[p] <= expected_q[p] + {5'd0, modified_in[p]} - {5'd0, own_line_done[p] && line_owed[p]};
       end
     end
   end
@@ -396,7 +405,7 @@ module top_crl (
       late_event      <= late_backlog_q != 8'd0;
       stray_backlog_q <= stray_backlog_q - {7'd0, stray_backlog_q != 8'd0} + {4'd0, stray_now};
       late_backlog_q  <= late_backlog_q - {7'd0, late_backlog_q != 8'd0} + {4'd0, late_now};
-      irq_event       <= {forward_overflow, range_error, 1'b0, 1'b0, alloc_overflow, port_error & ~error_seen_q};
+      irq_event       <= {forward_overflow, range_error || wdata_own, 1'b0, 1'b0, alloc_overflow, port_error & ~error_seen_q};
     end
   end
 

@@ -6,6 +6,8 @@ module top_lb (
   input  logic           rst,
   input  logic [7:0]     own_tag_base,
   input  logic [7:0]     own_tag_limit,
+  input  logic [7:0]     port_flush,
+  input  logic [7:0]     port_in_reset,
 
   // receive beats from the partitions
   input  logic [7:0]     port_lbw_valid,
@@ -26,6 +28,7 @@ module top_lb (
   input  logic           wdata_valid,
   input  logic [138:0]   wdata_data,
   output logic           wdata_pop,
+  output logic           wdata_own,
   input  logic [2:0]     rdata_count,
   output logic           rdata_push,
   output logic [138:0]   rdata_data,
@@ -45,10 +48,9 @@ module top_lb (
   output logic [7:0]     lines_idle
 );
 
-  localparam int READERS  = 9;
-  localparam int RING     = 8;
-  localparam int WRITER   = 9;
-  localparam int CLIENTS  = 10;
+  localparam int READERS = 9;
+  localparam int RING    = 8;
+  localparam int ROUNDS  = 2;
 
   function automatic logic in_range(input logic [7:0] tag, input logic [7:0] base, input logic [7:0] limit);
     return tag >= base && tag <= limit;
@@ -61,8 +63,6 @@ module top_lb (
   // bank it sees is the bank written.
   logic [2:0] bank_q [8];
   logic [2:0] phase;
-  logic [2:0] owner       [8];
-  logic [7:0] owner_write;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
@@ -76,38 +76,42 @@ module top_lb (
   assign phase = bank_q[0];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      owner[k]       = 3'(k) - phase;
-      owner_write[k] = port_lbw_valid[owner[k]];
-    end
     for (int p = 0; p < 8; p++)
       port_lb_bank[3*p +: 3] = bank_q[p];
   end
 
-  // --- Readers --------------------------------------------------------------
+  // --- Receive write rotator ------------------------------------------------
 
-  logic             rd_active_q [READERS];
-  logic [7:0]       rd_tag_q    [READERS];
-  logic [2:0]       rd_rot_q    [READERS];
-  logic [2:0]       rd_beat_q   [READERS];
-  logic [3:0]       credit_q    [8];
-  logic             ring_inflight_q;
-  logic [READERS-1:0] rd_request;
-  logic [2:0]       rd_bank     [READERS];
+  // Bank k takes the beat of port (k - phase) mod 8, so the eight receive
+  // writes pass a three-stage rotator rather than one 8:1 mux per bank.
+  logic [136:0] rotate_in    [8];
+  logic [136:0] rotate_one   [8];
+  logic [136:0] rotate_two   [8];
+  logic [136:0] rotate_out   [8];
+  logic [7:0]   owner_write;
+  logic [7:0]   owner_tag    [8];
 
   always_comb begin
-    for (int d = 0; d < READERS; d++) begin
-      want[d]    = !rd_active_q[d];
-      rd_bank[d] = rd_beat_q[d] + rd_rot_q[d];
-      if (d == RING)
-        rd_request[d] = rd_active_q[d] && 32'(rdata_count) + 32'(ring_inflight_q) < 4;
-      else
-        rd_request[d] = rd_active_q[d] && credit_q[d] != 4'd0;
+    for (int k = 0; k < 8; k++)
+      rotate_in[k] = {port_lbw_valid[k], port_lbw_tag[8*k +: 8], port_lbw_data[128*k +: 128]};
+    for (int k = 0; k < 8; k++)
+      rotate_one[k] = phase[0] ? rotate_in[(k + 7) % 8] : rotate_in[k];
+    for (int k = 0; k < 8; k++)
+      rotate_two[k] = phase[1] ? rotate_one[(k + 6) % 8] : rotate_one[k];
+    for (int k = 0; k < 8; k++)
+      rotate_out[k] = phase[2] ? rotate_two[(k + 4) % 8] : rotate_two[k];
+    for (int k = 0; k < 8; k++) begin
+      owner_write[k] = rotate_out[k][136];
+      owner_tag[k]   = rotate_out[k][135:128];
     end
   end
 
   // --- Ring-stop writer -----------------------------------------------------
 
+  // Ring-stop beats come in beat order. The first beat of a line takes any
+  // bank that its owner leaves free, and the later beats follow the rotation
+  // it sets. The writer goes ahead of the readers, which can use any bank
+  // that holds a beat they still need.
   logic       wr_active_q;
   logic [7:0] wr_tag_q;
   logic [2:0] wr_rot_q;
@@ -115,221 +119,40 @@ module top_lb (
   logic [7:0] wr_tag;
   logic [2:0] wr_beat;
   logic [2:0] wr_bank;
-  logic       wr_request;
-  logic [7:0] reader_banks;
   logic       wr_found;
+  logic       wr_grant;
+  logic [7:0] wr_select;
 
-  assign wr_tag  = wdata_data[7:0];
-  assign wr_beat = wdata_data[10:8];
+  assign wr_tag    = wdata_data[7:0];
+  assign wr_beat   = wdata_data[10:8];
+  assign wdata_own = wdata_valid && in_range(wr_tag, own_tag_base, own_tag_limit);
 
-  // The first beat of a ring-stop line takes a bank that neither its owner
-  // nor a reader wants this cycle. Later beats follow the rotation it sets.
   always_comb begin
-    reader_banks = 8'h0;
-    for (int d = 0; d < READERS; d++)
-      if (rd_request[d])
-        reader_banks[rd_bank[d]] = 1'b1;
     wr_found = 1'b0;
     wr_bank  = wr_beat + wr_rot_q;
     if (!wr_active_q) begin
-      wr_bank = phase;
-      for (int k = 0; k < 8; k++) begin
-        if (!wr_found && !owner_write[3'(phase + 3'(k))] && !reader_banks[3'(phase + 3'(k))]) begin
+      for (int k = 7; k >= 0; k--) begin
+        if (!owner_write[k]) begin
           wr_found = 1'b1;
-          wr_bank  = 3'(phase + 3'(k));
+          wr_bank  = 3'(k);
         end
       end
+    end else begin
+      wr_found = !owner_write[wr_bank];
     end
-    wr_request = wdata_valid && (wr_active_q || wr_found);
+    wr_grant  = wdata_valid && !wdata_own && wr_found;
+    wr_select = 8'h0;
+    if (wr_grant)
+      wr_select[wr_bank] = 1'b1;
   end
 
-  // --- Bank arbitration -----------------------------------------------------
-
-  logic [3:0]         rr_q      [8];
-  logic [7:0]         bank_busy;
-  logic [3:0]         winner    [8];
-  logic [CLIENTS-1:0] granted;
-
-  always_comb begin
-    granted = '0;
-    for (int k = 0; k < 8; k++) begin
-      bank_busy[k] = 1'b0;
-      winner[k]    = 4'd0;
-      for (int n = 0; n < CLIENTS; n++) begin
-        automatic int c = (32'(rr_q[k]) + n) % CLIENTS;
-        automatic logic wants;
-        wants = c == WRITER ? wr_request && wr_bank == 3'(k) : rd_request[c] && rd_bank[c] == 3'(k);
-        if (!owner_write[k] && !bank_busy[k] && wants) begin
-          bank_busy[k] = 1'b1;
-          winner[k]    = 4'(c);
-          granted[c]   = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (rst)
-        rr_q[k] <= 4'd0;
-      else if (bank_busy[k])
-        rr_q[k] <= winner[k] == 4'(CLIENTS - 1) ? 4'd0 : winner[k] + 4'd1;
-    end
-  end
-
-  assign wdata_pop = granted[WRITER];
-
-  // --- Banks ----------------------------------------------------------------
-
-  logic [127:0] bank_rdata [8];
-
-  for (genvar k = 0; k < 8; k++) begin : g_bank
-    logic         ce;
-    logic         we;
-    logic [7:0]   addr;
-    logic [127:0] wdata;
-
-    always_comb begin
-      ce    = owner_write[k] || bank_busy[k];
-      we    = owner_write[k] || (bank_busy[k] && winner[k] == 4'(WRITER));
-      addr  = rd_tag_q[winner[k] < 4'(READERS) ? winner[k] : 4'd0];
-      wdata = wdata_data[138:11];
-      if (owner_write[k]) begin
-        addr  = port_lbw_tag[8*owner[k] +: 8];
-        wdata = port_lbw_data[128*owner[k] +: 128];
-      end else if (winner[k] == 4'(WRITER)) begin
-        addr  = wr_tag;
-      end
-    end
-
-    sfl_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (bank_rdata[k])
-    );
-  end
-
-  // --- Reader state ---------------------------------------------------------
-
-  logic             rd_pend_q      [READERS];
-  logic [2:0]       rd_pend_bank_q [READERS];
-  logic [7:0]       rd_pend_tag_q  [READERS];
-  logic [2:0]       rd_pend_beat_q [READERS];
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < READERS; d++) begin
-      if (rst) begin
-        rd_active_q[d] <= 1'b0;
-        rd_pend_q[d]   <= 1'b0;
-      end else begin
-        rd_pend_q[d] <= granted[d];
-        if (grant[d]) begin
-          rd_active_q[d] <= 1'b1;
-          rd_beat_q[d]   <= 3'd0;
-          rd_tag_q[d]    <= line_tag[8*d +: 8];
-          rd_rot_q[d]    <= line_rotation[3*d +: 3];
-        end else if (granted[d]) begin
-          rd_beat_q[d] <= rd_beat_q[d] + 3'd1;
-          if (rd_beat_q[d] == 3'd7)
-            rd_active_q[d] <= 1'b0;
-        end
-      end
-      if (granted[d]) begin
-        rd_pend_bank_q[d] <= rd_bank[d];
-        rd_pend_tag_q[d]  <= rd_tag_q[d];
-        rd_pend_beat_q[d] <= rd_beat_q[d];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (rst)
-        credit_q[p] <= 4'd8;
-      else
-        credit_q[p] <= credit_q[p] - {3'd0, granted[p]} + {3'd0, port_tx_data_credit[p]};
-    end
-    if (rst)
-      ring_inflight_q <= 1'b0;
-    else
-      ring_inflight_q <= granted[RING];
-  end
-
-  // --- Transmit registers ---------------------------------------------------
-
-  logic         tx_valid_q [8];
-  logic [7:0]   tx_tag_q   [8];
-  logic [2:0]   tx_beat_q  [8];
-  logic [127:0] tx_data_q  [8];
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      tx_valid_q[p] <= rd_pend_q[p] && !rst;
-      if (rd_pend_q[p]) begin
-        tx_tag_q[p]  <= rd_pend_tag_q[p];
-        tx_beat_q[p] <= rd_pend_beat_q[p];
-        tx_data_q[p] <= bank_rdata[rd_pend_bank_q[p]];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      port_tx_data_valid[p]        = tx_valid_q[p];
-      port_tx_data_tag[8*p +: 8]   = tx_tag_q[p];
-      port_tx_data_beat[3*p +: 3]  = tx_beat_q[p];
-      port_tx_data[128*p +: 128]   = tx_data_q[p];
-    end
-  end
-
-  assign rdata_push = rd_pend_q[RING];
-  assign rdata_data = {bank_rdata[rd_pend_bank_q[RING]], rd_pend_beat_q[RING], rd_pend_tag_q[RING]};
-
-  // --- Write tracking -------------------------------------------------------
-
-  logic       wt_active_q [8];
-  logic [7:0] wt_tag_q    [8];
-  logic [2:0] wt_rot_q    [8];
-  logic [2:0] wt_count_q  [8];
-  logic [7:0] wt_done;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      wt_done[p] = port_lbw_valid[p] && !port_lbw_first[p] && wt_active_q[p] && wt_count_q[p] == 3'd7;
-      line_push[p]          = wt_done[p];
-      line_data[12*p +: 12] = {in_range(wt_tag_q[p], own_tag_base, own_tag_limit), wt_rot_q[p], wt_tag_q[p]};
-      own_line_done[p]      = wt_done[p] && in_range(wt_tag_q[p], own_tag_base, own_tag_limit);
-    end
-    line_push[WRITER-1]               = granted[WRITER] && wr_active_q && wr_count_q == 3'd7;
-    line_data[12*(WRITER-1) +: 12]    = {1'b0, wr_rot_q, wr_tag_q};
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (rst) begin
-        wt_active_q[p] <= 1'b0;
-      end else if (port_lbw_valid[p]) begin
-        if (port_lbw_first[p]) begin
-          wt_active_q[p] <= 1'b1;
-          wt_tag_q[p]    <= port_lbw_tag[8*p +: 8];
-          wt_rot_q[p]    <= bank_q[p] - port_lbw_beat[3*p +: 3];
-          wt_count_q[p]  <= 3'd1;
-        end else begin
-          wt_count_q[p] <= wt_count_q[p] + 3'd1;
-          if (wt_done[p])
-            wt_active_q[p] <= 1'b0;
-        end
-      end
-    end
-  end
+  // An own tag has no port to go to, so its beats are dropped and flagged.
+  assign wdata_pop = wr_grant || wdata_own;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_active_q <= 1'b0;
-    end else if (granted[WRITER]) begin
+    end else if (wr_grant) begin
       if (!wr_active_q) begin
         wr_active_q <= 1'b1;
         wr_tag_q    <= wr_tag;
@@ -343,49 +166,352 @@ module top_lb (
     end
   end
 
+  // --- Readers --------------------------------------------------------------
+
+  // A reader holds one line and reads its beats in whatever order the banks
+  // allow. need_q marks, by bank, the beats still to read.
+  logic       rd_active_q [READERS];
+  logic [7:0] rd_tag_q    [READERS];
+  logic [2:0] rd_rot_q    [READERS];
+  logic [7:0] rd_need_q   [READERS];
+  logic [3:0] credit_q    [8];
+  logic       ring_inflight_q;
+  logic [READERS-1:0] rd_ready;
+  logic [READERS-1:0] rd_drop;
+
+  assign rd_drop = {1'b0, port_flush};
+
   always_comb begin
     for (int p = 0; p < 8; p++)
-      lines_idle[p] = !wt_active_q[p] && !rd_active_q[p] && !rd_pend_q[p] && !tx_valid_q[p]
-                      && credit_q[p] == 4'd8 && list_empty[p] && lookup_idle;
+      rd_ready[p] = credit_q[p] != 4'd0 && !port_flush[p];
+    rd_ready[RING] = {1'b0, rdata_count} + {3'd0, ring_inflight_q} < 4'd4;
   end
 
-  // --- Checks ---------------------------------------------------------------
+  // --- Bank matching --------------------------------------------------------
 
-  // Lines held in the banks, for the write-once and read-once checks only
-  logic [255:0] held_q;
+  // A reader that reads bank b in one cycle keeps to bank b + 1 in the next,
+  // its lane, so that it streams a line past the receive writes, which step
+  // through the banks in the same way. Each round, every free bank offers
+  // itself to the reader in its lane, or else to one requesting reader in
+  // round-robin order, and every reader takes its lane's bank or its lowest
+  // offer. Two rounds fill nearly every bank that some reader can use.
+  logic [7:0]         request     [READERS];
+  logic [7:0]         offer       [READERS];
+  logic [7:0]         take        [READERS];
+  logic [7:0]         selected    [READERS];
+  logic [READERS-1:0] asking      [8];
+  logic [READERS-1:0] asking_high [8];
+  logic [READERS-1:0] chosen      [8];
+  logic [READERS-1:0] reader_from [8];
+  logic [READERS-1:0] reader_open;
+  logic [7:0]         offer_high;
+  logic [7:0]         bank_from;
+  logic [7:0]         bank_open;
+  logic [7:0]         bank_taken;
+  logic [3:0]         next_q      [8];
+  logic [7:0]         ring_lane;
+  logic [7:0]         ring_any;
+  logic [7:0]         lane_q      [READERS];
+  logic [READERS-1:0] asking_lane [8];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held_q <= '0;
-    end else begin
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      reader_from[k] = '1;
       for (int d = 0; d < READERS; d++)
-        if (granted[d] && rd_beat_q[d] == 3'd7)
-          held_q[rd_tag_q[d]] <= 1'b0;
-      for (int s = 0; s < 9; s++)
-        if (line_push[s])
-          held_q[line_data[12*s +: 8]] <= 1'b1;
+        if (4'(d) < next_q[k])
+          reader_from[k][d] = 1'b0;
+      bank_from[k] = 3'(k) >= phase;
+    end
+  end
+
+  always_comb begin
+    bank_open   = ~owner_write & ~wr_select;
+    reader_open = '1;
+    for (int d = 0; d < READERS; d++) begin
+      request[d]  = rd_active_q[d] && rd_ready[d] ? rd_need_q[d] : 8'h0;
+      selected[d] = 8'h0;
+    end
+
+    // ring-stop reader first, on one bank
+    ring_lane = request[RING] & bank_open & lane_q[RING];
+    ring_any  = request[RING] & bank_open;
+    if (ring_lane != 8'h0)
+      selected[RING] = ring_lane;
+    else
+      selected[RING] = ring_any & (~ring_any + 8'h1);
+    reader_open[RING] = selected[RING] == 8'h0;
+    bank_open         = bank_open & ~selected[RING];
+
+    for (int r = 0; r < ROUNDS; r++) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int d = 0; d < READERS; d++) begin
+          asking[k][d]      = bank_open[k] && reader_open[d] && request[d][k];
+          asking_lane[k][d] = asking[k][d] && lane_q[d][k];
+        end
+        if (asking_lane[k] != '0)
+          asking_high[k] = (asking_lane[k] & reader_from[k]) != '0 ? asking_lane[k] & reader_from[k] : asking_lane[k];
+        else
+          asking_high[k] = (asking[k] & reader_from[k]) != '0 ? asking[k] & reader_from[k] : asking[k];
+        chosen[k] = asking_high[k] & (~asking_high[k] + 1'b1);
+      end
+      bank_taken = 8'h0;
+      for (int d = 0; d < READERS; d++) begin
+        for (int k = 0; k < 8; k++)
+          offer[d][k] = chosen[k][d];
+        offer_high = offer[d] & bank_from;
+        if ((offer[d] & lane_q[d]) != 8'h0)
+          take[d] = offer[d] & lane_q[d];
+        else if (offer_high != 8'h0)
+          take[d] = offer_high & (~offer_high + 8'h1);
+        else
+          take[d] = offer[d] & (~offer[d] + 8'h1);
+        if (take[d] != 8'h0)
+          reader_open[d] = 1'b0;
+        selected[d] = selected[d] | take[d];
+        bank_taken  = bank_taken | take[d];
+      end
+      bank_open = bank_open & ~bank_taken;
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int d = 0; d < READERS; d++) begin
+      if (rst)
+        lane_q[d] <= 8'h01;
+      else if (selected[d] != 8'h0)
+        lane_q[d] <= {selected[d][6:0], selected[d][7]};
+      else
+        lane_q[d] <= {lane_q[d][6:0], lane_q[d][7]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst) begin
+        next_q[k] <= 4'd0;
+      end else begin
+        for (int p = 0; p < 8; p++)
+          if (selected[p][k])
+            next_q[k] <= 4'(p + 1);
+      end
+    end
+  end
+
+  // --- Banks ----------------------------------------------------------------
+
+  logic [127:0] bank_rdata [8];
+  logic [7:0]   bank_read;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    logic         read;
+    logic [7:0]   read_tag;
+    logic         enable;
+    logic [7:0]   addr;
+    logic [127:0] wdata;
+
+    always_comb begin
+      read     = 1'b0;
+      read_tag = 8'h0;
+      for (int d = 0; d < READERS; d++) begin
+        read     = read | selected[d][k];
+        read_tag = read_tag | (selected[d][k] ? rd_tag_q[d] : 8'h0);
+      end
+      enable = owner_write[k] || wr_select[k] || read;
+      addr   = owner_write[k] ? owner_tag[k] : wr_select[k] ? wr_tag : read_tag;
+      wdata  = owner_write[k] ? rotate_out[k][127:0] : wdata_data[138:11];
+    end
+
+    assign bank_read[k] = read;
+
+    sfl_sram_256x128 u_sram (
+      .clk   (clk),
+      .ce    (enable),
+      .we    (owner_write[k] || wr_select[k]),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (bank_rdata[k])
+    );
+  end
+
+  // --- Reader state ---------------------------------------------------------
+
+  logic             rd_pend_q      [READERS];
+  logic [7:0]       rd_pend_bank_q [READERS];
+  logic [7:0]       rd_pend_tag_q  [READERS];
+  logic [2:0]       rd_pend_beat_q [READERS];
+  logic [2:0]       rd_beat        [READERS];
+  logic [2:0]       rd_bank        [READERS];
+  logic [READERS-1:0] rd_read;
+
+  always_comb begin
+    for (int d = 0; d < READERS; d++) begin
+      want[d]    = !rd_active_q[d];
+      rd_read[d] = selected[d] != 8'h0;
+      rd_bank[d] = 3'd0;
+      for (int k = 0; k < 8; k++)
+        if (selected[d][k])
+          rd_bank[d] = 3'(k);
+      rd_beat[d] = rd_bank[d] - rd_rot_q[d];
+    end
+  end
+
+  // A line for a port in reset or error is taken from its list and dropped.
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < READERS; d++) begin
+      if (rst) begin
+        rd_active_q[d] <= 1'b0;
+        rd_pend_q[d]   <= 1'b0;
+      end else begin
+        rd_pend_q[d] <= rd_read[d];
+        if (grant[d]) begin
+          rd_active_q[d] <= !rd_drop[d];
+          rd_tag_q[d]    <= line_tag[8*d +: 8];
+          rd_rot_q[d]    <= line_rotation[3*d +: 3];
+          rd_need_q[d]   <= 8'hFF;
+        end else begin
+          rd_need_q[d] <= rd_need_q[d] & ~selected[d];
+          if ((rd_need_q[d] & ~selected[d]) == 8'h0 || rd_drop[d])
+            rd_active_q[d] <= 1'b0;
+        end
+      end
+      if (rd_read[d]) begin
+        rd_pend_bank_q[d] <= selected[d];
+        rd_pend_tag_q[d]  <= rd_tag_q[d];
+        rd_pend_beat_q[d] <= rd_beat[d];
+      end
+    end
+  end
+
+  // The partition drops its data queue in reset and returns no credit for
+  // it, so the count is held full while the port is in reset.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (rst || port_in_reset[p])
+        credit_q[p] <= 4'd8;
+      else
+        credit_q[p] <= credit_q[p] - {3'd0, rd_read[p]} + {3'd0, port_tx_data_credit[p]};
+    end
+    if (rst)
+      ring_inflight_q <= 1'b0;
+    else
+      ring_inflight_q <= rd_read[RING];
+  end
+
+  // --- Read crossbar --------------------------------------------------------
+
+  logic [127:0] read_data [READERS];
+
+  // One-hot selects map to AND-OR cells, smaller than a mux tree here.
+  always_comb begin
+    for (int d = 0; d < READERS; d++) begin
+      read_data[d] = 128'd0;
+      for (int k = 0; k < 8; k++)
+        read_data[d] = read_data[d] | (rd_pend_bank_q[d][k] ? bank_rdata[k] : 128'd0);
+    end
+  end
+
+  logic         tx_valid_q [8];
+  logic [7:0]   tx_tag_q   [8];
+  logic [2:0]   tx_beat_q  [8];
+  logic [127:0] tx_data_q  [8];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      tx_valid_q[p] <= rd_pend_q[p] && !rst;
+      if (rd_pend_q[p]) begin
+        tx_tag_q[p]  <= rd_pend_tag_q[p];
+        tx_beat_q[p] <= rd_pend_beat_q[p];
+        tx_data_q[p] <= read_data[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      port_tx_data_valid[p]       = tx_valid_q[p];
+      port_tx_data_tag[8*p +: 8]  = tx_tag_q[p];
+      port_tx_data_beat[3*p +: 3] = tx_beat_q[p];
+      port_tx_data[128*p +: 128]  = tx_data_q[p];
+    end
+  end
+
+  assign rdata_push = rd_pend_q[RING];
+  assign rdata_data = {read_data[RING], rd_pend_beat_q[RING], rd_pend_tag_q[RING]};
+
+  // --- Write tracking -------------------------------------------------------
+
+  // The staging buffer of a partition holds two lines and may interleave
+  // their writes, so each port tracks two lines by tag.
+  logic       wt_active_q [8][2];
+  logic [7:0] wt_tag_q    [8][2];
+  logic [2:0] wt_rot_q    [8][2];
+  logic [2:0] wt_count_q  [8][2];
+  logic [1:0] wt_hit      [8];
+  logic [1:0] wt_done     [8];
+  logic [7:0] wt_slot;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        wt_hit[p][s]  = port_lbw_valid[p] && !port_lbw_first[p] && wt_active_q[p][s]
+                        && wt_tag_q[p][s] == port_lbw_tag[8*p +: 8];
+        wt_done[p][s] = wt_hit[p][s] && wt_count_q[p][s] == 3'd7;
+      end
+      wt_slot[p]            = wt_hit[p][1] || (port_lbw_first[p] && wt_active_q[p][0] && !wt_active_q[p][1]);
+      line_push[p]          = wt_done[p] != 2'b00;
+      line_data[12*p +: 12] = {in_range(wt_tag_q[p][wt_slot[p]], own_tag_base, own_tag_limit),
+                               wt_rot_q[p][wt_slot[p]], wt_tag_q[p][wt_slot[p]]};
+      own_line_done[p]      = line_push[p] && line_data[12*p + 11];
+    end
+    line_push[RING]            = wr_grant && wr_active_q && wr_count_q == 3'd7;
+    line_data[12*RING +: 12]   = {1'b0, wr_rot_q, wr_tag_q};
+  end
+
+  // A line cut off by a reset of its port is abandoned.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (rst || port_flush[p]) begin
+          wt_active_q[p][s] <= 1'b0;
+        end else if (port_lbw_valid[p] && port_lbw_first[p] && wt_slot[p] == 1'(s)) begin
+          wt_active_q[p][s] <= 1'b1;
+          wt_tag_q[p][s]    <= port_lbw_tag[8*p +: 8];
+          wt_rot_q[p][s]    <= bank_q[p] - port_lbw_beat[3*p +: 3];
+          wt_count_q[p][s]  <= 3'd1;
+        end else if (wt_hit[p][s]) begin
+          wt_count_q[p][s] <= wt_count_q[p][s] + 3'd1;
+          if (wt_done[p][s])
+            wt_active_q[p][s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      lines_idle[p] = !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p] && !rd_pend_q[p]
+                      && !tx_valid_q[p] && credit_q[p] == 4'd8 && list_empty[p] && lookup_idle;
+  end
+
+  // --- Checks ---------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
     if (!rst) begin
       for (int s = 0; s < 9; s++)
-        if (line_push[s])
-          assert (!held_q[line_data[12*s +: 8]]);
-      for (int d = 0; d < READERS; d++)
-        if (grant[d])
-          assert (held_q[line_tag[8*d +: 8]]);
+        for (int d = 0; d < READERS; d++)
+          if (line_push[s])
+            assert (!(rd_active_q[d] && rd_tag_q[d] == line_data[12*s +: 8]));
       for (int k = 0; k < 8; k++)
-        assert (!(owner_write[k] && bank_busy[k]));
+        assert (!(owner_write[k] && (wr_select[k] || bank_read[k])));
       for (int p = 0; p < 8; p++) begin
-        if (port_lbw_valid[p] && !port_lbw_first[p]) begin
-          assert (wt_active_q[p]);
-          assert (port_lbw_tag[8*p +: 8] == wt_tag_q[p]);
-          assert (bank_q[p] == port_lbw_beat[3*p +: 3] + wt_rot_q[p]);
-        end
+        if (port_lbw_valid[p] && port_lbw_first[p] && !port_in_reset[p])
+          assert (!(wt_active_q[p][0] && wt_active_q[p][1]));
+        for (int s = 0; s < 2; s++)
+          if (wt_hit[p][s])
+            assert (bank_q[p] == port_lbw_beat[3*p +: 3] + wt_rot_q[p][s]);
         assert (credit_q[p] <= 4'd8);
       end
-      if (wdata_pop && wr_active_q)
+      if (wdata_pop && wr_active_q && !wdata_own)
         assert (wr_tag == wr_tag_q);
     end
   end

@@ -13,13 +13,13 @@ module top_pct (
   output logic          alloc_pop,
   output logic [56:0]   alloc_entry,
 
-  // snoop address reads
-  input  logic          snoop_valid,
-  input  logic [8:0]    snoop_head,
-  input  logic [1:0]    snoop_out_count,
-  output logic          snoop_take,
-  output logic          snoop_out_push,
-  output logic [47:0]   snoop_out_data,
+  // snoops, in allocation order
+  input  logic          snoop_push,
+  input  logic [8:0]    snoop_data,
+  output logic          snoop_full,
+  output logic          snoop_valid,
+  output logic [47:0]   snoop_head,
+  input  logic          snoop_pop,
 
   // completed lines
   input  logic [8:0]    line_push,
@@ -75,43 +75,88 @@ module top_pct (
 
   assign line_to_ring = line_head[11];
 
+  // --- Snoop queues ---------------------------------------------------------
+
+  // A snoop waits here for its address and op from the low half. When
+  // nothing waits, it is offered in its allocation cycle with the address
+  // of the allocation, which keeps the low half free at the admission rate
+  // and meets the snoop window of a burst.
+  logic        waiting_valid;
+  logic [8:0]  waiting_head;
+  logic [3:0]  waiting_count;
+  logic        waiting_lost;
+  logic        snoop_read;
+  logic        snoop_read_q;
+  logic        snoop_bypass;
+  logic [8:0]  snoop_head_q;
+  logic        out_valid;
+  logic [47:0] out_head;
+  logic        out_push;
+  logic [47:0] out_data;
+  logic [1:0]  out_count;
+  logic        out_lost;
+
+  top_queue #(.WIDTH(9), .DEPTH(8), .PUSHES(1)) u_snoop_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (snoop_push && !snoop_bypass),
+    .push_data  (snoop_data),
+    .pop        (snoop_read),
+    .head_valid (waiting_valid),
+    .head_data  (waiting_head),
+    .count      (waiting_count),
+    .overflow   (waiting_lost)
+  );
+
+  assign snoop_full   = waiting_count == 4'd8;
+  assign snoop_bypass = snoop_push && !waiting_valid && !snoop_read_q && !out_valid;
+
+  top_queue #(.WIDTH(48), .DEPTH(2), .PUSHES(1)) u_snoop_out (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (out_push),
+    .push_data  (out_data),
+    .pop        (out_valid && snoop_pop),
+    .head_valid (out_valid),
+    .head_data  (out_head),
+    .count      (out_count),
+    .overflow   (out_lost)
+  );
+
+  assign snoop_valid = out_valid || snoop_bypass;
+  assign snoop_head  = out_valid ? out_head : {alloc_entry[46:11], alloc_entry[10:8], snoop_data};
+
   // --- Access arbitration ---------------------------------------------------
 
-  // The low half takes the allocation write of a remote command and the
-  // snoop's address read. The high half takes every allocation write and the
-  // line lookup. Lookup and allocation alternate when both wait.
-  logic alloc_remote;
-  logic lookup_read;
-  logic lookup_first_q;
-  logic snoop_read;
-  logic snoop_read_q;
-  logic lookup_read_q;
+  // The low half takes the address and op of each remote command at
+  // allocation and the snoop's read of them. The high half takes every
+  // allocation and the line lookup. Allocations always go first.
+  logic       alloc_remote;
+  logic       lookup_read;
+  logic       lookup_read_q;
   logic [7:0] lookup_tag_q;
   logic [2:0] lookup_rot_q;
   logic       bypass_q;
 
   assign alloc_remote = alloc_valid && !alloc_entry[52];
-  assign lookup_read  = line_valid && !line_to_ring && (!alloc_valid || lookup_first_q);
-  assign alloc_write  = alloc_valid && !lookup_read;
+  assign alloc_write  = alloc_valid;
   assign alloc_pop    = alloc_write;
+  assign lookup_read  = line_valid && !line_to_ring && !alloc_valid;
   assign line_take    = lookup_read || (line_valid && line_to_ring);
-  assign snoop_read   = snoop_valid && !(alloc_write && alloc_remote)
-                        && 32'(snoop_out_count) + 32'(snoop_read_q) < 2;
-  assign snoop_take   = snoop_read;
   assign lookup_idle  = line_count == 4'd0 && !lookup_read_q && !bypass_q;
+  assign snoop_read   = waiting_valid && !alloc_remote && {1'b0, out_count} + {2'd0, snoop_read_q} < 3'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_first_q <= 1'b0;
-      snoop_read_q   <= 1'b0;
-      lookup_read_q  <= 1'b0;
-      bypass_q       <= 1'b0;
+      lookup_read_q <= 1'b0;
+      bypass_q      <= 1'b0;
+      snoop_read_q  <= 1'b0;
     end else begin
-      if (alloc_valid && line_valid && !line_to_ring)
-        lookup_first_q <= !lookup_first_q;
-      snoop_read_q  <= snoop_read;
       lookup_read_q <= lookup_read;
       bypass_q      <= line_valid && line_to_ring;
+      snoop_read_q  <= snoop_read;
     end
   end
 
@@ -119,13 +164,12 @@ module top_pct (
 
   logic [63:0] low_rdata;
   logic [63:0] high_rdata;
-  logic [8:0]  snoop_head_q;
 
   sfl_sram_256x64 u_sram_low (
     .clk   (clk),
-    .ce    ((alloc_write && alloc_remote) || snoop_read),
-    .we    (alloc_write && alloc_remote),
-    .addr  (alloc_write && alloc_remote ? alloc_entry[7:0] : snoop_head[7:0]),
+    .ce    (alloc_remote || snoop_read),
+    .we    (alloc_remote),
+    .addr  (alloc_remote ? alloc_entry[7:0] : waiting_head[7:0]),
     .wdata ({25'd0, alloc_entry[10:8], alloc_entry[46:11]}),
     .rdata (low_rdata)
   );
@@ -141,27 +185,51 @@ module top_pct (
 
   always_ff @(posedge clk) begin
     if (snoop_read)
-      snoop_head_q <= snoop_head;
+      snoop_head_q <= waiting_head;
     lookup_tag_q <= line_head[7:0];
     lookup_rot_q <= line_head[10:8];
   end
 
+  // --- Open lines -----------------------------------------------------------
+
+  // A remote tag opens a line at its allocation, and its first lookup closes
+  // it. A line whose command was lost to a reset of its arrival port finds
+  // its tag closed and is dropped, because the table still names the port of
+  // an earlier command.
+  logic [255:0] open_q;
+  logic         open_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_q      <= '0;
+      open_seen_q <= 1'b0;
+    end else begin
+      if (alloc_remote)
+        open_q[alloc_entry[7:0]] <= 1'b1;
+      if (lookup_read)
+        open_q[line_head[7:0]] <= 1'b0;
+      open_seen_q <= open_q[line_head[7:0]];
+    end
+  end
+
   // --- Results --------------------------------------------------------------
 
-  assign snoop_out_push = snoop_read_q;
-  assign snoop_out_data = {low_rdata[35:0], low_rdata[38:36], snoop_head_q[8], snoop_head_q[7:0]};
+  assign out_push = snoop_read_q || (snoop_bypass && !snoop_pop);
+  assign out_data = snoop_read_q ? {low_rdata[35:0], low_rdata[38:36], snoop_head_q} : snoop_head;
 
-  assign dest_valid     = lookup_read_q || bypass_q;
-  assign dest_tag       = lookup_tag_q;
-  assign dest_rotation  = lookup_rot_q;
-  assign dest_port      = bypass_q ? DEST_RING : {1'b0, high_rdata[12:10]};
+  assign dest_valid    = (lookup_read_q && open_seen_q) || bypass_q;
+  assign dest_tag      = lookup_tag_q;
+  assign dest_rotation = lookup_rot_q;
+  assign dest_port     = bypass_q ? DEST_RING : {1'b0, high_rdata[12:10]};
 
   // --- Checks ---------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(snoop_read && alloc_write && alloc_remote));
       assert (!(lookup_read && alloc_write));
+      assert (!(snoop_read && alloc_remote));
+      assert (!waiting_lost);
+      assert (!out_lost);
     end
   end
 

@@ -31,20 +31,20 @@ module top_queue #(
 
   // --- Write slots ----------------------------------------------------------
 
-  // Space is taken from the count at the start of the cycle, so a pop never
-  // frees an entry for a push of the same cycle. This keeps the push side off
-  // the consumer's timing path.
+  // A pop frees its entry for a push of the same cycle, so a full queue
+  // that is drained once a cycle still takes one entry a cycle.
+  assign popped = pop && (count_q != '0);
+
   always_comb begin
     pushed = '0;
     for (int k = 0; k < PUSHES; k++) begin
       slot[k]     = write_q + pushed[PW-1:0];
-      accepted[k] = push_valid[k] && (32'(count_q) + 32'(pushed) < DEPTH);
+      accepted[k] = push_valid[k] && (32'(count_q) + 32'(pushed) < DEPTH + 32'(popped));
       if (accepted[k])
         pushed = pushed + 1'b1;
     end
   end
 
-  assign popped     = pop && (count_q != '0);
   assign overflow   = |(push_valid & ~accepted);
   assign head_valid = count_q != '0;
   assign head_data  = entry_q[read_q];

@@ -16,16 +16,10 @@ module top_ring (
   input  logic [7:0]    issue_gap,
   input  logic [2:0]    issue_burst,
 
-  // snoops, address and op from the table
-  input  logic          snoop_push,
-  input  logic [8:0]    snoop_data,
-  output logic          snoop_full,
-  output logic          snoop_valid,
-  output logic [8:0]    snoop_head,
-  input  logic          snoop_take,
-  input  logic          snoop_out_push,
-  input  logic [47:0]   snoop_out_data,
-  output logic [1:0]    snoop_out_count,
+  // snoops
+  input  logic          snoop_valid,
+  input  logic [47:0]   snoop_head,
+  output logic          snoop_pop,
   output logic          ring_snp_valid,
   input  logic          ring_snp_ready,
   output logic [7:0]    ring_snp_tag,
@@ -109,46 +103,17 @@ module top_ring (
   assign cmd_accept     = ring_cmd_valid && cmd_ready;
   assign ring_cmd_ready = cmd_ready && !rst_pin;
 
-  // --- Snoop queues ---------------------------------------------------------
+  // --- Snoops ---------------------------------------------------------------
 
-  logic [3:0]  snoop_count;
-  logic        snoop_lost;
-  logic        snoop_out_valid;
-  logic [47:0] snoop_out_head;
-  logic        snoop_out_lost;
+  // Queue storage has no reset, so the fields that are not data read zero
+  // while their valid is low.
 
-  top_queue #(.WIDTH(9), .DEPTH(8), .PUSHES(1)) u_snoop_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .flush      (1'b0),
-    .push_valid (snoop_push),
-    .push_data  (snoop_data),
-    .pop        (snoop_take),
-    .head_valid (snoop_valid),
-    .head_data  (snoop_head),
-    .count      (snoop_count),
-    .overflow   (snoop_lost)
-  );
-
-  top_queue #(.WIDTH(48), .DEPTH(2), .PUSHES(1)) u_snoop_out (
-    .clk        (clk),
-    .rst        (rst),
-    .flush      (1'b0),
-    .push_valid (snoop_out_push),
-    .push_data  (snoop_out_data),
-    .pop        (snoop_out_valid && ring_snp_ready && !rst),
-    .head_valid (snoop_out_valid),
-    .head_data  (snoop_out_head),
-    .count      (snoop_out_count),
-    .overflow   (snoop_out_lost)
-  );
-
-  assign snoop_full     = snoop_count == 4'd8;
-  assign ring_snp_valid = snoop_out_valid && !in_reset;
-  assign ring_snp_tag   = snoop_out_head[7:0];
-  assign ring_snp_gen   = snoop_out_head[8];
-  assign ring_snp_op    = snoop_out_head[11:9];
-  assign ring_snp_addr  = snoop_out_head[47:12];
+  assign snoop_pop      = ring_snp_valid && ring_snp_ready;
+  assign ring_snp_valid = snoop_valid && !in_reset;
+  assign ring_snp_tag   = snoop_valid ? snoop_head[7:0] : 8'd0;
+  assign ring_snp_gen   = snoop_valid && snoop_head[8];
+  assign ring_snp_op    = snoop_valid ? snoop_head[11:9] : 3'd0;
+  assign ring_snp_addr  = snoop_head[47:12];
 
   // --- Local responses ------------------------------------------------------
 
@@ -180,8 +145,8 @@ module top_ring (
   );
 
   assign ring_cresp_valid = cresp_head_valid && !in_reset;
-  assign ring_cresp_tag   = cresp_head[7:0];
-  assign ring_cresp_resp  = cresp_head[10:8];
+  assign ring_cresp_tag   = cresp_head_valid ? cresp_head[7:0] : 8'd0;
+  assign ring_cresp_resp  = cresp_head_valid ? cresp_head[10:8] : 3'd0;
 
   // --- Read data ------------------------------------------------------------
 
@@ -203,8 +168,8 @@ module top_ring (
   );
 
   assign ring_rdata_valid = rdata_head_valid && !in_reset;
-  assign ring_rdata_tag   = rdata_head[7:0];
-  assign ring_rdata_beat  = rdata_head[10:8];
+  assign ring_rdata_tag   = rdata_head_valid ? rdata_head[7:0] : 8'd0;
+  assign ring_rdata_beat  = rdata_head_valid ? rdata_head[10:8] : 3'd0;
   assign ring_rdata_data  = rdata_head[138:11];
 
   // --- Write data -----------------------------------------------------------
@@ -232,8 +197,6 @@ module top_ring (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!snoop_lost);
-      assert (!snoop_out_lost);
       assert (!rdata_lost);
       assert (!wdata_lost);
     end

@@ -155,7 +155,7 @@ module top_sched (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       for (int e = 0; e < 8; e++)
-        lq_live[i][e] = 4'(3'(e) - lq_read_q[i]) < lq_count_q[i];
+        lq_live[i][e] = {1'b0, 3'(3'(e) - lq_read_q[i])} < lq_count_q[i];
       lq_room[i] = lq_count_q[i] != 4'd8;
     end
   end
@@ -169,15 +169,23 @@ module top_sched (
         lq_match[i][e] = lq_live[i][e] && lq_tag[i][e] == presp_q[i][8:1] && lq_seq[i][e] == presp_q[i][10:9];
       lq_found[i]     = 1'b0;
       lq_hit[i]       = 3'd0;
-      lq_take_resp[i] = RESP_RETRY;
       for (int k = 7; k >= 0; k--) begin
         if (lq_match[i][3'(lq_read_q[i] + 3'(k))]) begin
           lq_found[i] = 1'b1;
           lq_hit[i]   = 3'(k);
         end
       end
+    end
+  end
+
+  // A local response of this cycle joins a passing response of this cycle.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lq_take_resp[i] = RESP_RETRY;
       if (lq_found[i] && lq_resp_valid[i][3'(lq_read_q[i] + lq_hit[i])])
         lq_take_resp[i] = lq_resp[i][3'(lq_read_q[i] + lq_hit[i])];
+      else if (lq_found[i] && lq_filled[i][3'(lq_read_q[i] + lq_hit[i])])
+        lq_take_resp[i] = lresp_resp;
     end
   end
 

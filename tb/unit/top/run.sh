@@ -6,7 +6,7 @@ out=${BUILD:-build}/top_rtl/smoke
 mkdir -p "$out"
 if [ -z "$FILES" ]; then
   FILES=$out/files.f
-  ls rtl/port/*_pkg.sv rtl/lib/*.sv tb/models/*.sv rtl/port/*.sv rtl/top/*.sv | awk '!seen[$0]++' > "$FILES"
+  printf "%s\n" rtl/port/*_pkg.sv rtl/lib/*.sv tb/models/*.sv rtl/port/*.sv rtl/top/*.sv | awk '!seen[$0]++' > "$FILES"
 fi
 verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module top_smoke_tb -Mdir "$out" \

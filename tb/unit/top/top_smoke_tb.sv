@@ -185,14 +185,17 @@ module top_smoke_tb;
   logic [47:0] snoop_seen = '0;
   logic [10:0] cresp_seen = '0;
 
-  int beats_out = 0;
+  int         beats_out = 0;
+  logic [7:0] beats_mask = '0;
 
+  // Beats of one line may leave in any order, each once.
   always @(posedge fclk) begin
     #0.1;
     if (tx_valid[0] && tx_data[0][84]) begin
-      if (tx_data[0][92:85] != 8'h40 || tx_data[0][95:93] != 3'(beats_out)
-          || tx_data[0][223:96] != {120'h5A, 5'd0, 3'(beats_out)})
+      if (tx_data[0][92:85] != 8'h40 || beats_mask[tx_data[0][95:93]]
+          || tx_data[0][223:96] != {120'h5A, 5'd0, tx_data[0][95:93]})
         fail("line beat on port 0");
+      beats_mask[tx_data[0][95:93]] = 1'b1;
       beats_out++;
     end
   end
