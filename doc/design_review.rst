@@ -40,7 +40,7 @@ are listed in the following table.
      - Both sides of each buffer reset on either reset and leave it together.
        The mux resets only on both resets. Control registers are in the fclk
        domain.
-     - ``resets``, with the phase monitor on
+     - ``resets``, repeated with the phase monitor in ``make bench-phase``
    * - DR-3
      - A partial response ignored during a link reset left own command 0x12
        waiting forever. A port cleared while 0x12 was outstanding took the
@@ -49,7 +49,9 @@ are listed in the following table.
      - A port in error, reset or disable leaves every awaited set. Each
        response is checked against the oldest awaited command of its port.
        A timeout merges RETRY and puts the port in error.
-     - ``errors`` and ``modeswitch``, and the message model
+     - ``errors`` (CRC error with a command waiting, error cleared with
+       commands outstanding), ``portdrop`` (error, link reset and disable
+       before an answer), ``modeswitch``, and the message model
    * - DR-4
      - A held-back local response for tag 0x40 was merged into the next
        command on 0x40 and could grant ownership while a modified copy
@@ -57,7 +59,9 @@ are listed in the following table.
      - high
      - A generation bit per tag, returned with the local response. A wrong
        or late one is dropped and counted.
-     - ``errors`` and ``tagreuse``, and the message model
+     - ``errors`` (late local response with the tag reused, wrong
+       generation), ``tagreuse`` (own local response after the merge), and
+       the message model
    * - DR-5
      - Elastic buffers of 4 and 3 entries carry 0.84 and 0.68 flits per lclk
        cycle, because the pointer round trip exceeds four lclk periods.
@@ -117,9 +121,11 @@ are listed in the following table.
        partition.
      - low
      - No change. The ceiling bounds a count that synthesis settings move by
-       half. The planned 22,000 and 16,000 are held by the count at the first
-       synthesis and by the 58% utilization target.
-     - cell count in the trial-synthesis run record (``runs/``)
+       half. The planned sizes are held by the count at the first synthesis
+       and by the 58% utilization target, and the first synthesis corrected
+       the partition's to about 27,000 cells (specification, section 6.1).
+     - the partition's trial-synthesis run record (``runs/``) and the top's
+       synthesis records
    * - DR-13
      - The fakeram Liberty gives about 2.8 mW per SRAM, so the eight LB banks
        entered the drop analysis at 22.6 mW rather than 32 mW.
@@ -133,21 +139,26 @@ are listed in the following table.
      - high
      - Rule 1: a silent port merges RETRY, and so does a down port unless
        ``FLUSHED`` is set.
-     - ``portdrop``, and the message model
+     - ``portdrop`` and ``errors`` (a timeout before the answer and a
+       command issued in the error state, the cases of Protocol models,
+       sections 5.1 and 5.2), and the message model
    * - SR-2
      - A port reports idle while lines are still moving, and a mode change
        destroys them.
      - high
      - Rule 2: ``IDLE`` requires every line, queue and buffer of the port to
        be drained.
-     - ``drain`` and ``modeswitch``
+     - ``drain`` (a port disabled with a line still to arrive or to leave,
+       after the case of Protocol models, section 5.4) and ``modeswitch``
    * - SR-3
      - Nothing enforces the fabric-wide command rate and remote commands
        cannot be held back, so the allocation queue can overflow.
      - high
      - Rule 3: a token-bucket issue limiter per socket, queues sized from the
        sum of bursts, and overflow as an interrupt.
-     - ``burst``, and the pipeline model
+     - ``burst`` (local commands at ``ISSUE_GAP`` 4 and ``ISSUE_BURST`` 4
+       against remote bursts, the case of Protocol models, section 5.5), and
+       the pipeline model
    * - SR-4
      - In link mode two slots of one type in adjacent cycles overwrite each
        other in the transmit holding register.
@@ -160,21 +171,21 @@ are listed in the following table.
        tag, because the generation bit never crosses the link.
      - high
      - Rule 5: a 2-bit issue number in every slot, checked with the tag.
-     - ``tagreuse``, and the message model
+     - ``tagreuse`` and ``errors`` (a late partial response after the error
+       is cleared, the case of Protocol models, section 5.3), and the message
+       model
    * - SR-6
      - The clock mux cannot select fclk while lclk is stopped, because its
        lclk-side flops need lclk edges to reset.
      - high
      - Rule 6: an asynchronous clear of the lclk-side flops on both resets
        together, to "fclk selected".
-     - ``clockstart``
+     - ``clockstart`` (power-on with lclk stopped, and an lclk that stops
+       before the switch back), repeated with the phase monitor in
+       ``make bench-phase``
 
 2. Status
 =========
 
 Each covering test or run must exist and pass, or be listed as a miss in
-``signoff/pending``. At the time of writing the testbench runs are being
-written, and their status is kept in the README. The insertion and skew
-script (DR-11) has not been run, because no clock tree has been built yet.
-The top's ir check with ``power.macro_mw`` (DR-13) has not been run, and the
-trial-synthesis run record (DR-12) does not exist yet.
+``signoff/pending``. Their current status is kept in the README.

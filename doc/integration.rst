@@ -8,8 +8,8 @@ Causeway-SFL integration notes
 Causeway-SFL is delivered as one hard block, ``sfl_top``, with its eight port
 partitions inside. Two blocks are placed on the die, one at each SerDes edge,
 with the PHYs to the south of the block and the coherence ring-stop to the
-north. The outline and pins are planned figures, and the first routed
-layout replaces them.
+north. The outline is that of the first placement, and the first routed
+layout confirms it and the pins.
 
 The outline and pins are summarized in the following table.
 
@@ -18,9 +18,9 @@ The outline and pins are summarized in the following table.
    :widths: 26 74
 
    * - Item
-     - Plan
+     - Value
    * - Outline
-     - about 492 x 271 um (planned)
+     - 547.92 x 294.83 um
    * - Routing layers used
      - M1 to M7, with M8 and M9 left for the power mesh
    * - South edge
@@ -69,7 +69,7 @@ has no PLL of its own.
      - PHY i word clock
      - 781.25 MHz in link mode, 1.0 GHz in fabric mode
      - asynchronous to fclk and to each other, may be stopped while port i
-       is in fabric mode
+       is in fabric mode, and must then rest low
    * - ``apb_clk``
      - system APB clock
      - 100 MHz
@@ -92,8 +92,9 @@ All resets are active low and asynchronous at the pins. At power-on, hold
 ``fabric_rst_n``, every ``link_rst_n<i>`` and ``apb_rst_n`` low together for
 at least four apb_clk cycles with fclk and apb_clk running. The clock muxes
 then select fclk, even where lclk is not yet running. The resets may be
-released in any order. A port whose lclk is stopped stays in reset on its
-link side and counts as down until its clock runs.
+released in any order. Every port starts in fabric mode, so a stopped lclk
+holds no port back. A port switches to link mode only once its lclk runs,
+and a stopped lclk must rest low (specification, section 4.3).
 
 Each reset may later be asserted alone. ``fabric_rst_n`` resets the whole
 block except the clock muxes and the APB interface, and every port returns
@@ -127,7 +128,7 @@ therefore come back as RETRY.
 The own tag ranges of all sockets must not overlap. A tag may be reused once
 its combined response has been received and its line, if any, delivered. A
 tag whose command ended by timeout must not be reused until the port has
-been cleared with ``ERR_CLEAR``.
+been cleared with ``ERR_CLEAR`` (specification, section 2.6, rule 5).
 
 The issue limiters of all sockets must together meet two rules, from which
 the block's queues are sized (specification, section 3.5).
@@ -156,7 +157,8 @@ the interface description treats as two commands on one tag.
 Each socket's ring-stop must answer a snoop within the snoop window of the
 specification, section 2.8, which depends on where the partial response
 starts and on the number of link-mode hops. A late answer makes the command
-retry.
+retry. The local snoopers must also protect the snooped line as that
+section states.
 
 4.4 Mode change
 ---------------
@@ -164,7 +166,7 @@ retry.
 A port changes mode under traffic on the others, in these steps.
 
 1. Quiesce the far end of the link.
-2. Clear ``ENABLE`` of the port.
+2. Clear ``ENABLE`` of the port, which also clears ``FLUSHED``.
 3. Wait for ``IDLE`` = 1, which means that nothing is left in flight on the
    port.
 4. Write ``MODE``, then wait for ``SWITCHING`` = 0 and ``LINK_MODE`` equal to
@@ -178,11 +180,12 @@ it are lost.
 4.5 Errors
 ----------
 
-A port error (CRC, overflow, timeout or an abandoned line) sets the port's
-``IRQ_STATUS`` bit and ``PORT_STATUS.ERROR``, and clears ``FLUSHED``. Commands
-outstanding on the port merge RETRY. Software clears the error with
-``ERR_CLEAR`` once the link is sound again, and sets ``FLUSHED`` again where
-it applies.
+A port error (CRC, overflow or timeout) sets the port's ``IRQ_STATUS`` bit
+and ``PORT_STATUS.ERROR``, and clears ``FLUSHED``. Commands outstanding on the
+port merge RETRY, and no new command is sent on it. Lines keep moving on
+the port, so that lines already granted reach their requesters. Software
+clears the error with ``ERR_CLEAR`` once the link is sound again, and sets
+``FLUSHED`` again where it applies.
 
 5. Power and IR drop
 ====================
@@ -250,6 +253,6 @@ Every timing exception in the SDC carries its reason in a comment.
 The figures below rest on estimates and must be read as such. SRAM timing
 and power come from the fakeram models, which have a typical corner only.
 Their timing carries a 10% derate at every corner, and their power is the
-estimate above. The partition outline, the die size and the pin counts are
-planned from the cell estimate of the specification, section 6.1, until
-synthesis and the first routed layout replace them.
+estimate above. The partition outline and the die size come from the first
+synthesis and placement (specification, section 6), and no layout has been
+routed yet.

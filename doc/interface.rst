@@ -302,10 +302,13 @@ of delay whatever the resets do.
 
 Each PHY link carries one flit per pclk cycle in each direction, without
 flow control. A cycle with ``valid`` low carries an idle flit. The receiver
-checks the CRC of every valid flit and drops a failing flit, which puts the
-port in the error state. While the port is in reset, in the error state or
-switching mode, it ignores ``phy<i>_rx_*``. While it is in reset or disabled
-with nothing left to drain, it sends idle flits.
+checks the CRC of every valid flit and drops a failing flit whole, which
+puts the port in the error state. In the error state the port ignores the
+command, partial-response and combined-response slots of the flits that
+pass CRC, and of the flit right after the failing one, but still takes
+their line beats. While the port is in reset or switching mode, it ignores
+``phy<i>_rx_*``. While it is in reset or disabled with nothing left to
+drain, it sends idle flits.
 
 In fabric mode the partner must run its link from the same reference, and
 the flit that leaves on ``phy<i>_tx_data`` is timed against fclk. In link mode
@@ -337,8 +340,9 @@ rules on the two sides are given in the following table.
        depend on the same cycle's ``valid``. All are low while the unit is in
        reset and may be high in the first cycle after it.
    * - ``ring_cmd_ready``
-     - High when the issue limiter holds a token and the allocation queue and
-       the issue-order queue have room.
+     - High when the issue limiter holds a token, the previous local command
+       has been sent, and the allocation queue and the issue-order queue
+       have room.
    * - ``ring_lresp_ready``
      - High outside reset. A local response is always taken, and one that
        matches no waiting command is dropped and counted.
@@ -350,9 +354,15 @@ rules on the two sides are given in the following table.
        queue, whose commands then merge RETRY (section 6). A stall of
        ``ring_cresp_ready`` holds combined responses in an 8-entry queue, and
        overflow drops them with ``IRQ_STATUS`` bit 12.
-   * - Snoop window
+   * - Snoop window and line protection
      - The local response must be accepted within the window of the
-       specification, section 2.8. The unit never waits for it.
+       specification, section 2.8, and the local snoopers protect the line
+       as that section states. The unit never waits for the response.
+   * - Payload while idle
+     - The tag, generation, op, response and beat outputs of ``ring_snp``,
+       ``ring_cresp`` and ``ring_rdata`` read 0 while their ``valid`` is low
+       outside reset. ``ring_snp_addr`` and ``ring_rdata_data`` are not
+       defined then.
    * - Own tags
      - ``ring_cmd_tag`` must lie in ``OWN_TAG_BASE`` to ``OWN_TAG_LIMIT``. A
        command outside the range is accepted, dropped and flagged with
@@ -443,15 +453,15 @@ while any bit is set together with its enable.
    * - Bit
      - Event
    * - 0 to 7
-     - port i error: CRC error, receive overflow, transmit slot-queue
-       overflow, timeout, or a line abandoned by reset, error or mode change
+     - port i error: CRC error, receive overflow (elastic buffer or staging
+       buffer), transmit slot-queue overflow or timeout
    * - 8
-     - allocation-queue or snoop-queue overflow
+     - allocation-queue or line-lookup-queue overflow
    * - 9
      - stray partial response (also counted in ``STRAY_COUNT``)
    * - 10
-     - late or wrong-generation local response (also counted in
-       ``LATE_COUNT``)
+     - late or wrong-generation local response, or a snoop dropped because
+       its queue was full (also counted in ``LATE_COUNT``)
    * - 11
      - local command with a tag outside the own range, or a ``ring_wdata``
        line for an own tag
@@ -466,9 +476,11 @@ error. An ``ISSUE_GAP`` below 2 is written as 2, and an ``ISSUE_BURST`` below
 1 or above 4 as 1 or 4. The counters stop at 0xFFFF. ``LATE_COUNT`` and
 ``STRAY_COUNT`` are cleared by any write, whatever its data.
 
-``FLUSHED`` is set only by software. The unit clears it when the port enters
-the error state or reset. ``HOPS`` is the hop count of own commands and own
-combined responses sent on the port.
+``FLUSHED`` is set only by software. It reads 0 from the first cycle in
+which an error or reset of the port is seen, a mode change included, and
+software can set it again in a later write. A write that clears ``ENABLE``
+of an enabled port also clears ``FLUSHED``, whatever its bit 2. ``HOPS`` is
+the hop count of own commands and own combined responses sent on the port.
 
 6. Collisions
 =============
@@ -492,11 +504,12 @@ listed here or in the specification, section 2.7, is free.
        is delivered once and nothing hangs.
    * - A local command and a forwarded command in one cycle
      - The forwarded command goes out. The local command waits and is sent
-       on every enabled port in the first cycle in which no port forwards a
-       command.
+       on every port that is up in the first cycle in which no port
+       forwards a command.
    * - Remote commands on several ports and a local command allocating in one
        cycle
-     - All enter the allocation queue in port order, the local command last.
+     - All enter the allocation queue, the local command first and the
+       remote commands in port order.
    * - Own and forwarded combined responses for one port in one cycle
      - The own response goes out. The forwarded one waits in its port's
        4-entry queue and goes out in the next cycle without an own response.
@@ -504,10 +517,11 @@ listed here or in the specification, section 2.7, is free.
      - The owner's receive write wins. The read waits for a cycle in which
        the bank is free.
    * - Two ports, or a port and the ring-stop, reading one bank
-     - Round-robin arbitration per bank among the eight ports and the
-       ring-stop.
-   * - ``ring_wdata`` write and a port read on one bank
-     - Both request the free bank, and the same round robin decides.
+     - The ring-stop reader chooses first. The port readers are matched to
+       the remaining banks in two round-robin rounds, each reader keeping to
+       its lane where it can (specification, section 2.4).
+   * - ``ring_wdata`` write and a read on one bank
+     - The write goes ahead of every read.
    * - A partial response against a reused tag
      - Checked by tag and seq against the oldest command awaited on its
        port. A mismatch is dropped, counted in ``STRAY_COUNT`` and sets
@@ -515,6 +529,9 @@ listed here or in the specification, section 2.7, is free.
    * - A partial response on a port that awaits no command, or a second
        one for the same command
      - Dropped and counted as stray.
+   * - A port that answered a command goes down before the command merges
+     - The command merges RETRY when the port is disabled or in reset at the
+       merge, and merges normally when the port is in the error state.
    * - A partial response arriving in the cycle in which its timeout expires
      - The response wins, is merged normally, and the port does not go to
        the error state.
@@ -620,11 +637,13 @@ and registered at both ends. They are listed in the following table.
      - one pulse per freed entry of the 8-beat transmit data queue
 
 The top holds 8 credits per port after reset and spends one per beat. The
-partition holds ``fab_lbw_valid`` low and returns no credit while in reset. It
-reports what it receives in ``fab_rx_*`` whether enabled or not, except while
-in reset or in the error state. The partition merges ``fab_tx_lresp`` into
-``fab_tx_presp`` by priority. A passing response without a local response
-arrives from the top with RETRY already merged.
+partition holds ``fab_lbw_valid`` low and returns no credit while in reset,
+and the top holds the port's credits at 8 meanwhile. The partition reports
+what it receives in ``fab_rx_*`` whether enabled or not, except while in
+reset or in the error state. In the error state it still passes the line
+beats of flits that pass CRC on ``fab_lbw_*``. The partition merges
+``fab_tx_lresp`` into ``fab_tx_presp`` by priority. A passing response
+without a local response arrives from the top with RETRY already merged.
 
 The other ports of the partition are ``fclk``, ``lclk``, ``scan_clk``,
 ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``scan_mode``, and the PHY

@@ -31,26 +31,32 @@ The unit is built from the parts below.
    * - Partition
      - ``sfl_port``
      - ``u_port0`` to ``u_port7``
-     - 22,000 each
+     - about 27,000 each
      - PHY registers, elastic buffers, CRC, receive staging, flit assembly,
        clock mux
    * - Top
      - ``sfl_top``
      - one
-     - 16,000
+     - 16,000, under review
      - scheduler, combined-response logic, PCT, RT, line buffers, ring-stop,
        APB registers, pass-through
-   * - Total
+   * - SRAMs
      -
      -
-     - 192,000
-     - eleven SRAMs: eight ``fakeram_256x128``, two ``fakeram_256x64``, one
-       ``fakeram7_256x32``
+     - 11 macros
+     - eight ``fakeram_256x128``, two ``fakeram_256x64``, one
+       ``fakeram7_256x32``, all in the top
+
+The first synthesis of the partition came out over the estimate of the
+requirements, for reasons that hold for any ASAP7 design, so its planned
+size is corrected (section 6.1). The top's planned size is under review,
+because the top as built is well over it and is being reduced, and the
+figure of record is the latest top synthesis in the run table (``runs/``).
 
 The main size parameter is ``EB_DEPTH``, the elastic-buffer depth in flits.
 It is a default inside ``sfl_port`` and is not overridden at the instance.
-Section 3.3 shows that it must be 5 or 6, and the first synthesis count of
-the partition picks the one nearer the planned size.
+Section 3.3 shows that it must be 5 or 6. The first synthesis count of the
+partition came nearer the plan at 5, and ``EB_DEPTH`` is 5.
 
 2. Protocol
 ===========
@@ -198,7 +204,7 @@ average, local and remote together. Each command moves at most one line.
 The unit handles each kind of traffic as follows.
 
 1. A local command from the ring-stop is allocated in the PCT and sent in the
-   command slot of every enabled port in the same cycle, with that port's
+   command slot of every port that is up in the same cycle, with that port's
    ``HOPS`` as its hop count. It waits for a cycle in which no port forwards
    a command.
 2. A remote command received on port i is allocated in the PCT, offered to
@@ -211,16 +217,19 @@ The unit handles each kind of traffic as follows.
    the order in which that port sent the commands. The combined-response
    unit keeps one queue per port and merges the awaited queue heads with
    the local response in one cycle.
-5. An own combined response is sent on every enabled port in the same cycle
-   and to the ring-stop. Own combined responses leave in issue order.
+5. An own combined response is sent on every port that is up in the same
+   cycle and to the ring-stop. Own combined responses leave in issue order.
 6. A remote combined response is passed to the ring-stop and, when its hop
    count is nonzero, forwarded on port (i + 1) mod 8 like a command.
 
-A command awaits only the ports that were sent it and that have not since
-gone down. A port is down while it is disabled (``ENABLE`` = 0), in the error
-state or in reset, which includes a mode change. Every arriving partial
-response is checked against the oldest command awaited on its port by tag
-and seq.
+A port is up while it is enabled and is neither in the error state nor in
+reset, and it is down otherwise. A reset includes a mode change. A command
+is sent only on the ports that are up, so that it goes only where its
+partial response will be awaited. The sockets behind a port that is down
+would otherwise act on a combined response merged without their answer. A
+command awaits only the ports that were sent it and that have not since
+gone down. Every arriving partial response is checked against the oldest
+command awaited on its port by tag and seq.
 
 2.4 Data movement
 -----------------
@@ -237,48 +246,83 @@ line by its tag alone, as follows.
 * A line that the local socket supplies (``ring_wdata``) for a remote tag is
   sent on the port that the PCT entry names.
 * A line that the local socket supplies for an own tag has no port to go to.
-  It is accepted, discarded and flagged (``IRQ_STATUS`` bit 11).
+  Its beats are accepted, discarded and flagged (``IRQ_STATUS`` bit 11).
 
 Line t occupies address t of all eight banks, with beat j in bank
 (j + r) mod 8. In cycle c, port p owns bank (c + p) mod 8 for its receive
-writes, so receive writes do not collide. The rotation r of a tag is fixed
-when the first beat of its line is written, as r = (bank - beat) mod 8, and
-is kept in per-tag flops. A bank that its owner leaves unused in a cycle goes
-to one transmit read of any port or to the ring-stop, by round-robin
-arbitration per bank. A port reads at most one beat per cycle and sends one
-line at a time, with the beats of the line in any order.
+writes, so receive writes do not collide. The rotation r is fixed when the
+first beat of the line is written, as r = (bank - beat) mod 8. The staging
+buffer of a port holds two lines and may interleave their writes
+(section 3.4), so the top tracks two lines per port by tag, each with its
+rotation and beat count.
+
+The ring-stop writer takes the banks that no owner writes in that cycle.
+The first beat of its line takes any such bank and sets r, and each later
+beat waits until the bank that r gives is free. The writer goes ahead of
+every reader.
+
+When the eighth beat of a line has been written, the line's record (tag,
+rotation and own flag) enters the line lookup queue. A line for an own tag
+joins the ready-line list of the ring-stop at once. Any other line reads its
+arrival port from the PCT and joins that port's list. The rotation travels
+with the record, so no per-tag rotation is stored.
+
+Each port and the ring-stop has one reader, which takes the line at the head
+of its list and reads its eight beats in any order, at most one per cycle,
+from banks that no writer uses. A reader keeps to a lane, a bank that steps
+by one each cycle as the receive writes do, so that it streams a line past
+them. The ring-stop reader chooses its bank first. The port readers are then
+matched to the remaining banks in two round-robin rounds, in which each free
+bank is offered to the reader in its lane, or else to one requesting reader
+in round-robin order. A port reader needs a credit of its transmit data
+queue (section 3.5), and the ring-stop reader needs room in its 4-beat
+output queue. A port sends one line at a time.
 
 2.5 Error handling
 ------------------
 
-A flit that fails its CRC is dropped and puts its port in the error state. A
-port in the error state ignores its receiver, raises its interrupt bit and
-leaves every awaited set. Nothing new is sent on it, and its transmit queues
-drain. Software clears the state with ``ERR_CLEAR``, and commands sent before
-that are never awaited on the port.
+A flit that fails its CRC is dropped whole and puts its port in the error
+state. A port in the error state raises its interrupt bit, leaves every
+awaited set and is sent no new command or response slot. Its receiver
+ignores the command, partial-response and combined-response slots of the
+flits that pass CRC, and also those of the flit right after a CRC failure,
+which arrives before the error state is registered. It still writes the line
+beats of flits that pass CRC into the LB, so that lines granted to other
+commands before the error still reach their requesters. Software clears the
+state with ``ERR_CLEAR``, and commands sent before that are never awaited on
+the port.
 
-An own command that still lacks a partial response on a port after
-``TIMEOUT`` fclk cycles, counted from the cycle in which the command left on
-that port, has RETRY merged for that port, and the port goes to the error
-state. A ``TIMEOUT`` of 0 turns the timeout off.
+The timeout is kept for each port on the oldest own command that awaits
+it, counted from the cycle in which that command was issued. When the
+command still lacks the port's partial response after ``TIMEOUT`` fclk
+cycles, RETRY is merged for that port and the port goes to the error state.
+A ``TIMEOUT`` of 0 turns the timeout off.
 
-A line that a reset, error or mode change cuts off on its port is
-abandoned. The beats already in the LB are discarded, the tag's line state is
-freed, and the port's interrupt bit is set.
+The top abandons the lines of a port only on a reset of that port, a mode
+change included. A line that the port was receiving is dropped with the
+beats already in the LB, and a line waiting to leave on the port is taken
+from its list and dropped. An error leaves both kinds running. A line whose
+tag has no open line in the PCT (its command was lost to a reset of its
+arrival port) is dropped at its lookup.
 
 2.6 Rules added by the second review
 ------------------------------------
 
-The second review of the plan (the design review, cases SR-1 to SR-6) found
-faults that the following rules remove. Each rule is given with its reason.
+The second review of the plan (the design review, cases SR-1 to SR-6) and
+the protocol models found faults that the following rules remove. Each rule
+is given with its reason.
 
 1. **Retry for silent ports.** A port that leaves an awaited set without
    having answered (error, reset, disable or timeout) merges RETRY into that
-   command. An own command issued while a port is down merges RETRY for that
-   port unless software has set the port's ``FLUSHED`` bit. The hardware
-   clears ``FLUSHED`` when the port enters the error state or reset, and only
-   software sets it. Without this rule a socket that never saw the command
-   would count as holding no copy, and a stale line could be used.
+   command. A command that was sent on a port that is disabled or in reset
+   at its merge also merges RETRY, even when that port answered, because the
+   sockets behind the port never see the combined response. An own command
+   issued while a port is down merges RETRY for that port unless software
+   has set the port's ``FLUSHED`` bit. The unit clears ``FLUSHED`` when the
+   port enters the error state or reset or is disabled, as the Causeway-SFL
+   interface, section 5, gives in detail, and only software sets it. Without
+   this rule a socket that never saw the command would count as holding no
+   copy, and a stale line could be used.
 2. **Idle means drained.** ``PORT_STATUS.IDLE`` is 1 only when the port is
    disabled, no own command awaits it, no line is being received or sent on
    it, no LB read for it is pending, no line is expected on it for an own
@@ -303,10 +347,12 @@ faults that the following rules remove. Each rule is given with its reason.
 5. **Issue number.** An arriving partial response is matched against the
    oldest command awaited on its port by tag and seq. A mismatch is dropped
    and counted (``STRAY_COUNT``). The generation bit never crosses the link,
-   so only seq can tell a late response from one for a reused tag. Because
-   seq has two bits, a late response is recognised only while its tag has
-   been reused fewer than four times since. Software must therefore not
-   reuse a tag that ended by timeout until the port has been cleared.
+   so only seq can tell a late response from one for a reused tag. A tag
+   must therefore never be issued under a seq that a partial response still
+   in flight carries. Because seq has two bits, software must not reuse a
+   tag whose command ended by timeout until the port has been cleared, and
+   the seq check then covers up to three reuses while the old response is
+   still on its way.
 6. **Clock-mux reset.** The lclk-side flops of ``sfl_clkmux`` are unscanned
    flops with an asynchronous clear, asserted while both ``fab_rst_n`` and
    ``link_rst_n`` are low, and they clear to "fclk selected". The mux then
@@ -315,7 +361,11 @@ faults that the following rules remove. Each rule is given with its reason.
 7. **Generation bit.** A local response with the wrong generation, or one
    that comes after the passing response for its tag has left, is dropped
    and counted (``LATE_COUNT``). A passing response that finds no local
-   response merges RETRY.
+   response merges RETRY. One bit tells an allocation only from the next
+   one, so a local response must arrive before its tag is allocated a
+   second time after the allocation that it answers. A ring-stop that
+   answers within the snoop window (section 2.8) meets this, because the
+   tag is not allocated again before its passing response has left.
 
 2.7 Order rules
 ---------------
@@ -323,7 +373,7 @@ faults that the following rules remove. Each rule is given with its reason.
 The unit keeps the orders below. Any order not listed is free.
 
 * Own commands leave in the order in which ``ring_cmd`` accepted them, on all
-  enabled ports in the same cycle.
+  ports that are up in the same cycle.
 * Forwarded commands, passing partial responses and forwarded combined
   responses keep their order from port i to port i + 1.
 * Own combined responses leave in issue order. The ten cycles of an own
@@ -363,6 +413,12 @@ window is W = Δ₀ - 1 - 5h cycles.
 A local response that misses the window is dropped and counted in
 ``LATE_COUNT``, and the passing response merges RETRY for this socket. The
 command is then retried by its origin, which is safe but costs a round trip.
+
+The local snoopers must protect a line from their snoop of a command until
+that command's combined response or the next allocation of its tag,
+whichever comes first. Meanwhile they answer RETRY to a command of another
+tag for the same line. Without this a second command could be granted the
+line while the first is still being decided.
 
 3. Pipeline and sizes
 =====================
@@ -419,9 +475,11 @@ stages are listed in the following table.
      - PHY output register, every port
 
 A passing partial response takes the path of a forwarded command. Its local
-response is taken from the local-response queue of its arrival port at
-stage 4 and registered with it (``fab_tx_lresp``), and the partition merges
-the two at stage 6.
+response is taken from the local-response queue of its arrival port and
+registered with it at stage 4 (``fab_tx_lresp``), and the partition merges
+the two at stage 6. The passing response takes the oldest entry with its
+tag and seq, and older entries are discarded with it, because their
+responses can no longer pass on this port.
 
 The partition's receive pipeline is three stages (0 to 2) and its transmit
 pipeline four (5 to 8 for commands). Ports stand in folded order in the
@@ -517,26 +575,28 @@ that the requirements accept.
 -------------------
 
 Received beats wait in the staging buffer until the port's owned bank comes
-round. Beats arrive at most one per fclk cycle (in fabric mode up to one per
-cycle, in link mode 0.78 per cycle on average from the receive buffer), in
-any beat order and with any gaps, and one line at a time. The partition
-writes lines into the LB in their order of arrival. A line's first beat is
-written only when every beat of the previous line has been written, and
-it may then take whatever bank the port owns, because it sets r.
+round. The buffer holds two lines of eight beats, each beat at its beat
+index. Beats arrive at most one per fclk cycle (0.78 per cycle on average in
+link mode), in any beat order and with any gaps, and one line at a time.
+The first beat of a line to be written is the first to arrive, in whatever
+bank the port then owns, and it sets r. Each later beat waits for the bank
+(j + r) mod 8. In each cycle the older line takes the owned bank when it
+holds a beat for it, and the newer line may take it otherwise, so the
+writes of two lines interleave in the LB.
 
-The worst case follows from the bank rotation. Let the last beat of line A
-arrive in cycle a. Line A's staged beats lie in distinct banks, and the
-cycles a + 1 to a + 8 visit all eight banks once, so line A is written by
-cycle a + 8. By cycle a + k (k <= 8) at most 8 - k of A's beats are left,
-and at most k beats of the next line B have arrived, so at most 8 beats are
-staged. Line B's eight beats cannot all have arrived before cycle a + 8, so
-B starts after A is complete and the same count applies to B and its
-successor. The staging buffer therefore holds 8 beats (one line), counting
-the beat that arrives in the current cycle. The bound depends only on at
-most one arrival per cycle, so it holds in link mode too.
+The depth follows from the bank rotation. Let the last beat of line A arrive
+in cycle a. The owned bank of the cycles a + 1 to a + 8 visits all eight
+banks once, and A is the older line, so A has left by cycle a + 8. The next
+line B needs eight cycles for its beats, so the line after it cannot start
+before cycle a + 9, when A's place is free again. Two lines (16 beats) are
+therefore enough. The bound depends only on at most one arrival per cycle,
+so it holds in link mode too. A beat that finds no place is an overflow,
+which sets the port's receive overflow and error state.
 
 The staging buffer waits for nothing but its owned bank, because the
-owner's receive write always wins its bank.
+owner's receive write always wins its bank. A line that lost a beat to a
+failing flit stays open until a beat of another tag arrives or the port is
+reset.
 
 3.5 Queue depths
 ----------------
@@ -589,8 +649,19 @@ The depths are derived in the following table.
    * - Snoop queue
      - 8
      - The same intake as the allocation queue, drained one per cycle while
-       ``ring_snp_ready`` is high. Overflow drops the snoop, the missing
-       local response merges RETRY, and ``IRQ_STATUS`` bit 8 is set.
+       ``ring_snp_ready`` is high. A snoop that finds it full is dropped,
+       its passing response merges RETRY, and the drop is counted in
+       ``LATE_COUNT``.
+   * - Local-response queue, per port
+     - 8
+     - One entry per remote command received on the port, freed when its
+       passing response passes. A command that finds it full gets no
+       snoop, and it is handled as a snoop dropped for a full snoop queue.
+   * - Line lookup queue
+     - 8
+     - Takes every finished line, up to nine in a cycle, and passes one a
+       cycle to the PCT (section 3.6). Overflow drops the line and sets
+       ``IRQ_STATUS`` bit 8.
    * - Issue-order queue
      - 16
      - Holds every own command from issue to its combined response, with its
@@ -600,11 +671,12 @@ The depths are derived in the following table.
        ``ISSUE_GAP`` cycles (256 cycles at a gap of 16).
    * - Transmit data queue, per port (``TXQ_DEPTH``)
      - 8
-     - Filled by credits. The credit round trip is eight cycles (table
-       below), so eight credits sustain one beat per cycle in fabric mode.
+     - Filled by credits. The credit round trip is six cycles (table
+       below), so eight credits sustain one beat per cycle in fabric mode
+       with two to spare.
    * - Receive staging buffer, per port
-     - 8
-     - Section 3.4.
+     - 16 beats
+     - Two lines (section 3.4).
 
 Where the rule B <= 6 is broken, or a timeout or port drop releases a run of
 own combined responses back to back, a queue can overflow. Every overflow is
@@ -624,29 +696,27 @@ following table.
    * - 1
      - SRAM read data
    * - 2
-     - read-crossbar register
+     - read-crossbar register, which drives ``fab_tx_data``
    * - 3
-     - top register beside the port
+     - partition input register
    * - 4
-     - partition input register (``fab_tx_data``)
+     - beat in the data queue and, in fabric mode, leaving it for the
+       assembly register, which frees the entry
    * - 5
-     - beat enters the data queue and, in fabric mode, leaves it to the
-       assembly register, freeing the entry
-   * - 6
      - credit pulse register (``fab_tx_data_credit``)
-   * - 7
-     - top credit register, counter incremented
-   * - 8
-     - the credit can be spent again
+   * - 6
+     - top credit counter incremented, and the credit can be spent again
 
 3.6 SRAM accesses
 -----------------
 
 Every SRAM is single-port and takes at most one access per cycle. No fixed
-timing stage reads an SRAM. The fields read at fixed timing (rotation r,
-generation and merged bits, the local responses) are kept in flops and
-queues. The accesses of each SRAM per command are listed in the following
-table.
+timing stage reads an SRAM. The fields read at fixed timing are kept in
+flops and queues: the generation bit and seq of each tag in per-tag flops,
+the local responses in the local-response queues and the issue-order queue,
+and the rotation of a line in its record. The PCT is built as two halves,
+each one ``fakeram_256x64``. The accesses of each SRAM are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -655,36 +725,48 @@ table.
    * - SRAM
      - Access
      - When
-   * - PCT, two ``fakeram_256x64`` used as one 256 x 128 word
-     - write of address, op, hop, seq, arrival port and own flag
-     - at allocation, from the allocation queue
+   * - PCT low half
+     - write of address and op
+     - at the allocation of a remote command
+   * -
+     - read of address and op
+     - for a snoop that had to wait in the snoop queue. A snoop with nothing
+       ahead of it is offered in its allocation cycle from the allocation
+       entry and reads nothing.
+   * - PCT high half
+     - write of arrival port, own flag, seq and tag
+     - at every allocation, local or remote
    * -
      - read of the arrival port
-     - when the first beat of a remote tag's line is written into the LB,
-       from a port or from ``ring_wdata``
+     - at the lookup of a finished line for a remote tag
    * - RT, one ``fakeram7_256x32``
-     - write of the line record: destination (port or ring-stop), seq, line
-       in progress
-     - when the first beat of the line is written, after the PCT read for a
-       remote tag
+     - write of a finished line's tag and rotation into the word of the
+       line ahead of it
+     - when the line joins a ready-line list that is not empty
    * -
-     - read of the line record
-     - when the eighth beat is written, to hand the line to its
-       destination's read queue
+     - read of the next line's tag and rotation
+     - when a line leaves a list that holds two or more
    * - LB, eight ``fakeram_256x128``
      - eight beat writes
-     - receive writes in the owned bank, ``ring_wdata`` in free banks
+     - receive writes in the owned bank, ``ring_wdata`` in banks that no
+       owner writes
    * -
      - eight beat reads
-     - in free banks, one per reading port per cycle
+     - in banks that no writer uses, one per reader per cycle
 
-The PCT and RT each take at most two accesses per command, at times that can
-move. At 0.5 commands per cycle that is at most 1.0 access per cycle for
-each, and the accesses wait in the allocation queue and in small request
-queues. A command moves at most one line, so the LB takes 16 accesses per
-command, 8.0 beats per cycle across its eight banks at 0.5 commands per
-cycle. The write side keeps no per-line state beyond a beat count, so lines
-can be in progress on all eight ports and the ring-stop at once.
+The PCT serves allocations first. A line lookup uses the high half only in
+a cycle without an allocation, and a waiting snoop uses the low half only in
+a cycle without a remote allocation. A remote tag's open-line flag is a
+per-tag flop, set at its allocation and cleared by its first lookup. The RT
+holds the ready-line lists of the eight ports and the ring-stop, linked
+through its words, with the head and tail of each list in flops, so a list
+of one line needs no access. A list write goes ahead of a list read.
+
+Each half of the PCT and the RT thus take at most two accesses per command,
+at times that can move. At 0.5 commands per cycle that is at most 1.0
+access per cycle for each. A command moves at most one line, so the LB
+takes 16 accesses per command, 8.0 beats per cycle across its eight banks
+at 0.5 commands per cycle.
 
 4. Clocks, modes and resets
 ===========================
@@ -771,6 +853,26 @@ no phase shorter than the shorter half-period of the two sources (500 ps for
 fclk, 640 ps for lclk). The target for the narrowest phase at a mux output
 is 450 ps, which leaves 50 ps for duty-cycle distortion of the gate and OR.
 
+The lclk half cannot close its gate without lclk edges, so the mux also
+watches lclk from the fclk side. A toggle flop on lclk is synchronized into
+fclk, and lclk counts as stopped when it has not toggled for 15 fclk
+cycles. While fclk is selected and lclk is stopped, the fclk side holds the
+lclk-side enable cleared through its asynchronous clear. The hold is also
+set at power-on, and it ends only after eight lclk edges, once the lclk-side
+synchronizers carry the select. A mode change follows two rules:
+
+* A switch back to fabric mode drops the select at once when lclk has
+  stopped, because the pclk side of the port's reset handshake needs pclk
+  edges.
+* A switch to link mode waits while the hold is set, so ``SWITCHING`` stays
+  1 until lclk runs.
+
+A stopped lclk must rest low. The gate's latch is open while its clock is
+low and then takes the cleared enable. An lclk that parks high keeps the
+latch closed and set, so pclk stays high and the port stays switching until
+lclk falls, and the first low phase of pclk after that can be shorter than
+the target.
+
 In scan mode a DFT mux (``sfl_clkmux2``) at each clock entry of each level
 selects ``scan_clk``. The fclk sinks of the partition pass an always-enabled
 gate and an OR that match the mux, so fclk and pclk sinks share one tree
@@ -802,9 +904,10 @@ in the following table.
      - every port disabled with ``MODE`` = 0. A port whose mux is on lclk
        switches back to fclk by the ordinary sequence.
    * - ``link_rst_n<i>`` alone
-     - port i's pclk logic, both its elastic buffers, its staging buffer,
-       queues and error state
-     - port i's mux, all registers, the top and the other ports
+     - port i's pclk logic, both its elastic buffers, its staging buffer and
+       slot queues, and the top's lines and local-response queue of port i
+     - port i's mux and error state, all registers, the top's other state
+       and the other ports
      - port i counts as down while in reset (section 2.6, rule 1) and comes
        back as its ``PORT_CTRL`` says
    * - ``apb_rst_n`` alone
@@ -922,13 +1025,21 @@ given in the following table.
      - shift mode
 
 The partition's budgets follow from the top's. The top's PHY pins sit under
-the partition's south edge, and the top adds a port buffer and a short wire,
-which take 5%. The partition's ``phy_`` ports therefore have 45% outside and
-55% inside. Every ``fab_`` signal runs from a register in one level to a
-register in the other, with about 15 um of wire, so the fclk cycle is split
-in half (500 ps each side). Each half holds one clock-to-output or setup, a
-pin buffer, the wire and the skew between levels. The ``scan_`` ports of the
-partition have 55% outside in shift mode, the top's 50% plus 5%.
+the partition's south edge, and the top's port buffer and wire take up to
+5% of the period. The partition's ``phy_`` ports therefore have 45% outside
+and 55% inside. Its ``scan_`` ports have 55% outside in shift mode, the
+top's 50% plus the same 5%.
+
+Every ``fab_`` signal runs from a register in one level to a register in the
+other, and the fclk cycle is split at the partition pin. Of the 1,000 ps,
+the 30 ps setup uncertainty leaves 970 ps. The partition's constraints put
+500 ps outside each ``fab_`` pin, so the partition keeps 470 ps for its pin
+buffer, its logic and its register. The top's 500 ps hold the register
+beside the slot (its clock-to-output or setup) and about 20 um of wire
+through the register band.
+
+Both levels time their inputs as driven by a ``BUFx4_ASAP7_75t_R`` and load
+every output with 4 fF.
 
 6. Floorplan
 ============
@@ -936,46 +1047,59 @@ partition have 55% outside in shift mode, the top's 50% plus 5%.
 6.1 Partition outline
 ---------------------
 
-The partition outline comes from the planned cell count, an estimated ASAP7
-cell area and the 58% utilization target. The partition holds about 7,150
-registers at ``EB_DEPTH`` = 5 (two buffers of 5 x 257 bits, the staging buffer
-and data queue of 8 x 139 bits each, the slot queues and the pipeline
-registers), and most of its other cells are the XOR trees of the two CRCs
-and the entry multiplexers. The estimate is set out in the following table.
-All its figures are planned, and the synthesized area replaces them.
+The partition's outline follows from its first synthesis at ``EB_DEPTH`` 5
+and the 58% utilization target. The synthesis counts are given in the
+following table, against the estimate of the requirements.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Group
-     - Cells
-     - Area per cell
-     - Area
-   * - Scan registers (``SDFHx1`` size)
-     - 7,150
-     - 0.365 um²
-     - 2,610 um²
-   * - Other cells (XOR2, AO22, NAND2, buffers)
-     - 14,850
-     - 0.095 um²
-     - 1,410 um²
-   * - Partition, planned
+   * - Figure
+     - ``EB_DEPTH`` 5
+     - ``EB_DEPTH`` 6
+     - Plan
+   * - Cells
+     - 27,067
+     - 28,814
      - 22,000
-     - 0.183 um²
-     - 4,020 um²
+   * - Cell area
+     - 4,440 um²
+     - 4,678 um²
+     -
+   * - Over the plan
+     - 23%
+     - 31%
+     -
 
-At 58% utilization the core needs 4,020 / 0.58 = 6,930 um². At 1:3 that is
-48.06 x 144.18 um (534 rows of 0.27 um), and with a 1.08 um margin the
-outline is about 50.2 x 146.3 um (planned). ``EB_DEPTH`` = 6 adds 514
-registers, about 190 um² of cells or 5% of the partition's area.
+Depth 5 comes nearer the plan, so ``EB_DEPTH`` is 5. Each further entry adds
+257 flops to each of the two buffers. Most of the excess is structural for
+ASAP7 and no setting removes it. Every ASAP7 flop (``DFFHQN``) has only an
+inverted output, which brings about 2,500 inverters, and ABC adds about
+1,100 buffers. The planned size is therefore about 27,000 cells, and nothing
+is padded or cut to meet the old figure.
+
+The placed area is derived from the synthesized area as follows.
+
+1. The 8,041 flops become scan flops after the floorplan, each 0.073 um²
+   larger, which adds 586 um².
+2. Placement adds port buffers, repair buffers and taps, about 5% more.
+3. The placed area is therefore about (4,440 + 586) x 1.05 = 5,300 um².
+
+At 58% that needs 9,140 um² of core, which at 1:3 is 55.2 x 165.6 um. On the
+site grid (0.054 x 0.27 um) the core is 1,020 sites by 621 rows, that is
+55.08 x 167.67 um or 9,235 um². A pin band of 1.08 um on every side makes
+the outline 57.24 x 169.83 um, with a height 2.97 times the width. The
+placed runs of the partition put 5,200 to 5,357 um² into this core, a
+placed utilization of 56.3% to 58.0%.
 
 6.2 Die and top band
 --------------------
 
 The die follows the data flow from the PHY in the south through the
-partitions to the shared logic and the ring-stop in the north. The floorplan
-is given in the following table.
+partitions to the shared logic and the ring-stop in the north. Its width
+comes from eight partition slots and its height from the bands stacked
+above them. The floorplan as placed is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -989,11 +1113,11 @@ is given in the following table.
      - ports 0, 7, 1, 6, 2, 5, 3, 4, so that ports i and i + 1 are at most two
        slots apart
    * - Die width
-     - 2 x 10 + 8 x 50.2 + 7 x 10 = 492 um (planned)
+     - 2 x 10 + 8 x 57.24 + 7 x 10 = 547.92 um
    * - Die height
-     - 6 um port-buffer strip, 146.3 um partition row, 15 um register band,
-       84 um SRAM row with 2 um halos, 16 um ring-stop and APB band: 271 um
-       (planned)
+     - 6 um port-buffer strip, 169.83 um partition row, 15 um register band,
+       84 um SRAM row with a 2 um halo above and below, 16 um ring-stop and
+       APB band: 294.83 um
    * - SRAM row
      - the eight LB banks as four face-to-face pairs (pins inward) at the
        centre, the PCT (two 256x64 stacked, 84 um) on the west and the RT on
@@ -1019,9 +1143,9 @@ is given in the following table.
        pins, and M6 and M7 straps in the top joined to them, under an M8 and
        M9 mesh fed on a 50 um pitch
 
-The pass-through runs 125 um from the west edge to its first stage, 241 um
-between the stages and 125 um to the east edge. Each stage holds 544
-registers, about 200 um² of cells in a 10 x 146 um channel, so the channels
+The pass-through runs about 139 um from the west edge to its first stage,
+269 um between the stages and 139 um to the east edge. Each stage holds 544
+registers, about 200 um² of cells in a 10 x 170 um channel, so the channels
 keep within the 12 um limit. The partition-to-top buses leave each
 partition northward on M5 and do not enter the channels.
 
@@ -1090,13 +1214,30 @@ near its root.
 ----------
 
 A Python reference model of the whole unit gives the expected outcome of
-every run. The protocol is model-checked with two Murphi models. The message
+every run. The protocol is model-checked with two Murphi models, described
+with their results and limits in the document Protocol models. The message
 model has three sockets, one passing traffic through, and two tags, with
 commands, partial and combined responses, port error, disable, mode change
 and late local responses. The pipeline model follows the combined-response
 pipeline cycle by cycle with the PCT, RT, flop tables and queues. Both check
-ownership, data, order and deadlock, and each counterexample becomes a run
-of the testbench.
+ownership, data, order and deadlock, and each counterexample becomes a case
+of a testbench run.
+
+The design differs from the models in three places.
+
+* The message model times only the head of the issue-order queue and
+  restarts the count when the head changes. The RTL times the oldest
+  command of each port from its issue (section 2.5), which never waits
+  longer, and a timeout only merges RETRY.
+* A pass-through socket in the message model merges a passing response by
+  tag alone. The RTL also matches seq (section 3.1), which drops a stale
+  response that the model lets take the new local response.
+* The message model lets a port in the error state carry the combined
+  responses of commands that were sent on it. The RTL sends no combined
+  response on such a port (section 2.5) and forces RETRY at the merge only
+  for a port that is disabled or in reset, so a port that answers and then
+  fails CRC before the merge leaves the sockets behind it without the
+  combined response. This case is not yet covered.
 
 8.2 Testbench runs
 ------------------
@@ -1124,7 +1265,7 @@ runs are listed in the following table (plusarg ``+test=NAME``).
        each mux output and the latency bound on every command
    * - ``resets``
      - each reset alone in mid-traffic, and an access in the first cycle
-       after it ends, with the phase monitor on
+       after it ends
    * - ``errors``
      - CRC errors, error cleared with commands outstanding, stray and late
        responses, timeout
@@ -1139,10 +1280,16 @@ runs are listed in the following table (plusarg ``+test=NAME``).
    * - ``tagreuse``
      - a late partial response against a reused tag (seq check)
    * - ``clockstart``
-     - power-on with lclk stopped, mux starting on fclk
+     - power-on with lclk stopped and the mux starting on fclk, and an lclk
+       that stops before the switch back to fabric mode
    * - ``apb``
      - every register and field, W1C against new events, counters, access
        during and right after each reset
+
+The sign-off rules for the bench forbid reaching inside the unit, so the
+clock-mux phase monitor cannot be bound in the bench that sign-off runs. It
+is bound in a second build of the same bench (``make bench-phase``), which
+repeats the runs ``modeswitch``, ``resets`` and ``clockstart``.
 
 8.3 Figures and targets
 -----------------------
@@ -1175,9 +1322,10 @@ window. The results are kept in the README.
      - >= 1.0
      - valid flits per lclk cycle, least over ports and directions
    * - ``min_mux_phase_ps``
-     - ``modeswitch``
+     - ``modeswitch``, phase build
      - >= 450
-     - narrowest clock phase at any mux output
+     - narrowest clock phase at any mux output. The ``resets`` and
+       ``clockstart`` runs of the phase build hold the same bound.
 
 The RTL asserts that no SRAM sees two accesses in one cycle, and the
 testbench fails on any such assertion.

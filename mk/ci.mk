@@ -12,6 +12,7 @@ CI_STEPS := \
 	port-early=port-early \
 	floorplan-check=floorplan-check \
 	floorplan-check-bad=floorplan-check-bad \
+	top-views=top-port-views-ci \
 	top-synth=top-synth \
 	top-early=top-early-synth
 
@@ -30,10 +31,15 @@ signoff-function-port:
 	  --out $(BUILD)/signoff_function_port
 
 # ============================================================================
-# Early sign-off of the top's synthesized netlist
+# Partition views and early sign-off of the top's synthesized netlist
 # ============================================================================
+# CI places the partition only globally, so its views come from that
+# database: the outline and pins are final, the arcs are estimates.
+top-port-views-ci:
+	$(MAKE) --no-print-directory top-port-views PORT_ODB=$(PORT_RESULTS)/3_3_place_gp.odb
+
 top-early-synth:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_early_top_synth
 
-.PHONY: ci signoff-function-top signoff-function-port top-early-synth
+.PHONY: ci signoff-function-top signoff-function-port top-port-views-ci top-early-synth
