@@ -76,17 +76,23 @@ def bring_up(unit, **options):
     configure(unit, **options)
 
 
-def switch_mode(unit, port, mode, enable=True, flushed=0):
+def switch_mode(unit, port, mode, enable=True):
     """Documented sequence: clear ENABLE, wait IDLE, write MODE, wait, set ENABLE."""
-    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1 - mode, flushed=flushed))
+    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1 - mode))
     unit.apb_poll(port_status(port), IDLE, IDLE)
-    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode, flushed=flushed))
-    unit.port_down(port)
+    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode))
+    unit.port_reset(port)
     unit.apb_poll(port_status(port), mode * LINK_MODE, LINK_MODE | SWITCHING | IN_RESET)
     unit.step("PARTNER_MODE", port=port, data=mode)
-    unit.port_down(port, False)
+    unit.port_reset(port, False)
     if enable:
         unit.apb_write(port_ctrl(port), ctrl(mode=mode))
+
+
+def disable_flushed(unit, port, mode=0):
+    """Disable, then set FLUSHED in a later write, because the disable clears it."""
+    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode))
+    unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode, flushed=1))
 
 
 def finish(unit, limit=4000):
@@ -318,9 +324,7 @@ def run_modeswitch():
             finish(unit)
 
             # disable; commands on the other seven ports while the port is idle
-            unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1 - mode, flushed=1))
-            unit.ports[port].enabled = False
-            unit.ports[port].flushed = True
+            disable_flushed(unit, port, mode=1 - mode)
             unit.apb_poll(port_status(port), IDLE, IDLE)
             unit.next_phase()
             for k in range(4):
@@ -334,10 +338,10 @@ def run_modeswitch():
 
             # switch while the remote traffic goes on
             unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode))
-            unit.port_down(port)
+            unit.port_reset(port)
             unit.apb_poll(port_status(port), mode * LINK_MODE, LINK_MODE | SWITCHING | IN_RESET)
             unit.step("PARTNER_MODE", port=port, data=mode)
-            unit.port_down(port, False)
+            unit.port_reset(port, False)
             finish(unit)
             unit.apb_write(port_ctrl(port), ctrl(mode=mode))
 
@@ -384,8 +388,6 @@ def run_resets():
         unit.step("TOLERATE", data=0)
         unit.apb_write(port_ctrl(port), ctrl(clear=1))
         unit.apb_poll(port_status(port), 0, ERROR | IN_RESET)
-        unit.port_down(port, False)
-        unit.ports[port].enabled = True
 
         # first flits after the port is back
         unit.next_phase()
@@ -435,25 +437,32 @@ def run_errors():
     bring_up(unit, timeout=300)
     unit.step("TRAFFIC", port=0xFF, data=0)
 
-    # CRC error on port 3 while own command A waits for it
+    # FLUSHED set, then a CRC error on port 3 while own command A waits for it
+    unit.apb_write(port_ctrl(3), ctrl(flushed=1))
     unit.next_phase()
     a = traffic.own_read(4, silent=1 << 3)
+    traffic.remote(45, 5, line="pass", line_port=3)
     unit.remote_item(60, 3, KIND_PRESP, 0x90, seq=1, code=SHARED, corrupt=True)
+
+    # The flit after the failing one has its command ignored, while its beat
+    # and the rest of the line are still taken in the error state.
+    unit.remote_item(61, 3, KIND_CMD, traffic.remote_tags.take(), seq=0, code=READ_SHARED, hop=HOPS,
+                     addr=traffic.address(), lost=True)
     unit.step("WAIT", arg=120)
-    unit.port_down(3)
+    unit.port_error(3)
     unit.apb_read(port_status(3), ERROR, ERROR)
+    unit.apb_read(port_ctrl(3), ctrl(), 0x1F7)
     unit.apb_read(ADDR_IRQ_STATUS, 1 << 3, 1 << 3)
 
-    # commands while port 3 is in error end as RETRY; port 3 is not sent them
+    # issued while port 3 is in error with FLUSHED clear: RETRY, no command on port 3
     unit.next_phase()
-    traffic.own_read(4)
+    unit.own_command(4, traffic.own_tags.take(), READ_EXCL, traffic.address(), [NULL] * PORTS, lresp=NULL)
     traffic.own_plain(10)
     traffic.remote(20, 5, line="pass", line_port=6)
     finish(unit)
 
     # clear; the late answer for A is stray, as is a response with no command
     unit.apb_write(port_ctrl(3), ctrl(clear=1))
-    unit.port_down(3, False)
     unit.apb_poll(port_status(3), 0, ERROR)
     unit.next_phase()
     unit.remote_item(4, 3, KIND_PRESP, a.tag, code=NULL, own_seq=True)
@@ -472,18 +481,19 @@ def run_errors():
     unit.apb_write(ADDR_STRAY_COUNT, 0)
     unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
 
-    # timeout: port 5 never answers
+    # Timeout before an answer: port 5 never answers and every other answer
+    # is NULL, so only the timeout makes the exclusive read RETRY.
     unit.next_phase()
-    traffic.own_read(4, silent=1 << 5, exact=False)
+    unit.own_command(4, traffic.own_tags.take(), READ_EXCL, traffic.address(), [NULL] * PORTS, lresp=NULL,
+                     silent=1 << 5, exact=False)
     unit.step("WAIT", arg=400)
-    unit.port_down(5)
+    unit.port_error(5)
     unit.apb_read(port_status(5), ERROR, ERROR)
     unit.apb_read(ADDR_IRQ_STATUS, 1 << 5, 1 << 5)
     unit.next_phase()
     traffic.own_plain(4)
     finish(unit)
     unit.apb_write(port_ctrl(5), ctrl(clear=1))
-    unit.port_down(5, False)
     unit.apb_poll(port_status(5), 0, ERROR)
 
     # late local response (DR-4): X answered late, tag reused for Y
@@ -514,11 +524,12 @@ def run_portdrop():
         if how == "error":
             unit.next_phase()
             unit.remote_item(0, port, KIND_PRESP, 0x91, seq=0, code=NULL, corrupt=True)
+            unit.port_error(port)
         elif how == "reset":
             unit.step("LINK_RESET", port=port, data=0)
+            unit.port_reset(port)
         else:
             unit.apb_write(port_ctrl(port), ctrl(enable=0))
-        unit.port_down(port)
         unit.step("WAIT", arg=40)
 
         # issued while the port is down and not FLUSHED: RETRY
@@ -528,7 +539,6 @@ def run_portdrop():
 
         # FLUSHED set: the missing port no longer forces RETRY
         unit.apb_write(port_ctrl(port), ctrl(enable=int(how != "disable"), flushed=1))
-        unit.ports[port].flushed = True
         unit.next_phase()
         traffic.own_read(4)
         finish(unit)
@@ -536,20 +546,28 @@ def run_portdrop():
         # back up
         if how == "reset":
             unit.step("LINK_RESET", port=port, data=1)
+            unit.port_reset(port, False)
         unit.apb_write(port_ctrl(port), ctrl(clear=1))
-        unit.port_down(port, False)
-        unit.ports[port].enabled = True
-        unit.ports[port].flushed = False
         unit.apb_poll(port_status(port), 0, ERROR | IN_RESET)
         unit.next_phase()
         traffic.own_read(4, line_port=port)
         finish(unit)
+
+    # Port 6 answers and is disabled before port 1's slow answer completes
+    # the merge, so its answer no longer counts and the command merges RETRY.
+    unit.next_phase()
+    unit.own_command(4, traffic.own_tags.take(), READ_EXCL, traffic.address(), [NULL] * PORTS, lresp=NULL,
+                     slow_port=1, slow_extra=250, down_at_merge=1 << 6)
+    unit.step("WAIT", arg=40)
+    unit.apb_write(port_ctrl(6), ctrl(enable=0))
+    finish(unit)
+    unit.apb_write(port_ctrl(6), ctrl())
     check_counters(unit, irq=1 << 1)
     return unit
 
 
 def run_drain():
-    """A port disabled while a line leaves or arrives on it reports IDLE only once drained."""
+    """A port disabled while a line or a combined response is on it reports IDLE only once drained."""
     unit = Unit("drain", OWN_BASE, OWN_LIMIT)
     traffic = Traffic(unit, 7)
     bring_up(unit)
@@ -558,15 +576,11 @@ def run_drain():
     unit.next_phase()
     traffic.own_read(4, line_port=2, line_delay=400)
     unit.step("WAIT", arg=80)
-    unit.apb_write(port_ctrl(2), ctrl(enable=0, flushed=1))
-    unit.ports[2].enabled = False
-    unit.ports[2].flushed = True
+    disable_flushed(unit, 2)
     unit.apb_read(port_status(2), 0, IDLE)
     unit.step("IDLE_DRAINED", port=2, arg=100)
     finish(unit)
     unit.apb_write(port_ctrl(2), ctrl())
-    unit.ports[2].enabled = True
-    unit.ports[2].flushed = False
 
     # line held in port 5's transmit path by a stopped lclk when it is disabled
     switch_mode(unit, 5, 1)
@@ -574,16 +588,31 @@ def run_drain():
     traffic.remote(4, 5, line="pass", line_port=6, presp_gap=8, cresp_gap=None)
     unit.step("WAIT", arg=22)
     unit.step("LCLK", port=5, data=0)
-    unit.apb_write(port_ctrl(5), ctrl(enable=0, mode=1, flushed=1))
-    unit.ports[5].enabled = False
-    unit.ports[5].flushed = True
+    disable_flushed(unit, 5, mode=1)
     unit.step("WAIT", arg=100)
     unit.apb_read(port_status(5), 0, IDLE)
     unit.step("LCLK", port=5, data=1)
     unit.step("IDLE_DRAINED", port=5, arg=100)
     finish(unit)
-    switch_mode(unit, 5, 0, flushed=1)
-    unit.ports[5].flushed = False
+
+    # Combined response held in port 5's transmit path. Port 5 answers
+    # early, lclk5 stops, port 1 answers last, and the merge sends the
+    # combined response towards port 5 before the port is disabled.
+    unit.apb_write(port_ctrl(5), ctrl(mode=1))
+    unit.next_phase()
+    presp = [NULL] * PORTS
+    presp[5] = SHARED
+    unit.own_command(4, traffic.own_tags.take(), READ_EXCL, traffic.address(), presp, lresp=NULL,
+                     slow_port=1, slow_extra=60)
+    unit.step("WAIT", arg=40)
+    unit.step("LCLK", port=5, data=0)
+    unit.step("WAIT", arg=100)
+    unit.apb_write(port_ctrl(5), ctrl(enable=0, mode=1))
+    unit.apb_read(port_status(5), 0, IDLE)
+    unit.step("LCLK", port=5, data=1)
+    unit.step("IDLE_DRAINED", port=5, arg=100)
+    finish(unit)
+    switch_mode(unit, 5, 0)
     return unit
 
 
@@ -608,6 +637,36 @@ def run_burst():
         unit.remote_item(40 + 2 * k, 3, KIND_PRESP, 0x80 + k, seq=1, code=NULL)
         unit.remote_item(60 + k, 3, KIND_CRESP, 0x80 + k, seq=1, code=SHARED, hop=2)
     finish(unit)
+
+    # Far sockets past the B <= 6 rule: eight commands in one cycle, then one
+    # on each of the next two, fill the allocation queue without overflow.
+    # The passing responses are RETRY, so a dropped snoop changes no output.
+    def far_burst(offset, may_drop):
+        for when, port in [(offset, p) for p in range(PORTS)] + [(offset + 1, 0), (offset + 2, 1)]:
+            tag = traffic.remote_tags.take()
+            unit.remote_item(when, port, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0,
+                             addr=traffic.address(), lresp=NULL, may_drop=may_drop)
+            unit.remote_item(when + 24, port, KIND_PRESP, tag, seq=1, code=RETRY)
+
+    unit.apb_write(ADDR_ISSUE, 1 | 4 << 8)
+    unit.apb_read(ADDR_ISSUE, 2 | 4 << 8, 0x7FF)
+    unit.next_phase()
+    far_burst(40, False)
+    finish(unit)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 1 << 8)
+
+    # The same burst while the ring-stop offers a local command every cycle.
+    # ISSUE_GAP 2 admits one every other cycle, and that one takes the entry
+    # that the queue frees, so exactly one far command is lost.
+    unit.next_phase()
+    for k in range(12):
+        traffic.own_plain(30)
+    far_burst(40, True)
+    finish(unit)
+    unit.step("SNOOPS_DROPPED", data=1)
+    unit.apb_read(ADDR_IRQ_STATUS, 1 << 8, 1 << 8)
+    unit.apb_write(ADDR_IRQ_STATUS, 1 << 8)
+    unit.apb_write(ADDR_ISSUE, 4 | 4 << 8)
 
     # link-mode crossings bunch commands on the allocation queue (DR-9)
     for port in range(PORTS):
@@ -651,6 +710,29 @@ def run_tagreuse():
     unit.own_command(300, 0x06, READ_SHARED, 0x3001, [NULL] * PORTS, lresp=SHARED)
     finish(unit)
     check_counters(unit, stray=1, late=1, irq=(1 << 9) | (1 << 10))
+
+    # X on tag 07 loses port 2 to a CRC error before port 2 answers, and
+    # merges RETRY. Software clears the error and reuses the tag for Y.
+    unit.next_phase()
+    unit.own_command(4, 0x07, READ_SHARED, 0x4000, [NULL] * PORTS, lresp=NULL, silent=1 << 2)
+    unit.remote_item(20, 2, KIND_PRESP, traffic.remote_tags.take(), seq=0, code=NULL, corrupt=True)
+    unit.step("WAIT", arg=100)
+    unit.port_error(2)
+    unit.apb_read(port_status(2), ERROR, ERROR)
+    finish(unit)
+    unit.apb_write(port_ctrl(2), ctrl(clear=1))
+    unit.apb_poll(port_status(2), 0, ERROR)
+
+    # X's answer (issue number of X) reaches port 2 after Y is sent: stray.
+    # Y waits for its own answer, MODIFIED with the line from port 2.
+    unit.next_phase()
+    presp = [NULL] * PORTS
+    presp[2] = MODIFIED
+    unit.own_command(4, 0x07, READ_SHARED, 0x4000, presp, lresp=NULL, delay=40, line_port=2,
+                     line_id=unit.new_line())
+    unit.remote_item(20, 2, KIND_PRESP, 0x07, code=NULL, own_seq=True, seq_delta=3)
+    finish(unit)
+    check_counters(unit, stray=2, late=1, irq=(1 << 2) | (1 << 9) | (1 << 10))
     return unit
 
 
@@ -673,17 +755,15 @@ def run_clockstart():
     unit.next_phase()
     traffic.own_read(4, line_port=6)
     finish(unit)
-    unit.apb_write(port_ctrl(6), ctrl(enable=0, mode=1, flushed=1))
-    unit.ports[6].enabled = False
+    disable_flushed(unit, 6, mode=1)
     unit.apb_poll(port_status(6), IDLE, IDLE)
     unit.step("LCLK", port=6, data=0)
     unit.apb_write(port_ctrl(6), ctrl(enable=0, mode=0))
-    unit.port_down(6)
+    unit.port_reset(6)
     unit.apb_poll(port_status(6), 0, LINK_MODE | SWITCHING | IN_RESET)
     unit.step("PARTNER_MODE", port=6, data=0)
-    unit.port_down(6, False)
+    unit.port_reset(6, False)
     unit.apb_write(port_ctrl(6), ctrl())
-    unit.ports[6].enabled = True
     unit.next_phase()
     steady_traffic(unit, traffic, 200)
     finish(unit)

@@ -108,7 +108,12 @@ class PortState:
     mode: int = 0
     hops: int = 0
     flushed: bool = False
-    down: bool = False
+    error: bool = False
+    reset: bool = False
+
+    @property
+    def up(self):
+        return self.enabled and not self.error and not self.reset
 
 
 @dataclass
@@ -132,6 +137,7 @@ class OwnCommand:
     dropped: bool = False
     late_lresp: bool = False
     exact: bool = True
+    down_at_merge: int = 0
     ports: list = field(default_factory=list)
 
 
@@ -155,6 +161,7 @@ class RemoteItem:
     seq_delta: int = 0
     late: bool = False
     lost: bool = False
+    may_drop: bool = False
     index: int = 0
     ports: list = field(default_factory=list)
 
@@ -166,7 +173,7 @@ OP = dict(END=0x00, WAIT=0x01, APB_WRITE=0x02, APB_READ=0x03, APB_POLL=0x04, PHA
           FABRIC_RESET=0x06, LINK_RESET=0x07, APB_RESET=0x08, LCLK=0x09, PARTNER_MODE=0x0A,
           TRAFFIC=0x0B, WINDOW=0x0D, DRAIN=0x0E, APB_SLVERR=0x0F, RING_STALL=0x10,
           MUX_FIGURE=0x11, PHASE_ARM=0x12, TOLERATE=0x13, FORGET=0x14, IDLE_DRAINED=0x15,
-          IRQ=0x16)
+          IRQ=0x16, SNOOPS_DROPPED=0x17)
 
 
 # ============================================================================
@@ -179,7 +186,9 @@ class Unit:
     The scenario is built phase by phase. Port states recorded with a phase
     decide who is sent an own command and whether its combined response is
     forced to RETRY. Cycle timing is left to the scenario, which spaces its
-    items so that the outcome does not depend on it.
+    items so that the outcome does not depend on it. Where a port changes
+    state between the issue of a command and its merge, the scenario names
+    the port in down_at_merge.
     """
 
     def __init__(self, name, own_base, own_limit):
@@ -224,12 +233,13 @@ class Unit:
         if 0x020 <= addr < 0x040:
             port = (addr - 0x020) // 4
             state = self.ports[port]
+            disabling = state.enabled and not data & 1
             state.enabled = bool(data & 1)
             state.mode = (data >> 1) & 1
-            state.flushed = bool(data & 4)
+            state.flushed = bool(data & 4) and not disabling
             state.hops = (data >> 4) & 7
             if data & 0x100:
-                state.down = False
+                state.error = False
 
     def apb_read(self, addr, data, mask=0xFFFFFFFF):
         self.step("APB_READ", arg=addr, data=data, mask=mask)
@@ -242,10 +252,16 @@ class Unit:
         self.ports = [PortState() for _ in range(PORTS)]
         self.own_base, self.own_limit = 0, 0
 
-    def port_down(self, port, down=True):
-        """Error or reset of a port: it leaves every awaited set, FLUSHED clears."""
-        self.ports[port].down = down
-        if down:
+    def port_error(self, port, error=True):
+        """Error state: the port leaves every awaited set and FLUSHED clears."""
+        self.ports[port].error = error
+        if error:
+            self.ports[port].flushed = False
+
+    def port_reset(self, port, reset=True):
+        """Link reset or mode change: as an error, and lines on the port are abandoned."""
+        self.ports[port].reset = reset
+        if reset:
             self.ports[port].flushed = False
 
     def own_command(self, offset, tag, op, addr, presp, **options):
@@ -270,10 +286,10 @@ class Unit:
             forced = False
             codes = []
             for p, state in enumerate(ports):
-                up = state.enabled and not state.down
-                if up:
+                if state.up:
                     sent |= 1 << p
-                    codes.append(RETRY if command.silent >> p & 1 else command.presp[p])
+                    silent = command.silent | command.down_at_merge
+                    codes.append(RETRY if silent >> p & 1 else command.presp[p])
                 elif not state.flushed:
                     forced = True
             if command.lresp_mode == LRESP_NORMAL and not command.late_lresp:
@@ -284,8 +300,8 @@ class Unit:
                 codes.append(RETRY)
             resp = merge(*codes)
             fabric = all(s.mode == 0 for s in ports)
-            exact = (command.exact and fabric and command.silent == 0 and not forced
-                     and command.lresp_mode == LRESP_NORMAL and not command.late_lresp)
+            exact = (command.exact and fabric and command.silent == 0 and command.down_at_merge == 0
+                     and not forced and command.lresp_mode == LRESP_NORMAL and not command.late_lresp)
             if command.dropped:
                 sent = 0
             own_rows.append(dict(tag=command.tag, resp=resp, exact=exact, sent=sent,
@@ -303,13 +319,18 @@ class Unit:
             if command.line_port < PORTS and not command.dropped:
                 rdata.append(dict(tag=command.tag, line=command.line_id, phase=command.phase))
 
+        # A port in the error state still takes the line beats of flits that
+        # pass CRC, so only a reset of the port or a failing flit loses a line.
         for item in ordered:
             ports = self.phase_ports[item.phase]
             source = ports[item.port]
             after = (item.port + 1) % PORTS
             target = ports[after]
-            heard = source.enabled and not source.down and not item.corrupt and not item.lost
-            passes = target.enabled and not target.down
+            if item.kind == KIND_LINE:
+                heard = not source.reset and not item.corrupt and not item.lost
+            else:
+                heard = source.up and not item.corrupt and not item.lost
+            passes = target.up
             exact = source.mode == 0 and target.mode == 0
             if not heard:
                 continue
@@ -317,7 +338,8 @@ class Unit:
                 if self.is_own(item.tag):
                     continue
                 arrival[item.tag] = item.port
-                snoops.append(dict(tag=item.tag, op=item.code, addr=item.addr, phase=item.phase))
+                snoops.append(dict(tag=item.tag, op=item.code, addr=item.addr, phase=item.phase,
+                                   may_drop=item.may_drop))
                 local[item.tag] = item
                 if item.hop > 0 and passes:
                     forwards.append(dict(port=after, kind=0, tag=item.tag, seq=item.seq, code=item.code,
@@ -405,7 +427,7 @@ class Unit:
         emit("exp_fwd", 96, rows)
 
         emit("exp_snp", 56, [s["tag"] | s["op"] << 8 | s["addr"] << 11 | s["phase"] << 47
-                             for s in expected["snoops"]])
+                             | int(s["may_drop"]) << 55 for s in expected["snoops"]])
         emit("exp_cresp", 24, [c["tag"] | c["resp"] << 8 | c["phase"] << 16 for c in expected["cresps"]])
         emit("exp_rdata", 32, [r["tag"] | r["line"] << 8 | r["phase"] << 24 for r in expected["rdata"]])
         emit("exp_txline", 40, [t["port"] | t["tag"] << 3 | t["line"] << 11 | t["phase"] << 27

@@ -344,6 +344,10 @@ module sfl_tb;
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr);
     int waited;
+    bit port_write;
+    port_write = write && addr >= 12'h020 && addr < 12'h040;
+    if (port_write)
+      port_writing[addr[4:2]] = 1'b1;
     @(negedge apb_clk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -372,6 +376,8 @@ module sfl_tb;
     apb_penable = 1'b0;
     if (write)
       shadow_write(addr, wdata);
+    if (port_write)
+      port_writing[addr[4:2]] = 1'b0;
   endtask
 
   // The checkers need the own tag range, hop counts and modes as written.
@@ -388,10 +394,11 @@ module sfl_tb;
   endfunction
 
   function automatic void shadow_reset();
-    own_base    = 8'h00;
-    own_limit   = 8'h00;
-    port_enable = 8'h00;
-    port_mode   = 8'h00;
+    own_base     = 8'h00;
+    own_limit    = 8'h00;
+    port_enable  = 8'h00;
+    port_mode    = 8'h00;
+    port_writing = 8'h00;
     for (int i = 0; i < 8; i++)
       port_hops[i] = 3'd0;
   endfunction
@@ -435,8 +442,11 @@ module sfl_tb;
     errors   = 0;
     tolerate = 1'b0;
     window   = 1'b0;
-    own_issued    = 0;
-    own_ring_next = 1;
+    own_issued       = 0;
+    own_ring_next    = 1;
+    own_sent_checked = 0;
+    for (int i = 0; i < 8; i++)
+      port_resets[i] = 0;
     for (int t = 0; t < 256; t++) begin
       own_index[t]    = -1;
       remote_index[t] = 0;
@@ -446,7 +456,9 @@ module sfl_tb;
     for (int n = 0; n < MAX_OWN; n++) begin
       own_sent_mask[n]   = 8'h00;
       own_cresp_mask[n]  = 8'h00;
+      own_cresp_owed[n]  = 8'h00;
       own_seq_known[n]   = 1'b0;
+      own_skipped[n]     = 1'b0;
       own_last_answer[n] = -1;
     end
     snoop_wait_max  = 0;
@@ -566,7 +578,22 @@ module sfl_tb;
       fail($sformatf("traffic not drained after %0d cycles", limit));
       report_pending();
     end
+    check_own_sent();
   endtask
+
+  // Every own command that has merged went out on exactly the ports that
+  // could await it when it was issued.
+  function automatic void check_own_sent();
+    for (int n = own_sent_checked + 1; n < own_ring_next; n++) begin
+      if (exp_own_mem[n][28] || own_skipped[n])
+        continue;
+      if (own_sent_mask[n] != exp_own_mem[n][19:12])
+        fail($sformatf("own command %0d tag %02x went out on ports %08b, expected %08b", n, exp_own_mem[n][7:0],
+                       own_sent_mask[n], exp_own_mem[n][19:12]));
+    end
+    if (own_ring_next - 1 > own_sent_checked)
+      own_sent_checked = own_ring_next - 1;
+  endfunction
 
   function automatic int line_work(int port);
     case (port)
@@ -592,6 +619,9 @@ module sfl_tb;
       if (rdata[0]) begin
         if (line_work(port) > 0)
           fail($sformatf("port %0d reports IDLE with %0d line beats still to move", port, line_work(port)));
+        for (int n = 1; n < own_ring_next; n++)
+          if (own_cresp_owed[n][port] && !own_cresp_mask[n][port])
+            fail($sformatf("port %0d reports IDLE before combined response %0d has left it", port, n));
         return;
       end
       if (cycle - start > limit) begin
@@ -623,6 +653,7 @@ module sfl_tb;
   endtask
 
   task automatic forget_all();
+    own_sent_checked = own_issued;
     u_ring.forget();
     g_link[0].u_partner.forget();
     g_link[1].u_partner.forget();
@@ -693,16 +724,24 @@ module sfl_tb;
         OP_FABRIC_RESET: begin
           @(negedge fclk);
           fabric_rst_n = data[0];
+          u_ring.clear_generations = !data[0];
           if (!data[0]) begin
+            for (int i = 0; i < 8; i++)
+              port_resets[i]++;
             shadow_reset();
-            u_ring.forget_generations();
-            for (int t = 0; t < 256; t++)
-              tag_used[t] = 1'b0;
           end
+
+          // Issue numbers restart with the reset. Flits already on their way
+          // out when the pin falls still show the old ones, so the record is
+          // cleared again at the release.
+          for (int t = 0; t < 256; t++)
+            tag_used[t] = 1'b0;
         end
         OP_LINK_RESET: begin
           @(negedge fclk);
           link_rst_n[port[2:0]] = data[0];
+          if (!data[0])
+            port_resets[port[2:0]]++;
         end
         OP_APB_RESET: begin
           @(negedge apb_clk);
@@ -740,6 +779,8 @@ module sfl_tb;
           forget_all();
         OP_IDLE_DRAINED:
           idle_drained(int'(port), int'(arg) * 16);
+        OP_SNOOPS_DROPPED:
+          u_ring.snoops_dropped(int'(data));
         default:
           fail($sformatf("script step %0d has unknown op %02x", pc, op));
       endcase

@@ -55,6 +55,7 @@ module sfl_tb_partner
   int          arriving_tag;
   int          arriving_id;
   logic [7:0]  arriving_beats;
+  int          arriving_resets;
   int          own_last_cresp;
 
   int          flits_sent;
@@ -310,6 +311,8 @@ module sfl_tb_partner
         return;
       end
       own = own_mem[n];
+      if (!exp_own_mem[n][12 + PORT] && !tolerate)
+        fail($sformatf("port %0d: own command %0d tag %02x sent on a port that cannot await it", PORT, n, tag));
       if (body[CMD_OP +: 3] != own[34:32] || body[CMD_ADDR +: 36] != own[70:35])
         fail($sformatf("port %0d: own command %0d tag %02x op/addr %0d/%09x, expected %0d/%09x",
                        PORT, n, tag, body[CMD_OP +: 3], body[CMD_ADDR +: 36], own[34:32], own[70:35]));
@@ -468,16 +471,22 @@ module sfl_tb_partner
     if (window)
       window_lb_beats++;
 
+    // A reset of this port may cut off the line in progress. Its remaining
+    // beats never come, so the next line may start inside it.
+    if (arriving_tag >= 0 && int'(tag) != arriving_tag && tolerate && port_resets[PORT] != arriving_resets)
+      arriving_tag = -1;
+
     if (arriving_tag < 0) begin
       if (tx_lines[tag].size() == 0) begin
         if (!tolerate)
           fail($sformatf("port %0d: unexpected line beat tag %02x", PORT, tag));
         return;
       end
-      index         = tx_lines[tag].pop_front();
-      arriving_tag   = int'(tag);
-      arriving_id    = int'(exp_txline_mem[index][26:11]);
-      arriving_beats = 8'h00;
+      index           = tx_lines[tag].pop_front();
+      arriving_tag    = int'(tag);
+      arriving_id     = int'(exp_txline_mem[index][26:11]);
+      arriving_beats  = 8'h00;
+      arriving_resets = port_resets[PORT];
     end else if (int'(tag) != arriving_tag) begin
       fail($sformatf("port %0d: beat of tag %02x inside line of tag %02x", PORT, tag, arriving_tag));
       return;

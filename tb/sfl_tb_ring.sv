@@ -61,6 +61,7 @@ module sfl_tb_ring
   // ==========================================================================
 
   bit          active;
+  bit          clear_generations;
   int          stall_pct;
   int          own_next;
   logic        own_gen [256];
@@ -109,7 +110,8 @@ module sfl_tb_ring
     total += int'(own_next <= own_count && int'(own_mem[own_next][7:0]) <= phase);
     for (int t = 0; t < 256; t++) begin
       foreach (snp_expect[t][i])
-        total += owed(int'(exp_snp_mem[snp_expect[t][i]][54:47]));
+        if (!exp_snp_mem[snp_expect[t][i]][55])
+          total += owed(int'(exp_snp_mem[snp_expect[t][i]][54:47]));
       foreach (cresp_expect[t][i])
         total += owed(int'(exp_cresp_mem[cresp_expect[t][i]][23:16]));
       foreach (rdata_expect[t][i])
@@ -134,7 +136,10 @@ module sfl_tb_ring
   endfunction
 
   // The unit's generation bit of an own tag is not visible here, so it is
-  // mirrored: cleared by reset and toggled at every own allocation.
+  // mirrored: cleared by reset and toggled at every own allocation. The
+  // mirror is cleared after the transfers of every edge while the fabric
+  // reset pin is low, because a command accepted before the reset reaches
+  // the unit's logic toggled the bit there before the reset cleared it.
   function automatic void forget_generations();
     for (int t = 0; t < 256; t++)
       own_gen[t] = 1'b0;
@@ -202,10 +207,26 @@ module sfl_tb_ring
       push_line(snp_tag, item[97:82], cycle + int'(item[112:101]) + 2);
   endfunction
 
-  // Commands that the unit must drop (tag out of range) get no response.
+  // Commands that the unit must drop (tag out of range) get no response,
+  // and commands of an earlier phase that a reset left unissued get none.
   function automatic void skip_dropped();
-    while (own_ring_next <= own_issued && exp_own_mem[own_ring_next][28])
+    while (own_ring_next <= own_issued && (exp_own_mem[own_ring_next][28] || own_skipped[own_ring_next]))
       own_ring_next++;
+  endfunction
+
+  // Remote commands that a queue overflow may lose are expected with a
+  // mark. Exactly the stated number of them must be missing.
+  function automatic void snoops_dropped(int wanted);
+    int missing;
+    missing = 0;
+    for (int t = 0; t < 256; t++) begin
+      foreach (snp_expect[t][i])
+        if (exp_snp_mem[snp_expect[t][i]][55] && owed(int'(exp_snp_mem[snp_expect[t][i]][54:47])))
+          missing++;
+      snp_expect[t] = snp_expect[t].find(i) with (!exp_snp_mem[i][55] || !owed(int'(exp_snp_mem[i][54:47])));
+    end
+    if (missing != wanted)
+      fail($sformatf("ring: %0d snoops lost to a queue overflow, expected %0d", missing, wanted));
   endfunction
 
   function automatic void cresp_seen();
@@ -222,6 +243,7 @@ module sfl_tb_ring
         return;
       end
       own_ring_next++;
+      own_cresp_owed[n] = own_sent_mask[n] & port_enable & ~port_writing;
       if (cresp_resp != exp_own_mem[n][10:8] && !(tolerate && cresp_resp == RESP_RETRY))
         fail($sformatf("ring: own combined response %0d tag %02x resp %0d, expected %0d", n, cresp_tag, cresp_resp,
                        exp_own_mem[n][10:8]));
@@ -269,8 +291,10 @@ module sfl_tb_ring
   function automatic void drive_command();
     logic [175:0] own;
     cmd_valid = 1'b0;
-    while (own_next <= own_count && int'(own_mem[own_next][7:0]) < phase)
+    while (own_next <= own_count && int'(own_mem[own_next][7:0]) < phase) begin
+      own_skipped[own_next] = 1'b1;
       own_next++;
+    end
     if (own_next > own_count)
       return;
     own = own_mem[own_next];
@@ -322,29 +346,30 @@ module sfl_tb_ring
   // ==========================================================================
 
   initial begin
-    cmd_valid   = 1'b0;
-    cmd_tag     = '0;
-    cmd_op      = '0;
-    cmd_addr    = '0;
-    snp_ready   = 1'b0;
-    lresp_valid = 1'b0;
-    lresp_tag   = '0;
-    lresp_gen   = 1'b0;
-    lresp_resp  = '0;
-    cresp_ready = 1'b0;
-    rdata_ready = 1'b0;
-    wdata_valid = 1'b0;
-    wdata_tag   = '0;
-    wdata_beat  = '0;
-    wdata_data  = '0;
-    active      = 1'b0;
-    stall_pct   = 0;
-    own_next    = 1;
-    lresp_busy  = 1'b0;
-    wdata_busy  = 1'b0;
-    cmd_fire    = 1'b0;
-    lresp_fire  = 1'b0;
-    wdata_fire  = 1'b0;
+    cmd_valid         = 1'b0;
+    cmd_tag           = '0;
+    cmd_op            = '0;
+    cmd_addr          = '0;
+    snp_ready         = 1'b0;
+    lresp_valid       = 1'b0;
+    lresp_tag         = '0;
+    lresp_gen         = 1'b0;
+    lresp_resp        = '0;
+    cresp_ready       = 1'b0;
+    rdata_ready       = 1'b0;
+    wdata_valid       = 1'b0;
+    wdata_tag         = '0;
+    wdata_beat        = '0;
+    wdata_data        = '0;
+    active            = 1'b0;
+    clear_generations = 1'b0;
+    stall_pct         = 0;
+    own_next          = 1;
+    lresp_busy        = 1'b0;
+    wdata_busy        = 1'b0;
+    cmd_fire          = 1'b0;
+    lresp_fire        = 1'b0;
+    wdata_fire        = 1'b0;
     for (int t = 0; t < 256; t++)
       rdata_id[t] = -1;
     forget_generations();
@@ -370,6 +395,8 @@ module sfl_tb_ring
         if (wdata_next_beat == 8)
           wdata_busy = 1'b0;
       end
+      if (clear_generations)
+        forget_generations();
 
       // drive
       drive_command();
