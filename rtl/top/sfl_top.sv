@@ -128,7 +128,6 @@ module sfl_top (
   logic clk;
   logic apb_clock;
   logic rst;
-  logic rst_pin;
 
   sfl_clkmux2 u_fclk_mux (
     .clk0 (fclk),
@@ -150,10 +149,6 @@ module sfl_top (
     .scan_mode (scan_mode),
     .rst       (rst)
   );
-
-  // Ring-stop outputs drop from the reset pin onward, ahead of the
-  // synchronized reset, so no transfer is offered while the pin is low.
-  assign rst_pin = !fabric_rst_n && !scan_mode;
 
   // The top's own chains are stitched by the flow.
   assign scan_out[35:32] = 4'h0;
@@ -510,7 +505,6 @@ module sfl_top (
   logic         late_event;
 
   logic         cmd_accept;
-  logic         cmd_load;
   logic [1:0]   accept_seq;
   logic         accept_gen;
   logic         local_busy;
@@ -539,7 +533,11 @@ module sfl_top (
   logic [3:0]   alloc_count;
   logic         alloc_overflow;
   logic         alloc_pop;
-  logic [56:0]  alloc_entry;
+  logic         alloc_room;
+  logic [2:0]   alloc_index;
+  logic         alloc_own;
+  logic [2:0]   alloc_port;
+  logic [7:0]   alloc_tag;
   logic         alloc_gen;
 
   logic         snoop_push;
@@ -612,7 +610,11 @@ module sfl_top (
     .lresp_resp       (lresp_resp),
     .lresp_own        (lresp_own),
     .alloc_pop        (alloc_pop),
-    .alloc_entry      (alloc_entry),
+    .alloc_room       (alloc_room),
+    .alloc_index      (alloc_index),
+    .alloc_own        (alloc_own),
+    .alloc_port       (alloc_port),
+    .alloc_tag        (alloc_tag),
     .alloc_gen        (alloc_gen),
     .snoop_full       (snoop_full),
     .snoop_push       (snoop_push),
@@ -645,7 +647,6 @@ module sfl_top (
     .cmd_addr         (ring_cmd_addr),
     .accept_seq       (accept_seq),
     .accept_gen       (accept_gen),
-    .cmd_load         (cmd_load),
     .local_busy       (local_busy),
     .local_valid      (local_valid),
     .local_tag        (local_tag),
@@ -695,7 +696,11 @@ module sfl_top (
     .alloc_count     (alloc_count),
     .alloc_overflow  (alloc_overflow),
     .alloc_pop       (alloc_pop),
-    .alloc_entry     (alloc_entry),
+    .alloc_room      (alloc_room),
+    .alloc_index     (alloc_index),
+    .alloc_own       (alloc_own),
+    .alloc_port      (alloc_port),
+    .alloc_tag       (alloc_tag),
     .snoop_push      (snoop_push),
     .snoop_data      (snoop_data),
     .snoop_full      (snoop_full),
@@ -713,24 +718,26 @@ module sfl_top (
   );
 
   top_rt u_rt (
-    .clk           (clk),
-    .rst           (rst),
-    .cmd_load      (cmd_load),
-    .cmd_tag       (ring_cmd_tag),
-    .accept_seq    (accept_seq),
-    .accept_gen    (accept_gen),
-    .alloc_remote  (alloc_pop && !alloc_entry[52]),
-    .alloc_tag     (alloc_entry[7:0]),
-    .alloc_gen     (alloc_gen),
-    .push_valid    (dest_valid),
-    .push_tag      (dest_tag),
-    .push_rotation (dest_rotation),
-    .push_dest     (dest_port),
-    .want          (line_want),
-    .grant         (line_grant),
-    .line_tag      (line_tag),
-    .line_rotation (line_rotation),
-    .list_empty    (list_empty)
+    .clk            (clk),
+    .rst            (rst),
+    .cmd_tag        (ring_cmd_tag),
+    .accept_seq     (accept_seq),
+    .accept_gen     (accept_gen),
+    .issue_valid    (local_send),
+    .issue_tag      (local_tag),
+    .issue_seq_high (local_seq[1]),
+    .alloc_remote   (alloc_pop && !alloc_own),
+    .alloc_tag      (alloc_tag),
+    .alloc_gen      (alloc_gen),
+    .push_valid     (dest_valid),
+    .push_tag       (dest_tag),
+    .push_rotation  (dest_rotation),
+    .push_dest      (dest_port),
+    .want           (line_want),
+    .grant          (line_grant),
+    .line_tag       (line_tag),
+    .line_rotation  (line_rotation),
+    .list_empty     (list_empty)
   );
 
   top_lb u_lb (
@@ -738,7 +745,6 @@ module sfl_top (
     .rst                 (rst),
     .own_tag_base        (own_tag_base),
     .own_tag_limit       (own_tag_limit),
-    .port_flush          (port_flush),
     .port_in_reset       (port_in_reset),
     .port_lbw_valid      (port_lbw_valid),
     .port_lbw_tag        (port_lbw_tag),
@@ -774,7 +780,8 @@ module sfl_top (
   top_ring u_ring (
     .clk              (clk),
     .rst              (rst),
-    .rst_pin          (rst_pin),
+    .own_tag_base     (own_tag_base),
+    .own_tag_limit    (own_tag_limit),
     .ring_cmd_valid   (ring_cmd_valid),
     .ring_cmd_ready   (ring_cmd_ready),
     .cmd_accept       (cmd_accept),
@@ -801,6 +808,7 @@ module sfl_top (
     .lresp_tag        (lresp_tag),
     .lresp_gen        (lresp_gen),
     .lresp_resp       (lresp_resp),
+    .lresp_own        (lresp_own),
     .cresp_push       ({remote_cresp_push, merge_valid}),
     .cresp_data       ({remote_cresp_data, merge_resp, merge_tag}),
     .cresp_overflow   (cresp_overflow),

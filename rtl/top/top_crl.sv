@@ -21,7 +21,6 @@ module top_crl (
   input  logic [35:0]   cmd_addr,
   input  logic [1:0]    accept_seq,
   input  logic          accept_gen,
-  output logic          cmd_load,
   output logic          local_busy,
   output logic          local_valid,
   output logic [7:0]    local_tag,
@@ -38,7 +37,7 @@ module top_crl (
   input  logic [7:0]    lresp_tag,
   input  logic          lresp_gen,
   input  logic [2:0]    lresp_resp,
-  output logic          lresp_own,
+  input  logic          lresp_own,
 
   // merge stage
   output logic          merge_valid,
@@ -71,6 +70,8 @@ module top_crl (
 );
 
   localparam int         ENTRIES       = 16;
+  localparam logic [2:0] RESP_NULL     = 3'd0;
+  localparam logic [2:0] RESP_SHARED   = 3'd1;
   localparam logic [2:0] RESP_MODIFIED = 3'd2;
   localparam logic [2:0] RESP_RETRY    = 3'd3;
   localparam logic [2:0] OP_UPGRADE    = 3'd2;
@@ -90,10 +91,14 @@ module top_crl (
 
   // --- Port state -----------------------------------------------------------
 
+  // Per-port decisions are registered here once, because they fan out to
+  // the scheduler registers beside every slot across the die. A port that
+  // goes down is seen one cycle later everywhere, consistently.
   logic [7:0]  timeout_error_q;
   logic [7:0]  timeout_hit;
   logic [7:0]  partition_error;
-  logic [7:0]  port_down;
+  logic [7:0]  port_down_q;
+  logic [7:0]  port_lost_q;
   logic [7:0]  error_seen_q;
 
   always_comb begin
@@ -106,17 +111,21 @@ module top_crl (
   end
 
   assign port_error = partition_error | timeout_error_q;
-  assign port_down  = ~port_enable | port_in_reset | port_switching | port_error;
-  assign port_up    = ~port_down;
-  assign port_flush = port_in_reset | port_error;
+  assign port_up    = ~port_down_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       timeout_error_q <= 8'h0;
       error_seen_q    <= 8'h0;
+      port_down_q     <= 8'hFF;
+      port_lost_q     <= 8'hFF;
+      port_flush      <= 8'h0;
     end else begin
       timeout_error_q <= (timeout_error_q | timeout_hit) & ~port_err_clear;
       error_seen_q    <= port_error;
+      port_down_q     <= ~port_enable | port_in_reset | port_switching | port_error;
+      port_lost_q     <= ~port_enable | port_in_reset | port_switching;
+      port_flush      <= port_in_reset | port_error;
     end
   end
 
@@ -131,6 +140,7 @@ module top_crl (
   logic        lc_lresp_valid_q;
   logic [2:0]  lc_lresp_q;
   logic        lc_lresp_hit;
+  logic        cmd_load;
   logic        range_error;
   logic [4:0]  count_q;
 
@@ -144,7 +154,6 @@ module top_crl (
   assign local_seq   = lc_seq_q;
   assign issue_full  = count_q == 5'(ENTRIES);
 
-  assign lresp_own    = in_range(lresp_tag, own_tag_base, own_tag_limit);
   assign lc_lresp_hit = lresp_valid && lresp_own && lc_valid_q && !lc_lresp_valid_q
                         && lc_tag_q == lresp_tag && lc_gen_q == lresp_gen;
 
@@ -177,48 +186,45 @@ module top_crl (
 
   // --- Issue-order queue ----------------------------------------------------
 
-  logic [15:0] now_q;
-  logic        iq_valid       [ENTRIES];
+  // Entries stay where they are written, between head and tail. The commands
+  // pending on a port form a contiguous run that ends at the tail, because
+  // answers come in issue order and a port that goes down clears its whole
+  // run, so the oldest one sits at tail minus the port's awaited count.
+  logic [3:0]  head_q;
+  logic [3:0]  tail_q;
+  logic [4:0]  awaited_q      [8];
   logic [7:0]  iq_tag         [ENTRIES];
   logic [1:0]  iq_seq         [ENTRIES];
   logic        iq_gen         [ENTRIES];
   logic        iq_inbound     [ENTRIES];
   logic [7:0]  iq_pending     [ENTRIES];
-  logic [2:0]  iq_resp        [ENTRIES];
+  logic [7:0]  iq_sent        [ENTRIES];
+  logic        iq_shared      [ENTRIES];
+  logic        iq_modified    [ENTRIES];
+  logic        iq_retry       [ENTRIES];
   logic        iq_lresp_valid [ENTRIES];
   logic [2:0]  iq_lresp       [ENTRIES];
-  logic [15:0] iq_stamp       [ENTRIES];
+  logic [ENTRIES-1:0] iq_live;
 
-  logic [7:0]  next_pending     [ENTRIES];
-  logic [2:0]  next_resp        [ENTRIES];
-  logic        next_lresp_valid [ENTRIES];
-  logic [2:0]  next_lresp       [ENTRIES];
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      iq_live[e] = 5'(4'(4'(e) - head_q)) < count_q;
+  end
 
   // Oldest command awaiting each port
-  logic [ENTRIES-1:0] oldest   [8];
-  logic [7:0]         waiting;
-  logic [7:0]         sel_tag  [8];
-  logic [1:0]         sel_seq  [8];
-  logic               sel_inbound [8];
-  logic [15:0]        sel_stamp [8];
+  logic [3:0]  oldest      [8];
+  logic [7:0]  waiting;
+  logic [7:0]  sel_tag     [8];
+  logic [1:0]  sel_seq     [8];
+  logic        sel_inbound [8];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      waiting[p]     = 1'b0;
-      sel_tag[p]     = 8'd0;
-      sel_seq[p]     = 2'd0;
-      sel_inbound[p] = 1'b0;
-      sel_stamp[p]   = 16'd0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        oldest[p][e] = iq_valid[e] && iq_pending[e][p] && !waiting[p];
-        if (oldest[p][e]) begin
-          waiting[p]     = 1'b1;
-          sel_tag[p]     = iq_tag[e];
-          sel_seq[p]     = iq_seq[e];
-          sel_inbound[p] = iq_inbound[e];
-          sel_stamp[p]   = iq_stamp[e];
-        end
-      end
+      oldest[p]      = tail_q - awaited_q[p][3:0];
+      waiting[p]     = awaited_q[p] != 5'd0;
+      sel_tag[p]     = iq_tag[oldest[p]];
+      sel_seq[p]     = iq_seq[oldest[p]];
+      sel_inbound[p] = iq_inbound[oldest[p]];
     end
   end
 
@@ -226,57 +232,36 @@ module top_crl (
   logic [7:0] answer;
   logic [7:0] stray_presp;
   logic [7:0] modified_in;
+  logic [2:0] answer_resp [8];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      answer[p]      = rx_presp_own[p] && !port_down[p] && waiting[p]
+      answer_resp[p] = rx_presp[14*p+11 +: 3];
+      answer[p]      = rx_presp_own[p] && !port_down_q[p] && waiting[p]
                        && rx_presp[14*p+1 +: 8] == sel_tag[p] && rx_presp[14*p+9 +: 2] == sel_seq[p];
       stray_presp[p] = rx_presp_own[p] && !answer[p];
-      modified_in[p] = answer[p] && sel_inbound[p] && rx_presp[14*p+11 +: 3] == RESP_MODIFIED;
+      modified_in[p] = answer[p] && sel_inbound[p] && answer_resp[p] == RESP_MODIFIED;
     end
   end
 
-  // Timeout of the oldest command on each port
-  always_comb begin
-    for (int p = 0; p < 8; p++)
-      timeout_hit[p] = waiting[p] && timeout_cycles != 16'd0 && !port_down[p]
-                       && (now_q - sel_stamp[p]) >= timeout_cycles;
-  end
+  // Merge condition of the head
+  logic       merge_now;
+  logic       head_pending;
+  logic       head_lost;
+  logic       forced_retry;
+  logic [2:0] head_resp;
 
-  // Entry updates before the shift
-  logic lresp_hit;
-  logic merge_now;
-  logic forced_retry;
+  assign head_pending = iq_pending[head_q] != 8'h0;
+  assign merge_now    = count_q != 5'd0 && !head_pending;
+  assign forced_retry = |(port_down_q & ~port_flushed);
 
-  assign merge_now    = iq_valid[0] && iq_pending[0] == 8'h0;
-  assign forced_retry = |(port_down & ~port_flushed);
-
-  always_comb begin
-    lresp_hit = lc_lresp_hit;
-    for (int e = 0; e < ENTRIES; e++) begin
-      next_pending[e]     = iq_pending[e];
-      next_resp[e]        = iq_resp[e];
-      next_lresp_valid[e] = iq_lresp_valid[e];
-      next_lresp[e]       = iq_lresp[e];
-      for (int p = 0; p < 8; p++) begin
-        if (answer[p] && oldest[p][e]) begin
-          next_pending[e][p] = 1'b0;
-          next_resp[e]       = merged(next_resp[e], rx_presp[14*p+11 +: 3]);
-        end
-        // A port that goes down merges retry for every command it still owes.
-        if (port_down[p] && iq_pending[e][p]) begin
-          next_pending[e][p] = 1'b0;
-          next_resp[e]       = RESP_RETRY;
-        end
-      end
-      if (lresp_valid && lresp_own && iq_valid[e] && !iq_lresp_valid[e] && !(e == 0 && merge_now)
-          && iq_tag[e] == lresp_tag && iq_gen[e] == lresp_gen) begin
-        next_lresp_valid[e] = 1'b1;
-        next_lresp[e]       = lresp_resp;
-        lresp_hit           = 1'b1;
-      end
-    end
-  end
+  // A port that is disabled or in reset when its command merges never
+  // passes the combined response on, so the command merges retry even
+  // though that port answered.
+  assign head_lost = (iq_sent[head_q] & port_lost_q) != 8'h0;
+  assign head_resp = iq_retry[head_q] || head_lost ? RESP_RETRY :
+                     iq_modified[head_q] ? RESP_MODIFIED :
+                     iq_shared[head_q] ? RESP_SHARED : RESP_NULL;
 
   // Single-cycle merge of the oldest command
   always_ff @(posedge clk) begin
@@ -284,58 +269,84 @@ module top_crl (
       merge_valid <= 1'b0;
     else
       merge_valid <= merge_now;
-    merge_tag  <= iq_tag[0];
-    merge_seq  <= iq_seq[0];
-    merge_resp <= merged(iq_resp[0], iq_lresp_valid[0] ? iq_lresp[0] : RESP_RETRY);
+    merge_tag  <= iq_tag[head_q];
+    merge_seq  <= iq_seq[head_q];
+    merge_resp <= merged(head_resp, iq_lresp_valid[head_q] ? iq_lresp[head_q] : RESP_RETRY);
   end
 
-  // Shift, then append the command sent this cycle
-  logic [4:0] append_at;
+  // Only the head is timed, and its count restarts when the head changes.
+  // A later command cannot merge before the head anyway, so a port that
+  // owes it an answer is timed once it is the head.
+  logic [15:0] head_age_q;
 
-  assign append_at = count_q - {4'd0, merge_now};
+  always_ff @(posedge clk) begin
+    if (rst || merge_now || count_q == 5'd0)
+      head_age_q <= 16'd0;
+    else if (head_age_q != 16'hFFFF)
+      head_age_q <= head_age_q + 16'd1;
+  end
+
+  assign timeout_hit = timeout_cycles != 16'd0 && head_age_q >= timeout_cycles
+                       ? iq_pending[head_q] & ~port_down_q : 8'h0;
+
+  // Entry updates in place
+  logic [ENTRIES-1:0] lresp_fill;
+  logic               lresp_hit;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      lresp_fill[e] = lresp_valid && lresp_own && iq_live[e] && !iq_lresp_valid[e]
+                      && !(4'(e) == head_q && merge_now)
+                      && iq_tag[e] == lresp_tag && iq_gen[e] == lresp_gen;
+    lresp_hit = lc_lresp_hit || lresp_fill != '0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count_q <= 5'd0;
-      now_q   <= 16'd0;
-      for (int e = 0; e < ENTRIES; e++)
-        iq_valid[e] <= 1'b0;
+      head_q  <= 4'd0;
+      tail_q  <= 4'd0;
     end else begin
-      now_q   <= now_q + 16'd1;
       count_q <= count_q - {4'd0, merge_now} + {4'd0, local_send};
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (merge_now) begin
-          if (e < ENTRIES - 1) begin
-            iq_valid[e]       <= iq_valid[e+1];
-            iq_tag[e]         <= iq_tag[e+1];
-            iq_seq[e]         <= iq_seq[e+1];
-            iq_gen[e]         <= iq_gen[e+1];
-            iq_inbound[e]     <= iq_inbound[e+1];
-            iq_pending[e]     <= next_pending[e+1];
-            iq_resp[e]        <= next_resp[e+1];
-            iq_lresp_valid[e] <= next_lresp_valid[e+1];
-            iq_lresp[e]       <= next_lresp[e+1];
-            iq_stamp[e]       <= iq_stamp[e+1];
-          end else begin
-            iq_valid[e] <= 1'b0;
+      head_q  <= head_q + {3'd0, merge_now};
+      tail_q  <= tail_q + {3'd0, local_send};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (local_send && tail_q == 4'(e)) begin
+        iq_tag[e]         <= lc_tag_q;
+        iq_seq[e]         <= lc_seq_q;
+        iq_gen[e]         <= lc_gen_q;
+        iq_inbound[e]     <= lc_op_q != OP_UPGRADE && lc_op_q != OP_CASTOUT;
+        iq_pending[e]     <= port_up;
+        iq_sent[e]        <= port_up;
+        iq_shared[e]      <= 1'b0;
+        iq_modified[e]    <= 1'b0;
+        iq_retry[e]       <= forced_retry;
+        iq_lresp_valid[e] <= lc_lresp_valid_q || lc_lresp_hit;
+        iq_lresp[e]       <= lc_lresp_valid_q ? lc_lresp_q : lresp_resp;
+      end else begin
+        for (int p = 0; p < 8; p++) begin
+          if (answer[p] && oldest[p] == 4'(e)) begin
+            iq_pending[e][p] <= 1'b0;
+            if (answer_resp[p] == RESP_SHARED)
+              iq_shared[e] <= 1'b1;
+            if (answer_resp[p] == RESP_MODIFIED)
+              iq_modified[e] <= 1'b1;
+            if (answer_resp[p] > RESP_MODIFIED)
+              iq_retry[e] <= 1'b1;
           end
-        end else begin
-          iq_pending[e]     <= next_pending[e];
-          iq_resp[e]        <= next_resp[e];
-          iq_lresp_valid[e] <= next_lresp_valid[e];
-          iq_lresp[e]       <= next_lresp[e];
+          // A port that goes down merges retry for every command it still owes.
+          if (port_down_q[p] && iq_pending[e][p]) begin
+            iq_pending[e][p] <= 1'b0;
+            iq_retry[e]      <= 1'b1;
+          end
         end
-        if (local_send && append_at == 5'(e)) begin
-          iq_valid[e]       <= 1'b1;
-          iq_tag[e]         <= lc_tag_q;
-          iq_seq[e]         <= lc_seq_q;
-          iq_gen[e]         <= lc_gen_q;
-          iq_inbound[e]     <= lc_op_q != OP_UPGRADE && lc_op_q != OP_CASTOUT;
-          iq_pending[e]     <= port_up;
-          iq_resp[e]        <= forced_retry ? RESP_RETRY : 3'd0;
-          iq_lresp_valid[e] <= lc_lresp_valid_q || lc_lresp_hit;
-          iq_lresp[e]       <= lc_lresp_valid_q ? lc_lresp_q : lresp_resp;
-          iq_stamp[e]       <= now_q;
+        if (lresp_fill[e]) begin
+          iq_lresp_valid[e] <= 1'b1;
+          iq_lresp[e]       <= lresp_resp;
         end
       end
     end
@@ -343,15 +354,21 @@ module top_crl (
 
   // --- Awaited commands and expected lines ----------------------------------
 
-  logic [4:0] awaited_q  [8];
   logic [5:0] expected_q [8];
+  logic [7:0] modified_q;
   logic [7:0] line_owed;
+  logic [7:0] line_early;
 
-  // A port may also bring an own line whose answer was not MODIFIED (one
-  // merged as retry, or a line from memory), so the count stops at zero.
+  // A MODIFIED answer is counted one cycle late, to keep the answer compare
+  // out of the counter. A line that ends in the cycle of its answer takes
+  // the answer at once. A port may also bring an own line whose answer was
+  // not MODIFIED (one merged as retry, or a line from memory), so the count
+  // stops at zero.
   always_comb begin
-    for (int p = 0; p < 8; p++)
-      line_owed[p] = expected_q[p] != 6'd0 || modified_in[p];
+    for (int p = 0; p < 8; p++) begin
+      line_owed[p]  = expected_q[p] != 6'd0 || modified_q[p];
+      line_early[p] = own_line_done[p] && !line_owed[p] && modified_in[p];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -359,12 +376,14 @@ module top_crl (
       if (rst) begin
         awaited_q[p]  <= 5'd0;
         expected_q[p] <= 6'd0;
+        modified_q[p] <= 1'b0;
       end else begin
-        if (port_down[p])
+        if (port_down_q[p])
           awaited_q[p] <= 5'd0;
         else
           awaited_q[p] <= awaited_q[p] + {4'd0, local_send} - {4'd0, answer[p]};
-        expected_q[p] <= expected_q[p] + {5'd0, modified_in[p]} - {5'd0, own_line_done[p] && line_owed[p]};
+        modified_q[p] <= modified_in[p] && !line_early[p];
+        expected_q[p] <= expected_q[p] + {5'd0, modified_q[p]} - {5'd0, own_line_done[p] && line_owed[p]};
       end
     end
   end
@@ -373,18 +392,22 @@ module top_crl (
     for (int p = 0; p < 8; p++) begin
       port_awaited[8*p +: 8] = {3'd0, awaited_q[p]};
       port_idle[p]           = !port_enable[p] && awaited_q[p] == 5'd0 && expected_q[p] == 6'd0
+                               && !modified_q[p]
                                && port_status[8*p+5] && port_status[8*p+6] && slots_empty[p] && lines_idle[p];
     end
   end
 
   // --- Events ---------------------------------------------------------------
 
-  // Several strays or late responses can come in one cycle. They are kept in
-  // a counter and reported one a cycle, so the counting registers lose none.
+  // Several strays or late responses can come in one cycle. They are
+  // registered, kept in a counter and reported one a cycle, so the counting
+  // registers lose none.
   logic [7:0] stray_backlog_q;
   logic [7:0] late_backlog_q;
   logic [3:0] stray_now;
   logic [3:0] late_now;
+  logic [3:0] stray_now_q;
+  logic [3:0] late_now_q;
 
   always_comb begin
     stray_now = sched_stray;
@@ -395,16 +418,20 @@ module top_crl (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      stray_now_q     <= 4'd0;
+      late_now_q      <= 4'd0;
       stray_backlog_q <= 8'd0;
       late_backlog_q  <= 8'd0;
       stray_event     <= 1'b0;
       late_event      <= 1'b0;
       irq_event       <= 13'd0;
     end else begin
+      stray_now_q     <= stray_now;
+      late_now_q      <= late_now;
       stray_event     <= stray_backlog_q != 8'd0;
       late_event      <= late_backlog_q != 8'd0;
-      stray_backlog_q <= stray_backlog_q - {7'd0, stray_backlog_q != 8'd0} + {4'd0, stray_now};
-      late_backlog_q  <= late_backlog_q - {7'd0, late_backlog_q != 8'd0} + {4'd0, late_now};
+      stray_backlog_q <= stray_backlog_q - {7'd0, stray_backlog_q != 8'd0} + {4'd0, stray_now_q};
+      late_backlog_q  <= late_backlog_q - {7'd0, late_backlog_q != 8'd0} + {4'd0, late_now_q};
       irq_event       <= {forward_overflow, range_error || wdata_own, 1'b0, 1'b0, alloc_overflow, port_error & ~error_seen_q};
     end
   end
@@ -413,10 +440,17 @@ module top_crl (
 
   // Fixed timing: the oldest command merges in the cycle after its last
   // awaited answer.
-  logic head_done_q;
+  logic       head_done_q;
+  logic [7:0] head_answered;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      head_answered[p] = answer[p] && oldest[p] == head_q;
+  end
 
   always_ff @(posedge clk) begin
-    head_done_q <= !rst && iq_valid[0] && !merge_now && next_pending[0] == 8'h0;
+    head_done_q <= !rst && count_q != 5'd0 && !merge_now
+                   && (iq_pending[head_q] & ~head_answered & ~port_down_q) == 8'h0;
   end
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,6 @@ module top_lb (
   input  logic           rst,
   input  logic [7:0]     own_tag_base,
   input  logic [7:0]     own_tag_limit,
-  input  logic [7:0]     port_flush,
   input  logic [7:0]     port_in_reset,
 
   // receive beats from the partitions
@@ -58,9 +57,10 @@ module top_lb (
 
   // --- Bank ownership -------------------------------------------------------
 
-  // Port p owns bank (c + p) mod 8 in cycle c. A beat that the partition
-  // offers with fab_lbw_valid is written the same cycle, unregistered, so the
-  // bank it sees is the bank written.
+  // Port p owns bank (c + p) mod 8 in cycle c for the beat it offers with
+  // fab_lbw_valid. The beat is registered here and written one cycle later
+  // into the bank it was offered for, so the writes of a cycle still take
+  // eight different banks and the bank match starts from flops.
   logic [2:0] bank_q [8];
   logic [2:0] phase;
 
@@ -80,29 +80,35 @@ module top_lb (
       port_lb_bank[3*p +: 3] = bank_q[p];
   end
 
-  // --- Receive write rotator ------------------------------------------------
+  // --- Receive registers ----------------------------------------------------
 
-  // Bank k takes the beat of port (k - phase) mod 8, so the eight receive
-  // writes pass a three-stage rotator rather than one 8:1 mux per bank.
-  logic [136:0] rotate_in    [8];
-  logic [136:0] rotate_one   [8];
-  logic [136:0] rotate_two   [8];
-  logic [136:0] rotate_out   [8];
-  logic [7:0]   owner_write;
-  logic [7:0]   owner_tag    [8];
+  logic         beat_valid_q [8];
+  logic         beat_first_q [8];
+  logic [7:0]   beat_tag_q   [8];
+  logic [2:0]   beat_index_q [8];
+  logic [2:0]   beat_bank_q  [8];
+  logic [127:0] beat_data_q  [8];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      beat_valid_q[p] <= port_lbw_valid[p] && !rst;
+      beat_first_q[p] <= port_lbw_first[p];
+      beat_tag_q[p]   <= port_lbw_tag[8*p +: 8];
+      beat_index_q[p] <= port_lbw_beat[3*p +: 3];
+      beat_bank_q[p]  <= bank_q[p];
+      beat_data_q[p]  <= port_lbw_data[128*p +: 128];
+    end
+  end
+
+  // Owner of each bank
+  logic [7:0] owner_select [8];
+  logic [7:0] owner_write;
 
   always_comb begin
-    for (int k = 0; k < 8; k++)
-      rotate_in[k] = {port_lbw_valid[k], port_lbw_tag[8*k +: 8], port_lbw_data[128*k +: 128]};
-    for (int k = 0; k < 8; k++)
-      rotate_one[k] = phase[0] ? rotate_in[(k + 7) % 8] : rotate_in[k];
-    for (int k = 0; k < 8; k++)
-      rotate_two[k] = phase[1] ? rotate_one[(k + 6) % 8] : rotate_one[k];
-    for (int k = 0; k < 8; k++)
-      rotate_out[k] = phase[2] ? rotate_two[(k + 4) % 8] : rotate_two[k];
     for (int k = 0; k < 8; k++) begin
-      owner_write[k] = rotate_out[k][136];
-      owner_tag[k]   = rotate_out[k][135:128];
+      for (int p = 0; p < 8; p++)
+        owner_select[k][p] = beat_valid_q[p] && beat_bank_q[p] == 3'(k);
+      owner_write[k] = owner_select[k] != 8'h0;
     end
   end
 
@@ -111,7 +117,9 @@ module top_lb (
   // Ring-stop beats come in beat order. The first beat of a line takes any
   // bank that its owner leaves free, and the later beats follow the rotation
   // it sets. The writer goes ahead of the readers, which can use any bank
-  // that holds a beat they still need.
+  // that holds a beat they still need. A ring-stop beat is planned against
+  // the beats the partitions offer now and written from a register in the
+  // next cycle, together with them, so the bank match starts from flops.
   logic       wr_active_q;
   logic [7:0] wr_tag_q;
   logic [2:0] wr_rot_q;
@@ -121,7 +129,16 @@ module top_lb (
   logic [2:0] wr_bank;
   logic       wr_found;
   logic       wr_grant;
-  logic [7:0] wr_select;
+  logic [7:0] wr_plan;
+  logic [7:0] owner_next;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      owner_next[k] = 1'b0;
+      for (int p = 0; p < 8; p++)
+        owner_next[k] = owner_next[k] || (port_lbw_valid[p] && bank_q[p] == 3'(k));
+    end
+  end
 
   assign wr_tag    = wdata_data[7:0];
   assign wr_beat   = wdata_data[10:8];
@@ -132,18 +149,18 @@ module top_lb (
     wr_bank  = wr_beat + wr_rot_q;
     if (!wr_active_q) begin
       for (int k = 7; k >= 0; k--) begin
-        if (!owner_write[k]) begin
+        if (!owner_next[k]) begin
           wr_found = 1'b1;
           wr_bank  = 3'(k);
         end
       end
     end else begin
-      wr_found = !owner_write[wr_bank];
+      wr_found = !owner_next[wr_bank];
     end
-    wr_grant  = wdata_valid && !wdata_own && wr_found;
-    wr_select = 8'h0;
+    wr_grant = wdata_valid && !wdata_own && wr_found;
+    wr_plan  = 8'h0;
     if (wr_grant)
-      wr_select[wr_bank] = 1'b1;
+      wr_plan[wr_bank] = 1'b1;
   end
 
   // An own tag has no port to go to, so its beats are dropped and flagged.
@@ -166,6 +183,20 @@ module top_lb (
     end
   end
 
+  // Ring-stop write register
+  logic [7:0]   wr_select_q;
+  logic [7:0]   wr_write_tag_q;
+  logic [127:0] wr_write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      wr_select_q <= 8'h0;
+    else
+      wr_select_q <= wr_plan;
+    wr_write_tag_q  <= wr_tag;
+    wr_write_data_q <= wdata_data[138:11];
+  end
+
   // --- Readers --------------------------------------------------------------
 
   // A reader holds one line and reads its beats in whatever order the banks
@@ -179,12 +210,19 @@ module top_lb (
   logic [READERS-1:0] rd_ready;
   logic [READERS-1:0] rd_drop;
 
-  assign rd_drop = {1'b0, port_flush};
+  assign rd_drop = {1'b0, port_in_reset};
 
-  always_comb begin
+  // Reader readiness is registered ahead of the bank match, assuming that
+  // the reader reads in the present cycle. A port then needs two credits,
+  // and the ring-stop queue one place more than it would otherwise.
+  logic [READERS-1:0] rd_ready_q;
+
+  assign rd_ready = rd_ready_q;
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++)
-      rd_ready[p] = credit_q[p] != 4'd0 && !port_flush[p];
-    rd_ready[RING] = {1'b0, rdata_count} + {3'd0, ring_inflight_q} < 4'd4;
+      rd_ready_q[p] <= !rst && !port_in_reset[p] && credit_q[p] + {3'd0, port_tx_data_credit[p]} > 4'd1;
+    rd_ready_q[RING] <= !rst && {1'b0, rdata_count} + {3'd0, ring_inflight_q} < 4'd3;
   end
 
   // --- Bank matching --------------------------------------------------------
@@ -225,7 +263,7 @@ module top_lb (
   end
 
   always_comb begin
-    bank_open   = ~owner_write & ~wr_select;
+    bank_open   = ~owner_write & ~wr_select_q;
     reader_open = '1;
     for (int d = 0; d < READERS; d++) begin
       request[d]  = rd_active_q[d] && rd_ready[d] ? rd_need_q[d] : 8'h0;
@@ -304,21 +342,25 @@ module top_lb (
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
     logic         read;
-    logic [7:0]   read_tag;
     logic         enable;
     logic [7:0]   addr;
     logic [127:0] wdata;
 
+    // Owner, ring-stop and reader selects are one-hot, so address and data
+    // are AND-OR terms rather than a priority chain.
     always_comb begin
-      read     = 1'b0;
-      read_tag = 8'h0;
+      read  = 1'b0;
+      addr  = wr_select_q[k] ? wr_write_tag_q : 8'h0;
+      wdata = wr_select_q[k] ? wr_write_data_q : 128'd0;
       for (int d = 0; d < READERS; d++) begin
-        read     = read | selected[d][k];
-        read_tag = read_tag | (selected[d][k] ? rd_tag_q[d] : 8'h0);
+        read = read | selected[d][k];
+        addr = addr | (selected[d][k] ? rd_tag_q[d] : 8'h0);
       end
-      enable = owner_write[k] || wr_select[k] || read;
-      addr   = owner_write[k] ? owner_tag[k] : wr_select[k] ? wr_tag : read_tag;
-      wdata  = owner_write[k] ? rotate_out[k][127:0] : wdata_data[138:11];
+      for (int p = 0; p < 8; p++) begin
+        addr  = addr | (owner_select[k][p] ? beat_tag_q[p] : 8'h0);
+        wdata = wdata | (owner_select[k][p] ? beat_data_q[p] : 128'd0);
+      end
+      enable = owner_write[k] || wr_select_q[k] || read;
     end
 
     assign bank_read[k] = read;
@@ -326,7 +368,7 @@ module top_lb (
     sfl_sram_256x128 u_sram (
       .clk   (clk),
       .ce    (enable),
-      .we    (owner_write[k] || wr_select[k]),
+      .we    (owner_write[k] || wr_select_q[k]),
       .addr  (addr),
       .wdata (wdata),
       .rdata (bank_rdata[k])
@@ -355,7 +397,7 @@ module top_lb (
     end
   end
 
-  // A line for a port in reset or error is taken from its list and dropped.
+  // A line for a port in reset is taken from its list and dropped.
   always_ff @(posedge clk) begin
     for (int d = 0; d < READERS; d++) begin
       if (rst) begin
@@ -410,28 +452,14 @@ module top_lb (
     end
   end
 
-  logic         tx_valid_q [8];
-  logic [7:0]   tx_tag_q   [8];
-  logic [2:0]   tx_beat_q  [8];
-  logic [127:0] tx_data_q  [8];
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      tx_valid_q[p] <= rd_pend_q[p] && !rst;
-      if (rd_pend_q[p]) begin
-        tx_tag_q[p]  <= rd_pend_tag_q[p];
-        tx_beat_q[p] <= rd_pend_beat_q[p];
-        tx_data_q[p] <= read_data[p];
-      end
-    end
-  end
-
+  // Beats leave for the partitions straight from the bank outputs. The
+  // partition registers them, and no fixed latency applies to data.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      port_tx_data_valid[p]       = tx_valid_q[p];
-      port_tx_data_tag[8*p +: 8]  = tx_tag_q[p];
-      port_tx_data_beat[3*p +: 3] = tx_beat_q[p];
-      port_tx_data[128*p +: 128]  = tx_data_q[p];
+      port_tx_data_valid[p]       = rd_pend_q[p];
+      port_tx_data_tag[8*p +: 8]  = rd_pend_tag_q[p];
+      port_tx_data_beat[3*p +: 3] = rd_pend_beat_q[p];
+      port_tx_data[128*p +: 128]  = read_data[p];
     end
   end
 
@@ -449,34 +477,51 @@ module top_lb (
   logic [1:0] wt_hit      [8];
   logic [1:0] wt_done     [8];
   logic [7:0] wt_slot;
+  logic [8:0]   line_end;
+  logic [107:0] line_info;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int s = 0; s < 2; s++) begin
-        wt_hit[p][s]  = port_lbw_valid[p] && !port_lbw_first[p] && wt_active_q[p][s]
-                        && wt_tag_q[p][s] == port_lbw_tag[8*p +: 8];
+        wt_hit[p][s]  = beat_valid_q[p] && !beat_first_q[p] && wt_active_q[p][s]
+                        && wt_tag_q[p][s] == beat_tag_q[p];
         wt_done[p][s] = wt_hit[p][s] && wt_count_q[p][s] == 3'd7;
       end
-      wt_slot[p]            = wt_hit[p][1] || (port_lbw_first[p] && wt_active_q[p][0] && !wt_active_q[p][1]);
-      line_push[p]          = wt_done[p] != 2'b00;
-      line_data[12*p +: 12] = {in_range(wt_tag_q[p][wt_slot[p]], own_tag_base, own_tag_limit),
+      wt_slot[p]            = wt_hit[p][1] || (beat_first_q[p] && wt_active_q[p][0] && !wt_active_q[p][1]);
+      line_end[p]           = wt_done[p] != 2'b00;
+      line_info[12*p +: 12] = {in_range(wt_tag_q[p][wt_slot[p]], own_tag_base, own_tag_limit),
                                wt_rot_q[p][wt_slot[p]], wt_tag_q[p][wt_slot[p]]};
-      own_line_done[p]      = line_push[p] && line_data[12*p + 11];
     end
-    line_push[RING]            = wr_grant && wr_active_q && wr_count_q == 3'd7;
-    line_data[12*RING +: 12]   = {1'b0, wr_rot_q, wr_tag_q};
+    line_end[RING]            = wr_grant && wr_active_q && wr_count_q == 3'd7;
+    line_info[12*RING +: 12]  = {1'b0, wr_rot_q, wr_tag_q};
   end
 
-  // A line cut off by a reset of its port is abandoned.
+  // Finished lines are registered on their way to the lookup queue, which
+  // takes nine pushes a cycle.
+  always_ff @(posedge clk) begin
+    if (rst)
+      line_push <= 9'h0;
+    else
+      line_push <= line_end;
+    line_data <= line_info;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      own_line_done[p] = line_push[p] && line_data[12*p + 11];
+  end
+
+  // A line cut off by a reset of its port is abandoned. A port in error
+  // keeps staging the beats of flits that pass CRC, so its lines stay open.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       for (int s = 0; s < 2; s++) begin
-        if (rst || port_flush[p]) begin
+        if (rst || port_in_reset[p]) begin
           wt_active_q[p][s] <= 1'b0;
-        end else if (port_lbw_valid[p] && port_lbw_first[p] && wt_slot[p] == 1'(s)) begin
+        end else if (beat_valid_q[p] && beat_first_q[p] && wt_slot[p] == 1'(s)) begin
           wt_active_q[p][s] <= 1'b1;
-          wt_tag_q[p][s]    <= port_lbw_tag[8*p +: 8];
-          wt_rot_q[p][s]    <= bank_q[p] - port_lbw_beat[3*p +: 3];
+          wt_tag_q[p][s]    <= beat_tag_q[p];
+          wt_rot_q[p][s]    <= beat_bank_q[p] - beat_index_q[p];
           wt_count_q[p][s]  <= 3'd1;
         end else if (wt_hit[p][s]) begin
           wt_count_q[p][s] <= wt_count_q[p][s] + 3'd1;
@@ -489,8 +534,8 @@ module top_lb (
 
   always_comb begin
     for (int p = 0; p < 8; p++)
-      lines_idle[p] = !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p] && !rd_pend_q[p]
-                      && !tx_valid_q[p] && credit_q[p] == 4'd8 && list_empty[p] && lookup_idle;
+      lines_idle[p] = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p] && !rd_pend_q[p]
+                      && credit_q[p] == 4'd8 && list_empty[p] && lookup_idle && line_push == 9'h0;
   end
 
   // --- Checks ---------------------------------------------------------------
@@ -502,13 +547,13 @@ module top_lb (
           if (line_push[s])
             assert (!(rd_active_q[d] && rd_tag_q[d] == line_data[12*s +: 8]));
       for (int k = 0; k < 8; k++)
-        assert (!(owner_write[k] && (wr_select[k] || bank_read[k])));
+        assert (!(owner_write[k] && (wr_select_q[k] || bank_read[k])));
       for (int p = 0; p < 8; p++) begin
-        if (port_lbw_valid[p] && port_lbw_first[p] && !port_in_reset[p])
+        if (beat_valid_q[p] && beat_first_q[p] && !port_in_reset[p])
           assert (!(wt_active_q[p][0] && wt_active_q[p][1]));
         for (int s = 0; s < 2; s++)
           if (wt_hit[p][s])
-            assert (bank_q[p] == port_lbw_beat[3*p +: 3] + wt_rot_q[p][s]);
+            assert (beat_bank_q[p] == beat_index_q[p] + wt_rot_q[p][s]);
         assert (credit_q[p] <= 4'd8);
       end
       if (wdata_pop && wr_active_q && !wdata_own)

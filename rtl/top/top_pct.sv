@@ -11,7 +11,11 @@ module top_pct (
   output logic [3:0]    alloc_count,
   output logic          alloc_overflow,
   output logic          alloc_pop,
-  output logic [56:0]   alloc_entry,
+  output logic          alloc_room,
+  output logic [2:0]    alloc_index,
+  output logic          alloc_own,
+  output logic [2:0]    alloc_port,
+  output logic [7:0]    alloc_tag,
 
   // snoops, in allocation order
   input  logic          snoop_push,
@@ -36,8 +40,9 @@ module top_pct (
 
   // --- Allocation queue -----------------------------------------------------
 
-  logic       alloc_valid;
-  logic       alloc_write;
+  logic        alloc_valid;
+  logic        alloc_write;
+  logic [56:0] alloc_entry;
 
   top_queue #(.WIDTH(57), .DEPTH(8), .PUSHES(9)) u_alloc_queue (
     .clk        (clk),
@@ -51,6 +56,12 @@ module top_pct (
     .count      (alloc_count),
     .overflow   (alloc_overflow)
   );
+
+  assign alloc_room  = alloc_entry[56];
+  assign alloc_index = alloc_entry[55:53];
+  assign alloc_own   = alloc_entry[52];
+  assign alloc_port  = alloc_entry[51:49];
+  assign alloc_tag   = alloc_entry[7:0];
 
   // --- Line lookup queue ----------------------------------------------------
 
@@ -162,8 +173,10 @@ module top_pct (
 
   // --- Table ----------------------------------------------------------------
 
-  logic [63:0] low_rdata;
-  logic [63:0] high_rdata;
+  logic [38:0] low_rdata;
+  logic [2:0]  high_port;
+  logic [24:0] low_unused;
+  logic [60:0] high_unused;
 
   sfl_sram_256x64 u_sram_low (
     .clk   (clk),
@@ -171,7 +184,7 @@ module top_pct (
     .we    (alloc_remote),
     .addr  (alloc_remote ? alloc_entry[7:0] : waiting_head[7:0]),
     .wdata ({25'd0, alloc_entry[10:8], alloc_entry[46:11]}),
-    .rdata (low_rdata)
+    .rdata ({low_unused, low_rdata})
   );
 
   sfl_sram_256x64 u_sram_high (
@@ -180,7 +193,7 @@ module top_pct (
     .we    (alloc_write),
     .addr  (alloc_write ? alloc_entry[7:0] : line_head[7:0]),
     .wdata ({50'd0, alloc_entry[52], alloc_entry[51:49], alloc_entry[48:47], alloc_entry[7:0]}),
-    .rdata (high_rdata)
+    .rdata ({high_unused[60:10], high_port, high_unused[9:0]})
   );
 
   always_ff @(posedge clk) begin
@@ -220,7 +233,7 @@ module top_pct (
   assign dest_valid    = (lookup_read_q && open_seen_q) || bypass_q;
   assign dest_tag      = lookup_tag_q;
   assign dest_rotation = lookup_rot_q;
-  assign dest_port     = bypass_q ? DEST_RING : {1'b0, high_rdata[12:10]};
+  assign dest_port     = bypass_q ? DEST_RING : {1'b0, high_port};
 
   // --- Checks ---------------------------------------------------------------
 

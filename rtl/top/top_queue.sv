@@ -31,18 +31,28 @@ module top_queue #(
 
   // --- Write slots ----------------------------------------------------------
 
-  // A pop frees its entry for a push of the same cycle, so a full queue
-  // that is drained once a cycle still takes one entry a cycle.
+  // The accepted pushes are the first ones up to the free room, so each slot
+  // follows from the count of valid pushes below it, and acceptance needs no
+  // chain through the earlier pushes. A pop frees its entry for a push of
+  // the same cycle, so a full queue that is drained once a cycle still takes
+  // one entry a cycle.
+  logic [PW:0]       room;
+  logic [PW:0]       below [PUSHES];
+
   assign popped = pop && (count_q != '0);
+  assign room   = (PW+1)'(DEPTH) - count_q + {{PW{1'b0}}, popped};
 
   always_comb begin
-    pushed = '0;
     for (int k = 0; k < PUSHES; k++) begin
-      slot[k]     = write_q + pushed[PW-1:0];
-      accepted[k] = push_valid[k] && (32'(count_q) + 32'(pushed) < DEPTH + 32'(popped));
-      if (accepted[k])
-        pushed = pushed + 1'b1;
+      below[k] = '0;
+      for (int j = 0; j < k; j++)
+        below[k] = below[k] + {{PW{1'b0}}, push_valid[j]};
+      slot[k]     = write_q + below[k][PW-1:0];
+      accepted[k] = push_valid[k] && below[k] < room;
     end
+    pushed = '0;
+    for (int k = 0; k < PUSHES; k++)
+      pushed = pushed + {{PW{1'b0}}, accepted[k]};
   end
 
   assign overflow   = |(push_valid & ~accepted);
@@ -52,12 +62,25 @@ module top_queue #(
 
   // --- Storage --------------------------------------------------------------
 
+  // The write slots of one cycle differ, so each entry takes an AND-OR of
+  // the pushes aimed at it rather than a priority chain over all pushes.
+  logic [PUSHES-1:0] aimed      [DEPTH];
+  logic [WIDTH-1:0]  entry_next [DEPTH];
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      entry_next[e] = '0;
+      for (int k = 0; k < PUSHES; k++) begin
+        aimed[e][k]   = accepted[k] && slot[k] == PW'(e);
+        entry_next[e] = entry_next[e] | (aimed[e][k] ? push_data[k*WIDTH +: WIDTH] : '0);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      for (int k = 0; k < PUSHES; k++) begin
-        if (accepted[k] && slot[k] == PW'(e))
-          entry_q[e] <= push_data[k*WIDTH +: WIDTH];
-      end
+      if (aimed[e] != '0)
+        entry_q[e] <= entry_next[e];
     end
   end
 

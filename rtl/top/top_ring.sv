@@ -4,7 +4,8 @@
 module top_ring (
   input  logic          clk,
   input  logic          rst,
-  input  logic          rst_pin,
+  input  logic [7:0]    own_tag_base,
+  input  logic [7:0]    own_tag_limit,
 
   // local commands
   input  logic          ring_cmd_valid,
@@ -37,6 +38,7 @@ module top_ring (
   output logic [7:0]    lresp_tag,
   output logic          lresp_gen,
   output logic [2:0]    lresp_resp,
+  output logic          lresp_own,
 
   // combined responses, own at push 0
   input  logic [8:0]    cresp_push,
@@ -68,15 +70,8 @@ module top_ring (
   input  logic          wdata_pop
 );
 
-  // Outputs are forced off from the reset pin onward, so nothing is offered
-  // or taken in the two cycles before the synchronized reset arrives. Internal
-  // handshakes leave the raw pin out, and the synchronized reset then clears
-  // whatever they moved in those cycles.
-  logic in_reset;
   logic cmd_ready;
   logic wdata_ready;
-
-  assign in_reset = rst || rst_pin;
 
   // --- Issue limiter --------------------------------------------------------
 
@@ -101,7 +96,7 @@ module top_ring (
 
   assign cmd_ready      = !rst && tokens_q != 3'd0 && !local_busy && !issue_full && alloc_count < 4'd8;
   assign cmd_accept     = ring_cmd_valid && cmd_ready;
-  assign ring_cmd_ready = cmd_ready && !rst_pin;
+  assign ring_cmd_ready = cmd_ready;
 
   // --- Snoops ---------------------------------------------------------------
 
@@ -109,7 +104,7 @@ module top_ring (
   // while their valid is low.
 
   assign snoop_pop      = ring_snp_valid && ring_snp_ready;
-  assign ring_snp_valid = snoop_valid && !in_reset;
+  assign ring_snp_valid = snoop_valid && !rst;
   assign ring_snp_tag   = snoop_valid ? snoop_head[7:0] : 8'd0;
   assign ring_snp_gen   = snoop_valid && snoop_head[8];
   assign ring_snp_op    = snoop_valid ? snoop_head[11:9] : 3'd0;
@@ -117,19 +112,28 @@ module top_ring (
 
   // --- Local responses ------------------------------------------------------
 
-  assign ring_lresp_ready = !in_reset;
+  assign ring_lresp_ready = !rst;
 
   always_ff @(posedge clk) begin
     lresp_valid <= ring_lresp_valid && !rst;
     lresp_tag   <= ring_lresp_tag;
     lresp_gen   <= ring_lresp_gen;
     lresp_resp  <= ring_lresp_resp;
+    lresp_own   <= ring_lresp_tag >= own_tag_base && ring_lresp_tag <= own_tag_limit;
   end
 
   // --- Combined responses ---------------------------------------------------
 
+  // The queue pops into a two-entry output stage on its own count, so that
+  // ring_cresp_ready reaches only the output stage and not the nine-write
+  // slot logic.
   logic        cresp_head_valid;
   logic [10:0] cresp_head;
+  logic        cresp_move;
+  logic        cresp_out_valid;
+  logic [10:0] cresp_out;
+  logic [1:0]  cresp_out_count;
+  logic        cresp_out_lost;
 
   top_queue #(.WIDTH(11), .DEPTH(8), .PUSHES(9)) u_cresp_queue (
     .clk        (clk),
@@ -137,16 +141,33 @@ module top_ring (
     .flush      (1'b0),
     .push_valid (cresp_push),
     .push_data  (cresp_data),
-    .pop        (cresp_head_valid && ring_cresp_ready && !rst),
+    .pop        (cresp_move),
     .head_valid (cresp_head_valid),
     .head_data  (cresp_head),
+    // verilator lint_off PINCONNECTEMPTY
     .count      (),
+    // verilator lint_on PINCONNECTEMPTY
     .overflow   (cresp_overflow)
   );
 
-  assign ring_cresp_valid = cresp_head_valid && !in_reset;
-  assign ring_cresp_tag   = cresp_head_valid ? cresp_head[7:0] : 8'd0;
-  assign ring_cresp_resp  = cresp_head_valid ? cresp_head[10:8] : 3'd0;
+  assign cresp_move = cresp_head_valid && cresp_out_count != 2'd2;
+
+  top_queue #(.WIDTH(11), .DEPTH(2), .PUSHES(1)) u_cresp_out (
+    .clk        (clk),
+    .rst        (rst),
+    .flush      (1'b0),
+    .push_valid (cresp_move),
+    .push_data  (cresp_head),
+    .pop        (cresp_out_valid && ring_cresp_ready && !rst),
+    .head_valid (cresp_out_valid),
+    .head_data  (cresp_out),
+    .count      (cresp_out_count),
+    .overflow   (cresp_out_lost)
+  );
+
+  assign ring_cresp_valid = cresp_out_valid && !rst;
+  assign ring_cresp_tag   = cresp_out_valid ? cresp_out[7:0] : 8'd0;
+  assign ring_cresp_resp  = cresp_out_valid ? cresp_out[10:8] : 3'd0;
 
   // --- Read data ------------------------------------------------------------
 
@@ -167,7 +188,7 @@ module top_ring (
     .overflow   (rdata_lost)
   );
 
-  assign ring_rdata_valid = rdata_head_valid && !in_reset;
+  assign ring_rdata_valid = rdata_head_valid && !rst;
   assign ring_rdata_tag   = rdata_head_valid ? rdata_head[7:0] : 8'd0;
   assign ring_rdata_beat  = rdata_head_valid ? rdata_head[10:8] : 3'd0;
   assign ring_rdata_data  = rdata_head[138:11];
@@ -191,7 +212,7 @@ module top_ring (
   );
 
   assign wdata_ready      = !rst && wdata_count != 2'd2;
-  assign ring_wdata_ready = wdata_ready && !rst_pin;
+  assign ring_wdata_ready = wdata_ready;
 
   // --- Checks ---------------------------------------------------------------
 
@@ -199,6 +220,7 @@ module top_ring (
     if (!rst) begin
       assert (!rdata_lost);
       assert (!wdata_lost);
+      assert (!cresp_out_lost);
     end
   end
 

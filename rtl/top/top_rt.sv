@@ -6,10 +6,12 @@ module top_rt (
   input  logic          rst,
 
   // tag tables
-  input  logic          cmd_load,
   input  logic [7:0]    cmd_tag,
   output logic [1:0]    accept_seq,
   output logic          accept_gen,
+  input  logic          issue_valid,
+  input  logic [7:0]    issue_tag,
+  input  logic          issue_seq_high,
   input  logic          alloc_remote,
   input  logic [7:0]    alloc_tag,
   output logic          alloc_gen,
@@ -32,22 +34,27 @@ module top_rt (
 
   // --- Generation and issue number per tag ----------------------------------
 
-  logic       gen_q [256];
-  logic [1:0] seq_q [256];
+  // An own tag is read when the ring-stop offers its command and updated
+  // when the command leaves, from the local command register, so the
+  // ring-stop inputs reach no table write. Own tags are allocated by own
+  // commands alone, so the generation bit of an own tag is the low bit of
+  // its issue number, and only the high bit is kept apart.
+  logic gen_q      [256];
+  logic seq_high_q [256];
 
-  assign accept_seq = seq_q[cmd_tag] + 2'd1;
+  assign accept_seq = {seq_high_q[cmd_tag], gen_q[cmd_tag]} + 2'd1;
   assign accept_gen = !gen_q[cmd_tag];
   assign alloc_gen  = !gen_q[alloc_tag];
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
       if (rst) begin
-        gen_q[t] <= 1'b0;
-        seq_q[t] <= 2'd0;
+        gen_q[t]      <= 1'b0;
+        seq_high_q[t] <= 1'b0;
       end else begin
-        gen_q[t] <= gen_q[t] ^ (cmd_load && cmd_tag == 8'(t)) ^ (alloc_remote && alloc_tag == 8'(t));
-        if (cmd_load && cmd_tag == 8'(t))
-          seq_q[t] <= accept_seq;
+        gen_q[t] <= gen_q[t] ^ (issue_valid && issue_tag == 8'(t)) ^ (alloc_remote && alloc_tag == 8'(t));
+        if (issue_valid && issue_tag == 8'(t))
+          seq_high_q[t] <= issue_seq_high;
       end
     end
   end
@@ -72,7 +79,8 @@ module top_rt (
   logic             push_write;
   logic             read_issue;
   logic [3:0]       read_list;
-  logic [31:0]      rdata;
+  logic [10:0]      rdata;
+  logic [20:0]      rdata_unused;
 
   always_comb begin
     for (int d = 0; d < LISTS; d++) begin
@@ -114,7 +122,7 @@ module top_rt (
     .we    (push_write),
     .addr  (push_write ? tail_q[push_dest] : head_tag_q[read_list]),
     .wdata ({21'd0, push_rotation, push_tag}),
-    .rdata (rdata)
+    .rdata ({rdata_unused, rdata})
   );
 
   always_ff @(posedge clk) begin

@@ -44,7 +44,11 @@ module top_sched (
 
   // allocation queue output
   input  logic          alloc_pop,
-  input  logic [56:0]   alloc_entry,
+  input  logic          alloc_room,
+  input  logic [2:0]    alloc_index,
+  input  logic          alloc_own,
+  input  logic [2:0]    alloc_port,
+  input  logic [7:0]    alloc_tag,
   input  logic          alloc_gen,
   input  logic          snoop_full,
   output logic          snoop_push,
@@ -206,12 +210,12 @@ module top_sched (
   logic [2:0] pop_index;
   logic       pop_dropped;
 
-  assign pop_remote  = alloc_pop && !alloc_entry[52];
-  assign pop_port    = alloc_entry[51:49];
-  assign pop_index   = alloc_entry[55:53];
-  assign pop_dropped = !alloc_entry[56] || snoop_full;
+  assign pop_remote  = alloc_pop && !alloc_own;
+  assign pop_port    = alloc_port;
+  assign pop_index   = alloc_index;
+  assign pop_dropped = !alloc_room || snoop_full;
   assign snoop_push  = pop_remote && !pop_dropped;
-  assign snoop_data  = {alloc_gen, alloc_entry[7:0]};
+  assign snoop_data  = {alloc_gen, alloc_tag};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
@@ -237,7 +241,7 @@ module top_sched (
           lq_resp[i][e]       <= lresp_resp;
         end
         if (pop_remote && pop_port == 3'(i) && pop_index == 3'(e) && lq_live[i][e] && !lq_gen_known[i][e]
-            && lq_tag[i][e] == alloc_entry[7:0]) begin
+            && lq_tag[i][e] == alloc_tag) begin
           lq_gen_known[i][e] <= 1'b1;
           lq_gen[i][e]       <= alloc_gen;
           if (pop_dropped) begin
@@ -258,7 +262,7 @@ module top_sched (
   // A local response also counts as late when the local-response queue or
   // the snoop queue was full, because the passing response merges retry.
   always_comb begin
-    late_count = {3'd0, lresp_valid && !lresp_own && !lresp_hit} + {3'd0, pop_remote && alloc_entry[56] && snoop_full};
+    late_count = {3'd0, lresp_valid && !lresp_own && !lresp_hit} + {3'd0, pop_remote && alloc_room && snoop_full};
     for (int i = 0; i < 8; i++)
       late_count = late_count + {3'd0, remote_cmd[i] && !lq_room[i]};
   end
@@ -313,7 +317,9 @@ module top_sched (
       .pop        (forward_take[j]),
       .head_valid (forward_head_valid[j]),
       .head_data  (forward_head[j]),
+      // verilator lint_off PINCONNECTEMPTY
       .count      (),
+      // verilator lint_on PINCONNECTEMPTY
       .overflow   (forward_lost[j])
     );
   end

@@ -200,6 +200,13 @@ module top_smoke_tb;
     end
   end
 
+  int ring_beats = 0;
+
+  always @(posedge fclk) begin
+    if (ring_rdata_valid && ring_rdata_tag == 8'h14)
+      ring_beats <= ring_beats + 1;
+  end
+
   always @(posedge fclk) begin
     if (ring_snp_valid)
       snoop_seen <= {ring_snp_addr, ring_snp_op, ring_snp_gen, ring_snp_tag};
@@ -290,6 +297,64 @@ module top_smoke_tb;
     repeat (4) @(posedge fclk);
     if (cresp_seen != {RESP_SHARED, 8'h12})
       fail("combined response to the ring-stop");
+
+    // Port 1 answers, then is disabled before port 0 answers. The command
+    // merges retry, because port 1 cannot pass the combined response on.
+    @(negedge fclk);
+    ring_cmd_valid = 1'b1;
+    ring_cmd_tag   = 8'h13;
+    do @(posedge fclk); while (!ring_cmd_ready);
+    @(negedge fclk);
+    ring_cmd_valid = 1'b0;
+    wait_tx(1, 0, 0, 8'h13, seen1, word1);
+    own_seq = word1[10:9];
+
+    @(negedge fclk);
+    ring_lresp_valid = 1'b1;
+    ring_lresp_tag   = 8'h13;
+    ring_lresp_gen   = 1'b1;
+    ring_lresp_resp  = RESP_NULL;
+    @(negedge fclk);
+    ring_lresp_valid = 1'b0;
+
+    body = '0;
+    body[53]     = 1'b1;
+    body[61:54]  = 8'h13;
+    body[63:62]  = own_seq;
+    body[66:64]  = RESP_SHARED;
+    receive(1, body, stage0);
+    apb_write(12'h024, 32'h0000_0010);
+    repeat (4) @(posedge fclk);
+    receive(0, body, stage0);
+    wait_tx(0, 67, 0, 8'h13, seen0, word0);
+    if (seen0 < 0 || word0[80:78] != 3'd3)
+      fail("retry for a port disabled before the merge");
+    apb_write(12'h024, 32'h0000_0011);
+    repeat (10) @(posedge fclk);
+
+    // A port in the error state still writes line beats. Port 0 takes a
+    // flit with a bad CRC, then the eight beats of an own line, which must
+    // reach the ring-stop.
+    @(negedge fclk);
+    rx_valid[0] = 1'b1;
+    rx_data[0]  = flit(224'd1) ^ {32'h1, 224'd0};
+    @(negedge fclk);
+    rx_valid[0] = 1'b0;
+    repeat (4) @(posedge fclk);
+    for (int b = 0; b < 8; b++) begin
+      body = '0;
+      body[84]     = 1'b1;
+      body[92:85]  = 8'h14;
+      body[95:93]  = 3'(b);
+      body[223:96] = 128'(b);
+      receive(0, body, stage0);
+    end
+    repeat (40) @(posedge fclk);
+    $display("line received on a port in error: %0d beats to the ring-stop", ring_beats);
+    if (ring_beats != 8)
+      fail("line received on a port in error");
+    apb_write(12'h020, 32'h0000_0111);
+    repeat (10) @(posedge fclk);
 
     // Forwarded command from port 0 to port 1
     body = '0;
