@@ -65,10 +65,30 @@ bench-phase:
 	@mkdir -p $(PHASE_OBJ)
 	$(BENCH_VERILATOR:$(BENCH_OBJ)=$(PHASE_OBJ)) $(BENCH_RTL) $(BENCH_FILES) tb/sfl_tb_bind.sv \
 		> $(PHASE_OBJ)/build.log 2>&1 || { tail -40 $(PHASE_OBJ)/build.log; exit 1; }
-	@for run in $(PHASE_RUNS); do \
+	@failed=0; \
+	for run in $(PHASE_RUNS); do \
 		$(PHASE_OBJ)/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $(PHASE_OBJ)/$$run.log 2>&1; \
-		printf "%-12s %-10s %s\n" "$$run" "$$(grep -v '^- ' $(PHASE_OBJ)/$$run.log | tail -n 1)" \
+		last=$$(grep -v '^- ' $(PHASE_OBJ)/$$run.log | tail -n 1); \
+		printf "%-12s %-10s %s\n" "$$run" "$$last" \
 			"$$(grep -m1 -E 'FIGURE min_mux|narrowest clock-mux' $(PHASE_OBJ)/$$run.log)"; \
-	done
+		if [ "$$last" != "BENCH PASS" ] || ! grep -q -E 'FIGURE min_mux|narrowest clock-mux' $(PHASE_OBJ)/$$run.log; then \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "$$failed phase runs failed, logs in $(PHASE_OBJ)"; exit 1; }
 
-.PHONY: cases bench-build bench bench-phase
+# A plain select in place of the glitch-free mux must fail the phase check.
+PHASE_BAD_OBJ = $(BENCH_DIR)/phase_bad
+
+bench-phase-selftest:
+	@mkdir -p $(PHASE_BAD_OBJ)
+	$(BENCH_VERILATOR:$(BENCH_OBJ)=$(PHASE_BAD_OBJ)) \
+		$(subst rtl/port/sfl_clkmux.sv,tests/cases/clkmux_unsafe.sv,$(BENCH_RTL)) \
+		$(BENCH_FILES) tb/sfl_tb_bind.sv > $(PHASE_BAD_OBJ)/build.log 2>&1 \
+		|| { tail -40 $(PHASE_BAD_OBJ)/build.log; exit 1; }
+	$(PHASE_BAD_OBJ)/V$(BENCH_TOP) +test=modeswitch +period_ns=$(BENCH_PERIOD) > $(PHASE_BAD_OBJ)/modeswitch.log 2>&1 || true
+	grep -m1 "under 450 ps" $(PHASE_BAD_OBJ)/modeswitch.log
+	! grep -q -x "BENCH PASS" $(PHASE_BAD_OBJ)/modeswitch.log
+	@echo "bench-phase-selftest: the unsafe mux was caught"
+
+.PHONY: cases bench-build bench bench-phase bench-phase-selftest

@@ -5,6 +5,8 @@
 CI_STEPS := \
 	function-top=signoff-function-top \
 	function-port=signoff-function-port \
+	bench-phase=bench-phase \
+	bench-phase-selftest=bench-phase-selftest \
 	xcheck-selftest=xcheck-selftest \
 	xcheck=xcheck \
 	port-gpl=port-gpl \
