@@ -138,7 +138,8 @@ are listed in the following table.
        line can be used.
      - high
      - Rule 1: a silent port merges RETRY, and so does a down port unless
-       ``FLUSHED`` is set.
+       ``FLUSHED`` is set. A port that answers and then enters the error
+       state before the merge is still open (specification, section 9).
      - ``portdrop`` and ``errors`` (a timeout before the answer and a
        command issued in the error state, the cases of Protocol models,
        sections 5.1 and 5.2), and the message model

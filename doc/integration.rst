@@ -101,6 +101,10 @@ block except the clock muxes and the APB interface, and every port returns
 to fabric mode, disabled. ``link_rst_n<i>`` takes port i down and leaves the
 rest running. ``apb_rst_n`` resets only the APB interface and changes no
 setting. The specification, section 4.4, gives the full effect of each.
+The ring-stop channels keep handshaking until the synchronized fabric reset
+takes effect, a synchronizer delay after ``fabric_rst_n`` falls, so the
+ring-stop must count every transfer of those cycles as cut off by the
+reset.
 
 4. Programming
 ==============
@@ -125,7 +129,9 @@ therefore come back as RETRY.
 4.2 Tags and issue rate
 -----------------------
 
-The own tag ranges of all sockets must not overlap. A tag may be reused once
+The own tag ranges of all sockets must not overlap, because the issue number
+of an own tag is derived from its generation bit, which a remote allocation
+of the tag would also toggle. A tag may be reused once
 its combined response has been received and its line, if any, delivered. A
 tag whose command ended by timeout must not be reused until the port has
 been cleared with ``ERR_CLEAR`` (specification, section 2.6, rule 5).

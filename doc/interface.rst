@@ -15,8 +15,9 @@ in its section 4. This document gives what can be observed at the pins.
 ===================
 
 Every port of ``sfl_top`` is listed in the following table, with i = 0 to 7.
-The reset value is the value while ``fabric_rst_n`` (or the reset of the
-named clock domain) is asserted and in the first cycle after it.
+The reset value is the value while the synchronized reset of the port's
+clock domain is in effect, from a synchronizer delay after ``fabric_rst_n``
+(or the reset of that domain) falls until the same delay after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +340,13 @@ rules on the two sides are given in the following table.
      - Every ``ready`` output of the unit comes from a register and does not
        depend on the same cycle's ``valid``. All are low while the unit is in
        reset and may be high in the first cycle after it.
+   * - Fabric reset
+     - The ``valid`` and ``ready`` outputs follow the synchronized fabric
+       reset alone, which takes effect a synchronizer delay after
+       ``fabric_rst_n`` falls. A command, local response or beat accepted in
+       those cycles is lost in the reset, and a snoop, combined response or
+       beat taken in them belongs to the traffic that the reset cuts off
+       (specification, section 4.4).
    * - ``ring_cmd_ready``
      - High when the issue limiter holds a token, the previous local command
        has been sent, and the allocation queue and the issue-order queue
@@ -352,8 +360,10 @@ rules on the two sides are given in the following table.
      - ``ring_snp_ready``, ``ring_cresp_ready`` and ``ring_rdata_ready`` may stay
        low for any time. A long stall of ``ring_snp_ready`` overflows the snoop
        queue, whose commands then merge RETRY (section 6). A stall of
-       ``ring_cresp_ready`` holds combined responses in an 8-entry queue, and
-       overflow drops them with ``IRQ_STATUS`` bit 12.
+       ``ring_cresp_ready`` holds up to ten combined responses, in an 8-entry
+       queue and a 2-entry output stage, and overflow drops them with
+       ``IRQ_STATUS`` bit 12. The delay from a merge to ``ring_cresp`` is not
+       fixed.
    * - Snoop window and line protection
      - The local response must be accepted within the window of the
        specification, section 2.8, and the local snoopers protect the line
@@ -530,11 +540,14 @@ listed here or in the specification, section 2.7, is free.
        one for the same command
      - Dropped and counted as stray.
    * - A port that answered a command goes down before the command merges
-     - The command merges RETRY when the port is disabled or in reset at the
-       merge, and merges normally when the port is in the error state.
-   * - A partial response arriving in the cycle in which its timeout expires
-     - The response wins, is merged normally, and the port does not go to
-       the error state.
+     - The command merges RETRY when the port is disabled, in reset or
+       switching mode at the merge. It merges normally when the port is in
+       the error state, and its combined response is then not sent on that
+       port (specification, section 9).
+   * - A partial response that arrives after the timeout of its command has
+       expired, before the port is seen down
+     - The response is merged normally, and the port still goes to the
+       error state.
    * - A local response after its passing response has left, or with the
        wrong generation
      - Dropped, counted in ``LATE_COUNT``, sets ``IRQ_STATUS`` bit 10. The
@@ -607,8 +620,8 @@ and registered at both ends. They are listed in the following table.
    * - ``fab_lbw_valid``, ``fab_lbw_tag``, ``fab_lbw_beat``, ``fab_lbw_data``
      - out
      - 1, 8, 3, 128
-     - staged beat for the LB, written into bank ``fab_lb_bank`` of the same
-       cycle
+     - staged beat for the LB, written one cycle later into the bank that
+       ``fab_lb_bank`` shows in the cycle of the offer
    * - ``fab_lbw_first``
      - out
      - 1

@@ -193,7 +193,16 @@ incremented at every own allocation of the tag and travels in the command,
 the partial responses and the combined response. The generation bit is
 toggled at every PCT allocation of the tag, local or remote, and never
 leaves the socket. It is sent with the snoop (``ring_snp_gen``) and must come
-back with the local response (``ring_lresp_gen``).
+back with the local response (``ring_lresp_gen``). For a local command both
+change in the cycle in which the command leaves.
+
+Only own commands allocate an own tag, so the low bit of an own tag's issue
+number always equals its generation bit, and only the high bit is stored.
+This holds while ``OWN_TAGS`` of every socket keeps the other sockets' tags
+out of its own range. A tag that enters the own range when ``OWN_TAGS`` is
+changed keeps the generation bit that remote allocations left, so its issue
+numbers still step by one at every issue and stay distinct, but they start
+from another value.
 
 Fabric-wide, at most one new command enters a socket every two cycles on
 average, local and remote together. Each command moves at most one line.
@@ -223,7 +232,13 @@ The unit handles each kind of traffic as follows.
    count is nonzero, forwarded on port (i + 1) mod 8 like a command.
 
 A port is up while it is enabled and is neither in the error state nor in
-reset, and it is down otherwise. A reset includes a mode change. A command
+reset, and it is down otherwise. A reset includes a mode change. The top
+forms the state of every port in one register, from the partition's status,
+the timeout and the control registers. The scheduler and the
+combined-response logic therefore see a port go down one cycle after the
+partition or the register reports it, both in the same cycle. The line
+buffer acts on a port's reset in the cycle in which the partition reports
+it. A command
 is sent only on the ports that are up, so that it goes only where its
 partial response will be awaited. The sockets behind a port that is down
 would otherwise act on a combined response merged without their answer. A
@@ -250,16 +265,20 @@ line by its tag alone, as follows.
 
 Line t occupies address t of all eight banks, with beat j in bank
 (j + r) mod 8. In cycle c, port p owns bank (c + p) mod 8 for its receive
-writes, so receive writes do not collide. The rotation r is fixed when the
-first beat of the line is written, as r = (bank - beat) mod 8. The staging
+writes and shows it on ``fab_lb_bank``. A beat offered in cycle c is
+registered in the top and written in cycle c + 1 into the bank that it was
+offered for, so the receive writes of a cycle take eight different banks
+and do not collide. The rotation r is fixed when the first beat of the line
+is written, as r = (bank - beat) mod 8. The staging
 buffer of a port holds two lines and may interleave their writes
 (section 3.4), so the top tracks two lines per port by tag, each with its
 rotation and beat count.
 
-The ring-stop writer takes the banks that no owner writes in that cycle.
-The first beat of its line takes any such bank and sets r, and each later
-beat waits until the bank that r gives is free. The writer goes ahead of
-every reader.
+The ring-stop writer takes the banks that no owner writes in that cycle. It
+plans each beat against the beats that the ports offer and writes it from a
+register in the next cycle, together with them. The first beat of its line
+takes any such bank and sets r, and each later beat waits until the bank
+that r gives is free. The writer goes ahead of every reader.
 
 When the eighth beat of a line has been written, the line's record (tag,
 rotation and own flag) enters the line lookup queue. A line for an own tag
@@ -274,9 +293,13 @@ by one each cycle as the receive writes do, so that it streams a line past
 them. The ring-stop reader chooses its bank first. The port readers are then
 matched to the remaining banks in two round-robin rounds, in which each free
 bank is offered to the reader in its lane, or else to one requesting reader
-in round-robin order. A port reader needs a credit of its transmit data
-queue (section 3.5), and the ring-stop reader needs room in its 4-beat
-output queue. A port sends one line at a time.
+in round-robin order. A reader's readiness is registered a cycle ahead of
+the match and assumes that the reader reads in the cycle in which it is
+formed. A port reader is therefore ready only when it held two credits of
+its transmit data queue in the cycle before, counting a credit returned in
+that cycle (section 3.5). The ring-stop reader is ready only when its 4-beat
+output queue had two free places in the cycle before, counting a beat on
+its way from the banks as placed. A port sends one line at a time.
 
 2.5 Error handling
 ------------------
@@ -292,11 +315,14 @@ commands before the error still reach their requesters. Software clears the
 state with ``ERR_CLEAR``, and commands sent before that are never awaited on
 the port.
 
-The timeout is kept for each port on the oldest own command that awaits
-it, counted from the cycle in which that command was issued. When the
-command still lacks the port's partial response after ``TIMEOUT`` fclk
-cycles, RETRY is merged for that port and the port goes to the error state.
-A ``TIMEOUT`` of 0 turns the timeout off.
+The timeout is kept for the head of the issue-order queue only, which is
+the oldest own command that has not merged. One counter counts fclk cycles
+and restarts whenever the head changes. When it reaches ``TIMEOUT`` while
+the head still lacks partial responses, every port that is up and still
+owes one goes to the error state, and RETRY is merged for it. A later
+command is timed only once it is the head, so a timeout can fire later than
+a count from the command's issue would give, and never earlier. A
+``TIMEOUT`` of 0 turns the timeout off.
 
 The top abandons the lines of a port only on a reset of that port, a mode
 change included. A line that the port was receiving is dropped with the
@@ -314,9 +340,12 @@ is given with its reason.
 
 1. **Retry for silent ports.** A port that leaves an awaited set without
    having answered (error, reset, disable or timeout) merges RETRY into that
-   command. A command that was sent on a port that is disabled or in reset
-   at its merge also merges RETRY, even when that port answered, because the
-   sockets behind the port never see the combined response. An own command
+   command. A command that was sent on a port that is disabled, in reset or
+   switching mode at its merge also merges RETRY, even when that port
+   answered, because the sockets behind the port never see the combined
+   response. Each entry of the issue-order queue keeps the set of ports that
+   the command was sent on for this. A port in the error state at the merge
+   is not covered (section 9). An own command
    issued while a port is down merges RETRY for that port unless software
    has set the port's ``FLUSHED`` bit. The unit clears ``FLUSHED`` when the
    port enters the error state or reset or is disabled, as the Causeway-SFL
@@ -640,12 +669,17 @@ The depths are derived in the following table.
        peaks at n = 2B/3 with 2B/3 = 4 entries. Overflow drops the forwarded
        response and sets ``IRQ_STATUS`` bit 12.
    * - Ring-stop combined-response queue
-     - 8
+     - 8, and 2 in the output stage
      - Own and remote combined responses reach it at up to two per cycle, so
        with ``ring_cresp_ready`` high its backlog is at most 2B/3 = 4, as for
-       the forwarded queue. The other four entries hold a stall of the
-       ring-stop of eight cycles at 1/2 response per cycle. Overflow drops the
-       response and sets ``IRQ_STATUS`` bit 12.
+       the forwarded queue. The queue moves its head into a 2-entry output
+       stage, which drives ``ring_cresp``, whenever the stage holds fewer
+       than two, so that ``ring_cresp_ready`` reaches only the stage. With
+       ``ring_cresp_ready`` high the stage holds one response and keeps one
+       place spare for the cycle in which the ring-stop stalls. The other
+       four queue entries hold a stall of the ring-stop of eight cycles at
+       1/2 response per cycle. Overflow of the queue drops the response and
+       sets ``IRQ_STATUS`` bit 12.
    * - Snoop queue
      - 8
      - The same intake as the allocation queue, drained one per cycle while
@@ -665,15 +699,17 @@ The depths are derived in the following table.
    * - Issue-order queue
      - 16
      - Holds every own command from issue to its combined response, with its
-       awaited set and local response. ``ring_cmd_ready`` stays low while it
+       awaited set, the set of ports it was sent on and its local response.
+       ``ring_cmd_ready`` stays low while it
        is full, so it cannot overflow. Sixteen entries sustain a socket's
        rate 1/``ISSUE_GAP`` while the round trip is at most 16 x
        ``ISSUE_GAP`` cycles (256 cycles at a gap of 16).
    * - Transmit data queue, per port (``TXQ_DEPTH``)
      - 8
-     - Filled by credits. The credit round trip is six cycles (table
-       below), so eight credits sustain one beat per cycle in fabric mode
-       with two to spare.
+     - Filled by credits. The credit round trip is five cycles (table
+       below), and a port reads only while it holds two credits
+       (section 2.4). Five credits sustain one beat per cycle in fabric
+       mode, so eight leave three to spare.
    * - Receive staging buffer, per port
      - 16 beats
      - Two lines (section 3.4).
@@ -694,17 +730,17 @@ following table.
    * - 0
      - bank arbitration grants the read, and the top spends one credit
    * - 1
-     - SRAM read data
+     - SRAM read data, which drives ``fab_tx_data`` through the read
+       crossbar
    * - 2
-     - read-crossbar register, which drives ``fab_tx_data``
-   * - 3
      - partition input register
-   * - 4
+   * - 3
      - beat in the data queue and, in fabric mode, leaving it for the
        assembly register, which frees the entry
+   * - 4
+     - credit pulse register (``fab_tx_data_credit``), counted at once in
+       the reader's registered readiness
    * - 5
-     - credit pulse register (``fab_tx_data_credit``)
-   * - 6
      - top credit counter incremented, and the credit can be spent again
 
 3.6 SRAM accesses
@@ -930,6 +966,14 @@ asserted, and each side leaves reset only after both sides have seen it. The
 mux select and both halves of the mux are reset only by the two resets
 together. The control registers live in the fclk domain, so an APB reset
 alone changes no mode, enable or mux.
+
+The ``valid`` and ``ready`` outputs of the ring-stop channels follow the
+synchronized fabric reset alone, which takes effect a synchronizer delay
+after ``fabric_rst_n`` falls. The logic behind them is not yet in reset in
+those cycles. A command, local response or line beat that the ring-stop
+offers then can be accepted and is lost in the reset, and a snoop, combined
+response or beat that the unit offers then can be taken. Every such transfer
+belongs to the traffic that the reset cuts off.
 
 4.5 Mode change
 ---------------
@@ -1223,21 +1267,16 @@ pipeline cycle by cycle with the PCT, RT, flop tables and queues. Both check
 ownership, data, order and deadlock, and each counterexample becomes a case
 of a testbench run.
 
-The design differs from the models in three places.
+The design differs from the models in two places.
 
-* The message model times only the head of the issue-order queue and
-  restarts the count when the head changes. The RTL times the oldest
-  command of each port from its issue (section 2.5), which never waits
-  longer, and a timeout only merges RETRY.
 * A pass-through socket in the message model merges a passing response by
   tag alone. The RTL also matches seq (section 3.1), which drops a stale
   response that the model lets take the new local response.
 * The message model lets a port in the error state carry the combined
   responses of commands that were sent on it. The RTL sends no combined
-  response on such a port (section 2.5) and forces RETRY at the merge only
-  for a port that is disabled or in reset, so a port that answers and then
-  fails CRC before the merge leaves the sockets behind it without the
-  combined response. This case is not yet covered.
+  response on such a port and forces RETRY at the merge only for a port
+  that is disabled, in reset or switching mode. This is the open point of
+  section 9.
 
 8.2 Testbench runs
 ------------------
@@ -1329,3 +1368,15 @@ window. The results are kept in the README.
 
 The RTL asserts that no SRAM sees two accesses in one cycle, and the
 testbench fails on any such assertion.
+
+9. Open points
+==============
+
+The following point is known and not yet resolved in the design.
+
+* A port that answers an own command and then enters the error state before
+  the command merges is not covered. The command merges with that port's
+  answer, but its combined response is not sent on a port in the error
+  state, so the sockets behind the port never see the outcome of a command
+  that they answered. The forced RETRY of section 2.6, rule 1, applies only
+  to a port that is disabled, in reset or switching mode at the merge.
