@@ -240,6 +240,21 @@ def run_apb():
     unit.apb_read(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8, 0xFFFF)
     unit.apb_read(port_ctrl(7), ctrl(enable=0, flushed=1, hops=7), 0x1F7)
     finish(unit)
+
+    # Scan mode bypasses every reset synchronizer, so ports held in reset
+    # by their pins come out of it once scan_clk reaches them.
+    unit.step("FABRIC_RESET", data=0)
+    for port in range(PORTS):
+        unit.step("LINK_RESET", port=port, data=0)
+    unit.step("WAIT", arg=100)
+    unit.step("SCAN_MODE", data=1)
+    unit.step("WAIT", arg=300)
+    for port in range(PORTS):
+        unit.apb_read(port_status(port), 0, IN_RESET | SWITCHING)
+    unit.apb_write(port_ctrl(6), ctrl(enable=0, hops=5))
+    unit.apb_read(port_ctrl(6), ctrl(enable=0, hops=5), 0x1F7)
+    unit.step("SCAN_MODE", data=0)
+    unit.step("WAIT", arg=100)
     return unit
 
 
@@ -495,6 +510,31 @@ def run_errors():
     finish(unit)
     unit.apb_write(port_ctrl(5), ctrl(clear=1))
     unit.apb_poll(port_status(5), 0, ERROR)
+
+    # A timeout with no port answering puts all eight in error, and each
+    # must then leave it on its own ERR_CLEAR.
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    unit.next_phase()
+    unit.own_command(4, traffic.own_tags.take(), READ_EXCL, traffic.address(), [NULL] * PORTS, lresp=NULL,
+                     silent=0xFF, exact=False)
+    unit.step("WAIT", arg=400)
+    for port in range(PORTS):
+        unit.port_error(port)
+    unit.apb_read(ADDR_IRQ_STATUS, 0xFF, 0xFF)
+    finish(unit)
+
+    # a CRC failure on every port while in error sets its receiver's error too
+    unit.next_phase()
+    for port in range(PORTS):
+        unit.remote_item(4 + 8 * port, port, KIND_PRESP, 0x90, seq=1, code=SHARED, corrupt=True)
+    unit.step("WAIT", arg=120)
+    for port in range(PORTS):
+        unit.apb_read(port_status(port), ERROR, ERROR)
+        unit.apb_write(port_ctrl(port), ctrl(clear=1))
+        unit.apb_poll(port_status(port), 0, ERROR)
+    unit.next_phase()
+    traffic.own_plain(4)
+    finish(unit)
 
     # late local response (DR-4): X answered late, tag reused for Y
     unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)

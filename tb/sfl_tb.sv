@@ -295,30 +295,43 @@ module sfl_tb;
     scan_mode  = 1'b0;
   end
 
-  // Two fclk stages exactly, whatever else the unit is doing
-  always @(negedge fclk) begin
+  // Two stages exactly, whatever else the unit is doing. The stages run on
+  // scan_clk in scan mode, so the history restarts at every mode change.
+  task automatic mc_step(bit scan);
+    if (scan != scan_mode) begin
+      mc_filled = 0;
+      return;
+    end
     if (mc_filled >= 2 && {mc_out_side, mc_out_data} !== mc_history[1])
-      fail("pass-through bus is not two stages behind its input");
+      fail($sformatf("pass-through bus is not two %s stages behind its input", scan ? "scan_clk" : "fclk"));
     for (int k = 0; k < 17; k++)
       mc_next[32*k +: 32] = mix32(32'(cycle * 17 + k));
     mc_history[1] = mc_history[0];
     mc_history[0] = mc_next;
     {mc_in_side, mc_in_data} = mc_next;
     mc_filled++;
-  end
+  endtask
+
+  always @(negedge fclk)
+    mc_step(1'b0);
+
+  always @(negedge scan_clk)
+    mc_step(1'b1);
 
   // ==========================================================================
   // Nothing is accepted or sent from reset
   // ==========================================================================
+
+  // Reset counts stay at zero in scan mode, which bypasses every reset.
 
   int fabric_low_cycles;
   int apb_low_cycles;
   int link_low_cycles [8];
 
   always @(negedge fclk) begin
-    fabric_low_cycles = fabric_rst_n ? 0 : fabric_low_cycles + 1;
+    fabric_low_cycles = (fabric_rst_n || scan_mode) ? 0 : fabric_low_cycles + 1;
     for (int i = 0; i < 8; i++)
-      link_low_cycles[i] = link_rst_n[i] ? 0 : link_low_cycles[i] + 1;
+      link_low_cycles[i] = (link_rst_n[i] || scan_mode) ? 0 : link_low_cycles[i] + 1;
     #0.001;
     if (fabric_low_cycles > 3) begin
       if (ring_cmd_ready || ring_lresp_ready || ring_wdata_ready)
@@ -332,7 +345,7 @@ module sfl_tb;
   end
 
   always @(negedge apb_clk) begin
-    apb_low_cycles = (apb_rst_n && fabric_rst_n) ? 0 : apb_low_cycles + 1;
+    apb_low_cycles = ((apb_rst_n && fabric_rst_n) || scan_mode) ? 0 : apb_low_cycles + 1;
     if (apb_low_cycles > 3 && apb_pready)
       fail("apb_pready is high in reset");
   end
@@ -781,6 +794,10 @@ module sfl_tb;
           idle_drained(int'(port), int'(arg) * 16);
         OP_SNOOPS_DROPPED:
           u_ring.snoops_dropped(int'(data));
+        OP_SCAN_MODE: begin
+          @(negedge fclk);
+          scan_mode = data[0];
+        end
         default:
           fail($sformatf("script step %0d has unknown op %02x", pc, op));
       endcase

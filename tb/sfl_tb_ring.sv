@@ -65,6 +65,7 @@ module sfl_tb_ring
   int          stall_pct;
   int          own_next;
   logic        own_gen [256];
+  bit          gen_unsure [256];
 
   lresp_t      lresp_list [$];
   bit          lresp_busy;
@@ -92,8 +93,11 @@ module sfl_tb_ring
   task automatic load_expected();
     int count;
     count = int'(exp_snp_mem[0]);
-    for (int i = 1; i <= count; i++)
+    for (int i = 1; i <= count; i++) begin
       snp_expect[exp_snp_mem[i][7:0]].push_back(i);
+      if (exp_snp_mem[i][55])
+        gen_unsure[exp_snp_mem[i][7:0]] = 1'b1;
+    end
     count = int'(exp_cresp_mem[0]);
     for (int i = 1; i <= count; i++)
       cresp_expect[exp_cresp_mem[i][7:0]].push_back(i);
@@ -135,8 +139,9 @@ module sfl_tb_ring
     own_ring_next = own_issued + 1;
   endfunction
 
-  // The unit's generation bit of an own tag is not visible here, so it is
-  // mirrored: cleared by reset and toggled at every own allocation. The
+  // The unit's generation bits are not visible here, so they are
+  // mirrored: cleared by reset and toggled at every own allocation and at
+  // every snoop, which stands for a remote allocation. The
   // mirror is cleared after the transfers of every edge while the fabric
   // reset pin is low, because a command accepted before the reset reaches
   // the unit's logic toggled the bit there before the reset cleared it.
@@ -186,6 +191,14 @@ module sfl_tb_ring
     logic [127:0] item;
     int           index;
     int           m;
+
+    // A snoop that a queue overflow may drop still allocates its tag, so
+    // the generation of such a tag is not checked.
+    if (snp_gen == own_gen[snp_tag] && !gen_unsure[snp_tag] && !tolerate)
+      fail($sformatf("ring: snoop tag %02x carries generation %0b, the same as the last allocation", snp_tag,
+                     snp_gen));
+    own_gen[snp_tag] = snp_gen;
+
     if (snp_expect[snp_tag].size() == 0) begin
       if (!tolerate)
         fail($sformatf("ring: unexpected snoop tag %02x", snp_tag));
@@ -373,6 +386,8 @@ module sfl_tb_ring
     for (int t = 0; t < 256; t++)
       rdata_id[t] = -1;
     forget_generations();
+    for (int t = 0; t < 256; t++)
+      gen_unsure[t] = 1'b0;
 
     forever begin
       @(negedge fclk);
