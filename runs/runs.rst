@@ -16,6 +16,7 @@ P1     RTL, ``EB_DEPTH`` 5         synthesis        --            --          --
 P2     RTL, ``EB_DEPTH`` 6         synthesis        --            --          --        --        not routed   4,678 um2, 28,814 cells   port_01
 P3     RTL, serial CRC             3_4 resized      -2299/-2299   -440,469    +18.8     0.0998    not routed   5,357 um2, 58.0%          port_03
 P4     RTL copy, matrix CRC        3_5 placed       -1.6/-1.6     -18.0       +18.5     0.0993    not routed   5,200 um2, 56.3%          port_03
+P5     RTL 00ffbbc, matrix CRC     3_5 placed       -1.6/-1.6     -18.0       +18.5     0.0993    not routed   5,200 um2, 56.3%          port_03
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
@@ -42,8 +43,11 @@ T4      T3, partial blockages    3_5 failed (DPL-0036)  --               --     
 T5      T1, partition abstract   3_5 placed             -732/-732        -885,922  +12.1     0.194     not routed  15,847 um2                top_03
 T6-T10  T5, early sign-off       --                     --               --        --        --        --          --                        top_04
 T11     later RTL                synthesis              --               --        --        --        not routed  10,200 um2, 85,561 cells  top_01
+T12     RTL of the first round   3_5 placed             -472/-722        -762,498  +12.1     0.192     not routed  11,501 um2                top_05
+T13     RTL of the second round  3_5 placed             -462/-722        -228,544  +11.9     0.195     not routed  11,477 um2                top_05
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
-Link mode has the same fclk slack as fabric mode in every run. Its PHY
-inputs are timed against the partition view's fclk arcs, which adds
-TNS that is not real (record top_03).
+Runs T12 and T13 use the partition abstract of T5. Link mode had the
+same fclk slack as fabric mode up to T5, and from T12 on its worst paths
+are the PHY inputs, timed against the partition view's fclk arcs. Those
+add TNS that is not real (record top_03).

@@ -150,6 +150,35 @@ module sfl_top (
     .rst       (rst)
   );
 
+  // --- Reset tree -----------------------------------------------------------
+
+  // Every unit, and the scheduler beside each port, takes its own copy of
+  // the synchronized reset one cycle later, so no reset net crosses the die
+  // within a cycle. All copies are one stage deep and leave reset together.
+  // The copies are kept, because synthesis would merge equal registers.
+  logic       rst_sched;
+  logic       rst_crl;
+  logic       rst_pct;
+  logic       rst_rt;
+  logic       rst_lb;
+  logic       rst_ring;
+  logic       rst_apb;
+  logic       rst_checks;
+  logic [7:0] rst_region;
+
+  (* keep *) always_ff @(posedge clk) rst_sched  <= rst;
+  (* keep *) always_ff @(posedge clk) rst_crl    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_pct    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_rt     <= rst;
+  (* keep *) always_ff @(posedge clk) rst_lb     <= rst;
+  (* keep *) always_ff @(posedge clk) rst_ring   <= rst;
+  (* keep *) always_ff @(posedge clk) rst_apb    <= rst;
+  (* keep *) always_ff @(posedge clk) rst_checks <= rst;
+
+  for (genvar i = 0; i < 8; i++) begin : g_region_rst
+    (* keep *) always_ff @(posedge clk) rst_region[i] <= rst;
+  end
+
   // The top's own chains are stitched by the flow.
   assign scan_out[35:32] = 4'h0;
 
@@ -529,7 +558,7 @@ module sfl_top (
   logic [7:0]   rx_presp_own;
 
   logic [7:0]   remote_alloc_push;
-  logic [455:0] remote_alloc_data;
+  logic [463:0] remote_alloc_data;
   logic [3:0]   alloc_count;
   logic         alloc_overflow;
   logic         alloc_pop;
@@ -538,7 +567,9 @@ module sfl_top (
   logic         alloc_own;
   logic [2:0]   alloc_port;
   logic [7:0]   alloc_tag;
+  logic         alloc_epoch;
   logic         alloc_gen;
+  logic [7:0]   alloc_next_tag;
 
   logic         snoop_push;
   logic [8:0]   snoop_data;
@@ -551,6 +582,7 @@ module sfl_top (
   logic [87:0]  remote_cresp_data;
   logic         cresp_overflow;
   logic         forward_overflow;
+  logic         forward_overflow_raw;
   logic [3:0]   sched_stray;
   logic [3:0]   sched_late;
   logic [7:0]   slots_empty;
@@ -579,9 +611,25 @@ module sfl_top (
   logic [7:0]   own_line_done;
   logic [7:0]   lines_idle;
 
+  // --- Queue overflow flags -------------------------------------------------
+
+  // Overflow flags are registered on their way to top_crl, which keeps the
+  // queues' count logic off the long wires. The IRQ event follows the loss
+  // by two cycles.
+  logic alloc_lost_q;
+  logic cresp_lost_q;
+
+  always_ff @(posedge clk) begin
+    alloc_lost_q <= !rst_checks && (alloc_overflow || line_overflow);
+    cresp_lost_q <= !rst_checks && cresp_overflow;
+  end
+
+  // --- Unit instances -------------------------------------------------------
+
   top_sched u_sched (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_sched),
+    .region_rst       (rst_region),
     .port_rx_cmd      (port_rx_cmd),
     .port_rx_presp    (port_rx_presp),
     .port_rx_cresp    (port_rx_cresp),
@@ -615,6 +663,7 @@ module sfl_top (
     .alloc_own        (alloc_own),
     .alloc_port       (alloc_port),
     .alloc_tag        (alloc_tag),
+    .alloc_epoch      (alloc_epoch),
     .alloc_gen        (alloc_gen),
     .snoop_full       (snoop_full),
     .snoop_push       (snoop_push),
@@ -628,12 +677,13 @@ module sfl_top (
     .stray_count      (sched_stray),
     .late_count       (sched_late),
     .forward_overflow (forward_overflow),
+    .forward_raw      (forward_overflow_raw),
     .slots_empty      (slots_empty)
   );
 
   top_crl u_crl (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_crl),
     .own_tag_base     (own_tag_base),
     .own_tag_limit    (own_tag_limit),
     .timeout_cycles   (timeout_cycles),
@@ -679,8 +729,8 @@ module sfl_top (
     .port_awaited     (port_awaited),
     .sched_stray      (sched_stray),
     .sched_late       (sched_late),
-    .alloc_overflow   (alloc_overflow || line_overflow),
-    .forward_overflow (forward_overflow || cresp_overflow),
+    .alloc_overflow   (alloc_lost_q),
+    .forward_overflow (forward_overflow || cresp_lost_q),
     .wdata_own        (wdata_own),
     .irq_event        (irq_event),
     .stray_event      (stray_event),
@@ -690,9 +740,9 @@ module sfl_top (
   // Local command at write 0 of the allocation queue, ahead of the ports
   top_pct u_pct (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_pct),
     .alloc_push      ({remote_alloc_push, local_send}),
-    .alloc_data      ({remote_alloc_data, 4'd0, 1'b1, 3'd0, local_seq, local_addr, local_op, local_tag}),
+    .alloc_data      ({remote_alloc_data, 5'd0, 1'b1, 3'd0, local_seq, local_addr, local_op, local_tag}),
     .alloc_count     (alloc_count),
     .alloc_overflow  (alloc_overflow),
     .alloc_pop       (alloc_pop),
@@ -701,6 +751,8 @@ module sfl_top (
     .alloc_own       (alloc_own),
     .alloc_port      (alloc_port),
     .alloc_tag       (alloc_tag),
+    .alloc_epoch     (alloc_epoch),
+    .alloc_next_tag  (alloc_next_tag),
     .snoop_push      (snoop_push),
     .snoop_data      (snoop_data),
     .snoop_full      (snoop_full),
@@ -719,7 +771,7 @@ module sfl_top (
 
   top_rt u_rt (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_rt),
     .cmd_tag        (ring_cmd_tag),
     .accept_seq     (accept_seq),
     .accept_gen     (accept_gen),
@@ -729,6 +781,7 @@ module sfl_top (
     .alloc_remote   (alloc_pop && !alloc_own),
     .alloc_tag      (alloc_tag),
     .alloc_gen      (alloc_gen),
+    .alloc_next_tag (alloc_next_tag),
     .push_valid     (dest_valid),
     .push_tag       (dest_tag),
     .push_rotation  (dest_rotation),
@@ -742,7 +795,7 @@ module sfl_top (
 
   top_lb u_lb (
     .clk                 (clk),
-    .rst                 (rst),
+    .rst                 (rst_lb),
     .own_tag_base        (own_tag_base),
     .own_tag_limit       (own_tag_limit),
     .port_in_reset       (port_in_reset),
@@ -779,7 +832,7 @@ module sfl_top (
   // Own combined response at write 0 of the ring-stop queue
   top_ring u_ring (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_ring),
     .own_tag_base     (own_tag_base),
     .own_tag_limit    (own_tag_limit),
     .ring_cmd_valid   (ring_cmd_valid),
@@ -840,7 +893,7 @@ module sfl_top (
     .apb_clk        (apb_clock),
     .apb_rst_n      (apb_rst_n),
     .fclk           (clk),
-    .fabric_rst     (rst),
+    .fabric_rst     (rst_apb),
     .scan_mode      (scan_mode),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
@@ -886,16 +939,16 @@ module sfl_top (
 
   // --- Checks ---------------------------------------------------------------
 
-  // A queue that loses an entry reports it in IRQ_STATUS the next cycle.
-  logic alloc_lost_q;
-  logic forward_lost_q;
+  // A queue that loses an entry reports it in IRQ_STATUS two cycles later.
+  logic [1:0] alloc_lost_delay_q;
+  logic [1:0] forward_lost_delay_q;
 
   always_ff @(posedge clk) begin
-    alloc_lost_q   <= !rst && (alloc_overflow || line_overflow);
-    forward_lost_q <= !rst && (forward_overflow || cresp_overflow);
-    if (!rst) begin
-      assert (!alloc_lost_q || irq_event[8]);
-      assert (!forward_lost_q || irq_event[12]);
+    alloc_lost_delay_q   <= {alloc_lost_delay_q[0], !rst_checks && (alloc_overflow || line_overflow)};
+    forward_lost_delay_q <= {forward_lost_delay_q[0], !rst_checks && (forward_overflow_raw || cresp_overflow)};
+    if (!rst_checks) begin
+      assert (!alloc_lost_delay_q[1] || irq_event[8]);
+      assert (!forward_lost_delay_q[1] || irq_event[12]);
     end
   end
 

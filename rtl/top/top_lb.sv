@@ -108,7 +108,6 @@ module top_lb (
     for (int k = 0; k < 8; k++) begin
       for (int p = 0; p < 8; p++)
         owner_select[k][p] = beat_valid_q[p] && beat_bank_q[p] == 3'(k);
-      owner_write[k] = owner_select[k] != 8'h0;
     end
   end
 
@@ -139,6 +138,12 @@ module top_lb (
         owner_next[k] = owner_next[k] || (port_lbw_valid[p] && bank_q[p] == 3'(k));
     end
   end
+
+  // The banks written by the partitions are registered as one central word,
+  // so the bank match does not start from the receive registers beside each
+  // port. It equals the OR of owner_select.
+  always_ff @(posedge clk)
+    owner_write <= rst ? 8'h0 : owner_next;
 
   assign wr_tag    = wdata_data[7:0];
   assign wr_beat   = wdata_data[10:8];
@@ -546,8 +551,10 @@ module top_lb (
         for (int d = 0; d < READERS; d++)
           if (line_push[s])
             assert (!(rd_active_q[d] && rd_tag_q[d] == line_data[12*s +: 8]));
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
         assert (!(owner_write[k] && (wr_select_q[k] || bank_read[k])));
+        assert (owner_write[k] == (owner_select[k] != 8'h0));
+      end
       for (int p = 0; p < 8; p++) begin
         if (beat_valid_q[p] && beat_first_q[p] && !port_in_reset[p])
           assert (!(wt_active_q[p][0] && wt_active_q[p][1]));

@@ -7,7 +7,7 @@ module top_pct (
 
   // allocation requests, local command at push 0
   input  logic [8:0]    alloc_push,
-  input  logic [512:0]  alloc_data,
+  input  logic [521:0]  alloc_data,
   output logic [3:0]    alloc_count,
   output logic          alloc_overflow,
   output logic          alloc_pop,
@@ -16,6 +16,8 @@ module top_pct (
   output logic          alloc_own,
   output logic [2:0]    alloc_port,
   output logic [7:0]    alloc_tag,
+  output logic          alloc_epoch,
+  output logic [7:0]    alloc_next_tag,
 
   // snoops, in allocation order
   input  logic          snoop_push,
@@ -42,9 +44,12 @@ module top_pct (
 
   logic        alloc_valid;
   logic        alloc_write;
-  logic [56:0] alloc_entry;
+  logic [57:0] alloc_entry;
+  logic        alloc_next_kept;
+  logic [7:0]  alloc_next_stored;
+  logic [7:0]  first_remote_tag;
 
-  top_queue #(.WIDTH(57), .DEPTH(8), .PUSHES(9)) u_alloc_queue (
+  top_queue #(.WIDTH(58), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(8)) u_alloc_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -54,7 +59,9 @@ module top_pct (
     .head_valid (alloc_valid),
     .head_data  (alloc_entry),
     .count      (alloc_count),
-    .overflow   (alloc_overflow)
+    .overflow   (alloc_overflow),
+    .next_kept  (alloc_next_kept),
+    .next_head  (alloc_next_stored)
   );
 
   assign alloc_room  = alloc_entry[56];
@@ -62,6 +69,19 @@ module top_pct (
   assign alloc_own   = alloc_entry[52];
   assign alloc_port  = alloc_entry[51:49];
   assign alloc_tag   = alloc_entry[7:0];
+  assign alloc_epoch = alloc_entry[57];
+
+  // When the queue runs empty, the next head is the first push. A local
+  // command there needs no generation, so only the remote pushes are
+  // searched, which keeps the late local valid out of the lookup.
+  always_comb begin
+    first_remote_tag = 8'd0;
+    for (int k = 8; k >= 1; k--)
+      if (alloc_push[k])
+        first_remote_tag = alloc_data[58*k +: 8];
+  end
+
+  assign alloc_next_tag = alloc_next_kept ? alloc_next_stored : first_remote_tag;
 
   // --- Line lookup queue ----------------------------------------------------
 
@@ -81,7 +101,11 @@ module top_pct (
     .head_valid (line_valid),
     .head_data  (line_head),
     .count      (line_count),
-    .overflow   (line_overflow)
+    .overflow   (line_overflow),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign line_to_ring = line_head[11];
@@ -117,7 +141,11 @@ module top_pct (
     .head_valid (waiting_valid),
     .head_data  (waiting_head),
     .count      (waiting_count),
-    .overflow   (waiting_lost)
+    .overflow   (waiting_lost),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign snoop_full   = waiting_count == 4'd8;
@@ -133,7 +161,11 @@ module top_pct (
     .head_valid (out_valid),
     .head_data  (out_head),
     .count      (out_count),
-    .overflow   (out_lost)
+    .overflow   (out_lost),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign snoop_valid = out_valid || snoop_bypass;

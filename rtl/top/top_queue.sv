@@ -4,7 +4,9 @@
 module top_queue #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 8,
-  parameter int PUSHES = 1
+  parameter int PUSHES = 1,
+  parameter bit LOOKAHEAD = 1'b0,
+  parameter int NEXT_BITS = 1
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -15,7 +17,9 @@ module top_queue #(
   output logic                    head_valid,
   output logic [WIDTH-1:0]        head_data,
   output logic [$clog2(DEPTH):0]  count,
-  output logic                    overflow
+  output logic                    overflow,
+  output logic                    next_kept,
+  output logic [NEXT_BITS-1:0]    next_head
 );
 
   localparam int PW = $clog2(DEPTH);
@@ -82,6 +86,22 @@ module top_queue #(
       if (aimed[e] != '0)
         entry_q[e] <= entry_next[e];
     end
+  end
+
+  // --- Next head ------------------------------------------------------------
+
+  // The low bits of the head of the next cycle when it is an entry held
+  // now, for a unit that looks a value up from them one cycle ahead. The
+  // pushes stay out of it, because their valids arrive late.
+  if (LOOKAHEAD) begin : g_next
+    logic [PW-1:0] next_read;
+
+    assign next_read = read_q + PW'(popped);
+    assign next_kept = count_q != (PW+1)'(popped);
+    assign next_head = entry_q[next_read][NEXT_BITS-1:0];
+  end else begin : g_no_next
+    assign next_kept = 1'b0;
+    assign next_head = '0;
   end
 
   // --- Pointers -------------------------------------------------------------

@@ -147,7 +147,11 @@ module top_ring (
     // verilator lint_off PINCONNECTEMPTY
     .count      (),
     // verilator lint_on PINCONNECTEMPTY
-    .overflow   (cresp_overflow)
+    .overflow   (cresp_overflow),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign cresp_move = cresp_head_valid && cresp_out_count != 2'd2;
@@ -162,7 +166,11 @@ module top_ring (
     .head_valid (cresp_out_valid),
     .head_data  (cresp_out),
     .count      (cresp_out_count),
-    .overflow   (cresp_out_lost)
+    .overflow   (cresp_out_lost),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign ring_cresp_valid = cresp_out_valid && !rst;
@@ -185,7 +193,11 @@ module top_ring (
     .head_valid (rdata_head_valid),
     .head_data  (rdata_head),
     .count      (rdata_count),
-    .overflow   (rdata_lost)
+    .overflow   (rdata_lost),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign ring_rdata_valid = rdata_head_valid && !rst;
@@ -208,7 +220,11 @@ module top_ring (
     .head_valid (wdata_valid),
     .head_data  (wdata_data),
     .count      (wdata_count),
-    .overflow   (wdata_lost)
+    .overflow   (wdata_lost),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_kept  (),
+    .next_head  ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign wdata_ready      = !rst && wdata_count != 2'd2;

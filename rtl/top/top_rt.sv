@@ -15,6 +15,7 @@ module top_rt (
   input  logic          alloc_remote,
   input  logic [7:0]    alloc_tag,
   output logic          alloc_gen,
+  input  logic [7:0]    alloc_next_tag,
 
   // completed lines with their destination
   input  logic          push_valid,
@@ -44,7 +45,17 @@ module top_rt (
 
   assign accept_seq = {seq_high_q[cmd_tag], gen_q[cmd_tag]} + 2'd1;
   assign accept_gen = !gen_q[cmd_tag];
-  assign alloc_gen  = !gen_q[alloc_tag];
+
+  // The generation of the next allocation is looked up a cycle ahead, with
+  // this cycle's toggles applied, so ring_snp_gen starts at a register.
+  logic alloc_gen_q;
+
+  always_ff @(posedge clk)
+    alloc_gen_q <= !(gen_q[alloc_next_tag]
+                     ^ (issue_valid && issue_tag == alloc_next_tag)
+                     ^ (alloc_remote && alloc_tag == alloc_next_tag));
+
+  assign alloc_gen = alloc_gen_q;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
@@ -165,6 +176,7 @@ module top_rt (
     if (!rst) begin
       assert (!(push_write && read_issue));
       assert (!(push_valid && push_dest > 4'd8));
+      assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       for (int d = 0; d < LISTS; d++)
         assert (count_q[d] <= 9'd256);
     end

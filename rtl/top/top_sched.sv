@@ -4,6 +4,7 @@
 module top_sched (
   input  logic          clk,
   input  logic          rst,
+  input  logic [7:0]    region_rst,
 
   // partition slots
   input  logic [423:0]  port_rx_cmd,
@@ -49,6 +50,7 @@ module top_sched (
   input  logic          alloc_own,
   input  logic [2:0]    alloc_port,
   input  logic [7:0]    alloc_tag,
+  input  logic          alloc_epoch,
   input  logic          alloc_gen,
   input  logic          snoop_full,
   output logic          snoop_push,
@@ -58,7 +60,7 @@ module top_sched (
   output logic [111:0]  rx_presp,
   output logic [7:0]    rx_presp_own,
   output logic [7:0]    alloc_push,
-  output logic [455:0]  alloc_data,
+  output logic [463:0]  alloc_data,
   output logic [7:0]    cresp_push,
   output logic [87:0]   cresp_data,
 
@@ -66,6 +68,7 @@ module top_sched (
   output logic [3:0]    stray_count,
   output logic [3:0]    late_count,
   output logic          forward_overflow,
+  output logic          forward_raw,
   output logic [7:0]    slots_empty
 );
 
@@ -92,7 +95,7 @@ module top_sched (
       cmd_own_q[i]   <= in_range(port_rx_cmd[53*i+1 +: 8], own_tag_base, own_tag_limit);
       presp_own_q[i] <= in_range(port_rx_presp[14*i+1 +: 8], own_tag_base, own_tag_limit);
       cresp_own_q[i] <= in_range(port_rx_cresp[17*i+1 +: 8], own_tag_base, own_tag_limit);
-      if (rst) begin
+      if (region_rst[i]) begin
         cmd_q[i][0]   <= 1'b0;
         presp_q[i][0] <= 1'b0;
         cresp_q[i][0] <= 1'b0;
@@ -143,6 +146,8 @@ module top_sched (
   logic       lq_gen_known  [8][8];
   logic       lq_resp_valid [8][8];
   logic [2:0] lq_resp       [8][8];
+  logic       lq_epoch      [8][8];
+  logic [7:0] lq_epoch_next;
   logic [2:0] lq_read_q     [8];
   logic [2:0] lq_write_q    [8];
   logic [3:0] lq_count_q    [8];
@@ -219,7 +224,7 @@ module top_sched (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (rst || port_flush[i]) begin
+      if (region_rst[i] || port_flush[i]) begin
         lq_read_q[i]  <= 3'd0;
         lq_write_q[i] <= 3'd0;
         lq_count_q[i] <= 4'd0;
@@ -233,6 +238,27 @@ module top_sched (
     end
   end
 
+  // Each entry flips its epoch bit when written, and the allocation request
+  // carries the bit the entry takes. A request that pops after a flush has
+  // let its entry be written again then finds the bit changed. A second
+  // rewrite within the eight cycles that a request can wait would need two
+  // flushes of the port in that time.
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      lq_epoch_next[i] = !lq_epoch[i][lq_write_q[i]];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int e = 0; e < 8; e++) begin
+        if (region_rst[i])
+          lq_epoch[i][e] <= 1'b0;
+        else if (remote_cmd[i] && lq_room[i] && lq_write_q[i] == 3'(e))
+          lq_epoch[i][e] <= !lq_epoch[i][e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       for (int e = 0; e < 8; e++) begin
@@ -241,7 +267,7 @@ module top_sched (
           lq_resp[i][e]       <= lresp_resp;
         end
         if (pop_remote && pop_port == 3'(i) && pop_index == 3'(e) && lq_live[i][e] && !lq_gen_known[i][e]
-            && lq_tag[i][e] == alloc_tag) begin
+            && lq_epoch[i][e] == alloc_epoch) begin
           lq_gen_known[i][e] <= 1'b1;
           lq_gen[i][e]       <= alloc_gen;
           if (pop_dropped) begin
@@ -272,7 +298,7 @@ module top_sched (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       alloc_push[i]          = remote_cmd[i];
-      alloc_data[57*i +: 57] = {lq_room[i], lq_write_q[i], 1'b0, 3'(i), cmd_q[i][10:9], cmd_q[i][52:17], cmd_q[i][13:11], cmd_q[i][8:1]};
+      alloc_data[58*i +: 58] = {lq_epoch_next[i], lq_room[i], lq_write_q[i], 1'b0, 3'(i), cmd_q[i][10:9], cmd_q[i][52:17], cmd_q[i][13:11], cmd_q[i][8:1]};
     end
   end
 
@@ -287,7 +313,7 @@ module top_sched (
       tx_cmd_q[j]   <= '0;
       tx_presp_q[j] <= '0;
       tx_lresp_q[j] <= '0;
-      if (!rst && port_up[j]) begin
+      if (!region_rst[j] && port_up[j]) begin
         if (forward_cmd[(j+7)%8])
           tx_cmd_q[j] <= {cmd_q[(j+7)%8][52:17], cmd_q[(j+7)%8][16:14] - 3'd1, cmd_q[(j+7)%8][13:0]};
         else if (local_send)
@@ -310,21 +336,33 @@ module top_sched (
   for (genvar j = 0; j < 8; j++) begin : g_forward
     top_queue #(.WIDTH(16), .DEPTH(4), .PUSHES(1)) u_queue (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (region_rst[j]),
       .flush      (!port_up[j]),
       .push_valid (forward_cresp[(j+7)%8] && port_up[j]),
       .push_data  ({cresp_q[(j+7)%8][16:14] - 3'd1, cresp_q[(j+7)%8][13:9], cresp_q[(j+7)%8][8:1]}),
       .pop        (forward_take[j]),
       .head_valid (forward_head_valid[j]),
       .head_data  (forward_head[j]),
+      .overflow   (forward_lost[j]),
       // verilator lint_off PINCONNECTEMPTY
       .count      (),
+      .next_kept  (),
+      .next_head  ()
       // verilator lint_on PINCONNECTEMPTY
-      .overflow   (forward_lost[j])
     );
   end
 
-  assign forward_overflow = |forward_lost;
+  // Each queue registers its own loss, so the flag leaves the port side
+  // at the start of a cycle.
+  logic [7:0] forward_lost_q;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++)
+      forward_lost_q[j] <= forward_lost[j] && !region_rst[j];
+  end
+
+  assign forward_overflow = |forward_lost_q;
+  assign forward_raw      = |forward_lost;
 
   // --- Stage 6: distribution registers --------------------------------------
 
@@ -338,7 +376,7 @@ module top_sched (
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
       tx_cresp_q[j] <= '0;
-      if (!rst && port_up[j]) begin
+      if (!region_rst[j] && port_up[j]) begin
         if (merge_valid)
           tx_cresp_q[j] <= {port_hops[3*j +: 3], merge_resp, merge_seq, merge_tag, 1'b1};
         else if (forward_head_valid[j])
@@ -381,6 +419,10 @@ module top_sched (
         assert (!forward_due_q[i] || tx_cmd_q[i][0]);
         assert (!passing_due_q[i] || (tx_presp_q[i][0] && tx_lresp_q[i][0]));
         assert (!merge_due_q[i] || tx_cresp_q[i][0]);
+        for (int e = 0; e < 8; e++)
+          if (pop_remote && pop_port == 3'(i) && pop_index == 3'(e) && lq_live[i][e] && !lq_gen_known[i][e]
+              && lq_epoch[i][e] == alloc_epoch)
+            assert (lq_tag[i][e] == alloc_tag);
       end
     end
   end
