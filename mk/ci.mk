@@ -5,6 +5,7 @@
 CI_STEPS := \
 	function-top=signoff-function-top \
 	function-port=signoff-function-port \
+	mutants-top=signoff-mutants-top \
 	bench-phase=bench-phase \
 	bench-phase-selftest=bench-phase-selftest \
 	xcheck-selftest=xcheck-selftest \
@@ -28,6 +29,10 @@ signoff-function-top:
 	signoff run signoff/sfl_top.toml --only lock,design,bench,goals -j 4 \
 	  --out $(BUILD)/signoff_function_top
 
+signoff-mutants-top:
+	signoff run signoff/sfl_top.toml --only mutants -j 8 \
+	  --out $(BUILD)/signoff_mutants_top
+
 signoff-function-port:
 	signoff run signoff/sfl_port.toml --only lock,design,bench -j 4 \
 	  --out $(BUILD)/signoff_function_port
@@ -44,4 +49,4 @@ top-early-synth:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_early_top_synth
 
-.PHONY: ci signoff-function-top signoff-function-port top-port-views-ci top-early-synth
+.PHONY: ci signoff-function-top signoff-mutants-top signoff-function-port top-port-views-ci top-early-synth
