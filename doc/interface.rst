@@ -479,6 +479,9 @@ while any bit is set together with its enable.
      - forwarded combined-response queue or ring-stop combined-response
        queue overflow
 
+Bits 8 and 12 are set two cycles after the overflow, because the
+overflow flags are registered where the queues stand.
+
 The access rules are these. A read or write of an address that is not in the
 map, or not a multiple of four, completes with ``apb_pslverr`` high and
 changes nothing. A write to a read-only register is ignored without an

@@ -967,6 +967,13 @@ mux select and both halves of the mux are reset only by the two resets
 together. The control registers live in the fclk domain, so an APB reset
 alone changes no mode, enable or mux.
 
+The top's units take the synchronized fabric reset through one more
+register each, so that no reset net spans the die in one cycle. Every unit
+of the top therefore leaves reset in the same cycle, one cycle after the
+partitions. In that cycle ``ring_cmd_ready``, ``ring_lresp_ready`` and
+``apb_pready`` stay low, and no partition output carries a slot, beat or
+credit.
+
 The ``valid`` and ``ready`` outputs of the ring-stop channels follow the
 synchronized fabric reset alone, which takes effect a synchronizer delay
 after ``fabric_rst_n`` falls. The logic behind them is not yet in reset in
