@@ -39,7 +39,7 @@ Targets against measured figures, each with the run that made it:
 | Die | from the floorplan | 547.92 x 294.83 um | T5 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
-| `lb_beats_per_cycle` | 8.0 | 7.90 (open) | `workload` |
+| `lb_beats_per_cycle` | 8.0 | 7.89 (open) | `workload` |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 | `modeswitch` in `make bench-phase` |
 | Channels | at most 12 um | 10 um | T5 |
@@ -62,13 +62,13 @@ above):
 - Placed timing of the top: fclk WNS -462 ps in fabric mode, -722 ps in
   link mode, against -50 ps. Link mode still times the PHY inputs through
   a partition view written from the fabric constraints.
-- `lb_beats_per_cycle` 7.90 against the locked 8.0.
+- `lb_beats_per_cycle` 7.89 against the locked 8.0.
 - `min_mux_phase_ps`: signoff's bench cannot see inside the unit, so the
   figure comes from `make bench-phase` (500 ps), which stands in for the
   locked goal and is itself shown failing on an unsafe mux. This is a
   `tool:` row in `signoff/pending`.
-- Mutants: 22 of 30 caught over all modules (85% needed); the control
-  draw passes.
+- Mutants: 23 of 30 caught over all modules (85% needed); the control
+  draw passes with 16 of 20.
 - A port in error at the merge is not covered by the RETRY rule (open
   point in the specification, section 9).
 - Not started: clock trees, scan stitching, routing, GDS, the full
