@@ -152,6 +152,29 @@ module top_smoke_tb;
     apb_pwrite  <= 1'b0;
   endtask
 
+  // One local snoop response from the ring-stop, first generation
+  task automatic local_response(input logic [7:0] tag, input logic [2:0] resp);
+    @(negedge fclk);
+    ring_lresp_valid = 1'b1;
+    ring_lresp_tag   = tag;
+    ring_lresp_gen   = 1'b1;
+    ring_lresp_resp  = resp;
+    @(negedge fclk);
+    ring_lresp_valid = 1'b0;
+  endtask
+
+  // Flit body holding one partial response
+  function automatic logic [223:0] partial(input logic [7:0] tag, input logic [1:0] seq,
+                                           input logic [2:0] resp);
+    logic [223:0] word;
+    word        = '0;
+    word[53]    = 1'b1;
+    word[61:54] = tag;
+    word[63:62] = seq;
+    word[66:64] = resp;
+    return word;
+  endfunction
+
   // Drives one received flit so that the PHY input register takes it at the
   // next rising edge, which is stage 0 of the latency count.
   task automatic receive(input int port, input logic [223:0] body, output int stage0);
@@ -266,20 +289,10 @@ module top_smoke_tb;
     own_seq = word0[10:9];
 
     // Local snoop response of the own command (generation 1)
-    @(negedge fclk);
-    ring_lresp_valid = 1'b1;
-    ring_lresp_tag   = 8'h12;
-    ring_lresp_gen   = 1'b1;
-    ring_lresp_resp  = RESP_NULL;
-    @(negedge fclk);
-    ring_lresp_valid = 1'b0;
+    local_response(8'h12, RESP_NULL);
 
     // Partial responses: port 0 first, port 1 last
-    body = '0;
-    body[53]     = 1'b1;
-    body[61:54]  = 8'h12;
-    body[63:62]  = own_seq;
-    body[66:64]  = RESP_NULL;
+    body = partial(8'h12, own_seq, RESP_NULL);
     receive(0, body, stage0);
     repeat (2) @(posedge fclk);
     body[66:64]  = RESP_SHARED;
@@ -309,19 +322,9 @@ module top_smoke_tb;
     wait_tx(1, 0, 0, 8'h13, seen1, word1);
     own_seq = word1[10:9];
 
-    @(negedge fclk);
-    ring_lresp_valid = 1'b1;
-    ring_lresp_tag   = 8'h13;
-    ring_lresp_gen   = 1'b1;
-    ring_lresp_resp  = RESP_NULL;
-    @(negedge fclk);
-    ring_lresp_valid = 1'b0;
+    local_response(8'h13, RESP_NULL);
 
-    body = '0;
-    body[53]     = 1'b1;
-    body[61:54]  = 8'h13;
-    body[63:62]  = own_seq;
-    body[66:64]  = RESP_SHARED;
+    body = partial(8'h13, own_seq, RESP_SHARED);
     receive(1, body, stage0);
     apb_write(12'h024, 32'h0000_0010);
     repeat (4) @(posedge fclk);
@@ -378,20 +381,10 @@ module top_smoke_tb;
       fail("snoop of the remote command");
 
     // Local response, then the passing partial response picks it up
-    @(negedge fclk);
-    ring_lresp_valid = 1'b1;
-    ring_lresp_tag   = 8'h40;
-    ring_lresp_gen   = 1'b1;
-    ring_lresp_resp  = RESP_SHARED;
-    @(negedge fclk);
-    ring_lresp_valid = 1'b0;
+    local_response(8'h40, RESP_SHARED);
     repeat (3) @(posedge fclk);
 
-    body = '0;
-    body[53]    = 1'b1;
-    body[61:54] = 8'h40;
-    body[63:62] = 2'd1;
-    body[66:64] = RESP_NULL;
+    body = partial(8'h40, 2'd1, RESP_NULL);
     receive(0, body, stage0);
     wait_tx(1, 53, 0, 8'h40, seen1, word1);
     $display("passing partial response: port 0 to port 1 in %0d cycles", seen1 - stage0);
