@@ -4,13 +4,17 @@
 include = "signoff/sfl_port.limits.toml"
 design  = "designs/sfl_port.json"
 
+# Build folder, given as -D build=PATH for a run elsewhere
+[vars]
+build = "build"
+
 # ============================================================================
 # Implementation
 # ============================================================================
 [files]
-synth = "build/sfl_port/results/asap7/sfl_port/base/1_2_yosys.v"
-odb   = "build/sfl_port/results/asap7/sfl_port/base/6_final.odb"
-gds   = "build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
+synth = "$build/sfl_port/results/asap7/sfl_port/base/1_2_yosys.v"
+odb   = "$build/sfl_port/results/asap7/sfl_port/base/6_final.odb"
+gds   = "$build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
 
 # Modes, each on the one layout
 [[mode]]

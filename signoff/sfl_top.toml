@@ -4,13 +4,17 @@
 include = "signoff/sfl_top.limits.toml"
 design  = "design.json"
 
+# Build folder, given as -D build=PATH for a run elsewhere
+[vars]
+build = "build"
+
 # ============================================================================
 # Implementation: layout, modes, macros and crossings
 # ============================================================================
 [files]
-synth = "build/sfl_top/results/asap7/sfl_top/base/1_2_yosys.v"
-odb   = "build/sfl_top/results/asap7/sfl_top/base/6_final.odb"
-gds   = "build/sfl_top/results/asap7/sfl_top/base/6_final.gds"
+synth = "$build/sfl_top/results/asap7/sfl_top/base/1_2_yosys.v"
+odb   = "$build/sfl_top/results/asap7/sfl_top/base/6_final.odb"
+gds   = "$build/sfl_top/results/asap7/sfl_top/base/6_final.gds"
 
 [[mode]]
 name = "fabric"
@@ -27,9 +31,9 @@ sdc  = ["constraints/sfl_top_shift.sdc"]
 # Partition abstract, written from the partition's own database
 [[macro]]
 name = "sfl_port"
-lef  = "build/sfl_top/port_views/sfl_port.lef"
-gds  = "build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
-lib  = { slow = "build/sfl_top/port_views/sfl_port_slow.lib", typical = "build/sfl_top/port_views/sfl_port_typical.lib", fast = "build/sfl_top/port_views/sfl_port_fast.lib" }
+lef  = "$build/sfl_top/port_views/sfl_port.lef"
+gds  = "$build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
+lib  = { slow = "$build/sfl_top/port_views/sfl_port_slow.lib", typical = "$build/sfl_top/port_views/sfl_port_typical.lib", fast = "$build/sfl_top/port_views/sfl_port_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
