@@ -480,7 +480,8 @@ while any bit is set together with its enable.
        queue overflow
 
 Bits 8 and 12 are set two cycles after the overflow, because the
-overflow flags are registered where the queues stand.
+overflow flags are registered where the queues stand. For a command out of
+the own range, bit 11 is set two cycles after ``ring_cmd`` accepts it.
 
 The access rules are these. A read or write of an address that is not in the
 map, or not a multiple of four, completes with ``apb_pslverr`` high and

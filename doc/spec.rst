@@ -770,8 +770,8 @@ following table.
        ahead of it is offered in its allocation cycle from the allocation
        entry and reads nothing.
    * - PCT high half
-     - write of arrival port, own flag, seq and tag
-     - at every allocation, local or remote
+     - write of the arrival port
+     - at the allocation of a remote command
    * -
      - read of the arrival port
      - at the lookup of a finished line for a remote tag
@@ -790,13 +790,17 @@ following table.
      - eight beat reads
      - in banks that no writer uses, one per reader per cycle
 
-The PCT serves allocations first. A line lookup uses the high half only in
-a cycle without an allocation, and a waiting snoop uses the low half only in
-a cycle without a remote allocation. A remote tag's open-line flag is a
-per-tag flop, set at its allocation and cleared by its first lookup. The RT
-holds the ready-line lists of the eight ports and the ring-stop, linked
-through its words, with the head and tail of each list in flops, so a list
-of one line needs no access. A list write goes ahead of a list read.
+The PCT serves allocations first. A line lookup uses the high half and a
+waiting snoop uses the low half only in a cycle without a remote
+allocation. A local allocation writes neither half, because a line for an
+own tag goes to the ring-stop without a lookup. A remote tag's open-line
+flag is a per-tag flop, set at its allocation and cleared by its first
+lookup. The destination that a lookup finds is registered once before it
+enters the RT. The RT holds the ready-line lists of the eight ports and the
+ring-stop, linked through its words, with the head and tail of each list in
+flops, so a list of one line needs no access. A tag has at most one line in
+the LB, so a list whose head equals its tail holds one line, and no count is
+kept. A list write goes ahead of a list read.
 
 Each half of the PCT and the RT thus take at most two accesses per command,
 at times that can move. At 0.5 commands per cycle that is at most 1.0

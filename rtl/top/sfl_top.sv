@@ -558,7 +558,7 @@ module sfl_top (
   logic [7:0]   rx_presp_own;
 
   logic [7:0]   remote_alloc_push;
-  logic [463:0] remote_alloc_data;
+  logic [447:0] remote_alloc_data;
   logic [3:0]   alloc_count;
   logic         alloc_overflow;
   logic         alloc_pop;
@@ -737,12 +737,14 @@ module sfl_top (
     .late_event       (late_event)
   );
 
-  // Local command at write 0 of the allocation queue, ahead of the ports
+  // Local command at write 0 of the allocation queue, ahead of the ports.
+  // Its request carries the own flag alone: an own allocation writes no
+  // table and offers no snoop.
   top_pct u_pct (
     .clk             (clk),
     .rst             (rst_pct),
     .alloc_push      ({remote_alloc_push, local_send}),
-    .alloc_data      ({remote_alloc_data, 5'd0, 1'b1, 3'd0, local_seq, local_addr, local_op, local_tag}),
+    .alloc_data      ({remote_alloc_data, 5'd0, 1'b1, 50'd0}),
     .alloc_count     (alloc_count),
     .alloc_overflow  (alloc_overflow),
     .alloc_pop       (alloc_pop),

@@ -140,12 +140,11 @@ module top_crl (
   logic        lc_lresp_valid_q;
   logic [2:0]  lc_lresp_q;
   logic        lc_lresp_hit;
-  logic        cmd_load;
-  logic        range_error;
+  logic        cmd_own;
+  logic        range_error_q;
   logic [4:0]  count_q;
 
-  assign cmd_load    = cmd_accept && in_range(cmd_tag, own_tag_base, own_tag_limit);
-  assign range_error = cmd_accept && !cmd_load;
+  assign cmd_own     = in_range(cmd_tag, own_tag_base, own_tag_limit);
   assign local_busy  = lc_valid_q;
   assign local_valid = lc_valid_q && count_q != 5'(ENTRIES);
   assign local_tag   = lc_tag_q;
@@ -157,14 +156,21 @@ module top_crl (
   assign lc_lresp_hit = lresp_valid && lresp_own && lc_valid_q && !lc_lresp_valid_q
                         && lc_tag_q == lresp_tag && lc_gen_q == lresp_gen;
 
+  // A command is accepted only while the register is empty, so every
+  // accepted command is loaded, and its tag range decides only whether it
+  // becomes valid. That keeps the range compare of the ring-stop input off
+  // the load enables. A tag out of range is flagged a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
       lc_valid_q       <= 1'b0;
       lc_lresp_valid_q <= 1'b0;
-    end else if (cmd_load) begin
-      lc_valid_q       <= 1'b1;
+      range_error_q    <= 1'b0;
+    end else if (cmd_accept) begin
+      lc_valid_q       <= cmd_own;
       lc_lresp_valid_q <= 1'b0;
+      range_error_q    <= !cmd_own;
     end else begin
+      range_error_q <= 1'b0;
       if (local_send)
         lc_valid_q <= 1'b0;
       if (lc_lresp_hit)
@@ -173,7 +179,7 @@ module top_crl (
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_load) begin
+    if (cmd_accept) begin
       lc_tag_q  <= cmd_tag;
       lc_op_q   <= cmd_op;
       lc_addr_q <= cmd_addr;
@@ -401,25 +407,25 @@ module top_crl (
 
   // Several strays or late responses can come in one cycle. They are
   // registered, kept in a counter and reported one a cycle, so the counting
-  // registers lose none.
+  // registers lose none. The scheduler registers its own late count, and
+  // the late responses of the issue-order queue are registered apart and
+  // added to it in the backlog.
   logic [7:0] stray_backlog_q;
   logic [7:0] late_backlog_q;
-  logic [3:0] stray_now;
-  logic [3:0] late_now;
-  logic [3:0] stray_now_q;
-  logic [3:0] late_now_q;
+  logic [4:0] stray_now;
+  logic [4:0] stray_now_q;
+  logic       own_late_q;
 
   always_comb begin
-    stray_now = sched_stray;
+    stray_now = {1'b0, sched_stray};
     for (int p = 0; p < 8; p++)
-      stray_now = stray_now + {3'd0, stray_presp[p]};
-    late_now = sched_late + {3'd0, lresp_valid && lresp_own && !lresp_hit};
+      stray_now = stray_now + {4'd0, stray_presp[p]};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stray_now_q     <= 4'd0;
-      late_now_q      <= 4'd0;
+      stray_now_q     <= 5'd0;
+      own_late_q      <= 1'b0;
       stray_backlog_q <= 8'd0;
       late_backlog_q  <= 8'd0;
       stray_event     <= 1'b0;
@@ -427,12 +433,12 @@ module top_crl (
       irq_event       <= 13'd0;
     end else begin
       stray_now_q     <= stray_now;
-      late_now_q      <= late_now;
+      own_late_q      <= lresp_valid && lresp_own && !lresp_hit;
       stray_event     <= stray_backlog_q != 8'd0;
       late_event      <= late_backlog_q != 8'd0;
-      stray_backlog_q <= stray_backlog_q - {7'd0, stray_backlog_q != 8'd0} + {4'd0, stray_now_q};
-      late_backlog_q  <= late_backlog_q - {7'd0, late_backlog_q != 8'd0} + {4'd0, late_now_q};
-      irq_event       <= {forward_overflow, range_error || wdata_own, 1'b0, 1'b0, alloc_overflow, port_error & ~error_seen_q};
+      stray_backlog_q <= stray_backlog_q - {7'd0, stray_backlog_q != 8'd0} + {3'd0, stray_now_q};
+      late_backlog_q  <= late_backlog_q - {7'd0, late_backlog_q != 8'd0} + {4'd0, sched_late} + {7'd0, own_late_q};
+      irq_event       <= {forward_overflow, range_error_q || wdata_own, 1'b0, 1'b0, alloc_overflow, port_error & ~error_seen_q};
     end
   end
 

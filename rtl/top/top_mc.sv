@@ -15,15 +15,17 @@ module top_mc (
   logic [31:0]  stage2_side;
 
   // Stage 1 and stage 2 sit in separate channels of the floorplan, so keep
-  // both register names as they are.
+  // both register names as they are. Stage 2 holds the bus inverted: the
+  // kit's flops have only an inverted output, and this way neither stage
+  // needs an inverter behind it.
   always_ff @(posedge fclk) begin
     stage1_data <= mc_in_data;
     stage1_side <= mc_in_side;
-    stage2_data <= stage1_data;
-    stage2_side <= stage1_side;
+    stage2_data <= ~stage1_data;
+    stage2_side <= ~stage1_side;
   end
 
-  assign mc_out_data = stage2_data;
-  assign mc_out_side = stage2_side;
+  assign mc_out_data = ~stage2_data;
+  assign mc_out_side = ~stage2_side;
 
 endmodule

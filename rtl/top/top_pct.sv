@@ -7,7 +7,7 @@ module top_pct (
 
   // allocation requests, local command at push 0
   input  logic [8:0]    alloc_push,
-  input  logic [521:0]  alloc_data,
+  input  logic [503:0]  alloc_data,
   output logic [3:0]    alloc_count,
   output logic          alloc_overflow,
   output logic          alloc_pop,
@@ -44,12 +44,15 @@ module top_pct (
 
   logic        alloc_valid;
   logic        alloc_write;
-  logic [57:0] alloc_entry;
+  logic [55:0] alloc_entry;
   logic        alloc_next_kept;
-  logic [7:0]  alloc_next_stored;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [55:0] alloc_next_stored;
+  // verilator lint_on UNUSEDSIGNAL
   logic [7:0]  first_remote_tag;
+  logic        first_remote_room;
 
-  top_queue #(.WIDTH(58), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(8)) u_alloc_queue (
+  top_queue #(.WIDTH(56), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(56), .SHIFT(1'b1)) u_alloc_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -61,27 +64,34 @@ module top_pct (
     .count      (alloc_count),
     .overflow   (alloc_overflow),
     .next_kept  (alloc_next_kept),
-    .next_head  (alloc_next_stored)
+    .next_head  (alloc_next_stored),
+    // verilator lint_off PINCONNECTEMPTY
+    .next_count ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
-  assign alloc_room  = alloc_entry[56];
-  assign alloc_index = alloc_entry[55:53];
-  assign alloc_own   = alloc_entry[52];
-  assign alloc_port  = alloc_entry[51:49];
+  assign alloc_room  = alloc_entry[54];
+  assign alloc_index = alloc_entry[53:51];
+  assign alloc_own   = alloc_entry[50];
+  assign alloc_port  = alloc_entry[49:47];
   assign alloc_tag   = alloc_entry[7:0];
-  assign alloc_epoch = alloc_entry[57];
+  assign alloc_epoch = alloc_entry[55];
 
   // When the queue runs empty, the next head is the first push. A local
   // command there needs no generation, so only the remote pushes are
   // searched, which keeps the late local valid out of the lookup.
   always_comb begin
-    first_remote_tag = 8'd0;
-    for (int k = 8; k >= 1; k--)
-      if (alloc_push[k])
-        first_remote_tag = alloc_data[58*k +: 8];
+    first_remote_tag  = 8'd0;
+    first_remote_room = 1'b0;
+    for (int k = 8; k >= 1; k--) begin
+      if (alloc_push[k]) begin
+        first_remote_tag  = alloc_data[56*k +: 8];
+        first_remote_room = alloc_data[56*k + 54];
+      end
+    end
   end
 
-  assign alloc_next_tag = alloc_next_kept ? alloc_next_stored : first_remote_tag;
+  assign alloc_next_tag = alloc_next_kept ? alloc_next_stored[7:0] : first_remote_tag;
 
   // --- Line lookup queue ----------------------------------------------------
 
@@ -91,7 +101,7 @@ module top_pct (
   logic        line_to_ring;
   logic        line_take;
 
-  top_queue #(.WIDTH(12), .DEPTH(8), .PUSHES(9)) u_line_queue (
+  top_queue #(.WIDTH(12), .DEPTH(8), .PUSHES(9), .SHIFT(1'b1)) u_line_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -104,7 +114,8 @@ module top_pct (
     .overflow   (line_overflow),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
+    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
   );
 
@@ -119,6 +130,7 @@ module top_pct (
   logic        waiting_valid;
   logic [8:0]  waiting_head;
   logic [3:0]  waiting_count;
+  logic [3:0]  waiting_next_count;
   logic        waiting_lost;
   logic        snoop_read;
   logic        snoop_read_q;
@@ -129,9 +141,12 @@ module top_pct (
   logic        out_push;
   logic [47:0] out_data;
   logic [1:0]  out_count;
+  logic [1:0]  out_next_count;
   logic        out_lost;
+  logic        out_busy_q;
+  logic        snoop_bypass_q;
 
-  top_queue #(.WIDTH(9), .DEPTH(8), .PUSHES(1)) u_snoop_queue (
+  top_queue #(.WIDTH(9), .DEPTH(8), .PUSHES(1), .SHIFT(1'b1)) u_snoop_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -144,12 +159,12 @@ module top_pct (
     .overflow   (waiting_lost),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
     // verilator lint_on PINCONNECTEMPTY
+    .next_count (waiting_next_count)
   );
 
-  assign snoop_full   = waiting_count == 4'd8;
-  assign snoop_bypass = snoop_push && !waiting_valid && !snoop_read_q && !out_valid;
+  assign snoop_full = waiting_count == 4'd8;
 
   top_queue #(.WIDTH(48), .DEPTH(2), .PUSHES(1)) u_snoop_out (
     .clk        (clk),
@@ -164,18 +179,42 @@ module top_pct (
     .overflow   (out_lost),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
     // verilator lint_on PINCONNECTEMPTY
+    .next_count (out_next_count)
   );
 
-  assign snoop_valid = out_valid || snoop_bypass;
-  assign snoop_head  = out_valid ? out_head : {alloc_entry[46:11], alloc_entry[10:8], snoop_data};
+  // The offer on ring_snp is decided a cycle ahead, from the next state of
+  // the allocation head and the two snoop queues, so that the ring-stop
+  // outputs start at registers. A snoop is offered at once when its
+  // allocation is remote with a local-response entry and nothing waits.
+  // When the allocation queue runs empty, a local command at push 0 comes
+  // first, and its late valid only blocks the offer.
+  logic next_remote;
+
+  assign next_remote = alloc_next_kept ? !alloc_next_stored[50] && alloc_next_stored[54]
+                                       : !alloc_push[0] && alloc_push[8:1] != 8'h0 && first_remote_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snoop_bypass_q <= 1'b0;
+      out_busy_q     <= 1'b0;
+    end else begin
+      snoop_bypass_q <= next_remote && waiting_next_count == 4'd0 && !snoop_read && out_next_count == 2'd0;
+      out_busy_q     <= out_next_count != 2'd0;
+    end
+  end
+
+  assign snoop_bypass = snoop_bypass_q;
+  assign snoop_valid  = out_busy_q || snoop_bypass_q;
+  assign snoop_head   = out_busy_q ? out_head : {alloc_entry[46:11], alloc_entry[10:8], snoop_data};
 
   // --- Access arbitration ---------------------------------------------------
 
   // The low half takes the address and op of each remote command at
-  // allocation and the snoop's read of them. The high half takes every
-  // allocation and the line lookup. Allocations always go first.
+  // allocation and the snoop's read of them. The high half takes the
+  // arrival port of each remote command at allocation and the line lookup.
+  // Allocations always go first.
   logic       alloc_remote;
   logic       lookup_read;
   logic       lookup_read_q;
@@ -183,12 +222,12 @@ module top_pct (
   logic [2:0] lookup_rot_q;
   logic       bypass_q;
 
-  assign alloc_remote = alloc_valid && !alloc_entry[52];
+  assign alloc_remote = alloc_valid && !alloc_own;
   assign alloc_write  = alloc_valid;
   assign alloc_pop    = alloc_write;
-  assign lookup_read  = line_valid && !line_to_ring && !alloc_valid;
+  assign lookup_read  = line_valid && !line_to_ring && !alloc_remote;
   assign line_take    = lookup_read || (line_valid && line_to_ring);
-  assign lookup_idle  = line_count == 4'd0 && !lookup_read_q && !bypass_q;
+  assign lookup_idle  = line_count == 4'd0 && !lookup_read_q && !bypass_q && !dest_valid;
   assign snoop_read   = waiting_valid && !alloc_remote && {1'b0, out_count} + {2'd0, snoop_read_q} < 3'd2;
 
   always_ff @(posedge clk) begin
@@ -221,11 +260,11 @@ module top_pct (
 
   sfl_sram_256x64 u_sram_high (
     .clk   (clk),
-    .ce    (alloc_write || lookup_read),
-    .we    (alloc_write),
-    .addr  (alloc_write ? alloc_entry[7:0] : line_head[7:0]),
-    .wdata ({50'd0, alloc_entry[52], alloc_entry[51:49], alloc_entry[48:47], alloc_entry[7:0]}),
-    .rdata ({high_unused[60:10], high_port, high_unused[9:0]})
+    .ce    (alloc_remote || lookup_read),
+    .we    (alloc_remote),
+    .addr  (alloc_remote ? alloc_entry[7:0] : line_head[7:0]),
+    .wdata ({61'd0, alloc_port}),
+    .rdata ({high_unused, high_port})
   );
 
   always_ff @(posedge clk) begin
@@ -262,19 +301,28 @@ module top_pct (
   assign out_push = snoop_read_q || (snoop_bypass && !snoop_pop);
   assign out_data = snoop_read_q ? {low_rdata[35:0], low_rdata[38:36], snoop_head_q} : snoop_head;
 
-  assign dest_valid    = (lookup_read_q && open_seen_q) || bypass_q;
-  assign dest_tag      = lookup_tag_q;
-  assign dest_rotation = lookup_rot_q;
-  assign dest_port     = bypass_q ? DEST_RING : {1'b0, high_port};
+  // The destination is registered once more, so that the read data of the
+  // high half reaches no list decision in the response tracker.
+  always_ff @(posedge clk) begin
+    if (rst)
+      dest_valid <= 1'b0;
+    else
+      dest_valid <= (lookup_read_q && open_seen_q) || bypass_q;
+    dest_tag      <= lookup_tag_q;
+    dest_rotation <= lookup_rot_q;
+    dest_port     <= bypass_q ? DEST_RING : {1'b0, high_port};
+  end
 
   // --- Checks ---------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(lookup_read && alloc_write));
+      assert (!(lookup_read && alloc_remote));
       assert (!(snoop_read && alloc_remote));
       assert (!waiting_lost);
       assert (!out_lost);
+      assert (out_busy_q == out_valid);
+      assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && !out_valid));
     end
   end
 

@@ -135,7 +135,7 @@ module top_ring (
   logic [1:0]  cresp_out_count;
   logic        cresp_out_lost;
 
-  top_queue #(.WIDTH(11), .DEPTH(8), .PUSHES(9)) u_cresp_queue (
+  top_queue #(.WIDTH(11), .DEPTH(8), .PUSHES(9), .SHIFT(1'b1)) u_cresp_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -150,7 +150,8 @@ module top_ring (
     .overflow   (cresp_overflow),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
+    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
   );
 
@@ -169,7 +170,8 @@ module top_ring (
     .overflow   (cresp_out_lost),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
+    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
   );
 
@@ -183,7 +185,7 @@ module top_ring (
   logic [138:0] rdata_head;
   logic         rdata_lost;
 
-  top_queue #(.WIDTH(139), .DEPTH(4), .PUSHES(1)) u_rdata_queue (
+  top_queue #(.WIDTH(139), .DEPTH(4), .PUSHES(1), .SHIFT(1'b1)) u_rdata_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -196,7 +198,8 @@ module top_ring (
     .overflow   (rdata_lost),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
+    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
   );
 
@@ -223,7 +226,8 @@ module top_ring (
     .overflow   (wdata_lost),
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
-    .next_head  ()
+    .next_head  (),
+    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
   );
 

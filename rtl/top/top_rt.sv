@@ -75,7 +75,9 @@ module top_rt (
   // Each destination keeps a list of ready lines, linked through the SRAM.
   // The word of a line holds the tag and rotation of the line queued behind
   // it. Head and tail stay in flops, so a list of one line needs no access.
-  logic [8:0]  count_q      [LISTS];
+  // A tag has at most one line in the buffer, so a known head that equals
+  // the tail is the only line of its list, and no count is kept.
+  logic [LISTS-1:0] filled_q;
   logic [7:0]  head_tag_q   [LISTS];
   logic [2:0]  head_rot_q   [LISTS];
   logic        head_known_q [LISTS];
@@ -84,6 +86,7 @@ module top_rt (
   logic [3:0]  read_list_q;
   logic [3:0]  rr_q;
 
+  logic [LISTS-1:0] single;
   logic [LISTS-1:0] single_take;
   logic [LISTS-1:0] read_want;
   logic [LISTS-1:0] read_grant;
@@ -95,24 +98,35 @@ module top_rt (
 
   always_comb begin
     for (int d = 0; d < LISTS; d++) begin
-      single_take[d] = want[d] && head_known_q[d] && count_q[d] == 9'd1;
-      read_want[d]   = want[d] && head_known_q[d] && count_q[d] > 9'd1;
+      single[d]      = filled_q[d] && head_tag_q[d] == tail_q[d];
+      single_take[d] = want[d] && head_known_q[d] && single[d];
+      read_want[d]   = want[d] && head_known_q[d] && !single[d];
     end
   end
 
-  assign push_write = push_valid && count_q[push_dest] != 9'd0 && !single_take[push_dest];
+  assign push_write = push_valid && filled_q[push_dest] && !single_take[push_dest];
 
-  // Round-robin over the lists that need their next head read
+  // Round-robin over the lists that need their next head read: the first
+  // list from the pointer on, else the first list of all
+  logic [3:0] first_any;
+  logic [3:0] first_upper;
+  logic       upper_found;
+
   always_comb begin
-    read_issue = 1'b0;
-    read_list  = 4'd0;
-    read_grant = '0;
-    for (int k = 0; k < LISTS; k++) begin
-      if (!read_issue && !push_write && read_want[(32'(rr_q) + k) % LISTS]) begin
-        read_issue = 1'b1;
-        read_list  = 4'((32'(rr_q) + k) % LISTS);
+    first_any   = 4'd0;
+    first_upper = 4'd0;
+    upper_found = 1'b0;
+    for (int d = LISTS - 1; d >= 0; d--) begin
+      if (read_want[d])
+        first_any = 4'(d);
+      if (read_want[d] && 4'(d) >= rr_q) begin
+        first_upper = 4'(d);
+        upper_found = 1'b1;
       end
     end
+    read_issue = !push_write && read_want != '0;
+    read_list  = upper_found ? first_upper : first_any;
+    read_grant = '0;
     if (read_issue)
       read_grant[read_list] = 1'b1;
   end
@@ -123,7 +137,7 @@ module top_rt (
     for (int d = 0; d < LISTS; d++) begin
       line_tag[8*d +: 8]      = head_tag_q[d];
       line_rotation[3*d +: 3] = head_rot_q[d];
-      list_empty[d]           = count_q[d] == 9'd0;
+      list_empty[d]           = !filled_q[d];
     end
   end
 
@@ -140,17 +154,19 @@ module top_rt (
     if (rst) begin
       read_pending_q <= 1'b0;
       rr_q           <= 4'd0;
-      for (int d = 0; d < LISTS; d++) begin
-        count_q[d]      <= 9'd0;
+      filled_q       <= '0;
+      for (int d = 0; d < LISTS; d++)
         head_known_q[d] <= 1'b0;
-      end
     end else begin
       read_pending_q <= read_issue;
       read_list_q    <= read_list;
       if (read_issue)
         rr_q <= read_list == 4'(LISTS - 1) ? 4'd0 : read_list + 4'd1;
       for (int d = 0; d < LISTS; d++) begin
-        count_q[d] <= count_q[d] + {8'd0, push_valid && push_dest == 4'(d)} - {8'd0, grant[d]};
+        if (push_valid && push_dest == 4'(d))
+          filled_q[d] <= 1'b1;
+        else if (single_take[d])
+          filled_q[d] <= 1'b0;
         if (grant[d])
           head_known_q[d] <= 1'b0;
         if (read_pending_q && read_list_q == 4'(d)) begin
@@ -160,7 +176,7 @@ module top_rt (
         end
         if (push_valid && push_dest == 4'(d)) begin
           tail_q[d] <= push_tag;
-          if (count_q[d] == 9'd0 || single_take[d]) begin
+          if (!filled_q[d] || single_take[d]) begin
             head_known_q[d] <= 1'b1;
             head_tag_q[d]   <= push_tag;
             head_rot_q[d]   <= push_rotation;
@@ -177,8 +193,6 @@ module top_rt (
       assert (!(push_write && read_issue));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
-      for (int d = 0; d < LISTS; d++)
-        assert (count_q[d] <= 9'd256);
     end
   end
 

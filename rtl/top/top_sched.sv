@@ -60,7 +60,7 @@ module top_sched (
   output logic [111:0]  rx_presp,
   output logic [7:0]    rx_presp_own,
   output logic [7:0]    alloc_push,
-  output logic [463:0]  alloc_data,
+  output logic [447:0]  alloc_data,
   output logic [7:0]    cresp_push,
   output logic [87:0]   cresp_data,
 
@@ -131,9 +131,9 @@ module top_sched (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rx_presp[14*i +: 14] = presp_q[i];
-      rx_presp_own[i]      = presp_q[i][0] && presp_own_q[i];
-      cresp_push[i]        = remote_cresp[i];
+      rx_presp[14*i +: 14]   = presp_q[i];
+      rx_presp_own[i]        = presp_q[i][0] && presp_own_q[i];
+      cresp_push[i]          = remote_cresp[i];
       cresp_data[11*i +: 11] = {cresp_q[i][13:11], cresp_q[i][8:1]};
     end
   end
@@ -287,10 +287,21 @@ module top_sched (
 
   // A local response also counts as late when the local-response queue or
   // the snoop queue was full, because the passing response merges retry.
+  // The count is registered here, beside its sources, on its way to the
+  // late counter.
+  logic [3:0] late_now;
+
   always_comb begin
-    late_count = {3'd0, lresp_valid && !lresp_own && !lresp_hit} + {3'd0, pop_remote && alloc_room && snoop_full};
+    late_now = {3'd0, lresp_valid && !lresp_own && !lresp_hit} + {3'd0, pop_remote && alloc_room && snoop_full};
     for (int i = 0; i < 8; i++)
-      late_count = late_count + {3'd0, remote_cmd[i] && !lq_room[i]};
+      late_now = late_now + {3'd0, remote_cmd[i] && !lq_room[i]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      late_count <= 4'd0;
+    else
+      late_count <= late_now;
   end
 
   // --- Allocation requests --------------------------------------------------
@@ -298,29 +309,32 @@ module top_sched (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       alloc_push[i]          = remote_cmd[i];
-      alloc_data[58*i +: 58] = {lq_epoch_next[i], lq_room[i], lq_write_q[i], 1'b0, 3'(i), cmd_q[i][10:9], cmd_q[i][52:17], cmd_q[i][13:11], cmd_q[i][8:1]};
+      alloc_data[56*i +: 56] = {lq_epoch_next[i], lq_room[i], lq_write_q[i], 1'b0, 3'(i), cmd_q[i][52:17], cmd_q[i][13:11], cmd_q[i][8:1]};
     end
   end
 
   // --- Stage 4: scheduler registers -----------------------------------------
 
-  logic [52:0] tx_cmd_q   [8];
-  logic [13:0] tx_presp_q [8];
-  logic [3:0]  tx_lresp_q [8];
+  // The transmit registers of stages 4 and 6 hold their slots inverted. The
+  // kit's flops have only an inverted output, so the partition pins are
+  // then driven with no inverter behind each bit.
+  logic [52:0] tx_cmd_n   [8];
+  logic [13:0] tx_presp_n [8];
+  logic [3:0]  tx_lresp_n [8];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
-      tx_cmd_q[j]   <= '0;
-      tx_presp_q[j] <= '0;
-      tx_lresp_q[j] <= '0;
+      tx_cmd_n[j]   <= '1;
+      tx_presp_n[j] <= '1;
+      tx_lresp_n[j] <= '1;
       if (!region_rst[j] && port_up[j]) begin
         if (forward_cmd[(j+7)%8])
-          tx_cmd_q[j] <= {cmd_q[(j+7)%8][52:17], cmd_q[(j+7)%8][16:14] - 3'd1, cmd_q[(j+7)%8][13:0]};
+          tx_cmd_n[j] <= ~{cmd_q[(j+7)%8][52:17], cmd_q[(j+7)%8][16:14] - 3'd1, cmd_q[(j+7)%8][13:0]};
         else if (local_send)
-          tx_cmd_q[j] <= {local_addr, port_hops[3*j +: 3], local_op, local_seq, local_tag, 1'b1};
+          tx_cmd_n[j] <= ~{local_addr, port_hops[3*j +: 3], local_op, local_seq, local_tag, 1'b1};
         if (passing[(j+7)%8]) begin
-          tx_presp_q[j] <= presp_q[(j+7)%8];
-          tx_lresp_q[j] <= {lq_take_resp[(j+7)%8], 1'b1};
+          tx_presp_n[j] <= ~presp_q[(j+7)%8];
+          tx_lresp_n[j] <= ~{lq_take_resp[(j+7)%8], 1'b1};
         end
       end
     end
@@ -334,7 +348,7 @@ module top_sched (
   logic [7:0]  forward_take;
 
   for (genvar j = 0; j < 8; j++) begin : g_forward
-    top_queue #(.WIDTH(16), .DEPTH(4), .PUSHES(1)) u_queue (
+    top_queue #(.WIDTH(16), .DEPTH(4), .PUSHES(1), .SHIFT(1'b1)) u_queue (
       .clk        (clk),
       .rst        (region_rst[j]),
       .flush      (!port_up[j]),
@@ -347,7 +361,8 @@ module top_sched (
       // verilator lint_off PINCONNECTEMPTY
       .count      (),
       .next_kept  (),
-      .next_head  ()
+      .next_head  (),
+      .next_count ()
       // verilator lint_on PINCONNECTEMPTY
     );
   end
@@ -366,7 +381,7 @@ module top_sched (
 
   // --- Stage 6: distribution registers --------------------------------------
 
-  logic [16:0] tx_cresp_q [8];
+  logic [16:0] tx_cresp_n [8];
 
   always_comb begin
     for (int j = 0; j < 8; j++)
@@ -375,23 +390,23 @@ module top_sched (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
-      tx_cresp_q[j] <= '0;
+      tx_cresp_n[j] <= '1;
       if (!region_rst[j] && port_up[j]) begin
         if (merge_valid)
-          tx_cresp_q[j] <= {port_hops[3*j +: 3], merge_resp, merge_seq, merge_tag, 1'b1};
+          tx_cresp_n[j] <= ~{port_hops[3*j +: 3], merge_resp, merge_seq, merge_tag, 1'b1};
         else if (forward_head_valid[j])
-          tx_cresp_q[j] <= {forward_head[j][15:13], forward_head[j][12:10], forward_head[j][9:8], forward_head[j][7:0], 1'b1};
+          tx_cresp_n[j] <= ~{forward_head[j][15:13], forward_head[j][12:10], forward_head[j][9:8], forward_head[j][7:0], 1'b1};
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      port_tx_cmd[53*j +: 53]   = tx_cmd_q[j];
-      port_tx_presp[14*j +: 14] = tx_presp_q[j];
-      port_tx_lresp[4*j +: 4]   = tx_lresp_q[j];
-      port_tx_cresp[17*j +: 17] = tx_cresp_q[j];
-      slots_empty[j]            = !forward_head_valid[j] && !tx_cmd_q[j][0] && !tx_presp_q[j][0] && !tx_cresp_q[j][0];
+      port_tx_cmd[53*j +: 53]   = ~tx_cmd_n[j];
+      port_tx_presp[14*j +: 14] = ~tx_presp_n[j];
+      port_tx_lresp[4*j +: 4]   = ~tx_lresp_n[j];
+      port_tx_cresp[17*j +: 17] = ~tx_cresp_n[j];
+      slots_empty[j]            = !forward_head_valid[j] && tx_cmd_n[j][0] && tx_presp_n[j][0] && tx_cresp_n[j][0];
     end
   end
 
@@ -416,9 +431,9 @@ module top_sched (
     if (!rst) begin
       for (int i = 0; i < 8; i++) begin
         assert (lq_count_q[i] <= 4'd8);
-        assert (!forward_due_q[i] || tx_cmd_q[i][0]);
-        assert (!passing_due_q[i] || (tx_presp_q[i][0] && tx_lresp_q[i][0]));
-        assert (!merge_due_q[i] || tx_cresp_q[i][0]);
+        assert (!forward_due_q[i] || !tx_cmd_n[i][0]);
+        assert (!passing_due_q[i] || (!tx_presp_n[i][0] && !tx_lresp_n[i][0]));
+        assert (!merge_due_q[i] || !tx_cresp_n[i][0]);
         for (int e = 0; e < 8; e++)
           if (pop_remote && pop_port == 3'(i) && pop_index == 3'(e) && lq_live[i][e] && !lq_gen_known[i][e]
               && lq_epoch[i][e] == alloc_epoch)
