@@ -531,11 +531,13 @@ listed here or in the specification, section 2.7, is free.
      - The owner's receive write wins. The read waits for a cycle in which
        the bank is free.
    * - Two ports, or a port and the ring-stop, reading one bank
-     - The ring-stop reader chooses first. The port readers are matched to
-       the remaining banks in two round-robin rounds, each reader keeping to
-       its lane where it can (specification, section 2.4).
+     - The ring-stop reader asks for one bank and is served there first.
+       The port readers are matched to the remaining banks in two rounds,
+       each reader keeping to its lane where it can (specification,
+       section 2.4).
    * - ``ring_wdata`` write and a read on one bank
-     - The write goes ahead of every read.
+     - The write goes ahead of every read. The bank that a waiting
+       ``ring_wdata`` beat needs is closed to reads until it is written.
    * - A partial response against a reused tag
      - Checked by tag and seq against the oldest command awaited on its
        port. A mismatch is dropped, counted in ``STRAY_COUNT`` and sets

@@ -265,20 +265,26 @@ line by its tag alone, as follows.
 
 Line t occupies address t of all eight banks, with beat j in bank
 (j + r) mod 8. In cycle c, port p owns bank (c + p) mod 8 for its receive
-writes and shows it on ``fab_lb_bank``. A beat offered in cycle c is
-registered in the top and written in cycle c + 1 into the bank that it was
-offered for, so the receive writes of a cycle take eight different banks
-and do not collide. The rotation r is fixed when the first beat of the line
-is written, as r = (bank - beat) mod 8. The staging
+writes and shows it on ``fab_lb_bank``. Every bank access is planned one
+cycle ahead and made from a register per bank, which holds the enable,
+write enable, address and write data. A beat offered in cycle c passes the
+write rotator into the register of the bank it was offered for and is
+written in cycle c + 1, so the receive writes of a cycle take eight
+different banks and do not collide. The rotation r is fixed when the first
+beat of the line is written, as r = (bank - beat) mod 8. The staging
 buffer of a port holds two lines and may interleave their writes
 (section 3.4), so the top tracks two lines per port by tag, each with its
 rotation and beat count.
 
-The ring-stop writer takes the banks that no owner writes in that cycle. It
-plans each beat against the beats that the ports offer and writes it from a
-register in the next cycle, together with them. The first beat of its line
-takes any such bank and sets r, and each later beat waits until the bank
-that r gives is free. The writer goes ahead of every reader.
+The ring-stop writer takes the banks that no owner writes in that cycle,
+and it goes ahead of every reader. Its beats come in beat order, so a line
+keeps to one lane, the bank that steps by one each cycle as the receive
+writes do. The first beat of a line chooses its bank from registers alone:
+the lowest bank whose lane no writer used in the cycle before, preferring
+a lane whose port has no line open, because a writer that is in a lane is
+likely to stay in it. That bank sets r. Each beat waits until its bank is
+free of the owner's receive write, and the bank it waits for is closed to
+reads in that cycle.
 
 When the eighth beat of a line has been written, the line's record (tag,
 rotation and own flag) enters the line lookup queue. A line for an own tag
@@ -288,18 +294,32 @@ with the record, so no per-tag rotation is stored.
 
 Each port and the ring-stop has one reader, which takes the line at the head
 of its list and reads its eight beats in any order, at most one per cycle,
-from banks that no writer uses. A reader keeps to a lane, a bank that steps
-by one each cycle as the receive writes do, so that it streams a line past
-them. The ring-stop reader chooses its bank first. The port readers are then
-matched to the remaining banks in two round-robin rounds, in which each free
-bank is offered to the reader in its lane, or else to one requesting reader
-in round-robin order. A reader's readiness is registered a cycle ahead of
-the match and assumes that the reader reads in the cycle in which it is
-formed. A port reader is therefore ready only when it held two credits of
-its transmit data queue in the cycle before, counting a credit returned in
-that cycle (section 3.5). The ring-stop reader is ready only when its 4-beat
-output queue had two free places in the cycle before, counting a beat on
-its way from the banks as placed. A port sends one line at a time.
+from banks that no writer uses. A read granted in cycle c is made in
+cycle c + 1, and its data leaves through the read crossbar in cycle c + 2.
+A reader keeps to a lane, so that it streams a line past the receive
+writes. The ring-stop reader carries the most beats, so it asks for one
+bank only, the bank of its lane if it needs that beat and otherwise the
+next bank after it that it needs, avoiding banks whose lane is being
+written, and no other reader is picked there. The free banks are then
+matched to the port readers in two rounds. In the first round each bank
+picks the reader in its lane, else one of the readers with no beat to read
+in their lane, counting a lane that is being written as empty, else any
+reader that needs it, and a reader picked by several banks takes its lane
+bank or else the lowest. In the second round each bank left over picks
+again among the readers left over, the ring-stop reader included. Within a
+group a bank picks in rotating
+order, starting at port reader (k + c) mod 8 for bank k in cycle c, so that
+neighbouring banks favour different readers. The picks of the first round
+depend on registers alone and meet the writes of the next cycle only after
+the pick.
+
+A port reader's readiness is registered a cycle ahead of the match and
+assumes that the reader reads in the cycle in which it is formed. A port
+reader is therefore ready only when it held two credits of its transmit
+data queue in the cycle before, counting a credit returned in that cycle
+(section 3.5). The ring-stop reader is ready when its 4-beat output queue
+has a free place, counting the beats granted in the two cycles before as
+placed. A port sends one line at a time.
 
 2.5 Error handling
 ------------------
@@ -706,10 +726,10 @@ The depths are derived in the following table.
        ``ISSUE_GAP`` cycles (256 cycles at a gap of 16).
    * - Transmit data queue, per port (``TXQ_DEPTH``)
      - 8
-     - Filled by credits. The credit round trip is five cycles (table
+     - Filled by credits. The credit round trip is six cycles (table
        below), and a port reads only while it holds two credits
-       (section 2.4). Five credits sustain one beat per cycle in fabric
-       mode, so eight leave three to spare.
+       (section 2.4). Six credits sustain one beat per cycle in fabric
+       mode, so eight leave two to spare.
    * - Receive staging buffer, per port
      - 16 beats
      - Two lines (section 3.4).
@@ -730,17 +750,19 @@ following table.
    * - 0
      - bank arbitration grants the read, and the top spends one credit
    * - 1
+     - SRAM read from the bank register
+   * - 2
      - SRAM read data, which drives ``fab_tx_data`` through the read
        crossbar
-   * - 2
-     - partition input register
    * - 3
+     - partition input register
+   * - 4
      - beat in the data queue and, in fabric mode, leaving it for the
        assembly register, which frees the entry
-   * - 4
+   * - 5
      - credit pulse register (``fab_tx_data_credit``), counted at once in
        the reader's registered readiness
-   * - 5
+   * - 6
      - top credit counter incremented, and the credit can be spent again
 
 3.6 SRAM accesses
@@ -785,10 +807,12 @@ following table.
    * - LB, eight ``fakeram_256x128``
      - eight beat writes
      - receive writes in the owned bank, ``ring_wdata`` in banks that no
-       owner writes
+       owner writes, each from the bank's register one cycle after it is
+       planned
    * -
      - eight beat reads
-     - in banks that no writer uses, one per reader per cycle
+     - in banks that no writer uses, one per reader per cycle, each from
+       the bank's register one cycle after its grant
 
 The PCT serves allocations first. A line lookup uses the high half and a
 waiting snoop uses the low half only in a cycle without a remote

@@ -49,18 +49,21 @@ module top_lb (
 
   localparam int READERS = 9;
   localparam int RING    = 8;
-  localparam int ROUNDS  = 2;
 
   function automatic logic in_range(input logic [7:0] tag, input logic [7:0] base, input logic [7:0] limit);
     return tag >= base && tag <= limit;
   endfunction
 
+  function automatic logic [7:0] rotate_up(input logic [7:0] value, input logic [2:0] amount);
+    return 8'(({value, value} << amount) >> 8);
+  endfunction
+
   // --- Bank ownership -------------------------------------------------------
 
   // Port p owns bank (c + p) mod 8 in cycle c for the beat it offers with
-  // fab_lbw_valid. The beat is registered here and written one cycle later
-  // into the bank it was offered for, so the writes of a cycle still take
-  // eight different banks and the bank match starts from flops.
+  // fab_lbw_valid. Every bank access is planned one cycle ahead and made
+  // from the bank registers, so the offer of cycle c is written in cycle
+  // c + 1 into the bank it was offered for.
   logic [2:0] bank_q [8];
   logic [2:0] phase;
 
@@ -80,45 +83,36 @@ module top_lb (
       port_lb_bank[3*p +: 3] = bank_q[p];
   end
 
-  // --- Receive registers ----------------------------------------------------
+  // --- Receive writes -------------------------------------------------------
 
-  logic         beat_valid_q [8];
-  logic         beat_first_q [8];
-  logic [7:0]   beat_tag_q   [8];
-  logic [2:0]   beat_index_q [8];
-  logic [2:0]   beat_bank_q  [8];
-  logic [127:0] beat_data_q  [8];
+  // Bank k takes the offer of port (k - phase) mod 8
+  logic [7:0] owner_next;
+
+  assign owner_next = rst ? 8'h0 : rotate_up(port_lbw_valid, phase);
+
+  // Beat records for the write tracking
+  logic       beat_valid_q [8];
+  logic       beat_first_q [8];
+  logic [7:0] beat_tag_q   [8];
+  logic [2:0] beat_rot_q   [8];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       beat_valid_q[p] <= port_lbw_valid[p] && !rst;
       beat_first_q[p] <= port_lbw_first[p];
       beat_tag_q[p]   <= port_lbw_tag[8*p +: 8];
-      beat_index_q[p] <= port_lbw_beat[3*p +: 3];
-      beat_bank_q[p]  <= bank_q[p];
-      beat_data_q[p]  <= port_lbw_data[128*p +: 128];
-    end
-  end
-
-  // Owner of each bank
-  logic [7:0] owner_select [8];
-  logic [7:0] owner_write;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int p = 0; p < 8; p++)
-        owner_select[k][p] = beat_valid_q[p] && beat_bank_q[p] == 3'(k);
+      beat_rot_q[p]   <= bank_q[p] - port_lbw_beat[3*p +: 3];
     end
   end
 
   // --- Ring-stop writer -----------------------------------------------------
 
-  // Ring-stop beats come in beat order. The first beat of a line takes any
-  // bank that its owner leaves free, and the later beats follow the rotation
-  // it sets. The writer goes ahead of the readers, which can use any bank
-  // that holds a beat they still need. A ring-stop beat is planned against
-  // the beats the partitions offer now and written from a register in the
-  // next cycle, together with them, so the bank match starts from flops.
+  // Ring-stop beats come in beat order. The first beat of a line chooses
+  // its bank, and so r, from the registers, and later beats follow r, so
+  // the line keeps to the lane of its first bank. A bank whose lane was
+  // written in this cycle is avoided, because that writer is likely to go
+  // on in the lane, and a lane whose port has no line open is preferred.
+  // The beat is written when its owner leaves the bank free.
   logic       wr_active_q;
   logic [7:0] wr_tag_q;
   logic [2:0] wr_rot_q;
@@ -126,47 +120,45 @@ module top_lb (
   logic [7:0] wr_tag;
   logic [2:0] wr_beat;
   logic [2:0] wr_bank;
-  logic       wr_found;
+  logic [2:0] wr_first;
+  logic [2:0] wr_next_q;
   logic       wr_grant;
+  logic [7:0] wr_want;
   logic [7:0] wr_plan;
-  logic [7:0] owner_next;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      owner_next[k] = 1'b0;
-      for (int p = 0; p < 8; p++)
-        owner_next[k] = owner_next[k] || (port_lbw_valid[p] && bank_q[p] == 3'(k));
-    end
-  end
-
-  // The banks written by the partitions are registered as one central word,
-  // so the bank match does not start from the receive registers beside each
-  // port. It equals the OR of owner_select.
-  always_ff @(posedge clk)
-    owner_write <= rst ? 8'h0 : owner_next;
+  logic [7:0] port_quiet;
+  logic [7:0] quiet_next;
+  logic [7:0] lane_clear;
+  logic [7:0] lane_quiet;
+  logic [7:0] bank_write_q;
 
   assign wr_tag    = wdata_data[7:0];
   assign wr_beat   = wdata_data[10:8];
   assign wdata_own = wdata_valid && in_range(wr_tag, own_tag_base, own_tag_limit);
 
+  // The owner of bank k in the next cycle is port (k - phase - 1) mod 8,
+  // and bank k then continues the lane of bank k - 1 of this cycle.
+  assign quiet_next = rotate_up(port_quiet, phase + 3'd1);
+  assign lane_clear = ~rotate_up(bank_write_q, 3'd1);
+  assign lane_quiet = lane_clear & quiet_next;
+
   always_comb begin
-    wr_found = 1'b0;
-    wr_bank  = wr_beat + wr_rot_q;
-    if (!wr_active_q) begin
-      for (int k = 7; k >= 0; k--) begin
-        if (!owner_next[k]) begin
-          wr_found = 1'b1;
-          wr_bank  = 3'(k);
-        end
-      end
-    end else begin
-      wr_found = !owner_next[wr_bank];
+    wr_first = 3'd0;
+    for (int k = 7; k >= 0; k--)
+      if (lane_clear[k])
+        wr_first = 3'(k);
+    if (lane_quiet != 8'h0) begin
+      for (int k = 7; k >= 0; k--)
+        if (lane_quiet[k])
+          wr_first = 3'(k);
     end
-    wr_grant = wdata_valid && !wdata_own && wr_found;
-    wr_plan  = 8'h0;
-    if (wr_grant)
-      wr_plan[wr_bank] = 1'b1;
   end
+
+  // The wanted bank comes from registers alone and keeps the readers off
+  // it. The own flag only gates the write, as an own tag is rare.
+  assign wr_bank  = wr_active_q ? wr_next_q : wr_first;
+  assign wr_want  = wdata_valid ? 8'h01 << wr_bank : 8'h0;
+  assign wr_plan  = wdata_own ? 8'h0 : wr_want & ~owner_next;
+  assign wr_grant = wr_plan != 8'h0;
 
   // An own tag has no port to go to, so its beats are dropped and flagged.
   assign wdata_pop = wr_grant || wdata_own;
@@ -175,6 +167,7 @@ module top_lb (
     if (rst) begin
       wr_active_q <= 1'b0;
     end else if (wr_grant) begin
+      wr_next_q <= wr_bank + 3'd1;
       if (!wr_active_q) begin
         wr_active_q <= 1'b1;
         wr_tag_q    <= wr_tag;
@@ -188,132 +181,186 @@ module top_lb (
     end
   end
 
-  // Ring-stop write register
-  logic [7:0]   wr_select_q;
-  logic [7:0]   wr_write_tag_q;
-  logic [127:0] wr_write_data_q;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      wr_select_q <= 8'h0;
-    else
-      wr_select_q <= wr_plan;
-    wr_write_tag_q  <= wr_tag;
-    wr_write_data_q <= wdata_data[138:11];
-  end
-
   // --- Readers --------------------------------------------------------------
 
   // A reader holds one line and reads its beats in whatever order the banks
   // allow. need_q marks, by bank, the beats still to read.
-  logic       rd_active_q [READERS];
-  logic [7:0] rd_tag_q    [READERS];
-  logic [2:0] rd_rot_q    [READERS];
-  logic [7:0] rd_need_q   [READERS];
-  logic [3:0] credit_q    [8];
-  logic       ring_inflight_q;
+  logic               rd_active_q [READERS];
+  logic [7:0]         rd_tag_q    [READERS];
+  logic [2:0]         rd_rot_q    [READERS];
+  logic [7:0]         rd_need_q   [READERS];
+  logic [3:0]         credit_q    [8];
   logic [READERS-1:0] rd_ready;
   logic [READERS-1:0] rd_drop;
+  logic               rd_pend_q      [READERS];
+  logic [7:0]         rd_pend_bank_q [READERS];
+  logic               rd_out_q       [READERS];
+  logic [7:0]         rd_out_bank_q  [READERS];
+  logic [7:0]         rd_out_tag_q   [READERS];
+  logic [2:0]         rd_out_beat_q  [READERS];
+  logic [3:0]         ring_room;
 
   assign rd_drop = {1'b0, port_in_reset};
 
-  // Reader readiness is registered ahead of the bank match, assuming that
-  // the reader reads in the present cycle. A port then needs two credits,
-  // and the ring-stop queue one place more than it would otherwise.
-  logic [READERS-1:0] rd_ready_q;
+  // A granted beat reaches the ring-stop queue two cycles later, so the
+  // beats granted in the last two cycles are counted as placed.
+  assign ring_room = 4'd4 - {1'b0, rdata_count} - {3'd0, rd_pend_q[RING]} - {3'd0, rd_out_q[RING]};
 
-  assign rd_ready = rd_ready_q;
+  // Port readiness is registered a cycle ahead of the match and assumes
+  // that the reader reads in the cycle in which it is formed, so a port
+  // reads only while it holds two credits.
+  logic [7:0] port_ready_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++)
-      rd_ready_q[p] <= !rst && !port_in_reset[p] && credit_q[p] + {3'd0, port_tx_data_credit[p]} > 4'd1;
-    rd_ready_q[RING] <= !rst && {1'b0, rdata_count} + {3'd0, ring_inflight_q} < 4'd3;
-  end
-
-  // --- Bank matching --------------------------------------------------------
-
-  // A reader that reads bank b in one cycle keeps to bank b + 1 in the next,
-  // its lane, so that it streams a line past the receive writes, which step
-  // through the banks in the same way. Each round, every free bank offers
-  // itself to the reader in its lane, or else to one requesting reader in
-  // round-robin order, and every reader takes its lane's bank or its lowest
-  // offer. Two rounds fill nearly every bank that some reader can use.
-  logic [7:0]         request     [READERS];
-  logic [7:0]         offer       [READERS];
-  logic [7:0]         take        [READERS];
-  logic [7:0]         selected    [READERS];
-  logic [READERS-1:0] asking      [8];
-  logic [READERS-1:0] asking_high [8];
-  logic [READERS-1:0] chosen      [8];
-  logic [READERS-1:0] reader_from [8];
-  logic [READERS-1:0] reader_open;
-  logic [7:0]         offer_high;
-  logic [7:0]         bank_from;
-  logic [7:0]         bank_open;
-  logic [7:0]         bank_taken;
-  logic [3:0]         next_q      [8];
-  logic [7:0]         ring_lane;
-  logic [7:0]         ring_any;
-  logic [7:0]         lane_q      [READERS];
-  logic [READERS-1:0] asking_lane [8];
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      reader_from[k] = '1;
-      for (int d = 0; d < READERS; d++)
-        if (4'(d) < next_q[k])
-          reader_from[k][d] = 1'b0;
-      bank_from[k] = 3'(k) >= phase;
-    end
+      port_ready_q[p] <= !rst && !port_in_reset[p] && credit_q[p] + {3'd0, port_tx_data_credit[p]} > 4'd1;
   end
 
   always_comb begin
-    bank_open   = ~owner_write & ~wr_select_q;
-    reader_open = '1;
-    for (int d = 0; d < READERS; d++) begin
-      request[d]  = rd_active_q[d] && rd_ready[d] ? rd_need_q[d] : 8'h0;
-      selected[d] = 8'h0;
-    end
+    for (int p = 0; p < 8; p++)
+      rd_ready[p] = port_ready_q[p];
+    rd_ready[RING] = ring_room != 4'd0;
+  end
 
-    // ring-stop reader first, on one bank
-    ring_lane = request[RING] & bank_open & lane_q[RING];
-    ring_any  = request[RING] & bank_open;
-    if (ring_lane != 8'h0)
-      selected[RING] = ring_lane;
+  // --- Bank arbitration -----------------------------------------------------
+
+  // Reads are matched to the banks that no writer takes in the next cycle,
+  // in two rounds. A reader keeps to a lane, a bank that steps by one each
+  // cycle as the receive writes do, so that it streams a line past them.
+  // In the first round each bank picks the reader in its lane, else one of
+  // the readers with no beat to read in their own lane, else any reader
+  // that needs it, and a reader picked by several banks takes its lane
+  // bank or else the lowest. In the second round each bank left over picks
+  // again among the readers left over. The first round's picks come from
+  // registers alone and meet the writes of the next cycle only after.
+  logic [7:0]         request       [READERS];
+  logic [7:0]         lane_q        [READERS];
+  logic [READERS-1:0] reader_from   [8];
+  logic [READERS-1:0] lane_has;
+  logic [7:0]         bank_free;
+  logic [7:0]         write_after;
+  logic [READERS-1:0] lane_pool     [8];
+  logic [READERS-1:0] open_pool     [8];
+  logic [READERS-1:0] spare_pool    [8];
+  logic [READERS-1:0] pool          [8];
+  logic [READERS-1:0] pool_high     [8];
+  logic [READERS-1:0] picked        [8];
+  logic [7:0]         offer         [READERS];
+  logic [7:0]         take_first    [READERS];
+  logic [7:0]         bank_first;
+  logic [READERS-1:0] again         [8];
+  logic [READERS-1:0] again_high    [8];
+  logic [READERS-1:0] picked_again  [8];
+  logic [7:0]         offer_again   [READERS];
+  logic [7:0]         take          [READERS];
+  logic [READERS-1:0] bank_grant    [8];
+  logic [7:0]         read_next;
+
+  assign bank_free   = ~owner_next & ~wr_want;
+  assign write_after = rotate_up(bank_write_q, 3'd1);
+
+  // The ring-stop reader carries the most beats of any reader, so it asks
+  // for one bank only and comes first there. It keeps to its lane while
+  // the lane holds a beat it needs, and otherwise asks for the next bank
+  // after its lane that holds one. A bank whose lane is being written is
+  // asked for last. Its readiness comes from the queue count, so it gates
+  // the chosen bank rather than the choice.
+  logic [7:0] ring_need;
+  logic [7:0] ring_clear;
+  logic [7:0] ring_from;
+  logic [7:0] ring_high;
+  logic [7:0] ring_choice;
+  logic [7:0] ring_ask;
+
+  assign ring_need  = rd_active_q[RING] ? rd_need_q[RING] : 8'h0;
+  assign ring_clear = ring_need & ~write_after;
+  assign ring_from  = ~(lane_q[RING] - 8'h1);
+
+  always_comb begin
+    ring_high = ring_clear & ring_from;
+    if ((ring_clear & lane_q[RING]) != 8'h0)
+      ring_choice = ring_clear & lane_q[RING];
+    else if (ring_high != 8'h0)
+      ring_choice = ring_high & (~ring_high + 8'h1);
+    else if (ring_clear != 8'h0)
+      ring_choice = ring_clear & (~ring_clear + 8'h1);
+    else if ((ring_need & ring_from) != 8'h0)
+      ring_choice = (ring_need & ring_from) & (~(ring_need & ring_from) + 8'h1);
     else
-      selected[RING] = ring_any & (~ring_any + 8'h1);
-    reader_open[RING] = selected[RING] == 8'h0;
-    bank_open         = bank_open & ~selected[RING];
+      ring_choice = ring_need & (~ring_need + 8'h1);
+  end
 
-    for (int r = 0; r < ROUNDS; r++) begin
-      for (int k = 0; k < 8; k++) begin
-        for (int d = 0; d < READERS; d++) begin
-          asking[k][d]      = bank_open[k] && reader_open[d] && request[d][k];
-          asking_lane[k][d] = asking[k][d] && lane_q[d][k];
-        end
-        if (asking_lane[k] != '0)
-          asking_high[k] = (asking_lane[k] & reader_from[k]) != '0 ? asking_lane[k] & reader_from[k] : asking_lane[k];
-        else
-          asking_high[k] = (asking[k] & reader_from[k]) != '0 ? asking[k] & reader_from[k] : asking[k];
-        chosen[k] = asking_high[k] & (~asking_high[k] + 1'b1);
+  assign ring_ask = rd_ready[RING] ? ring_choice : 8'h0;
+
+  always_comb begin
+    for (int d = 0; d < READERS; d++)
+      request[d] = rd_active_q[d] && rd_ready[d] ? rd_need_q[d] : 8'h0;
+  end
+
+  always_comb begin
+    for (int d = 0; d < RING; d++)
+      lane_has[d] = (request[d] & lane_q[d] & ~write_after) != 8'h0;
+    lane_has[RING] = 1'b1;
+
+    // first round
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 0; d < RING; d++) begin
+        lane_pool[k][d]  = request[d][k] && lane_q[d][k];
+        open_pool[k][d]  = request[d][k] && !lane_has[d];
+        spare_pool[k][d] = request[d][k];
       end
-      bank_taken = 8'h0;
-      for (int d = 0; d < READERS; d++) begin
-        for (int k = 0; k < 8; k++)
-          offer[d][k] = chosen[k][d];
-        offer_high = offer[d] & bank_from;
-        if ((offer[d] & lane_q[d]) != 8'h0)
-          take[d] = offer[d] & lane_q[d];
-        else if (offer_high != 8'h0)
-          take[d] = offer_high & (~offer_high + 8'h1);
-        else
-          take[d] = offer[d] & (~offer[d] + 8'h1);
-        if (take[d] != 8'h0)
-          reader_open[d] = 1'b0;
-        selected[d] = selected[d] | take[d];
-        bank_taken  = bank_taken | take[d];
-      end
-      bank_open = bank_open & ~bank_taken;
+      lane_pool[k][RING]  = 1'b0;
+      open_pool[k][RING]  = 1'b0;
+      spare_pool[k][RING] = 1'b0;
+      if (ring_ask[k])
+        pool[k] = READERS'(1) << RING;
+      else if (lane_pool[k] != '0)
+        pool[k] = lane_pool[k];
+      else if (open_pool[k] != '0)
+        pool[k] = open_pool[k];
+      else
+        pool[k] = spare_pool[k];
+      pool_high[k] = pool[k] & reader_from[k];
+      if (pool_high[k] != '0)
+        picked[k] = pool_high[k] & (~pool_high[k] + 1'b1);
+      else
+        picked[k] = pool[k] & (~pool[k] + 1'b1);
+    end
+
+    for (int d = 0; d < READERS; d++) begin
+      for (int k = 0; k < 8; k++)
+        offer[d][k] = picked[k][d] && bank_free[k];
+      if ((offer[d] & lane_q[d]) != 8'h0)
+        take_first[d] = offer[d] & lane_q[d];
+      else
+        take_first[d] = offer[d] & (~offer[d] + 8'h1);
+    end
+
+    bank_first = 8'h0;
+    for (int d = 0; d < READERS; d++)
+      bank_first = bank_first | take_first[d];
+
+    // second round
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 0; d < READERS; d++)
+        again[k][d] = request[d][k] && take_first[d] == 8'h0 && bank_free[k] && !bank_first[k];
+      again_high[k] = again[k] & reader_from[k];
+      if (again_high[k] != '0)
+        picked_again[k] = again_high[k] & (~again_high[k] + 1'b1);
+      else
+        picked_again[k] = again[k] & (~again[k] + 1'b1);
+    end
+
+    for (int d = 0; d < READERS; d++) begin
+      for (int k = 0; k < 8; k++)
+        offer_again[d][k] = picked_again[k][d];
+      take[d] = take_first[d] | (offer_again[d] & (~offer_again[d] + 8'h1));
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      for (int d = 0; d < READERS; d++)
+        bank_grant[k][d] = take[d][k];
+      read_next[k] = bank_grant[k] != '0;
     end
   end
 
@@ -321,84 +368,128 @@ module top_lb (
     for (int d = 0; d < READERS; d++) begin
       if (rst)
         lane_q[d] <= 8'h01;
-      else if (selected[d] != 8'h0)
-        lane_q[d] <= {selected[d][6:0], selected[d][7]};
+      else if (take[d] != 8'h0)
+        lane_q[d] <= {take[d][6:0], take[d][7]};
       else
         lane_q[d] <= {lane_q[d][6:0], lane_q[d][7]};
     end
   end
 
+  // Picks are in rotating order from port reader (k + phase) mod 8 at
+  // bank k, so that neighbouring banks favour different readers.
+  logic [2:0] start_port [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      start_port[k] = 3'(k) + phase;
+      for (int d = 0; d < READERS; d++)
+        reader_from[k][d] = d >= int'(start_port[k]);
+    end
+  end
+
+  // --- Bank registers -------------------------------------------------------
+
+  // The write rotator is three levels of 2:1 selects on the offered tag
+  // and data, and the ring-stop beat enters at the last level. The selects
+  // come from their own true and inverted registers, so that each level
+  // maps to one AND-OR cell per bit. The address registers are loaded
+  // each cycle, because a hold would cost a select per bit.
+  logic [2:0]   rotate_q;
+  logic [2:0]   rotate_n_q;
+  logic [135:0] offer_word [8];
+  logic [135:0] rotate_one [8];
+  logic [135:0] rotate_two [8];
+  logic [135:0] write_word [8];
+  logic [7:0]   keep_high;
+  logic [7:0]   keep_low;
+  logic [7:0]   write_next;
+  logic [7:0]   read_tag   [8];
+  logic [7:0]   addr_next  [8];
+  logic         bank_enable_q [8];
+  logic [7:0]   bank_addr_q   [8];
+  logic [127:0] bank_wdata_q  [8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotate_q   <= 3'd0;
+      rotate_n_q <= 3'd7;
+    end else begin
+      rotate_q   <= phase + 3'd1;
+      rotate_n_q <= ~(phase + 3'd1);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      offer_word[p] = {port_lbw_tag[8*p +: 8], port_lbw_data[128*p +: 128]};
+    for (int k = 0; k < 8; k++)
+      rotate_one[k] = ({136{rotate_q[0]}} & offer_word[(k + 7) % 8])
+                    | ({136{rotate_n_q[0]}} & offer_word[k]);
+    for (int k = 0; k < 8; k++)
+      rotate_two[k] = ({136{rotate_q[1]}} & rotate_one[(k + 6) % 8])
+                    | ({136{rotate_n_q[1]}} & rotate_one[k]);
+    for (int k = 0; k < 8; k++) begin
+      keep_high[k]  = rotate_q[2] && !wr_plan[k];
+      keep_low[k]   = rotate_n_q[2] && !wr_plan[k];
+      write_word[k] = ({136{keep_high[k]}} & rotate_two[(k + 4) % 8])
+                    | ({136{keep_low[k]}} & rotate_two[k])
+                    | ({136{wr_plan[k]}} & {wr_tag, wdata_data[138:11]});
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      write_next[k] = owner_next[k] || wr_plan[k];
+      read_tag[k]   = 8'h0;
+      for (int d = 0; d < READERS; d++)
+        read_tag[k] = read_tag[k] | (bank_grant[k][d] ? rd_tag_q[d] : 8'h0);
+      addr_next[k] = write_next[k] ? write_word[k][135:128] : read_tag[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (rst) begin
-        next_q[k] <= 4'd0;
-      end else begin
-        for (int p = 0; p < 8; p++)
-          if (selected[p][k])
-            next_q[k] <= 4'(p + 1);
-      end
+      bank_enable_q[k] <= write_next[k] || read_next[k];
+      bank_write_q[k]  <= write_next[k];
+      bank_addr_q[k]   <= addr_next[k];
     end
+  end
+
+  // The write data is clock-gated by bank
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      if (write_next[k])
+        bank_wdata_q[k] <= write_word[k][127:0];
   end
 
   // --- Banks ----------------------------------------------------------------
 
   logic [127:0] bank_rdata [8];
-  logic [7:0]   bank_read;
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    logic         read;
-    logic         enable;
-    logic [7:0]   addr;
-    logic [127:0] wdata;
-
-    // Owner, ring-stop and reader selects are one-hot, so address and data
-    // are AND-OR terms rather than a priority chain.
-    always_comb begin
-      read  = 1'b0;
-      addr  = wr_select_q[k] ? wr_write_tag_q : 8'h0;
-      wdata = wr_select_q[k] ? wr_write_data_q : 128'd0;
-      for (int d = 0; d < READERS; d++) begin
-        read = read | selected[d][k];
-        addr = addr | (selected[d][k] ? rd_tag_q[d] : 8'h0);
-      end
-      for (int p = 0; p < 8; p++) begin
-        addr  = addr | (owner_select[k][p] ? beat_tag_q[p] : 8'h0);
-        wdata = wdata | (owner_select[k][p] ? beat_data_q[p] : 128'd0);
-      end
-      enable = owner_write[k] || wr_select_q[k] || read;
-    end
-
-    assign bank_read[k] = read;
-
     sfl_sram_256x128 u_sram (
       .clk   (clk),
-      .ce    (enable),
-      .we    (owner_write[k] || wr_select_q[k]),
-      .addr  (addr),
-      .wdata (wdata),
+      .ce    (bank_enable_q[k]),
+      .we    (bank_write_q[k]),
+      .addr  (bank_addr_q[k]),
+      .wdata (bank_wdata_q[k]),
       .rdata (bank_rdata[k])
     );
   end
 
   // --- Reader state ---------------------------------------------------------
 
-  logic             rd_pend_q      [READERS];
-  logic [7:0]       rd_pend_bank_q [READERS];
-  logic [7:0]       rd_pend_tag_q  [READERS];
-  logic [2:0]       rd_pend_beat_q [READERS];
-  logic [2:0]       rd_beat        [READERS];
-  logic [2:0]       rd_bank        [READERS];
   logic [READERS-1:0] rd_read;
+  logic [2:0]         pend_bank [READERS];
 
   always_comb begin
     for (int d = 0; d < READERS; d++) begin
-      want[d]    = !rd_active_q[d];
-      rd_read[d] = selected[d] != 8'h0;
-      rd_bank[d] = 3'd0;
+      want[d]      = !rd_active_q[d];
+      rd_read[d]   = take[d] != 8'h0;
+      pend_bank[d] = 3'd0;
       for (int k = 0; k < 8; k++)
-        if (selected[d][k])
-          rd_bank[d] = 3'(k);
-      rd_beat[d] = rd_bank[d] - rd_rot_q[d];
+        if (rd_pend_bank_q[d][k])
+          pend_bank[d] = 3'(k);
     end
   end
 
@@ -408,24 +499,28 @@ module top_lb (
       if (rst) begin
         rd_active_q[d] <= 1'b0;
         rd_pend_q[d]   <= 1'b0;
+        rd_out_q[d]    <= 1'b0;
       end else begin
         rd_pend_q[d] <= rd_read[d];
+        rd_out_q[d]  <= rd_pend_q[d];
         if (grant[d]) begin
           rd_active_q[d] <= !rd_drop[d];
           rd_tag_q[d]    <= line_tag[8*d +: 8];
           rd_rot_q[d]    <= line_rotation[3*d +: 3];
           rd_need_q[d]   <= 8'hFF;
         end else begin
-          rd_need_q[d] <= rd_need_q[d] & ~selected[d];
-          if ((rd_need_q[d] & ~selected[d]) == 8'h0 || rd_drop[d])
+          rd_need_q[d] <= rd_need_q[d] & ~take[d];
+          if ((rd_need_q[d] & ~take[d]) == 8'h0 || rd_drop[d])
             rd_active_q[d] <= 1'b0;
         end
       end
-      if (rd_read[d]) begin
-        rd_pend_bank_q[d] <= selected[d];
-        rd_pend_tag_q[d]  <= rd_tag_q[d];
-        rd_pend_beat_q[d] <= rd_beat[d];
-      end
+
+      // The line stays with the reader until the cycle after its last
+      // grant, so its tag and rotation are still held one cycle on.
+      rd_pend_bank_q[d] <= take[d];
+      rd_out_bank_q[d]  <= rd_pend_bank_q[d];
+      rd_out_tag_q[d]   <= rd_tag_q[d];
+      rd_out_beat_q[d]  <= pend_bank[d] - rd_rot_q[d];
     end
   end
 
@@ -438,10 +533,6 @@ module top_lb (
       else
         credit_q[p] <= credit_q[p] - {3'd0, rd_read[p]} + {3'd0, port_tx_data_credit[p]};
     end
-    if (rst)
-      ring_inflight_q <= 1'b0;
-    else
-      ring_inflight_q <= rd_read[RING];
   end
 
   // --- Read crossbar --------------------------------------------------------
@@ -453,7 +544,7 @@ module top_lb (
     for (int d = 0; d < READERS; d++) begin
       read_data[d] = 128'd0;
       for (int k = 0; k < 8; k++)
-        read_data[d] = read_data[d] | (rd_pend_bank_q[d][k] ? bank_rdata[k] : 128'd0);
+        read_data[d] = read_data[d] | (rd_out_bank_q[d][k] ? bank_rdata[k] : 128'd0);
     end
   end
 
@@ -461,15 +552,15 @@ module top_lb (
   // partition registers them, and no fixed latency applies to data.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      port_tx_data_valid[p]       = rd_pend_q[p];
-      port_tx_data_tag[8*p +: 8]  = rd_pend_tag_q[p];
-      port_tx_data_beat[3*p +: 3] = rd_pend_beat_q[p];
+      port_tx_data_valid[p]       = rd_out_q[p];
+      port_tx_data_tag[8*p +: 8]  = rd_out_tag_q[p];
+      port_tx_data_beat[3*p +: 3] = rd_out_beat_q[p];
       port_tx_data[128*p +: 128]  = read_data[p];
     end
   end
 
-  assign rdata_push = rd_pend_q[RING];
-  assign rdata_data = {read_data[RING], rd_pend_beat_q[RING], rd_pend_tag_q[RING]};
+  assign rdata_push = rd_out_q[RING];
+  assign rdata_data = {read_data[RING], rd_out_beat_q[RING], rd_out_tag_q[RING]};
 
   // --- Write tracking -------------------------------------------------------
 
@@ -496,6 +587,7 @@ module top_lb (
       line_end[p]           = wt_done[p] != 2'b00;
       line_info[12*p +: 12] = {in_range(wt_tag_q[p][wt_slot[p]], own_tag_base, own_tag_limit),
                                wt_rot_q[p][wt_slot[p]], wt_tag_q[p][wt_slot[p]]};
+      port_quiet[p]         = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1];
     end
     line_end[RING]            = wr_grant && wr_active_q && wr_count_q == 3'd7;
     line_info[12*RING +: 12]  = {1'b0, wr_rot_q, wr_tag_q};
@@ -526,7 +618,7 @@ module top_lb (
         end else if (beat_valid_q[p] && beat_first_q[p] && wt_slot[p] == 1'(s)) begin
           wt_active_q[p][s] <= 1'b1;
           wt_tag_q[p][s]    <= beat_tag_q[p];
-          wt_rot_q[p][s]    <= beat_bank_q[p] - beat_index_q[p];
+          wt_rot_q[p][s]    <= beat_rot_q[p];
           wt_count_q[p][s]  <= 3'd1;
         end else if (wt_hit[p][s]) begin
           wt_count_q[p][s] <= wt_count_q[p][s] + 3'd1;
@@ -539,8 +631,9 @@ module top_lb (
 
   always_comb begin
     for (int p = 0; p < 8; p++)
-      lines_idle[p] = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p] && !rd_pend_q[p]
-                      && credit_q[p] == 4'd8 && list_empty[p] && lookup_idle && line_push == 9'h0;
+      lines_idle[p] = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p]
+                      && !rd_pend_q[p] && !rd_out_q[p] && credit_q[p] == 4'd8 && list_empty[p]
+                      && lookup_idle && line_push == 9'h0;
   end
 
   // --- Checks ---------------------------------------------------------------
@@ -552,19 +645,26 @@ module top_lb (
           if (line_push[s])
             assert (!(rd_active_q[d] && rd_tag_q[d] == line_data[12*s +: 8]));
       for (int k = 0; k < 8; k++) begin
-        assert (!(owner_write[k] && (wr_select_q[k] || bank_read[k])));
-        assert (owner_write[k] == (owner_select[k] != 8'h0));
+        assert (!(owner_next[k] && (wr_plan[k] || read_next[k])));
+        assert (!(wr_plan[k] && read_next[k]));
+        assert ($countones(bank_grant[k]) <= 1);
+      end
+      for (int d = 0; d < READERS; d++) begin
+        assert ($countones(take[d]) <= 1);
       end
       for (int p = 0; p < 8; p++) begin
         if (beat_valid_q[p] && beat_first_q[p] && !port_in_reset[p])
           assert (!(wt_active_q[p][0] && wt_active_q[p][1]));
         for (int s = 0; s < 2; s++)
           if (wt_hit[p][s])
-            assert (beat_bank_q[p] == beat_index_q[p] + wt_rot_q[p][s]);
+            assert (beat_rot_q[p] == wt_rot_q[p][s]);
         assert (credit_q[p] <= 4'd8);
       end
-      if (wdata_pop && wr_active_q && !wdata_own)
+      assert ({1'b0, rdata_count} + {3'd0, rd_pend_q[RING]} + {3'd0, rd_out_q[RING]} <= 4'd4);
+      if (wdata_pop && wr_active_q && !wdata_own) begin
         assert (wr_tag == wr_tag_q);
+        assert (wr_beat == wr_count_q);
+      end
     end
   end
 
