@@ -612,12 +612,13 @@ to at most six periods. At depth 5 no such stage is allowed.
 The receive buffer is written at every lclk edge that brings a valid flit,
 without a full check, because its reader is faster. A flit written at lclk
 edge W0 is visible to the reader within two fclk synchronizer stages and read
-by W0 + 3.0 ns, so at most three entries are ever occupied. The write side
-flags overflow when it writes while its synchronized read pointer shows all
-entries in use. That pointer lags by up to two lclk periods after the read,
-so the writer can see up to four entries in use before a write, and a
-buffer of 5 never flags an overflow at the link rate. A depth of 4 would
-report false overflows. ``EB_DEPTH`` is therefore 5 or 6, within the 3 to 6
+by W0 + 3.0 ns, so at most three entries are ever occupied. Each entry
+keeps a lap bit, the parity of the write count at its write. The reader
+compares it with the parity of its own read count and flags overflow when
+the two differ, which happens only when the writer has come round and
+overwritten an entry before it was read. The check reports real overruns
+alone and needs no spare entry, so the depth follows from the round trip
+above. ``EB_DEPTH`` is therefore 5 or 6, within the 3 to 6
 that the requirements accept.
 
 3.4 Receive staging
@@ -1333,7 +1334,8 @@ runs are listed in the following table (plusarg ``+test=NAME``).
    * - ``linkrate``
      - all ports in link mode, with forwarding and combined responses on
        every port and commands bunched by the crossings, for the link flit
-       rate and the loss of no slot
+       rate and the loss of no slot, then an lclk of 700 ps that overruns
+       every receive elastic buffer and must put each port in error
    * - ``modeswitch``
      - each port switched both ways under traffic, for the narrowest phase at
        each mux output and the latency bound on every command
@@ -1341,8 +1343,12 @@ runs are listed in the following table (plusarg ``+test=NAME``).
      - each reset alone in mid-traffic, and an access in the first cycle
        after it ends
    * - ``errors``
-     - CRC errors, error cleared with commands outstanding, stray and late
-       responses, timeout
+     - CRC errors on every port, each held until its own ``ERR_CLEAR``,
+       error cleared with commands outstanding, stray and late responses,
+       reserved local-response codes, a local response in the cycle of its
+       passing response, the last answer one cycle before the timeout and
+       the timeout itself, a line whose command failed CRC, and a line that
+       loses its last beat
    * - ``portdrop``
      - a port going down before it answers, and commands issued while it is
        down, with and without ``FLUSHED``
@@ -1350,15 +1356,19 @@ runs are listed in the following table (plusarg ``+test=NAME``).
      - ``IDLE`` held low while a line or queue entry remains on the port
    * - ``burst``
      - bursts at the limit of the issue rule, overlapping own and forwarded
-       combined responses, queue depths and overflow reporting
+       combined responses, queue depths and overflow reporting, a full
+       issue-order queue under MODIFIED responses, a local command held by
+       a full allocation queue, and snoops that wait for a stalled
+       ring-stop and read the PCT
    * - ``tagreuse``
-     - a late partial response against a reused tag (seq check)
+     - a late partial response against a reused tag (seq check), and two
+       tags taken in turn, each keeping its own issue number
    * - ``clockstart``
      - power-on with lclk stopped and the mux starting on fclk, and an lclk
        that stops before the switch back to fabric mode
    * - ``apb``
      - every register and field, W1C against new events, counters, access
-       during and right after each reset
+       during and right after each reset, and link mode in scan capture
 
 The sign-off rules for the bench forbid reaching inside the unit, so the
 clock-mux phase monitor cannot be bound in the bench that sign-off runs. It

@@ -23,6 +23,16 @@ OWN_BASE  = 0x00
 OWN_LIMIT = 0x3F
 HOPS      = 2
 
+# These sit on edges set by the RTL's fixed latencies in fabric mode, so
+# they must be found again after a change of pipeline depth. The local
+# command at FULL_QUEUE_OFFSET is offered while the allocation queue is
+# full. TIMEOUT_EDGE_DELAY is the longest answer delay that does not time
+# out with TIMEOUT 100, and JOIN_EDGE_DELAY the longest local-response delay
+# that still meets its passing response.
+FULL_QUEUE_OFFSET  = 46
+TIMEOUT_EDGE_DELAY = 91
+JOIN_EDGE_DELAY    = 28
+
 # PORT_STATUS fields
 IDLE, ERROR, LINK_MODE, SWITCHING, IN_RESET = 1, 2, 4, 8, 16
 
@@ -253,6 +263,20 @@ def run_apb():
         unit.apb_read(port_status(port), 0, IN_RESET | SWITCHING)
     unit.apb_write(port_ctrl(6), ctrl(enable=0, hops=5))
     unit.apb_read(port_ctrl(6), ctrl(enable=0, hops=5), 0x1F7)
+
+    # Link mode in scan capture. Both clock entries of every port take
+    # scan_clk, so the receive elastic buffers see equal clocks and the idle
+    # flits of the running link partners overflow none of them.
+    for port in range(PORTS):
+        unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1))
+    unit.step("PARTNER_MODE", port=0xFF, data=1)
+    unit.step("TRAFFIC", port=0xFF, data=1)
+    for port in range(PORTS):
+        unit.apb_poll(port_status(port), LINK_MODE, LINK_MODE | SWITCHING | IN_RESET)
+    unit.step("WAIT", arg=400)
+    for port in range(PORTS):
+        unit.apb_read(port_status(port), LINK_MODE, LINK_MODE | ERROR)
+    unit.step("TRAFFIC", port=0xFF, data=0)
     unit.step("SCAN_MODE", data=0)
     unit.step("WAIT", arg=100)
     return unit
@@ -319,6 +343,22 @@ def run_linkrate():
     unit.step("WINDOW", arg=2, data=0)
     finish(unit)
     check_counters(unit)
+
+    # A PHY clock faster than fclk overruns every receive elastic buffer.
+    # The reader finds the overrun by the lap bit, and the port goes to error.
+    for port in range(PORTS):
+        unit.step("LCLK_PERIOD", port=port, data=700)
+    unit.step("WAIT", arg=200)
+    for port in range(PORTS):
+        unit.port_error(port)
+        unit.apb_read(port_status(port), ERROR | LINK_MODE, ERROR | LINK_MODE)
+    unit.apb_read(ADDR_IRQ_STATUS, 0xFF, 0x1FFF)
+    for port in range(PORTS):
+        unit.step("LCLK_PERIOD", port=port, data=0)
+    unit.step("WAIT", arg=50)
+    for port in range(PORTS):
+        unit.apb_write(port_ctrl(port), ctrl(mode=1, clear=1))
+        unit.apb_read(port_status(port), LINK_MODE, ERROR | LINK_MODE)
     return unit
 
 
@@ -545,6 +585,89 @@ def run_errors():
                    presp_gap=30, cresp_gap=None)
     finish(unit)
     check_counters(unit, late=2, irq=1 << 10)
+
+    # A CRC failure on each port while it is up. Every error holds until
+    # the port's own ERR_CLEAR.
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    unit.next_phase()
+    for port in range(PORTS):
+        unit.remote_item(4 + 8 * port, port, KIND_PRESP, 0x92, seq=2, code=SHARED, corrupt=True)
+    unit.step("WAIT", arg=400)
+    for port in range(PORTS):
+        unit.port_error(port)
+        unit.apb_read(port_status(port), ERROR, ERROR)
+    unit.apb_read(ADDR_IRQ_STATUS, 0xFF, 0x1FFF)
+    for port in range(PORTS):
+        unit.apb_write(port_ctrl(port), ctrl(clear=1))
+        unit.apb_read(port_status(port), 0, ERROR)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+
+    # A line whose command failed CRC finds no open line for its tag and is
+    # dropped. Tags B4 and BB take the first and the last of eight
+    # allocations in one cycle, so that one of them still stands in the
+    # allocation queue's storage at its head once the queue is empty.
+    unit.next_phase()
+    for port in range(PORTS):
+        traffic.remote(4, port, tag=0xB4 + port, line="pass" if port in (0, 7) else None, line_port=5,
+                       presp_gap=30, cresp_gap=None)
+    finish(unit)
+    unit.next_phase()
+    for tag in (0xB4, 0xBB):
+        unit.remote_item(4, 2, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0, addr=traffic.address(),
+                         corrupt=True)
+        unit.remote_item(20, 6, KIND_LINE, tag, line_id=unit.new_line())
+    unit.step("WAIT", arg=200)
+    unit.port_error(2)
+    unit.apb_read(port_status(2), ERROR, ERROR)
+    unit.apb_write(port_ctrl(2), ctrl(clear=1))
+    unit.apb_poll(port_status(2), 0, ERROR)
+    finish(unit)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+
+    # The last answer comes in the cycle before the head's count reaches
+    # TIMEOUT, so the command merges SHARED and no port goes to error.
+    unit.apb_write(ADDR_TIMEOUT, 100)
+    unit.next_phase()
+    unit.own_command(4, traffic.own_tags.take(), READ_SHARED, traffic.address(), [SHARED] * PORTS, lresp=NULL,
+                     delay=TIMEOUT_EDGE_DELAY)
+    finish(unit)
+    for port in range(PORTS):
+        unit.apb_read(port_status(port), 0, ERROR)
+    check_counters(unit, late=2, irq=0)
+
+    # Three lines back to back on port 0, of which the second and third lose
+    # their last beat to a CRC failure. Each of those stays open in one of
+    # the two staging slots and is never sent on, and a link reset of port 0
+    # then abandons them.
+    unit.next_phase()
+    for lost in (-1, 7, 7):
+        tag = traffic.remote_tags.take()
+        unit.remote_item(4, 3, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0, addr=traffic.address(),
+                         lresp=NULL)
+        unit.remote_item(20, 0, KIND_LINE, tag, line_id=unit.new_line(), corrupt_beat=lost)
+    unit.step("WAIT", arg=200)
+    unit.port_error(0)
+    unit.apb_read(port_status(0), ERROR, ERROR | IDLE)
+    unit.step("LINK_RESET", port=0, data=0)
+    unit.port_reset(0)
+    unit.step("WAIT", arg=40)
+    unit.step("LINK_RESET", port=0, data=1)
+    unit.port_reset(0, False)
+    unit.apb_write(port_ctrl(0), ctrl(clear=1))
+    unit.apb_poll(port_status(0), 0, ERROR | IN_RESET)
+    finish(unit)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+
+    # Reserved local-response codes merge as RETRY, for an own command and
+    # for a passing response. A local response that reaches the top in the
+    # cycle of its passing response still joins it.
+    unit.next_phase()
+    unit.own_command(4, traffic.own_tags.take(), READ_SHARED, traffic.address(), [SHARED] * PORTS, lresp=5)
+    traffic.remote(10, 4, lresp=6, presp_gap=30, cresp_gap=None)
+    traffic.remote(60, 1, lresp=SHARED, lresp_delay=JOIN_EDGE_DELAY, presp_gap=30, cresp_gap=None)
+    finish(unit)
+    unit.apb_write(ADDR_LATE_COUNT, 0)
+    check_counters(unit)
     return unit
 
 
@@ -668,6 +791,18 @@ def run_burst():
         traffic.own_plain(4)
     finish(unit)
 
+    # Sixteen slow commands fill the issue-order queue. Passing responses
+    # of MODIFIED on every port then leave each of them as it was.
+    unit.next_phase()
+    for k in range(16):
+        traffic.own_plain(4, delay=80)
+    for port in range(PORTS):
+        tag = traffic.remote_tags.take()
+        unit.remote_item(40, port, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0, addr=traffic.address(),
+                         lresp=NULL)
+        unit.remote_item(64, port, KIND_PRESP, tag, seq=1, code=MODIFIED)
+    finish(unit)
+
     # DR-8: own combined responses meet forwarded ones on port 4
     unit.next_phase()
     for k in range(8):
@@ -681,8 +816,8 @@ def run_burst():
     # Far sockets past the B <= 6 rule: eight commands in one cycle, then one
     # on each of the next two, fill the allocation queue without overflow.
     # The passing responses are RETRY, so a dropped snoop changes no output.
-    def far_burst(offset, may_drop):
-        for when, port in [(offset, p) for p in range(PORTS)] + [(offset + 1, 0), (offset + 2, 1)]:
+    def far_burst(offset, may_drop, trail=2):
+        for when, port in [(offset, p) for p in range(PORTS)] + [(offset + 1 + k, k) for k in range(trail)]:
             tag = traffic.remote_tags.take()
             unit.remote_item(when, port, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0,
                              addr=traffic.address(), lresp=NULL, may_drop=may_drop)
@@ -692,6 +827,15 @@ def run_burst():
     unit.apb_read(ADDR_ISSUE, 2 | 4 << 8, 0x7FF)
     unit.next_phase()
     far_burst(40, False)
+    finish(unit)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 1 << 8)
+
+    # Five trailing commands hold the allocation queue full for five cycles.
+    # A local command offered then must wait for room, or it would take
+    # the entry of a far command.
+    unit.next_phase()
+    far_burst(40, False, trail=5)
+    traffic.own_plain(FULL_QUEUE_OFFSET)
     finish(unit)
     unit.apb_read(ADDR_IRQ_STATUS, 0, 1 << 8)
 
@@ -707,6 +851,17 @@ def run_burst():
     unit.apb_read(ADDR_IRQ_STATUS, 1 << 8, 1 << 8)
     unit.apb_write(ADDR_IRQ_STATUS, 1 << 8)
     unit.apb_write(ADDR_ISSUE, 4 | 4 << 8)
+
+    # A ring-stop that stalls its snoop channel holds snoops back in the
+    # PCT, which then reads their address and op from its low half. The
+    # passing responses come late enough for every delayed local response.
+    unit.step("RING_STALL", data=60)
+    unit.next_phase()
+    for k in range(4):
+        for port in range(PORTS):
+            traffic.remote(40 * k, port, presp_gap=160, cresp_gap=None)
+    finish(unit)
+    unit.step("RING_STALL", data=0)
 
     # link-mode crossings bunch commands on the allocation queue (DR-9)
     for port in range(PORTS):
@@ -773,6 +928,15 @@ def run_tagreuse():
     unit.remote_item(20, 2, KIND_PRESP, 0x07, code=NULL, own_seq=True, seq_delta=3)
     finish(unit)
     check_counters(unit, stray=2, late=1, irq=(1 << 2) | (1 << 9) | (1 << 10))
+
+    # Tags A7 and A8 are taken in turn, and each keeps its own issue number.
+    # After the second use of A8 the high bits of the two differ.
+    unit.apb_write(ADDR_OWN_TAGS, 0xA0 | 0xAF << 8)
+    unit.next_phase()
+    for k, tag in enumerate([0xA7, 0xA8, 0xA8, 0xA7, 0xA8, 0xA7]):
+        unit.own_command(4 + 60 * k, tag, READ_SHARED, 0x5000 + k, [NULL] * PORTS, lresp=NULL)
+    finish(unit)
+    unit.apb_write(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8)
     return unit
 
 

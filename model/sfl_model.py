@@ -157,6 +157,7 @@ class RemoteItem:
     lresp_delay: int = 2
     lresp_mode: int = LRESP_NORMAL
     corrupt: bool = False
+    corrupt_beat: int = -1
     own_seq: bool = False
     seq_delta: int = 0
     late: bool = False
@@ -173,7 +174,7 @@ OP = dict(END=0x00, WAIT=0x01, APB_WRITE=0x02, APB_READ=0x03, APB_POLL=0x04, PHA
           FABRIC_RESET=0x06, LINK_RESET=0x07, APB_RESET=0x08, LCLK=0x09, PARTNER_MODE=0x0A,
           TRAFFIC=0x0B, WINDOW=0x0D, DRAIN=0x0E, APB_SLVERR=0x0F, RING_STALL=0x10,
           MUX_FIGURE=0x11, PHASE_ARM=0x12, TOLERATE=0x13, FORGET=0x14, IDLE_DRAINED=0x15,
-          IRQ=0x16, SNOOPS_DROPPED=0x17, SCAN_MODE=0x18)
+          IRQ=0x16, SNOOPS_DROPPED=0x17, SCAN_MODE=0x18, LCLK_PERIOD=0x19)
 
 
 # ============================================================================
@@ -310,6 +311,7 @@ class Unit:
         forwards, snoops, cresps, rdata, txlines = [], [], [], [], []
         arrival = {}
         local = {}
+        open_lines = set()
         ordered = sorted(self.remote, key=lambda item: (item.phase, item.offset))
         for number, item in enumerate(ordered, start=1):
             item.index = number
@@ -321,13 +323,15 @@ class Unit:
 
         # A port in the error state still takes the line beats of flits that
         # pass CRC, so only a reset of the port or a failing flit loses a line.
+        # A line whose tag has no open line (its command was never allocated)
+        # is dropped at its lookup.
         for item in ordered:
             ports = self.phase_ports[item.phase]
             source = ports[item.port]
             after = (item.port + 1) % PORTS
             target = ports[after]
             if item.kind == KIND_LINE:
-                heard = not source.reset and not item.corrupt and not item.lost
+                heard = not source.reset and not item.corrupt and not item.lost and item.corrupt_beat < 0
             else:
                 heard = source.up and not item.corrupt and not item.lost
             passes = target.up
@@ -338,6 +342,7 @@ class Unit:
                 if self.is_own(item.tag):
                     continue
                 arrival[item.tag] = item.port
+                open_lines.add(item.tag)
                 snoops.append(dict(tag=item.tag, op=item.code, addr=item.addr, phase=item.phase,
                                    may_drop=item.may_drop))
                 local[item.tag] = item
@@ -345,6 +350,7 @@ class Unit:
                     forwards.append(dict(port=after, kind=0, tag=item.tag, seq=item.seq, code=item.code,
                                          hop=item.hop - 1, addr=item.addr, source=item.index, exact=exact))
                 if item.line_id:
+                    open_lines.discard(item.tag)
                     txlines.append(dict(port=item.port, tag=item.tag, line=item.line_id, phase=item.phase))
             elif item.kind == KIND_PRESP:
                 if self.is_own(item.tag):
@@ -367,7 +373,8 @@ class Unit:
             else:
                 if self.is_own(item.tag):
                     rdata.append(dict(tag=item.tag, line=item.line_id, phase=item.phase))
-                else:
+                elif item.tag in open_lines:
+                    open_lines.discard(item.tag)
                     txlines.append(dict(port=arrival[item.tag], tag=item.tag, line=item.line_id, phase=item.phase))
 
         return dict(own=own_rows, forwards=forwards, snoops=snoops, cresps=cresps,
@@ -417,7 +424,8 @@ class Unit:
             rows.append(i.phase | i.offset << 8 | i.port << 24 | i.kind << 27 | i.tag << 30 | i.seq << 38
                         | i.code << 40 | i.hop << 43 | i.addr << 46 | i.line_id << 82 | i.lresp << 98
                         | i.lresp_delay << 101 | i.lresp_mode << 113 | int(i.corrupt) << 115
-                        | int(i.own_seq) << 116 | i.seq_delta << 117)
+                        | int(i.own_seq) << 116 | i.seq_delta << 117
+                        | (1 << 119 | i.corrupt_beat << 120 if i.corrupt_beat >= 0 else 0))
         emit("remote", 128, rows)
 
         rows = []

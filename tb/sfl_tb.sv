@@ -47,10 +47,14 @@ module sfl_tb;
 
   // Each link clock is a little off 1.28 ns and starts at its own phase, so
   // that the eight ports drift against fclk and against each other.
+  function automatic real lclk_nominal_ns(int port);
+    return LCLK_PERIOD_NS * (1.0 + 0.0007 * (port - 3.5));
+  endfunction
+
   for (genvar i = 0; i < 8; i++) begin : g_lclk
     initial begin
       lclk[i] = 1'b0;
-      lclk_period_ns[i] = LCLK_PERIOD_NS * (1.0 + 0.0007 * (i - 3.5));
+      lclk_period_ns[i] = lclk_nominal_ns(i);
       #(0.137 * (i + 1));
       forever begin
         #(lclk_period_ns[i] / 2.0);
@@ -762,6 +766,9 @@ module sfl_tb;
         end
         OP_LCLK:
           lclk_run[port[2:0]] = data[0];
+        // period in ps, 0 for the nominal one
+        OP_LCLK_PERIOD:
+          lclk_period_ns[port[2:0]] = data == 32'd0 ? lclk_nominal_ns(int'(port[2:0])) : real'(data) / 1000.0;
         OP_PARTNER_MODE:
           set_partners(port, 0, data[0]);
         OP_TRAFFIC:

@@ -27,6 +27,7 @@ module sfl_tb_partner
     logic [15:0] line_id;
     int          release_cycle;
     bit          corrupt;
+    int          corrupt_beat;
   } line_t;
 
   // ==========================================================================
@@ -177,6 +178,7 @@ module sfl_tb_partner
           line.line_id       = item[97:82];
           line.release_cycle = cycle;
           line.corrupt       = item[115];
+          line.corrupt_beat  = item[119] ? int'(item[122:120]) : -1;
           line_queue.push_back(line);
         end
       endcase
@@ -226,6 +228,7 @@ module sfl_tb_partner
           line.line_id       = own_mem[slot.own][159:144];
           line.release_cycle = cycle + int'(own_mem[slot.own][175:160]);
           line.corrupt       = 1'b0;
+          line.corrupt_beat  = -1;
           line_queue.push_back(line);
         end
       end
@@ -249,7 +252,7 @@ module sfl_tb_partner
       body[DATA_TAG +: 8]     = line_now.tag;
       body[DATA_BEAT +: 3]    = 3'(line_beat);
       body[DATA_WORD +: 128]  = beat_data(line_now.line_id, 3'(line_beat));
-      corrupt |= line_now.corrupt;
+      corrupt |= line_now.corrupt || line_beat == line_now.corrupt_beat;
       any = 1'b1;
       line_beat++;
       if (line_beat == 8)

@@ -68,6 +68,7 @@ package sfl_tb_pkg;
   localparam logic [7:0] OP_IRQ            = 8'h16;
   localparam logic [7:0] OP_SNOOPS_DROPPED = 8'h17;
   localparam logic [7:0] OP_SCAN_MODE      = 8'h18;
+  localparam logic [7:0] OP_LCLK_PERIOD    = 8'h19;
 
   // remote item kinds
   localparam logic [2:0] KIND_CMD   = 3'd0;
