@@ -5,7 +5,7 @@
 CI_STEPS := \
 	function-top=signoff-function-top \
 	function-port=signoff-function-port \
-	mutants-top=signoff-mutants-top \
+	mutants=signoff-mutants \
 	bench-phase=bench-phase \
 	bench-phase-selftest=bench-phase-selftest \
 	xcheck-selftest=xcheck-selftest \
@@ -26,16 +26,23 @@ ci:
 # Function checks by signoff
 # ============================================================================
 signoff-function-top:
-	signoff run signoff/sfl_top.toml --only lock,design,bench,goals -j 4 \
+	signoff run signoff/sfl_top.toml --only lock,design,bench,coverage,goals -j 4 \
 	  --out $(BUILD)/signoff_function_top
 
-signoff-mutants-top:
-	signoff run signoff/sfl_top.toml --only mutants -j 8 \
-	  --out $(BUILD)/signoff_mutants_top
-
 signoff-function-port:
-	signoff run signoff/sfl_port.toml --only lock,design,bench -j 4 \
+	signoff run signoff/sfl_port.toml --only lock,design,bench,coverage -j 4 \
 	  --out $(BUILD)/signoff_function_port
+
+# Both levels draw mutants from the same bench, side by side, so that the
+# step takes the time of one.
+signoff-mutants:
+	signoff run signoff/sfl_top.toml --only mutants -j 7 \
+	  --out $(BUILD)/signoff_mutants_top > $(BUILD)/mutants_top.log 2>&1 & top=$$!; \
+	signoff run signoff/sfl_port.toml --only mutants -j 7 \
+	  --out $(BUILD)/signoff_mutants_port > $(BUILD)/mutants_port.log 2>&1; port=$$?; \
+	wait $$top; top=$$?; \
+	tail -n 5 $(BUILD)/mutants_top.log $(BUILD)/mutants_port.log; \
+	test $$top -eq 0 && test $$port -eq 0
 
 # ============================================================================
 # Partition views and early sign-off of the top's synthesized netlist
@@ -49,4 +56,4 @@ top-early-synth:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_early_top_synth
 
-.PHONY: ci signoff-function-top signoff-mutants-top signoff-function-port top-port-views-ci top-early-synth
+.PHONY: ci signoff-function-top signoff-mutants signoff-function-port top-port-views-ci top-early-synth
