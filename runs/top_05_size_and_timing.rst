@@ -195,3 +195,75 @@ eleven runs, so the assertion that compares it with the tag has not been
 seen to fail. The look-ahead assertion in ``top_rt`` fails in
 ``workload`` and ``burst`` when the first remote write is left out of the
 lookup. Equivalence, gate-level simulation and routing were not run.
+
+Third round
+-----------
+
+A third round (commits e08fc70 and cfbaf06) went after the placed T13
+paths and the size again, with the same measures: the flow's synthesis
+and OpenSTA on the synthesized netlist at SS with the 5% derate and 30 ps
+of uncertainty. The table below gives the cells of each unit as Yosys
+counts them (buffers included), from the synthesis of the round's start
+and of commit cfbaf06.
+
+==============================  ========  ========
+Unit                            Start     cfbaf06
+==============================  ========  ========
+``u_lb``                        23,385    22,274
+``u_sched`` (with its queues)   15,881    14,634
+``u_crl``                        8,030     7,952
+``u_pct`` (with its queues)      8,504     7,879
+``u_rt``                         6,493     5,794
+``u_ring`` (with its queues)     4,199     3,735
+``u_mc``                         2,176     1,088
+``u_apb``                        1,535     1,535
+Total (Yosys)                   70,298    64,586
+signoff size check              --        57,587
+==============================  ========  ========
+
+signoff's size check counts the synthesized cells without buffers and
+ties:
+
+::
+
+   fail cells: 57587 cells (at most 48000), buffers and ties aside; 32000 planned
+
+The queues now shift, so each head comes from a register without a read
+mux, and the pass-through's second stage holds the bus inverted, so that
+neither stage needs an inverter behind the kit's QN-only flops. The
+largest blocks left are the specification's own structures: the 9-push
+allocation and line queues, 64 local-response entries each compared
+against the local and the passing response, the 16-entry issue-order
+queue read by every port, the 256-entry tag tables, and the line
+buffer's write rotator and read crossbar (about 4,900 and 6,900 cells
+with their buffers). Cutting further needs a change of the specification
+(queue depths, push counts or search rules), which this round did not
+make. The size stays open in ``signoff/pending``.
+
+The paths of T13 changed as follows at synthesis, where T13's netlist gave
+-184 ps on the snoop outputs:
+
+==============================  ===============  ==========
+Path                            T13              cfbaf06
+==============================  ===============  ==========
+``ring_snp_*`` outputs          -184 (synth)     +204
+``u_rt`` SRAM address           -221 (placed)    +491
+late count into ``u_crl``       -348 (placed)    +331
+allocation queue entry          -168 (placed)    +202
+line buffer, alone              -109 (synth)     +21.5
+==============================  ===============  ==========
+
+The snoop offer is decided a cycle ahead and the outputs start at
+registers. The PCT registers a finished line's lookup before it reaches
+the RT, so SRAM read data no longer steers the list decision, at one more
+cycle per line. The scheduler registers its late count beside its
+sources. In the line buffer every bank access is planned one cycle ahead
+and made from a bank register, so the SRAM pins start at registers (96
+ps arrival against 1,029), and a granted read reaches its port one cycle
+later: the credit round trip is six cycles, with two of the eight credits
+spare. The first matching round now uses the partitions' offered beats
+of the same cycle, 864 ps deep at synthesis from ``port_lbw_valid``, so a
+long wire from a partition output feeds the match. That is the path to
+read first after placement. ``lb_beats_per_cycle`` rose from 7.89 to 7.92.
+Two paths from ``ring_cmd_tag`` through the own-range compare stay at -34
+and -2 ps at synthesis.
