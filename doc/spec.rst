@@ -1068,6 +1068,9 @@ checked at SS (0.63 V, 100 C) with a 5% derate, early and late.
    * - Skew between fclk and pclk sinks, fabric mode
      - 100 ps
      - top leaf clusters balanced to the partition's depth
+   * - SLVT cells
+     - at most 25% of cells
+     - at each level, clock cells included
 
 The split follows from the design review (DR-11). At SS in RVT the port
 buffer, DFT mux, clock gate, OR and two tree levels alone take 315 ps before

@@ -17,7 +17,8 @@ CI_STEPS := \
 	floorplan-check-bad=floorplan-check-bad \
 	top-views=top-port-views-ci \
 	top-synth=top-synth \
-	top-early=top-early-synth
+	top-early=top-early-synth \
+	own-bad=own-checks-bad
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -56,4 +57,11 @@ top-early-synth:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_early_top_synth
 
-.PHONY: ci signoff-function-top signoff-mutants signoff-function-port top-port-views-ci top-early-synth
+# ============================================================================
+# The project's own sign-off scripts on their bad inputs
+# ============================================================================
+# The checks themselves need routed databases (make own-checks); each must
+# still fail on its bad case here.
+own-checks-bad: own-shift-bad own-outline-bad own-channels-bad own-slvt-bad own-ir-bad
+
+.PHONY: ci own-checks-bad signoff-function-top signoff-mutants signoff-function-port top-port-views-ci top-early-synth

@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// tests/cases/slvt_heavy.v                    Netlist with too many SLVT cells
+// ----------------------------------------------------------------------------
+// Three of the four logic cells are SLVT (75%), so check_slvt.py must fail.
+// The tap cell is physical only and stays out of the count.
+module slvt_heavy (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u_inv (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_SL u_buf (.A(n2), .Y(n3));
+  DFFHQNx1_ASAP7_75t_R \u_reg/q_reg  (.CLK(clk), .D(n3), .QN(y));
+  TAPCELL_ASAP7_75t_R u_tap ();
+endmodule
