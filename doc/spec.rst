@@ -1337,8 +1337,10 @@ runs are listed in the following table (plusarg ``+test=NAME``).
    * - ``linkrate``
      - all ports in link mode, with forwarding and combined responses on
        every port and commands bunched by the crossings, for the link flit
-       rate and the loss of no slot, then an lclk of 700 ps that overruns
-       every receive elastic buffer and must put each port in error
+       rate and the loss of no slot, back-to-back lines into two link
+       ports, a half-rate lclk on port 7 that runs out of line-buffer
+       credits, then an lclk of 700 ps that overruns every receive elastic
+       buffer and must put each port in error
    * - ``modeswitch``
      - each port switched both ways under traffic, for the narrowest phase at
        each mux output and the latency bound on every command
@@ -1356,7 +1358,9 @@ runs are listed in the following table (plusarg ``+test=NAME``).
      - a port going down before it answers, and commands issued while it is
        down, with and without ``FLUSHED``
    * - ``drain``
-     - ``IDLE`` held low while a line or queue entry remains on the port
+     - ``IDLE`` held low while a line or queue entry remains on the port,
+       and a line held by a stopped lclk at the switch back to fabric mode,
+       which must resend no beat
    * - ``burst``
      - bursts at the limit of the issue rule, overlapping own and forwarded
        combined responses, queue depths and overflow reporting, a full
@@ -1367,8 +1371,10 @@ runs are listed in the following table (plusarg ``+test=NAME``).
      - a late partial response against a reused tag (seq check), and two
        tags taken in turn, each keeping its own issue number
    * - ``clockstart``
-     - power-on with lclk stopped and the mux starting on fclk, and an lclk
-       that stops before the switch back to fabric mode
+     - power-on with lclk stopped and the mux starting on fclk, an lclk
+       that stops before the switch back to fabric mode, and a switch to
+       link mode that waits in ``SWITCHING`` on a stopped lclk and a switch
+       back that completes without it
    * - ``apb``
      - every register and field, W1C against new events, counters, access
        during and right after each reset, and link mode in scan capture

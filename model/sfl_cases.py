@@ -344,6 +344,31 @@ def run_linkrate():
     finish(unit)
     check_counters(unit)
 
+    # Lines back to back into ports 0 and 7. A link-rate line leaves staging
+    # only as its banks come round, so each staging buffer holds two lines
+    # at once and the line buffer tracks both slots of the port.
+    unit.next_phase()
+    for k in range(24):
+        traffic.remote(4 + 4 * k, 1 + k % 6, line="pass", line_port=0)
+        traffic.remote(6 + 4 * k, 1 + (k + 3) % 6, line="pass", line_port=7)
+    for k in range(8):
+        traffic.own_read(40 + 8 * k, line_port=(0, 7)[k % 2])
+    finish(unit)
+
+    # Lines to leave on port 7 with lclk7 at half rate. The line buffer
+    # reads them faster than the link drains them, so it runs out of
+    # credits for port 7 and must wait. The commands queue at the slow
+    # partner, so their passing responses come late, and six at a time
+    # keep the local-response queue of port 7 from filling.
+    unit.step("LCLK_PERIOD", port=7, data=2560)
+    unit.next_phase()
+    for k in range(12):
+        traffic.remote(4 + 2 * k + 50 * (k // 6), 7, line="pass", line_port=1 + k % 6, presp_gap=40,
+                       cresp_gap=80)
+    finish(unit)
+    unit.step("LCLK_PERIOD", port=7, data=0)
+    check_counters(unit)
+
     # A PHY clock faster than fclk overruns every receive elastic buffer.
     # The reader finds the overrun by the lap bit, and the port goes to error.
     for port in range(PORTS):
@@ -776,6 +801,22 @@ def run_drain():
     unit.step("IDLE_DRAINED", port=5, arg=100)
     finish(unit)
     switch_mode(unit, 5, 0)
+
+    # A line held in port 0's transmit path as above, then the switch back
+    # to fabric mode. The transmit buffer holds only beats of that line at
+    # the switch, and none of them may be sent again.
+    switch_mode(unit, 0, 1)
+    unit.next_phase()
+    traffic.remote(4, 0, line="pass", line_port=1, presp_gap=8, cresp_gap=None)
+    unit.step("WAIT", arg=22)
+    unit.step("LCLK", port=0, data=0)
+    disable_flushed(unit, 0, mode=1)
+    unit.step("WAIT", arg=100)
+    unit.apb_read(port_status(0), 0, IDLE)
+    unit.step("LCLK", port=0, data=1)
+    unit.step("IDLE_DRAINED", port=0, arg=100)
+    finish(unit)
+    switch_mode(unit, 0, 0)
     return unit
 
 
@@ -941,7 +982,7 @@ def run_tagreuse():
 
 
 def run_clockstart():
-    """Power-up with lclk stopped; a PHY that stops lclk before the switch back."""
+    """Power-up with lclk stopped, lclk stopping before a switch back, and a link switch waiting for lclk."""
     unit = Unit("clockstart", OWN_BASE, OWN_LIMIT)
     traffic = Traffic(unit, 10)
     for port in range(PORTS):
@@ -972,6 +1013,27 @@ def run_clockstart():
     steady_traffic(unit, traffic, 200)
     finish(unit)
     unit.step("LCLK", port=6, data=1)
+
+    # A switch to link mode with lclk stopped waits in SWITCHING, and a
+    # switch back to fabric mode then completes without lclk.
+    for port in (0, 5):
+        disable_flushed(unit, port)
+        unit.apb_poll(port_status(port), IDLE, IDLE)
+        unit.step("LCLK", port=port, data=0)
+        unit.step("WAIT", arg=40)
+        unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=1))
+        unit.port_reset(port)
+        unit.step("WAIT", arg=200)
+        unit.apb_read(port_status(port), SWITCHING | IN_RESET, LINK_MODE | SWITCHING | IN_RESET)
+        unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=0))
+        unit.step("WAIT", arg=100)
+        unit.apb_read(port_status(port), 0, LINK_MODE | SWITCHING | IN_RESET)
+        unit.port_reset(port, False)
+        unit.step("LCLK", port=port, data=1)
+        unit.apb_write(port_ctrl(port), ctrl())
+    unit.next_phase()
+    steady_traffic(unit, traffic, 100)
+    finish(unit)
     unit.step("MUX_FIGURE", data=0)
     return unit
 
