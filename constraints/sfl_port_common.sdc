@@ -51,8 +51,11 @@ if {$sfl_mode eq "link"} {
 }
 
 # pclk is created only once the tree is built, because the tree builder
-# stops on a generated clock at a clock-mux output (CTS-0114).
-if {$functional && $tree_built} {
+# stops on a generated clock at a clock-mux output (CTS-0114). The flow
+# keeps fclk through the mux even then: with both corners in one session, a
+# generated clock takes the slow corner's latency up to the mux at the fast
+# corner too, and hold repair chased 100 ps misses that do not exist.
+if {$functional && $tree_built && $sfl_mode ne "flow"} {
   create_generated_clock -name pclk -divide_by 1 -add \
     -source [get_ports $pclk_master] -master_clock $pclk_master $clock_or
   set pclk_period [expr {$sfl_mode eq "link" ? 1280 : 1000}]
@@ -79,6 +82,20 @@ if {$sfl_mode eq "flow"} {
 set_case_analysis [expr {$functional ? 0 : 1}] [get_ports scan_mode]
 if {$sfl_mode in {fabric link}} {
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# A lockup latch joins two clock branches of a chain and carries only shift
+# data. With scan_en held low its path into the next scan input is no
+# functional path, and in link mode it would join fclk to lclk, so the
+# functional modes disable the latches' arcs.
+if {$sfl_mode in {fabric link}} {
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_disable_timing $lockups
+  }
 }
 
 # ============================================================================
@@ -140,6 +157,11 @@ if {$functional} {
   if {$sfl_mode eq "flow"} {
     set_input_delay {*}$outside -max 500 [get_ports scan_en]
     set_input_delay {*}$outside -min 0   [get_ports scan_en]
+    # scan_en changes only between shift and capture, and the shift SDC
+    # times its setup against scan_clk. At fclk its 8,000-pin tree would
+    # only draw repair away from real paths, so the flow keeps its hold
+    # check and the scan-input paths that a free scan_en leaves timed.
+    set_false_path -setup -from [get_ports scan_en]
   }
 } else {
   # Shift takes the top's 50% plus 5% for its buffer and wire.

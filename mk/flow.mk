@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 FLOW_HOME ?= /opt/orfs/flow
 
-PORT_WORK    = $(CURDIR)/$(BUILD)/sfl_port
+PORT_WORK    = $(abspath $(BUILD)/sfl_port)
 PORT_CONFIG  = $(CURDIR)/flow/sfl_port/config.mk
 PORT_THREADS = 6
 PORT_VARIANT = base
@@ -31,6 +31,86 @@ port-floorplan:
 
 port-place:
 	$(PORT_ORFS) place
+
+# ============================================================================
+# Clock tree, routing and GDS
+# ============================================================================
+# port-grt stops at global routing, where congestion and timing are judged
+# before the long detailed route. port-route runs on to 6_final.odb and
+# 6_final.gds.
+port-cts:
+	$(PORT_ORFS) cts
+
+port-grt:
+	$(PORT_ORFS) grt
+
+port-route:
+	$(PORT_ORFS) finish
+
+# ============================================================================
+# Clock targets after the tree
+# ============================================================================
+# Insertion and skew at SS with the derate, in fabric and link mode, on the
+# routed database with its extraction unless PORT_CLOCK_ODB names another.
+PORT_CLOCK_ODB  = $(PORT_RESULTS)/6_final.odb
+PORT_CLOCK_SPEF = $(basename $(PORT_CLOCK_ODB)).spef
+PORT_CLOCK_ENV  = FLOW_HOME=$(FLOW_HOME) SFL_CHECK_ODB=$(PORT_CLOCK_ODB) SFL_CHECK_SPEF=$(PORT_CLOCK_SPEF)
+
+port-clocks:
+	status=0; for mode in fabric link; do \
+	  $(PORT_CLOCK_ENV) SFL_CHECK_SDC=constraints/sfl_port_$$mode.sdc \
+	  $(PORT_OPENROAD) flow/scripts/port_clock_check.tcl > $(PORT_WORK)/reports/clocks_$$mode.txt 2>&1 \
+	  || status=1; grep -E '^(CLOCK|SKEW|FAIL)' $(PORT_WORK)/reports/clocks_$$mode.txt; \
+	done; exit $$status
+
+# Limits cut to a tenth must make the same check fail.
+port-clocks-bad:
+	! $(PORT_CLOCK_ENV) SFL_CHECK_SDC=constraints/sfl_port_fabric.sdc SFL_CLOCK_LIMIT_SCALE=0.1 \
+	  $(PORT_OPENROAD) flow/scripts/port_clock_check.tcl > $(BUILD)/clock_check_bad.log 2>&1
+	grep -q 'CLOCK CHECK FAIL' $(BUILD)/clock_check_bad.log
+	grep '^FAIL ' $(BUILD)/clock_check_bad.log
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+# Hold and slew repair on 6_final.odb with its extracted parasitics, in the
+# sign-off mode PORT_ECO_MODE, routed incrementally into the variant eco,
+# which the flow's final steps finish. Sign-off then reads it with
+# -D variant=eco.
+PORT_ECO_DIR  = $(PORT_WORK)/results/asap7/sfl_port/eco
+PORT_ECO_MODE = fabric
+
+port-eco:
+	mkdir -p $(PORT_ECO_DIR) $(PORT_WORK)/logs/asap7/sfl_port/eco
+	FLOW_HOME=$(FLOW_HOME) SFL_ECO_ODB=$(PORT_RESULTS)/6_final.odb \
+	  SFL_ECO_SPEF=$(PORT_RESULTS)/6_final.spef SFL_ECO_DIR=$(PORT_ECO_DIR) \
+	  SFL_ECO_SDC=constraints/sfl_port_$(PORT_ECO_MODE).sdc \
+	  HOLD_SLACK_MARGIN=10 \
+	  DONT_USE_CELLS='$(PORT_DONT_USE)' \
+	  FILL_CELLS='$(addsuffix L,$(PORT_FILL_CELLS)) $(addsuffix R,$(PORT_FILL_CELLS))' \
+	  $(PORT_OPENROAD) flow/scripts/port_eco.tcl 2>&1 | tee $(PORT_WORK)/logs/asap7/sfl_port/eco/6_0_eco.log
+	grep -q '^ECO after' $(PORT_WORK)/logs/asap7/sfl_port/eco/6_0_eco.log
+	$(MAKE) --no-print-directory PORT_VARIANT=eco port-eco-finish
+
+port-eco-finish:
+	$(PORT_ORFS) do-6_report do-gds
+
+PORT_FILL_CELLS = FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
+	DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+port-views: top-port-views
+
+# ============================================================================
+# Sign-off of the partition
+# ============================================================================
+PORT_SIGNOFF_ARGS =
+
+port-signoff:
+	signoff run signoff/sfl_port.toml -D build=$(BUILD) -D variant=$(PORT_VARIANT) \
+	  --out $(BUILD)/signoff_port -j $(PORT_THREADS) $(PORT_SIGNOFF_ARGS)
 
 # ============================================================================
 # Elastic-buffer depth count
@@ -102,6 +182,11 @@ port-image:
 	python3 flow/scripts/placement_image.py $(PORT_WORK)/placement_$(PORT_VARIANT).txt \
 	  runs/sfl_port_place.png
 
+# Routed picture from the GDS
+port-route-image:
+	klayout -zz -r flow/scripts/port_route_image.py \
+	  -rd source=$(PORT_RESULTS)/6_final.gds -rd out=runs/sfl_port_route.png
+
 # ============================================================================
 # Floorplan and scan targets
 # ============================================================================
@@ -121,4 +206,6 @@ floorplan-check-bad:
 	grep 'FAIL ' $(BUILD)/floorplan_check_bad.log
 
 .PHONY: port-synth port-floorplan port-place port-count port-gpl port-gpl-bad \
-	port-early port-timing port-image floorplan-check floorplan-check-bad
+	port-early port-timing port-image floorplan-check floorplan-check-bad \
+	port-cts port-grt port-route port-clocks port-clocks-bad port-eco port-eco-finish \
+	port-views port-signoff port-route-image

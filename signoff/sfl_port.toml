@@ -4,17 +4,18 @@
 include = "signoff/sfl_port.limits.toml"
 design  = "designs/sfl_port.json"
 
-# Build folder, given as -D build=PATH for a run elsewhere
+# Build folder and flow variant, given as -D build=PATH or -D variant=eco
 [vars]
-build = "build"
+build   = "build"
+variant = "base"
 
 # ============================================================================
 # Implementation
 # ============================================================================
 [files]
 synth = "$build/sfl_port/results/asap7/sfl_port/base/1_2_yosys.v"
-odb   = "$build/sfl_port/results/asap7/sfl_port/base/6_final.odb"
-gds   = "$build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
+odb   = "$build/sfl_port/results/asap7/sfl_port/$variant/6_final.odb"
+gds   = "$build/sfl_port/results/asap7/sfl_port/$variant/6_final.gds"
 
 # Modes, each on the one layout
 [[mode]]
@@ -103,14 +104,9 @@ reason = "elastic-buffer words, read only after the synchronized Gray pointer sh
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched on the built clock tree"
 
 [[allow]]
-what   = "constant_output"
-names  = ["scan_out*"]
-reason = "scan_out stays tied low until the chains are stitched after placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in*"]
-reason = "scan_in is read only once the chains are stitched after placement"
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another; they hold the shifted bit through the launch clock's high phase"

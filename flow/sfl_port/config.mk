@@ -81,7 +81,44 @@ export PRE_IO_PLACEMENT_TCL = $(SFL_HOOKS)/port_pins.tcl
 export PLACE_DENSITY              = 0.66
 export POST_DETAIL_PLACE_TCL      = $(SFL_HOOKS)/port_place.tcl
 export SFL_REPAIR_MAX_UTILIZATION = 70
-export TNS_END_PERCENT            = 100
+export SFL_PLACE_TNS_END_PERCENT  = 100
+
+# ============================================================================
+# Scan chains and clock tree
+# ============================================================================
+# The clock mux is centred and resized before the tree, and the four scan
+# chains are stitched on the built tree. The port budgets follow the tree's
+# mean arrival only once it exists, so the stock repair after the tree gives
+# way to the one in port_post_cts.tcl.
+export PRE_CTS_TCL            = $(SFL_HOOKS)/port_pre_cts.tcl
+export POST_CTS_TCL           = $(SFL_HOOKS)/port_post_cts.tcl
+export SFL_FLOW_SDC           = $(SFL_ROOT)/constraints/sfl_port_flow.sdc
+export SFL_SCAN_CHAINS        = 4
+export SFL_SCAN_FIRST         = 0
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Both corners are repaired. Hold keeps 10 ps over the SDC's 8 ps
+# uncertainty, because hold inside a partition reads a few ps worse in flat
+# timing of the top than alone.
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 0
+export SFL_CTS_SETUP_MOVES = 300
+
+# Setup repair after the tree and after global routing works on the worst
+# fifth of the failing endpoints. Over all of them it took 25 minutes a
+# stage and left the worst slack where it was.
+export TNS_END_PERCENT = 20
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+# Clock nets take M4 and M5, signals M2 to M5. The kit has no antenna rules,
+# so the repair loops find nothing and stay at one round.
+export MIN_CLK_ROUTING_LAYER        = M4
+export PRE_GLOBAL_ROUTE_TCL         = $(SFL_HOOKS)/port_fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ============================================================================
 # Run control

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# flow/scripts/port_eco.tcl                 Hold and slew ECO on the routed block
+# ----------------------------------------------------------------------------
+# Reads the routed partition with the extracted parasitics of each corner,
+# repairs what is left, and routes only the nets that changed. The result
+# is 6_1_fill.odb of the ECO variant, which the flow's final report and GDS
+# steps then finish.
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+
+define_corners slow fast
+foreach corner {slow fast} {
+  set flavour [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT RVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${flavour}_nldm_2*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+read_db $::env(SFL_ECO_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SFL_ECO_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SFL_ECO_SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ============================================================================
+# Before
+# ============================================================================
+proc eco_summary {label} {
+  puts [format "ECO %-6s setup WNS %7.1f ps  hold WNS %7.1f ps  slew %d  cap %d" $label \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+eco_summary before
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Unchanged cells stay LOCKED through legalization, so that only new and
+# resized cells move, and are PLACED again after it.
+remove_fillers
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -start_incremental
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                    [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set pins_before([$net getName]) [eco_net_pins $net]
+  }
+}
+
+# One sign-off SDC per round (PORT_ECO_SDC): a second SDC read into the
+# same session would keep the first one's disabled arcs and reference pins.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires, so that the router
+# takes them up again from their new guides.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 960 "ECO: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(SFL_ECO_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# After
+# ============================================================================
+eco_summary after
+write_db  $::env(SFL_ECO_DIR)/6_1_fill.odb
+write_sdc $::env(SFL_ECO_DIR)/6_1_fill.sdc

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# flow/scripts/port_pre_cts.tcl             Clock mux and clock wire model
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] port_clock_mux.tcl]
+detailed_placement
+utl::info FLW 940 "Placement violations after the clock mux move: [check_placement -verbose]"
+
+# The platform estimates clock wires at 51 ohm/um, nearly three times M5.
+# The tree is routed on M4 and M5, so the builder sizes it for M5.
+set_wire_rc -clock -layer M5
