@@ -172,6 +172,21 @@ set scan_inputs [get_ports scan_in*]
 if {$sfl_mode eq "flow"} {
     lappend scan_inputs {*}[get_ports scan_en]
 }
+# scan_en is held by case analysis in every sign-off mode. The flow leaves
+# it free only so that shift paths get hold repair, and its own paths to
+# the scan flops and the partitions are false for setup there.
+if {$sfl_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# The partitions' scan inputs reach only the scan inputs of their chain
+# heads, which scan_en deselects outside shift. The partition view cannot
+# carry that case, so the flow, which leaves scan_en free, drops their setup
+# checks rather than repairing wires that only shift uses.
+if {$sfl_mode eq "flow"} {
+    set_false_path -setup -to [get_pins -quiet u_port*/scan_in*]
+}
+
 set scan_clock  [expr {$sfl_mode eq "shift" ? "scan_clk" : "fclk"}]
 set scan_period [expr {$sfl_mode eq "shift" ? $scan_clk_period : $fclk_period}]
 set outside [at_mean_arrival $scan_clock]

@@ -20,18 +20,30 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) \
 	FLOW_VARIANT=$(TOP_VARIANT) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	PORT_VIEWS=$(PORT_VIEWS) PORT_GDS=$(PORT_GDS) \
 	$(foreach file,$(TOP_KEEP),-o $(TOP_RESULTS)/$(file))
 
-# Partition views from its placed database, one corner per session
-PORT_ODB  ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/3_place.odb
+# Partition GDS merged into the top's
+PORT_GDS ?= $(abspath $(BUILD)/sfl_port/results/asap7/sfl_port/base/6_final.gds)
+
+# Partition views from its routed database, one corner per session. A top
+# that starts before the partition is routed gives PORT_ODB a placed one.
+PORT_ODB  ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/6_final.odb
+PORT_SPEF ?= $(basename $(PORT_ODB)).spef
 PORT_VIEWS = $(TOP_WORK)/port_views
 
 top-port-views:
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner PORT_ODB=$(abspath $(PORT_ODB)) PORT_SDC=constraints/sfl_port_fabric.sdc \
-	    PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	    VIEW_CORNER=$$corner PORT_ODB=$(abspath $(PORT_ODB)) PORT_SPEF=$(abspath $(PORT_SPEF)) \
+	    PORT_SDC=constraints/sfl_port_view.sdc PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_splash -threads 4 flow/scripts/top_port_views.tcl || exit 1; \
 	done
+
+# Mean fclk insertion inside the partition, which the top tree matches
+top-port-latency:
+	PORT_ODB=$(abspath $(PORT_ODB)) PORT_SPEF=$(abspath $(PORT_SPEF)) PORT_SDC=constraints/sfl_port_view.sdc \
+	    TOP_PORT_LATENCY=$(TOP_WORK)/port_latency.tcl FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 6 flow/scripts/top_port_latency.tcl
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -46,6 +58,35 @@ top-place:
 # not end within 10 minutes, so top-place stops before it.
 top-place-repair:
 	$(TOP_ORFS) place_repair_timing
+
+# Bump feed points for signoff/sfl_top.toml, from the grid of the floorplan
+top-bumps:
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=$(TOP_WORK)/bumps.toml \
+	    openroad -exit -no_splash flow/scripts/top_bumps.tcl
+	cat $(TOP_WORK)/bumps.toml
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-grt:
+	$(TOP_ORFS) grt
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+# Timing ECO on the routed database, written as the variant eco: the script
+# leaves 6_1_fill.odb there, and the stock final report and GDS merge follow.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sfl_top/eco
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_WORK)/logs/asap7/sfl_top/eco \
+	    $(TOP_WORK)/reports/asap7/sfl_top/eco
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
+	cp -r $(TOP_WORK)/objects/asap7/sfl_top/$(TOP_VARIANT)/. $(TOP_WORK)/objects/asap7/sfl_top/eco/
+	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds-merged
 
 top-timing:
 	for mode in fabric link shift; do \
@@ -64,7 +105,12 @@ top-image:
 	klayout -zz -r flow/scripts/top_image.py -rd source=$(TOP_WORK)/3_place.def \
 	    -rd lefs="$(TOP_LEFS)" -rd out=runs/sfl_top_place.png
 
+top-route-image:
+	klayout -zz -r flow/scripts/top_route_image.py -rd source=$(TOP_RESULTS)/6_final.def \
+	    -rd lefs="$(TOP_LEFS)" -rd out=runs/sfl_top_route.png
+
 top-early:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-place-repair top-timing top-image top-early
+.PHONY: top-port-views top-port-latency top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
+	top-grt top-route top-final top-eco top-timing top-image top-route-image top-early

@@ -17,10 +17,13 @@ P2     RTL, ``EB_DEPTH`` 6         synthesis        --            --          --
 P3     RTL, serial CRC             3_4 resized      -2299/-2299   -440,469    +18.8     0.0998    not routed   5,357 um2, 58.0%          port_03
 P4     RTL copy, matrix CRC        3_5 placed       -1.6/-1.6     -18.0       +18.5     0.0993    not routed   5,200 um2, 56.3%          port_03
 P5     RTL 00ffbbc, matrix CRC     3_5 placed       -1.6/-1.6     -18.0       +18.5     0.0993    not routed   5,200 um2, 56.3%          port_03
+P6     RTL 2610b88, chains, tree   4_cts            -37.6/-37.6   -2,954.0    +3.5      --        not routed   5,781 um2, 63%            port_05
+P7     P6, routed                  5_1 global route -46.7 (flow)  -4,285.7    +10.0     0         running      5,794 um2, 63%            port_06
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
-``flow/sfl_port``. Shift mode has +805 ps (P3) and +803 ps (P4) of setup
+``flow/sfl_port``. From P6 on, slack is with the built tree and propagated
+clocks, and hold is at SS. Shift mode has +805 ps (P3) and +803 ps (P4) of setup
 slack. Records port_02 and port_04 cover the flow's own faults and the CI
 checks on the database of run P3.
 
@@ -45,9 +48,20 @@ T6-T10  T5, early sign-off       --                     --               --     
 T11     later RTL                synthesis              --               --        --        --        not routed  10,200 um2, 85,561 cells  top_01
 T12     RTL of the first round   3_5 placed             -472/-722        -762,498  +12.1     0.192     not routed  11,501 um2                top_05
 T13     RTL of the second round  3_5 placed             -462/-722        -228,544  +11.9     0.195     not routed  11,477 um2                top_05
+T14     T13 placement, own tree  4_1 tree, repair cut   -1134 (flow)     -237,131  --        0.194     not routed  --                        top_06
+T15     RTL cfbaf06              4 tree, repaired       -504 (flow)      -441,960  -161      0.194     not routed  10,183 um2                top_06
+T16     T15, leaf balance        4 tree, repaired       -508 (flow)      -475,982  -120      0.194     not routed  10,183 um2                top_06
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
 same fclk slack as fabric mode up to T5, and from T12 on its worst paths
 are the PHY inputs, timed against the partition view's fclk arcs. Those
 add TNS that is not real (record top_03).
+
+Runs T14 and T15 build the top's own clock tree and use partition views
+written from the partition's database after its tree. Their slack comes
+from the flow's SDC (fabric budgets, ``scan_en`` free) with propagated
+clocks: T14 from the repair's own table before repair, T15 and T16 at
+the end of the tree step, after 40 setup iterations and 16,056 and
+17,733 hold buffers. Area for T15 is the standard
+cells' at the start of placement. Global routing of T14 did not end (record top_07).

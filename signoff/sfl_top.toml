@@ -81,3 +81,368 @@ scheme = "qualified"
 from   = ["u_apb/req_addr", "u_apb/req_wdata", "u_apb/req_strb", "u_apb/req_write", "u_apb/rdata", "u_apb/slverr"]
 modes  = ["fabric", "link"]
 reason = "request fields and read data held stable while the request or acknowledge passes its synchronizer"
+
+# ============================================================================
+# Power and drop
+# ============================================================================
+# The fakeram Liberty's power does not follow the SRAM's size, so each
+# instance also carries the estimate of the requirements.
+# Feed points: flip-chip bumps of each rail on a 50 um grid, three points on
+# the M9 strap under each pad, written by flow/scripts/top_bumps.tcl
+# (make top-bumps) from the floorplan's grid.
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64  = 2.5
+macro_mw.fakeram7_256x32 = 1.5
+sources.VDD = [
+    ["M9", 34.480, 19.000],
+    ["M9", 34.480, 25.000],
+    ["M9", 34.480, 31.000],
+    ["M9", 34.480, 69.000],
+    ["M9", 34.480, 75.000],
+    ["M9", 34.480, 81.000],
+    ["M9", 34.480, 119.000],
+    ["M9", 34.480, 125.000],
+    ["M9", 34.480, 131.000],
+    ["M9", 34.480, 169.000],
+    ["M9", 34.480, 175.000],
+    ["M9", 34.480, 181.000],
+    ["M9", 34.480, 219.000],
+    ["M9", 34.480, 225.000],
+    ["M9", 34.480, 231.000],
+    ["M9", 34.480, 269.000],
+    ["M9", 34.480, 275.000],
+    ["M9", 34.480, 281.000],
+    ["M9", 84.480, 19.000],
+    ["M9", 84.480, 25.000],
+    ["M9", 84.480, 31.000],
+    ["M9", 84.480, 69.000],
+    ["M9", 84.480, 75.000],
+    ["M9", 84.480, 81.000],
+    ["M9", 84.480, 119.000],
+    ["M9", 84.480, 125.000],
+    ["M9", 84.480, 131.000],
+    ["M9", 84.480, 169.000],
+    ["M9", 84.480, 175.000],
+    ["M9", 84.480, 181.000],
+    ["M9", 84.480, 219.000],
+    ["M9", 84.480, 225.000],
+    ["M9", 84.480, 231.000],
+    ["M9", 84.480, 269.000],
+    ["M9", 84.480, 275.000],
+    ["M9", 84.480, 281.000],
+    ["M9", 134.480, 19.000],
+    ["M9", 134.480, 25.000],
+    ["M9", 134.480, 31.000],
+    ["M9", 134.480, 69.000],
+    ["M9", 134.480, 75.000],
+    ["M9", 134.480, 81.000],
+    ["M9", 134.480, 119.000],
+    ["M9", 134.480, 125.000],
+    ["M9", 134.480, 131.000],
+    ["M9", 134.480, 169.000],
+    ["M9", 134.480, 175.000],
+    ["M9", 134.480, 181.000],
+    ["M9", 134.480, 219.000],
+    ["M9", 134.480, 225.000],
+    ["M9", 134.480, 231.000],
+    ["M9", 134.480, 269.000],
+    ["M9", 134.480, 275.000],
+    ["M9", 134.480, 281.000],
+    ["M9", 184.480, 19.000],
+    ["M9", 184.480, 25.000],
+    ["M9", 184.480, 31.000],
+    ["M9", 184.480, 69.000],
+    ["M9", 184.480, 75.000],
+    ["M9", 184.480, 81.000],
+    ["M9", 184.480, 119.000],
+    ["M9", 184.480, 125.000],
+    ["M9", 184.480, 131.000],
+    ["M9", 184.480, 169.000],
+    ["M9", 184.480, 175.000],
+    ["M9", 184.480, 181.000],
+    ["M9", 184.480, 219.000],
+    ["M9", 184.480, 225.000],
+    ["M9", 184.480, 231.000],
+    ["M9", 184.480, 269.000],
+    ["M9", 184.480, 275.000],
+    ["M9", 184.480, 281.000],
+    ["M9", 234.480, 19.000],
+    ["M9", 234.480, 25.000],
+    ["M9", 234.480, 31.000],
+    ["M9", 234.480, 69.000],
+    ["M9", 234.480, 75.000],
+    ["M9", 234.480, 81.000],
+    ["M9", 234.480, 119.000],
+    ["M9", 234.480, 125.000],
+    ["M9", 234.480, 131.000],
+    ["M9", 234.480, 169.000],
+    ["M9", 234.480, 175.000],
+    ["M9", 234.480, 181.000],
+    ["M9", 234.480, 219.000],
+    ["M9", 234.480, 225.000],
+    ["M9", 234.480, 231.000],
+    ["M9", 234.480, 269.000],
+    ["M9", 234.480, 275.000],
+    ["M9", 234.480, 281.000],
+    ["M9", 284.480, 19.000],
+    ["M9", 284.480, 25.000],
+    ["M9", 284.480, 31.000],
+    ["M9", 284.480, 69.000],
+    ["M9", 284.480, 75.000],
+    ["M9", 284.480, 81.000],
+    ["M9", 284.480, 119.000],
+    ["M9", 284.480, 125.000],
+    ["M9", 284.480, 131.000],
+    ["M9", 284.480, 169.000],
+    ["M9", 284.480, 175.000],
+    ["M9", 284.480, 181.000],
+    ["M9", 284.480, 219.000],
+    ["M9", 284.480, 225.000],
+    ["M9", 284.480, 231.000],
+    ["M9", 284.480, 269.000],
+    ["M9", 284.480, 275.000],
+    ["M9", 284.480, 281.000],
+    ["M9", 334.480, 19.000],
+    ["M9", 334.480, 25.000],
+    ["M9", 334.480, 31.000],
+    ["M9", 334.480, 69.000],
+    ["M9", 334.480, 75.000],
+    ["M9", 334.480, 81.000],
+    ["M9", 334.480, 119.000],
+    ["M9", 334.480, 125.000],
+    ["M9", 334.480, 131.000],
+    ["M9", 334.480, 169.000],
+    ["M9", 334.480, 175.000],
+    ["M9", 334.480, 181.000],
+    ["M9", 334.480, 219.000],
+    ["M9", 334.480, 225.000],
+    ["M9", 334.480, 231.000],
+    ["M9", 334.480, 269.000],
+    ["M9", 334.480, 275.000],
+    ["M9", 334.480, 281.000],
+    ["M9", 384.480, 19.000],
+    ["M9", 384.480, 25.000],
+    ["M9", 384.480, 31.000],
+    ["M9", 384.480, 69.000],
+    ["M9", 384.480, 75.000],
+    ["M9", 384.480, 81.000],
+    ["M9", 384.480, 119.000],
+    ["M9", 384.480, 125.000],
+    ["M9", 384.480, 131.000],
+    ["M9", 384.480, 169.000],
+    ["M9", 384.480, 175.000],
+    ["M9", 384.480, 181.000],
+    ["M9", 384.480, 219.000],
+    ["M9", 384.480, 225.000],
+    ["M9", 384.480, 231.000],
+    ["M9", 384.480, 269.000],
+    ["M9", 384.480, 275.000],
+    ["M9", 384.480, 281.000],
+    ["M9", 434.480, 19.000],
+    ["M9", 434.480, 25.000],
+    ["M9", 434.480, 31.000],
+    ["M9", 434.480, 69.000],
+    ["M9", 434.480, 75.000],
+    ["M9", 434.480, 81.000],
+    ["M9", 434.480, 119.000],
+    ["M9", 434.480, 125.000],
+    ["M9", 434.480, 131.000],
+    ["M9", 434.480, 169.000],
+    ["M9", 434.480, 175.000],
+    ["M9", 434.480, 181.000],
+    ["M9", 434.480, 219.000],
+    ["M9", 434.480, 225.000],
+    ["M9", 434.480, 231.000],
+    ["M9", 434.480, 269.000],
+    ["M9", 434.480, 275.000],
+    ["M9", 434.480, 281.000],
+    ["M9", 484.480, 19.000],
+    ["M9", 484.480, 25.000],
+    ["M9", 484.480, 31.000],
+    ["M9", 484.480, 69.000],
+    ["M9", 484.480, 75.000],
+    ["M9", 484.480, 81.000],
+    ["M9", 484.480, 119.000],
+    ["M9", 484.480, 125.000],
+    ["M9", 484.480, 131.000],
+    ["M9", 484.480, 169.000],
+    ["M9", 484.480, 175.000],
+    ["M9", 484.480, 181.000],
+    ["M9", 484.480, 219.000],
+    ["M9", 484.480, 225.000],
+    ["M9", 484.480, 231.000],
+    ["M9", 484.480, 269.000],
+    ["M9", 484.480, 275.000],
+    ["M9", 484.480, 281.000],
+    ["M9", 534.480, 19.000],
+    ["M9", 534.480, 25.000],
+    ["M9", 534.480, 31.000],
+    ["M9", 534.480, 69.000],
+    ["M9", 534.480, 75.000],
+    ["M9", 534.480, 81.000],
+    ["M9", 534.480, 119.000],
+    ["M9", 534.480, 125.000],
+    ["M9", 534.480, 131.000],
+    ["M9", 534.480, 169.000],
+    ["M9", 534.480, 175.000],
+    ["M9", 534.480, 181.000],
+    ["M9", 534.480, 219.000],
+    ["M9", 534.480, 225.000],
+    ["M9", 534.480, 231.000],
+    ["M9", 534.480, 269.000],
+    ["M9", 534.480, 275.000],
+    ["M9", 534.480, 281.000],
+]
+sources.VSS = [
+    ["M9", 57.080, 44.000],
+    ["M9", 57.080, 50.000],
+    ["M9", 57.080, 56.000],
+    ["M9", 57.080, 94.000],
+    ["M9", 57.080, 100.000],
+    ["M9", 57.080, 106.000],
+    ["M9", 57.080, 144.000],
+    ["M9", 57.080, 150.000],
+    ["M9", 57.080, 156.000],
+    ["M9", 57.080, 194.000],
+    ["M9", 57.080, 200.000],
+    ["M9", 57.080, 206.000],
+    ["M9", 57.080, 244.000],
+    ["M9", 57.080, 250.000],
+    ["M9", 57.080, 256.000],
+    ["M9", 107.080, 44.000],
+    ["M9", 107.080, 50.000],
+    ["M9", 107.080, 56.000],
+    ["M9", 107.080, 94.000],
+    ["M9", 107.080, 100.000],
+    ["M9", 107.080, 106.000],
+    ["M9", 107.080, 144.000],
+    ["M9", 107.080, 150.000],
+    ["M9", 107.080, 156.000],
+    ["M9", 107.080, 194.000],
+    ["M9", 107.080, 200.000],
+    ["M9", 107.080, 206.000],
+    ["M9", 107.080, 244.000],
+    ["M9", 107.080, 250.000],
+    ["M9", 107.080, 256.000],
+    ["M9", 157.080, 44.000],
+    ["M9", 157.080, 50.000],
+    ["M9", 157.080, 56.000],
+    ["M9", 157.080, 94.000],
+    ["M9", 157.080, 100.000],
+    ["M9", 157.080, 106.000],
+    ["M9", 157.080, 144.000],
+    ["M9", 157.080, 150.000],
+    ["M9", 157.080, 156.000],
+    ["M9", 157.080, 194.000],
+    ["M9", 157.080, 200.000],
+    ["M9", 157.080, 206.000],
+    ["M9", 157.080, 244.000],
+    ["M9", 157.080, 250.000],
+    ["M9", 157.080, 256.000],
+    ["M9", 207.080, 44.000],
+    ["M9", 207.080, 50.000],
+    ["M9", 207.080, 56.000],
+    ["M9", 207.080, 94.000],
+    ["M9", 207.080, 100.000],
+    ["M9", 207.080, 106.000],
+    ["M9", 207.080, 144.000],
+    ["M9", 207.080, 150.000],
+    ["M9", 207.080, 156.000],
+    ["M9", 207.080, 194.000],
+    ["M9", 207.080, 200.000],
+    ["M9", 207.080, 206.000],
+    ["M9", 207.080, 244.000],
+    ["M9", 207.080, 250.000],
+    ["M9", 207.080, 256.000],
+    ["M9", 257.080, 44.000],
+    ["M9", 257.080, 50.000],
+    ["M9", 257.080, 56.000],
+    ["M9", 257.080, 94.000],
+    ["M9", 257.080, 100.000],
+    ["M9", 257.080, 106.000],
+    ["M9", 257.080, 144.000],
+    ["M9", 257.080, 150.000],
+    ["M9", 257.080, 156.000],
+    ["M9", 257.080, 194.000],
+    ["M9", 257.080, 200.000],
+    ["M9", 257.080, 206.000],
+    ["M9", 257.080, 244.000],
+    ["M9", 257.080, 250.000],
+    ["M9", 257.080, 256.000],
+    ["M9", 307.080, 44.000],
+    ["M9", 307.080, 50.000],
+    ["M9", 307.080, 56.000],
+    ["M9", 307.080, 94.000],
+    ["M9", 307.080, 100.000],
+    ["M9", 307.080, 106.000],
+    ["M9", 307.080, 144.000],
+    ["M9", 307.080, 150.000],
+    ["M9", 307.080, 156.000],
+    ["M9", 307.080, 194.000],
+    ["M9", 307.080, 200.000],
+    ["M9", 307.080, 206.000],
+    ["M9", 307.080, 244.000],
+    ["M9", 307.080, 250.000],
+    ["M9", 307.080, 256.000],
+    ["M9", 357.080, 44.000],
+    ["M9", 357.080, 50.000],
+    ["M9", 357.080, 56.000],
+    ["M9", 357.080, 94.000],
+    ["M9", 357.080, 100.000],
+    ["M9", 357.080, 106.000],
+    ["M9", 357.080, 144.000],
+    ["M9", 357.080, 150.000],
+    ["M9", 357.080, 156.000],
+    ["M9", 357.080, 194.000],
+    ["M9", 357.080, 200.000],
+    ["M9", 357.080, 206.000],
+    ["M9", 357.080, 244.000],
+    ["M9", 357.080, 250.000],
+    ["M9", 357.080, 256.000],
+    ["M9", 407.080, 44.000],
+    ["M9", 407.080, 50.000],
+    ["M9", 407.080, 56.000],
+    ["M9", 407.080, 94.000],
+    ["M9", 407.080, 100.000],
+    ["M9", 407.080, 106.000],
+    ["M9", 407.080, 144.000],
+    ["M9", 407.080, 150.000],
+    ["M9", 407.080, 156.000],
+    ["M9", 407.080, 194.000],
+    ["M9", 407.080, 200.000],
+    ["M9", 407.080, 206.000],
+    ["M9", 407.080, 244.000],
+    ["M9", 407.080, 250.000],
+    ["M9", 407.080, 256.000],
+    ["M9", 457.080, 44.000],
+    ["M9", 457.080, 50.000],
+    ["M9", 457.080, 56.000],
+    ["M9", 457.080, 94.000],
+    ["M9", 457.080, 100.000],
+    ["M9", 457.080, 106.000],
+    ["M9", 457.080, 144.000],
+    ["M9", 457.080, 150.000],
+    ["M9", 457.080, 156.000],
+    ["M9", 457.080, 194.000],
+    ["M9", 457.080, 200.000],
+    ["M9", 457.080, 206.000],
+    ["M9", 457.080, 244.000],
+    ["M9", 457.080, 250.000],
+    ["M9", 457.080, 256.000],
+    ["M9", 507.080, 44.000],
+    ["M9", 507.080, 50.000],
+    ["M9", 507.080, 56.000],
+    ["M9", 507.080, 94.000],
+    ["M9", 507.080, 100.000],
+    ["M9", 507.080, 106.000],
+    ["M9", 507.080, 144.000],
+    ["M9", 507.080, 150.000],
+    ["M9", 507.080, 156.000],
+    ["M9", 507.080, 194.000],
+    ["M9", 507.080, 200.000],
+    ["M9", 507.080, 206.000],
+    ["M9", 507.080, 244.000],
+    ["M9", 507.080, 250.000],
+    ["M9", 507.080, 256.000],
+]

@@ -48,8 +48,10 @@ export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
 
 # The flow optimizes with the fabric budgets, the tightest of the modes, and
-# scan_en free. The sign-off modes read their own SDCs.
-export SDC_FILE = $(PROJECT_ROOT)/constraints/sfl_top_flow.sdc
+# scan_en free. The sign-off modes read their own SDCs. ORFS unsets SDC_FILE
+# after placement, so the clock-tree hook reads TOP_FLOW_SDC.
+export SDC_FILE     = $(PROJECT_ROOT)/constraints/sfl_top_flow.sdc
+export TOP_FLOW_SDC = $(SDC_FILE)
 
 # ============================================================================
 # Corners
@@ -99,11 +101,65 @@ export GPL_TIMING_DRIVEN            = 1
 export GPL_ROUTABILITY_DRIVEN       = 1
 export TNS_END_PERCENT              = 5
 
+# Scan chains are stitched once every flop has its final place
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
+export TOP_SCAN_CHAINS       = 4
+export TOP_SCAN_FIRST        = 32
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The fclk trunk and the tap buffers are placed by top_clock_trunk.tcl, which
+# hands the tap nets to the tree builder. Timing repair waits for the
+# propagated clocks and the port budgets that follow them (top_post_cts.tcl).
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_PORT_BUFFER        = BUFx4_ASAP7_75t_L
+export TOP_PORT_LATENCY       = $(WORK_HOME)/port_latency.tcl
+export TOP_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
+export TOP_BALANCE_PS         = 20
+export TOP_PORT_BALANCE_PS    = 40
+export TOP_LEAF_ROUNDS        = 4
+export TOP_LEAF_BUFFER        = BUFx4_ASAP7_75t_L
+export TOP_REPAIR_PASSES      = 10
+export TOP_REPAIR_ITERATIONS  = 40
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Timing is repaired once after the tree (top_post_cts.tcl) and again on the
+# routed database by the ECO stage (top_eco.tcl), not at global route.
+export MIN_ROUTING_LAYER       = M2
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ============================================================================
+# Final layout
+# ============================================================================
+
+# The partition's GDS comes from its own routed run. Until it exists, the
+# partition cell stays empty in the merged GDS, as the fakerams always do.
+PORT_GDS ?= $(PROJECT_ROOT)/build/sfl_port/results/asap7/sfl_port/base/6_final.gds
+ifneq ($(wildcard $(PORT_GDS)),)
+export ADDITIONAL_GDS  = $(PORT_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+else
+$(warning no partition GDS at $(PORT_GDS): sfl_port stays empty in the top's GDS)
+export GDS_ALLOW_EMPTY = (fakeram.*|sfl_port)
+endif
+
+# M8 and M9 carry the mesh but have no resistance in the platform, which
+# stops the final report's drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
+
 # ============================================================================
 # Run control
 # ============================================================================
 
 export OR_SEED             = 7
-export NUM_CORES           = 4
+export NUM_CORES           = 6
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN   = 20

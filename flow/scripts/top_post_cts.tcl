@@ -1,0 +1,301 @@
+# ----------------------------------------------------------------------------
+# top_post_cts.tcl                            SRAM clocks, balance and repair
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] top_clock_procs.tcl]
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Mean rising clock arrival over the pins that the clock reaches, or an
+# empty string. Registers behind a clock gate that the timer cannot pass
+# read -INF.
+proc mean_arrival {pins} {
+    set sum   0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [expr {$sum / $count}]
+}
+
+# The trunk hook's nets and pins, found again by name, so that this step
+# can also run on a saved database
+set top_tap_nets [lsort [lmap net [$block getNets] {
+    if {![regexp {^clk_tap_top[0-9]+_clock$} [$net getName]]} continue
+    $net getName
+}]]
+set top_mux_input ""
+foreach iterm [[$block findNet clk_trunk_root_clock] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clk_trunk_* [[$iterm getInst] getName]]} {
+        set top_mux_input $iterm
+    }
+}
+
+# ============================================================================
+# SRAM clock pins onto the register tree
+# ============================================================================
+
+# Leaf nets of the top tree: nets below the top taps that drive registers.
+# The register clock pins below each tap, through clock gates too, are kept
+# for the balance below, and the ungated leaves take the SRAM clocks.
+set leaves {}
+foreach tap $top_tap_nets {
+    set tap_pins($tap) {}
+    set frontier [list [list $tap 0]]
+    while {[llength $frontier]} {
+        lassign [lindex $frontier 0] name gated
+        set net [$block findNet $name]
+        set frontier [lrange $frontier 1 end]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            set next   [output_net [$iterm getInst]]
+            if {[string match ICG* [$master getName]]} {
+                if {$next ne "NULL"} {
+                    lappend frontier [list [$next getName] 1]
+                }
+            } elseif {[$master isSequential]} {
+                set drives_register 1
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lappend tap_pins($tap) $pin
+                lappend leaf_pins($name) $pin
+            } elseif {[regexp {^(BUF|INV)} [$master getName]] && $next ne "NULL"} {
+                lappend frontier [list [$next getName] $gated]
+            }
+        }
+        if {$drives_register && !$gated} {
+            lappend leaves [list $net [iterm_centre [$net getFirstOutput]]]
+        }
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set inst_name [$inst getName]
+    set iterm [$inst findITerm clk]
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [lindex $leaf 1] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $leaf 0]
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    utl::info FLW 930 "$inst_name clock on [$best getName], driver [expr {$best_distance / $dbu}] um away"
+}
+
+# ============================================================================
+# Propagated clocks and port budgets
+# ============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+estimate_parasitics -placement
+
+# ============================================================================
+# Top taps against each other
+# ============================================================================
+
+# The tree builder balances each tap's tree alone. An early tap gets delay
+# buffers at its input until every tap is within TOP_BALANCE_PS of the
+# latest.
+for {set round 0} {$round < 20} {incr round} {
+    set means {}
+    foreach tap $top_tap_nets {
+        lappend means [mean_arrival $tap_pins($tap)]
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    utl::info FLW 934 "top taps: [lmap mean $means {format %.1f $mean}] ps"
+    set early 0
+    foreach tap $top_tap_nets mean $means {
+        if {$mean < $latest - $::env(TOP_BALANCE_PS)} {
+            set cell [string map {_clock {}} $tap]
+            set load [[$block findInst $cell] findITerm A]
+            lassign [iterm_centre $load] x y
+            named_buffer $::env(TOP_DELAY_BUFFER) ${cell}_delay$round [[$load getNet] getName] [list $load] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]
+            incr early
+        }
+    }
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Register leaves against each other
+# ============================================================================
+
+# Given a net list, the tree builder leaves gated branches unbalanced, so a
+# register behind a clock gate sees its edge about one gate after its
+# ungated neighbours. Every leaf more than TOP_BALANCE_PS ahead of the 90th
+# percentile of the leaves gets a buffer in front of its registers,
+# one round at a time. Clock gates on a leaf stay ahead of the buffer, so
+# that the branches behind them keep their arrival.
+set leaf_buffers 0
+for {set round 0} {$round < $::env(TOP_LEAF_ROUNDS)} {incr round} {
+    set means {}
+    foreach net [array names leaf_pins] {
+        set mean [mean_arrival $leaf_pins($net)]
+        if {$mean ne ""} {
+            lappend means [list $net $mean]
+        }
+    }
+    set sorted [lsort -real -index 1 $means]
+    set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}] 1]
+    utl::info FLW 938 [format "leaves: %d, mean arrival %.1f to %.1f ps, target %.1f ps" [llength $sorted] \
+        [lindex $sorted 0 1] [lindex $sorted end 1] $target]
+    set early 0
+    foreach entry $sorted {
+        lassign $entry name mean
+        if {$mean >= $target - $::env(TOP_BALANCE_PS)} {
+            break
+        }
+        set net   [$block findNet $name]
+        set loads [lmap iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+            set iterm
+        }]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [pin_centre [$net getFirstOutput]] x y
+        named_buffer $::env(TOP_LEAF_BUFFER) clk_leaf_delay_$leaf_buffers $name $loads $x $y
+        incr leaf_buffers
+        incr early
+    }
+    if {$early == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+utl::info FLW 939 "$leaf_buffers leaf delay buffers"
+
+# ============================================================================
+# Top tree against the partitions' internal insertion
+# ============================================================================
+
+# Top registers must see fclk when the partitions' registers do: at the
+# partition pin plus the insertion inside the partition, read from the
+# partition database that the views were written from.
+if {![file exists $::env(TOP_PORT_LATENCY)]} {
+    utl::error FLW 931 "no partition insertion file $::env(TOP_PORT_LATENCY): run make top-port-latency"
+}
+source $::env(TOP_PORT_LATENCY)
+
+set port_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm fclk] ne "NULL"} {
+        lappend port_pins [get_pins [$inst getName]/fclk]
+    }
+}
+set top_pins {}
+foreach pin [all_registers -clock_pins -clock fclk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend top_pins $pin
+    }
+}
+
+# One delay buffer at a time at the root of whichever side is early, until
+# the two means are within TOP_PORT_BALANCE_PS or the early side changes.
+# Delay on the partition side comes out of the trunk's 230 ps, so the
+# tolerance is left at less than half the 100 ps skew budget between fclk
+# and pclk registers rather than at zero.
+set added 0
+set previous_sign 0
+while {1} {
+    set port_mean [expr {[mean_arrival $port_pins] + $port_fclk_latency_ps}]
+    set top_mean  [mean_arrival $top_pins]
+    set difference [expr {$port_mean - $top_mean}]
+    utl::info FLW 932 [format "partition registers %.1f ps, top registers %.1f ps" $port_mean $top_mean]
+    set sign [expr {$difference > 0 ? 1 : -1}]
+    if {abs($difference) < $::env(TOP_PORT_BALANCE_PS) || $sign == -$previous_sign || $added >= 40} {
+        break
+    }
+    set previous_sign $sign
+    # The mux input is one small pin. The partition side drives both level 2
+    # wires, which only a trunk buffer can do without a slow edge.
+    if {$difference > 0} {
+        set loads [list $top_mux_input]
+        set cell  $::env(TOP_DELAY_BUFFER)
+    } else {
+        set loads [lmap cell {clk_trunk_l2_west clk_trunk_l2_east} {[$block findInst $cell] findITerm A}]
+        set cell  $::env(TOP_CLOCK_BUFFER)
+    }
+    lassign [iterm_centre [lindex $loads 0]] x y
+    set name [named_buffer $cell clk_balance_$added [[[lindex $loads 0] getNet] getName] \
+        $loads [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
+    [$block findInst clk_balance_$added] setDoNotTouch 1
+    [$block findNet $name] setDoNotTouch 1
+    incr added
+    estimate_parasitics -placement
+}
+utl::info FLW 933 "$added balance buffers"
+
+# ============================================================================
+# Timing repair and legalization
+# ============================================================================
+
+detailed_placement
+estimate_parasitics -placement
+# Setup repair gets a bounded number of iterations: each one retimes the
+# whole top, and the paths that the RTL leaves too long do not close here.
+repair_timing_helper -setup -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ============================================================================
+# Clock figures after repair
+# ============================================================================
+
+set arrivals {}
+foreach pin $top_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+    }
+}
+set arrivals [lsort -real $arrivals]
+utl::info FLW 936 [format "top registers: %d, fclk arrival %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals]]
+foreach pin $port_pins {
+    utl::info FLW 937 [format "%s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
