@@ -4,17 +4,19 @@
 include = "signoff/sfl_top.limits.toml"
 design  = "design.json"
 
-# Build folder, given as -D build=PATH for a run elsewhere
+# Build folder and flow variants of both levels, given as -D NAME=VALUE
 [vars]
-build = "build"
+build        = "build"
+variant      = "base"
+port_variant = "base"
 
 # ============================================================================
 # Implementation: layout, modes, macros and crossings
 # ============================================================================
 [files]
 synth = "$build/sfl_top/results/asap7/sfl_top/base/1_2_yosys.v"
-odb   = "$build/sfl_top/results/asap7/sfl_top/base/6_final.odb"
-gds   = "$build/sfl_top/results/asap7/sfl_top/base/6_final.gds"
+odb   = "$build/sfl_top/results/asap7/sfl_top/$variant/6_final.odb"
+gds   = "$build/sfl_top/results/asap7/sfl_top/$variant/6_final.gds"
 
 [[mode]]
 name = "fabric"
@@ -32,7 +34,7 @@ sdc  = ["constraints/sfl_top_shift.sdc"]
 [[macro]]
 name = "sfl_port"
 lef  = "$build/sfl_top/port_views/sfl_port.lef"
-gds  = "$build/sfl_port/results/asap7/sfl_port/base/6_final.gds"
+gds  = "$build/sfl_port/results/asap7/sfl_port/$port_variant/6_final.gds"
 lib  = { slow = "$build/sfl_top/port_views/sfl_port_slow.lib", typical = "$build/sfl_top/port_views/sfl_port_typical.lib", fast = "$build/sfl_top/port_views/sfl_port_fast.lib" }
 
 [[macro]]
