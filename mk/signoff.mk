@@ -6,7 +6,8 @@
 # project's own checks. It takes hours, so it stays out of CI. The ECO
 # stages write the flow variant eco, which everything after them reads.
 # Both sign-off runs and the own checks run even after a failure, and the
-# target fails unless both levels say SIGNOFF PASS.
+# target fails unless both levels say SIGNOFF PASS and every own check
+# passes.
 SIGNOFF_THREADS = 6
 ECO_PORT_ODB    = $(BUILD)/sfl_port/results/asap7/sfl_port/eco/6_final.odb
 ECO_PORT_GDS    = $(abspath $(BUILD)/sfl_port/results/asap7/sfl_port/eco/6_final.gds)
@@ -20,8 +21,8 @@ signoff:
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-final PORT_GDS=$(ECO_PORT_GDS)
 	$(MAKE) --no-print-directory top-eco PORT_GDS=$(ECO_PORT_GDS)
 	$(MAKE) --no-print-directory top-signoff || true
-	$(MAKE) --no-print-directory own-checks OWN_PORT_ODB=$(ECO_PORT_ODB) OWN_TOP_ODB=$(ECO_TOP_ODB) || true
-	status=0; for level in port top; do \
+	$(MAKE) --no-print-directory own-checks OWN_PORT_ODB=$(ECO_PORT_ODB) OWN_TOP_ODB=$(ECO_TOP_ODB); \
+	status=$$?; for level in port top; do \
 	  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[2]))["verdict"]; \
 	    print(sys.argv[1], verdict); sys.exit(verdict != "PASS")' \
 	    $$level $(BUILD)/signoff_$$level/report.json || status=1; \
