@@ -51,11 +51,16 @@ module sfl_tb;
     return LCLK_PERIOD_NS * (1.0 + 0.0007 * (port - 3.5));
   endfunction
 
+  // Every link clock gives one pulse inside the power-on reset, even where
+  // the script has stopped it. The RTL clears a flop on the falling edge of
+  // its asynchronous clear, and a clear that is already low from a random
+  // start reaches an lclk flop only at an lclk edge.
   for (genvar i = 0; i < 8; i++) begin : g_lclk
     initial begin
       lclk[i] = 1'b0;
       lclk_period_ns[i] = lclk_nominal_ns(i);
       #(0.137 * (i + 1));
+      lclk[i] = 1'b1;
       forever begin
         #(lclk_period_ns[i] / 2.0);
         if (lclk_run[i] || lclk[i])
@@ -328,9 +333,9 @@ module sfl_tb;
 
   // Reset counts stay at zero in scan mode, which bypasses every reset.
 
-  int fabric_low_cycles;
-  int apb_low_cycles;
-  int link_low_cycles [8];
+  int fabric_low_cycles = 0;
+  int apb_low_cycles = 0;
+  int link_low_cycles [8] = '{default: 0};
 
   always @(negedge fclk) begin
     fabric_low_cycles = (fabric_rst_n || scan_mode) ? 0 : fabric_low_cycles + 1;
@@ -453,17 +458,20 @@ module sfl_tb;
   // ==========================================================================
 
   task automatic clear_state();
-    loaded   = 1'b0;
-    cycle    = 0;
-    phase    = 0;
-    errors   = 0;
-    tolerate = 1'b0;
-    window   = 1'b0;
+    loaded     = 1'b0;
+    reset_done = 1'b0;
+    cycle      = 0;
+    phase      = 0;
+    errors     = 0;
+    tolerate   = 1'b0;
+    window     = 1'b0;
     own_issued       = 0;
     own_ring_next    = 1;
     own_sent_checked = 0;
     for (int i = 0; i < 8; i++)
       port_resets[i] = 0;
+    for (int p = 0; p < 256; p++)
+      phase_start[p] = 0;
     for (int t = 0; t < 256; t++) begin
       own_index[t]    = -1;
       remote_index[t] = 0;
@@ -683,6 +691,20 @@ module sfl_tb;
   endtask
 
   // ==========================================================================
+  // First reset
+  // ==========================================================================
+
+  // Outputs and the unit's own assertions are judged only once every reset
+  // pin has been held and then released. A random start can leave any value
+  // in the unit until its reset has acted.
+  function automatic void note_release();
+    if (reset_done || !fabric_rst_n || !apb_rst_n || link_rst_n != 8'hFF)
+      return;
+    reset_done = 1'b1;
+    $asserton;
+  endfunction
+
+  // ==========================================================================
   // Script
   // ==========================================================================
 
@@ -741,6 +763,7 @@ module sfl_tb;
         OP_FABRIC_RESET: begin
           @(negedge fclk);
           fabric_rst_n = data[0];
+          note_release();
           u_ring.clear_generations = !data[0];
           if (!data[0]) begin
             for (int i = 0; i < 8; i++)
@@ -757,12 +780,14 @@ module sfl_tb;
         OP_LINK_RESET: begin
           @(negedge fclk);
           link_rst_n[port[2:0]] = data[0];
+          note_release();
           if (!data[0])
             port_resets[port[2:0]]++;
         end
         OP_APB_RESET: begin
           @(negedge apb_clk);
           apb_rst_n = data[0];
+          note_release();
         end
         OP_LCLK:
           lclk_run[port[2:0]] = data[0];
@@ -817,7 +842,9 @@ module sfl_tb;
 
   int watchdog_cycles;
 
+  // Unit assertions stay off until every reset has been released once
   initial begin
+    $assertoff;
     fabric_rst_n = 1'b0;
     link_rst_n   = 8'h00;
     apb_rst_n    = 1'b0;

@@ -530,7 +530,7 @@ module sfl_tb_partner
 
   task automatic step();
     if (!active) begin
-      if (!loaded)
+      if (!loaded || !reset_done)
         return;
       load_expected();
       active = 1'b1;

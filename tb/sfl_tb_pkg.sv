@@ -103,6 +103,7 @@ package sfl_tb_pkg;
   // ==========================================================================
 
   bit          loaded;
+  bit          reset_done;
   int          cycle;
   int          phase;
   int          phase_start [256];

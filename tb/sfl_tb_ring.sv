@@ -392,7 +392,7 @@ module sfl_tb_ring
     forever begin
       @(negedge fclk);
       if (!active) begin
-        if (!loaded)
+        if (!loaded || !reset_done)
           continue;
         load_expected();
         active = 1'b1;

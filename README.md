@@ -50,7 +50,7 @@ Targets against measured figures, each with the run that made it:
 | `lb_beats_per_cycle` | 8.0 | 7.92 (open) | `workload` |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 | `modeswitch` in `make bench-phase` |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | 29 / 27 of 30, 19 / 16 of 20 | `signoff --only mutants` |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | 29 / 26 of 30, 19 / 15 of 20 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | top 99.3 / 98.2%, partition 98.4 / 98.3% | `signoff --only coverage` |
 | Channels | at most 12 um | 10.01 um | `make own-channels` on a placed top |
 | SLVT share | at most 25% of cells | partition 0.0%, top 14.0% | `make own-slvt` on placed netlists |
@@ -64,7 +64,11 @@ Closed so far:
   second review's fixes switched off fails.
 - RTL of every unit at full size; the partition at `EB_DEPTH` 5.
 - The self-checking testbench: eleven runs, all passing in about 30 s,
-  with mutants and coverage above their bars at both levels (in CI).
+  with mutants and coverage above their bars at both levels (in CI). It
+  judges outputs only once every reset has acted, and passes on the
+  synthesized netlists of both levels from random starts and from all
+  ones (signoff's gatesim on the synthesized half; no final netlist exists
+  yet). The partition's mutant margin is nil (26 of 30).
 - Constraints by mode for both levels; the partition flow through global
   routing with scan chains stitched on the clock tree; the top flow through
   its own fclk H-tree; early sign-off (`signoff run --early`) passes at
@@ -89,8 +93,6 @@ Open (each miss stands in `signoff/pending` with its figure):
   figure comes from `make bench-phase` (500 ps), which stands in for the
   locked goal and is itself shown failing on an unsafe mux. This is a
   `tool:` row in `signoff/pending`.
-- Gate-level simulation (signoff's gatesim) fails from random starts,
-  because the bench checks some outputs before every reset has acted.
 - A port in error at the merge is not covered by the RETRY rule (open
   point in the specification, section 9).
 
