@@ -67,6 +67,12 @@ if {$sfl_mode in {fabric link}} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# The functional modes hold scan_clk low, as the system does outside test,
+# because the partitions' scan_clk pins lead to their views' registers.
+if {$sfl_mode in {fabric link}} {
+    set_case_analysis 0 [get_ports scan_clk]
+}
+
 # Shift mode runs every register from scan_clk through the DFT clock muxes,
 # with the scan flops on their scan inputs. The functional clocks are held
 # low, as the tester does, because the partitions' fclk and lclk pins still
