@@ -102,9 +102,13 @@ own-shift-bad:
 own-outline:
 	SFL_CHECK_ODB=$(OWN_PORT_ODB) $(OWN_OPENROAD) scripts/check_outline.tcl
 
-own-outline-bad:
+# The bad DEF cases are written from tests/cases/def_cases.py.
+$(OWN_DIR)/cases/outline_square.def $(OWN_DIR)/cases/channels_wide.def: tests/cases/def_cases.py
+	python3 tests/cases/def_cases.py --out $(OWN_DIR)/cases
+
+own-outline-bad: $(OWN_DIR)/cases/outline_square.def
 	mkdir -p $(OWN_DIR)
-	! SFL_CHECK_DEF=tests/cases/outline_square.def \
+	! SFL_CHECK_DEF=$(OWN_DIR)/cases/outline_square.def \
 	  SFL_CHECK_LEFS="$(OWN_LEF)/asap7_tech_1x_201209.lef $(OWN_LEF)/asap7sc7p5t_28_R_1x_220121a.lef" \
 	  $(OWN_OPENROAD) scripts/check_outline.tcl > $(OWN_DIR)/outline_bad.log 2>&1
 	grep -q 'OWN CHECK FAIL outline' $(OWN_DIR)/outline_bad.log
@@ -113,9 +117,9 @@ own-outline-bad:
 own-channels:
 	SFL_CHECK_ODB=$(OWN_TOP_ODB) $(OWN_OPENROAD) scripts/check_channels.tcl
 
-own-channels-bad:
+own-channels-bad: $(OWN_DIR)/cases/channels_wide.def
 	mkdir -p $(OWN_DIR)
-	! SFL_CHECK_DEF=tests/cases/channels_wide.def \
+	! SFL_CHECK_DEF=$(OWN_DIR)/cases/channels_wide.def \
 	  SFL_CHECK_LEFS="$(OWN_LEF)/asap7_tech_1x_201209.lef tests/cases/channels_port.lef" \
 	  $(OWN_OPENROAD) scripts/check_channels.tcl > $(OWN_DIR)/channels_bad.log 2>&1
 	grep -q 'OWN CHECK FAIL channels' $(OWN_DIR)/channels_bad.log
