@@ -106,7 +106,7 @@ top-image:
 	    -rd lefs="$(TOP_LEFS)" -rd out=runs/sfl_top_place.png
 
 top-route-image:
-	klayout -zz -r flow/scripts/top_route_image.py -rd source=$(TOP_RESULTS)/6_final.def \
+	klayout -zz -r flow/scripts/top_image.py -rd stage=route -rd source=$(TOP_RESULTS)/6_final.def \
 	    -rd lefs="$(TOP_LEFS)" -rd out=runs/sfl_top_route.png
 
 top-early:

@@ -1,7 +1,10 @@
 # ----------------------------------------------------------------------------
-# top_image.py                                Placed-layout picture for runs/
+# top_image.py                                Layout pictures for runs/
 # ----------------------------------------------------------------------------
 import pya
+
+# stage: place (cells, macros and fences) or route (signal wires by layer)
+routed = globals().get("stage", "place") == "route"
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -16,7 +19,7 @@ lefdef.produce_placement_blockages = False
 lefdef.produce_via_geometry = False
 lefdef.produce_pins = False
 lefdef.produce_obstructions = True
-lefdef.produce_routing = False
+lefdef.produce_routing = routed
 lefdef.produce_special_routing = False
 
 # Flattened, so that the view draws no instance frames
@@ -32,14 +35,26 @@ view.set_config("text-visible", "false")
 view.max_hier()
 view.clear_layers()
 
-# Die outline, standard cells by their M1, macros by their M4 obstruction,
-# and fences
-styles = {
-    "OUTLINE": ("#000000", 1),
-    "M1":      ("#1f4e9c", 0),
-    "M4":      ("#7a7a7a", 1),
-    "REGIONS": ("#d0302f", 1),
-}
+# Placed: die outline, standard cells by their M1, macros by their M4
+# obstruction, and fences. Routed: signal wires by layer over the outline
+# and the macros, with supply straps left out so that they hide no wire.
+if routed:
+    styles = {
+        "OUTLINE": ("#000000", 1),
+        "M4":      ("#9a9a9a", 1),
+        "M2":      ("#1f4e9c", 1),
+        "M3":      ("#2e8b57", 1),
+        "M5":      ("#c07a00", 1),
+        "M6":      ("#b03060", 1),
+        "M7":      ("#6a3d9a", 1),
+    }
+else:
+    styles = {
+        "OUTLINE": ("#000000", 1),
+        "M1":      ("#1f4e9c", 0),
+        "M4":      ("#7a7a7a", 1),
+        "REGIONS": ("#d0302f", 1),
+    }
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name if info.name else str(info.layer)
@@ -55,4 +70,4 @@ for index in layout.layer_indexes():
     view.insert_layer(view.end_layers(), props)
 
 view.zoom_fit()
-view.save_image(out, 1200, 700)
+view.save_image(out, *((1600, 900) if routed else (1200, 700)))
