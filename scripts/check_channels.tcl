@@ -14,26 +14,7 @@ proc verdict {result figure} {
 # ============================================================================
 # Layout
 # ============================================================================
-# A routed database, or a DEF with its LEFs for the test cases
-if {[info exists ::env(SFL_CHECK_DEF)]} {
-  foreach lef $::env(SFL_CHECK_LEFS) {
-    if {![file readable $lef]} {
-      verdict FAIL "LEF $lef is missing"
-    }
-    if {[catch {read_lef $lef} message]} {
-      verdict FAIL "cannot read $lef: $message"
-    }
-  }
-  if {[catch {read_def $::env(SFL_CHECK_DEF)} message]} {
-    verdict FAIL "cannot read $::env(SFL_CHECK_DEF): $message"
-  }
-} elseif {[info exists ::env(SFL_CHECK_ODB)] && [file readable $::env(SFL_CHECK_ODB)]} {
-  if {[catch {read_db $::env(SFL_CHECK_ODB)} message]} {
-    verdict FAIL "cannot read $::env(SFL_CHECK_ODB): $message"
-  }
-} else {
-  verdict FAIL "no readable database in SFL_CHECK_ODB"
-}
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
