@@ -376,7 +376,8 @@ rules on the two sides are given in the following table.
    * - Own tags
      - ``ring_cmd_tag`` must lie in ``OWN_TAG_BASE`` to ``OWN_TAG_LIMIT``. A
        command outside the range is accepted, dropped and flagged with
-       ``IRQ_STATUS`` bit 11, and spends no token.
+       ``IRQ_STATUS`` bit 11. It spends a token of the issue limiter like
+       any accepted command.
    * - Lines
      - The ring-stop supplies the beats of one line contiguously on
        ``ring_wdata``, in any beat order. The unit delivers the beats of one
