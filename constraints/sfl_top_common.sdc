@@ -158,11 +158,24 @@ if {$functional} {
 # APB interface (apb_clk)
 # ============================================================================
 
+# The RTL leaves some APB inputs unread (apb_pwdata[31:16], apb_pstrb[3:2],
+# apb_pprot, apb_penable). The timer gives a port net without a load its
+# input delay as negative slack, -5 ns here, and the placer scaled its timing
+# weights from that figure, so the flow leaves those ports out.
+set apb_inputs [ports_in apb_p*]
+if {$sfl_mode eq "flow"} {
+    set apb_inputs [lmap port $apb_inputs {
+        set net [get_nets -quiet [get_full_name $port]]
+        if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] == 0} continue
+        set port
+    }]
+}
+
 if {$functional} {
     set outside [at_mean_arrival apb_clk]
     set budget  [expr {0.50 * $apb_clk_period}]
-    set_input_delay  {*}$outside -max $budget [ports_in apb_p*]
-    set_input_delay  {*}$outside -min 0.0     [ports_in apb_p*]
+    set_input_delay  {*}$outside -max $budget $apb_inputs
+    set_input_delay  {*}$outside -min 0.0     $apb_inputs
     set_output_delay {*}$outside -max $budget [ports_out apb_*]
     set_output_delay {*}$outside -min 0.0     [ports_out apb_*]
 }

@@ -67,15 +67,23 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
 
 # Die: eight partition slots with 10 um channels and 10 um edges across the
 # width, and from south to north a 6 um port-buffer strip, the partition row,
-# a 15 um register band, the SRAM row (84 um) with 2 um halos and a 16 um
-# band for the ring-stop and APB logic.
+# a 25 um register band, the SRAM row (84 um) with 2 um halos and a 6 um
+# band for the north-edge pin buffers and the trunk root.
+# The line buffer's crossbar sits between the bank pins and the partitions,
+# and over the SRAMs only M6 runs east to west, so the logic band lies under
+# the row: with a 15 um band, the placer took the crossbar east of the RT and
+# its bank read data overflowed M6 across the row. The 30 um gap of each
+# bank pair gives the bank pins twice the vertical tracks of a 14 um one.
 PORT_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(PORT_LEF) 2>/dev/null)
-export SLOT_CHANNEL  = 10
-export SLOT_EDGE     = 10
-export SOUTH_STRIP   = 6
-export REGISTER_BAND = 15
-export SRAM_HALO     = 2
-export NORTH_BAND    = 16
+export SLOT_CHANNEL       = 10
+export SLOT_EDGE          = 10
+export SOUTH_STRIP        = 6
+export REGISTER_BAND      = 25
+export SRAM_HALO          = 2
+export SRAM_PAIR_GAP      = 30
+export SRAM_GAP_KEEPOUT   = 0
+export SRAM_CENTRE_STREET = 0
+export NORTH_BAND         = 6
 DIE_WIDTH  := $(shell echo "$(PORT_SIZE)" | awk '{ printf "%.3f", 8 * $$1 + 7 * $(SLOT_CHANNEL) + 2 * $(SLOT_EDGE) }')
 DIE_HEIGHT := $(shell echo "$(PORT_SIZE)" | awk '{ printf "%.3f", $(SOUTH_STRIP) + $$2 + $(REGISTER_BAND) + 84 + 2 * $(SRAM_HALO) + $(NORTH_BAND) }')
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -97,14 +105,21 @@ export MAX_ROUTING_LAYER    = M7
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_passthrough.tcl
 export PLACE_DENSITY                = 0.45
-export GPL_TIMING_DRIVEN            = 1
-export GPL_ROUTABILITY_DRIVEN       = 1
 export TNS_END_PERCENT              = 5
 
-# Scan chains are stitched once every flop has its final place
-export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
-export TOP_SCAN_CHAINS       = 4
-export TOP_SCAN_FIRST        = 32
+# The timing-driven passes only weight nets: a kept repair_design at 19%
+# overlap replaced 19,000 buffers at once. The routability passes stay off,
+# because their inflation of the cells at the SRAM pins diverged in every
+# run and left 19% to 24% overlap.
+export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan chains are stitched after the clock tree (top_post_cts.tcl), when the
+# stitcher can keep the flops of one leaf together. Stitched by placement
+# alone, 6,600 of T16's hold buffers sat on scan inputs between leaves.
+export TOP_SCAN_CHAINS = 4
+export TOP_SCAN_FIRST  = 32
 
 # ============================================================================
 # Clock tree
@@ -121,11 +136,11 @@ export TOP_PORT_BUFFER        = BUFx4_ASAP7_75t_L
 export TOP_PORT_LATENCY       = $(WORK_HOME)/port_latency.tcl
 export TOP_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 export TOP_BALANCE_PS         = 20
-export TOP_PORT_BALANCE_PS    = 40
+export TOP_PORT_BALANCE_PS    = 15
 export TOP_LEAF_ROUNDS        = 4
 export TOP_LEAF_BUFFER        = BUFx4_ASAP7_75t_L
 export TOP_REPAIR_PASSES      = 10
-export TOP_REPAIR_ITERATIONS  = 40
+export TOP_REPAIR_ITERATIONS  = 0
 
 # ============================================================================
 # Routing
@@ -135,6 +150,7 @@ export TOP_REPAIR_ITERATIONS  = 40
 # routed database by the ECO stage (top_eco.tcl), not at global route.
 export MIN_ROUTING_LAYER       = M2
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_SCRIPTS)/top_route_layers.tcl
 
 # ============================================================================
 # Final layout
@@ -162,4 +178,4 @@ export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_rc.tcl
 export OR_SEED             = 7
 export NUM_CORES           = 6
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN   = 10
