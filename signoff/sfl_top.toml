@@ -64,7 +64,7 @@ output_pct = [0, 50]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement"
+reason = "scan flops are swapped in after the floorplan and chained after the clock tree"
 
 [[crossing]]
 scheme = "reset"

@@ -204,6 +204,15 @@ for {set round 0} {$round < $::env(TOP_LEAF_ROUNDS)} {incr round} {
 utl::info FLW 939 "$leaf_buffers leaf delay buffers"
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+# With the leaves final, the stitcher keeps each leaf's flops together, so
+# that a scan path crosses between leaves only where the chain changes leaf.
+source [file join [file dirname [info script]] top_scan.tcl]
+estimate_parasitics -placement
+
+# ============================================================================
 # Top tree against the partitions' internal insertion
 # ============================================================================
 
@@ -272,7 +281,12 @@ detailed_placement
 estimate_parasitics -placement
 # Setup repair gets a bounded number of iterations: each one retimes the
 # whole top, and the paths that the RTL leaves too long do not close here.
-repair_timing_helper -setup -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+# With 40 iterations it aborted after the last one, in
+# odb::dbDatabase::commitEco (runs T17 and T18), having moved the worst
+# path by 160 ps, so TOP_REPAIR_ITERATIONS = 0 leaves it to the ECO stage.
+if {$::env(TOP_REPAIR_ITERATIONS) > 0} {
+    repair_timing_helper -setup -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top_scan.tcl                                Top scan chains by placement
+# top_scan.tcl                                Top scan chains by clock leaf
 # ----------------------------------------------------------------------------
 # The top's four chains are scan_in[35:32] to scan_out[35:32]. The RTL ties
 # those outputs low, and the stitcher takes over their nets.
