@@ -1198,17 +1198,17 @@ above them. The floorplan as placed is given in the following table.
    * - Die width
      - 2 x 10 + 8 x 57.24 + 7 x 10 = 547.92 um
    * - Die height
-     - 6 um port-buffer strip, 169.83 um partition row, 15 um register band,
-       84 um SRAM row with a 2 um halo above and below, 16 um ring-stop and
-       APB band: 294.83 um
+     - 6 um port-buffer strip, 169.83 um partition row, 25 um register band,
+       84 um SRAM row with a 2 um halo above and below, 6 um band for the
+       north pin buffers and the trunk root: 294.83 um
    * - SRAM row
-     - the eight LB banks as four face-to-face pairs (pins inward) at the
-       centre, the PCT (two 256x64 stacked, 84 um) on the west and the RT on
-       the east, about 251 um wide
+     - the eight LB banks as four face-to-face pairs (pins inward, 30 um
+       between the banks of a pair) at the centre, the PCT (two 256x64
+       stacked, 84 um) on the west and the RT on the east, about 315 um wide
    * - Top logic
-     - port-side registers in the register band above each slot, the
-       scheduler, combined-response unit, rotator and crossbar at the centre,
-       and the ring-stop and APB logic along the north edge
+     - port-side registers, the scheduler, the combined-response unit, the
+       rotator and the crossbar in the register band under the SRAM row and
+       in the gaps of the row, and the ring-stop and APB logic beside the row
    * - Partition pins
      - PHY bus, ``lclk`` and ``link_rst_n`` on the south edge, and the ``fab_``
        bus, ``fclk`` and control on the north edge, on M3 and M5
