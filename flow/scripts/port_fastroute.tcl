@@ -1,10 +1,16 @@
 # ----------------------------------------------------------------------------
 # flow/scripts/port_fastroute.tcl           Global routing layers and derating
 # ----------------------------------------------------------------------------
-# The partition routes signals on M2 to M5 only. With the platform's 25%
-# derating, global routing ended with 196 overflows on M3 and M5 along the
-# PHY pins of the south edge (GRT-0116), so the derating is 10%. It is set
-# just before global routing, because the placer reads it too.
-set_global_routing_layer_adjustment M2-M5 0.10
+# The partition routes signals on M2 to M5 only. The adjustments are set
+# just before global routing, because the placer reads them too.
+#
+# A flat 10% put half of the wire on M3 and left the detailed router with
+# 16,000 violations after its first pass. Derating M2 and M3 by half moves
+# vertical wire to M5 and keeps M2 free for pin access. Global routing then
+# had M3 demand at 39% of what the flat 10% offered, without overflow.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.05
 set_routing_layers -clock M4-M5
 set_routing_layers -signal M2-M5

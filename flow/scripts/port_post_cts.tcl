@@ -21,7 +21,13 @@ estimate_parasitics -placement
 # full run hovered near -55 ps for over 800 moves.
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(SFL_CTS_SETUP_MOVES) -skip_last_gasp -verbose
+
+# Hold repair may use the HB delay cells, which the platform's *xp* pattern
+# bars. With BUFx2 alone the PHY inputs took about 1,500 buffers in the
+# rows along the south pins, and the detailed router did not clear them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 utl::info FLW 941 "Placement violations after repair: [check_placement -verbose]"
 estimate_parasitics -placement
