@@ -78,14 +78,23 @@ port-clocks-bad:
 # which the flow's final steps finish. Sign-off then reads it with
 # -D variant=eco.
 PORT_ECO_DIR  = $(PORT_WORK)/results/asap7/sfl_port/eco
-PORT_ECO_MODE = fabric
+PORT_ECO_MODE = shift
+
+# Shift mode is repaired, because the flow repairs hold only with every
+# register on its functional clock branch. Sign-off of run P8 found 259
+# shift-mode hold misses at FF and 3 in fabric mode, on the same paths.
+
+# The ECO session holds both corners and read shift-mode hold 7.5 ps better
+# than sign-off's one-corner session at FF (-9.4 against -16.9 ps, run P8),
+# so its hold margin is 20 ps.
+PORT_ECO_HOLD_MARGIN = 20
 
 port-eco:
 	mkdir -p $(PORT_ECO_DIR) $(PORT_WORK)/logs/asap7/sfl_port/eco
 	FLOW_HOME=$(FLOW_HOME) SFL_ECO_ODB=$(PORT_RESULTS)/6_final.odb \
 	  SFL_ECO_SPEF=$(PORT_RESULTS)/6_final.spef SFL_ECO_DIR=$(PORT_ECO_DIR) \
 	  SFL_ECO_SDC=constraints/sfl_port_$(PORT_ECO_MODE).sdc \
-	  HOLD_SLACK_MARGIN=10 \
+	  HOLD_SLACK_MARGIN=$(PORT_ECO_HOLD_MARGIN) \
 	  DONT_USE_CELLS='$(PORT_DONT_USE)' \
 	  FILL_CELLS='$(addsuffix L,$(PORT_FILL_CELLS)) $(addsuffix R,$(PORT_FILL_CELLS))' \
 	  $(PORT_OPENROAD) flow/scripts/port_eco.tcl 2>&1 | tee $(PORT_WORK)/logs/asap7/sfl_port/eco/6_0_eco.log

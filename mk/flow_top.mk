@@ -31,12 +31,13 @@ PORT_GDS ?= $(abspath $(BUILD)/sfl_port/results/asap7/sfl_port/base/6_final.gds)
 PORT_ODB  ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/6_final.odb
 PORT_SPEF ?= $(basename $(PORT_ODB)).spef
 PORT_VIEWS = $(TOP_WORK)/port_views
+PORT_VIEW_THREADS ?= 4
 
 top-port-views:
 	for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner PORT_ODB=$(abspath $(PORT_ODB)) PORT_SPEF=$(abspath $(PORT_SPEF)) \
 	    PORT_SDC=constraints/sfl_port_view.sdc PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash -threads 4 flow/scripts/top_port_views.tcl || exit 1; \
+	    openroad -exit -no_splash -threads $(PORT_VIEW_THREADS) flow/scripts/top_port_views.tcl || exit 1; \
 	done
 
 # Mean fclk insertion inside the partition, which the top tree matches

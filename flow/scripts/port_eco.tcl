@@ -44,8 +44,7 @@ eco_summary before
 # Unchanged cells stay LOCKED through legalization, so that only new and
 # resized cells move, and are PLACED again after it.
 remove_fillers
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+source [file join [file dirname [info script]] port_fastroute.tcl]
 global_route -start_incremental
 
 proc eco_net_pins {net} {
@@ -72,10 +71,16 @@ foreach net [$block getNets] {
   }
 }
 
+source [file join [file dirname [info script]] port_scan_clk_buffer.tcl]
+
 # One sign-off SDC per round (PORT_ECO_SDC): a second SDC read into the
 # same session would keep the first one's disabled arcs and reference pins.
 repair_design -slew_margin 10 -cap_margin 10
+
+# HB delay cells, as after the tree
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -2,6 +2,7 @@
 # flow/scripts/port_pre_cts.tcl             Clock mux and clock wire model
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] port_clock_mux.tcl]
+source [file join [file dirname [info script]] port_scan_clk_buffer.tcl]
 detailed_placement
 utl::info FLW 940 "Placement violations after the clock mux move: [check_placement -verbose]"
 
