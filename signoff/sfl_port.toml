@@ -95,6 +95,12 @@ from   = ["hold_f*", "request_p*", "reset_p*"]
 reason = "port reset handshake between the fclk and pclk sides"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_phy_rx.flit_*", "u_tx.flit_*"]
+modes  = ["link"]
+reason = "fabric-mode bypass around the elastic buffers; in link mode its select (select_link on the receive side, link_mode_p on the transmit side) holds the buffer's own words, so the bypass carries nothing"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_rx_eb*entries*", "u_tx_eb*stored*"]
 reason = "elastic-buffer words, read only after the synchronized Gray pointer shows them"
