@@ -6,8 +6,9 @@ Port partition
 
 The table lists the runs of ``sfl_port``. Slack is at SS with the 5%
 derate and ideal clocks, in ps, fabric and link mode alike unless both
-are given. Overflow is global placement's final figure, and no run has
-been routed yet.
+are given. Overflow is global placement's final figure up to P6 and
+global routing's from P7 on. DRC is the detailed router's count at the
+end, and P8 is the first routed run.
 
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 Run    Design                      Stage reached    WNS fab/link  TNS         Hold WNS  Overflow  DRC          Area, utilization         Record
@@ -18,7 +19,8 @@ P3     RTL, serial CRC             3_4 resized      -2299/-2299   -440,469    +1
 P4     RTL copy, matrix CRC        3_5 placed       -1.6/-1.6     -18.0       +18.5     0.0993    not routed   5,200 um2, 56.3%          port_03
 P5     RTL 00ffbbc, matrix CRC     3_5 placed       -1.6/-1.6     -18.0       +18.5     0.0993    not routed   5,200 um2, 56.3%          port_03
 P6     RTL 2610b88, chains, tree   4_cts            -37.6/-37.6   -2,954.0    +3.5      --        not routed   5,781 um2, 63%            port_05
-P7     P6, routed                  5_1 global route -46.7 (flow)  -4,285.7    +10.0     0         running      5,794 um2, 63%            port_06
+P7     P6, routed                  5_2 stopped      -46.7 (flow)  -4,285.7    +10.0     0         1,038        5,794 um2, 63%            port_06
+P8     P6 place, HB hold, layers   6_final          -28.4/-28.4   -1,610      -16.9     0         0            5,710 um2, 61.8%          port_07
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
@@ -26,6 +28,11 @@ Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
 clocks, and hold is at SS. Shift mode has +805 ps (P3) and +803 ps (P4) of setup
 slack. Records port_02 and port_04 cover the flow's own faults and the CI
 checks on the database of run P3.
+
+Run P8 gives sign-off's figures on the routed layout: setup at SS in
+fabric and link mode, and the worst hold of every mode and corner (shift
+mode at FF). Its hold repair used the HB delay cells, and its global
+routing derated each layer on its own (record port_07).
 
 Top level
 ---------
@@ -51,6 +58,10 @@ T13     RTL of the second round  3_5 placed             -462/-722        -228,54
 T14     T13 placement, own tree  4_1 tree, repair cut   -1134 (flow)     -237,131  --        0.194     not routed  --                        top_06
 T15     RTL cfbaf06              4 tree, repaired       -504 (flow)      -441,960  -161      0.194     not routed  10,183 um2                top_06
 T16     T15, leaf balance        4 tree, repaired       -508 (flow)      -475,982  -120      0.194     not routed  10,183 um2                top_06
+T17     T16, 25 um band          4 tree, repair abort   -1124 (flow)     --        --        0.0999    not routed  10,101 um2                top_09
+T18     T17, 30 um bank gaps     5_1 global route       -1108 (flow)     -1514687  -67       0.0994    not routed  10,101 um2                top_10
+T19     T18, gap keep-out        3_5 placed             --               --        --        0.151     not routed  10,101 um2                top_09
+T20     T18, 60 um street        3_5 placed             --               --        --        0.0989    not routed  10,101 um2                top_09
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
@@ -65,3 +76,9 @@ clocks: T14 from the repair's own table before repair, T15 and T16 at
 the end of the tree step, after 40 setup iterations and 16,056 and
 17,733 hold buffers. Area for T15 is the standard
 cells' at the start of placement. Global routing of T14 did not end (record top_07).
+
+Runs T17 to T20 use the same netlist and views with the floorplan of
+record top_09 (25 um register band). T17's tree step aborted in setup
+repair. T18's slack is from the end of the tree step, with no setup
+repair and 14,376 hold buffers, and its global route kept overflow over
+the centre of the SRAM row (record top_10).
