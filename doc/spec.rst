@@ -1198,9 +1198,9 @@ above them. The floorplan as placed is given in the following table.
    * - Die width
      - 2 x 10 + 8 x 57.24 + 7 x 10 = 547.92 um
    * - Die height
-     - 6 um port-buffer strip, 169.83 um partition row, 25 um register band,
+     - 6 um port-buffer strip, 169.83 um partition row, 45 um register band,
        84 um SRAM row with a 2 um halo above and below, 6 um band for the
-       north pin buffers and the trunk root: 294.83 um
+       north pin buffers and the trunk root: 314.83 um
    * - SRAM row
      - the eight LB banks as four face-to-face pairs (pins inward, 30 um
        between the banks of a pair) at the centre, the PCT (two 256x64

@@ -67,18 +67,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PORT_FAST_LIB) $(SRAM_LIBS)
 
 # Die: eight partition slots with 10 um channels and 10 um edges across the
 # width, and from south to north a 6 um port-buffer strip, the partition row,
-# a 25 um register band, the SRAM row (84 um) with 2 um halos and a 6 um
+# a 45 um register band, the SRAM row (84 um) with 2 um halos and a 6 um
 # band for the north-edge pin buffers and the trunk root.
 # The line buffer's crossbar sits between the bank pins and the partitions,
 # and over the SRAMs only M6 runs east to west, so the logic band lies under
-# the row: with a 15 um band, the placer took the crossbar east of the RT and
-# its bank read data overflowed M6 across the row. The 30 um gap of each
-# bank pair gives the bank pins twice the vertical tracks of a 14 um one.
+# the row and its height sets the crossbar's horizontal tracks. Two router
+# passes left 23,705 tracks over capacity with a 25 um band and 1,008 with
+# 45 um. The 30 um gap of each bank pair gives the bank pins twice the
+# vertical tracks of a 14 um one.
 PORT_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(PORT_LEF) 2>/dev/null)
 export SLOT_CHANNEL       = 10
 export SLOT_EDGE          = 10
 export SOUTH_STRIP        = 6
-export REGISTER_BAND      = 25
+export REGISTER_BAND      = 45
 export SRAM_HALO          = 2
 export SRAM_PAIR_GAP      = 30
 export SRAM_GAP_KEEPOUT   = 0
