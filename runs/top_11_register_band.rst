@@ -65,3 +65,6 @@ Not done or not checked
   they got at the end of this work. No detailed route of the top has run.
 - The south places of the partition row were not looked at.
 - The timing of T21 and T22 at placement was not read.
+- The bump feed points in ``signoff/sfl_top.toml`` were written by
+  ``make top-bumps`` for the 294.83 um die and were not written again for
+  the taller one.

@@ -15,36 +15,64 @@ database.
 
 ![Top level after placement](runs/sfl_top_place.png)
 
-The picture shows the top after placement (run T5, first top RTL): the eight partition
+The picture shows the top after placement (run T18): the eight partition
 slots along the south edge, the line-buffer banks as four face-to-face
-pairs in the band above them with the PCT and RT beside them, and the
-pass-through registers in channels S1/S2 and S5/S6.
+pairs in the SRAM row above them with the PCT on the west and the RT on
+the east, and the top's logic in the register band under the row and in
+the gaps between the banks. The routed partition is in
+`runs/sfl_port_route.png` (run P8).
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen yet. Both
-levels are synthesized at full size. The partition has its clock tree and
-scan chains and routes globally without overflow; its detailed route had
-not ended at this commit. The top reaches its own clock tree. Neither
-level has a GDS or a full `signoff run` yet. The figures below come from
-commit cfbaf06 (RTL) and the runs named in the table (records in `runs/`).
+The design is **not signed off**, and the RTL is not frozen. The figures
+below come from the RTL of commit cfbaf06 (the partition's RTL is
+unchanged since 3e1f928) and the runs named in the table (records in
+`runs/`).
+
+The partition is routed to GDS with no router violation (run P8), its
+views for the top are written from the routed database one corner at a
+time, and its full `signoff run` (every check, every mode, SS, TT and FF)
+ends SIGNOFF FAIL with 23 checks passed and the misses listed in
+`signoff/pending`: setup -28.4 ps at SS, shift-mode hold -16.9 ps at FF,
+four slew pins, the `scan_clk` port buffer, the reset crossing of the
+clock-mux flops and the missing record row. Routing, DRC (on the 36 of
+102 windows that the deck drew), LVS (metal and vias traced to the cells'
+pins, since asap7 has no LVS deck), equivalence, gate-level simulation,
+the grid, IR drop, clocks and the SDC checks pass. The ECO round on it stopped in its detailed route
+(DRT-1231), so the base route stands.
+
+The top places with a converging global placement and builds its own
+fclk H-tree (run T18), but its global route kept about 16,400 tiles of
+overflow over the centre of the SRAM row, where the line buffer's
+crossbars cross the die east to west on M6 alone. A 45 um register band
+under the row (run T21, die 20 um taller) cuts the overflow of two router
+passes from 23,705 to 1,008 tracks, and the floorplan of this commit has
+it. The top has no detailed route, GDS or full sign-off run, and its
+timing after the tree is far from closed. That is the reason the RTL is
+not frozen: the line buffer's crossbar and its first match round are the
+next RTL work.
 
 Targets against measured figures, each with the run that made it:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Partition cells (`EB_DEPTH` 5) | 22,000 planned, ceiling 44,000 | 27,067 | P1 |
+| Partition cells (`EB_DEPTH` 5) | 22,000 planned, ceiling 44,000 | 27,260 | P8, signoff size |
 | Top cells, own logic (signoff size check) | 16,000 planned, ceiling 48,000 | 57,587 (open) | synthesis of cfbaf06 |
-| Partition setup WNS at SS, flow SDC | -50 ps or better | -46.7 ps at global route | P7 |
-| Partition hold WNS | 0 or better | +10.0 ps at global route | P7 |
-| Top setup WNS at SS after the tree, flow SDC | -50 ps or better | -508 ps (open) | T16 |
-| Top hold WNS after the tree | 0 or better | -120 ps (open) | T16 |
-| Partition outline, utilization | about 1:3, 58% | 57.24 x 169.83 um, 56.3% placed, 63% after the tree | P5, P7 |
-| Skew within a partition | 80 ps | 64 ps | P6 |
-| fclk / pclk insertion inside the partition | 330 / 350 ps | 441 / 428 ps (open) | P6 |
-| fclk trunk to each partition pin | 230 ps | 248 to 250 ps (open) | T16 |
-| fclk insertion at the top's registers | 595 ps | 600 to 786 ps (open) | T16 |
-| Die | from the floorplan | 547.92 x 294.83 um | T5 |
+| Partition setup WNS at SS, fabric and link | 0 | -28.4 ps, 147 endpoints (open) | P8, signoff |
+| Partition hold WNS, every mode and corner | 0 | -16.9 ps, shift mode at FF (open) | P8, signoff |
+| Partition DRC after detailed routing | 0 | 0 | P8 |
+| Partition outline, utilization | about 1:3, 58% | 57.24 x 169.83 um, 61.8% routed (open) | P8, `make own-outline` |
+| Skew within a partition | 80 ps | 78.1 ps | P8, `make port-clocks` |
+| fclk / pclk / lclk insertion inside the partition | 330 / 330 / 350 ps | 471 / 461 / 419 ps (open) | P8, `make port-clocks` |
+| Partition scan chains | 4, shift through each | 4 chains, 8,041 flops, shift passes | P8 final netlist |
+| Partition static IR drop | 1.0% share | passes (signoff ir) | P8, signoff |
+| Top setup WNS after the tree, flow SDC | 0 | -1,108 ps without setup repair (open) | T18 |
+| Top hold WNS after the tree | 0 | -67 ps after 14,376 hold buffers (open) | T18 |
+| Top global placement overflow | 0.10 | 0.0994 | T18 |
+| Top global route overflow | 0 | 16,406 tiles (T18); 1,008 tracks after two passes with the 45 um band (open) | T18, T21 |
+| fclk trunk to each partition pin | 230 ps | 292 to 296 ps (open) | T18 |
+| fclk insertion at the top's registers | 595 ps | 676 to 812 ps (open) | T18 |
+| Die | from the floorplan | 547.92 x 314.83 um (294.83 um in T18) | T21 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
 | `lb_beats_per_cycle` | 8.0 | 7.92 (open) | `workload` |
@@ -53,7 +81,7 @@ Targets against measured figures, each with the run that made it:
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | 29 / 26 of 30, 19 / 15 of 20 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | top 99.3 / 98.2%, partition 98.4 / 98.3% | `signoff --only coverage` |
 | Channels | at most 12 um | 10.01 um | `make own-channels` on a placed top |
-| SLVT share | at most 25% of cells | partition 0.0%, top 14.0% | `make own-slvt` on placed netlists |
+| SLVT share | at most 25% of cells | partition 0.0% (P8), top 14.0% (placed) | `make own-slvt` |
 | Static IR drop, top share | 1.5% | 0.63% VDD, 0.53% VSS (placed estimate, no SRAM power) | record top_08 |
 
 Closed so far:
@@ -66,33 +94,40 @@ Closed so far:
 - The self-checking testbench: eleven runs, all passing in about 30 s,
   with mutants and coverage above their bars at both levels (in CI). It
   judges outputs only once every reset has acted, and passes on the
-  synthesized netlists of both levels from random starts and from all
-  ones (signoff's gatesim on the synthesized half; no final netlist exists
-  yet). The partition's mutant margin is nil (26 of 30).
-- Constraints by mode for both levels; the partition flow through global
-  routing with scan chains stitched on the clock tree; the top flow through
-  its own fclk H-tree; early sign-off (`signoff run --early`) passes at
-  both levels.
-- The project's own checks (`make own-checks`): flat timing across the
-  hierarchy, clock insertion and skew, scan shift through every chain,
-  partition outline, channel widths, SLVT share and the IR split, each
-  shown failing on a bad input (in CI). They have run on placed data
-  only, since no routed database exists yet.
+  synthesized netlists of both levels and on the partition's routed
+  netlist (signoff's gatesim in run P8). The partition's mutant margin
+  is nil (26 of 30).
+- Constraints by mode for both levels; early sign-off (`signoff run
+  --early`) passes at both levels.
+- The partition's layout to GDS (`make port-route`), with scan chains
+  stitched on the clock tree, its views for the top, and its full
+  sign-off run (run P8, from the placement of run P6 with the tree and
+  route settings of this commit; the `scan_clk` buffer added since has
+  not run through a whole flow).
+- The top's global placement converges, and its tree is built with chains
+  stitched by clock leaf (run T18).
+- The project's own checks (`make own-checks`), each shown failing on a
+  bad input (in CI). On the routed partition (P8): clock insertion and
+  skew (insertion fails), scan shift through every chain (passes),
+  outline (fails at 61.8%) and SLVT share (passes). Flat timing across
+  the hierarchy, the four-state check on final netlists and the IR split
+  need a routed top and have not run on final data.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Routing, GDS, views of the routed partition, the ECO stages and the
-  full `signoff run` of both levels (`make signoff`), then the RTL freeze.
-- Top: size 57,587 cells against 48,000 after three rounds of RTL work;
-  global placement does not converge, global routing does not end; setup
-  -508 ps and hold -120 ps after the tree.
-- Clock insertion inside the partition (441 ps against 330) and on the
-  top's trunk (249 ps against 230).
+- Top: global route overflow over the SRAM row (smaller with the 45 um
+  band of run T21, not yet zero), then detailed routing,
+  GDS and the full `signoff run`; setup and hold after the tree; size
+  57,587 cells against 48,000 after three rounds of RTL work; the trunk
+  and insertion targets.
+- Partition: the sign-off misses of run P8 listed above, the insertion
+  targets (471 ps against 330) and the utilization after routing.
+- The RTL freeze, which waits for the top's routing.
 - `lb_beats_per_cycle` 7.92 against the locked 8.0.
-- `min_mux_phase_ps`: signoff's bench cannot see inside the unit, so the
-  figure comes from `make bench-phase` (500 ps), which stands in for the
-  locked goal and is itself shown failing on an unsafe mux. This is a
-  `tool:` row in `signoff/pending`.
+- `min_mux_phase_ps`: signoff's design check refuses the bind that the
+  phase monitor needs, so the figure comes from `make bench-phase`
+  (500 ps), which stands in for the locked goal and is itself shown
+  failing on an unsafe mux. This is a `tool:` row in `signoff/pending`.
 - A port in error at the merge is not covered by the RETRY rule (open
   point in the specification, section 9).
 
