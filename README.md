@@ -34,12 +34,13 @@ views for the top are written from the routed database one corner at a
 time, and its full `signoff run` (every check, every mode, SS, TT and FF)
 ends SIGNOFF FAIL with 23 checks passed and the misses listed in
 `signoff/pending`: setup -28.4 ps at SS, shift-mode hold -16.9 ps at FF,
-four slew pins, the `scan_clk` port buffer, the reset crossing of the
-clock-mux flops and the missing record row. Routing, DRC (on the 36 of
-102 windows that the deck drew), LVS (metal and vias traced to the cells'
-pins, since asap7 has no LVS deck), equivalence, gate-level simulation,
-the grid, IR drop, clocks and the SDC checks pass. The ECO round on it stopped in its detailed route
-(DRT-1231), so the base route stands.
+four slew pins, the `scan_clk` port buffer and the reset crossing of the
+clock-mux flops. Its figures stand in `runs/signoff.csv` (written by
+`signoff run --record`). Routing, DRC (on the 36 of 102 windows that the
+deck drew), LVS (metal and vias traced to the cells' pins, since asap7 has
+no LVS deck), equivalence, gate-level simulation, the grid, IR drop,
+clocks and the SDC checks pass. The ECO round on it stopped in its
+detailed route (DRT-1231), so the base route stands.
 
 The top places with a converging global placement and builds its own
 fclk H-tree (run T18), but its global route kept about 16,400 tiles of
