@@ -62,6 +62,8 @@ T17     T16, 25 um band          4 tree, repair abort   -1124 (flow)     --     
 T18     T17, 30 um bank gaps     5_1 global route       -1108 (flow)     -1514687  -67       0.0994    not routed  10,101 um2                top_10
 T19     T18, gap keep-out        3_5 placed             --               --        --        0.151     not routed  10,101 um2                top_09
 T20     T18, 60 um street        3_5 placed             --               --        --        0.0989    not routed  10,101 um2                top_09
+T21     T18, 45 um band          4_1 tree, RSZ-0060     --               --        -52.7     0.0999    not routed  10,101 um2                top_11
+T22     T18, 65 um band          3_5 placed             --               --        --        0.0998    not routed  10,101 um2                top_11
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
@@ -81,4 +83,6 @@ Runs T17 to T20 use the same netlist and views with the floorplan of
 record top_09 (25 um register band). T17's tree step aborted in setup
 repair. T18's slack is from the end of the tree step, with no setup
 repair and 14,376 hold buffers, and its global route kept overflow over
-the centre of the SRAM row (record top_10).
+the centre of the SRAM row (record top_10). Runs T21 and T22 raise the
+register band to 45 um and 65 um (record top_11). T21's hold is the
+worst endpoint when its hold repair ran out of buffers.

@@ -51,18 +51,30 @@ Overflow on M6                        6,202        302          48
 In T21 the overflow that is left lies over the central gap of the SRAM
 row (x 250 to 300 um, y 200 to 300 um) and in a few places of the
 partition row near its south edge. In T22 the centre is clear and only
-the south places remain. The 45 um band takes most of the gain for a
-third of the area that the 65 um band costs, so the flow's floorplan
-moves to 45 um.
+the south places remain. The 45 um band takes most of the gain for half
+the area that the 65 um band adds, so the flow's floorplan moves to
+45 um.
 
-T21 then went on to its clock tree and the flow's global route on the
-same settings as T18.
+T21 then went on to its clock tree on the same settings as T18. The
+tree step stopped in its hold repair, which ran out of buffers with the
+worst endpoint at the RT SRAM's write data::
+
+    [INFO RSZ-0046] Found 7780 endpoints with hold violations.
+        final |       0 |   20218 |            0 |    +1.4% | -52.678 | -99488.688 | u_rt/u_sram/u_ram/wd_in[6]
+    [ERROR RSZ-0060] Max buffer count reached.
+
+T18 had 7,141 endpoints below the margin and took 14,376 buffers. The
+partitions' registers see fclk at 757 ps in T21 against 733 ps in T18,
+and the top is balanced to them, so the taller band lengthened the trunk
+and the tree. Why so many more buffers went to the same number of
+endpoints was not read.
 
 Not done or not checked
 -----------------------
 
-- T21's global route and tree figures are given in ``runs.rst`` as far as
-  they got at the end of this work. No detailed route of the top has run.
+- T21's tree did not finish, so no global route of the taller band has
+  run beyond the two passes above, and no detailed route of the top has
+  run.
 - The south places of the partition row were not looked at.
 - The timing of T21 and T22 at placement was not read.
 - The bump feed points in ``signoff/sfl_top.toml`` were written by
