@@ -134,14 +134,15 @@ Run T19 also kept the centre 18 um of each 30 um gap free of cells
 (``SRAM_GAP_KEEPOUT``), to push the read multiplexers into the band under
 the row. Its placement diverged and went back to 15% overlap, and two
 router passes left 47,738 tracks over capacity with the hook's values, so
-the keep-out stays at 0.
+the keep-out was taken out of the flow again.
 
 Run T20 moved the two middle pairs 60 um apart (``SRAM_CENTRE_STREET``), so
 that the crossbar could stand at the centre with every layer over it. The
 placer filled the street with RT, PCT and line-buffer cells and converged
 (0.0989 in 419 iterations), but two router passes left 30,459 tracks over
 capacity, now over the banks on either side of the street and over the
-westmost pair. The street stays at 0.
+westmost pair. The street was taken out of the flow again (both settings
+lived in ``top_macros.tcl`` for runs T19 and T20 only).
 
 Results
 -------

@@ -72,30 +72,17 @@ if {[llength $banks] != 8 || [llength $pct] != 2 || [llength $rt] != 1} {
     error "expected 8 line-buffer banks, 2 PCT and 1 RT SRAMs, found [llength $banks], [llength $pct], [llength $rt]"
 }
 
-# The two middle pairs stand SRAM_CENTRE_STREET um apart, so that the
-# crossbar can sit at the centre with every layer above it.
-set street $::env(SRAM_CENTRE_STREET)
-
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 set pair_width [expr {2 * $bank_width + $pair_gap}]
-set row_width  [expr {4 * $pair_width + 2 * $pair_space + max($pair_space, $street)}]
+set row_width  [expr {4 * $pair_width + 3 * $pair_space}]
 set row_x      [expr {($die_xmax - $row_width) / 2}]
 
-# Line-buffer pairs. The centre of each gap can be kept free of cells
-# (SRAM_GAP_KEEPOUT um wide), so that the crossbar stands in the band under
-# the row and the bank pins leave the gap on its vertical layers.
-set keepout $::env(SRAM_GAP_KEEPOUT)
+# Line-buffer pairs
 set x $row_x
 foreach {west east} $banks {
     place_macro -macro_name $west -location [list $x $sram_y] -orientation MY
     place_macro -macro_name $east -location [list [expr {$x + $bank_width + $pair_gap}] $sram_y] -orientation R0
-    if {$keepout > 0} {
-        set gap_x [expr {$x + $bank_width + ($pair_gap - $keepout) / 2.0}]
-        odb::dbBlockage_create $block [expr {round($gap_x * $dbu)}] [expr {round($sram_y * $dbu)}] \
-            [expr {round(($gap_x + $keepout) * $dbu)}] [expr {round(($sram_y + $bank_height) * $dbu)}]
-    }
-    set pair [expr {[lsearch -exact $banks $west] / 2}]
-    set x [expr {$x + $pair_width + ($pair == 1 ? max($pair_space, $street) : $pair_space)}]
+    set x [expr {$x + $pair_width + $pair_space}]
 }
 
 # PCT stacked west of the row, facing east
