@@ -27,7 +27,10 @@ the gaps between the banks. The routed partition is in
 The design is **not signed off**, and the RTL is not frozen. The figures
 below come from the RTL of commit cfbaf06 (the partition's RTL is
 unchanged since 3e1f928) and the runs named in the table (records in
-`runs/`).
+`runs/`). Run P8 used the partition flow of commit 63fe560, run T18 the
+top flow of commit 3f838fe, and run T21 the same with the 45 um register
+band of commit 81c5946. The runs of the bench, mutants and coverage are
+those of CI on this commit.
 
 The partition is routed to GDS with no router violation (run P8), its
 views for the top are written from the routed database one corner at a
