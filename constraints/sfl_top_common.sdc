@@ -154,6 +154,17 @@ if {$functional} {
     }
 }
 
+# The partitions' views carry the arcs of their PHY pins to both fclk and
+# lclk, since their clock mux is inside. The arcs of the clock that the mode
+# leaves unselected are disabled, or an fclk budget would meet an lclk edge
+# (-182 ps on each of 2,048 receive-data pins in run T31's flow timing).
+if {$functional} {
+    set unselected [expr {$sfl_mode eq "link" ? "fclk" : "lclk"}]
+    foreach pin [get_lib_pins -quiet */sfl_port/phy*] {
+        set_disable_timing -from $unselected -to [get_property $pin name] [get_lib_cells */sfl_port]
+    }
+}
+
 # ============================================================================
 # APB interface (apb_clk)
 # ============================================================================

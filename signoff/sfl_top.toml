@@ -10,15 +10,16 @@ patience = 4
 
 # Build folder and flow variants of both levels, given as -D NAME=VALUE
 [vars]
-build        = "build"
-variant      = "base"
-port_variant = "base"
+build         = "build"
+variant       = "base"
+synth_variant = "base"
+port_variant  = "base"
 
 # ============================================================================
 # Implementation: layout, modes, macros and crossings
 # ============================================================================
 [files]
-synth = "$build/sfl_top/results/asap7/sfl_top/base/1_2_yosys.v"
+synth = "$build/sfl_top/results/asap7/sfl_top/$synth_variant/1_2_yosys.v"
 odb   = "$build/sfl_top/results/asap7/sfl_top/$variant/6_final.odb"
 gds   = "$build/sfl_top/results/asap7/sfl_top/$variant/6_final.gds"
 

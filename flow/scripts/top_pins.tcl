@@ -49,16 +49,21 @@ proc spread_pins {names edge from to layers} {
 }
 
 # ============================================================================
-# PHY, lclk and link reset pins
+# Partition pins with a port of their own
 # ============================================================================
 
-# Each top pin goes straight under the partition pin that it feeds, on the
-# same vertical layer, so the net is one short vertical wire.
+# The PHY, lclk, link reset and chain-end pins of each partition get their
+# top pin straight across the nearer die edge, on the same vertical layer:
+# the PHY pins on the south edge under the partition, the chain ends on the
+# north edge above it. Chain ends gathered in the north-west corner took
+# 580 um of wire from the farthest partition (run T31).
+set row_ports {}
 for {set i 0} {$i < 8} {incr i} {
-    set inst [$block findInst u_port$i]
+    set inst   [$block findInst u_port$i]
+    set middle [expr {double([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {![regexp {^(phy_|lclk$|link_rst_n$)} [$mterm getName]]} {
+        if {![regexp {^(phy_|lclk$|link_rst_n$|scan_in|scan_out)} [$mterm getName]]} {
             continue
         }
         set net [$iterm getNet]
@@ -69,9 +74,11 @@ for {set i 0} {$i < 8} {incr i} {
         set layer [[$box getTechLayer] getName]
         set bbox  [$iterm getBBox]
         set x     [expr {double([$bbox xMin] + [$bbox xMax]) / 2 / $dbu}]
+        set y     [expr {[$bbox yMin] > $middle ? $die_ymax : 0.0}]
         foreach bterm [$net getBTerms] {
-            place_pin -pin_name [$bterm getName] -layer $layer -location [list $x 0.0] \
+            place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] \
                 -pin_size [list [layer_width $layer] 0.4] -force_to_die_boundary
+            lappend row_ports [$bterm getName]
         }
     }
 }
@@ -90,13 +97,18 @@ spread_pins [concat [port_names mc_out_data*] [port_names mc_out_side*]] east $r
 # North edge
 # ============================================================================
 
-# fclk at the centre, control and scan pins west of it, the ring-stop
-# channels on both sides.
+# fclk at the centre, control pins and the top's own chain ends west of it,
+# the ring-stop channels on both sides.
 set centre [expr {$die_xmax / 2}]
 place_pin -pin_name fclk -layer M5 -location [list $centre $die_ymax] \
     -pin_size [list [layer_width M5] 0.4] -force_to_die_boundary
 
-set control [concat [port_names scan_*] [port_names apb_*] [port_names fabric_rst_n]]
+set control {}
+foreach name [concat [port_names scan_*] [port_names apb_*] [port_names fabric_rst_n]] {
+    if {$name ni $row_ports} {
+        lappend control $name
+    }
+}
 set west_ring [concat [port_names ring_cmd_*] [port_names ring_snp_*] [port_names ring_lresp_*] [port_names ring_cresp_*]]
 set east_ring [concat [port_names ring_rdata_*] [port_names ring_wdata_*]]
 

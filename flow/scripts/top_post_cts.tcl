@@ -312,20 +312,23 @@ estimate_parasitics -placement
 # The balanced and stitched tree before any timing repair, from which a
 # repair can be tried again in a session of its own
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
-# Setup repair gets a bounded number of iterations: each one retimes the
-# whole top, and the paths that the RTL leaves too long do not close here.
-# With 40 iterations it aborted after the last one, in
-# odb::dbDatabase::commitEco (runs T17 and T18), having moved the worst
-# path by 160 ps, so TOP_REPAIR_ITERATIONS = 0 leaves it to the ECO stage.
-if {$::env(TOP_REPAIR_ITERATIONS) > 0} {
-    repair_timing_helper -setup -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+# Setup repair gets TOP_TREE_REPAIR_PASSES passes and no iteration limit:
+# with a limit of 40 it aborted in odb::dbDatabase::commitEco (runs T17 and
+# T18). Two passes on run T32's tree took 25 minutes and moved the worst
+# endpoint from -656.8 to -462.4 ps, and TNS from -392,633 to -99,310 ps;
+# the paths that are left need RTL or clock changes, not more passes.
+if {$::env(TOP_TREE_REPAIR_PASSES) > 0} {
+    repair_timing_helper -setup -max_passes $::env(TOP_TREE_REPAIR_PASSES)
 }
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern
 # bars, as in the partition: one delay cell stands for several BUFx2. With
 # BUFx2 alone the 45 um band's tree (run T21) reached the buffer limit at
 # 20,218 buffers (RSZ-0060), so the limit is a setting of its own.
+# Hold may cost setup: without -allow_setup_violations run T32 stopped at
+# -19.5 ps after 105 buffers, on endpoints whose other paths miss setup
+# (RSZ-0064), and a setup miss of the top is an RTL matter anyway.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+repair_timing_helper -hold -allow_setup_violations -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose

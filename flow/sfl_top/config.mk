@@ -153,8 +153,8 @@ export TOP_PORT_BALANCE_PS    = 15
 export TOP_LEAF_ROUNDS        = 4
 export TOP_LEAF_BUFFER        = BUFx4_ASAP7_75t_L
 export TOP_SRAM_CLOCK_BUFFER  = BUFx8_ASAP7_75t_L
+export TOP_TREE_REPAIR_PASSES = 2
 export TOP_REPAIR_PASSES      = 10
-export TOP_REPAIR_ITERATIONS  = 0
 export TOP_HOLD_BUFFER_PERCENT = 40
 
 # ============================================================================
