@@ -438,7 +438,8 @@ The register map is given in the following table, with i = 0 to 7.
      - ``STRAY_COUNT``
      - RO, clear on write
      - 0
-     - [15:0] partial responses dropped by the tag and seq check
+     - [15:0] strays, the partial responses dropped by the tag and seq check
+       and the commands received with an own tag
    * - 0x01C
      - ``LATE_COUNT``
      - RO, clear on write
@@ -472,7 +473,8 @@ while any bit is set together with its enable.
    * - 8
      - allocation-queue or line-lookup-queue overflow
    * - 9
-     - stray partial response (also counted in ``STRAY_COUNT``)
+     - stray partial response or command received with an own tag (also
+       counted in ``STRAY_COUNT``)
    * - 10
      - late or wrong-generation local response, or a snoop dropped because
        its queue was full (also counted in ``LATE_COUNT``)
@@ -486,6 +488,15 @@ while any bit is set together with its enable.
 Bits 8 and 12 are set two cycles after the overflow, because the
 overflow flags are registered where the queues stand. For a command out of
 the own range, bit 11 is set two cycles after ``ring_cmd`` accepts it.
+
+Strays are counted one per cycle. Up to eight commands and eight partial
+responses can be strays in one cycle, and those beyond the first are
+counted in the cycles that follow, so none is lost. A stray that finds no
+others waiting shows in bit 9 and ``STRAY_COUNT`` from the fourth fclk cycle
+after its slot reaches the top's receive register (stage 3 of the
+specification, section 3.1), which in fabric mode is the seventh cycle after
+the PHY input register. A clearing write removes only the strays already
+counted.
 
 The access rules are these. A read or write of an address that is not in the
 map, or not a multiple of four, completes with ``apb_pslverr`` high and
@@ -549,6 +560,11 @@ listed here or in the specification, section 2.7, is free.
    * - A partial response on a port that awaits no command, or a second
        one for the same command
      - Dropped and counted as stray.
+   * - A command received with a tag in the own range
+     - Dropped whatever its hop count. It is neither allocated, offered on
+       ``ring_snp`` nor forwarded, and it is counted as stray, on a disabled
+       port as well. The own range is the one that ``OWN_TAGS`` holds when
+       the command reaches the top.
    * - A port that answered a command goes down before the command merges
      - The command merges RETRY when the port is disabled, in reset or
        switching mode at the merge. It merges normally when the port is in

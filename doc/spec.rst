@@ -345,6 +345,13 @@ commands before the error still reach their requesters. Software clears the
 state with ``ERR_CLEAR``, and commands sent before that are never awaited on
 the port.
 
+A command that arrives on a port with a tag in the own range is dropped,
+whatever its hop count. It is neither allocated, offered to the local
+snoopers nor forwarded. Like a partial response that fails the check of
+section 2.6, rule 5, it is counted as a stray in ``STRAY_COUNT`` and
+``IRQ_STATUS`` bit 9, which the Causeway-SFL interface, section 5,
+describes.
+
 The timeout is kept for the head of the issue-order queue only, which is
 the oldest own command that has not merged. One counter counts fclk cycles
 and restarts whenever the head changes. When it reaches ``TIMEOUT`` while
@@ -1373,9 +1380,11 @@ runs are listed in the following table (plusarg ``+test=NAME``).
        reserved local-response codes, a local response in the cycle of its
        passing response, the last answer one cycle before the timeout and
        the timeout itself, a line whose command failed CRC, a line that
-       loses its last beat, and on every port a command with an own tag
-       and a nonzero hop count and slots whose valid bit is low with every
-       other field set, none of which may be forwarded
+       loses its last beat, slots whose valid bit is low with every other
+       field set, and commands with an own tag, first one on each port in
+       turn with a nonzero hop count and then one on every port in the same
+       cycle with a zero hop count, none of which may be forwarded and each
+       of which must add one to ``STRAY_COUNT``
    * - ``portdrop``
      - a port going down before it answers, and commands issued while it is
        down, with and without ``FLUSHED``

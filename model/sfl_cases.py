@@ -109,10 +109,13 @@ def finish(unit, limit=4000):
     unit.step("DRAIN", arg=limit // 16)
 
 
-def check_counters(unit, stray=0, late=0, irq=0):
+def check_counters(unit, stray=None, late=0, irq=0):
+    """STRAY_COUNT and bit 9 as the model counts them, unless stray is given."""
+    if stray is None:
+        stray = unit.stray_count
     unit.apb_read(ADDR_STRAY_COUNT, stray, 0xFFFF)
     unit.apb_read(ADDR_LATE_COUNT, late, 0xFFFF)
-    unit.apb_read(ADDR_IRQ_STATUS, irq, 0x1FFF)
+    unit.apb_read(ADDR_IRQ_STATUS, irq | unit.stray_interrupt << 9, 0x1FFF)
 
 
 # ============================================================================
@@ -180,6 +183,143 @@ class Traffic:
             unit.remote_item(offset + cresp_gap, port, KIND_CRESP, tag, seq=seq,
                              code=self.random.choice([NULL, SHARED, MODIFIED]), hop=1)
         return command
+
+
+# ============================================================================
+# Port partition phases
+# ============================================================================
+
+def staging_fast_lclk(unit, traffic):
+    """Lines back to back into port 0 on an lclk of 1.15 ns.
+
+    Every few beats one misses its bank and waits for it to come round, so
+    both staging slots stay busy. The older line must keep first claim on
+    the owned bank, or the line after next finds no slot.
+    """
+    unit.step("LCLK_PERIOD", port=0, data=1150)
+    unit.next_phase()
+    for k in range(24):
+        traffic.remote(4 + 4 * k, 1 + k % 6, line="pass", line_port=0)
+    finish(unit)
+    unit.step("LCLK_PERIOD", port=0, data=0)
+    check_counters(unit)
+
+
+def slot_queue_overflow(unit, traffic):
+    """Forwarded combined responses in every cycle from port 0 onto port 1 in link mode.
+
+    Port 1 sends 0.78 flits per fclk cycle, so its combined-response slot
+    queue fills, and the overflow must put the port in the error state.
+    """
+    switch_mode(unit, 1, 1)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    unit.next_phase()
+    unit.step("TOLERATE", data=1)
+    for k in range(32):
+        unit.remote_item(4 + k, 0, KIND_CRESP, traffic.remote_tags.take(), seq=k % 4, code=k % 3, hop=1)
+    unit.step("WAIT", arg=120)
+    unit.port_error(1)
+    unit.apb_read(port_status(1), ERROR | LINK_MODE, ERROR | LINK_MODE)
+    unit.apb_read(ADDR_IRQ_STATUS, 1 << 1, 0x1FFF)
+    unit.step("FORGET")
+    unit.step("TOLERATE", data=0)
+
+    # clear, then back to fabric mode
+    unit.apb_write(port_ctrl(1), ctrl(mode=1, clear=1))
+    unit.apb_poll(port_status(1), LINK_MODE, ERROR | LINK_MODE)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    switch_mode(unit, 1, 0)
+    check_counters(unit)
+
+
+def reset_open_line(unit, traffic):
+    """A line left open by a lost last beat is closed by a link reset of its port.
+
+    The line is the second of two back to back into port 0, so it stands in
+    the second staging slot. The first line after the reset carries the
+    same tag and must start afresh.
+    """
+    unit.next_phase()
+    tags = [traffic.remote_tags.take() for _ in range(2)]
+    for tag, lost in zip(tags, (-1, 7)):
+        unit.remote_item(4, 3, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0, addr=traffic.address(),
+                         lresp=NULL)
+        unit.remote_item(20, 0, KIND_LINE, tag, line_id=unit.new_line(), corrupt_beat=lost)
+        unit.remote_item(30, 3, KIND_PRESP, tag, seq=1, code=NULL)
+    unit.step("WAIT", arg=200)
+    unit.port_error(0)
+    unit.apb_read(port_status(0), ERROR, ERROR)
+
+    unit.step("LINK_RESET", port=0, data=0)
+    unit.port_reset(0)
+    unit.step("WAIT", arg=40)
+    unit.step("LINK_RESET", port=0, data=1)
+    unit.port_reset(0, False)
+    unit.apb_write(port_ctrl(0), ctrl(clear=1))
+    unit.apb_poll(port_status(0), 0, ERROR | IN_RESET)
+
+    unit.next_phase()
+    traffic.remote(4, 3, tag=tags[1], line="pass", line_port=0)
+    finish(unit)
+
+
+def link_reset_pulse(unit, traffic):
+    """A link reset pulse on port 0 in link mode that only its pclk synchronizers catch.
+
+    The pulse of 300 ps falls between two fclk edges. Both sides of the
+    port must still take the reset, which clears FLUSHED.
+    """
+    switch_mode(unit, 0, 1)
+    unit.apb_write(port_ctrl(0), ctrl(mode=1, flushed=1))
+    unit.step("WAIT", arg=100)
+    unit.step("LINK_RESET", port=0, arg=300, data=0)
+    unit.port_reset(0)
+    unit.port_reset(0, False)
+    unit.step("WAIT", arg=100)
+    unit.apb_read(port_ctrl(0), ctrl(mode=1), 0x1F7)
+    unit.apb_read(port_status(0), LINK_MODE, LINK_MODE | SWITCHING | IN_RESET | ERROR)
+
+    # traffic through the port after it
+    unit.next_phase()
+    traffic.remote(4, 0, line="pass", line_port=1)
+    traffic.own_read(6, line_port=0)
+    finish(unit)
+    switch_mode(unit, 0, 0)
+
+
+def switch_lclk_stops_again(unit):
+    """A switch of port 0 to link mode whose lclk runs just long enough to end the hold.
+
+    lclk0 restarts and stops again 16 fclk cycles later, after the eighth
+    edge has ended the hold and before the switch can complete. The switch
+    then waits for lclk, and the port reads SWITCHING and in reset until
+    lclk runs. Stops from 10 to 23 cycles after the restart fall in that
+    window.
+    """
+    disable_flushed(unit, 0)
+    unit.apb_poll(port_status(0), IDLE, IDLE)
+    unit.step("LCLK", port=0, data=0)
+    unit.step("WAIT", arg=40)
+    unit.apb_write(port_ctrl(0), ctrl(enable=0, mode=1))
+    unit.port_reset(0)
+    unit.step("WAIT", arg=200)
+    unit.apb_read(port_status(0), SWITCHING | IN_RESET, LINK_MODE | SWITCHING | IN_RESET)
+
+    unit.step("LCLK", port=0, data=1)
+    unit.step("WAIT", arg=16)
+    unit.step("LCLK", port=0, data=0)
+    unit.step("WAIT", arg=200)
+    unit.apb_read(port_status(0), SWITCHING | IN_RESET, LINK_MODE | SWITCHING | IN_RESET)
+
+    # lclk back, switch completes, then back to fabric mode
+    unit.step("LCLK", port=0, data=1)
+    unit.apb_poll(port_status(0), LINK_MODE, LINK_MODE | SWITCHING | IN_RESET)
+    unit.step("PARTNER_MODE", port=0, data=1)
+    unit.apb_write(port_ctrl(0), ctrl(enable=0, mode=0))
+    unit.apb_poll(port_status(0), 0, LINK_MODE | SWITCHING | IN_RESET)
+    unit.step("PARTNER_MODE", port=0, data=0)
+    unit.port_reset(0, False)
+    unit.apb_write(port_ctrl(0), ctrl())
 
 
 # ============================================================================
@@ -368,6 +508,7 @@ def run_linkrate():
     finish(unit)
     unit.step("LCLK_PERIOD", port=7, data=0)
     check_counters(unit)
+    staging_fast_lclk(unit, traffic)
 
     # A PHY clock faster than fclk overruns every receive elastic buffer.
     # The reader finds the overrun by the lap bit, and the port goes to error.
@@ -507,6 +648,9 @@ def run_resets():
     unit.apb_read(port_ctrl(3), ctrl(), 0x1F7)
     finish(unit)
 
+    reset_open_line(unit, traffic)
+    link_reset_pulse(unit, traffic)
+
     unit.step("MUX_FIGURE", data=0)
     return unit
 
@@ -545,23 +689,28 @@ def run_errors():
     unit.apb_write(port_ctrl(3), ctrl(clear=1))
     unit.apb_poll(port_status(3), 0, ERROR)
     unit.next_phase()
-    unit.remote_item(4, 3, KIND_PRESP, a.tag, code=NULL, own_seq=True)
-    unit.remote_item(8, 4, KIND_PRESP, 0x3E, seq=2, code=NULL)
+    unit.remote_item(4, 3, KIND_PRESP, a.tag, code=NULL, own_seq=True, stray=True)
+    unit.remote_item(8, 4, KIND_PRESP, 0x3E, seq=2, code=NULL, stray=True)
     traffic.own_read(30, line_port=3)
     finish(unit)
     unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
-    check_counters(unit, stray=2, irq=0)
+    check_counters(unit)
 
     # wrong issue number on an awaited port: stray, the right one still counts
     unit.next_phase()
     b = traffic.own_plain(4, delay=40)
-    unit.remote_item(20, 6, KIND_PRESP, b.tag, code=RETRY, own_seq=True, seq_delta=1)
+    unit.remote_item(20, 6, KIND_PRESP, b.tag, code=RETRY, own_seq=True, seq_delta=1, stray=True)
     finish(unit)
-    check_counters(unit, stray=3, irq=1 << 9)
+    check_counters(unit)
 
     # Commands with an own tag from the far side, and slots whose valid bit
     # is low with every other field set, on every port. None of them is a
-    # remote command, so nothing is allocated, snooped or forwarded.
+    # remote command, so nothing is allocated, snooped or forwarded. Each
+    # command with an own tag counts as stray, and the last eight arrive in
+    # one cycle.
+    unit.apb_write(ADDR_STRAY_COUNT, 0)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    check_counters(unit)
     unit.next_phase()
     for port in range(PORTS):
         start = 4 + 6 * port
@@ -573,11 +722,16 @@ def run_errors():
                          invalid=True)
         unit.remote_item(start + 2, port, KIND_CRESP, traffic.remote_tags.take(), seq=3, code=MODIFIED,
                          hop=7, invalid=True)
+    for port in range(PORTS):
+        unit.remote_item(60, port, KIND_CMD, OWN_BASE + port, seq=1, code=READ_SHARED, hop=0,
+                         addr=traffic.address())
     finish(unit)
-    unit.apb_read(ADDR_LATE_COUNT, 0, 0xFFFF)
-    unit.apb_read(ADDR_IRQ_STATUS, 1 << 9, 0x1FFF)
+    unit.step("WAIT", arg=40)
+    check_counters(unit)
+    unit.step("IRQ", arg=100, data=1)
     unit.apb_write(ADDR_STRAY_COUNT, 0)
     unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+    unit.step("IRQ", arg=100, data=0)
 
     # Timeout before an answer: port 5 never answers and every other answer
     # is NULL, so only the timeout makes the exclusive read RETRY.
@@ -938,6 +1092,7 @@ def run_burst():
     for port in range(PORTS):
         switch_mode(unit, port, 0)
     check_counters(unit)
+    slot_queue_overflow(unit, traffic)
     return unit
 
 
@@ -958,7 +1113,7 @@ def run_tagreuse():
     # an answer with the previous use's issue number is stray
     unit.next_phase()
     unit.own_command(4, 0x05, READ_SHARED, 0x2000, [SHARED] * PORTS, lresp=NULL, delay=30)
-    unit.remote_item(14, 2, KIND_PRESP, 0x05, code=RETRY, own_seq=True, seq_delta=3)
+    unit.remote_item(14, 2, KIND_PRESP, 0x05, code=RETRY, own_seq=True, seq_delta=3, stray=True)
     finish(unit)
 
     # own local response after the merge: RETRY, then dropped and counted
@@ -967,7 +1122,7 @@ def run_tagreuse():
                      late_lresp=True)
     unit.own_command(300, 0x06, READ_SHARED, 0x3001, [NULL] * PORTS, lresp=SHARED)
     finish(unit)
-    check_counters(unit, stray=1, late=1, irq=(1 << 9) | (1 << 10))
+    check_counters(unit, late=1, irq=1 << 10)
 
     # X on tag 07 loses port 2 to a CRC error before port 2 answers, and
     # merges RETRY. Software clears the error and reuses the tag for Y.
@@ -988,9 +1143,9 @@ def run_tagreuse():
     presp[2] = MODIFIED
     unit.own_command(4, 0x07, READ_SHARED, 0x4000, presp, lresp=NULL, delay=40, line_port=2,
                      line_id=unit.new_line())
-    unit.remote_item(20, 2, KIND_PRESP, 0x07, code=NULL, own_seq=True, seq_delta=3)
+    unit.remote_item(20, 2, KIND_PRESP, 0x07, code=NULL, own_seq=True, seq_delta=3, stray=True)
     finish(unit)
-    check_counters(unit, stray=2, late=1, irq=(1 << 2) | (1 << 9) | (1 << 10))
+    check_counters(unit, late=1, irq=(1 << 2) | (1 << 10))
 
     # Tags A7 and A8 are taken in turn, and each keeps its own issue number.
     # After the second use of A8 the high bits of the two differ.
@@ -1114,6 +1269,10 @@ def run_clockstart():
     finish(unit)
     unit.step("LCLK", port=5, data=1)
 
+    unit.next_phase()
+    steady_traffic(unit, traffic, 100)
+    finish(unit)
+    switch_lclk_stops_again(unit)
     unit.next_phase()
     steady_traffic(unit, traffic, 100)
     finish(unit)

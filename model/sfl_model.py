@@ -164,6 +164,7 @@ class RemoteItem:
     lost: bool = False
     invalid: bool = False
     may_drop: bool = False
+    stray: bool = False
     index: int = 0
     ports: list = field(default_factory=list)
 
@@ -204,6 +205,8 @@ class Unit:
         self.own = []
         self.remote = []
         self.line_count = 0
+        self.stray_count = 0
+        self.stray_interrupt = False
 
     # ------------------------------------------------------------------
     # scenario building
@@ -232,6 +235,10 @@ class Unit:
         self.step("APB_WRITE", arg=addr, data=data)
         if ADDR_OWN_TAGS == addr:
             self.own_base, self.own_limit = data & 0xFF, (data >> 8) & 0xFF
+        if ADDR_STRAY_COUNT == addr:
+            self.stray_count = 0
+        if ADDR_IRQ_STATUS == addr and data >> 9 & 1:
+            self.stray_interrupt = False
         if 0x020 <= addr < 0x040:
             port = (addr - 0x020) // 4
             state = self.ports[port]
@@ -253,6 +260,8 @@ class Unit:
         """Registers return to their reset values: every port disabled."""
         self.ports = [PortState() for _ in range(PORTS)]
         self.own_base, self.own_limit = 0, 0
+        self.stray_count = 0
+        self.stray_interrupt = False
 
     def port_error(self, port, error=True):
         """Error state: the port leaves every awaited set and FLUSHED clears."""
@@ -274,7 +283,24 @@ class Unit:
     def remote_item(self, offset, port, kind, tag, **options):
         item = RemoteItem(self.phase, offset, port, kind, tag, **options)
         self.remote.append(item)
+        if (kind == KIND_CMD and self.is_own(tag)) or (kind == KIND_PRESP and item.stray):
+            self.count_stray(item)
         return item
+
+    def count_stray(self, item):
+        """One stray into STRAY_COUNT and IRQ_STATUS bit 9.
+
+        A port's receiver reports slots whether the port is enabled or not,
+        and hides them only in reset, in the error state or on a failing
+        flit. The model does not follow the awaited sets, so the scenario
+        marks each partial response that it sends to fail the tag and seq
+        check.
+        """
+        source = self.phase_ports[item.phase][item.port]
+        if source.reset or source.error or item.corrupt or item.lost or item.invalid:
+            return
+        self.stray_count = min(self.stray_count + 1, 0xFFFF)
+        self.stray_interrupt = True
 
     # ------------------------------------------------------------------
     # expected outcome

@@ -657,6 +657,35 @@ module sfl_tb;
   endtask
 
   // ==========================================================================
+  // Short link reset
+  // ==========================================================================
+
+  realtime fclk_rise;
+
+  always @(posedge fclk)
+    fclk_rise = $realtime;
+
+  // The pulse straddles a rising edge of lclk and no rising edge of fclk,
+  // so that only the pclk synchronizers of a port in link mode catch it.
+  task automatic link_pulse(int port, real width_ns);
+    real edge_ns;
+    real offset_ns;
+    forever begin
+      wait (lclk[port] == 1'b0);
+      wait (lclk[port] == 1'b1);
+      edge_ns   = $realtime + lclk_period_ns[port];
+      offset_ns = edge_ns - fclk_rise;
+      offset_ns = offset_ns - fclk_period_ns * $floor(offset_ns / fclk_period_ns);
+      if (offset_ns > width_ns && offset_ns < fclk_period_ns - width_ns)
+        break;
+    end
+    #(lclk_period_ns[port] - width_ns / 2.0);
+    link_rst_n[port] = 1'b0;
+    #(width_ns);
+    link_rst_n[port] = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Partner controls
   // ==========================================================================
 
@@ -777,12 +806,18 @@ module sfl_tb;
           for (int t = 0; t < 256; t++)
             tag_used[t] = 1'b0;
         end
+        // a width in arg gives a pulse of that many ps
         OP_LINK_RESET: begin
-          @(negedge fclk);
-          link_rst_n[port[2:0]] = data[0];
-          note_release();
-          if (!data[0])
+          if (arg != 16'd0) begin
+            link_pulse(int'(port[2:0]), real'(arg) / 1000.0);
             port_resets[port[2:0]]++;
+          end else begin
+            @(negedge fclk);
+            link_rst_n[port[2:0]] = data[0];
+            note_release();
+            if (!data[0])
+              port_resets[port[2:0]]++;
+          end
         end
         OP_APB_RESET: begin
           @(negedge apb_clk);

@@ -96,7 +96,14 @@ module sfl_tb_partner
     for (int t = 0; t < 256; t++)
       foreach (tx_lines[t][i])
         total += owed(int'(exp_txline_mem[tx_lines[t][i]][34:27]));
-    return total + int'(arriving_tag >= 0);
+    total += int'(arriving_tag >= 0);
+
+    // Items of this phase still to be released. A slot that the unit drops
+    // leaves nothing to wait for, so without these a drain could end before
+    // the slot is sent.
+    for (int n = remote_next; n <= remote_count && int'(remote_mem[n][7:0]) <= phase; n++)
+      total += int'(int'(remote_mem[n][7:0]) == phase && int'(remote_mem[n][26:24]) == PORT);
+    return total;
   endfunction
 
   function automatic int line_work();
