@@ -85,8 +85,12 @@ top-cts:
 top-grt:
 	$(TOP_ORFS) grt
 
+# The detailed router has the machine to itself (about 31 GB at its peak),
+# and its result depends on the thread count, which is pinned here.
+TOP_ROUTE_THREADS = 14
+
 top-route:
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) route
 
 # One detailed-route pass and no antenna round, so that the layout and
 # sign-off checks can be read on a database that still has violations. The
