@@ -117,7 +117,7 @@ Targets against measured figures, each with the run that made it:
 | `lb_beats_per_cycle` | 8.0 | 7.93 (open) | `workload` |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 | `modeswitch` in `make bench-phase` |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 28 of 30, 19 / 16 of 20 (the retiming's two new survivors caught by the `errors` and `burst` runs) | `signoff --only mutants` |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 29 of 30, 19 / 20 of 20 (the retiming's two new survivors caught by the `errors` and `burst` runs; five partition survivors caught by new phases of `linkrate`, `resets`, `burst` and `clockstart`) | `signoff --only mutants` (partition: this commit's bench) |
 | Coverage, lines and branches | 90% | top 99.4 / 98.8%, partition 98.4 / 98.4% | `signoff --only coverage` |
 | Channels | at most 12 um | 10.01 um | T26, `make own-channels` on the routed top |
 | SLVT share | at most 25% of cells | partition 0.0% (P11), top 15.4% (T26) | `make own-slvt` on final netlists |
@@ -137,7 +137,10 @@ Closed so far:
   (signoff's gatesim in runs P12 and T26). The top's one surviving
   mutant in control logic (an increment of the line buffer's write-wait
   count during reset) changes no output, because the count is read only
-  while a wait is active and every activation reloads it.
+  while a wait is active and every activation reloads it. The
+  partition's one survivor holds a staging clock gate's test enable at 0,
+  which acts only while `scan_en` is high, and the functional bench never
+  raises it; signoff's proof of it did not finish at this size.
 - Constraints by mode for both levels; early sign-off (`signoff run
   --early`) passes at both levels.
 - The partition's layout to GDS (`make port-route`) with fixed pins,
@@ -185,10 +188,12 @@ Open (each miss stands in `signoff/pending` with its figure):
   (489 ps against 330), skew 83.6 ps against 80 and the utilization
   after the ECO (63.0%).
 - The RTL freeze, which waits for the top's remaining logic paths.
-- `STRAY_COUNT`: the RTL also counts commands received with an own tag,
-  which the interface (section 5) defines as stray partial responses
-  only, so the `errors` run does not judge the count across those
-  commands (open point in the specification).
+- A command received with an own tag counts as a stray, one stray a
+  cycle, in an 8-bit backlog that an assertion holds below 240. A far
+  end that sent own-tag commands on several ports every cycle would
+  overflow it within a few dozen cycles; legal traffic cannot. A
+  combined response received with an own tag is dropped without a count,
+  which neither the specification nor a bench run covers.
 - `lb_beats_per_cycle` 7.93 against the locked 8.0.
 - `min_mux_phase_ps`: signoff's design check refuses the bind that the
   phase monitor needs, so the figure comes from `make bench-phase`
