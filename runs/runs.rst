@@ -99,7 +99,8 @@ T28     T27, free banks, masks   3_5 placed             -653/-801        -498,11
 T29     T28, tail entry written  3_5 placed             -655/-801        -346,961  +11.9     0.0989    not routed  10,066 um2, 58,022 cells  top_15
 T30     1736142, pin strips      5_2 route, 1st pass    -1238 (flow)     -1159548  -26.2     0.0993    lost        58,181 cells              top_16
 T31     T30, names kept          5_2 route, 1st pass    -772 (flow)      -1298594  +2.7      0.0987    killed      10,621 um2, 64,925 cells  top_17
-T32     retimed RTL, repeaters   5_1 global route       -657 (flow)      -392633   -19.5     0.0989    not routed  10,781 um2, 66,193 cells  top_17
+T32     retimed RTL, repeaters   5_2 route, stopped     -657 (flow)      -392633   -19.5     0.0989    stopped     10,781 um2, 66,193 cells  top_18
+T33     T32 RTL, flow 6df628a    6_final, GDS           -541/-541        -534,800  -422.7    0.0991    1           13,550 um2, 59,083 cells  top_18
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
@@ -163,3 +164,11 @@ detailed-route pass was killed by the kernel for memory at 80% with
 27,008 violations. T32 takes the retimed RTL with repeaters on long
 output-port wires and the 10% ``scan_out`` budget outside shift, which
 signoff's sdc check refused and which is back at 50%.
+
+Run T32 went through detailed routing until its fourth pass (6,639
+violations after the third), when it was stopped to give the router to
+T33 (record top_18). Run T33 is the first routed top: its figures are
+sign-off's on the routed database (setup at SS in fabric and link mode,
+TNS of fabric mode at SS, the worst hold of every mode and corner, which
+is shift mode's), its DRC figure is the router's count at the end, and
+its area and cells are signoff's placement and size checks.

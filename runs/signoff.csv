@@ -16,3 +16,16 @@ sfl_port,setup_slack_ns,-0.007129
 sfl_port,synth_cells,27169
 sfl_port,timed_endpoints,58080
 sfl_port,wire_length_um,260609
+sfl_top,cell_area_um2,13550.1
+sfl_top,core_area_um2,181530
+sfl_top,die_area_um2,183460
+sfl_top,excepted_endpoints,956
+sfl_top,exceptions,14
+sfl_top,hold_slack_ns,-0.422666
+sfl_top,max_delays_ns,1
+sfl_top,period_ns,1
+sfl_top,power_mw,188.033
+sfl_top,setup_slack_ns,-0.540576
+sfl_top,synth_cells,66153
+sfl_top,timed_endpoints,95993
+sfl_top,wire_length_um,1.94093e+06
