@@ -167,8 +167,11 @@ LVS failed only on T26's stale row for shorts, which is gone. The
 routing and clock misses now have rows of their own in
 ``signoff/pending``. The levels check read the partition's ECO run of
 the previous session, whose verdict was FAIL because its setup row came
-after that run; the partition's run was repeated on the same database
-(see the README for its verdict). Shift-mode hold reads -422.7 ps at SS
+after that run. The partition's full run was repeated on the same
+database with this session's bench (``--record``, twelve threads, 12
+minutes): SIGNOFF OPEN, 25 checks passed, slack open on its two setup
+endpoints (-7.1 ps). The top's levels check then read OPEN ("listed at
+the block's level"). Shift-mode hold reads -422.7 ps at SS
 and -301.8 ps at FF on ``u_apb/req`` into ``u_apb/u_req_sync/capture``:
 in shift both clock branches run from scan_clk, and the apb_clk branch
 reaches its registers at 167 ps while the fclk branch, delayed to the
@@ -193,3 +196,31 @@ Flat setup at SS is 103 ps worse than through the partition views
 SS, missed every budget: fclk insertion from the block pin up to
 1,082.7 ps against 595, and lclk insertion inside u_port4 432.7 ps
 against 350.
+
+The other own checks on the same data::
+
+    OWN CHECK PASS shift: sfl_port 4 of 4 chains shift as traced, 8042 flops, 2211 cycles
+    OWN CHECK PASS shift: sfl_top 36 of 36 chains shift as traced, 76214 flops, 3170 cycles
+    OWN CHECK PASS channels: widest channel 10.01 um, u_port0 to u_port7 (at most 12 um)
+    OWN CHECK PASS slvt: sfl_port 0.0% SLVT of 33197 cells (at most 25%)
+    OWN CHECK PASS slvt: sfl_top 16.2% SLVT of 87084 cells (at most 25%)
+    OWN CHECK FAIL outline: sfl_port 57.24 x 169.83 um, height/width 2.97, utilization 63.0%
+    OWN CHECK FAIL ir: 3.063% worst rail drop over both levels, VSS at u_port0 (at most 2.5%)
+
+The four-state check passed as well, and every check failed on its bad
+input. In all, 12 of the 16 targets passed.
+
+Not done or not checked
+-----------------------
+
+- No ECO on T33's routed database: the one router violation, the hold
+  misses of link and shift mode and the setup misses stand as routed.
+- The flow repairs hold in its own SDC, which has neither link mode's
+  lclk budgets on the PHY inputs nor shift mode's scan_clk branches, so
+  those hold misses get no repair at all.
+- The drop at the north band (``clk_sram_2``) was not traced to a strap
+  gap, and the ``scan_mode`` and fabric reset nets still have no buffer
+  tree.
+- The clock-gate edge and the ring-stop's ready inputs, the leaders of
+  setup, wait for a flow or RTL change; none was tried on T33.
+- T32's partial route was not read beyond its violation counts.

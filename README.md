@@ -15,7 +15,7 @@ database.
 
 ![Top level after detailed routing](runs/sfl_top_route.png)
 
-The picture shows the routed top of run T26: the eight partition slots
+The picture shows the routed top of run T33: the eight partition slots
 along the south edge, the line-buffer banks as four face-to-face pairs in
 the SRAM row above them with the PCT on the west and the RT on the east,
 the top's logic in the 65 um register band under the row, and the
@@ -32,11 +32,12 @@ commits (f323997 to 3aa660d) that shorten its logic paths without
 changing its behaviour at any port, and that of commit 43c248f for the
 partition. The figures below come from the runs named in the table
 (records in `runs/`). Run P13 rebuilds the partition of this RTL from the
-sources on an empty build folder. Run T31 takes the top RTL before the
-retiming (commit 1736142) through synthesis with the register names kept,
-the tree and global routing, and T32 takes this commit's top RTL and
-flow through the same steps. Both use the views of P13's tree. The runs
-of the bench, mutants and coverage are those of CI on this RTL.
+sources on an empty build folder. Run T33 takes this commit's top RTL
+from synthesis to GDS with the flow of commit 6df628a, which later
+commits leave as it was except that `make top-route` now pins the
+fourteen router threads that T33 used, and with the views and GDS of
+P13 after its ECO. The runs of the bench, mutants and coverage are those
+of this RTL and bench (signoff `--only`, record top_18).
 
 The partition routes to GDS with no router violation (run P13, nine
 passes), with exactly the violation counts of runs P11 and P12. Its full
@@ -59,41 +60,39 @@ mode and corner (+2.2 ps), and leaves setup -7.1 ps at SS on the same 2
 endpoints, the partition's one open sign-off item. Its utilization is now
 63.0% against the 55 to 61% band, with the ECO's 1,395 hold buffers.
 
-The top has no routed database yet. T31's first detailed-route pass had
-13,401 violations at 40% (T30: 14,734) and 27,008 at 80% when the kernel
-killed it for memory (28.2 GB) while the partition's ECO ran beside it.
-Signoff's placement, crossings, macros, structure and grid checks pass
-on T31's global route, and its placement, crossings, structure, grid and
-rtl checks on T32's, the rtl check on every item. After T31's tree, setup at SS missed by up to 772 ps on
-6,780 endpoints, for four causes (record top_17): bare wires from the
-partitions' chain ends to their `scan_out` ports, clock gates that keep
-their leaf's early edge while their registers are delayed, the 5% derate
-on about 850 ps of insertion, and logic depth. This commit answers the
-first with repeaters on long output-port wires, which halve the chain
-ends' miss but leave about 370 ps at the 50% port budget, so the
-`scan_out` ports must move nearer the partitions. It answers the last
-with the retiming commits (for example 846 to 574 ps at the allocation
-queue's entries and 919 to 658 ps from its head valid, synthesized
-netlist with ideal clocks). On T32 the same session reads -656.8 ps on
-3,113 endpoints, TNS -392,633 ps against T31's -1,298,594 ps, led by the
-`ring_cmd_tag` input through the response tracker, the ring-stop's
-read-data ready input and the PCT's destination port. Two passes of
-setup repair on T32's tree (`make top-repair-trial`, 25 minutes) leave
--462.4 ps and TNS -99,310 ps on 1,424 endpoints, most of them within
-200 ps, with `ring_cmd_tag` (-462 ps) and the scheduler's allocation
-push (-355 ps) as the paths left for the RTL. Hold repair after them,
-in the same trial, stopped at -89.2 ps on 7,463 endpoints and gave back
-setup TNS (-248,859 ps), so hold and setup now conflict across leaves.
-T32 was built with a 10% `scan_out` budget outside shift, which
-signoff's sdc check refused and which is back at 50%. The tree step itself still repairs hold only, and
-reads -19.5 ps of hold after it.
+The top now routes to GDS (run T33, record top_18). Its detailed route
+converged from 40,335 violations after the first pass to one after the
+twelfth, an M4 spacing against an SRAM's LEF obstruction that the
+router could not clear in the remaining passes (1 h 33 min on fourteen
+threads, 35 GB). A full sign-off run on this database (every check, in
+two `--only` runs on this RTL) ended SIGNOFF FAIL with 17 checks passed
+on the layout and five on the function. Routing, clocks, LVS and levels
+failed there: the first two now have rows in `signoff/pending`, LVS
+failed only on a stale row for T26's shorts, now removed, and levels
+read the partition's previous run, whose setup row came after it (run
+again on the same database: SIGNOFF OPEN, 25 checks passed). The run
+passes DRC on the deck's 374 windows, LVS by metal tracing, equivalence and the RTL check
+against the layout, gate-level simulation of all eleven runs, crossings,
+structure, grid, macros, placement, power and parasitics. Its misses
+stand in `signoff/pending`: setup -540.6 ps at SS in fabric and link
+mode (4,150 endpoints), led by the ring-stop's ready inputs into clock
+gates that see their leaf's early edge; hold -163.6 ps in fabric mode,
+-244.5 ps on the PHY receive inputs in link mode and -422.7 ps in shift
+mode, where the apb_clk branch meets the delayed fclk branch; 2,931
+slew pins, the worst of them on the unbuffered `scan_mode` and fabric
+reset nets; and static drop of 3.34% on VDD and 2.73% on VSS against the top's
+1.5% share. The flow's tree step now repairs setup in two passes and
+hold with setup allowed to suffer (hold +9.2 ps in the flow's SDC), the
+partitions' chain ends have their pins above each partition, and both
+the flow and sign-off SDCs disable the partition views' PHY arcs of the
+clock that a mode leaves unselected.
 
 Targets against measured figures, each with the run that made it:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Partition cells (`EB_DEPTH` 5) | 22,000 planned, ceiling 44,000 | 27,169 | P13, synthesis |
-| Top cells, own logic (signoff size check) | 16,000 planned, ceiling 48,000 | 58,181 (open); the retiming adds 2.0% of Yosys cells (66,193 against 64,925) | T30 (RTL 1736142), T32 |
+| Top cells, own logic (signoff size check) | 16,000 planned, ceiling 48,000 | 59,083 (open); 58,181 before the retiming commits (T30) | T33, signoff |
 | Partition setup WNS at SS, fabric and link | 0 | -7.1 ps, 2 endpoints (open) | P13 after its ECO, signoff |
 | Partition hold WNS, every mode and corner | 0 | +2.2 ps (met); -8.9 ps at FF in shift mode before the ECO | P13 after its ECO, signoff |
 | Partition DRC after detailed routing | 0 | 0 after nine passes | P13 |
@@ -102,16 +101,17 @@ Targets against measured figures, each with the run that made it:
 | fclk / pclk / lclk insertion inside the partition | 330 / 330 / 350 ps | 489 / 461 / 461 ps (open) | P13 after its ECO, `make port-clocks` |
 | Partition scan chains | 4, shift through each | 4 chains, shift passes | P10 final netlist |
 | Partition static IR drop | 1.0% share | passes (signoff ir) | P11, signoff |
-| Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (75,645 flops) | T26, `make own-shift` |
-| Top setup WNS at SS, fabric mode | 0 | -1,104 ps, 8,242 endpoints (open) | T26, signoff |
-| Top setup after the tree, flow SDC, estimated wires | 0 | -656.8 ps, 3,113 endpoints, TNS -392,633 ps before repair; -462.4 ps, 1,424 endpoints, TNS -99,310 ps after two repair passes (open) | T32, `make top-repair-trial` |
-| Top hold WNS after the tree, flow SDC | 0 | -19.5 ps, hold and setup in conflict on write-queue entries (open) | T32 |
-| Top global placement overflow | 0.10 | 0.0989 | T32 |
-| Top global route overflow | 0 | 0 in 26 minutes | T32 |
-| Top DRC after detailed routing | 0 | 42,897 after one pass (T26); 27,008 at 80% of the first pass (T31) (open) | T26, T31 |
-| fclk trunk to each partition pin | 230 ps | 335.2 to 338.2 ps (open) | T32 |
-| fclk insertion at the top's registers | 595 ps | 773 to 920 ps, balanced to the partitions' 855 ps (open) | T32 |
-| Die | from the floorplan | 547.92 x 334.83 um | T26 |
+| Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,214 flops) | T33, `make own-shift` |
+| Top setup WNS at SS, fabric and link mode | 0 | -540.6 ps, 4,150 of 29,140 endpoints (open); -643.3 ps flat | T33, signoff and `make own-flat-timing` |
+| Top hold WNS, fabric / link / shift mode | 0 | -163.6 / -244.5 / -422.7 ps at SS (open) | T33, signoff |
+| Top setup after the tree, flow SDC, estimated wires | 0 | -513.3 ps, TNS -402,601 ps after two repair passes and hold repair (open); T32 before repair: -656.8 ps | T33, T32 |
+| Top hold WNS after the tree, flow SDC | 0 | +9.2 ps at a 10 ps margin, 5,379 hold cells | T33 |
+| Top global placement overflow | 0.10 | 0.0991 after 427 iterations | T33 |
+| Top global route overflow | 0 | 0 in 20 minutes, 2,151,027 um | T33 |
+| Top DRC after detailed routing | 0 | 1 router violation at an SRAM's LEF obstruction (open); signoff's drc passes | T33 |
+| fclk trunk to each partition pin | 230 ps | 344.7 to 347.5 ps (open) | T33 |
+| fclk insertion at the top's registers | 595 ps | 813 to 920 ps, balanced to the partitions' 870 ps (open) | T33 |
+| Die | from the floorplan | 547.92 x 334.83 um | T26, T33 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
 | `lb_beats_per_cycle` | 8.0 | 7.93 (open) | `workload` |
@@ -119,9 +119,10 @@ Targets against measured figures, each with the run that made it:
 | `min_mux_phase_ps` | 450 | 500 | `modeswitch` in `make bench-phase` |
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 29 of 30, 19 / 20 of 20 (the retiming's two new survivors caught by the `errors` and `burst` runs; five partition survivors caught by new phases of `linkrate`, `resets`, `burst` and `clockstart`) | `signoff --only mutants` (partition: this commit's bench) |
 | Coverage, lines and branches | 90% | top 99.4 / 98.8%, partition 98.4 / 98.4% | `signoff --only coverage` |
-| Channels | at most 12 um | 10.01 um | T26, `make own-channels` on the routed top |
-| SLVT share | at most 25% of cells | partition 0.0% (P11), top 15.4% (T26) | `make own-slvt` on final netlists |
-| Static IR drop, top share | 1.5% | not measured: signoff's ir stopped on the unconnected buffers (T26) | T26 |
+| Channels | at most 12 um | 10.01 um | T33, `make own-channels` on the routed top |
+| SLVT share | at most 25% of cells | partition 0.0% (P13 ECO), top 16.2% (T33) | `make own-slvt` on final netlists |
+| Static IR drop, top share | 1.5% | VDD 3.34%, VSS 2.73% (open) | T33, signoff |
+| Static IR drop, both levels | 2.5% | 3.06% on VSS at u_port0 (open) | T33 with P13, `make own-ir` |
 
 Closed so far:
 
@@ -149,12 +150,11 @@ Closed so far:
   run on this RTL, rebuilt from the sources twice with the same result
   (runs P12 and P13), and the ECO stage, whose routed database meets
   hold in every mode and corner at sign-off (run P13).
-- The top's layout through global routing with no overflow, one
-  detailed-route pass and the merged GDS, and a sign-off run of every
-  check that reported 24 of them before it was stopped (run T26); this
-  RTL through global routing with no overflow (run T32), and signoff's
-  placement, crossings, structure, grid and rtl checks on its global
-  route.
+- The top's layout to GDS with its partitions and SRAMs (run T33): a
+  detailed route with one router violation left, the merged GDS, and a
+  sign-off run of every check in every mode, whose DRC, LVS by metal
+  tracing, equivalence, RTL check and gate-level simulation pass (record
+  top_18).
 - The top's synthesis keeps the RTL's register names and encodings, so
   that signoff's rtl check passes on a layout of this RTL (T32's global
   route, records top_16 and top_17).
@@ -165,25 +165,30 @@ Closed so far:
   OWN_TAGS, loaded with the APB register under a copy of the same reset,
   has no assertion against that register, which sits in another module.
 - The project's own checks (`make own-checks`), each shown failing on a
-  bad input (in CI). On final data: channels (pass, T26), SLVT share
-  (pass at both levels), outline (fails at 61.4%, P12), clock insertion
-  and skew of the partition (fail, P12), and the scan shift through every
-  chain of the routed top with P10's partition netlist (36 of 36 top
-  chains and 4 of 4 partition chains pass, T26). Flat timing across the
-  hierarchy, the top's clock check and the IR split have not run on the
-  top's final data.
+  bad input (in CI), run on the final data of runs T33 and P13 (ECO):
+  12 of 16 pass. The scan shift passes through all 36 top chains (76,214
+  flops) and the partition's 4 chains, the four-state check passes,
+  channels are 10.01 um at most and SLVT 16.2% of the top's cells and
+  0.0% of the partition's. Flat timing (-643.3 ps setup, hold misses in
+  every mode), the clock check (fclk insertion up to 1,082.7 ps from the
+  block pin), the partition outline (63.0%) and the IR split (3.06% on
+  VSS over both levels, against 2.5%) fail, as listed under Open.
+  Earlier: channels (pass, T26) and the scan shift through every chain
+  of the routed top (36 of 36 top chains and 4 of 4 partition chains,
+  T26 with P10's partition).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top: a routed database (T31's first detailed-route pass was killed by
-  the kernel for memory at 80%, so the top's route needs the machine to
-  itself); setup (-462 ps and TNS -99,310 ps after two repair passes on
-  T32's tree), with setup repair inside the tree step, the `ring_cmd_tag`
-  and allocation-push paths in the RTL, clock gates that keep their
-  leaf's early edge, and the partitions' `scan_out` ports, 580 um from
-  their chain ends; hold (-19.5 ps after T32's tree); size 58,181 cells
-  against 48,000; the trunk and insertion targets; the sign-off misses
-  of run T26 listed in `signoff/pending`.
+- Top (run T33, each miss in `signoff/pending`): setup -540.6 ps at SS,
+  led by the ring-stop's ready inputs into clock gates that keep their
+  leaf's early edge and by `ring_cmd_tag` through the response tracker;
+  hold in all three modes (fabric -163.6 ps, the PHY receive inputs in
+  link mode -244.5 ps, shift mode -422.7 ps, which the flow does not
+  repair); the unbuffered `scan_mode` and fabric reset nets (2,931 slew
+  pins); static drop 3.34% against the top's 1.5% share (3.06% over
+  both levels against 2.5%); port skew
+  125.6 ps against 50 and clock slew at TT; the one router violation;
+  size 59,083 cells against 48,000; the trunk and insertion targets.
 - Partition: setup -7.1 ps at SS on 2 endpoints, the insertion targets
   (489 ps against 330), skew 83.6 ps against 80 and the utilization
   after the ECO (63.0%).
