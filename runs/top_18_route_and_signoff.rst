@@ -33,7 +33,8 @@ with the machine to itself (``make top-route`` now pins that count).
 =====================  ============  =========================================
 Stage                  Time          Result
 =====================  ============  =========================================
-Synthesis              4 min         the netlist of T32 (same RTL and script)
+Synthesis              4 min         same RTL and script as T32; signoff
+                                     counts 66,153 cells
 Global placement       7 min         overflow 0.0991 after 427 iterations
 Tree                   23.5 min      top registers 812.7 to 919.5 ps, mean
                                      872.3 ps; partition pins 344.7 to
