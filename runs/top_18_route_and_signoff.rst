@@ -172,7 +172,11 @@ after that run. The partition's full run was repeated on the same
 database with this session's bench (``--record``, twelve threads, 12
 minutes): SIGNOFF OPEN, 25 checks passed, slack open on its two setup
 endpoints (-7.1 ps). The top's levels check then read OPEN ("listed at
-the block's level"). Shift-mode hold reads -422.7 ps at SS
+the block's level"). A repeat of routing, clocks, LVS and levels with
+the new rows (six threads) passed LVS (7 of 7) and read routing OPEN;
+its clocks check, waiting on the SDC audits of fabric and link mode,
+had not ended when the session stopped, so the clocks row is not yet
+confirmed by a run. Shift-mode hold reads -422.7 ps at SS
 and -301.8 ps at FF on ``u_apb/req`` into ``u_apb/u_req_sync/capture``:
 in shift both clock branches run from scan_clk, and the apb_clk branch
 reaches its registers at 167 ps while the fclk branch, delayed to the

@@ -70,7 +70,9 @@ on the layout and five on the function. Routing, clocks, LVS and levels
 failed there: the first two now have rows in `signoff/pending`, LVS
 failed only on a stale row for T26's shorts, now removed, and levels
 read the partition's previous run, whose setup row came after it (run
-again on the same database: SIGNOFF OPEN, 25 checks passed). The run
+again on the same database: SIGNOFF OPEN, 25 checks passed). Run again
+with these rows, LVS passes and routing and levels read OPEN; the
+repeat of the clocks check had not ended when the session stopped. The run
 passes DRC on the deck's 374 windows, LVS by metal tracing, equivalence and the RTL check
 against the layout, gate-level simulation of all eleven runs, crossings,
 structure, grid, macros, placement, power and parasitics. Its misses
