@@ -85,7 +85,7 @@ top-cts:
 top-grt:
 	$(TOP_ORFS) grt
 
-# The detailed router has the machine to itself (about 31 GB at its peak),
+# The detailed router has the machine to itself (35 GB at its peak in T33),
 # and its result depends on the thread count, which is pinned here.
 TOP_ROUTE_THREADS = 14
 
