@@ -9,7 +9,8 @@ module top_queue #(
   parameter int NEXT_BITS  = 1,
   parameter bit SHIFT      = 1'b0,
   parameter bit COPIES     = 1'b0,
-  parameter bit DRAIN      = 1'b0
+  parameter bit DRAIN      = 1'b0,
+  parameter bit ROOM_KEPT  = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -175,6 +176,9 @@ module top_queue #(
     // slot follows from the count of valid pushes below it, and acceptance
     // needs no chain through the earlier pushes. The pop, which the reader
     // decides late, only admits the push that finds the room one short.
+    // A queue whose writer pushes only into room that it has counted
+    // (ROOM_KEPT) takes every push, so that the pop reaches the read
+    // pointer and the count but no entry's write enable.
     logic [PW:0]   free;
     logic [PW:0]   below [PUSHES];
     logic [PW:0]   pushed;
@@ -190,7 +194,7 @@ module top_queue #(
         below[k] = '0;
         for (int j = 0; j < k; j++)
           below[k] = below[k] + {{PW{1'b0}}, push_valid[j]};
-        accepted[k] = push_valid[k] && (below[k] < free || (popped && below[k] == free));
+        accepted[k] = push_valid[k] && (ROOM_KEPT || below[k] < free || (popped && below[k] == free));
       end
       pushed = '0;
       for (int k = 0; k < PUSHES; k++)
@@ -229,6 +233,15 @@ module top_queue #(
     end
 
     assign read_next = rst || flush ? '0 : read_q + PW'(popped);
+
+    if (ROOM_KEPT) begin : g_room_kept
+      always_ff @(posedge clk) begin
+        if (!rst) begin
+          for (int k = 0; k < PUSHES; k++)
+            assert (!push_valid[k] || below[k] < free);
+        end
+      end
+    end
 
     always_ff @(posedge clk)
       read_q <= read_next;

@@ -188,7 +188,12 @@ module top_ring (
   logic [138:0] rdata_head;
   logic         rdata_lost;
 
-  top_queue #(.WIDTH(139), .DEPTH(4), .PUSHES(1), .SHIFT(1'b1)) u_rdata_queue (
+  // The line buffer pushes a beat only into room that it has counted
+  // (top_lb), so the queue is circular with ROOM_KEPT: ring_rdata_ready
+  // then reaches the read pointer and the count, not the 556 entry bits,
+  // which a shifting queue moves at each pop (run T33: 577 endpoints, the
+  // worst at -540.6 ps into the entries' clock gates).
+  top_queue #(.WIDTH(139), .DEPTH(4), .PUSHES(1), .ROOM_KEPT(1'b1)) u_rdata_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
