@@ -65,12 +65,11 @@ top-place-repair:
 	$(TOP_ORFS) place_repair_timing
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 
-# Setup repair tried on the tree step's balanced and stitched database,
-# before the flow repairs setup there (flow/scripts/top_repair_trial.tcl).
-TOP_TRIAL_PASSES = 10
-
+# The tree step's repair tried again on its balanced and stitched database
+# (flow/scripts/top_repair_trial.tcl), with the settings given on the
+# command line.
 top-repair-trial:
-	$(TOP_ORFS) TOP_TRIAL_PASSES=$(TOP_TRIAL_PASSES) RUN_SCRIPT=$(abspath flow/scripts/top_repair_trial.tcl) \
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/scripts/top_repair_trial.tcl) \
 	    RUN_LOG_NAME_STEM=4_1_repair_trial run
 
 # Bump feed points for signoff/sfl_top.toml, from the grid of the floorplan
@@ -81,6 +80,13 @@ top-bumps:
 
 top-cts:
 	$(TOP_ORFS) cts
+
+# Shift-mode hold repair on the tree step's database, in a session that
+# reads the shift SDC alone (flow/scripts/top_shift_hold.tcl); a second
+# call leaves the database as it is.
+top-shift-hold:
+	$(TOP_ORFS) TOP_SHIFT_SDC=$(abspath constraints/sfl_top_shift.sdc) \
+	    RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold run
 
 top-grt:
 	$(TOP_ORFS) grt
@@ -138,5 +144,5 @@ top-route-image:
 top-early:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
-.PHONY: top-port-views top-port-latency top-repair-trial top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
+.PHONY: top-port-views top-port-latency top-repair-trial top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
 	top-grt top-route top-route-trial top-final top-eco top-timing top-image top-route-image top-early

@@ -304,6 +304,62 @@ while {1} {
 utl::info FLW 933 "$added balance buffers"
 
 # ============================================================================
+# Shift-mode branch of the APB registers
+# ============================================================================
+
+# In shift both DFT muxes pass scan_clk, but the fclk branch then runs
+# through the whole top tree, which is delayed to the partitions, while the
+# apb_clk branch has a tree of two levels. In run T33 the APB registers saw
+# scan_clk about 760 ps before the fclk-branch registers at SS, and every
+# APB-to-fclk crossing and APB output missed shift-mode hold by 400 to
+# 640 ps. Data-path delay cannot repair that: the crossings keep a 1 ns
+# bound in the functional modes. The apb mux's scan input gets delay
+# buffers instead, which no functional clock passes, until its registers
+# are within TOP_SHIFT_BALANCE_PS of the fclk-branch registers; the shift
+# hold step (top_shift_hold.tcl) repairs the rest. The flow SDC has no
+# clock on scan_clk, so a probe clock is made for the measurement with
+# scan_mode at 1, and both are undone after it.
+set apb_pins {}
+foreach pin [all_registers -clock_pins -clock apb_clk] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend apb_pins $pin
+    }
+}
+set apb_mux_scan [[$block findInst u_apb_clk_mux/u_cell] findITerm B1]
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name shift_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_probe]
+estimate_parasitics -placement
+set shift_delays 0
+while {1} {
+    set fclk_branch [mean_arrival $top_pins]
+    set apb_branch  [mean_arrival $apb_pins]
+    if {$fclk_branch eq "" || $apb_branch eq ""} {
+        utl::error FLW 946 "scan_clk reaches no register of the fclk or apb_clk branch in the probe"
+    }
+    set gap [expr {$fclk_branch - $apb_branch}]
+    utl::info FLW 945 [format "shift: fclk branch %.1f ps, apb_clk branch %.1f ps, %d delay buffers" \
+        $fclk_branch $apb_branch $shift_delays]
+    if {$gap < $::env(TOP_SHIFT_BALANCE_PS) || $shift_delays >= 80} {
+        break
+    }
+    lassign [iterm_centre $apb_mux_scan] x y
+    for {set i 0} {$i < min(4, max(1, int($gap / 50)))} {incr i} {
+        set name [named_buffer $::env(TOP_DELAY_BUFFER) shift_apb_delay_$shift_delays \
+            [[$apb_mux_scan getNet] getName] [list $apb_mux_scan] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]]
+        [$block findInst shift_apb_delay_$shift_delays] setDoNotTouch 1
+        [$block findNet $name] setDoNotTouch 1
+        incr shift_delays
+    }
+    estimate_parasitics -placement
+}
+delete_clock [get_clocks shift_probe]
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
 # Timing repair and legalization
 # ============================================================================
 
@@ -312,24 +368,28 @@ estimate_parasitics -placement
 # The balanced and stitched tree before any timing repair, from which a
 # repair can be tried again in a session of its own
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
-# Setup repair gets TOP_TREE_REPAIR_PASSES passes and no iteration limit:
-# with a limit of 40 it aborted in odb::dbDatabase::commitEco (runs T17 and
-# T18). Two passes on run T32's tree took 25 minutes and moved the worst
-# endpoint from -656.8 to -462.4 ps, and TNS from -392,633 to -99,310 ps;
-# the paths that are left need RTL or clock changes, not more passes.
-if {$::env(TOP_TREE_REPAIR_PASSES) > 0} {
-    repair_timing_helper -setup -max_passes $::env(TOP_TREE_REPAIR_PASSES)
-}
-# Hold repair may use the HB delay cells, which the platform's *xp* pattern
-# bars, as in the partition: one delay cell stands for several BUFx2. With
-# BUFx2 alone the 45 um band's tree (run T21) reached the buffer limit at
-# 20,218 buffers (RSZ-0060), so the limit is a setting of its own.
-# Hold may cost setup: without -allow_setup_violations run T32 stopped at
-# -19.5 ps after 105 buffers, on endpoints whose other paths miss setup
-# (RSZ-0064), and a setup miss of the top is an RTL matter anyway.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold -allow_setup_violations -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# ============================================================================
+# Test-mode nets
+# ============================================================================
+
+# The flow SDC holds scan_mode at 0, so repair_design leaves its net alone:
+# in run T33 it reached the DFT clock muxes, the reset bypasses and all
+# eight partitions unbuffered, at 12.44 ns of slew. It is repaired with the
+# case analysis lifted, which is then set again.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] top_tree_repair.tcl]
+top_tree_repair
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

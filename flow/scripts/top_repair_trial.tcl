@@ -2,8 +2,8 @@
 # top_repair_trial.tcl                  Setup repair tried on the built tree
 # ----------------------------------------------------------------------------
 # Reads the tree step's 4_1_pre_repair.odb (balanced, stitched, no timing
-# repair), repairs setup with TOP_TRIAL_PASSES passes and then hold as the
-# tree step does, and reports fabric-mode slack of the flow SDC before and
+# repair), repairs it as the tree step does (top_tree_repair.tcl), and
+# reports fabric-mode slack of the flow SDC before and
 # after, with the failing endpoints grouped by the register or port that
 # starts their worst path. The result goes to 4_1_repair_trial.odb; the
 # flow's own 4_cts.odb is left as it is.
@@ -53,20 +53,13 @@ figures before
 start_groups before
 
 set start_time [clock seconds]
-repair_timing_helper -setup -max_passes $::env(TOP_TRIAL_PASSES)
-utl::info FLW 963 "setup repair took [expr {[clock seconds] - $start_time}] s"
+source [file join [file dirname [info script]] top_tree_repair.tcl]
+top_tree_repair
+utl::info FLW 963 "repair took [expr {[clock seconds] - $start_time}] s"
 detailed_placement
 estimate_parasitics -placement
-figures setup
-start_groups setup
-
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-detailed_placement
-estimate_parasitics -placement
-figures hold
-start_groups hold
+figures repaired
+start_groups repaired
 
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 write_db $::env(RESULTS_DIR)/4_1_repair_trial.odb

@@ -150,10 +150,15 @@ export TOP_PORT_LATENCY       = $(WORK_HOME)/port_latency.tcl
 export TOP_DELAY_BUFFER       = BUFx2_ASAP7_75t_R
 export TOP_BALANCE_PS         = 20
 export TOP_PORT_BALANCE_PS    = 15
+export TOP_SHIFT_BALANCE_PS   = 60
 export TOP_LEAF_ROUNDS        = 4
 export TOP_LEAF_BUFFER        = BUFx4_ASAP7_75t_L
 export TOP_SRAM_CLOCK_BUFFER  = BUFx8_ASAP7_75t_L
-export TOP_TREE_REPAIR_PASSES = 2
+# Tree-step repair (top_tree_repair.tcl): setup passes, hold within setup
+# slack, hold at any cost, repair_design and the last setup passes.
+export TOP_TREE_REPAIR_PASSES = 4
+export TOP_HOLD_SAFE_FIRST    = 1
+export TOP_LAST_SETUP_PASSES  = 2
 export TOP_REPAIR_PASSES      = 10
 export TOP_HOLD_BUFFER_PERCENT = 40
 
