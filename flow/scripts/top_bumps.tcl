@@ -11,6 +11,11 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set pitch      50.0
 set pad_points {-6.0 0.0 6.0}
+# A row of bumps stands wherever its 16 um pad fits on the die. With a
+# quarter pitch kept clear at the edge instead, VDD's last row stood 51 um
+# below the north band, where run T33 read its worst drop (3.34% at
+# clk_sram_2, y = 326.4 um).
+set pad_half   8.0
 
 proc m9_straps {net_name} {
     set straps {}
@@ -40,7 +45,7 @@ foreach net {VDD VSS} first {1 2} offset {0.0 25.0} {
     for {set index $first} {$index < [llength $straps]} {incr index 2} {
         lassign [lindex $straps $index] x0 x1 y0 y1
         set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
-        for {set y [expr {$pitch / 2 + $offset}]} {$y < $height - $pitch / 4} {set y [expr {$y + $pitch}]} {
+        for {set y [expr {$pitch / 2 + $offset}]} {$y + $pad_half <= $height} {set y [expr {$y + $pitch}]} {
             foreach step $pad_points {
                 set point_y [expr {min(max($y + $step, $y0 / $dbu + 1.0), $y1 / $dbu - 1.0)}]
                 lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
