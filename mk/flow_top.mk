@@ -81,12 +81,17 @@ top-bumps:
 top-cts:
 	$(TOP_ORFS) cts
 
+# The last hold repair on the tree step's database, after its last setup
+# passes (flow/scripts/top_hold_pass.tcl); a second call leaves it as it is.
+top-hold-pass:
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/scripts/top_hold_pass.tcl) RUN_LOG_NAME_STEM=4_2_hold_pass run
+
 # Shift-mode hold repair on the tree step's database, in a session that
 # reads the shift SDC alone (flow/scripts/top_shift_hold.tcl); a second
 # call leaves the database as it is.
 top-shift-hold:
 	$(TOP_ORFS) TOP_SHIFT_SDC=$(abspath constraints/sfl_top_shift.sdc) \
-	    RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold run
+	    RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) RUN_LOG_NAME_STEM=4_3_shift_hold run
 
 top-grt:
 	$(TOP_ORFS) grt
@@ -144,5 +149,5 @@ top-route-image:
 top-early:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
-.PHONY: top-port-views top-port-latency top-repair-trial top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
+.PHONY: top-port-views top-port-latency top-repair-trial top-hold-pass top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
 	top-grt top-route top-route-trial top-final top-eco top-timing top-image top-route-image top-early
