@@ -1470,3 +1470,37 @@ The following point is known and not yet resolved in the design.
   state, so the sockets behind the port never see the outcome of a command
   that they answered. The forced RETRY of section 2.6, rule 1, applies only
   to a port that is disabled, in reset or switching mode at the merge.
+
+10. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit 299c4a6. Its last change made the
+ring-stop's four-beat read-data queue circular, so that ``ring_rdata_ready``
+reaches only its read pointer and count and no entry's write enable, which
+run T33's worst setup path asked for (record top_18). The line buffer
+pushes a beat only into room that it has counted, and an assertion in the
+queue holds it so. From the freeze on, a
+change to the RTL needs a reason from a report, a review or a failing test,
+and names it in its commit.
+
+The block outline is the die of section 6.2, 547.92 x 334.83 um. Its width
+is eight partition outlines of 57.24 um (section 6.1, sized for 58%
+utilization at 1:3) with 10 um channels and edges, and its height is the
+partition's 169.83 um under the 65 um register band, the 84 um SRAM row
+with its halos and the strips at both edges. The partition is at 63.0%
+after its ECO (run P13), above the 58% that sized it. The outline stays as
+it is, since the die's width is set by the partitions and its height by
+the bands, and the over-run is listed as an open item.
+
+Known RTL-level paths at the freeze, each with the run that shows it:
+
+* ``ring_cmd_tag`` into the response tracker's tag compare and
+  ``u_crl/local_seq`` (run T33, -497.3 ps at SS): the tag is compared in the
+  cycle in which it arrives, behind the ring-stop's 50% input budget.
+* ``ring_snp_ready`` into the snoop output queue's write enables through
+  the bypass (run T33, -283.4 ps): the bypass pushes only when the offer is
+  not taken.
+* The line buffer's bank read data into the partitions' ``fab_tx_data``
+  through the crossbar (run T33, -417.0 ps on 636 endpoints): the SRAM's
+  access time and the wire from the SRAM row to the partition row fall in
+  one cycle.

@@ -26,11 +26,13 @@ with the thinner strip of cells along the partitions' north edge, and
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. The RTL of
-this commit is that of commit 3720b04 for the top, after eight retiming
-commits (f323997 to 3aa660d) that shorten its logic paths without
-changing its behaviour at any port, and that of commit 43c248f for the
-partition. The figures below come from the runs named in the table
+The design is **not signed off**. The RTL of both levels is **frozen at
+commit 299c4a6** (specification, section 10): from there on an RTL change
+needs a reason from a report, a review or a failing test. The block
+outline at the freeze is the die of 547.92 x 334.83 um. The frozen top
+RTL is that of commit 3720b04 with one change, the ring-stop's read-data
+queue made circular (run T33's worst setup path, record top_19), and the
+partition's is that of commit 43c248f. The figures below come from the runs named in the table
 (records in `runs/`). Run P13 rebuilds the partition of this RTL from the
 sources on an empty build folder. Run T33 takes this commit's top RTL
 from synthesis to GDS with the flow of commit 6df628a, which later
@@ -194,7 +196,12 @@ Open (each miss stands in `signoff/pending` with its figure):
 - Partition: setup -7.1 ps at SS on 2 endpoints, the insertion targets
   (489 ps against 330), skew 83.6 ps against 80 and the utilization
   after the ECO (63.0%).
-- The RTL freeze, which waits for the top's remaining logic paths.
+- RTL-level paths known at the freeze (specification, section 10):
+  `ring_cmd_tag` into the response tracker's compare and
+  `u_crl/local_seq`, `ring_snp_ready` into the snoop output queue through
+  its bypass, and the line buffer's SRAM read data into the partitions'
+  `fab_tx_data` through the crossbar, which spans the SRAM row and the
+  partition row in one cycle.
 - A command received with an own tag counts as a stray, one stray a
   cycle, in an 8-bit backlog that an assertion holds below 240. A far
   end that sent own-tag commands on several ports every cycle would
