@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 # make signoff rebuilds the partition and the top from the sources to GDS,
 # with the ECO stage of each level, runs signoff on both and then the
-# project's own checks. It takes hours, so it stays out of CI. The ECO
+# project's own checks. It takes hours, so it stays out of CI. The top runs
+# the same steps as its records: the tree, the last hold pass, shift-mode
+# hold, global route and the detailed route on its pinned thread count. The ECO
 # stages write the flow variant eco, which everything after them reads.
 # Both sign-off runs and the own checks run even after a failure, and the
 # target fails unless both levels say SIGNOFF PASS and every own check
@@ -18,7 +20,8 @@ signoff:
 	$(MAKE) --no-print-directory port-eco
 	$(MAKE) --no-print-directory port-views top-port-latency PORT_ODB=$(ECO_PORT_ODB)
 	$(MAKE) --no-print-directory port-signoff PORT_VARIANT=eco || true
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-final PORT_GDS=$(ECO_PORT_GDS)
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-hold-pass top-shift-hold \
+	  top-grt top-route top-final PORT_GDS=$(ECO_PORT_GDS)
 	$(MAKE) --no-print-directory top-eco PORT_GDS=$(ECO_PORT_GDS)
 	$(MAKE) --no-print-directory top-signoff || true
 	$(MAKE) --no-print-directory own-checks OWN_PORT_ODB=$(ECO_PORT_ODB) OWN_TOP_ODB=$(ECO_TOP_ODB); \

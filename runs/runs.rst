@@ -26,6 +26,7 @@ P11    Fixed pins, ``enable_f``    6_final          -7.2/-7.2     -10.6       -8
 P12    P11 rebuilt from sources    6_final          -7.2/-7.2     --          -8.9      0         0            5,672 um2, 61.4%          port_10
 P13    P12 rebuilt                 6_final          -7.2/-7.2     -10.6       -8.9      0         0            5,672 um2, 61.4%          port_10
 P13    ECO, shift-mode hold        6_final (eco)    -7.1/-7.1     -11.2       +2.2      0         0            5,814 um2, 63.0%          port_10
+P14    P13 rebuilt                 6_final          --            --          --        0         0            --                        top_20
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
@@ -101,6 +102,8 @@ T30     1736142, pin strips      5_2 route, 1st pass    -1238 (flow)     -115954
 T31     T30, names kept          5_2 route, 1st pass    -772 (flow)      -1298594  +2.7      0.0987    killed      10,621 um2, 64,925 cells  top_17
 T32     retimed RTL, repeaters   5_2 route, stopped     -657 (flow)      -392633   -19.5     0.0989    stopped     10,781 um2, 66,193 cells  top_18
 T33     T32 RTL, flow 6df628a    6_final, GDS           -541/-541        -534,800  -422.7    0.0991    1           13,550 um2, 59,083 cells  top_18
+T34     299c4a6, repair order    5_2 route, 30 passes   -316 (flow)      -194,343  +10.0     0         1 (lost)    --                        top_19
+T35     T34 rebuilt, P14 views   5_1 global route       -422 (flow)      -179,194  +9.8      0         not routed  --                        top_20
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
@@ -172,3 +175,14 @@ sign-off's on the routed database (setup at SS in fabric and link mode,
 TNS of fabric mode at SS, the worst hold of every mode and corner, which
 is shift mode's), its DRC figure is the router's count at the end, and
 its area and cells are signoff's placement and size checks.
+
+Run T34 takes the frozen RTL with the tree step's new repair order, the
+shift-mode clock branch balance and the last hold and shift-hold steps
+(record top_19). Its slack and hold are the flow SDC's at the end of the
+tree step, before the last hold pass (+10.0 ps after it); overflow is
+global routing's. Its detailed route held one violation from about the
+twentieth pass, and its databases were lost with its machine before the
+GDS. Run T35 rebuilds it to global route with partition views from the
+tree-stage database of partition run P14 (record top_20); its slack is
+the flow SDC's after the last hold pass. P14 rebuilds P13 to
+``6_final.odb`` with the same router counts; it was not signed off.

@@ -20,8 +20,9 @@ along the south edge, the line-buffer banks as four face-to-face pairs in
 the SRAM row above them with the PCT on the west and the RT on the east,
 the top's logic in the 65 um register band under the row, and the
 crossbar and pass-through wires on M6 and M7 over the row and the
-partitions. `runs/sfl_top_place.png` shows run T32 after its clock tree,
-with the thinner strip of cells along the partitions' north edge, and
+partitions. `runs/sfl_top_place.png` shows run T35 after its tree step
+(record top_20): the top's cells in the band between the SRAM row and
+the partitions, the trunk's buffers in columns east and west of it, and
 `runs/sfl_port_route.png` the routed partition of runs P12 and P13.
 
 ## Status
@@ -40,6 +41,21 @@ commits leave as it was except that `make top-route` now pins the
 fourteen router threads that T33 used, and with the views and GDS of
 P13 after its ECO. The runs of the bench, mutants and coverage are those
 of this RTL and bench (signoff `--only`, record top_18).
+
+The latest sign-off figures below are still run T33's, on the RTL before
+the freeze. Run T34 took the frozen RTL with the flow of this commit
+(the tree step's new repair order, the shift-mode clock branch balance,
+`make top-hold-pass` and `make top-shift-hold`, the new bump rows) to
+a detailed route that held one violation from about its twentieth pass;
+the tree step ended at setup -315.8 ps in the flow SDC against T33's
+-513.3 ps, and shift-mode hold on the top's own registers met. Its
+databases were lost with its machine before the GDS, and it has no
+sign-off (record top_19). Run T35 rebuilds it to global route (no
+overflow, setup -422.3 ps and hold +9.8 ps in the flow SDC after the
+last hold pass) with partition views from the tree-stage database of
+partition run P14, which rebuilt P13 to `6_final.odb` with the same
+router counts (record top_20). Neither T35's detailed route nor a
+sign-off of the frozen RTL's layout has run.
 
 The partition routes to GDS with no router violation (run P13, nine
 passes), with exactly the violation counts of runs P11 and P12. Its full
@@ -183,6 +199,24 @@ Closed so far:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
+- No layout of the frozen RTL has been signed off: T34's databases were
+  lost before its GDS and T35 stands at global route (records top_19
+  and top_20). The flow changes of T34 are judged so far only on the
+  tree step's figures in the flow SDC.
+- Shift-mode hold on the partitions' input pins (hold TNS -240,710 ps in
+  T35's shift session) is left unrepaired, since delay there would cost
+  fabric-mode setup; its cause is the partitions' internal scan_clk
+  insertion.
+- Hold repair at any cost, the last step of the tree step's hold round
+  and of `make top-hold-pass`, cost 154 ps and 121 ps of worst setup
+  slack in T35 on a few dozen buffers; it does not yet keep buffers off
+  endpoints with negative setup slack.
+- In link mode, signoff's hold on the PHY receive inputs may count from
+  the partition pin, because lclk reaches registers only inside the
+  partitions and the mean arrival that sets the reference leaves macros
+  out. This is a reading of `signoff`'s behaviour that has not been
+  confirmed on a routed frozen layout, so it is not yet a `tool:` row.
+
 - Top (run T33, each miss in `signoff/pending`): setup -540.6 ps at SS,
   led by the ring-stop's ready inputs into clock gates that keep their
   leaf's early edge and by `ring_cmd_tag` through the response tracker;
@@ -248,8 +282,8 @@ Other entry points:
 | `make port-place`, `make top-place` | each level through placement |
 | `make port-timing`, `make top-timing` | placed timing per mode at SS |
 | `make port-cts`, `port-grt`, `port-route`, `port-eco`, `port-views` | the partition from its tree to GDS, ECO and the views for the top |
-| `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top from its tree to GDS and ECO |
-| `make top-repair-trial` | setup and then hold repair on the top's tree before the flow's own repair, with the failing endpoints grouped by start register |
+| `make top-cts`, `top-hold-pass`, `top-shift-hold`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top from its tree to GDS and ECO; the hold pass repairs hold after the tree step's last setup passes, and the shift-hold step repairs shift-mode hold in a session of its own, partition input pins left out |
+| `make top-repair-trial` | the tree step's repair (`flow/scripts/top_tree_repair.tcl`) run again on its balanced and stitched database, with the settings given on the command line |
 | `make top-route-trial` | one detailed-route pass of the top, for layout and sign-off checks on a database that still has violations |
 | `make port-pins` | holds a view of the placed partition to the fixed pin places |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then `make own-checks` (hours) |
