@@ -102,7 +102,7 @@ T30     1736142, pin strips      5_2 route, 1st pass    -1238 (flow)     -115954
 T31     T30, names kept          5_2 route, 1st pass    -772 (flow)      -1298594  +2.7      0.0987    killed      10,621 um2, 64,925 cells  top_17
 T32     retimed RTL, repeaters   5_2 route, stopped     -657 (flow)      -392633   -19.5     0.0989    stopped     10,781 um2, 66,193 cells  top_18
 T33     T32 RTL, flow 6df628a    6_final, GDS           -541/-541        -534,800  -422.7    0.0991    1           13,550 um2, 59,083 cells  top_18
-T34     299c4a6, repair order    5_2 route, 30 passes   -316 (flow)      -194,343  +10.0     0         1 (lost)    --                        top_19
+T34     299c4a6, repair order    5_2 route, 30 passes   -316 (flow)      -194,343  -49.8     0         1 (lost)    --                        top_19
 T35     T34 rebuilt, P14 views   5_1 global route       -422 (flow)      -179,194  +9.8      0         not routed  --                        top_20
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 

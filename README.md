@@ -35,15 +35,16 @@ RTL is that of commit 3720b04 with one change, the ring-stop's read-data
 queue made circular (run T33's worst setup path, record top_19), and the
 partition's is that of commit 43c248f. The figures below come from the runs named in the table
 (records in `runs/`). Run P13 rebuilds the partition of this RTL from the
-sources on an empty build folder. Run T33 takes this commit's top RTL
-from synthesis to GDS with the flow of commit 6df628a, which later
-commits leave as it was except that `make top-route` now pins the
-fourteen router threads that T33 used, and with the views and GDS of
-P13 after its ECO. The runs of the bench, mutants and coverage are those
-of this RTL and bench (signoff `--only`, record top_18).
+sources on an empty build folder. Run T33 takes the top RTL of commit
+3720b04 from synthesis to GDS with the flow of commit 6df628a, and with
+the views and GDS of P13 after its ECO; the commits from 35b5fce to
+3ebbc52 change the top's tree step and add its hold steps after T33
+(records top_19 and top_20). The runs of the bench, mutants and coverage
+are those of the frozen RTL and this bench (signoff `--only`, records
+top_18 and top_19).
 
 The latest sign-off figures below are still run T33's, on the RTL before
-the freeze. Run T34 took the frozen RTL with the flow of this commit
+the freeze. Run T34 took the frozen RTL with the flow of commits 35b5fce to 3ebbc52
 (the tree step's new repair order, the shift-mode clock branch balance,
 `make top-hold-pass` and `make top-shift-hold`, the new bump rows) to
 a detailed route that held one violation from about its twentieth pass;
@@ -216,7 +217,6 @@ Open (each miss stands in `signoff/pending` with its figure):
   partitions and the mean arrival that sets the reference leaves macros
   out. This is a reading of `signoff`'s behaviour that has not been
   confirmed on a routed frozen layout, so it is not yet a `tool:` row.
-
 - Top (run T33, each miss in `signoff/pending`): setup -540.6 ps at SS,
   led by the ring-stop's ready inputs into clock gates that keep their
   leaf's early edge and by `ring_cmd_tag` through the response tracker;
