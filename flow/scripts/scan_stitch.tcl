@@ -266,6 +266,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_order($chain) [scan_sync_last $order $sync_first]
 }
 
+# Chain ends
+# The walk ends wherever the main branch ends, up to a block's height from
+# the scan_out pin. Functional modes time that pin on fclk, so the main
+# branch's flop nearest the pin moves to the end of its chain.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set out_term [$block findBTerm "scan_out\[[expr {$first_bit + $chain}]\]"]
+  if {$out_term == "NULL" || ![llength [$out_term getBPins]]} {
+    utl::error FLW 978 "scan_stitch: scan_out\[[expr {$first_bit + $chain}]\] has no placed pin"
+  }
+  set pin_box [$out_term getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set order $chain_order($chain)
+  set nearest -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    lassign [lindex $order $index] inst branch x y
+    if {$branch ne $main_branch || [string match $sync_first [$inst getName]]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest >= 0} {
+    set moved [lindex $order $nearest]
+    set chain_order($chain) [linsert [lreplace $order $nearest $nearest] end $moved]
+    utl::info FLW 979 "scan_stitch: chain [expr {$first_bit + $chain}] ends at [[lindex $moved 0] getName],\
+      [format %.1f [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]] um from its scan_out pin"
+  }
+}
+
 # ============================================================================
 # Stitching
 # ============================================================================
