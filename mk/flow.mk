@@ -65,8 +65,12 @@ port-cts:
 port-grt:
 	$(PORT_ORFS) grt
 
+# The detailed route is the partition's longest stage (2 h 54 min on six
+# threads in P13); it runs on its own pinned thread count.
+PORT_ROUTE_THREADS = 8
+
 port-route:
-	$(PORT_ORFS) finish
+	$(PORT_ORFS) NUM_CORES=$(PORT_ROUTE_THREADS) finish
 
 # ============================================================================
 # Clock targets after the tree
