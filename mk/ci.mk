@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # mk/ci.mk                                     Continuous-integration checks
 # ----------------------------------------------------------------------------
-# Each entry is STEP=TARGET. Every step runs even after a failure.
+# Each entry is STEP=TARGET, and '::' starts the next lane. The lanes run
+# side by side: the function checks beside the layout steps, whose partition
+# flow takes six threads. Every step runs even after a failure.
 CI_STEPS := \
 	function-top=signoff-function-top \
 	function-port=signoff-function-port \
@@ -10,6 +12,8 @@ CI_STEPS := \
 	bench-phase-selftest=bench-phase-selftest \
 	xcheck-selftest=xcheck-selftest \
 	xcheck=xcheck \
+	own-bad=own-checks-bad \
+	:: \
 	port-gpl=port-gpl \
 	port-gpl-bad=port-gpl-bad \
 	port-early=port-early \
@@ -19,8 +23,7 @@ CI_STEPS := \
 	floorplan-check-bad=floorplan-check-bad \
 	top-views=top-port-views-ci \
 	top-synth=top-synth \
-	top-early=top-early-synth \
-	own-bad=own-checks-bad
+	top-early=top-early-synth
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -37,11 +40,12 @@ signoff-function-port:
 	  --out $(BUILD)/signoff_function_port
 
 # Both levels draw mutants from the same bench, side by side, so that the
-# step takes the time of one.
+# step takes the time of one. Their ten threads leave room for the layout
+# lane.
 signoff-mutants:
-	signoff run signoff/sfl_top.toml --only mutants -j 7 \
+	signoff run signoff/sfl_top.toml --only mutants -j 5 \
 	  --out $(BUILD)/signoff_mutants_top > $(BUILD)/mutants_top.log 2>&1 & top=$$!; \
-	signoff run signoff/sfl_port.toml --only mutants -j 7 \
+	signoff run signoff/sfl_port.toml --only mutants -j 5 \
 	  --out $(BUILD)/signoff_mutants_port > $(BUILD)/mutants_port.log 2>&1; port=$$?; \
 	wait $$top; top=$$?; \
 	tail -n 5 $(BUILD)/mutants_top.log $(BUILD)/mutants_port.log; \
