@@ -261,9 +261,628 @@ from its final layout. They are listed in the following table.
    * - SDC
      - one constraint set per mode: ``fabric``, ``link`` and ``shift``
 
-Every timing exception in the SDC carries its reason in a comment.
+Every timing exception in the SDC carries its reason in a comment, and
+section 7 lists them by mode.
 
-7. Estimates
+7. Timing constraints
+=====================
+
+Each level has one SDC for each sign-off mode and one for the flow. Each of
+them sets ``sfl_mode`` and sources the level's common file,
+constraints/sfl_top_common.sdc or constraints/sfl_port_common.sdc, which
+holds every command. The top times each partition by its Liberty view,
+written from the partition's database with constraints/sfl_port_view.sdc.
+That file creates ``fclk`` and ``lclk`` at 1,000 ps and ``scan_clk`` at
+10,000 ps on the partition's ports and propagates them. It sets no case
+analysis, so the clock-mux gates and the DFT muxes stay live in the view and
+the top's mode SDC picks the clock. It sets no driving cell either, because
+the model would count it into every arc.
+
+Once the tree is built, the SDC is read again with ``clock_tree_built`` set.
+The clocks are then propagated, and the port budgets count from the mean
+clock arrival at the level's registers. Times are in ps and loads in fF.
+Every cell and net carries a 5% derate, early and late, at both levels. The
+top's SRAMs carry 10%, because their views are typical only.
+
+7.1 Clocks
+----------
+
+The clocks of the top are listed in the following table. Every clock rises
+at 0 and falls at half its period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 20 22
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Modes
+     - Uncertainty, setup and hold (ps)
+   * - ``fclk``
+     - port ``fclk``
+     - 1,000
+     - fabric, link, flow
+     - 30 and 8
+   * - ``lclk0`` to ``lclk7``
+     - ports ``lclk<i>``
+     - 1,000 in fabric and flow, 1,280 in link
+     - fabric, link, flow
+     - 30 (38.4 in link) and 8
+   * - ``apb_clk``
+     - port ``apb_clk``
+     - 10,000
+     - fabric, link, flow
+     - 300 and 8
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10,000
+     - shift
+     - 300 and 8
+
+The top has no generated clock. The port clocks ``pclk0`` to ``pclk7``
+(specification, section 4.1) exist only inside the partitions, and the top
+sees them as the views' arcs to ``fclk`` and ``lclk<i>``.
+
+The clocks of the partition are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 18 22
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Modes
+     - Uncertainty, setup and hold (ps)
+   * - ``fclk``
+     - port ``fclk``
+     - 1,000
+     - fabric, link, flow
+     - 30 and 8
+   * - ``lclk``
+     - port ``lclk``
+     - 1,000 in fabric and flow, 1,280 in link
+     - fabric, link, flow
+     - 30 (38.4 in link) and 8
+   * - ``pclk``
+     - generated at ``u_clkmux/u_pclk_or/u_cell/Y``, divided by 1, with
+       ``fclk`` as master in fabric mode and ``lclk`` in link mode
+     - as its master
+     - fabric and link, once the tree is built
+     - 30 (38.4 in link) and 8
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10,000
+     - shift
+     - 300 and 8
+
+``pclk`` is created only after the tree, because the tree builder stops on a
+generated clock at a clock-mux output (CTS-0114). Until then, and in the
+flow throughout, the PHY ports count from the clock that the mux selects.
+Neither level sets clock groups. Every pair of asynchronous clocks keeps a
+bound of one fclk period with its hold check removed (section 7.4), because
+sign-off requires every crossing to keep a bound.
+
+7.2 Case analysis
+-----------------
+
+The ports held by case analysis are listed in the following table. "Free"
+means that no value is set, and "clock" that the port carries a clock in
+that mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 15 15 15 15
+
+   * - Port
+     - Level
+     - Fabric
+     - Link
+     - Shift
+     - Flow
+   * - ``scan_mode``
+     - both
+     - 0
+     - 0
+     - 1
+     - 0
+   * - ``scan_en``
+     - top
+     - 0
+     - 0
+     - 1
+     - free
+   * - ``scan_en``
+     - partition
+     - 0
+     - 0
+     - free
+     - free
+   * - ``scan_clk``
+     - top
+     - 0
+     - 0
+     - clock
+     - free
+   * - ``scan_clk``
+     - partition
+     - free
+     - free
+     - clock
+     - free
+   * - ``fclk``, ``lclk<i>``, ``apb_clk``
+     - top
+     - clock
+     - clock
+     - 0
+     - clock
+   * - ``fclk``, ``lclk``
+     - partition
+     - clock
+     - clock
+     - free
+     - clock
+   * - ``link_rst_n<i>``
+     - top
+     - free
+     - free
+     - 1
+     - free
+
+With ``scan_mode`` at 0 every DFT clock mux passes its functional clock.
+With ``scan_en`` at 0 the scan flops take their functional inputs and the
+clock gates' test enables are off. The top also holds ``scan_clk`` low in
+fabric and link mode, as the system does outside test, because the
+partitions' ``scan_clk`` pins lead to registers in their views. The
+partition needs no such hold, since ``scan_mode`` holds its own DFT muxes.
+
+In shift mode every register runs from ``scan_clk``. The top holds the
+functional clocks low, as the tester does, because the partitions' ``fclk``
+and ``lclk`` pins still lead to registers in their views. It holds the link
+resets released, because the partitions bypass them under ``scan_mode`` and
+the views cannot show it. The partition's shift SDC leaves ``scan_en`` free
+and gives it the shift budget of the other inputs. Its comments give no
+reason for this. The effect is that the partition times its capture paths
+as well as its shift paths on ``scan_clk``, while the top times only the
+shift paths.
+
+7.3 Port budgets
+----------------
+
+Each budget is the share of the period that the outside of the block takes.
+It is set as the maximum input or output delay, with a minimum of 0, and
+counts from ``at_mean_arrival`` of its clock: the clock's ideal edge before
+the tree, and the mean arrival at the level's registers at each corner after
+it. Every input of both levels, clocks included, is driven by a
+``BUFx4_ASAP7_75t_R``, and every output is loaded with 4 fF. The resets take
+an input delay of 0 against their clock's ideal edge and a bound instead
+(section 7.4).
+
+The budgets of the top are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 12 22
+
+   * - Ports
+     - Modes
+     - Clock
+     - Share
+     - Delay (ps)
+   * - ``ring_*``, in and out
+     - fabric, link, flow
+     - ``fclk``
+     - 50%
+     - 500
+   * - ``mc_in_*`` in, ``mc_out_*`` out
+     - fabric, link, flow
+     - ``fclk``
+     - 45%
+     - 450
+   * - ``phy<i>_*``, in and out
+     - fabric, flow
+     - ``fclk``
+     - 40%
+     - 400
+   * - ``phy<i>_*``, in and out
+     - link
+     - ``lclk<i>``
+     - 40%
+     - 512
+   * - ``apb_p*`` in, ``apb_*`` out
+     - fabric, link, flow
+     - ``apb_clk``
+     - 50%
+     - 5,000
+   * - ``scan_in*`` in, ``scan_out*`` out
+     - fabric, link, flow
+     - ``fclk``
+     - 50%
+     - 500
+   * - ``scan_en`` in
+     - flow
+     - ``fclk``
+     - 50%
+     - 500
+   * - ``scan_in*``, ``ring_*``, ``mc_in_*``, ``phy*``, ``apb_p*`` in,
+       ``scan_out*``, ``ring_*``, ``mc_out_*``, ``phy*``, ``apb_*`` out
+     - shift
+     - ``scan_clk``
+     - 50%
+     - 5,000
+   * - ``fabric_rst_n``, ``link_rst_n<i>``, ``apb_rst_n``
+     - fabric, link, flow
+     - ``fclk``
+     - reset
+     - 0
+   * - ``fabric_rst_n``, ``apb_rst_n``
+     - shift
+     - ``scan_clk``
+     - reset
+     - 0
+
+The flow gives no input delay to the APB inputs that the RTL leaves unread
+(``apb_pwdata[31:16]``, ``apb_pstrb[3:2]``, ``apb_pprot`` and
+``apb_penable``), for the reason given in section 7.5. In link mode
+``lclk<i>`` reaches registers only inside the partitions, which the mean
+arrival leaves out, so the PHY budgets count from ``lclk<i>`` at the block
+pin and miss the partition's own lclk insertion. The partition's sign-off
+of the same ports against its registers stands in for the top's hold check
+there.
+
+The budgets of the partition are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 20 10 18
+
+   * - Ports
+     - Modes
+     - Clock
+     - Share
+     - Delay (ps)
+   * - ``phy_rx_*`` in, ``phy_tx_*`` out
+     - fabric, link, flow
+     - ``pclk`` after the tree, otherwise ``fclk`` (fabric, flow) or
+       ``lclk`` (link)
+     - 45%
+     - 450, 576 in link
+   * - ``fab_*``, in and out
+     - fabric, link, flow
+     - ``fclk``
+     - 50%
+     - 500
+   * - ``scan_in[*]`` in, ``scan_out[*]`` out
+     - fabric, link, flow
+     - ``fclk``
+     - 50%
+     - 500
+   * - ``scan_en`` in
+     - flow
+     - ``fclk``
+     - 50%
+     - 500
+   * - ``scan_in[*]``, ``scan_en``, ``phy_rx_*``, ``fab_*`` in,
+       ``scan_out[*]``, ``phy_tx_*``, ``fab_*`` out
+     - shift
+     - ``scan_clk``
+     - 55%
+     - 5,500
+   * - ``fab_rst_n``, ``link_rst_n``
+     - fabric, link, flow
+     - ``fclk``
+     - reset
+     - 0
+   * - ``fab_rst_n``, ``link_rst_n``
+     - shift
+     - ``scan_clk``
+     - reset
+     - 0
+
+The partition's PHY and shift shares are the top's 40% and 50% plus 5% for
+the top's port buffer and wire (specification, section 5.2). Every ``fab_``
+signal runs between registers of the two levels, and each level takes half
+of the fclk cycle.
+
+7.4 Exceptions
+--------------
+
+The exceptions of the top are listed in the following table with the modes
+in which each applies. Neither level has a multicycle path. The last column
+gives what holds a false path or a disabled arc inside one clock, and
+"none" where neither a proof nor a testbench assertion holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 37 24
+
+   * - Command and target
+     - Modes
+     - Reason
+     - Inside one clock
+   * - ``set_case_analysis 0``, ``scan_mode``
+     - fabric, link, flow
+     - puts every DFT clock mux on its functional clock
+     - static pin, no path
+   * - ``set_case_analysis 0``, ``scan_en``
+     - fabric, link
+     - scan flops on their functional inputs
+     - static pin, no path
+   * - ``set_case_analysis 0``, ``scan_clk``
+     - fabric, link
+     - held low outside test, and the partitions' ``scan_clk`` pins lead to
+       their views' registers
+     - static pin, no path
+   * - ``set_case_analysis 1``, ``scan_mode``
+     - shift
+     - every register on ``scan_clk`` through the DFT clock muxes
+     - static pin, no path
+   * - ``set_case_analysis 1``, ``scan_en``
+     - shift
+     - scan flops on their scan inputs
+     - static pin, no path
+   * - ``set_case_analysis 0``, ``fclk``, ``lclk*``, ``apb_clk``
+     - shift
+     - held low by the tester, and the partitions' ``fclk`` and ``lclk``
+       pins lead to their views' registers
+     - static pin, no path
+   * - ``set_case_analysis 1``, ``link_rst_n*``
+     - shift
+     - the partitions bypass the link resets under ``scan_mode``, which
+       their views do not show
+     - static pin, no path
+   * - ``set_disable_timing`` from the unselected clock (``lclk`` in fabric
+       and flow, ``fclk`` in link) to every ``phy*`` pin of the
+       ``sfl_port`` view
+     - fabric, link, flow
+     - the view carries the PHY pins' arcs to both clocks, since the mux is
+       inside, and the mode leaves one of them off the PHY registers.
+       Without it an fclk budget meets an lclk edge (-182 ps on each of
+       2,048 receive-data pins in the flow timing of run T31).
+     - not inside one clock
+   * - ``set_false_path -setup -from scan_en``
+     - flow
+     - ``scan_en`` is held in every sign-off mode and left free in the flow
+       only for hold repair of the shift paths, so its own setup paths are
+       not repaired
+     - none
+   * - ``set_false_path -setup -to u_port*/scan_in*``
+     - flow
+     - the partitions' scan inputs reach only their chain heads' scan
+       inputs, which ``scan_en`` deselects outside shift, and the view
+       cannot carry that case
+     - none
+   * - ``set_max_delay 1000 -ignore_clock_latency -from`` the resets
+       (``fabric_rst_n``, ``link_rst_n*``, ``apb_rst_n``, in shift only the
+       first and last)
+     - every mode
+     - the resets enter two-flop synchronizers in every domain and the
+       partitions' clock-mux clears, and each synchronizer must see the
+       release within one cycle of the others
+     - bound on an asynchronous input
+   * - ``set_false_path -hold -from`` the same resets
+     - every mode
+     - asynchronous inputs have no hold relation
+     - none (into fclk synchronizers in fabric, link and flow, into
+       ``scan_clk`` registers in shift)
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``apb_clk`` to
+       ``fclk``
+     - fabric, link, flow
+     - the APB request and acknowledge pass two-flop synchronizers, and the
+       bound keeps the request fields and read data, held stable meanwhile,
+       ahead of the synchronized strobe
+     - not inside one clock
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``fclk`` to
+       ``apb_clk``
+     - fabric, link, flow
+     - as above, in the other direction
+     - not inside one clock
+   * - ``set_false_path -hold`` from ``apb_clk`` to ``fclk``
+     - fabric, link, flow
+     - asynchronous crossing
+     - not inside one clock
+   * - ``set_false_path -hold`` from ``fclk`` to ``apb_clk``
+     - fabric, link, flow
+     - asynchronous crossing
+     - not inside one clock
+
+The exceptions of the partition are listed in the following table in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 13 37 24
+
+   * - Command and target
+     - Modes
+     - Reason
+     - Inside one clock
+   * - ``set_disable_timing -from CLK -to GCLK``,
+       ``u_clkmux/u_fclk_gate/u_cell``
+     - link
+     - the mode fixes the mux select, so the idle gate stays closed. Case
+       analysis on the OR input would leave both clocks on the pclk
+       registers for ``check_setup``.
+     - not inside one clock
+   * - ``set_disable_timing -from CLK -to GCLK``,
+       ``u_clkmux/u_lclk_gate/u_cell``
+     - fabric, flow
+     - as above, with fclk selected
+     - not inside one clock
+   * - ``set_case_analysis``, ``scan_mode``
+     - 0 in fabric, link and flow, 1 in shift
+     - selects ``scan_clk`` at every clock entry in shift only
+     - static pin, no path
+   * - ``set_case_analysis 0``, ``scan_en``
+     - fabric, link
+     - scan flops on their functional inputs
+     - static pin, no path
+   * - ``set_disable_timing``, every ``scan_lockup_*`` latch
+     - fabric, link
+     - a lockup latch carries only shift data, so with ``scan_en`` low its
+       path into the next scan input is no functional path, and in link
+       mode it would join fclk to lclk
+     - none (``scan_en`` is held at 0 in the same modes)
+   * - ``set_false_path -setup -from scan_en``
+     - flow
+     - ``scan_en`` changes only between shift and capture, and its
+       8,000-pin tree would draw setup repair away from real paths. Its
+       hold check stays.
+     - none
+   * - ``set_max_delay 1000 -ignore_clock_latency -from fab_rst_n
+       link_rst_n``
+     - every mode
+     - asynchronous resets into the reset synchronizers and the clock
+       mux's clear, bounded to one fclk period
+     - bound on an asynchronous input
+   * - ``set_false_path -hold -from`` the same resets
+     - every mode
+     - asynchronous inputs have no hold relation
+     - none (into fclk and pclk synchronizers in fabric and flow, into
+       ``scan_clk`` registers in shift)
+   * - ``set_max_delay 1000 -ignore_clock_latency -to`` the first stage of
+       the mux synchronizers (``u_clkmux/u_*_sync``), and in link mode also
+       of ``u_hold_p``, ``u_request_p``, ``u_reset_p``, ``u_link_mode_p`` and
+       the elastic buffers' pointer synchronizers
+     - fabric, link, flow
+     - fclk and lclk never share a phase, nor do pclk and fclk in link mode.
+       The bound keeps the Gray pointer bits within a cycle of each other.
+     - not inside one clock (in fabric mode the port synchronizers see
+       fclk on both sides and stay timed)
+   * - ``set_false_path -hold -to`` the same pins
+     - fabric, link, flow
+     - asynchronous crossing
+     - not inside one clock
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``fclk`` to
+       ``u_clkmux/lclk_enable*/RESETN``
+     - fabric, link, flow
+     - the fclk half clears the lclk half's enable asynchronously once lclk
+       has stopped. The lclk clear synchronizer keeps its recovery and
+       removal checks.
+     - not inside one clock
+   * - ``set_false_path -hold`` on the same path
+     - fabric, link, flow
+     - asynchronous clear
+     - not inside one clock
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from the receive words
+       (``u_rx_eb/entries*``, ``u_phy_rx/flit_*``) to ``fclk``
+     - link
+     - a buffer word is read at least two synchronizer cycles after its
+       pointer moved, and the select holds the fabric-mode bypass off for as
+       long as the port is in link mode
+     - not inside one clock
+   * - ``set_false_path -hold`` on the same paths
+     - link
+     - asynchronous crossing
+     - not inside one clock
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from the transmit words
+       (``u_tx_eb/g_entry*.stored*``, ``u_tx/flit_*``) to ``pclk``
+     - link
+     - as for the receive words
+     - not inside one clock
+   * - ``set_false_path -hold`` on the same paths
+     - link
+     - asynchronous crossing
+     - not inside one clock
+
+7.5 Flow constraints
+--------------------
+
+The placement, tree and repair steps read constraints/sfl_top_flow.sdc and
+constraints/sfl_port_flow.sdc, which set ``sfl_mode`` to ``flow``. Both take
+the clocks and budgets of fabric mode, the tightest of the three, with pclk
+at 1 GHz from fclk and every port path timed, so that one database is
+repaired for all three modes. Hold is also repaired in sessions of their
+own that each read one sign-off SDC: fabric and link mode after the top's
+tree step, shift mode after the tree step of both levels, and shift mode
+again in the partition's ECO. The partition's shift session also repairs
+setup with a wide margin, because the flow SDC leaves the ``scan_en`` tree
+without a setup check. The top's link-mode session leaves the PHY receive
+inputs out of its hold repair by a false path of its own, which no SDC
+holds, for the reason given in section 7.3.
+
+The differences between each flow SDC and the sign-off SDCs of its level
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 20 22 32
+
+   * - Level
+     - Item
+     - Flow
+     - Sign-off
+     - Reason
+   * - both
+     - clocks and budgets
+     - those of fabric mode, ``lclk`` at 1,000 ps, PHY ports on ``fclk``
+     - link mode at 1,280 ps with the PHY ports on lclk, shift mode on
+       ``scan_clk`` alone
+     - fabric mode is the tightest, and link and shift hold are repaired in
+       their own sessions
+   * - top
+     - ``scan_en``
+     - free, 500 ps against ``fclk``
+     - 0 in fabric and link, 1 in shift
+     - the shift paths get hold repair on the functional tree
+   * - top
+     - ``scan_en`` setup
+     - false path from the port
+     - not timed, the port is held
+     - ``scan_en`` changes only between shift and capture, so its paths to
+       the scan flops, clock gates and partitions are not repaired for setup
+   * - top
+     - setup into the partitions' ``scan_in`` pins
+     - false path
+     - timed in fabric and link against the 500 ps budget
+     - those pins reach only the chain heads' scan inputs, which
+       ``scan_en`` deselects outside shift, and the flow does not repair
+       wires that only shift uses. The view cannot carry that case in
+       sign-off either, so sign-off still times these paths.
+   * - top
+     - ``scan_clk``
+     - free, no clock
+     - 0 in fabric and link, a clock in shift
+     - The SDC gives no reason. ``scan_mode`` holds the top's DFT muxes on
+       their functional clocks, so nothing is timed on ``scan_clk`` in the
+       flow.
+   * - top
+     - unread APB inputs
+     - no input delay
+     - 5,000 ps like the other APB inputs
+     - the timer gives a port net without a load its input delay as
+       negative slack (-5 ns), and the placer scaled its timing weights from
+       that figure
+   * - partition
+     - ``pclk``
+     - not created, the PHY ports count from ``fclk``
+     - generated at the mux output once the tree is built
+     - with both corners in one session, a generated clock takes the slow
+       corner's latency up to the mux at the fast corner too, and hold
+       repair chased 100 ps misses that do not exist
+   * - partition
+     - enable of the core clock gate
+     - ``set_logic_dc`` on ``u_clkmux/u_core_gate/u_cell/ENA``
+     - not set
+     - the enable is tied high, and the flow's timer then passes no edge
+       through the gate, which would leave every fclk register untimed
+   * - partition
+     - ``scan_en``
+     - free, 500 ps against ``fclk``, false path for setup
+     - 0 in fabric and link, free with 5,500 ps against ``scan_clk`` in
+       shift
+     - the shift paths get hold repair with the functional tree. At fclk
+       its tree would only draw setup repair away from real paths, and the
+       shift SDC times its setup.
+   * - partition
+     - lockup latches
+     - arcs live
+     - disabled in fabric and link, live in shift
+     - The SDC gives no reason. With ``scan_en`` free the shift paths
+       through the latches stay timed, so hold repair reaches them.
+
+8. Estimates
 ============
 
 The figures below rest on estimates and must be read as such. SRAM timing
