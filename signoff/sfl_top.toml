@@ -144,9 +144,6 @@ sources.VDD = [
     ["M9", 34.480, 269.000],
     ["M9", 34.480, 275.000],
     ["M9", 34.480, 281.000],
-    ["M9", 34.480, 319.000],
-    ["M9", 34.480, 325.000],
-    ["M9", 34.480, 331.000],
     ["M9", 84.480, 19.000],
     ["M9", 84.480, 25.000],
     ["M9", 84.480, 31.000],
@@ -165,9 +162,6 @@ sources.VDD = [
     ["M9", 84.480, 269.000],
     ["M9", 84.480, 275.000],
     ["M9", 84.480, 281.000],
-    ["M9", 84.480, 319.000],
-    ["M9", 84.480, 325.000],
-    ["M9", 84.480, 331.000],
     ["M9", 134.480, 19.000],
     ["M9", 134.480, 25.000],
     ["M9", 134.480, 31.000],
@@ -186,9 +180,6 @@ sources.VDD = [
     ["M9", 134.480, 269.000],
     ["M9", 134.480, 275.000],
     ["M9", 134.480, 281.000],
-    ["M9", 134.480, 319.000],
-    ["M9", 134.480, 325.000],
-    ["M9", 134.480, 331.000],
     ["M9", 184.480, 19.000],
     ["M9", 184.480, 25.000],
     ["M9", 184.480, 31.000],
@@ -207,9 +198,6 @@ sources.VDD = [
     ["M9", 184.480, 269.000],
     ["M9", 184.480, 275.000],
     ["M9", 184.480, 281.000],
-    ["M9", 184.480, 319.000],
-    ["M9", 184.480, 325.000],
-    ["M9", 184.480, 331.000],
     ["M9", 234.480, 19.000],
     ["M9", 234.480, 25.000],
     ["M9", 234.480, 31.000],
@@ -228,9 +216,6 @@ sources.VDD = [
     ["M9", 234.480, 269.000],
     ["M9", 234.480, 275.000],
     ["M9", 234.480, 281.000],
-    ["M9", 234.480, 319.000],
-    ["M9", 234.480, 325.000],
-    ["M9", 234.480, 331.000],
     ["M9", 284.480, 19.000],
     ["M9", 284.480, 25.000],
     ["M9", 284.480, 31.000],
@@ -249,9 +234,6 @@ sources.VDD = [
     ["M9", 284.480, 269.000],
     ["M9", 284.480, 275.000],
     ["M9", 284.480, 281.000],
-    ["M9", 284.480, 319.000],
-    ["M9", 284.480, 325.000],
-    ["M9", 284.480, 331.000],
     ["M9", 334.480, 19.000],
     ["M9", 334.480, 25.000],
     ["M9", 334.480, 31.000],
@@ -270,9 +252,6 @@ sources.VDD = [
     ["M9", 334.480, 269.000],
     ["M9", 334.480, 275.000],
     ["M9", 334.480, 281.000],
-    ["M9", 334.480, 319.000],
-    ["M9", 334.480, 325.000],
-    ["M9", 334.480, 331.000],
     ["M9", 384.480, 19.000],
     ["M9", 384.480, 25.000],
     ["M9", 384.480, 31.000],
@@ -291,9 +270,6 @@ sources.VDD = [
     ["M9", 384.480, 269.000],
     ["M9", 384.480, 275.000],
     ["M9", 384.480, 281.000],
-    ["M9", 384.480, 319.000],
-    ["M9", 384.480, 325.000],
-    ["M9", 384.480, 331.000],
     ["M9", 434.480, 19.000],
     ["M9", 434.480, 25.000],
     ["M9", 434.480, 31.000],
@@ -312,9 +288,6 @@ sources.VDD = [
     ["M9", 434.480, 269.000],
     ["M9", 434.480, 275.000],
     ["M9", 434.480, 281.000],
-    ["M9", 434.480, 319.000],
-    ["M9", 434.480, 325.000],
-    ["M9", 434.480, 331.000],
     ["M9", 484.480, 19.000],
     ["M9", 484.480, 25.000],
     ["M9", 484.480, 31.000],
@@ -333,9 +306,6 @@ sources.VDD = [
     ["M9", 484.480, 269.000],
     ["M9", 484.480, 275.000],
     ["M9", 484.480, 281.000],
-    ["M9", 484.480, 319.000],
-    ["M9", 484.480, 325.000],
-    ["M9", 484.480, 331.000],
     ["M9", 534.480, 19.000],
     ["M9", 534.480, 25.000],
     ["M9", 534.480, 31.000],
@@ -354,9 +324,6 @@ sources.VDD = [
     ["M9", 534.480, 269.000],
     ["M9", 534.480, 275.000],
     ["M9", 534.480, 281.000],
-    ["M9", 534.480, 319.000],
-    ["M9", 534.480, 325.000],
-    ["M9", 534.480, 331.000],
 ]
 sources.VSS = [
     ["M9", 57.080, 44.000],
