@@ -126,384 +126,417 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64  = 2.5
 macro_mw.fakeram7_256x32 = 1.5
 sources.VDD = [
-    ["M9", 34.480, 19.000],
-    ["M9", 34.480, 25.000],
-    ["M9", 34.480, 31.000],
-    ["M9", 34.480, 69.000],
-    ["M9", 34.480, 75.000],
-    ["M9", 34.480, 81.000],
-    ["M9", 34.480, 119.000],
-    ["M9", 34.480, 125.000],
-    ["M9", 34.480, 131.000],
-    ["M9", 34.480, 169.000],
-    ["M9", 34.480, 175.000],
-    ["M9", 34.480, 181.000],
-    ["M9", 34.480, 219.000],
-    ["M9", 34.480, 225.000],
-    ["M9", 34.480, 231.000],
-    ["M9", 34.480, 269.000],
-    ["M9", 34.480, 275.000],
-    ["M9", 34.480, 281.000],
-    ["M9", 84.480, 19.000],
-    ["M9", 84.480, 25.000],
-    ["M9", 84.480, 31.000],
-    ["M9", 84.480, 69.000],
-    ["M9", 84.480, 75.000],
-    ["M9", 84.480, 81.000],
-    ["M9", 84.480, 119.000],
-    ["M9", 84.480, 125.000],
-    ["M9", 84.480, 131.000],
-    ["M9", 84.480, 169.000],
-    ["M9", 84.480, 175.000],
-    ["M9", 84.480, 181.000],
-    ["M9", 84.480, 219.000],
-    ["M9", 84.480, 225.000],
-    ["M9", 84.480, 231.000],
-    ["M9", 84.480, 269.000],
-    ["M9", 84.480, 275.000],
-    ["M9", 84.480, 281.000],
-    ["M9", 134.480, 19.000],
-    ["M9", 134.480, 25.000],
-    ["M9", 134.480, 31.000],
-    ["M9", 134.480, 69.000],
-    ["M9", 134.480, 75.000],
-    ["M9", 134.480, 81.000],
-    ["M9", 134.480, 119.000],
-    ["M9", 134.480, 125.000],
-    ["M9", 134.480, 131.000],
-    ["M9", 134.480, 169.000],
-    ["M9", 134.480, 175.000],
-    ["M9", 134.480, 181.000],
-    ["M9", 134.480, 219.000],
-    ["M9", 134.480, 225.000],
-    ["M9", 134.480, 231.000],
-    ["M9", 134.480, 269.000],
-    ["M9", 134.480, 275.000],
-    ["M9", 134.480, 281.000],
-    ["M9", 184.480, 19.000],
-    ["M9", 184.480, 25.000],
-    ["M9", 184.480, 31.000],
-    ["M9", 184.480, 69.000],
-    ["M9", 184.480, 75.000],
-    ["M9", 184.480, 81.000],
-    ["M9", 184.480, 119.000],
-    ["M9", 184.480, 125.000],
-    ["M9", 184.480, 131.000],
-    ["M9", 184.480, 169.000],
-    ["M9", 184.480, 175.000],
-    ["M9", 184.480, 181.000],
-    ["M9", 184.480, 219.000],
-    ["M9", 184.480, 225.000],
-    ["M9", 184.480, 231.000],
-    ["M9", 184.480, 269.000],
-    ["M9", 184.480, 275.000],
-    ["M9", 184.480, 281.000],
-    ["M9", 234.480, 19.000],
-    ["M9", 234.480, 25.000],
-    ["M9", 234.480, 31.000],
-    ["M9", 234.480, 69.000],
-    ["M9", 234.480, 75.000],
-    ["M9", 234.480, 81.000],
-    ["M9", 234.480, 119.000],
-    ["M9", 234.480, 125.000],
-    ["M9", 234.480, 131.000],
-    ["M9", 234.480, 169.000],
-    ["M9", 234.480, 175.000],
-    ["M9", 234.480, 181.000],
-    ["M9", 234.480, 219.000],
-    ["M9", 234.480, 225.000],
-    ["M9", 234.480, 231.000],
-    ["M9", 234.480, 269.000],
-    ["M9", 234.480, 275.000],
-    ["M9", 234.480, 281.000],
-    ["M9", 284.480, 19.000],
-    ["M9", 284.480, 25.000],
-    ["M9", 284.480, 31.000],
-    ["M9", 284.480, 69.000],
-    ["M9", 284.480, 75.000],
-    ["M9", 284.480, 81.000],
-    ["M9", 284.480, 119.000],
-    ["M9", 284.480, 125.000],
-    ["M9", 284.480, 131.000],
-    ["M9", 284.480, 169.000],
-    ["M9", 284.480, 175.000],
-    ["M9", 284.480, 181.000],
-    ["M9", 284.480, 219.000],
-    ["M9", 284.480, 225.000],
-    ["M9", 284.480, 231.000],
-    ["M9", 284.480, 269.000],
-    ["M9", 284.480, 275.000],
-    ["M9", 284.480, 281.000],
-    ["M9", 334.480, 19.000],
-    ["M9", 334.480, 25.000],
-    ["M9", 334.480, 31.000],
-    ["M9", 334.480, 69.000],
-    ["M9", 334.480, 75.000],
-    ["M9", 334.480, 81.000],
-    ["M9", 334.480, 119.000],
-    ["M9", 334.480, 125.000],
-    ["M9", 334.480, 131.000],
-    ["M9", 334.480, 169.000],
-    ["M9", 334.480, 175.000],
-    ["M9", 334.480, 181.000],
-    ["M9", 334.480, 219.000],
-    ["M9", 334.480, 225.000],
-    ["M9", 334.480, 231.000],
-    ["M9", 334.480, 269.000],
-    ["M9", 334.480, 275.000],
-    ["M9", 334.480, 281.000],
-    ["M9", 384.480, 19.000],
-    ["M9", 384.480, 25.000],
-    ["M9", 384.480, 31.000],
-    ["M9", 384.480, 69.000],
-    ["M9", 384.480, 75.000],
-    ["M9", 384.480, 81.000],
-    ["M9", 384.480, 119.000],
-    ["M9", 384.480, 125.000],
-    ["M9", 384.480, 131.000],
-    ["M9", 384.480, 169.000],
-    ["M9", 384.480, 175.000],
-    ["M9", 384.480, 181.000],
-    ["M9", 384.480, 219.000],
-    ["M9", 384.480, 225.000],
-    ["M9", 384.480, 231.000],
-    ["M9", 384.480, 269.000],
-    ["M9", 384.480, 275.000],
-    ["M9", 384.480, 281.000],
-    ["M9", 434.480, 19.000],
-    ["M9", 434.480, 25.000],
-    ["M9", 434.480, 31.000],
-    ["M9", 434.480, 69.000],
-    ["M9", 434.480, 75.000],
-    ["M9", 434.480, 81.000],
-    ["M9", 434.480, 119.000],
-    ["M9", 434.480, 125.000],
-    ["M9", 434.480, 131.000],
-    ["M9", 434.480, 169.000],
-    ["M9", 434.480, 175.000],
-    ["M9", 434.480, 181.000],
-    ["M9", 434.480, 219.000],
-    ["M9", 434.480, 225.000],
-    ["M9", 434.480, 231.000],
-    ["M9", 434.480, 269.000],
-    ["M9", 434.480, 275.000],
-    ["M9", 434.480, 281.000],
-    ["M9", 484.480, 19.000],
-    ["M9", 484.480, 25.000],
-    ["M9", 484.480, 31.000],
-    ["M9", 484.480, 69.000],
-    ["M9", 484.480, 75.000],
-    ["M9", 484.480, 81.000],
-    ["M9", 484.480, 119.000],
-    ["M9", 484.480, 125.000],
-    ["M9", 484.480, 131.000],
-    ["M9", 484.480, 169.000],
-    ["M9", 484.480, 175.000],
-    ["M9", 484.480, 181.000],
-    ["M9", 484.480, 219.000],
-    ["M9", 484.480, 225.000],
-    ["M9", 484.480, 231.000],
-    ["M9", 484.480, 269.000],
-    ["M9", 484.480, 275.000],
-    ["M9", 484.480, 281.000],
-    ["M9", 534.480, 19.000],
-    ["M9", 534.480, 25.000],
-    ["M9", 534.480, 31.000],
-    ["M9", 534.480, 69.000],
-    ["M9", 534.480, 75.000],
-    ["M9", 534.480, 81.000],
-    ["M9", 534.480, 119.000],
-    ["M9", 534.480, 125.000],
-    ["M9", 534.480, 131.000],
-    ["M9", 534.480, 169.000],
-    ["M9", 534.480, 175.000],
-    ["M9", 534.480, 181.000],
-    ["M9", 534.480, 219.000],
-    ["M9", 534.480, 225.000],
-    ["M9", 534.480, 231.000],
-    ["M9", 534.480, 269.000],
-    ["M9", 534.480, 275.000],
-    ["M9", 534.480, 281.000],
+    ["M9", 34.480, 3.720],
+    ["M9", 34.480, 9.720],
+    ["M9", 34.480, 15.720],
+    ["M9", 34.480, 53.720],
+    ["M9", 34.480, 59.720],
+    ["M9", 34.480, 65.720],
+    ["M9", 34.480, 103.720],
+    ["M9", 34.480, 109.720],
+    ["M9", 34.480, 115.720],
+    ["M9", 34.480, 153.720],
+    ["M9", 34.480, 159.720],
+    ["M9", 34.480, 165.720],
+    ["M9", 34.480, 203.720],
+    ["M9", 34.480, 209.720],
+    ["M9", 34.480, 215.720],
+    ["M9", 34.480, 253.720],
+    ["M9", 34.480, 259.720],
+    ["M9", 34.480, 265.720],
+    ["M9", 34.480, 303.720],
+    ["M9", 34.480, 309.720],
+    ["M9", 34.480, 315.720],
+    ["M9", 84.480, 3.720],
+    ["M9", 84.480, 9.720],
+    ["M9", 84.480, 15.720],
+    ["M9", 84.480, 53.720],
+    ["M9", 84.480, 59.720],
+    ["M9", 84.480, 65.720],
+    ["M9", 84.480, 103.720],
+    ["M9", 84.480, 109.720],
+    ["M9", 84.480, 115.720],
+    ["M9", 84.480, 153.720],
+    ["M9", 84.480, 159.720],
+    ["M9", 84.480, 165.720],
+    ["M9", 84.480, 203.720],
+    ["M9", 84.480, 209.720],
+    ["M9", 84.480, 215.720],
+    ["M9", 84.480, 253.720],
+    ["M9", 84.480, 259.720],
+    ["M9", 84.480, 265.720],
+    ["M9", 84.480, 303.720],
+    ["M9", 84.480, 309.720],
+    ["M9", 84.480, 315.720],
+    ["M9", 134.480, 3.720],
+    ["M9", 134.480, 9.720],
+    ["M9", 134.480, 15.720],
+    ["M9", 134.480, 53.720],
+    ["M9", 134.480, 59.720],
+    ["M9", 134.480, 65.720],
+    ["M9", 134.480, 103.720],
+    ["M9", 134.480, 109.720],
+    ["M9", 134.480, 115.720],
+    ["M9", 134.480, 153.720],
+    ["M9", 134.480, 159.720],
+    ["M9", 134.480, 165.720],
+    ["M9", 134.480, 203.720],
+    ["M9", 134.480, 209.720],
+    ["M9", 134.480, 215.720],
+    ["M9", 134.480, 253.720],
+    ["M9", 134.480, 259.720],
+    ["M9", 134.480, 265.720],
+    ["M9", 134.480, 303.720],
+    ["M9", 134.480, 309.720],
+    ["M9", 134.480, 315.720],
+    ["M9", 184.480, 3.720],
+    ["M9", 184.480, 9.720],
+    ["M9", 184.480, 15.720],
+    ["M9", 184.480, 53.720],
+    ["M9", 184.480, 59.720],
+    ["M9", 184.480, 65.720],
+    ["M9", 184.480, 103.720],
+    ["M9", 184.480, 109.720],
+    ["M9", 184.480, 115.720],
+    ["M9", 184.480, 153.720],
+    ["M9", 184.480, 159.720],
+    ["M9", 184.480, 165.720],
+    ["M9", 184.480, 203.720],
+    ["M9", 184.480, 209.720],
+    ["M9", 184.480, 215.720],
+    ["M9", 184.480, 253.720],
+    ["M9", 184.480, 259.720],
+    ["M9", 184.480, 265.720],
+    ["M9", 184.480, 303.720],
+    ["M9", 184.480, 309.720],
+    ["M9", 184.480, 315.720],
+    ["M9", 234.480, 3.720],
+    ["M9", 234.480, 9.720],
+    ["M9", 234.480, 15.720],
+    ["M9", 234.480, 53.720],
+    ["M9", 234.480, 59.720],
+    ["M9", 234.480, 65.720],
+    ["M9", 234.480, 103.720],
+    ["M9", 234.480, 109.720],
+    ["M9", 234.480, 115.720],
+    ["M9", 234.480, 153.720],
+    ["M9", 234.480, 159.720],
+    ["M9", 234.480, 165.720],
+    ["M9", 234.480, 203.720],
+    ["M9", 234.480, 209.720],
+    ["M9", 234.480, 215.720],
+    ["M9", 234.480, 253.720],
+    ["M9", 234.480, 259.720],
+    ["M9", 234.480, 265.720],
+    ["M9", 234.480, 303.720],
+    ["M9", 234.480, 309.720],
+    ["M9", 234.480, 315.720],
+    ["M9", 284.480, 3.720],
+    ["M9", 284.480, 9.720],
+    ["M9", 284.480, 15.720],
+    ["M9", 284.480, 53.720],
+    ["M9", 284.480, 59.720],
+    ["M9", 284.480, 65.720],
+    ["M9", 284.480, 103.720],
+    ["M9", 284.480, 109.720],
+    ["M9", 284.480, 115.720],
+    ["M9", 284.480, 153.720],
+    ["M9", 284.480, 159.720],
+    ["M9", 284.480, 165.720],
+    ["M9", 284.480, 203.720],
+    ["M9", 284.480, 209.720],
+    ["M9", 284.480, 215.720],
+    ["M9", 284.480, 253.720],
+    ["M9", 284.480, 259.720],
+    ["M9", 284.480, 265.720],
+    ["M9", 284.480, 303.720],
+    ["M9", 284.480, 309.720],
+    ["M9", 284.480, 315.720],
+    ["M9", 334.480, 3.720],
+    ["M9", 334.480, 9.720],
+    ["M9", 334.480, 15.720],
+    ["M9", 334.480, 53.720],
+    ["M9", 334.480, 59.720],
+    ["M9", 334.480, 65.720],
+    ["M9", 334.480, 103.720],
+    ["M9", 334.480, 109.720],
+    ["M9", 334.480, 115.720],
+    ["M9", 334.480, 153.720],
+    ["M9", 334.480, 159.720],
+    ["M9", 334.480, 165.720],
+    ["M9", 334.480, 203.720],
+    ["M9", 334.480, 209.720],
+    ["M9", 334.480, 215.720],
+    ["M9", 334.480, 253.720],
+    ["M9", 334.480, 259.720],
+    ["M9", 334.480, 265.720],
+    ["M9", 334.480, 303.720],
+    ["M9", 334.480, 309.720],
+    ["M9", 334.480, 315.720],
+    ["M9", 384.480, 3.720],
+    ["M9", 384.480, 9.720],
+    ["M9", 384.480, 15.720],
+    ["M9", 384.480, 53.720],
+    ["M9", 384.480, 59.720],
+    ["M9", 384.480, 65.720],
+    ["M9", 384.480, 103.720],
+    ["M9", 384.480, 109.720],
+    ["M9", 384.480, 115.720],
+    ["M9", 384.480, 153.720],
+    ["M9", 384.480, 159.720],
+    ["M9", 384.480, 165.720],
+    ["M9", 384.480, 203.720],
+    ["M9", 384.480, 209.720],
+    ["M9", 384.480, 215.720],
+    ["M9", 384.480, 253.720],
+    ["M9", 384.480, 259.720],
+    ["M9", 384.480, 265.720],
+    ["M9", 384.480, 303.720],
+    ["M9", 384.480, 309.720],
+    ["M9", 384.480, 315.720],
+    ["M9", 434.480, 3.720],
+    ["M9", 434.480, 9.720],
+    ["M9", 434.480, 15.720],
+    ["M9", 434.480, 53.720],
+    ["M9", 434.480, 59.720],
+    ["M9", 434.480, 65.720],
+    ["M9", 434.480, 103.720],
+    ["M9", 434.480, 109.720],
+    ["M9", 434.480, 115.720],
+    ["M9", 434.480, 153.720],
+    ["M9", 434.480, 159.720],
+    ["M9", 434.480, 165.720],
+    ["M9", 434.480, 203.720],
+    ["M9", 434.480, 209.720],
+    ["M9", 434.480, 215.720],
+    ["M9", 434.480, 253.720],
+    ["M9", 434.480, 259.720],
+    ["M9", 434.480, 265.720],
+    ["M9", 434.480, 303.720],
+    ["M9", 434.480, 309.720],
+    ["M9", 434.480, 315.720],
+    ["M9", 484.480, 3.720],
+    ["M9", 484.480, 9.720],
+    ["M9", 484.480, 15.720],
+    ["M9", 484.480, 53.720],
+    ["M9", 484.480, 59.720],
+    ["M9", 484.480, 65.720],
+    ["M9", 484.480, 103.720],
+    ["M9", 484.480, 109.720],
+    ["M9", 484.480, 115.720],
+    ["M9", 484.480, 153.720],
+    ["M9", 484.480, 159.720],
+    ["M9", 484.480, 165.720],
+    ["M9", 484.480, 203.720],
+    ["M9", 484.480, 209.720],
+    ["M9", 484.480, 215.720],
+    ["M9", 484.480, 253.720],
+    ["M9", 484.480, 259.720],
+    ["M9", 484.480, 265.720],
+    ["M9", 484.480, 303.720],
+    ["M9", 484.480, 309.720],
+    ["M9", 484.480, 315.720],
+    ["M9", 534.480, 3.720],
+    ["M9", 534.480, 9.720],
+    ["M9", 534.480, 15.720],
+    ["M9", 534.480, 53.720],
+    ["M9", 534.480, 59.720],
+    ["M9", 534.480, 65.720],
+    ["M9", 534.480, 103.720],
+    ["M9", 534.480, 109.720],
+    ["M9", 534.480, 115.720],
+    ["M9", 534.480, 153.720],
+    ["M9", 534.480, 159.720],
+    ["M9", 534.480, 165.720],
+    ["M9", 534.480, 203.720],
+    ["M9", 534.480, 209.720],
+    ["M9", 534.480, 215.720],
+    ["M9", 534.480, 253.720],
+    ["M9", 534.480, 259.720],
+    ["M9", 534.480, 265.720],
+    ["M9", 534.480, 303.720],
+    ["M9", 534.480, 309.720],
+    ["M9", 534.480, 315.720],
 ]
 sources.VSS = [
-    ["M9", 57.080, 44.000],
-    ["M9", 57.080, 50.000],
-    ["M9", 57.080, 56.000],
-    ["M9", 57.080, 94.000],
-    ["M9", 57.080, 100.000],
-    ["M9", 57.080, 106.000],
-    ["M9", 57.080, 144.000],
-    ["M9", 57.080, 150.000],
-    ["M9", 57.080, 156.000],
-    ["M9", 57.080, 194.000],
-    ["M9", 57.080, 200.000],
-    ["M9", 57.080, 206.000],
-    ["M9", 57.080, 244.000],
-    ["M9", 57.080, 250.000],
-    ["M9", 57.080, 256.000],
-    ["M9", 57.080, 294.000],
-    ["M9", 57.080, 300.000],
-    ["M9", 57.080, 306.000],
-    ["M9", 107.080, 44.000],
-    ["M9", 107.080, 50.000],
-    ["M9", 107.080, 56.000],
-    ["M9", 107.080, 94.000],
-    ["M9", 107.080, 100.000],
-    ["M9", 107.080, 106.000],
-    ["M9", 107.080, 144.000],
-    ["M9", 107.080, 150.000],
-    ["M9", 107.080, 156.000],
-    ["M9", 107.080, 194.000],
-    ["M9", 107.080, 200.000],
-    ["M9", 107.080, 206.000],
-    ["M9", 107.080, 244.000],
-    ["M9", 107.080, 250.000],
-    ["M9", 107.080, 256.000],
-    ["M9", 107.080, 294.000],
-    ["M9", 107.080, 300.000],
-    ["M9", 107.080, 306.000],
-    ["M9", 157.080, 44.000],
-    ["M9", 157.080, 50.000],
-    ["M9", 157.080, 56.000],
-    ["M9", 157.080, 94.000],
-    ["M9", 157.080, 100.000],
-    ["M9", 157.080, 106.000],
-    ["M9", 157.080, 144.000],
-    ["M9", 157.080, 150.000],
-    ["M9", 157.080, 156.000],
-    ["M9", 157.080, 194.000],
-    ["M9", 157.080, 200.000],
-    ["M9", 157.080, 206.000],
-    ["M9", 157.080, 244.000],
-    ["M9", 157.080, 250.000],
-    ["M9", 157.080, 256.000],
-    ["M9", 157.080, 294.000],
-    ["M9", 157.080, 300.000],
-    ["M9", 157.080, 306.000],
-    ["M9", 207.080, 44.000],
-    ["M9", 207.080, 50.000],
-    ["M9", 207.080, 56.000],
-    ["M9", 207.080, 94.000],
-    ["M9", 207.080, 100.000],
-    ["M9", 207.080, 106.000],
-    ["M9", 207.080, 144.000],
-    ["M9", 207.080, 150.000],
-    ["M9", 207.080, 156.000],
-    ["M9", 207.080, 194.000],
-    ["M9", 207.080, 200.000],
-    ["M9", 207.080, 206.000],
-    ["M9", 207.080, 244.000],
-    ["M9", 207.080, 250.000],
-    ["M9", 207.080, 256.000],
-    ["M9", 207.080, 294.000],
-    ["M9", 207.080, 300.000],
-    ["M9", 207.080, 306.000],
-    ["M9", 257.080, 44.000],
-    ["M9", 257.080, 50.000],
-    ["M9", 257.080, 56.000],
-    ["M9", 257.080, 94.000],
-    ["M9", 257.080, 100.000],
-    ["M9", 257.080, 106.000],
-    ["M9", 257.080, 144.000],
-    ["M9", 257.080, 150.000],
-    ["M9", 257.080, 156.000],
-    ["M9", 257.080, 194.000],
-    ["M9", 257.080, 200.000],
-    ["M9", 257.080, 206.000],
-    ["M9", 257.080, 244.000],
-    ["M9", 257.080, 250.000],
-    ["M9", 257.080, 256.000],
-    ["M9", 257.080, 294.000],
-    ["M9", 257.080, 300.000],
-    ["M9", 257.080, 306.000],
-    ["M9", 307.080, 44.000],
-    ["M9", 307.080, 50.000],
-    ["M9", 307.080, 56.000],
-    ["M9", 307.080, 94.000],
-    ["M9", 307.080, 100.000],
-    ["M9", 307.080, 106.000],
-    ["M9", 307.080, 144.000],
-    ["M9", 307.080, 150.000],
-    ["M9", 307.080, 156.000],
-    ["M9", 307.080, 194.000],
-    ["M9", 307.080, 200.000],
-    ["M9", 307.080, 206.000],
-    ["M9", 307.080, 244.000],
-    ["M9", 307.080, 250.000],
-    ["M9", 307.080, 256.000],
-    ["M9", 307.080, 294.000],
-    ["M9", 307.080, 300.000],
-    ["M9", 307.080, 306.000],
-    ["M9", 357.080, 44.000],
-    ["M9", 357.080, 50.000],
-    ["M9", 357.080, 56.000],
-    ["M9", 357.080, 94.000],
-    ["M9", 357.080, 100.000],
-    ["M9", 357.080, 106.000],
-    ["M9", 357.080, 144.000],
-    ["M9", 357.080, 150.000],
-    ["M9", 357.080, 156.000],
-    ["M9", 357.080, 194.000],
-    ["M9", 357.080, 200.000],
-    ["M9", 357.080, 206.000],
-    ["M9", 357.080, 244.000],
-    ["M9", 357.080, 250.000],
-    ["M9", 357.080, 256.000],
-    ["M9", 357.080, 294.000],
-    ["M9", 357.080, 300.000],
-    ["M9", 357.080, 306.000],
-    ["M9", 407.080, 44.000],
-    ["M9", 407.080, 50.000],
-    ["M9", 407.080, 56.000],
-    ["M9", 407.080, 94.000],
-    ["M9", 407.080, 100.000],
-    ["M9", 407.080, 106.000],
-    ["M9", 407.080, 144.000],
-    ["M9", 407.080, 150.000],
-    ["M9", 407.080, 156.000],
-    ["M9", 407.080, 194.000],
-    ["M9", 407.080, 200.000],
-    ["M9", 407.080, 206.000],
-    ["M9", 407.080, 244.000],
-    ["M9", 407.080, 250.000],
-    ["M9", 407.080, 256.000],
-    ["M9", 407.080, 294.000],
-    ["M9", 407.080, 300.000],
-    ["M9", 407.080, 306.000],
-    ["M9", 457.080, 44.000],
-    ["M9", 457.080, 50.000],
-    ["M9", 457.080, 56.000],
-    ["M9", 457.080, 94.000],
-    ["M9", 457.080, 100.000],
-    ["M9", 457.080, 106.000],
-    ["M9", 457.080, 144.000],
-    ["M9", 457.080, 150.000],
-    ["M9", 457.080, 156.000],
-    ["M9", 457.080, 194.000],
-    ["M9", 457.080, 200.000],
-    ["M9", 457.080, 206.000],
-    ["M9", 457.080, 244.000],
-    ["M9", 457.080, 250.000],
-    ["M9", 457.080, 256.000],
-    ["M9", 457.080, 294.000],
-    ["M9", 457.080, 300.000],
-    ["M9", 457.080, 306.000],
-    ["M9", 507.080, 44.000],
-    ["M9", 507.080, 50.000],
-    ["M9", 507.080, 56.000],
-    ["M9", 507.080, 94.000],
-    ["M9", 507.080, 100.000],
-    ["M9", 507.080, 106.000],
-    ["M9", 507.080, 144.000],
-    ["M9", 507.080, 150.000],
-    ["M9", 507.080, 156.000],
-    ["M9", 507.080, 194.000],
-    ["M9", 507.080, 200.000],
-    ["M9", 507.080, 206.000],
-    ["M9", 507.080, 244.000],
-    ["M9", 507.080, 250.000],
-    ["M9", 507.080, 256.000],
-    ["M9", 507.080, 294.000],
-    ["M9", 507.080, 300.000],
-    ["M9", 507.080, 306.000],
+    ["M9", 57.080, 28.720],
+    ["M9", 57.080, 34.720],
+    ["M9", 57.080, 40.720],
+    ["M9", 57.080, 78.720],
+    ["M9", 57.080, 84.720],
+    ["M9", 57.080, 90.720],
+    ["M9", 57.080, 128.720],
+    ["M9", 57.080, 134.720],
+    ["M9", 57.080, 140.720],
+    ["M9", 57.080, 178.720],
+    ["M9", 57.080, 184.720],
+    ["M9", 57.080, 190.720],
+    ["M9", 57.080, 228.720],
+    ["M9", 57.080, 234.720],
+    ["M9", 57.080, 240.720],
+    ["M9", 57.080, 278.720],
+    ["M9", 57.080, 284.720],
+    ["M9", 57.080, 290.720],
+    ["M9", 107.080, 28.720],
+    ["M9", 107.080, 34.720],
+    ["M9", 107.080, 40.720],
+    ["M9", 107.080, 78.720],
+    ["M9", 107.080, 84.720],
+    ["M9", 107.080, 90.720],
+    ["M9", 107.080, 128.720],
+    ["M9", 107.080, 134.720],
+    ["M9", 107.080, 140.720],
+    ["M9", 107.080, 178.720],
+    ["M9", 107.080, 184.720],
+    ["M9", 107.080, 190.720],
+    ["M9", 107.080, 228.720],
+    ["M9", 107.080, 234.720],
+    ["M9", 107.080, 240.720],
+    ["M9", 107.080, 278.720],
+    ["M9", 107.080, 284.720],
+    ["M9", 107.080, 290.720],
+    ["M9", 157.080, 28.720],
+    ["M9", 157.080, 34.720],
+    ["M9", 157.080, 40.720],
+    ["M9", 157.080, 78.720],
+    ["M9", 157.080, 84.720],
+    ["M9", 157.080, 90.720],
+    ["M9", 157.080, 128.720],
+    ["M9", 157.080, 134.720],
+    ["M9", 157.080, 140.720],
+    ["M9", 157.080, 178.720],
+    ["M9", 157.080, 184.720],
+    ["M9", 157.080, 190.720],
+    ["M9", 157.080, 228.720],
+    ["M9", 157.080, 234.720],
+    ["M9", 157.080, 240.720],
+    ["M9", 157.080, 278.720],
+    ["M9", 157.080, 284.720],
+    ["M9", 157.080, 290.720],
+    ["M9", 207.080, 28.720],
+    ["M9", 207.080, 34.720],
+    ["M9", 207.080, 40.720],
+    ["M9", 207.080, 78.720],
+    ["M9", 207.080, 84.720],
+    ["M9", 207.080, 90.720],
+    ["M9", 207.080, 128.720],
+    ["M9", 207.080, 134.720],
+    ["M9", 207.080, 140.720],
+    ["M9", 207.080, 178.720],
+    ["M9", 207.080, 184.720],
+    ["M9", 207.080, 190.720],
+    ["M9", 207.080, 228.720],
+    ["M9", 207.080, 234.720],
+    ["M9", 207.080, 240.720],
+    ["M9", 207.080, 278.720],
+    ["M9", 207.080, 284.720],
+    ["M9", 207.080, 290.720],
+    ["M9", 257.080, 28.720],
+    ["M9", 257.080, 34.720],
+    ["M9", 257.080, 40.720],
+    ["M9", 257.080, 78.720],
+    ["M9", 257.080, 84.720],
+    ["M9", 257.080, 90.720],
+    ["M9", 257.080, 128.720],
+    ["M9", 257.080, 134.720],
+    ["M9", 257.080, 140.720],
+    ["M9", 257.080, 178.720],
+    ["M9", 257.080, 184.720],
+    ["M9", 257.080, 190.720],
+    ["M9", 257.080, 228.720],
+    ["M9", 257.080, 234.720],
+    ["M9", 257.080, 240.720],
+    ["M9", 257.080, 278.720],
+    ["M9", 257.080, 284.720],
+    ["M9", 257.080, 290.720],
+    ["M9", 307.080, 28.720],
+    ["M9", 307.080, 34.720],
+    ["M9", 307.080, 40.720],
+    ["M9", 307.080, 78.720],
+    ["M9", 307.080, 84.720],
+    ["M9", 307.080, 90.720],
+    ["M9", 307.080, 128.720],
+    ["M9", 307.080, 134.720],
+    ["M9", 307.080, 140.720],
+    ["M9", 307.080, 178.720],
+    ["M9", 307.080, 184.720],
+    ["M9", 307.080, 190.720],
+    ["M9", 307.080, 228.720],
+    ["M9", 307.080, 234.720],
+    ["M9", 307.080, 240.720],
+    ["M9", 307.080, 278.720],
+    ["M9", 307.080, 284.720],
+    ["M9", 307.080, 290.720],
+    ["M9", 357.080, 28.720],
+    ["M9", 357.080, 34.720],
+    ["M9", 357.080, 40.720],
+    ["M9", 357.080, 78.720],
+    ["M9", 357.080, 84.720],
+    ["M9", 357.080, 90.720],
+    ["M9", 357.080, 128.720],
+    ["M9", 357.080, 134.720],
+    ["M9", 357.080, 140.720],
+    ["M9", 357.080, 178.720],
+    ["M9", 357.080, 184.720],
+    ["M9", 357.080, 190.720],
+    ["M9", 357.080, 228.720],
+    ["M9", 357.080, 234.720],
+    ["M9", 357.080, 240.720],
+    ["M9", 357.080, 278.720],
+    ["M9", 357.080, 284.720],
+    ["M9", 357.080, 290.720],
+    ["M9", 407.080, 28.720],
+    ["M9", 407.080, 34.720],
+    ["M9", 407.080, 40.720],
+    ["M9", 407.080, 78.720],
+    ["M9", 407.080, 84.720],
+    ["M9", 407.080, 90.720],
+    ["M9", 407.080, 128.720],
+    ["M9", 407.080, 134.720],
+    ["M9", 407.080, 140.720],
+    ["M9", 407.080, 178.720],
+    ["M9", 407.080, 184.720],
+    ["M9", 407.080, 190.720],
+    ["M9", 407.080, 228.720],
+    ["M9", 407.080, 234.720],
+    ["M9", 407.080, 240.720],
+    ["M9", 407.080, 278.720],
+    ["M9", 407.080, 284.720],
+    ["M9", 407.080, 290.720],
+    ["M9", 457.080, 28.720],
+    ["M9", 457.080, 34.720],
+    ["M9", 457.080, 40.720],
+    ["M9", 457.080, 78.720],
+    ["M9", 457.080, 84.720],
+    ["M9", 457.080, 90.720],
+    ["M9", 457.080, 128.720],
+    ["M9", 457.080, 134.720],
+    ["M9", 457.080, 140.720],
+    ["M9", 457.080, 178.720],
+    ["M9", 457.080, 184.720],
+    ["M9", 457.080, 190.720],
+    ["M9", 457.080, 228.720],
+    ["M9", 457.080, 234.720],
+    ["M9", 457.080, 240.720],
+    ["M9", 457.080, 278.720],
+    ["M9", 457.080, 284.720],
+    ["M9", 457.080, 290.720],
+    ["M9", 507.080, 28.720],
+    ["M9", 507.080, 34.720],
+    ["M9", 507.080, 40.720],
+    ["M9", 507.080, 78.720],
+    ["M9", 507.080, 84.720],
+    ["M9", 507.080, 90.720],
+    ["M9", 507.080, 128.720],
+    ["M9", 507.080, 134.720],
+    ["M9", 507.080, 140.720],
+    ["M9", 507.080, 178.720],
+    ["M9", 507.080, 184.720],
+    ["M9", 507.080, 190.720],
+    ["M9", 507.080, 228.720],
+    ["M9", 507.080, 234.720],
+    ["M9", 507.080, 240.720],
+    ["M9", 507.080, 278.720],
+    ["M9", 507.080, 284.720],
+    ["M9", 507.080, 290.720],
 ]

@@ -11,10 +11,11 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set pitch      50.0
 set pad_points {-6.0 0.0 6.0}
-# A row of bumps stands wherever its 16 um pad fits on the die. With a
-# quarter pitch kept clear at the edge instead, VDD's last row stood 51 um
-# below the north band, where run T33 read its worst drop (3.34% at
-# clk_sram_2, y = 326.4 um).
+# The rows are centred on the die height, and a row of bumps stands
+# wherever its 16 um pad fits. With a quarter pitch kept clear at the edge,
+# VDD's last row stood 51 um below the north band, where run T33 read its
+# worst drop (3.34% at clk_sram_2, y = 326.4 um), and rows counted from the
+# south edge left it 44 um below the north edge of the 319.44 um die.
 set pad_half   8.0
 
 proc m9_straps {net_name} {
@@ -34,6 +35,9 @@ set die    [$block getDieArea]
 set width  [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
+set rows    [expr {int(($height - 2 * $pad_half) / $pitch) + 1}]
+set first_y [expr {($height - ($rows - 1) * $pitch) / 2.0}]
+
 set out [open $::env(TOP_BUMPS) w]
 puts $out "# Written by flow/scripts/top_bumps.tcl from [file tail $::env(TOP_ODB)]"
 foreach net {VDD VSS} first {1 2} offset {0.0 25.0} {
@@ -45,7 +49,7 @@ foreach net {VDD VSS} first {1 2} offset {0.0 25.0} {
     for {set index $first} {$index < [llength $straps]} {incr index 2} {
         lassign [lindex $straps $index] x0 x1 y0 y1
         set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
-        for {set y [expr {$pitch / 2 + $offset}]} {$y + $pad_half <= $height} {set y [expr {$y + $pitch}]} {
+        for {set y [expr {$first_y + $offset}]} {$y + $pad_half <= $height} {set y [expr {$y + $pitch}]} {
             foreach step $pad_points {
                 set point_y [expr {min(max($y + $step, $y0 / $dbu + 1.0), $y1 / $dbu - 1.0)}]
                 lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
