@@ -10,6 +10,12 @@ set ::clock_trunk_cells {}
 set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
 
 # ============================================================================
+# Control inputs without a port buffer
+# ============================================================================
+
+source [file join [file dirname [info script]] top_control_tree.tcl]
+
+# ============================================================================
 # Clock gates at the leaves
 # ============================================================================
 
