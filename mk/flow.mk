@@ -127,7 +127,7 @@ port-eco:
 	    SFL_ECO_SDC=constraints/sfl_port_$(PORT_ECO_MODE).sdc SFL_ECO_ACCESS_PINS="$$pins" \
 	    HOLD_SLACK_MARGIN=$(PORT_ECO_HOLD_MARGIN) \
 	    DONT_USE_CELLS='$(PORT_DONT_USE)' \
-	    FILL_CELLS='$(addsuffix L,$(PORT_FILL_CELLS)) $(addsuffix R,$(PORT_FILL_CELLS))' \
+	    FILL_CELLS='$(foreach vt,L R SL,$(addsuffix $(vt),$(PORT_FILL_CELLS)))' \
 	    $(PORT_OPENROAD) flow/scripts/port_eco.tcl > $(PORT_ECO_LOG) 2>&1; \
 	  grep -q '^ECO after' $(PORT_ECO_LOG) && break; \
 	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have.*/\1/p' $(PORT_ECO_LOG)); \

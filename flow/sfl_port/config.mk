@@ -40,6 +40,9 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS  += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# Fill beside the SLVT clock cells needs SLVT fillers (DPL-0050); the
+# platform adds the RVT ones.
+export FILL_CELLS       = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 
 # DONT_USE_CELLS is given on make's command line (mk/flow.mk), because the
 # platform's config overwrites any value set here.
