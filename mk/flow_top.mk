@@ -120,6 +120,8 @@ top-final:
 
 # Timing ECO on the routed database, written as the variant eco: the script
 # leaves 6_1_fill.odb there, and the stock final report and GDS merge follow.
+# The merge writes 6_1_merged.gds, which is copied to 6_final.gds, the name
+# that sign-off and the views read, as the stock GDS step does.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sfl_top/eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_WORK)/logs/asap7/sfl_top/eco \
@@ -128,6 +130,7 @@ top-eco:
 	cp -r $(TOP_WORK)/objects/asap7/sfl_top/$(TOP_VARIANT)/. $(TOP_WORK)/objects/asap7/sfl_top/eco/
 	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds-merged
+	cp $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
 
 top-timing:
 	for mode in fabric link shift; do \
