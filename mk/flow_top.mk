@@ -33,11 +33,14 @@ PORT_SPEF ?= $(basename $(PORT_ODB)).spef
 PORT_VIEWS = $(TOP_WORK)/port_views
 PORT_VIEW_THREADS ?= 4
 
+# A placed database gets placement estimates, with a warning in the log.
 top-port-views:
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner PORT_ODB=$(abspath $(PORT_ODB)) PORT_SPEF=$(abspath $(PORT_SPEF)) \
-	    PORT_SDC=constraints/sfl_port_view.sdc PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash -threads $(PORT_VIEW_THREADS) flow/scripts/top_port_views.tcl || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(abspath $(PORT_ODB)) VIEW_SPEF=$(abspath $(PORT_SPEF)) VIEW_ESTIMATES=1 \
+	    VIEW_SDC=constraints/sfl_port_view.sdc VIEW_CLOCKS='fclk lclk scan_clk' \
+	    VIEW_LIB=$(PORT_VIEWS)/sfl_port_$$corner.lib VIEW_LIBRARY=sfl_port_$$corner \
+	    VIEW_LEF=$$(test $$corner = slow && echo $(PORT_VIEWS)/sfl_port.lef) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads $(PORT_VIEW_THREADS) flow/scripts/level_views.tcl || exit 1; \
 	done
 
 # Mean fclk insertion inside the partition, which the top tree matches

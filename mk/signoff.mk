@@ -7,9 +7,9 @@
 # the same steps as its records: the tree, the last hold pass, shift-mode
 # hold, global route and the detailed route on its pinned thread count. The ECO
 # stages write the flow variant eco, which everything after them reads.
-# Both sign-off runs and the own checks run even after a failure, and the
-# target fails unless both levels say SIGNOFF PASS and every own check
-# passes.
+# Both sign-off runs, the own checks and the hand-off views (mk/views.mk)
+# run even after a failure, and the target fails unless both levels say
+# SIGNOFF PASS, every own check passes and the views are written.
 SIGNOFF_THREADS = 6
 ECO_PORT_ODB    = $(BUILD)/sfl_port/results/asap7/sfl_port/eco/6_final.odb
 ECO_PORT_GDS    = $(abspath $(BUILD)/sfl_port/results/asap7/sfl_port/eco/6_final.gds)
@@ -24,8 +24,10 @@ signoff:
 	  top-grt top-route top-final PORT_GDS=$(ECO_PORT_GDS)
 	$(MAKE) --no-print-directory top-eco PORT_GDS=$(ECO_PORT_GDS)
 	$(MAKE) --no-print-directory top-signoff || true
-	$(MAKE) --no-print-directory own-checks OWN_PORT_ODB=$(ECO_PORT_ODB) OWN_TOP_ODB=$(ECO_TOP_ODB); \
-	status=$$?; for level in port top; do \
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_PORT_ODB=$(ECO_PORT_ODB) OWN_TOP_ODB=$(ECO_TOP_ODB) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	for level in port top; do \
 	  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[2]))["verdict"]; \
 	    print(sys.argv[1], verdict); sys.exit(verdict != "PASS")' \
 	    $$level $(BUILD)/signoff_$$level/report.json || status=1; \
