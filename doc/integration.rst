@@ -239,29 +239,70 @@ M9 feed points within its own share.
 6. Hand-off views
 =================
 
-``make views`` builds the views of each level, ``sfl_port`` and ``sfl_top``,
-from its final layout. They are listed in the following table.
+The views of both levels are written by ``make views``, which is also the
+last step of ``make signoff``. They come from the ECO variant of each level
+and from its sign-off run, whose exported netlist and extracted parasitics
+are the ones that were signed off. Each level gets its own folder,
+``build/views/sfl_port`` and ``build/views/sfl_top``, holding the files in
+the following table (LEVEL stands for the level's name).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - layout of each level, the top with the partitions and SRAMs in place
-   * - LEF
-     - abstract with pins, obstructions and the M8 and M9 power pins
-   * - Liberty
-     - timing model per corner, SS (0.63 V, 100 C) and FF
-   * - Netlist
-     - Verilog netlist with scan chains stitched
-   * - SPEF
-     - parasitics per corner
-   * - SDC
-     - one constraint set per mode: ``fabric``, ``link`` and ``shift``
+   * - ``LEVEL.gds``
+     - final layout, the top merged with the partition's layout and the SRAM
+       cells
+   * - ``LEVEL.lef``
+     - abstract of the final database, with the signal and power pins and
+       every used layer blocked over the rest of the outline
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model of each corner, written with that corner's parasitics in
+       a session of its own; the top's model reads the partition's model of
+       the same corner
+   * - ``LEVEL.v``
+     - netlist of the sign-off run, without fill and tap cells
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of each corner, as extracted by the sign-off run
+   * - ``LEVEL_fabric.sdc``, ``LEVEL_link.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written out flat
+   * - ``MANIFEST.txt``
+     - source database or run folder of every file, the commit and the
+       sign-off verdict
 
-Every timing exception in the SDC carries its reason in a comment.
+One timing model serves all three modes. It is written with clocks alone
+(``constraints/sfl_port_view.sdc`` and ``constraints/sfl_top_view.sdc``),
+so the PHY pins carry arcs to both fclk and lclk and the scan pins to
+scan_clk, and the mode SDC of the level above selects the clock. The model
+contains no derate, driving cell or load, because these are set by that
+SDC. A model written with the fabric SDC would lack the lclk and scan_clk
+arcs, and its clock-to-output arcs would include the 5% derate and the
+driving cell on the clock pin (22 ps on average on the top of run T38 at SS,
+from placement estimates).
+
+Each mode SDC is read on the signed-off layout with the parasitics of all
+three corners and written again by ``write_sdc``. The copies are plain SDC
+and do not need the sign-off command's helper script, which the sources in
+``constraints/`` call to place the port delays. Each port delay refers to
+the clock pin of the register nearest the mean clock arrival at every corner
+(``-reference_pin``). The sign-off run picks that register for each corner
+alone, so a path through a port can differ by a few picoseconds between the
+two (3.5 ps at SS in link mode on the partition's database after its tree
+step, from placement estimates). The reason for each timing exception is
+given only in the sources.
+
+The routed databases are not among the views. They are handed over as the
+make targets that rebuild them from the checkout: ``make signoff`` runs
+every step of both levels to the ECO variant, whose ``6_final.odb`` each
+level's flow folder then holds.
+
+For work on a level that is not routed or signed off, ``make views
+VIEW_ESTIMATES=1`` writes the views that its database allows, with the
+timing models and SDCs from placement estimates and the netlist from the
+database. ``MANIFEST.txt`` then begins with a warning for each missing
+source. Without that setting a missing source fails the target.
 
 7. Estimates
 ============

@@ -300,6 +300,7 @@ Other entry points:
 | `make port-pins` | holds a view of the placed partition to the fixed pin places |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, then `make own-checks` (hours) |
 | `make own-checks` | the project's own sign-off scripts and their bad-input tests |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO variant and its sign-off runs, in `build/views/`; also the last step of `make signoff` |
 | `make xcheck` | four-state Icarus simulation after reset |
 
 Build output goes to `build/`, which may be a link to a cache folder.
