@@ -33,11 +33,14 @@ PORT_SPEF ?= $(basename $(PORT_ODB)).spef
 PORT_VIEWS = $(TOP_WORK)/port_views
 PORT_VIEW_THREADS ?= 4
 
+# A placed database gets placement estimates, with a warning in the log.
 top-port-views:
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner PORT_ODB=$(abspath $(PORT_ODB)) PORT_SPEF=$(abspath $(PORT_SPEF)) \
-	    PORT_SDC=constraints/sfl_port_view.sdc PORT_VIEWS=$(PORT_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash -threads $(PORT_VIEW_THREADS) flow/scripts/top_port_views.tcl || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(abspath $(PORT_ODB)) VIEW_SPEF=$(abspath $(PORT_SPEF)) VIEW_ESTIMATES=1 \
+	    VIEW_SDC=constraints/sfl_port_view.sdc VIEW_CLOCKS='fclk lclk scan_clk' \
+	    VIEW_LIB=$(PORT_VIEWS)/sfl_port_$$corner.lib VIEW_LIBRARY=sfl_port_$$corner \
+	    VIEW_LEF=$$(test $$corner = slow && echo $(PORT_VIEWS)/sfl_port.lef) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads $(PORT_VIEW_THREADS) flow/scripts/level_views.tcl || exit 1; \
 	done
 
 # Mean fclk insertion inside the partition, which the top tree matches
@@ -120,6 +123,8 @@ top-final:
 
 # Timing ECO on the routed database, written as the variant eco: the script
 # leaves 6_1_fill.odb there, and the stock final report and GDS merge follow.
+# The merge writes 6_1_merged.gds, which is copied to 6_final.gds, the name
+# that sign-off and the views read, as the stock GDS step does.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sfl_top/eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_WORK)/logs/asap7/sfl_top/eco \
@@ -128,6 +133,7 @@ top-eco:
 	cp -r $(TOP_WORK)/objects/asap7/sfl_top/$(TOP_VARIANT)/. $(TOP_WORK)/objects/asap7/sfl_top/eco/
 	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds-merged
+	cp $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
 
 top-timing:
 	for mode in fabric link shift; do \
