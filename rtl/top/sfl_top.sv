@@ -576,7 +576,8 @@ module sfl_top (
   logic [7:0]   alloc_tag;
   logic         alloc_epoch;
   logic         alloc_gen;
-  logic [7:0]   alloc_next_tag;
+  logic         alloc_next_kept;
+  logic [7:0]   alloc_behind_tag;
 
   logic         snoop_push;
   logic [8:0]   snoop_data;
@@ -756,57 +757,60 @@ module sfl_top (
   // Its request carries the own flag alone: an own allocation writes no
   // table and offers no snoop.
   top_pct u_pct (
-    .clk             (clk),
-    .rst             (rst_pct),
-    .alloc_push      ({remote_alloc_push, local_send}),
-    .alloc_data      ({remote_alloc_data, 5'd0, 1'b1, 50'd0}),
-    .alloc_first_tag (alloc_first_tag),
-    .alloc_count     (alloc_count),
-    .alloc_overflow  (alloc_overflow),
-    .alloc_pop       (alloc_pop),
-    .alloc_room      (alloc_room),
-    .alloc_index     (alloc_index),
-    .alloc_own       (alloc_own),
-    .alloc_port      (alloc_port),
-    .alloc_tag       (alloc_tag),
-    .alloc_epoch     (alloc_epoch),
-    .alloc_next_tag  (alloc_next_tag),
-    .snoop_push      (snoop_push),
-    .snoop_data      (snoop_data),
-    .snoop_full      (snoop_full),
-    .snoop_valid     (snoop_valid),
-    .snoop_head      (snoop_head),
-    .snoop_taken     (snoop_taken),
-    .line_push       (line_push),
-    .line_data       (line_data),
-    .line_overflow   (line_overflow),
-    .lookup_idle     (lookup_idle),
-    .dest_valid      (dest_valid),
-    .dest_tag        (dest_tag),
-    .dest_rotation   (dest_rotation),
-    .dest_port       (dest_port)
+    .clk              (clk),
+    .rst              (rst_pct),
+    .alloc_push       ({remote_alloc_push, local_send}),
+    .alloc_data       ({remote_alloc_data, 5'd0, 1'b1, 50'd0}),
+    .alloc_first_tag  (alloc_first_tag),
+    .alloc_count      (alloc_count),
+    .alloc_overflow   (alloc_overflow),
+    .alloc_pop        (alloc_pop),
+    .alloc_room       (alloc_room),
+    .alloc_index      (alloc_index),
+    .alloc_own        (alloc_own),
+    .alloc_port       (alloc_port),
+    .alloc_tag        (alloc_tag),
+    .alloc_epoch      (alloc_epoch),
+    .alloc_next_kept  (alloc_next_kept),
+    .alloc_behind_tag (alloc_behind_tag),
+    .snoop_push       (snoop_push),
+    .snoop_data       (snoop_data),
+    .snoop_full       (snoop_full),
+    .snoop_valid      (snoop_valid),
+    .snoop_head       (snoop_head),
+    .snoop_taken      (snoop_taken),
+    .line_push        (line_push),
+    .line_data        (line_data),
+    .line_overflow    (line_overflow),
+    .lookup_idle      (lookup_idle),
+    .dest_valid       (dest_valid),
+    .dest_tag         (dest_tag),
+    .dest_rotation    (dest_rotation),
+    .dest_port        (dest_port)
   );
 
   top_rt u_rt (
-    .clk            (clk),
-    .rst            (rst_rt),
-    .accept_seq     (accept_seq),
-    .accept_gen     (accept_gen),
-    .issue_valid    (local_send),
-    .issue_tag      (local_tag),
-    .alloc_remote   (alloc_pop && !alloc_own),
-    .alloc_tag      (alloc_tag),
-    .alloc_gen      (alloc_gen),
-    .alloc_next_tag (alloc_next_tag),
-    .push_valid     (dest_valid),
-    .push_tag       (dest_tag),
-    .push_rotation  (dest_rotation),
-    .push_dest      (dest_port),
-    .want           (line_want),
-    .grant          (line_grant),
-    .line_tag       (line_tag),
-    .line_rotation  (line_rotation),
-    .list_empty     (list_empty)
+    .clk              (clk),
+    .rst              (rst_rt),
+    .accept_seq       (accept_seq),
+    .accept_gen       (accept_gen),
+    .issue_valid      (local_send),
+    .issue_tag        (local_tag),
+    .alloc_remote     (alloc_pop && !alloc_own),
+    .alloc_tag        (alloc_tag),
+    .alloc_gen        (alloc_gen),
+    .alloc_next_kept  (alloc_next_kept),
+    .alloc_behind_tag (alloc_behind_tag),
+    .alloc_first_tag  (alloc_first_tag),
+    .push_valid       (dest_valid),
+    .push_tag         (dest_tag),
+    .push_rotation    (dest_rotation),
+    .push_dest        (dest_port),
+    .want             (line_want),
+    .grant            (line_grant),
+    .line_tag         (line_tag),
+    .line_rotation    (line_rotation),
+    .list_empty       (list_empty)
   );
 
   top_lb u_lb (

@@ -18,7 +18,8 @@ module top_pct (
   output logic [2:0]    alloc_port,
   output logic [7:0]    alloc_tag,
   output logic          alloc_epoch,
-  output logic [7:0]    alloc_next_tag,
+  output logic          alloc_next_kept,
+  output logic [7:0]    alloc_behind_tag,
 
   // snoops, in allocation order
   input  logic          snoop_push,
@@ -46,15 +47,15 @@ module top_pct (
   logic        alloc_valid;
   logic        alloc_write;
   logic [55:0] alloc_entry;
-  logic        alloc_next_kept;
   // verilator lint_off UNUSEDSIGNAL
   logic [55:0] alloc_next_stored;
+  logic [55:0] alloc_behind;
   // verilator lint_on UNUSEDSIGNAL
   logic [7:0]  first_remote_tag;
   logic        first_remote_room;
 
   top_queue #(.WIDTH(56), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(56), .SHIFT(1'b1), .COPIES(1'b1),
-              .DRAIN(1'b1), .OPEN_WRITE(1'b1)) u_alloc_queue (
+              .DRAIN(1'b1), .OPEN_WRITE(1'b1), .ENTRY_OUT(1'b1)) u_alloc_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -67,8 +68,8 @@ module top_pct (
     .overflow   (alloc_overflow),
     .next_kept  (alloc_next_kept),
     .next_head  (alloc_next_stored),
+    .next_entry (alloc_behind),
     // verilator lint_off PINCONNECTEMPTY
-    .next_entry (),
     .next_count ()
     // verilator lint_on PINCONNECTEMPTY
   );
@@ -96,7 +97,10 @@ module top_pct (
     end
   end
 
-  assign alloc_next_tag = alloc_next_kept ? alloc_next_stored[7:0] : alloc_first_tag;
+  // The response tracker looks the generation of the next head up from
+  // both candidates. The queue is popped in every cycle in which it holds
+  // an entry, so a kept head is the entry behind the head.
+  assign alloc_behind_tag = alloc_behind[7:0];
 
   // --- Line lookup queue ----------------------------------------------------
 
@@ -363,6 +367,7 @@ module top_pct (
       assert (!out_lost);
       assert (!(snoop_read_q && snoop_bypass_q));
       assert (alloc_push[8:1] == 8'h0 || alloc_first_tag == first_remote_tag);
+      assert (!alloc_next_kept || alloc_next_stored[7:0] == alloc_behind_tag);
       assert (out_any_q == (out_count != 2'd0) && out_full_q == (out_count == 2'd2));
       assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && out_count != 2'd2));
     end

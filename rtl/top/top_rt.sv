@@ -13,7 +13,9 @@ module top_rt (
   input  logic          alloc_remote,
   input  logic [7:0]    alloc_tag,
   output logic          alloc_gen,
-  input  logic [7:0]    alloc_next_tag,
+  input  logic          alloc_next_kept,
+  input  logic [7:0]    alloc_behind_tag,
+  input  logic [7:0]    alloc_first_tag,
 
   // completed lines with their destination
   input  logic          push_valid,
@@ -47,12 +49,30 @@ module top_rt (
 
   // The generation of the next allocation is looked up a cycle ahead, with
   // this cycle's toggles applied, so ring_snp_gen starts at a register.
-  logic alloc_gen_q;
+  // The next head is the entry behind the head while the allocation queue
+  // keeps one, else the first remote push. That choice comes late from the
+  // queue's pop, so both candidates are looked up and the choice picks a
+  // result (run T38: u_pct/u_alloc_queue/popped at -171.9 ps through the
+  // choice into the lookup).
+  logic [7:0] next_tag [2];
+  (* keep *) logic [1:0] next_gen;
+  logic       alloc_gen_q;
 
+  assign next_tag[0] = alloc_first_tag;
+  assign next_tag[1] = alloc_behind_tag;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      next_gen[c] = !(gen_q[next_tag[c]]
+                      ^ (issue_valid && issue_tag == next_tag[c])
+                      ^ (alloc_remote && alloc_tag == next_tag[c]));
+  end
+
+  // The choice is written as an AND-OR and the results are kept, because
+  // synthesis otherwise shares one lookup between the candidates and puts
+  // the choice back ahead of it.
   always_ff @(posedge clk)
-    alloc_gen_q <= !(gen_q[alloc_next_tag]
-                     ^ (issue_valid && issue_tag == alloc_next_tag)
-                     ^ (alloc_remote && alloc_tag == alloc_next_tag));
+    alloc_gen_q <= (alloc_next_kept && next_gen[1]) || (!alloc_next_kept && next_gen[0]);
 
   assign alloc_gen = alloc_gen_q;
 
