@@ -792,6 +792,8 @@ module sfl_top (
   top_rt u_rt (
     .clk              (clk),
     .rst              (rst_rt),
+    .cmd_load         (cmd_load),
+    .cmd_tag          (ring_cmd_tag),
     .accept_seq       (accept_seq),
     .accept_gen       (accept_gen),
     .issue_valid      (local_send),

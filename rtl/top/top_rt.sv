@@ -6,6 +6,8 @@ module top_rt (
   input  logic          rst,
 
   // tag tables
+  input  logic          cmd_load,
+  input  logic [7:0]    cmd_tag,
   output logic [1:0]    accept_seq,
   output logic          accept_gen,
   input  logic          issue_valid,
@@ -44,8 +46,20 @@ module top_rt (
   logic gen_q      [256];
   logic seq_high_q [256];
 
-  assign accept_seq = {seq_high_q[issue_tag], gen_q[issue_tag]} + 2'd1;
-  assign accept_gen = !gen_q[issue_tag];
+  // The lookup takes its tag from copies of the local command register,
+  // one beside each table, which load as that register does (run T38:
+  // u_crl/local_tag at -124.9 ps across the die into the lookup and on to
+  // u_sched/tx_cmd_n). A copy takes the register's tag back when there is
+  // no load, rather than its own, so that it has no enable and no clock
+  // gate. The copies are kept, because synthesis would merge them.
+  logic [7:0] gen_tag_q;
+  logic [7:0] seq_tag_q;
+
+  (* keep *) always_ff @(posedge clk) gen_tag_q <= cmd_load ? cmd_tag : issue_tag;
+  (* keep *) always_ff @(posedge clk) seq_tag_q <= cmd_load ? cmd_tag : issue_tag;
+
+  assign accept_seq = {seq_high_q[seq_tag_q], gen_q[gen_tag_q]} + 2'd1;
+  assign accept_gen = !gen_q[gen_tag_q];
 
   // The generation of the next allocation is looked up a cycle ahead, with
   // this cycle's toggles applied, so ring_snp_gen starts at a register.
@@ -212,6 +226,7 @@ module top_rt (
       assert (!(push_write && read_issue));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
+      assert (gen_tag_q == issue_tag && seq_tag_q == issue_tag);
     end
   end
 
