@@ -559,6 +559,7 @@ module sfl_top (
   logic         lresp_valid;
   logic [7:0]   lresp_tag;
   logic         lresp_gen;
+  logic [7:0]   lresp_gen_copy;
   logic [2:0]   lresp_resp;
   logic         lresp_own;
   logic [111:0] rx_presp;
@@ -667,7 +668,7 @@ module sfl_top (
     .merge_resp       (merge_resp),
     .lresp_valid      (lresp_valid),
     .lresp_tag        (lresp_tag),
-    .lresp_gen        (lresp_gen),
+    .lresp_gen_copy   (lresp_gen_copy),
     .lresp_resp       (lresp_resp),
     .lresp_own        (lresp_own),
     .alloc_pop        (alloc_pop),
@@ -886,6 +887,7 @@ module sfl_top (
     .lresp_valid      (lresp_valid),
     .lresp_tag        (lresp_tag),
     .lresp_gen        (lresp_gen),
+    .lresp_gen_copy   (lresp_gen_copy),
     .lresp_resp       (lresp_resp),
     .lresp_own        (lresp_own),
     .cresp_push       ({remote_cresp_push, merge_valid}),

@@ -39,6 +39,7 @@ module top_ring (
   output logic          lresp_valid,
   output logic [7:0]    lresp_tag,
   output logic          lresp_gen,
+  output logic [7:0]    lresp_gen_copy,
   output logic [2:0]    lresp_resp,
   output logic          lresp_own,
 
@@ -155,6 +156,17 @@ module top_ring (
     lresp_tag   <= ring_lresp_tag;
     lresp_gen   <= ring_lresp_gen;
     lresp_resp  <= ring_lresp_resp;
+  end
+
+  // Generation copies
+  // The generation is compared in every entry of the scheduler's
+  // local-response queues and of top_crl's issue-order queue. Each of the
+  // scheduler's eight queues takes its own copy, and lresp_gen is left to
+  // top_crl (run T38: u_ring/lresp_gen at -89.1 ps through six BUFx16 into
+  // u_sched/late_count). The copies are kept, because synthesis would merge
+  // equal registers.
+  for (genvar i = 0; i < 8; i++) begin : g_gen_copy
+    (* keep *) always_ff @(posedge clk) lresp_gen_copy[i] <= ring_lresp_gen;
   end
 
   always_comb begin
@@ -345,6 +357,7 @@ module top_ring (
       assert (rdata_two_q == (rdata_held > 4'd1));
       assert (!cresp_out_lost);
       assert (!(wdata_held && wdata_ready));
+      assert (lresp_gen_copy == {8{lresp_gen}});
     end
   end
 

@@ -39,7 +39,7 @@ module top_sched (
   // local responses for remote commands
   input  logic          lresp_valid,
   input  logic [7:0]    lresp_tag,
-  input  logic          lresp_gen,
+  input  logic [7:0]    lresp_gen_copy,
   input  logic [2:0]    lresp_resp,
   input  logic          lresp_own,
 
@@ -259,7 +259,7 @@ module top_sched (
     for (int i = 0; i < 8; i++) begin
       for (int e = 0; e < 8; e++) begin
         lq_answered[i][e] = lresp_valid && lq_live[i][e] && lq_gen_known[i][e] && !lq_resp_valid[i][e]
-                            && lq_tag[i][e] == lresp_tag && lq_gen[i][e] == lresp_gen;
+                            && lq_tag[i][e] == lresp_tag && lq_gen[i][e] == lresp_gen_copy[i];
         lq_filled[i][e]   = lq_answered[i][e] && !lresp_own;
         lresp_hit         = lresp_hit || lq_answered[i][e];
       end
@@ -346,13 +346,21 @@ module top_sched (
   // the snoop queue was full, because the passing response merges retry.
   // The count is registered here, beside its sources, on its way to the
   // late counter.
+  //
+  // The local response's late bit waits for the match over all 64 entries,
+  // so it is added to the sum of the others last.
+  logic [3:0] late_rest;
+  logic       lresp_late;
   logic [3:0] late_now;
 
   always_comb begin
-    late_now = {3'd0, lresp_valid && !lresp_hit && !lresp_own} + {3'd0, pop_remote && alloc_room && snoop_full};
+    late_rest = {3'd0, pop_remote && alloc_room && snoop_full};
     for (int i = 0; i < 8; i++)
-      late_now = late_now + {3'd0, remote_cmd_q[i] && !lq_room[i]};
+      late_rest = late_rest + {3'd0, remote_cmd_q[i] && !lq_room[i]};
   end
+
+  assign lresp_late = lresp_valid && !lresp_hit && !lresp_own;
+  assign late_now   = lresp_late ? late_rest + 4'd1 : late_rest;
 
   always_ff @(posedge clk) begin
     if (rst)
