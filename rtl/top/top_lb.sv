@@ -332,7 +332,7 @@ module top_lb (
   logic [READERS-1:0] reader_from   [8];
   logic [7:0]         bank_free_q;
   logic [7:0]         bank_free_again_q;
-  logic [7:0]         write_after;
+  logic [2:0][7:0]    write_after_q;
   logic [7:0]         offer         [READERS];
   logic [7:0]         take_first    [READERS];
   logic [7:0]         bank_first;
@@ -344,8 +344,6 @@ module top_lb (
   logic [READERS-1:0] bank_grant    [8];
   logic [7:0]         read_next;
 
-  assign write_after = rotate_up(owner_next | wr_slot, 3'd1);
-
   // Free banks
   // The free banks are registered from the owners and the wanted bank of
   // the next cycle, one copy for each round, because the decode of the two
@@ -353,6 +351,18 @@ module top_lb (
   // offer. The copies are kept, because synthesis would merge them.
   (* keep *) always_ff @(posedge clk) bank_free_q       <= ~owner_after & ~want_after;
   (* keep *) always_ff @(posedge clk) bank_free_again_q <= ~owner_after & ~want_after;
+
+  // Banks written, by lane
+  // The banks that the offers and the ring-stop writer take in the next
+  // cycle, turned to the lanes of that cycle, keep the first round's
+  // counts and lane tests off the bank owners. They are registered from
+  // the same terms as the free banks, one copy for each group of three
+  // readers, because a bank's flag reaches about 60 gates there (run T38:
+  // u_lb/owner_next at -56.2 ps into u_lb/picked_q). The copies are kept,
+  // because synthesis would merge them.
+  for (genvar g = 0; g < 3; g++) begin : g_write_after
+    (* keep *) always_ff @(posedge clk) write_after_q[g] <= rotate_up(owner_after | want_after, 3'd1);
+  end
 
   // The requests are registered with the reader state they come from
   logic [7:0]         request_q   [READERS];
@@ -376,7 +386,7 @@ module top_lb (
 
   always_comb begin
     for (int d = 0; d < READERS; d++) begin
-      open_now[d]   = request[d] & ~write_after;
+      open_now[d]   = request[d] & ~write_after_q[d / 3];
       open_count[d] = count_to_three(open_now[d]);
     end
   end
@@ -417,7 +427,7 @@ module top_lb (
 
   assign ring_need  = rd_active_q[RING] ? rd_need_q[RING] & ~take_first[RING] : 8'h0;
   assign ring_lane  = ahead_lane[RING];
-  assign ring_clear = ring_need & ~write_after;
+  assign ring_clear = ring_need & ~write_after_q[RING / 3];
   assign ring_from  = ~(ring_lane - 8'h1);
 
   always_comb begin
@@ -448,7 +458,7 @@ module top_lb (
 
   always_comb begin
     for (int d = 0; d < RING; d++)
-      ahead_has[d] = (ahead_request[d] & ahead_lane[d] & ~write_after) != 8'h0;
+      ahead_has[d] = (ahead_request[d] & ahead_lane[d] & ~write_after_q[d / 3]) != 8'h0;
     ahead_has[RING] = 1'b1;
 
     for (int k = 0; k < 8; k++) begin
@@ -929,6 +939,7 @@ module top_lb (
       assert (ring_ready_q == (ring_room != 4'd0));
       assert (wr_want_q == wr_want);
       assert (bank_free_q == (~owner_next & ~wr_want_q) && bank_free_again_q == bank_free_q);
+      assert (write_after_q == {3{rotate_up(owner_next | wr_slot, 3'd1)}});
       if (wdata_pop && wr_active_q && !wdata_own) begin
         assert (wr_tag == wr_tag_q);
         assert (wr_beat == wr_count_q);
