@@ -330,7 +330,7 @@ module top_lb (
   logic [7:0]         request       [READERS];
   logic [7:0]         lane_q        [READERS];
   logic [READERS-1:0] reader_from   [8];
-  logic [7:0]         bank_free_q;
+  logic [2:0][7:0]    bank_free_q;
   logic [7:0]         bank_free_again_q;
   logic [2:0][7:0]    write_after_q;
   logic [7:0]         offer         [READERS];
@@ -348,8 +348,14 @@ module top_lb (
   // The free banks are registered from the owners and the wanted bank of
   // the next cycle, one copy for each round, because the decode of the two
   // registers otherwise heads the grant path and drives every reader's
-  // offer. The copies are kept, because synthesis would merge them.
-  (* keep *) always_ff @(posedge clk) bank_free_q       <= ~owner_after & ~want_after;
+  // offer. The first round's copy is split again, one for each group of
+  // three readers, because its offers head the grant path (run T38:
+  // u_lb/bank_free_q at -53.8 ps through four buffers into u_lb/credit_q).
+  // The copies are kept, because synthesis would merge them.
+  for (genvar g = 0; g < 3; g++) begin : g_bank_free
+    (* keep *) always_ff @(posedge clk) bank_free_q[g] <= ~owner_after & ~want_after;
+  end
+
   (* keep *) always_ff @(posedge clk) bank_free_again_q <= ~owner_after & ~want_after;
 
   // Banks written, by lane
@@ -499,7 +505,7 @@ module top_lb (
   always_comb begin
     for (int d = 0; d < READERS; d++) begin
       for (int k = 0; k < 8; k++)
-        offer[d][k] = picked_q[k][d] && request[d][k] && bank_free_q[k];
+        offer[d][k] = picked_q[k][d] && request[d][k] && bank_free_q[d / 3][k];
       if ((offer[d] & lane_q[d]) != 8'h0)
         take_first[d] = offer[d] & lane_q[d];
       else
@@ -938,7 +944,7 @@ module top_lb (
       assert ({1'b0, rdata_count} + {3'd0, rd_pend_q[RING]} + {3'd0, rd_out_q[RING]} <= 4'd4);
       assert (ring_ready_q == (ring_room != 4'd0));
       assert (wr_want_q == wr_want);
-      assert (bank_free_q == (~owner_next & ~wr_want_q) && bank_free_again_q == bank_free_q);
+      assert (bank_free_q == {3{~owner_next & ~wr_want_q}} && bank_free_again_q == (~owner_next & ~wr_want_q));
       assert (write_after_q == {3{rotate_up(owner_next | wr_slot, 3'd1)}});
       if (wdata_pop && wr_active_q && !wdata_own) begin
         assert (wr_tag == wr_tag_q);
