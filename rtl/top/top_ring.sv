@@ -154,7 +154,6 @@ module top_ring (
   always_ff @(posedge clk) begin
     lresp_valid <= ring_lresp_valid && !rst_io;
     lresp_tag   <= ring_lresp_tag;
-    lresp_gen   <= ring_lresp_gen;
     lresp_resp  <= ring_lresp_resp;
   end
 
@@ -163,8 +162,10 @@ module top_ring (
   // local-response queues and of top_crl's issue-order queue. Each of the
   // scheduler's eight queues takes its own copy, and lresp_gen is left to
   // top_crl (run T38: u_ring/lresp_gen at -89.1 ps through six BUFx16 into
-  // u_sched/late_count). The copies are kept, because synthesis would merge
-  // equal registers.
+  // u_sched/late_count). The copies and lresp_gen are kept, because
+  // synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk) lresp_gen <= ring_lresp_gen;
+
   for (genvar i = 0; i < 8; i++) begin : g_gen_copy
     (* keep *) always_ff @(posedge clk) lresp_gen_copy[i] <= ring_lresp_gen;
   end
