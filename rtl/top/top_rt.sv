@@ -6,6 +6,8 @@ module top_rt (
   input  logic          rst,
 
   // tag tables
+  input  logic          cmd_load,
+  input  logic [7:0]    cmd_tag,
   output logic [1:0]    accept_seq,
   output logic          accept_gen,
   input  logic          issue_valid,
@@ -13,7 +15,9 @@ module top_rt (
   input  logic          alloc_remote,
   input  logic [7:0]    alloc_tag,
   output logic          alloc_gen,
-  input  logic [7:0]    alloc_next_tag,
+  input  logic          alloc_next_kept,
+  input  logic [7:0]    alloc_behind_tag,
+  input  logic [7:0]    alloc_first_tag,
 
   // completed lines with their destination
   input  logic          push_valid,
@@ -42,17 +46,47 @@ module top_rt (
   logic gen_q      [256];
   logic seq_high_q [256];
 
-  assign accept_seq = {seq_high_q[issue_tag], gen_q[issue_tag]} + 2'd1;
-  assign accept_gen = !gen_q[issue_tag];
+  // The lookup takes its tag from copies of the local command register,
+  // one beside each table, which load as that register does (run T38:
+  // u_crl/local_tag at -124.9 ps across the die into the lookup and on to
+  // u_sched/tx_cmd_n). A copy takes the register's tag back when there is
+  // no load, rather than its own, so that it has no enable and no clock
+  // gate. The copies are kept, because synthesis would merge them.
+  logic [7:0] gen_tag_q;
+  logic [7:0] seq_tag_q;
+
+  (* keep *) always_ff @(posedge clk) gen_tag_q <= cmd_load ? cmd_tag : issue_tag;
+  (* keep *) always_ff @(posedge clk) seq_tag_q <= cmd_load ? cmd_tag : issue_tag;
+
+  assign accept_seq = {seq_high_q[seq_tag_q], gen_q[gen_tag_q]} + 2'd1;
+  assign accept_gen = !gen_q[gen_tag_q];
 
   // The generation of the next allocation is looked up a cycle ahead, with
   // this cycle's toggles applied, so ring_snp_gen starts at a register.
-  logic alloc_gen_q;
+  // The next head is the entry behind the head while the allocation queue
+  // keeps one, else the first remote push. That choice comes late from the
+  // queue's pop, so both candidates are looked up and the choice picks a
+  // result (run T38: u_pct/u_alloc_queue/popped at -171.9 ps through the
+  // choice into the lookup).
+  logic [7:0] next_tag [2];
+  (* keep *) logic [1:0] next_gen;
+  logic       alloc_gen_q;
 
+  assign next_tag[0] = alloc_first_tag;
+  assign next_tag[1] = alloc_behind_tag;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      next_gen[c] = !(gen_q[next_tag[c]]
+                      ^ (issue_valid && issue_tag == next_tag[c])
+                      ^ (alloc_remote && alloc_tag == next_tag[c]));
+  end
+
+  // The choice is written as an AND-OR and the results are kept, because
+  // synthesis otherwise shares one lookup between the candidates and puts
+  // the choice back ahead of it.
   always_ff @(posedge clk)
-    alloc_gen_q <= !(gen_q[alloc_next_tag]
-                     ^ (issue_valid && issue_tag == alloc_next_tag)
-                     ^ (alloc_remote && alloc_tag == alloc_next_tag));
+    alloc_gen_q <= (alloc_next_kept && next_gen[1]) || (!alloc_next_kept && next_gen[0]);
 
   assign alloc_gen = alloc_gen_q;
 
@@ -192,6 +226,7 @@ module top_rt (
       assert (!(push_write && read_issue));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
+      assert (gen_tag_q == issue_tag && seq_tag_q == issue_tag);
     end
   end
 
