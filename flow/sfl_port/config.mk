@@ -26,6 +26,11 @@ SFL_EB_DEPTH ?=
 export SDC_FILE               = $(SFL_ROOT)/constraints/sfl_port_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# The link sequencer keeps the RTL's state encoding. Recoded, it gained two
+# unnamed registers (_187_, _188_ in run P17), and signoff's rtl check could
+# then match neither hold_f nor port_rst_f to the RTL.
+export SFL_NO_FSM = 1
+
 # ============================================================================
 # Corners and cells
 # ============================================================================
