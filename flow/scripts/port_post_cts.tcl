@@ -51,6 +51,7 @@ foreach path [find_timing_paths -to $entry_data -path_delay max -group_path_coun
   }
 }
 set moved 0
+set raised {}
 dict for {name cell} $launchers {
   if {[string match u_tx_eb/g_entry* $name]} {
     continue
@@ -66,8 +67,31 @@ dict for {name cell} $launchers {
   set parent [[$leaf findITerm A] getNet]
   $iterm disconnect
   $iterm connect $parent
+  dict lappend raised [$parent getName] $iterm
   incr moved
 }
+
+# The raised registers take a small buffer of their own on each parent net:
+# that net drives a dozen leaf buffers, and two raised synchronizer flops
+# on it read 63.6 ps of clock slew at TT in run P17, against 60.
+source [file join [file dirname [info script]] clock_build_procs.tcl]
+set raise_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set raise_index 0
+dict for {parent iterms} $raised {
+  set items {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
+  }
+  lassign [location_centre $items] x y
+  set net [clock_buffer $raise_master raised_clock_$raise_index $x $y [[ord::get_db_block] findNet $parent]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr raise_index
+}
+detailed_placement
 estimate_parasitics -placement
 utl::info FLW 949 [format "tx entries with %d of %d launching registers one level up: into %.1f ps, out %.1f ps" \
   $moved [dict size $launchers] [port_worst_slack -to $entry_data] [port_worst_slack -from $entry_clocks]]
