@@ -10,6 +10,7 @@ OWN_LEF      = $(FLOW_HOME)/platforms/asap7/lef
 # Routed databases and signoff's out folders of both levels. Placed data can
 # stand in while developing: OWN_PARASITICS=none then times ideal wires.
 OWN_PORT_ODB     ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/6_final.odb
+OWN_PORT_PLACED_ODB ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/3_place.odb
 OWN_TOP_ODB      ?= $(BUILD)/sfl_top/results/asap7/sfl_top/base/6_final.odb
 OWN_PORT_OUT     ?= $(BUILD)/signoff_port
 OWN_TOP_OUT      ?= $(BUILD)/signoff_top
@@ -100,7 +101,8 @@ own-shift-bad:
 # Partition outline and top channels
 # ============================================================================
 own-outline:
-	SFL_CHECK_ODB=$(OWN_PORT_ODB) $(OWN_OPENROAD) scripts/check_outline.tcl
+	SFL_CHECK_ODB=$(OWN_PORT_PLACED_ODB) $(OWN_OPENROAD) scripts/check_outline.tcl
+	SFL_CHECK_ODB=$(OWN_PORT_ODB) SFL_OUTLINE_REPORT=1 $(OWN_OPENROAD) scripts/check_outline.tcl
 
 # The bad DEF cases are written from tests/cases/def_cases.py.
 $(OWN_DIR)/cases/outline_square.def $(OWN_DIR)/cases/channels_wide.def: tests/cases/def_cases.py
