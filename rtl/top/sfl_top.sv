@@ -162,6 +162,7 @@ module sfl_top (
   logic       rst_crl;
   logic       rst_pct;
   logic       rst_rt;
+  logic [7:0] rst_rt_table;
   logic       rst_lb;
   logic       rst_ring;
   logic       rst_ring_io;
@@ -181,6 +182,13 @@ module sfl_top (
 
   for (genvar i = 0; i < 8; i++) begin : g_region_rst
     (* keep *) always_ff @(posedge clk) rst_region[i] <= rst;
+  end
+
+  // The tag tables of top_rt take eight more copies, one for each 32
+  // entries, because rst_rt alone reached their 512 flops through ten
+  // BUFx16 (run T39: rst_rt at -89.4 ps into u_rt/gen_q).
+  for (genvar i = 0; i < 8; i++) begin : g_table_rst
+    (* keep *) always_ff @(posedge clk) rst_rt_table[i] <= rst;
   end
 
   // The top's own chains are stitched by the flow.
@@ -793,6 +801,7 @@ module sfl_top (
   top_rt u_rt (
     .clk              (clk),
     .rst              (rst_rt),
+    .table_rst        (rst_rt_table),
     .cmd_load         (cmd_load),
     .cmd_tag          (ring_cmd_tag),
     .accept_seq       (accept_seq),

@@ -4,6 +4,7 @@
 module top_rt (
   input  logic          clk,
   input  logic          rst,
+  input  logic [7:0]    table_rst,
 
   // tag tables
   input  logic          cmd_load,
@@ -42,7 +43,8 @@ module top_rt (
   // tags are allocated by own commands alone, so the generation bit of an
   // own tag is the low bit of its issue number, and only the high bit is
   // kept apart. Each entry steps its own issue number, so the lookup
-  // reaches no table write.
+  // reaches no table write. Every 32 entries take their own copy of the
+  // reset register.
   logic gen_q      [256];
   logic seq_high_q [256];
 
@@ -92,7 +94,7 @@ module top_rt (
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
-      if (rst) begin
+      if (table_rst[t / 32]) begin
         gen_q[t]      <= 1'b0;
         seq_high_q[t] <= 1'b0;
       end else begin
@@ -228,6 +230,7 @@ module top_rt (
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       assert (gen_tag_q == issue_tag && seq_tag_q == issue_tag);
     end
+    assert (table_rst == {8{rst}});
   end
 
 endmodule
