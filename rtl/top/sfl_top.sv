@@ -565,7 +565,9 @@ module sfl_top (
   logic [1:0]   merge_seq;
   logic [2:0]   merge_resp;
   logic         lresp_valid;
+  logic [7:0]   lresp_valid_copy;
   logic [7:0]   lresp_tag;
+  logic [63:0]  lresp_tag_copy;
   logic         lresp_gen;
   logic [7:0]   lresp_gen_copy;
   logic [2:0]   lresp_resp;
@@ -675,7 +677,8 @@ module sfl_top (
     .merge_seq        (merge_seq),
     .merge_resp       (merge_resp),
     .lresp_valid      (lresp_valid),
-    .lresp_tag        (lresp_tag),
+    .lresp_valid_copy (lresp_valid_copy),
+    .lresp_tag_copy   (lresp_tag_copy),
     .lresp_gen_copy   (lresp_gen_copy),
     .lresp_resp       (lresp_resp),
     .lresp_own        (lresp_own),
@@ -894,7 +897,9 @@ module sfl_top (
     .ring_lresp_gen   (ring_lresp_gen),
     .ring_lresp_resp  (ring_lresp_resp),
     .lresp_valid      (lresp_valid),
+    .lresp_valid_copy (lresp_valid_copy),
     .lresp_tag        (lresp_tag),
+    .lresp_tag_copy   (lresp_tag_copy),
     .lresp_gen        (lresp_gen),
     .lresp_gen_copy   (lresp_gen_copy),
     .lresp_resp       (lresp_resp),

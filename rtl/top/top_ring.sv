@@ -37,7 +37,9 @@ module top_ring (
   input  logic          ring_lresp_gen,
   input  logic [2:0]    ring_lresp_resp,
   output logic          lresp_valid,
+  output logic [7:0]    lresp_valid_copy,
   output logic [7:0]    lresp_tag,
+  output logic [63:0]   lresp_tag_copy,
   output logic          lresp_gen,
   output logic [7:0]    lresp_gen_copy,
   output logic [2:0]    lresp_resp,
@@ -151,23 +153,30 @@ module top_ring (
 
   assign ring_lresp_ready = !rst_io;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    lresp_resp <= ring_lresp_resp;
+
+  // Valid, tag and generation copies
+  // The valid, tag and generation are compared in every entry of the
+  // scheduler's local-response queues and of top_crl's issue-order queue.
+  // Each of the scheduler's eight queues takes its own copy of all three,
+  // and the registers themselves are left to top_crl, the own-range compare
+  // and the late count (run T38: u_ring/lresp_gen at -89.1 ps, run T39:
+  // u_ring/lresp_tag at -103.0 ps, both through BUFx16 chains into
+  // u_sched/late_count). The copies and the registers are kept, because
+  // synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk) begin
     lresp_valid <= ring_lresp_valid && !rst_io;
     lresp_tag   <= ring_lresp_tag;
-    lresp_resp  <= ring_lresp_resp;
+    lresp_gen   <= ring_lresp_gen;
   end
 
-  // Generation copies
-  // The generation is compared in every entry of the scheduler's
-  // local-response queues and of top_crl's issue-order queue. Each of the
-  // scheduler's eight queues takes its own copy, and lresp_gen is left to
-  // top_crl (run T38: u_ring/lresp_gen at -89.1 ps through six BUFx16 into
-  // u_sched/late_count). The copies and lresp_gen are kept, because
-  // synthesis would merge equal registers.
-  (* keep *) always_ff @(posedge clk) lresp_gen <= ring_lresp_gen;
-
-  for (genvar i = 0; i < 8; i++) begin : g_gen_copy
-    (* keep *) always_ff @(posedge clk) lresp_gen_copy[i] <= ring_lresp_gen;
+  for (genvar i = 0; i < 8; i++) begin : g_lresp_copy
+    (* keep *) always_ff @(posedge clk) begin
+      lresp_valid_copy[i]      <= ring_lresp_valid && !rst_io;
+      lresp_tag_copy[8*i +: 8] <= ring_lresp_tag;
+      lresp_gen_copy[i]        <= ring_lresp_gen;
+    end
   end
 
   always_comb begin
@@ -358,6 +367,8 @@ module top_ring (
       assert (rdata_two_q == (rdata_held > 4'd1));
       assert (!cresp_out_lost);
       assert (!(wdata_held && wdata_ready));
+      assert (lresp_valid_copy == {8{lresp_valid}});
+      assert (lresp_tag_copy == {8{lresp_tag}});
       assert (lresp_gen_copy == {8{lresp_gen}});
     end
   end

@@ -38,7 +38,8 @@ module top_sched (
 
   // local responses for remote commands
   input  logic          lresp_valid,
-  input  logic [7:0]    lresp_tag,
+  input  logic [7:0]    lresp_valid_copy,
+  input  logic [63:0]   lresp_tag_copy,
   input  logic [7:0]    lresp_gen_copy,
   input  logic [2:0]    lresp_resp,
   input  logic          lresp_own,
@@ -258,8 +259,8 @@ module top_sched (
     lresp_hit = 1'b0;
     for (int i = 0; i < 8; i++) begin
       for (int e = 0; e < 8; e++) begin
-        lq_answered[i][e] = lresp_valid && lq_live[i][e] && lq_gen_known[i][e] && !lq_resp_valid[i][e]
-                            && lq_tag[i][e] == lresp_tag && lq_gen[i][e] == lresp_gen_copy[i];
+        lq_answered[i][e] = lresp_valid_copy[i] && lq_live[i][e] && lq_gen_known[i][e] && !lq_resp_valid[i][e]
+                            && lq_tag[i][e] == lresp_tag_copy[8*i +: 8] && lq_gen[i][e] == lresp_gen_copy[i];
         lq_filled[i][e]   = lq_answered[i][e] && !lresp_own;
         lresp_hit         = lresp_hit || lq_answered[i][e];
       end
