@@ -51,8 +51,10 @@ module top_pct (
   logic [55:0] alloc_next_stored;
   logic [55:0] alloc_behind;
   // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]  alloc_next_count;
   logic [7:0]  first_remote_tag;
   logic        first_remote_room;
+  logic        first_remote_own;
 
   top_queue #(.WIDTH(56), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(56), .SHIFT(1'b1), .COPIES(1'b1),
               .DRAIN(1'b1), .OPEN_WRITE(1'b1), .ENTRY_OUT(1'b1)) u_alloc_queue (
@@ -69,9 +71,7 @@ module top_pct (
     .next_kept  (alloc_next_kept),
     .next_head  (alloc_next_stored),
     .next_entry (alloc_behind),
-    // verilator lint_off PINCONNECTEMPTY
-    .next_count ()
-    // verilator lint_on PINCONNECTEMPTY
+    .next_count (alloc_next_count)
   );
 
   assign alloc_room  = alloc_entry[54];
@@ -89,10 +89,12 @@ module top_pct (
   always_comb begin
     first_remote_tag  = 8'd0;
     first_remote_room = 1'b0;
+    first_remote_own  = 1'b0;
     for (int k = 8; k >= 1; k--) begin
       if (alloc_push[k]) begin
         first_remote_tag  = alloc_data[56*k +: 8];
         first_remote_room = alloc_data[56*k + 54];
+        first_remote_own  = alloc_data[56*k + 50];
       end
     end
   end
@@ -254,6 +256,21 @@ module top_pct (
 
   // --- Access arbitration ---------------------------------------------------
 
+  // The line lookup yields to an allocation through a register of its own,
+  // formed from the allocation queue's next head, because the head's own
+  // bit reached the line queue's pop and clock gates through the buffers of
+  // its other loads (run T39: u_pct/u_alloc_queue/entry_q[0][50] at
+  // -100.2 ps into the gate of u_pct/u_line_queue). It is kept, so that
+  // synthesis does not form the bit from the head again.
+  logic            next_own;
+  (* keep *) logic line_alloc_remote_q;
+
+  assign next_own = alloc_next_kept ? alloc_next_stored[50]
+                  : alloc_push[0]   ? alloc_data[50] : first_remote_own;
+
+  (* keep *) always_ff @(posedge clk)
+    line_alloc_remote_q <= alloc_next_count != 4'd0 && !next_own;
+
   // The low half takes the address and op of each remote command at
   // allocation and the snoop's read of them. The high half takes the
   // arrival port of each remote command at allocation and the line lookup.
@@ -268,7 +285,7 @@ module top_pct (
   assign alloc_remote = alloc_valid && !alloc_own;
   assign alloc_write  = alloc_valid;
   assign alloc_pop    = alloc_write;
-  assign lookup_read  = line_valid && !line_to_ring && !alloc_remote;
+  assign lookup_read  = line_valid && !line_to_ring && !line_alloc_remote_q;
   assign line_take    = lookup_read || (line_valid && line_to_ring);
   assign lookup_idle  = !line_valid && !lookup_read_q && !bypass_q && !dest_valid;
   assign snoop_read   = waiting_valid && !alloc_remote
@@ -361,6 +378,7 @@ module top_pct (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (line_alloc_remote_q == alloc_remote);
       assert (!(lookup_read && alloc_remote));
       assert (!(snoop_read && alloc_remote));
       assert (!waiting_lost);

@@ -199,6 +199,9 @@ module top_ring (
   logic        cresp_head_valid;
   logic [10:0] cresp_head;
   logic        cresp_move;
+  logic        cresp_pop;
+  logic [3:0]  cresp_next_count;
+  logic [1:0]  cresp_out_next;
   logic [10:0] cresp_out;
   logic [10:0] cresp_behind;
   (* keep *) logic [10:0] cresp_kept;
@@ -213,7 +216,7 @@ module top_ring (
     .flush      (1'b0),
     .push_valid (cresp_push),
     .push_data  (cresp_data),
-    .pop        (cresp_move),
+    .pop        (cresp_pop),
     .head_valid (cresp_head_valid),
     .head_data  (cresp_head),
     // verilator lint_off PINCONNECTEMPTY
@@ -224,13 +227,30 @@ module top_ring (
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
     .next_head  (),
-    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
+    .next_count (cresp_next_count)
   );
 
   // The stage frees the entry taken in the cycle before, so a move into a
   // full stage waits only for a stall.
   assign cresp_move = cresp_head_valid && (cresp_out_count != 2'd2 || cresp_taken_q);
+
+  // The queue takes the same move from registers of its own, loaded as the
+  // head's valid, the stage's count and the transfer are, because the move
+  // reached the queue's clock gates from the stage by the ring-stop (run
+  // T39: u_ring/u_cresp_queue/head_valid at -142.6 ps into the gates).
+  // They are kept, because synthesis would merge equal registers.
+  logic pop_valid_q;
+  logic pop_full_q;
+  logic pop_taken_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    pop_valid_q <= cresp_next_count != 4'd0;
+    pop_full_q  <= cresp_out_next == 2'd2;
+    pop_taken_q <= ring_cresp_valid && ring_cresp_ready;
+  end
+
+  assign cresp_pop = pop_valid_q && (!pop_full_q || pop_taken_q);
 
   top_queue #(.WIDTH(11), .DEPTH(2), .PUSHES(1), .COPIES(1'b1), .ENTRY_OUT(1'b1)) u_cresp_out (
     .clk        (clk),
@@ -249,8 +269,8 @@ module top_ring (
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
     .next_head  (),
-    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
+    .next_count (cresp_out_next)
   );
 
   // The registered transfer picks between the two offers last, which are
@@ -367,6 +387,7 @@ module top_ring (
       assert (rdata_two_q == (rdata_held > 4'd1));
       assert (!cresp_out_lost);
       assert (!(wdata_held && wdata_ready));
+      assert (cresp_pop == cresp_move);
       assert (lresp_valid_copy == {8{lresp_valid}});
       assert (lresp_tag_copy == {8{lresp_tag}});
       assert (lresp_gen_copy == {8{lresp_gen}});
