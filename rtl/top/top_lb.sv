@@ -849,6 +849,19 @@ module top_lb (
   logic [8:0]   line_end;
   logic [107:0] line_info;
 
+  // Both slots find their own-range bit from their registers, and the slot
+  // picks one last, because the pick waits for the tag compare (run T39:
+  // u_lb/beat_tag_q[3][1] at -64.4 ps through the pick and then the range
+  // compare). The bits are kept, or synthesis shares one compare behind
+  // the pick.
+  (* keep *) logic [15:0] wt_own;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 2; s++)
+        wt_own[2*p+s] = in_range(wt_tag_q[p][s], own_tag_base, own_tag_limit);
+  end
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int s = 0; s < 2; s++) begin
@@ -858,8 +871,7 @@ module top_lb (
       end
       wt_slot[p]            = wt_hit[p][1] || (beat_first_q[p] && wt_active_q[p][0] && !wt_active_q[p][1]);
       line_end[p]           = wt_done[p] != 2'b00;
-      line_info[12*p +: 12] = {in_range(wt_tag_q[p][wt_slot[p]], own_tag_base, own_tag_limit),
-                               wt_rot_q[p][wt_slot[p]], wt_tag_q[p][wt_slot[p]]};
+      line_info[12*p +: 12] = {wt_own[2*p+wt_slot[p]], wt_rot_q[p][wt_slot[p]], wt_tag_q[p][wt_slot[p]]};
       port_quiet[p]         = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1];
     end
     line_end[RING]            = wr_grant && wr_active_q && wr_count_q == 3'd7;
