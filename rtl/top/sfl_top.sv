@@ -596,6 +596,7 @@ module sfl_top (
   logic         snoop_valid;
   logic [47:0]  snoop_head;
   logic         snoop_taken;
+  logic         snoop_taken_copy;
 
   logic [7:0]   remote_cresp_push;
   logic [87:0]  remote_cresp_data;
@@ -791,6 +792,7 @@ module sfl_top (
     .snoop_valid      (snoop_valid),
     .snoop_head       (snoop_head),
     .snoop_taken      (snoop_taken),
+    .snoop_taken_copy (snoop_taken_copy),
     .line_push        (line_push),
     .line_data        (line_data),
     .line_overflow    (line_overflow),
@@ -885,6 +887,7 @@ module sfl_top (
     .snoop_valid      (snoop_valid),
     .snoop_head       (snoop_head),
     .snoop_taken      (snoop_taken),
+    .snoop_taken_copy (snoop_taken_copy),
     .ring_snp_valid   (ring_snp_valid),
     .ring_snp_ready   (ring_snp_ready),
     .ring_snp_tag     (ring_snp_tag),

@@ -28,6 +28,7 @@ module top_pct (
   output logic          snoop_valid,
   output logic [47:0]   snoop_head,
   input  logic          snoop_taken,
+  input  logic          snoop_taken_copy,
 
   // completed lines
   input  logic [8:0]    line_push,
@@ -238,12 +239,23 @@ module top_pct (
   (* keep *) logic [47:0] offer_taken;
   logic        out_any_q;
   logic        out_full_q;
+  logic [7:0]  bypass_tag_q;
 
   (* keep *) always_ff @(posedge clk) out_any_q  <= out_next_count != 2'd0;
   (* keep *) always_ff @(posedge clk) out_full_q <= out_next_count == 2'd2;
 
+  // The bypass takes the allocation head's tag from a register of its own,
+  // loaded with the tag of the next head, because the head's tag reached
+  // ring_snp_tag through the buffers of its lookups and table addresses
+  // (run T39: u_pct/u_alloc_queue/entry_q[0][3] at -59.2 ps). The head of
+  // an empty queue reads zero, because a free entry that no push is aimed
+  // at is written with zero.
+  (* keep *) always_ff @(posedge clk)
+    bypass_tag_q <= alloc_next_kept ? alloc_next_stored[7:0]
+                  : alloc_push[0]   ? alloc_data[7:0] : first_remote_tag;
+
   assign snoop_bypass = snoop_bypass_q;
-  assign bypass_data  = {alloc_entry[46:11], alloc_entry[10:8], snoop_data};
+  assign bypass_data  = {alloc_entry[46:11], alloc_entry[10:8], snoop_data[8], bypass_tag_q};
   assign bypass_offer = {alloc_entry[46:11], snoop_bypass_q ? bypass_data[11:0] : 12'd0};
 
   assign offer_kept_valid  = out_any_q || snoop_bypass_q;
@@ -251,7 +263,7 @@ module top_pct (
   assign offer_kept        = out_any_q ? out_head : bypass_offer;
   assign offer_taken       = out_full_q ? out_behind : bypass_offer;
 
-  assign snoop_valid = snoop_taken ? offer_taken_valid : offer_kept_valid;
+  assign snoop_valid = snoop_taken_copy ? offer_taken_valid : offer_kept_valid;
   assign snoop_head  = snoop_taken ? offer_taken : offer_kept;
 
   // --- Access arbitration ---------------------------------------------------
@@ -379,6 +391,7 @@ module top_pct (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (line_alloc_remote_q == alloc_remote);
+      assert (bypass_tag_q == alloc_entry[7:0]);
       assert (!(lookup_read && alloc_remote));
       assert (!(snoop_read && alloc_remote));
       assert (!waiting_lost);

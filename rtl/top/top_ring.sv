@@ -23,6 +23,7 @@ module top_ring (
   input  logic          snoop_valid,
   input  logic [47:0]   snoop_head,
   output logic          snoop_taken,
+  output logic          snoop_taken_copy,
   output logic          ring_snp_valid,
   input  logic          ring_snp_ready,
   output logic [7:0]    ring_snp_tag,
@@ -129,6 +130,13 @@ module top_ring (
     cresp_taken_q <= ring_cresp_valid && ring_cresp_ready;
     rdata_taken_q <= ring_rdata_valid && ring_rdata_ready;
   end
+
+  // The snoop valid takes the transfer from a copy of its own, because
+  // snoop_taken_q selects all 48 bits of the offer (run T39:
+  // u_ring/snoop_taken at -48.1 ps to ring_snp_valid). It is kept, because
+  // synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk)
+    snoop_taken_copy <= ring_snp_valid && ring_snp_ready;
 
   // --- Snoops ---------------------------------------------------------------
 
@@ -388,6 +396,7 @@ module top_ring (
       assert (!cresp_out_lost);
       assert (!(wdata_held && wdata_ready));
       assert (cresp_pop == cresp_move);
+      assert (snoop_taken_copy == snoop_taken_q);
       assert (lresp_valid_copy == {8{lresp_valid}});
       assert (lresp_tag_copy == {8{lresp_tag}});
       assert (lresp_gen_copy == {8{lresp_gen}});
