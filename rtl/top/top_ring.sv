@@ -118,14 +118,17 @@ module top_ring (
 
   // --- Ring-stop transfers --------------------------------------------------
 
-  // The ready inputs of the three channels that the unit drives reach one
-  // register each, which records a transfer. The entry that left is freed
-  // in the next cycle, and the pins show the entry behind it meanwhile.
+  // The ready input of each of the three channels that the unit drives
+  // reaches a register that records a transfer. The entry that left is
+  // freed in the next cycle, and the pins show the entry behind it
+  // meanwhile. The registers are kept, as are the copies of the snoop and
+  // combined-response transfers, so that synthesis does not merge a
+  // register into its copy.
   logic snoop_taken_q;
   logic cresp_taken_q;
   logic rdata_taken_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     snoop_taken_q <= ring_snp_valid && ring_snp_ready;
     cresp_taken_q <= ring_cresp_valid && ring_cresp_ready;
     rdata_taken_q <= ring_rdata_valid && ring_rdata_ready;
