@@ -162,6 +162,7 @@ module sfl_top (
   logic       rst_crl;
   logic       rst_pct;
   logic       rst_rt;
+  logic [7:0] rst_rt_table;
   logic       rst_lb;
   logic       rst_ring;
   logic       rst_ring_io;
@@ -181,6 +182,13 @@ module sfl_top (
 
   for (genvar i = 0; i < 8; i++) begin : g_region_rst
     (* keep *) always_ff @(posedge clk) rst_region[i] <= rst;
+  end
+
+  // The tag tables of top_rt take eight more copies, one for each 32
+  // entries, because rst_rt alone reached their 512 flops through ten
+  // BUFx16 (run T39: rst_rt at -89.4 ps into u_rt/gen_q).
+  for (genvar i = 0; i < 8; i++) begin : g_table_rst
+    (* keep *) always_ff @(posedge clk) rst_rt_table[i] <= rst;
   end
 
   // The top's own chains are stitched by the flow.
@@ -557,7 +565,9 @@ module sfl_top (
   logic [1:0]   merge_seq;
   logic [2:0]   merge_resp;
   logic         lresp_valid;
+  logic [7:0]   lresp_valid_copy;
   logic [7:0]   lresp_tag;
+  logic [63:0]  lresp_tag_copy;
   logic         lresp_gen;
   logic [7:0]   lresp_gen_copy;
   logic [2:0]   lresp_resp;
@@ -586,6 +596,7 @@ module sfl_top (
   logic         snoop_valid;
   logic [47:0]  snoop_head;
   logic         snoop_taken;
+  logic         snoop_taken_copy;
 
   logic [7:0]   remote_cresp_push;
   logic [87:0]  remote_cresp_data;
@@ -667,7 +678,8 @@ module sfl_top (
     .merge_seq        (merge_seq),
     .merge_resp       (merge_resp),
     .lresp_valid      (lresp_valid),
-    .lresp_tag        (lresp_tag),
+    .lresp_valid_copy (lresp_valid_copy),
+    .lresp_tag_copy   (lresp_tag_copy),
     .lresp_gen_copy   (lresp_gen_copy),
     .lresp_resp       (lresp_resp),
     .lresp_own        (lresp_own),
@@ -780,6 +792,7 @@ module sfl_top (
     .snoop_valid      (snoop_valid),
     .snoop_head       (snoop_head),
     .snoop_taken      (snoop_taken),
+    .snoop_taken_copy (snoop_taken_copy),
     .line_push        (line_push),
     .line_data        (line_data),
     .line_overflow    (line_overflow),
@@ -793,6 +806,7 @@ module sfl_top (
   top_rt u_rt (
     .clk              (clk),
     .rst              (rst_rt),
+    .table_rst        (rst_rt_table),
     .cmd_load         (cmd_load),
     .cmd_tag          (ring_cmd_tag),
     .accept_seq       (accept_seq),
@@ -873,6 +887,7 @@ module sfl_top (
     .snoop_valid      (snoop_valid),
     .snoop_head       (snoop_head),
     .snoop_taken      (snoop_taken),
+    .snoop_taken_copy (snoop_taken_copy),
     .ring_snp_valid   (ring_snp_valid),
     .ring_snp_ready   (ring_snp_ready),
     .ring_snp_tag     (ring_snp_tag),
@@ -885,7 +900,9 @@ module sfl_top (
     .ring_lresp_gen   (ring_lresp_gen),
     .ring_lresp_resp  (ring_lresp_resp),
     .lresp_valid      (lresp_valid),
+    .lresp_valid_copy (lresp_valid_copy),
     .lresp_tag        (lresp_tag),
+    .lresp_tag_copy   (lresp_tag_copy),
     .lresp_gen        (lresp_gen),
     .lresp_gen_copy   (lresp_gen_copy),
     .lresp_resp       (lresp_resp),

@@ -28,6 +28,7 @@ module top_pct (
   output logic          snoop_valid,
   output logic [47:0]   snoop_head,
   input  logic          snoop_taken,
+  input  logic          snoop_taken_copy,
 
   // completed lines
   input  logic [8:0]    line_push,
@@ -51,8 +52,10 @@ module top_pct (
   logic [55:0] alloc_next_stored;
   logic [55:0] alloc_behind;
   // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]  alloc_next_count;
   logic [7:0]  first_remote_tag;
   logic        first_remote_room;
+  logic        first_remote_own;
 
   top_queue #(.WIDTH(56), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(56), .SHIFT(1'b1), .COPIES(1'b1),
               .DRAIN(1'b1), .OPEN_WRITE(1'b1), .ENTRY_OUT(1'b1)) u_alloc_queue (
@@ -69,9 +72,7 @@ module top_pct (
     .next_kept  (alloc_next_kept),
     .next_head  (alloc_next_stored),
     .next_entry (alloc_behind),
-    // verilator lint_off PINCONNECTEMPTY
-    .next_count ()
-    // verilator lint_on PINCONNECTEMPTY
+    .next_count (alloc_next_count)
   );
 
   assign alloc_room  = alloc_entry[54];
@@ -89,10 +90,12 @@ module top_pct (
   always_comb begin
     first_remote_tag  = 8'd0;
     first_remote_room = 1'b0;
+    first_remote_own  = 1'b0;
     for (int k = 8; k >= 1; k--) begin
       if (alloc_push[k]) begin
         first_remote_tag  = alloc_data[56*k +: 8];
         first_remote_room = alloc_data[56*k + 54];
+        first_remote_own  = alloc_data[56*k + 50];
       end
     end
   end
@@ -236,12 +239,23 @@ module top_pct (
   (* keep *) logic [47:0] offer_taken;
   logic        out_any_q;
   logic        out_full_q;
+  logic [7:0]  bypass_tag_q;
 
   (* keep *) always_ff @(posedge clk) out_any_q  <= out_next_count != 2'd0;
   (* keep *) always_ff @(posedge clk) out_full_q <= out_next_count == 2'd2;
 
+  // The bypass takes the allocation head's tag from a register of its own,
+  // loaded with the tag of the next head, because the head's tag reached
+  // ring_snp_tag through the buffers of its lookups and table addresses
+  // (run T39: u_pct/u_alloc_queue/entry_q[0][3] at -59.2 ps). The head of
+  // an empty queue reads zero, because a free entry that no push is aimed
+  // at is written with zero.
+  (* keep *) always_ff @(posedge clk)
+    bypass_tag_q <= alloc_next_kept ? alloc_next_stored[7:0]
+                  : alloc_push[0]   ? alloc_data[7:0] : first_remote_tag;
+
   assign snoop_bypass = snoop_bypass_q;
-  assign bypass_data  = {alloc_entry[46:11], alloc_entry[10:8], snoop_data};
+  assign bypass_data  = {alloc_entry[46:11], alloc_entry[10:8], snoop_data[8], bypass_tag_q};
   assign bypass_offer = {alloc_entry[46:11], snoop_bypass_q ? bypass_data[11:0] : 12'd0};
 
   assign offer_kept_valid  = out_any_q || snoop_bypass_q;
@@ -249,10 +263,25 @@ module top_pct (
   assign offer_kept        = out_any_q ? out_head : bypass_offer;
   assign offer_taken       = out_full_q ? out_behind : bypass_offer;
 
-  assign snoop_valid = snoop_taken ? offer_taken_valid : offer_kept_valid;
+  assign snoop_valid = snoop_taken_copy ? offer_taken_valid : offer_kept_valid;
   assign snoop_head  = snoop_taken ? offer_taken : offer_kept;
 
   // --- Access arbitration ---------------------------------------------------
+
+  // The line lookup yields to an allocation through a register of its own,
+  // formed from the allocation queue's next head, because the head's own
+  // bit reached the line queue's pop and clock gates through the buffers of
+  // its other loads (run T39: u_pct/u_alloc_queue/entry_q[0][50] at
+  // -100.2 ps into the gate of u_pct/u_line_queue). It is kept, so that
+  // synthesis does not form the bit from the head again.
+  logic            next_own;
+  (* keep *) logic line_alloc_remote_q;
+
+  assign next_own = alloc_next_kept ? alloc_next_stored[50]
+                  : alloc_push[0]   ? alloc_data[50] : first_remote_own;
+
+  (* keep *) always_ff @(posedge clk)
+    line_alloc_remote_q <= alloc_next_count != 4'd0 && !next_own;
 
   // The low half takes the address and op of each remote command at
   // allocation and the snoop's read of them. The high half takes the
@@ -268,7 +297,7 @@ module top_pct (
   assign alloc_remote = alloc_valid && !alloc_own;
   assign alloc_write  = alloc_valid;
   assign alloc_pop    = alloc_write;
-  assign lookup_read  = line_valid && !line_to_ring && !alloc_remote;
+  assign lookup_read  = line_valid && !line_to_ring && !line_alloc_remote_q;
   assign line_take    = lookup_read || (line_valid && line_to_ring);
   assign lookup_idle  = !line_valid && !lookup_read_q && !bypass_q && !dest_valid;
   assign snoop_read   = waiting_valid && !alloc_remote
@@ -361,6 +390,8 @@ module top_pct (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (line_alloc_remote_q == alloc_remote);
+      assert (bypass_tag_q == alloc_entry[7:0]);
       assert (!(lookup_read && alloc_remote));
       assert (!(snoop_read && alloc_remote));
       assert (!waiting_lost);

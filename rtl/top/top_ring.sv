@@ -23,6 +23,7 @@ module top_ring (
   input  logic          snoop_valid,
   input  logic [47:0]   snoop_head,
   output logic          snoop_taken,
+  output logic          snoop_taken_copy,
   output logic          ring_snp_valid,
   input  logic          ring_snp_ready,
   output logic [7:0]    ring_snp_tag,
@@ -37,7 +38,9 @@ module top_ring (
   input  logic          ring_lresp_gen,
   input  logic [2:0]    ring_lresp_resp,
   output logic          lresp_valid,
+  output logic [7:0]    lresp_valid_copy,
   output logic [7:0]    lresp_tag,
+  output logic [63:0]   lresp_tag_copy,
   output logic          lresp_gen,
   output logic [7:0]    lresp_gen_copy,
   output logic [2:0]    lresp_resp,
@@ -115,18 +118,28 @@ module top_ring (
 
   // --- Ring-stop transfers --------------------------------------------------
 
-  // The ready inputs of the three channels that the unit drives reach one
-  // register each, which records a transfer. The entry that left is freed
-  // in the next cycle, and the pins show the entry behind it meanwhile.
+  // The ready input of each of the three channels that the unit drives
+  // reaches a register that records a transfer. The entry that left is
+  // freed in the next cycle, and the pins show the entry behind it
+  // meanwhile. The registers are kept, as are the copies of the snoop and
+  // combined-response transfers, so that synthesis does not merge a
+  // register into its copy.
   logic snoop_taken_q;
   logic cresp_taken_q;
   logic rdata_taken_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     snoop_taken_q <= ring_snp_valid && ring_snp_ready;
     cresp_taken_q <= ring_cresp_valid && ring_cresp_ready;
     rdata_taken_q <= ring_rdata_valid && ring_rdata_ready;
   end
+
+  // The snoop valid takes the transfer from a copy of its own, because
+  // snoop_taken_q selects all 48 bits of the offer (run T39:
+  // u_ring/snoop_taken at -48.1 ps to ring_snp_valid). It is kept, because
+  // synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk)
+    snoop_taken_copy <= ring_snp_valid && ring_snp_ready;
 
   // --- Snoops ---------------------------------------------------------------
 
@@ -151,23 +164,30 @@ module top_ring (
 
   assign ring_lresp_ready = !rst_io;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    lresp_resp <= ring_lresp_resp;
+
+  // Valid, tag and generation copies
+  // The valid, tag and generation are compared in every entry of the
+  // scheduler's local-response queues and of top_crl's issue-order queue.
+  // Each of the scheduler's eight queues takes its own copy of all three,
+  // and the registers themselves are left to top_crl, the own-range compare
+  // and the late count (run T38: u_ring/lresp_gen at -89.1 ps, run T39:
+  // u_ring/lresp_tag at -103.0 ps, both through BUFx16 chains into
+  // u_sched/late_count). The copies and the registers are kept, because
+  // synthesis would merge equal registers.
+  (* keep *) always_ff @(posedge clk) begin
     lresp_valid <= ring_lresp_valid && !rst_io;
     lresp_tag   <= ring_lresp_tag;
-    lresp_resp  <= ring_lresp_resp;
+    lresp_gen   <= ring_lresp_gen;
   end
 
-  // Generation copies
-  // The generation is compared in every entry of the scheduler's
-  // local-response queues and of top_crl's issue-order queue. Each of the
-  // scheduler's eight queues takes its own copy, and lresp_gen is left to
-  // top_crl (run T38: u_ring/lresp_gen at -89.1 ps through six BUFx16 into
-  // u_sched/late_count). The copies and lresp_gen are kept, because
-  // synthesis would merge equal registers.
-  (* keep *) always_ff @(posedge clk) lresp_gen <= ring_lresp_gen;
-
-  for (genvar i = 0; i < 8; i++) begin : g_gen_copy
-    (* keep *) always_ff @(posedge clk) lresp_gen_copy[i] <= ring_lresp_gen;
+  for (genvar i = 0; i < 8; i++) begin : g_lresp_copy
+    (* keep *) always_ff @(posedge clk) begin
+      lresp_valid_copy[i]      <= ring_lresp_valid && !rst_io;
+      lresp_tag_copy[8*i +: 8] <= ring_lresp_tag;
+      lresp_gen_copy[i]        <= ring_lresp_gen;
+    end
   end
 
   always_comb begin
@@ -190,6 +210,9 @@ module top_ring (
   logic        cresp_head_valid;
   logic [10:0] cresp_head;
   logic        cresp_move;
+  logic        cresp_pop;
+  logic [3:0]  cresp_next_count;
+  logic [1:0]  cresp_out_next;
   logic [10:0] cresp_out;
   logic [10:0] cresp_behind;
   (* keep *) logic [10:0] cresp_kept;
@@ -204,7 +227,7 @@ module top_ring (
     .flush      (1'b0),
     .push_valid (cresp_push),
     .push_data  (cresp_data),
-    .pop        (cresp_move),
+    .pop        (cresp_pop),
     .head_valid (cresp_head_valid),
     .head_data  (cresp_head),
     // verilator lint_off PINCONNECTEMPTY
@@ -215,13 +238,30 @@ module top_ring (
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
     .next_head  (),
-    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
+    .next_count (cresp_next_count)
   );
 
   // The stage frees the entry taken in the cycle before, so a move into a
   // full stage waits only for a stall.
   assign cresp_move = cresp_head_valid && (cresp_out_count != 2'd2 || cresp_taken_q);
+
+  // The queue takes the same move from registers of its own, loaded as the
+  // head's valid, the stage's count and the transfer are, because the move
+  // reached the queue's clock gates from the stage by the ring-stop (run
+  // T39: u_ring/u_cresp_queue/head_valid at -142.6 ps into the gates).
+  // They are kept, because synthesis would merge equal registers.
+  logic pop_valid_q;
+  logic pop_full_q;
+  logic pop_taken_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    pop_valid_q <= cresp_next_count != 4'd0;
+    pop_full_q  <= cresp_out_next == 2'd2;
+    pop_taken_q <= ring_cresp_valid && ring_cresp_ready;
+  end
+
+  assign cresp_pop = pop_valid_q && (!pop_full_q || pop_taken_q);
 
   top_queue #(.WIDTH(11), .DEPTH(2), .PUSHES(1), .COPIES(1'b1), .ENTRY_OUT(1'b1)) u_cresp_out (
     .clk        (clk),
@@ -240,8 +280,8 @@ module top_ring (
     // verilator lint_off PINCONNECTEMPTY
     .next_kept  (),
     .next_head  (),
-    .next_count ()
     // verilator lint_on PINCONNECTEMPTY
+    .next_count (cresp_out_next)
   );
 
   // The registered transfer picks between the two offers last, which are
@@ -358,6 +398,10 @@ module top_ring (
       assert (rdata_two_q == (rdata_held > 4'd1));
       assert (!cresp_out_lost);
       assert (!(wdata_held && wdata_ready));
+      assert (cresp_pop == cresp_move);
+      assert (snoop_taken_copy == snoop_taken_q);
+      assert (lresp_valid_copy == {8{lresp_valid}});
+      assert (lresp_tag_copy == {8{lresp_tag}});
       assert (lresp_gen_copy == {8{lresp_gen}});
     end
   end
