@@ -51,9 +51,9 @@ The first synthesis of the partition came out over the estimate of the
 requirements, for reasons that hold for any ASAP7 design, so its planned
 size is corrected (section 6.1). The top's planned size is 60,000 cells of
 its own logic, buffers and ties aside, the size of the structures that this
-specification fixes. A synthesis of the RTL at commit 18a8742 (run T37,
-62,465 cells, with the transmit stage of section 2.4 and the ring-stop's
-input registers) places them as in the following table.
+specification fixes. A synthesis of the RTL at commit 8ad6ffd (run T41,
+63,272 cells, with the changes of section 10) places them as in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -64,35 +64,35 @@ input registers) places them as in the following table.
      - Flops
      - Main content
    * - Line buffer (``u_lb``)
-     - 22,083
-     - 4,739
+     - 22,758
+     - 4,779
      - bank arbitration, the 128-bit rotator and read crossbar into eight
        ports and the ring-stop, the transmit stage per port
    * - Scheduler (``u_sched``)
-     - 13,399
-     - 3,189
+     - 12,831
+     - 3,210
      - per-port slot selection, forwarded-command queues (1,672 cells),
        local and combined responses per port
    * - PCT (``u_pct``)
-     - 7,295
-     - 1,077
-     - allocation queue of 9 pushes (4,108 cells), line and snoop queues,
+     - 7,372
+     - 1,086
+     - allocation queue of 9 pushes (3,380 cells), line and snoop queues,
        the tag table around its two SRAMs
    * - Combined-response logic (``u_crl``)
-     - 7,217
-     - 933
+     - 7,309
+     - 929
      - the 16-entry issue-order queue read by every port, awaited sets,
        the merge
    * - RT (``u_rt``)
-     - 5,349
-     - 711
+     - 5,787
+     - 727
      - 64 local-response entries, issue numbers and generations
    * - Ring-stop (``u_ring``)
-     - 4,610
-     - 1,296
-     - read-data, write-data and combined-response queues (3,732 cells)
+     - 4,657
+     - 1,380
+     - read-data, write-data and combined-response queues (3,614 cells)
    * - APB registers (``u_apb``)
-     - 1,373
+     - 1,391
      - 254
      - register file, synchronizers
    * - Pass-through (``u_mc``)
@@ -100,12 +100,12 @@ input registers) places them as in the following table.
      - 1,088
      - the two register stages of the pass-through bus
    * - Clock muxes, reset synchronizer, glue
-     - 51
-     - 21
+     - 79
+     - 29
      -
 
 Placement, the tree and repair add buffers on top of these (about 7,600
-after synthesis alone), which the size check leaves out.
+after synthesis alone, 7,688 in run T41), which the size check leaves out.
 
 The main size parameter is ``EB_DEPTH``, the elastic-buffer depth in flits.
 It is a default inside ``sfl_port`` and is not overridden at the instance.
@@ -1693,6 +1693,46 @@ listed in the following table.
    * - ``lb_beats_per_cycle`` below 8.0
      - The first round gives a bank first to a reader for which it is the
        only bank left.
+
+Two further rounds after the freeze changed the RTL for timing alone. Each
+change keeps every port and every architectural register cycle for cycle:
+every signal common to the two RTLs traces the same in all twelve bench
+runs, and assertions hold each added copy equal to the register that it
+copies. The RTL of record is that of commit 8ad6ffd, and the changes are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Reason
+     - Change
+   * - Run T38: ``u_pct/u_alloc_queue/popped`` into ``u_rt/alloc_gen``
+       (-171.9 ps)
+     - The generation table is read at both candidates for the next
+       allocation head, and the late select picks between the two results.
+   * - Run T38: ``u_crl/local_tag`` into ``u_sched/tx_cmd_n`` (-124.9 ps)
+     - The tracker's lookups read the tag from two copies of the local
+       command register, one beside each table.
+   * - Run T38: ``u_ring/lresp_gen`` into ``u_sched/late_count``
+       (-89.1 ps), and run T39: ``u_ring/lresp_tag`` (-103.0 ps)
+     - The ring-stop registers the local response's generation, tag and
+       valid once more for each of the scheduler's eight queues.
+   * - Run T38: ``u_lb/owner_next`` and ``u_lb/bank_free_q`` into the
+       first grant round (-56.2 and -53.8 ps)
+     - The written and free banks come from copies per group of three
+       readers.
+   * - Run T39: ``rst_rt`` into the tracker's tables (-89.4 ps)
+     - Eight copies of the tracker's reset register, one per 32 entries.
+   * - Run T39: clock-gate enables of the cresp and line queues (-142.6 and
+       -100.2 ps)
+     - Each queue's pop starts from registers of its own.
+   * - Run T39: ``u_lb/beat_tag_q`` into ``u_lb/line_data_n_q`` (-64.4 ps)
+     - Each write slot's own-range bit is formed from its own registers and
+       picked after the tag compare.
+   * - Run T39: ``ring_snp_tag`` and ``ring_snp_valid`` (-59.2 and
+       -48.1 ps)
+     - Both leave from registers of their own.
 
 The block outline is the die of section 6.2, 547.92 x 319.44 um. Its width
 is eight partition outlines of 57.24 um with 10 um channels and edges, and
