@@ -103,11 +103,18 @@ port-clocks-bad:
 # which the flow's final steps finish. Sign-off then reads it with
 # -D variant=eco.
 PORT_ECO_DIR  = $(PORT_WORK)/results/asap7/sfl_port/eco
-PORT_ECO_MODE = shift
 
 # Shift mode is repaired, because the flow repairs hold only with every
 # register on its functional clock branch. Sign-off of run P8 found 259
 # shift-mode hold misses at FF and 3 in fabric mode, on the same paths.
+# A fabric-mode round follows on the shift round's result: it repairs setup
+# within PORT_ECO_SETUP_MARGIN and then hold. Run P18 missed setup by
+# 7.4 ps there after the shift round, and hold by 3.1 ps in shift mode at FF
+# between elastic-buffer entries and their read register, which the shift
+# round cannot see: OpenSTA passes no clock edge through a clock gate whose
+# SE is held at 1, and the fabric round times the same path.
+PORT_ECO_MODES        = shift fabric
+PORT_ECO_SETUP_MARGIN = 15
 
 # The ECO session holds both corners and read shift-mode hold 7.5 ps better
 # than sign-off's one-corner session at FF (-9.4 against -16.9 ps, run P8),
@@ -115,16 +122,29 @@ PORT_ECO_MODE = shift
 PORT_ECO_HOLD_MARGIN = 20
 
 # A round that stops on DRT-1231 is run again with the named pins' nets
-# rerouted as well, at most five rounds in all, and never twice for the
-# same pin.
-PORT_ECO_LOG = $(PORT_WORK)/logs/asap7/sfl_port/eco/6_0_eco.log
-
+# rerouted as well, at most five times, and never twice for the same pin.
+# The first round reads the routed database, each later one the result of
+# the round before.
 port-eco:
 	mkdir -p $(PORT_ECO_DIR) $(PORT_WORK)/logs/asap7/sfl_port/eco
+	source=$(PORT_RESULTS); \
+	for mode in $(PORT_ECO_MODES); do \
+	  $(MAKE) --no-print-directory port-eco-round PORT_ECO_MODE=$$mode PORT_ECO_SOURCE=$$source || exit 1; \
+	  source=$(PORT_ECO_DIR); \
+	done
+
+PORT_ECO_MODE   = shift
+PORT_ECO_SOURCE = $(PORT_RESULTS)
+PORT_ECO_LOG    = $(PORT_WORK)/logs/asap7/sfl_port/eco/6_0_eco_$(PORT_ECO_MODE).log
+
+port-eco-round:
+	cp $(PORT_ECO_SOURCE)/6_final.odb $(PORT_ECO_DIR)/6_0_eco_source.odb
+	cp $(PORT_ECO_SOURCE)/6_final.spef $(PORT_ECO_DIR)/6_0_eco_source.spef
 	pins=''; for round in 1 2 3 4 5; do \
-	  FLOW_HOME=$(FLOW_HOME) SFL_ECO_ODB=$(PORT_RESULTS)/6_final.odb \
-	    SFL_ECO_SPEF=$(PORT_RESULTS)/6_final.spef SFL_ECO_DIR=$(PORT_ECO_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) SFL_ECO_ODB=$(PORT_ECO_DIR)/6_0_eco_source.odb \
+	    SFL_ECO_SPEF=$(PORT_ECO_DIR)/6_0_eco_source.spef SFL_ECO_DIR=$(PORT_ECO_DIR) \
 	    SFL_ECO_SDC=constraints/sfl_port_$(PORT_ECO_MODE).sdc SFL_ECO_ACCESS_PINS="$$pins" \
+	    SFL_ECO_SETUP_MARGIN=$(if $(filter shift,$(PORT_ECO_MODE)),,$(PORT_ECO_SETUP_MARGIN)) \
 	    HOLD_SLACK_MARGIN=$(PORT_ECO_HOLD_MARGIN) \
 	    DONT_USE_CELLS='$(PORT_DONT_USE)' \
 	    FILL_CELLS='$(foreach vt,L R SL,$(addsuffix $(vt),$(PORT_FILL_CELLS)))' \
@@ -284,5 +304,5 @@ port-pins-bad: $(PORT_PINS_LEF)
 
 .PHONY: port-synth port-floorplan port-place port-count port-gpl port-gpl-bad \
 	port-early port-timing port-image floorplan-check floorplan-check-bad \
-	port-cts port-grt port-route port-clocks port-clocks-bad port-eco port-eco-finish \
+	port-cts port-grt port-route port-clocks port-clocks-bad port-eco port-eco-round port-eco-finish \
 	port-views port-signoff port-route-image port-pins port-pins-bad

@@ -66,6 +66,14 @@ source [file join [file dirname [info script]] port_scan_clk_buffer.tcl]
 # same session would keep the first one's disabled arcs and reference pins.
 repair_design -slew_margin 10 -cap_margin 10
 
+# A round in a functional mode repairs setup first, by sizing and buffers
+# within its margin (run P18: -7.4 ps at SS in fabric mode on three
+# endpoints behind the PHY receive register).
+if {[info exists ::env(SFL_ECO_SETUP_MARGIN)] && $::env(SFL_ECO_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(SFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp -verbose
+  eco_summary setup
+}
+
 source [file join [file dirname [info script]] port_hold.tcl]
 port_repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
