@@ -107,13 +107,16 @@ PORT_ECO_DIR  = $(PORT_WORK)/results/asap7/sfl_port/eco
 # Shift mode is repaired, because the flow repairs hold only with every
 # register on its functional clock branch. Sign-off of run P8 found 259
 # shift-mode hold misses at FF and 3 in fabric mode, on the same paths.
-# A fabric-mode round follows on the shift round's result: it repairs setup
-# within PORT_ECO_SETUP_MARGIN and then hold. Run P18 missed setup by
-# 7.4 ps there after the shift round, and hold by 3.1 ps in shift mode at FF
-# between elastic-buffer entries and their read register, which the shift
-# round cannot see: OpenSTA passes no clock edge through a clock gate whose
-# SE is held at 1, and the fabric round times the same path.
-PORT_ECO_MODES        = shift fabric
+# A round in the flow SDC follows on the shift round's result: it repairs
+# setup within PORT_ECO_SETUP_MARGIN and then hold. Run P18 missed setup by
+# 7.4 ps in fabric mode after the shift round, and hold by 3.1 ps in shift
+# mode at FF between elastic-buffer entries and their read register. Neither
+# sign-off SDC shows those paths to OpenSTA, which passes no clock edge
+# through a clock gate whose enable or SE is held at 1: the fabric SDC holds
+# the mux gates' enables (a fabric-mode round read +39.1 ps of setup where
+# sign-off read -7.4), and the shift SDC the gates' SE. The flow SDC leaves
+# both free.
+PORT_ECO_MODES        = shift flow
 PORT_ECO_SETUP_MARGIN = 15
 
 # The ECO session holds both corners and read shift-mode hold 7.5 ps better
