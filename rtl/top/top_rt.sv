@@ -49,18 +49,33 @@ module top_rt (
   logic seq_high_q [256];
 
   // The lookup takes its tag from copies of the local command register,
-  // one beside each table, which load as that register does (run T38:
+  // beside each table, which load as that register does (run T38:
   // u_crl/local_tag at -124.9 ps across the die into the lookup and on to
   // u_sched/tx_cmd_n). A copy takes the register's tag back when there is
   // no load, rather than its own, so that it has no enable and no clock
   // gate. The copies are kept, because synthesis would merge them.
   logic [7:0] gen_tag_q;
-  logic [7:0] seq_tag_q;
 
   (* keep *) always_ff @(posedge clk) gen_tag_q <= cmd_load ? cmd_tag : issue_tag;
-  (* keep *) always_ff @(posedge clk) seq_tag_q <= cmd_load ? cmd_tag : issue_tag;
 
-  assign accept_seq = {seq_high_q[seq_tag_q], gen_q[gen_tag_q]} + 2'd1;
+  // Issue-number lookup by eighths
+  // Each 32 entries are read with a copy of the tag's low bits of their
+  // own, and a copy of the high bits picks the eighth, because one copy
+  // reached the 256-way mux through a chain of ten buffers (run T41:
+  // u_rt/seq_tag_q at -115.2 ps to u_sched/tx_cmd_n).
+  logic [4:0] seq_low_q [8];
+  logic [2:0] seq_part_q;
+  logic [7:0] seq_part_high;
+
+  for (genvar p = 0; p < 8; p++) begin : g_seq_part
+    (* keep *) always_ff @(posedge clk) seq_low_q[p] <= cmd_load ? cmd_tag[4:0] : issue_tag[4:0];
+
+    assign seq_part_high[p] = seq_high_q[{3'(p), seq_low_q[p]}];
+  end
+
+  (* keep *) always_ff @(posedge clk) seq_part_q <= cmd_load ? cmd_tag[7:5] : issue_tag[7:5];
+
+  assign accept_seq = {seq_part_high[seq_part_q], gen_q[gen_tag_q]} + 2'd1;
   assign accept_gen = !gen_q[gen_tag_q];
 
   // The generation of the next allocation is looked up a cycle ahead, with
@@ -228,7 +243,9 @@ module top_rt (
       assert (!(push_write && read_issue));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
-      assert (gen_tag_q == issue_tag && seq_tag_q == issue_tag);
+      assert (gen_tag_q == issue_tag && seq_part_q == issue_tag[7:5]);
+      for (int p = 0; p < 8; p++)
+        assert (seq_low_q[p] == issue_tag[4:0]);
     end
     assert (table_rst == {8{rst}});
   end
