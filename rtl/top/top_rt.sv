@@ -54,29 +54,34 @@ module top_rt (
   // u_sched/tx_cmd_n). A copy takes the register's tag back when there is
   // no load, rather than its own, so that it has no enable and no clock
   // gate. The copies are kept, because synthesis would merge them.
-  logic [7:0] gen_tag_q;
-
-  (* keep *) always_ff @(posedge clk) gen_tag_q <= cmd_load ? cmd_tag : issue_tag;
-
-  // Issue-number lookup by eighths
-  // Each 32 entries are read with a copy of the tag's low bits of their
-  // own, and a copy of the high bits picks the eighth, because one copy
-  // reached the 256-way mux through a chain of ten buffers (run T41:
-  // u_rt/seq_tag_q at -115.2 ps to u_sched/tx_cmd_n).
+  //
+  // Each 32 entries of a table are read with a copy of the tag's low bits
+  // of their own, and a copy of the high bits picks the eighth, because one
+  // copy reached the 256-way mux through a chain of ten to seventeen
+  // buffers (run T41: u_rt/seq_tag_q at -115.2 ps to u_sched/tx_cmd_n,
+  // u_rt/gen_tag_q at -87.8 ps to u_crl/iq_lresp_valid).
+  logic [4:0] gen_low_q [8];
+  logic [2:0] gen_part_q;
+  logic [7:0] gen_part_bit;
   logic [4:0] seq_low_q [8];
   logic [2:0] seq_part_q;
   logic [7:0] seq_part_high;
+  logic       accept_low;
 
-  for (genvar p = 0; p < 8; p++) begin : g_seq_part
+  for (genvar p = 0; p < 8; p++) begin : g_part
+    (* keep *) always_ff @(posedge clk) gen_low_q[p] <= cmd_load ? cmd_tag[4:0] : issue_tag[4:0];
     (* keep *) always_ff @(posedge clk) seq_low_q[p] <= cmd_load ? cmd_tag[4:0] : issue_tag[4:0];
 
+    assign gen_part_bit[p]  = gen_q[{3'(p), gen_low_q[p]}];
     assign seq_part_high[p] = seq_high_q[{3'(p), seq_low_q[p]}];
   end
 
+  (* keep *) always_ff @(posedge clk) gen_part_q <= cmd_load ? cmd_tag[7:5] : issue_tag[7:5];
   (* keep *) always_ff @(posedge clk) seq_part_q <= cmd_load ? cmd_tag[7:5] : issue_tag[7:5];
 
-  assign accept_seq = {seq_part_high[seq_part_q], gen_q[gen_tag_q]} + 2'd1;
-  assign accept_gen = !gen_q[gen_tag_q];
+  assign accept_low = gen_part_bit[gen_part_q];
+  assign accept_seq = {seq_part_high[seq_part_q], accept_low} + 2'd1;
+  assign accept_gen = !accept_low;
 
   // The generation of the next allocation is looked up a cycle ahead, with
   // this cycle's toggles applied, so ring_snp_gen starts at a register.
@@ -243,9 +248,9 @@ module top_rt (
       assert (!(push_write && read_issue));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
-      assert (gen_tag_q == issue_tag && seq_part_q == issue_tag[7:5]);
+      assert (gen_part_q == issue_tag[7:5] && seq_part_q == issue_tag[7:5]);
       for (int p = 0; p < 8; p++)
-        assert (seq_low_q[p] == issue_tag[4:0]);
+        assert (gen_low_q[p] == issue_tag[4:0] && seq_low_q[p] == issue_tag[4:0]);
     end
     assert (table_rst == {8{rst}});
   end
