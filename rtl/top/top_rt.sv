@@ -60,13 +60,13 @@ module top_rt (
   // copy reached the 256-way mux through a chain of ten to seventeen
   // buffers (run T41: u_rt/seq_tag_q at -115.2 ps to u_sched/tx_cmd_n,
   // u_rt/gen_tag_q at -87.8 ps to u_crl/iq_lresp_valid).
-  logic [4:0] gen_low_q [8];
-  logic [2:0] gen_part_q;
-  logic [7:0] gen_part_bit;
-  logic [4:0] seq_low_q [8];
-  logic [2:0] seq_part_q;
-  logic [7:0] seq_part_high;
-  logic       accept_low;
+  logic [7:0][4:0] gen_low_q;
+  logic [2:0]      gen_part_q;
+  logic [7:0]      gen_part_bit;
+  logic [7:0][4:0] seq_low_q;
+  logic [2:0]      seq_part_q;
+  logic [7:0]      seq_part_high;
+  logic            accept_low;
 
   for (genvar p = 0; p < 8; p++) begin : g_part
     (* keep *) always_ff @(posedge clk) gen_low_q[p] <= cmd_load ? cmd_tag[4:0] : issue_tag[4:0];
