@@ -52,8 +52,9 @@ requirements, for reasons that hold for any ASAP7 design, so its planned
 size is corrected (section 6.1). The top's planned size is 60,000 cells of
 its own logic, buffers and ties aside, the size of the structures that this
 specification fixes. A synthesis of the RTL at commit 8ad6ffd (run T41,
-63,272 cells, with the changes of section 10) places them as in the
-following table.
+63,272 cells, with the changes of section 10 up to run T39) places them as
+in the following table. The last change of section 10 adds 86 registers
+to the tracker and leaves the top's synthesis 94 cells smaller.
 
 .. list-table::
    :header-rows: 1
@@ -1698,7 +1699,7 @@ Two further rounds after the freeze changed the RTL for timing alone. Each
 change keeps every port and every architectural register cycle for cycle:
 every signal common to the two RTLs traces the same in all twelve bench
 runs, and assertions hold each added copy equal to the register that it
-copies. The RTL of record is that of commit 8ad6ffd, and the changes are
+copies. The RTL of record is that of commit a5d49a6, and the changes are
 listed in the following table.
 
 .. list-table::
@@ -1733,6 +1734,10 @@ listed in the following table.
    * - Run T39: ``ring_snp_tag`` and ``ring_snp_valid`` (-59.2 and
        -48.1 ps)
      - Both leave from registers of their own.
+   * - Run T41: ``u_rt/seq_tag_q`` and ``u_rt/gen_tag_q`` into the
+       tracker's lookups (-115.2 and -87.8 ps)
+     - Each table is read by eighths, each from copies of the tag's bits of
+       its own.
 
 The block outline is the die of section 6.2, 547.92 x 319.44 um. Its width
 is eight partition outlines of 57.24 um with 10 um channels and edges, and
