@@ -334,6 +334,7 @@ module top_lb (
   logic [7:0]         bank_free_again_q;
   logic [2:0][7:0]    write_after_q;
   logic [7:0]         offer         [READERS];
+  logic [7:0]         offer_free;
   logic [7:0]         take_first    [READERS];
   logic [7:0]         bank_first;
   logic [READERS-1:0] again         [8];
@@ -503,9 +504,11 @@ module top_lb (
 
   // Grant
   always_comb begin
+    offer_free = '0;
     for (int d = 0; d < READERS; d++) begin
+      offer_free = bank_free_q[d / 3];
       for (int k = 0; k < 8; k++)
-        offer[d][k] = picked_q[k][d] && request[d][k] && bank_free_q[d / 3][k];
+        offer[d][k] = picked_q[k][d] && request[d][k] && offer_free[k];
       if ((offer[d] & lane_q[d]) != 8'h0)
         take_first[d] = offer[d] & lane_q[d];
       else
