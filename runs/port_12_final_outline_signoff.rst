@@ -63,27 +63,50 @@ untimed. The ECO now runs a second round in the flow SDC, which leaves
 both free, on the shift round's result: it repairs setup within 15 ps and
 then hold (commit 02d9636 and the next).
 
-The following table compares the two runs' sign-off figures.
+On P18 that round read the same -7.4 ps as sign-off and repaired setup to
++19.5 ps. Its route stopped three times on DRT-1231 at pins of nets that
+it had not touched (``u_tx_eb/g_entry[0].stored[144]``, ``[2].stored[203]``
+and ``u_stage/g_beat[13].stored[75]``), and the fourth round routed clean.
+Sign-off then met setup at +13.1 ps and hold at +11.8 ps in every mode and
+corner. That run, with ``--record``, failed only on the pending row of
+the old setup miss, which had nothing left under it; with the row gone,
+the next full run reads::
 
-=======================  ============  ============
-Figure                   P17           P18
-=======================  ============  ============
-Setup, SS                +1.6 ps       -7.4 ps
-Hold, worst mode         +0.7 ps       -3.1 ps
-Clock latency            271.5 ps      275.1 ps
-Clock skew               78.0 ps       69.4 ps
-Port skew                32.5 ps       22.4 ps
-Clock slew, TT           63.6 ps       53.2 ps
-Utilization (routed)     62.3%         62.3%
-Power                    7.47 mW       7.39 mW
-Static IR drop           0.37%         0.38%
-=======================  ============  ============
+    PASS  slack        57 of 57 items passed, 549 s
+    PASS  clocks       21 of 21 items passed
+    SIGNOFF PASS sfl_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-``make port-clocks`` on P18's routed and extracted database reads fclk
-267.6 to 308.0 ps, pclk 267.6 to 295.4 ps and lclk 280.1 to 280.6 ps
-from the pin, skew 40.5 ps in fabric mode and 37.3 ps in link mode, all
-within the specification's 330, 350 and 80 ps.
+The round's hold repair cost density: with ``scan_en`` free and
+every scan path timed on fclk, 4,228 endpoints lay under its 20 ps margin,
+and the partition grew from 28,976 to 33,123 placed cells, 62.3% to 67.3%
+routed density (the outline check judges the placed 57.7%). A lower hold
+margin for that round, or hold repair there only on the paths that the
+sign-off SDCs hide, is the next step; it has not been run.
+
+The following table compares the runs' sign-off figures, P18 after its
+shift round and after both rounds.
+
+=======================  ============  ============  ============
+Figure                   P17           P18, shift    P18, both
+=======================  ============  ============  ============
+Setup, SS                +1.6 ps       -7.4 ps       +13.1 ps
+Hold, worst mode         +0.7 ps       -3.1 ps       +11.8 ps
+Clock latency            271.5 ps      275.1 ps      275.0 ps
+Clock skew               78.0 ps       69.4 ps       70.3 ps
+Port skew                32.5 ps       22.4 ps       22.2 ps
+Clock slew, TT           63.6 ps       53.2 ps       53.4 ps
+Placed cells             29,021        28,976        33,123
+Utilization (routed)     62.3%         62.3%         67.3%
+Power                    7.47 mW       7.39 mW       7.43 mW
+Static IR drop           0.37%         0.38%         0.39%
+=======================  ============  ============  ============
+
+``make port-clocks`` on P18's routed and extracted database after both
+rounds reads fclk 266.7 to 308.1 ps, pclk 266.7 to 295.0 ps and lclk
+280.4 to 280.9 ps from the pin, skew 41.5 ps in fabric mode and 37.5 ps in
+link mode, all within the specification's 330, 350 and 80 ps.
 
 The outline check now holds the placed database to the band of 55 to
 61% and reports the routed density beside it (commit bd08a28): the tree,
-repair and hold cells take the partition from the placed figure to 62.3%.
+repair and hold cells take the partition from the placed figure to 62.3%
+after the shift round and 67.3% after both.

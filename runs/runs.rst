@@ -29,6 +29,9 @@ P13    ECO, shift-mode hold        6_final (eco)    -7.1/-7.1     -11.2       +2
 P14    P13 rebuilt                 6_final          --            --          --        0         0            --                        top_20
 P15    port_11 clock structure     4_cts            +1.2/+1.2     --          +30.9     --        not routed   5,351 um2, 57.9%          port_11
 P16    RTL 1227f59 (P-r3), new     4_cts            --            --          --        --        not routed   25,983 cells              top_21
+P17    ab40f25, final outline      6_final (eco)    +1.6/+1.6     0           +0.7      0         0            5,179 um2, 62.3%          port_12
+P18    P17, encoding, raised buf   6_final (eco)    -7.4/-7.4     -17.4       -3.1      0         0            28,976 cells, 62.3%       port_12
+P18    ECO, shift and flow rounds  6_final (eco)    +13.1/+13.1   0           +11.8     0         0            33,123 cells, 67.3%       port_12
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
@@ -121,6 +124,10 @@ T35     T34 rebuilt, P14 views   5_1 global route       -422 (flow)      -179,19
 T36     299c4a6, new clock tree  4 tree, repaired       -296 (flow)      -125,409  +2.6      --        not routed  --                        top_21
 T37     18a8742, P16-r2 views    4 tree, repaired       -172 (flow)      -3,539    +10.0     --        not routed  62,465 cells (Yosys)      top_21
 T38     T37 place, P16 views     4 tree, hold pass      -172 (flow)      -3,896    +10.0     --        not routed  --                        top_21
+T39     40ea1f3, final outline   4 tree, hold pass      -148 (flow)      -19,056   +10.0     --        not routed  69,643 cells (Yosys)      top_22
+T40     c6990ce, SDFH sizing     3_3 stopped            --               --        --        --        not routed  --                        top_22
+T41     8ad6ffd, control tree    4 tree, shift hold     -115 (flow)      -3,448    +10.0     --        not routed  63,272 cells (own logic)  top_22
+T42     a5d49a6                  4 tree, hold pass      -105 (flow)      -522      +10.0     --        not routed  63,282 cells (own logic)  top_22
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the

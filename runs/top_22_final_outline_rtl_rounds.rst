@@ -1,7 +1,7 @@
-Top runs T39 to T41: the final outline and two timing rounds at the tree step
+Top runs T39 to T42: the final outline and the timing rounds at the tree step
 =============================================================================
 
-Runs T39 to T41 place the top on the die of 547.92 x 319.44 um, with the
+Runs T39 to T42 place the top on the die of 547.92 x 319.44 um, with the
 partition outline of 57.24 x 154.44 um, and judge each on the tree step's
 database with the fabric sign-off SDC at SS (5% derates, 30 ps of
 uncertainty, propagated clocks, placement parasitics, clock wires
@@ -16,6 +16,8 @@ T40    c6990ce                P17 routed, after its ECO     first timing round, 
                                                             open to sizing; stopped
 T41    8ad6ffd                P17 routed, after its ECO     second timing round, control
                                                             tree
+T42    a5d49a6                P18 routed, after its shift   third timing round
+                              round
 =====  =====================  ============================  ==============================
 
 T41's hold passes and the path reports below read P18's views, written
@@ -70,6 +72,10 @@ Timing rounds
 
 The following table gives the worst start groups of each run in the
 fabric SDC, before the hold pass (slack in ps, endpoints in brackets).
+T42's groups below -40 ps are ``rst_ring_io`` into the output
+``ring_wdata_ready`` (-120.3 ps, 2 endpoints), which the last round
+left for lack of time, and ``u_crl/head_q`` (-55.6 ps, 6); its TNS is
+-889 ps.
 The RTL changes that followed each run are listed in section 10 of the
 specification; every signal common to two consecutive RTLs traces the
 same in all twelve bench runs.
@@ -93,7 +99,8 @@ Start group                                 T38              T39              T4
 ==========================================  ===============  ===============  ===============
 
 A dash means that the group was not among the run's worst or did not
-exist. T41 has five groups below -40 ps, T39 had over a dozen. In each of
+exist. T41 has five groups below -40 ps, T39 had over a dozen, and T42
+two. In each of
 T41's five a register reaches a 256-entry lookup or a 128-bit output mux
 through a chain of 10 to 17 buffers that the placement repair built,
 about 22 ps a stage.
@@ -104,25 +111,31 @@ Figures
 The following table gives each run's figures at the end of the tree
 step.
 
-================================  ===================  ===================
-Figure                            T39                  T41
-================================  ===================  ===================
-Flow SDC, setup                   -147.7 ps            -115.2 ps
-Flow SDC, TNS                     -19,056 ps           -3,448 ps
-Fabric SDC, setup                 -147.7 ps            -115.2 ps
-Partition fclk pins               199.3 to 200.4 ps    199.0 to 200.4 ps
-Top registers, fclk               450.0 to 538.6 ps    443.3 to 542.0 ps
-Partition registers (target)      496.9 ps             498.5 ps
-Balance buffers                   0                    0
-Hold, fabric, after hold pass     +10.0 ps             +10.0 ps
-Hold, link, after hold pass       +10.0 ps             +10.0 ps
-Hold, shift, after shift repair   not run              +10.1 ps
-Setup, shift                      --                   +601.7 ps
-================================  ===================  ===================
+================================  ===================  ===================  ===================
+Figure                            T39                  T41                  T42
+================================  ===================  ===================  ===================
+Flow SDC, setup                   -147.7 ps            -115.2 ps            -105.4 ps
+Flow SDC, TNS                     -19,056 ps           -3,448 ps            -522 ps
+Fabric SDC, setup                 -147.7 ps            -115.2 ps            -120.3 ps
+Fabric SDC, TNS                   -19,056 ps           -3,992 ps            -889 ps
+Partition fclk pins               199.3 to 200.4 ps    199.0 to 200.4 ps    224.6 to 301.8 ps
+Top registers, fclk               450.0 to 538.6 ps    443.3 to 542.0 ps    457.2 to 573.6 ps
+Partition registers (target)      496.9 ps             498.5 ps             540.0 ps
+Balance buffers                   0                    0                    0
+Hold, fabric, after hold pass     +10.0 ps             +10.0 ps             +10.0 ps
+Hold, link, after hold pass       +10.0 ps             +10.0 ps             +10.0 ps
+Hold, shift, after shift repair   not run              +10.1 ps             not run
+Setup, shift                      --                   +601.7 ps            --
+================================  ===================  ===================  ===================
+
+T42's trunk reached ports 2 to 5 at about 301 ps and ports 0, 1, 6 and 7
+at about 225 ps, against 200 ps on every port in T41 and the trunk's
+budget of 230 ps; the cause has not been read. Its hold pass cost 68 ps
+of fabric TNS (-889 to -957 ps) and nothing of WNS.
 
 The link-mode hold figures leave out the PHY receive inputs, as the
-pending row ``sfl_top:slack:hold/link/*`` states (-139.2 ps on T39 and
--146.6 ps on T41 with them). Shift mode on T41 read -126.8 ps of hold at
+pending row ``sfl_top:slack:hold/link/*`` states (-139.2 ps on T39,
+-146.6 ps on T41 and -118.8 ps on T42 with them). Shift mode on T41 read -126.8 ps of hold at
 ``u_apb/req`` before ``make top-shift-hold``, which repaired it at no
 setup cost.
 
@@ -132,4 +145,5 @@ Not run
 Global and detailed routing, the ECO, sign-off, the power grid's drop and
 the clock slew and port skew checks were not run on any of these runs.
 Detailed routing waits until the tree step's database is within about
-5% of the period in setup; T41 reads -115.2 ps.
+5% of the period in setup; T42 reads -120.3 ps on two endpoints and
+-55.6 ps next.
