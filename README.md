@@ -31,9 +31,8 @@ the signed-off partition of run P18 after its ECO.
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
 of commit a5d49a6 (with ce9e3a5's rewrite of one index for Icarus); the
-function results are those of a local `make ci` on commit 5acc2ce, the
-same RTL before that rewrite, which passed every step but the four-state
-check that ce9e3a5 mends.
+function results are those of a local `make ci` on commit 9708d13, which
+passed all 18 steps in 1,008 s.
 
 The RTL of both levels was frozen at commit ab40f25 after a last round
 of changes that answered run reports, review findings and failing bench
@@ -112,13 +111,13 @@ Targets against measured figures, each with the run that made it:
 | `lb_beats_per_cycle` | 8.0 | 7.94 (open) | `workload` |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 | `modeswitch` in `make bench-phase` |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 29 of 30, 19 / 20 of 20 in control | `make ci` on 5acc2ce |
-| Coverage, lines and branches | 90% | top 99.57 / 99.04%, partition 98.96 / 98.97% | `make ci` on 5acc2ce |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 29 of 30, 19 / 20 of 20 in control | `make ci` on 9708d13 |
+| Coverage, lines and branches | 90% | top 99.57 / 99.04%, partition 98.96 / 98.97% | `make ci` on 9708d13 |
 | Channels | at most 12 um | 10.01 um | T33, `make own-channels` |
 | SLVT share | at most 25% of cells | top 16.2% (T33); partition: clock cells only | `make own-slvt` |
 | Static IR drop, top share | 1.5% | VDD 3.34%, VSS 2.73% on the first frozen RTL and the old bumps (open) | T33, signoff |
 | Static IR drop, both levels | 2.5% | 3.06% on the first frozen RTL (open) | T33 with P13, `make own-ir` |
-| CI time | about 20 minutes | 886 s in two lanes (1,455 s serial) | local `make ci` on 5acc2ce |
+| CI time | about 20 minutes | 886 s and 1,008 s in two lanes (1,455 s serial) | local `make ci` on 5acc2ce and 9708d13 |
 
 Closed so far:
 
@@ -139,7 +138,7 @@ Closed so far:
 - `make views`: the hand-off views of both levels from the signed-off
   databases (integration notes, section 6). Run only on placed
   databases with `VIEW_ESTIMATES=1` so far.
-- CI in two lanes side by side, 886 s on this machine.
+- CI in two lanes side by side, 886 to 1,008 s on this machine.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
