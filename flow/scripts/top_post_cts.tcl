@@ -179,13 +179,17 @@ estimate_parasitics -placement
 
 # The tree builder balances each tap's tree alone. An early tap gets delay
 # buffers at its input until every tap is within TOP_BALANCE_PS of the
-# latest.
+# latest tap as first measured. The target stays fixed: in run T42 it was
+# taken again each round, a buffer (about 37 ps) took tap 0 past the
+# others, and four rounds raised every tap from 459.0 to about 495 ps.
 for {set round 0} {$round < 20} {incr round} {
     set means {}
     foreach tap $top_tap_nets {
         lappend means [mean_arrival $tap_pins($tap)]
     }
-    set latest [tcl::mathfunc::max {*}$means]
+    if {$round == 0} {
+        set latest [tcl::mathfunc::max {*}$means]
+    }
     utl::info FLW 934 "top taps: [lmap mean $means {format %.1f $mean}] ps"
     set early 0
     foreach tap $top_tap_nets mean $means {
@@ -226,7 +230,12 @@ for {set round 0} {$round < $::env(TOP_LEAF_ROUNDS)} {incr round} {
         }
     }
     set sorted [lsort -real -index 1 $means]
-    set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}] 1]
+    # The target is the first round's 90th percentile. Taken again each
+    # round, it rose with the buffers just added (run T42: 509.5 to
+    # 535.8 ps in four rounds), and the whole register tree with it.
+    if {$round == 0} {
+        set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}] 1]
+    }
     utl::info FLW 938 [format "leaves: %d, mean arrival %.1f to %.1f ps, target %.1f ps" [llength $sorted] \
         [lindex $sorted 0 1] [lindex $sorted end 1] $target]
     set early 0

@@ -873,6 +873,7 @@ module sfl_top (
     .clk              (clk),
     .rst              (rst_ring),
     .rst_io           (rst_ring_io),
+    .rst_io_next      (rst),
     .own_tag_base     (own_tag_base),
     .own_tag_limit    (own_tag_limit),
     .ring_cmd_valid   (ring_cmd_valid),

@@ -5,6 +5,7 @@ module top_ring (
   input  logic          clk,
   input  logic          rst,
   input  logic          rst_io,
+  input  logic          rst_io_next,
   input  logic [7:0]    own_tag_base,
   input  logic [7:0]    own_tag_limit,
 
@@ -356,12 +357,13 @@ module top_ring (
   logic [1:0]   wdata_count;
   logic [1:0]   wdata_next_count;
   logic         wdata_held;
+  logic         wdata_in_valid_next;
 
   always_ff @(posedge clk) begin
     if (rst)
       wdata_in_valid_q <= 1'b0;
     else
-      wdata_in_valid_q <= wdata_held || (ring_wdata_valid && wdata_ready);
+      wdata_in_valid_q <= wdata_in_valid_next;
     if (wdata_ready)
       wdata_in_q <= {ring_wdata_data, ring_wdata_beat, ring_wdata_tag};
   end
@@ -388,7 +390,21 @@ module top_ring (
   assign wdata_next_valid = wdata_next_count != 2'd0;
 
   assign wdata_ready      = !rst_io && !(wdata_count == 2'd2 && wdata_in_valid_q);
-  assign ring_wdata_ready = wdata_ready;
+
+  // The port's ready is a register of its own, loaded with the value that
+  // wdata_ready takes in the next cycle: rst_io_next is what rst_io loads,
+  // and the queue's next count and the input register's next valid are
+  // this cycle's. Run T42 read -120.3 ps from rst_ring_io through
+  // wdata_ready, which also enables the 139 bits of wdata_in_q, to the
+  // output. The check below holds the two equal.
+  logic ring_wdata_ready_q;
+
+  assign wdata_in_valid_next = !rst && (wdata_held || (ring_wdata_valid && wdata_ready));
+
+  always_ff @(posedge clk)
+    ring_wdata_ready_q <= !rst_io_next && !(wdata_next_count == 2'd2 && wdata_in_valid_next);
+
+  assign ring_wdata_ready = ring_wdata_ready_q;
 
   // --- Checks ---------------------------------------------------------------
 
@@ -398,6 +414,7 @@ module top_ring (
       assert (rdata_two_q == (rdata_held > 4'd1));
       assert (!cresp_out_lost);
       assert (!(wdata_held && wdata_ready));
+      assert (ring_wdata_ready_q == wdata_ready);
       assert (cresp_pop == cresp_move);
       assert (snoop_taken_copy == snoop_taken_q);
       assert (lresp_valid_copy == {8{lresp_valid}});
