@@ -91,4 +91,26 @@ bench-phase-selftest:
 	! grep -q -x "BENCH PASS" $(PHASE_BAD_OBJ)/modeswitch.log
 	@echo "bench-phase-selftest: the unsafe mux was caught"
 
-.PHONY: cases bench-build bench bench-phase bench-phase-selftest
+# ============================================================================
+# Missing case files
+# ============================================================================
+# One run from a folder without tests/cases, and one from a copy with an
+# emptied case file, must both end with BENCH FAIL.
+MISSING_DIR = $(BENCH_DIR)/missing
+
+bench-selftest-missing: bench-build
+	@rm -rf $(MISSING_DIR)
+	@mkdir -p $(MISSING_DIR)/none $(MISSING_DIR)/empty/tests
+	cp -r tests/cases $(MISSING_DIR)/empty/tests/cases
+	: > $(MISSING_DIR)/empty/tests/cases/workload.exp_fwd.hex
+	cd $(MISSING_DIR)/none && $(abspath $(BENCH_OBJ))/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD) \
+		> $(abspath $(MISSING_DIR))/none.log 2>&1 || true
+	cd $(MISSING_DIR)/empty && $(abspath $(BENCH_OBJ))/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD) \
+		> $(abspath $(MISSING_DIR))/empty.log 2>&1 || true
+	grep -m1 "workload.script.hex is missing or empty" $(MISSING_DIR)/none.log
+	grep -m1 "workload.exp_fwd.hex is missing or empty" $(MISSING_DIR)/empty.log
+	[ "$$(grep -v '^- ' $(MISSING_DIR)/none.log | tail -n 1)" = "BENCH FAIL" ]
+	[ "$$(grep -v '^- ' $(MISSING_DIR)/empty.log | tail -n 1)" = "BENCH FAIL" ]
+	@echo "bench-selftest-missing: the missing and the empty case files were caught"
+
+.PHONY: cases bench-build bench bench-phase bench-phase-selftest bench-selftest-missing

@@ -10,6 +10,7 @@ CI_STEPS := \
 	mutants=signoff-mutants \
 	bench-phase=bench-phase \
 	bench-phase-selftest=bench-phase-selftest \
+	bench-selftest-missing=bench-selftest-missing \
 	xcheck-selftest=xcheck-selftest \
 	xcheck=xcheck \
 	own-bad=own-checks-bad \
@@ -68,6 +69,6 @@ top-early-synth:
 # ============================================================================
 # The checks themselves need routed databases (make own-checks); each must
 # still fail on its bad case here.
-own-checks-bad: own-shift-bad own-outline-bad own-channels-bad own-slvt-bad own-ir-bad
+own-checks-bad: own-shift-bad own-outline-bad own-channels-bad own-slvt-bad own-ir-bad mux-timing-bad
 
 .PHONY: ci own-checks-bad signoff-function-top signoff-mutants signoff-function-port top-port-views-ci top-early-synth

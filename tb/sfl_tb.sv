@@ -430,14 +430,43 @@ module sfl_tb;
   // ==========================================================================
 
   string test_name;
+  int    script_end;
+
+  string case_files [9] = '{"script", "own", "exp_own", "remote", "exp_fwd", "exp_snp", "exp_cresp", "exp_rdata",
+                            "exp_txline"};
+
+  // $readmemh only warns about a missing file in Verilator and leaves the
+  // memory as it was, which can read as an empty script. Each file is
+  // opened first and must hold an entry below its banner.
+  function automatic bit case_file_filled(string path);
+    int           handle;
+    string        line;
+    logic [191:0] entry;
+    bit           filled;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    filled = 1'b0;
+    while (!filled && $fgets(line, handle) > 0)
+      filled = $sscanf(line, "%h", entry) == 1;
+    $fclose(handle);
+    return filled;
+  endfunction
 
   task automatic load_cases();
     string prefix;
     if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL: no +test=NAME");
-      $finish;
+      fail("no +test=NAME");
+      return;
     end
     prefix = {"tests/cases/", test_name};
+
+    foreach (case_files[i])
+      if (!case_file_filled({prefix, ".", case_files[i], ".hex"}))
+        fail($sformatf("case file %s.%s.hex is missing or empty", prefix, case_files[i]));
+    if (errors > 0)
+      return;
+
     $readmemh({prefix, ".script.hex"}, script_mem);
     $readmemh({prefix, ".own.hex"}, own_mem);
     $readmemh({prefix, ".exp_own.hex"}, exp_own_mem);
@@ -449,9 +478,28 @@ module sfl_tb;
     $readmemh({prefix, ".exp_txline.hex"}, exp_txline_mem);
     own_count    = int'(own_mem[0]);
     remote_count = int'(remote_mem[0]);
-    if (script_mem[0] === 'x || own_mem[0] === 'x || remote_mem[0] === 'x || exp_fwd_mem[0] === 'x)
-      fail($sformatf("case files of %s are missing or empty", test_name));
+
+    listed["own"]        = own_count;
+    listed["exp_own"]    = int'(exp_own_mem[0]);
+    listed["remote"]     = remote_count;
+    listed["exp_fwd"]    = int'(exp_fwd_mem[0]);
+    listed["exp_snp"]    = int'(exp_snp_mem[0]);
+    listed["exp_cresp"]  = int'(exp_cresp_mem[0]);
+    listed["exp_rdata"]  = int'(exp_rdata_mem[0]);
+    listed["exp_txline"] = int'(exp_txline_mem[0]);
+    foreach (listed[name])
+      used[name] = 0;
   endtask
+
+  // A run with no errors has still checked nothing if it stopped short of
+  // its script's end or used none of the entries of a case file.
+  function automatic void check_used();
+    if (script_end != int'(script_mem[0]))
+      fail($sformatf("the script ended at step %0d of %0d", script_end, int'(script_mem[0])));
+    foreach (listed[name])
+      if (listed[name] > 0 && used[name] == 0)
+        fail($sformatf("none of the %0d entries of %s.%s.hex was used", listed[name], test_name, name));
+  endfunction
 
   // ==========================================================================
   // Run state and figures
@@ -460,6 +508,7 @@ module sfl_tb;
   task automatic clear_state();
     loaded     = 1'b0;
     reset_done = 1'b0;
+    script_end = 0;
     cycle      = 0;
     phase      = 0;
     errors     = 0;
@@ -784,8 +833,10 @@ module sfl_tb;
       data = step[63:32];
       mask = step[31:0];
       case (op)
-        OP_END:
+        OP_END: begin
+          script_end = pc;
           return;
+        end
         OP_WAIT:
           repeat (int'(arg)) @(negedge fclk);
         OP_APB_WRITE:
@@ -938,10 +989,14 @@ module sfl_tb;
     apb_pprot    = '0;
     clear_state();
     load_cases();
-    loaded = 1'b1;
 
-    run_script();
-    check_end();
+    // Run only with all case files
+    if (errors == 0) begin
+      loaded = 1'b1;
+      run_script();
+      check_end();
+      check_used();
+    end
     $display("run %s ended at cycle %0d with %0d errors, longest snoop wait %0d cycles", test_name, cycle, errors,
              snoop_wait_max);
     if (errors == 0)

@@ -151,6 +151,7 @@ module sfl_tb_partner
       remote_next++;
       if (int'(item[7:0]) < phase || int'(item[26:24]) != PORT)
         continue;
+      used["remote"]++;
       slot.body          = '0;
       slot.release_cycle = cycle;
       slot.source        = remote_next - 1;
@@ -421,6 +422,7 @@ module sfl_tb_partner
     end
     index  = expect_cmd.pop_front();
     wanted = exp_fwd_mem[index];
+    used["exp_fwd"]++;
     if (tag != wanted[12:5] || body[CMD_SEQ +: 2] != wanted[14:13] || body[CMD_OP +: 3] != wanted[17:15]
         || body[CMD_HOP +: 3] != wanted[20:18] || body[CMD_ADDR +: 36] != wanted[56:21]) begin
       if (!tolerate)
@@ -453,6 +455,7 @@ module sfl_tb_partner
     end
     index  = expect_presp.pop_front();
     wanted = exp_fwd_mem[index];
+    used["exp_fwd"]++;
     if (body[PRESP_TAG +: 8] != wanted[12:5] || body[PRESP_SEQ +: 2] != wanted[14:13]
         || body[PRESP_RESP +: 3] != wanted[17:15]) begin
       if (!tolerate || body[PRESP_RESP +: 3] != RESP_RETRY)
@@ -515,6 +518,7 @@ module sfl_tb_partner
     end
     index  = expect_cresp.pop_front();
     wanted = exp_fwd_mem[index];
+    used["exp_fwd"]++;
     if (tag != wanted[12:5] || body[CRESP_SEQ +: 2] != wanted[14:13] || body[CRESP_RESP +: 3] != wanted[17:15]
         || body[CRESP_HOP +: 3] != wanted[20:18])
       if (!tolerate)
@@ -543,6 +547,7 @@ module sfl_tb_partner
         return;
       end
       index           = tx_lines[tag].pop_front();
+      used["exp_txline"]++;
       arriving_tag    = int'(tag);
       arriving_id     = int'(exp_txline_mem[index][26:11]);
       arriving_beats  = 8'h00;

@@ -99,6 +99,10 @@ package sfl_tb_pkg;
   int own_count;
   int remote_count;
 
+  // entries listed and used, by case file
+  int listed [string];
+  int used   [string];
+
   // ==========================================================================
   // Shared run state
   // ==========================================================================

@@ -192,6 +192,7 @@ module sfl_tb_ring
     own_issued            = n;
     own_loose[n]          = tolerate;
     own_gen[own[31:24]]   = ~own_gen[own[31:24]];
+    used["own"]++;
     if (own[87:86] != LRESP_NONE)
       push_lresp(own[31:24], own_gen[own[31:24]] ^ (own[87:86] == LRESP_WRONG_GEN), own[73:71],
                  cycle + int'(own[85:74]));
@@ -217,6 +218,7 @@ module sfl_tb_ring
       return;
     end
     index = snp_expect[snp_tag].pop_front();
+    used["exp_snp"]++;
     if (snp_op != exp_snp_mem[index][10:8] || snp_addr != exp_snp_mem[index][46:11])
       fail($sformatf("ring: snoop tag %02x op %0d addr %09x, expected op %0d addr %09x", snp_tag, snp_op, snp_addr,
                      exp_snp_mem[index][10:8], exp_snp_mem[index][46:11]));
@@ -235,8 +237,11 @@ module sfl_tb_ring
   // Commands that the unit must drop (tag out of range) get no response,
   // and commands of an earlier phase that a reset left unissued get none.
   function automatic void skip_dropped();
-    while (own_ring_next <= own_issued && (exp_own_mem[own_ring_next][28] || own_skipped[own_ring_next]))
+    while (own_ring_next <= own_issued && (exp_own_mem[own_ring_next][28] || own_skipped[own_ring_next])) begin
+      if (!own_skipped[own_ring_next])
+        used["exp_own"]++;
       own_ring_next++;
+    end
   endfunction
 
   // Remote commands that a queue overflow may lose are expected with a
@@ -268,6 +273,7 @@ module sfl_tb_ring
         return;
       end
       own_ring_next++;
+      used["exp_own"]++;
       if (tolerate)
         own_loose[n] = 1'b1;
       if (cresp_resp != exp_own_mem[n][10:8] && !(tolerate && cresp_resp == RESP_RETRY))
@@ -281,6 +287,7 @@ module sfl_tb_ring
       return;
     end
     index = cresp_expect[cresp_tag].pop_front();
+    used["exp_cresp"]++;
     if (cresp_resp != exp_cresp_mem[index][10:8] && !tolerate)
       fail($sformatf("ring: combined response tag %02x resp %0d, expected %0d", cresp_tag, cresp_resp,
                      exp_cresp_mem[index][10:8]));
@@ -297,6 +304,7 @@ module sfl_tb_ring
         return;
       end
       index                  = rdata_expect[rdata_tag].pop_front();
+      used["exp_rdata"]++;
       rdata_id[rdata_tag]    = int'(exp_rdata_mem[index][23:8]);
       rdata_beats[rdata_tag] = 8'h00;
     end
