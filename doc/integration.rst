@@ -47,6 +47,46 @@ S0 for port 0, S2 for port 1, S4 for port 2, S6 for port 3, S7 for port 4,
 S5 for port 5, S3 for port 6 and S1 for port 7, and the PHYs must be wired
 to match.
 
+1.1 Pass-through bus
+--------------------
+
+The memory controller's bus crosses the block from west to east on fclk. It
+enters on ``mc_in_data`` and ``mc_in_side`` at the west edge, passes two
+register stages and leaves on ``mc_out_data`` and ``mc_out_side`` at the east
+edge. Stage 1 stands in the channel between slots S1 and S2, and stage 2 in
+the channel between S5 and S6. The wires run over the partitions on M6,
+about 139 um from the west edge to stage 1, 269 um between the stages and
+139 um from stage 2 to the east edge. The stages have no reset, so
+``mc_out_*`` follows ``mc_in_*`` two fclk cycles later whatever the resets do.
+
+The bus is summarized in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Value
+   * - Width
+     - 512 data and 32 sideband bits
+   * - Register stages
+     - 2, of 544 flip-flops each, on fclk
+   * - Latency
+     - 2 fclk cycles from ``mc_in_*`` to ``mc_out_*``
+   * - Reset
+     - none
+   * - Input budget
+     - 450 ps outside (45% of the fclk period) and 550 ps inside to stage 1,
+       in fabric and link mode
+   * - Output budget
+     - 450 ps outside and 550 ps inside from stage 2, in fabric and link mode
+   * - Shift mode
+     - 5,000 ps outside, against ``scan_clk``
+
+The budgets count from the mean fclk arrival at the block's registers
+(section 7.3), so the memory controller's registers at both ends should see
+about the block's fclk insertion (section 2).
+
 2. Clocks
 =========
 
@@ -84,6 +124,104 @@ the lclk insertion is 350 ps from the partition pin. Chip-level registers
 that exchange data with the ring-stop and pass-through pins should see about
 the same fclk insertion, because the port budgets of 50% and 45% are counted
 from the mean clock arrival at the block's registers.
+
+2.1 Clock-multiplexer timing
+----------------------------
+
+Each port's clock multiplexer contains 24 flip-flops, 16 on fclk and 8 on
+lclk, and three clock gates. Sign-off times all 24 flip-flops in fabric and
+link mode at SS and FF, on the routed partition of run P18 with extracted
+parasitics, and finds no unconstrained endpoint in either mode. The enables
+of the fclk and lclk gates have at least 525.0 ps of setup slack and
+159.6 ps of hold slack. The enable of the third gate, on the core fclk
+branch, is tied high and has no check.
+
+The first stage of each power-on clear synchronizer loads a constant, so
+only its recovery is timed. The first stages of the four handshake
+synchronizers are bounded to one fclk period without a hold check, like the
+partition's other crossings.
+
+The worst slacks over the 24 flip-flops are given in the following table, in
+ps. Setup and hold include the scan inputs where these are timed. None of
+the worst figures depends on the lclk period, so both modes read the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 14 14 14 14
+
+   * - Mode
+     - Corner
+     - Flip-flops timed
+     - Setup
+     - Hold
+     - Recovery
+     - Removal
+   * - fabric
+     - SS
+     - 24
+     - 587.6
+     - 48.4
+     - 720.6
+     - 54.3
+   * - fabric
+     - FF
+     - 24
+     - 741.7
+     - 20.0
+     - 845.6
+     - 20.2
+   * - link
+     - SS
+     - 24
+     - 587.6
+     - 48.4
+     - 720.6
+     - 54.3
+   * - link
+     - FF
+     - 24
+     - 741.7
+     - 20.0
+     - 845.6
+     - 20.2
+
+The partition's worst recovery and removal both lie in the multiplexer, at
+the clear synchronizers and at the lclk enable.
+
+Minimum pulse width is checked at the clock pin of every register against
+the cell's Liberty minimum. The multiplexer output ``pclk`` reaches 1,687
+register pins. The worst slack of each sign-off item is given in the
+following table, in ps, for the whole partition, the multiplexer's
+flip-flops and the pclk pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sign-off item
+     - Partition
+     - Multiplexer flip-flops
+     - pclk pins
+   * - ``pulse_width/fabric/SS``
+     - 416.1
+     - 416.1
+     - 422.8
+   * - ``pulse_width/fabric/FF``
+     - 431.7
+     - 458.7
+     - 440.7
+   * - ``pulse_width/link/SS``
+     - 419.1
+     - 419.1
+     - 563.0
+   * - ``pulse_width/link/FF``
+     - 431.7
+     - 458.7
+     - 580.8
+
+The worst pclk pin in both modes and at both corners is the lockup latch
+``scan_lockup_0_2``. ``make mux-timing`` writes the figures for each
+register.
 
 3. Resets
 =========
@@ -925,9 +1063,69 @@ are listed in the following table.
 8. Estimates
 ============
 
-The figures below rest on estimates and must be read as such. SRAM timing
-and power come from the fakeram models, which have a typical corner only.
-Their timing carries a 10% derate at every corner, and their power is the
-estimate above. The partition outline and the die size come from the first
-synthesis and placement (specification, section 6), and no layout has been
-routed yet.
+Some figures in these notes rest on estimates and must be read as such.
+SRAM timing and power come from the fakeram models, which have a typical
+corner only. Their timing carries a 10% derate at every corner, and their
+power is the estimate of section 5. The partition outline and the die size
+come from the first synthesis and placement (specification, section 6). The
+partition has been routed and signed off on its outline (run P18), and the
+top has not yet been routed on the die of section 1.
+
+9. Integration checks
+=====================
+
+The block's sign-off ends at its own pins and rests on the models and rules
+described above. The checks in the following table remain for the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - What the chip must show
+   * - Supply
+     - The chip's grid delivers VDD and VSS at the block's M9 feed points,
+       on their 50 um pitch, within the chip's own share of the static drop.
+       The block uses 2.5% per rail inside (section 5).
+   * - Stopped lclk
+     - Each ``lclk<i>`` stops only while port i is in fabric mode and then
+       rests low. An lclk that parks high holds pclk high, and the first
+       pclk low phase after it falls can be shorter than the 450 ps target
+       (specification, section 4.3).
+   * - Power-on reset
+     - ``fabric_rst_n``, every ``link_rst_n<i>`` and ``apb_rst_n`` are held
+       low together for at least four apb_clk cycles with fclk and apb_clk
+       running (section 3).
+   * - PHY order
+     - The PHY of each port is wired to the pins under its slot, in the
+       slot order 0, 7, 1, 6, 2, 5, 3, 4 from west to east (section 1).
+   * - fclk insertion
+     - Chip registers on the ring-stop and pass-through pins see about the
+       block's fclk insertion of 595 ps, because the block's budgets count
+       from the mean arrival at its registers (sections 1.1 and 2).
+   * - PHY timing in link mode
+     - The PHY budgets count from ``lclk<i>`` at the block pin and leave out
+       the partition's own lclk insertion (350 ps from the partition pin,
+       section 2), so the PHY's launch and capture are checked with it
+       added (section 7.3).
+   * - Test pins
+     - ``scan_mode`` and ``scan_en`` are 0 and ``scan_clk`` is low in
+       functional operation, as the block's case analysis assumes
+       (section 7.2).
+   * - SRAM timing and power
+     - The block is timed again with the real SRAMs' views at every corner,
+       and their power replaces the estimates of section 5 in the chip's
+       power and IR-drop analysis (section 8).
+   * - DRC and LVS
+     - The fakeram cells carry no layout, so the block's DRC and LVS see
+       the SRAMs only as black boxes, with their pins and the metal around
+       them checked. DRC and LVS are run on the chip's layout with the real
+       SRAM cells in place.
+   * - Antenna and density
+     - The ASAP7 kit has no antenna rules, so the block's antenna repair
+       finds nothing. Antenna and metal density are checked on the chip's
+       layout with the chip's rules.
+   * - Fabric settings
+     - The own tag ranges of all sockets do not overlap, the issue limiters
+       together meet the two rules of section 4.2, and ``HOPS`` of each port
+       follows section 4.3.

@@ -1640,6 +1640,148 @@ window. The results are kept in the README.
 The RTL asserts that no SRAM sees two accesses in one cycle, and the
 testbench fails on any such assertion.
 
+8.4 Clock-mux switch test
+-------------------------
+
+In the phase build a monitor on each partition's ``pclk`` measures every
+high and low phase at the mux output. For each port and switch direction it
+keeps the narrowest phase of each level seen in a switch window. The window
+opens when the port's ``MODE`` bit changes, by a write or by a fabric reset,
+and closes at the fourth pclk edge after the mux reports the new clock on
+(``fclk_on`` or ``lclk_on``). It therefore holds the last cycles of the old
+clock, the handover and the first two cycles of the new clock. A ``MODE``
+that the mux already rests on closes the window without a switch, as when
+a switch that waits on a stopped lclk is undone. Each run of the build
+prints one line for each port and direction, such as ``PHASE port 3
+fabric_to_link high 500.0 low 500.0 switches 1``, or ``not seen`` where the
+run made no such switch. ``make bench-phase`` fails unless the
+``modeswitch`` run lists all sixteen with both phases at 450 ps or more.
+
+In ``modeswitch`` each port is switched to link mode and back once, after
+it has been disabled and reports ``IDLE`` (integration notes, section 4.4).
+Its far end is not quiesced, so its PHY input still receives a flit every
+cycle, while remote traffic released shortly before the switch still
+passes on the other seven ports. The bench runs the RTL with ideal clocks and
+zero-delay cell models, so these figures check the mux's sequencing. The
+pulse widths of the routed mux are those of sign-off (integration notes,
+section 2.1).
+
+The results of ``make bench-phase`` on the RTL of commit 48132ab are given in
+the following table, in ps. The narrowest phase in every window is a half
+period of fclk, so no phase at a handover is narrower than a phase of the
+clocks themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 18 12 20
+
+   * - Port
+     - Direction
+     - Narrowest high
+     - Narrowest low
+     - Limit
+     - Run
+   * - 0
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 0
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 1
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 1
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 2
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 2
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 3
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 3
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 4
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 4
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 5
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 5
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 6
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 6
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 7
+     - fabric to link
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+   * - 7
+     - link to fabric
+     - 500.0
+     - 500.0
+     - 450
+     - ``modeswitch``
+
+The ``resets`` and ``clockstart`` runs of the same build also switch ports
+0, 4, 5 and 6, and the narrowest phase in each of their windows is
+500.0 ps as well.
+
 9. Open points
 ==============
 

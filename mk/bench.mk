@@ -58,8 +58,11 @@ bench: bench-build
 # ============================================================================
 # signoff refuses a bind into the unit, so the phase monitor has its own
 # build, and the runs that switch or reset the muxes are repeated in it.
-PHASE_OBJ  = $(BENCH_DIR)/phase
-PHASE_RUNS = modeswitch resets clockstart
+# The switch run must also list all eight ports in both directions, each
+# with both phases at 450 ps or more.
+PHASE_OBJ        = $(BENCH_DIR)/phase
+PHASE_RUNS       = modeswitch resets clockstart
+PHASE_SWITCH_RUN = modeswitch
 
 bench-phase:
 	@mkdir -p $(PHASE_OBJ)
@@ -67,15 +70,24 @@ bench-phase:
 		> $(PHASE_OBJ)/build.log 2>&1 || { tail -40 $(PHASE_OBJ)/build.log; exit 1; }
 	@failed=0; \
 	for run in $(PHASE_RUNS); do \
-		$(PHASE_OBJ)/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $(PHASE_OBJ)/$$run.log 2>&1; \
-		last=$$(grep -v '^- ' $(PHASE_OBJ)/$$run.log | tail -n 1); \
-		printf "%-12s %-10s %s\n" "$$run" "$$last" \
-			"$$(grep -m1 -E 'FIGURE min_mux|narrowest clock-mux' $(PHASE_OBJ)/$$run.log)"; \
-		if [ "$$last" != "BENCH PASS" ] || ! grep -q -E 'FIGURE min_mux|narrowest clock-mux' $(PHASE_OBJ)/$$run.log; then \
+		log=$(PHASE_OBJ)/$$run.log; \
+		$(PHASE_OBJ)/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		printf "%-12s %-10s %s\n" "$$run" "$$last" "$$(grep -m1 -E 'FIGURE min_mux|narrowest clock-mux' $$log)"; \
+		if [ "$$last" != "BENCH PASS" ] || ! grep -q -E 'FIGURE min_mux|narrowest clock-mux' $$log; then \
 			failed=$$((failed + 1)); \
 		fi; \
+		if [ $$run = $(PHASE_SWITCH_RUN) ]; then \
+			grep '^PHASE port' $$log | sed 's/^/  /'; \
+			measured=$$(awk '/^PHASE port/ && $$5 == "high" && $$6 >= 450 && $$8 >= 450 { print $$3, $$4 }' $$log \
+				| sort -u | wc -l); \
+			if [ $$measured -ne 16 ]; then \
+				echo "  $$measured of 16 port switch directions seen with both phases at 450 ps or more"; \
+				failed=$$((failed + 1)); \
+			fi; \
+		fi; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "$$failed phase runs failed, logs in $(PHASE_OBJ)"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "$$failed phase checks failed, logs in $(PHASE_OBJ)"; exit 1; }
 
 # A plain select in place of the glitch-free mux must fail the phase check.
 PHASE_BAD_OBJ = $(BENCH_DIR)/phase_bad

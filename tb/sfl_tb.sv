@@ -598,8 +598,15 @@ module sfl_tb;
     end
   endtask
 
+  // narrowest phases by port and switch direction, written by the monitors
+  string switch_names   [2]    = '{"fabric_to_link", "link_to_fabric"};
+  real   switch_high_ps [8][2] = '{default: '{default: 1.0e9}};
+  real   switch_low_ps  [8][2] = '{default: '{default: 1.0e9}};
+  int    switch_count   [8][2] = '{default: '{default: 0}};
+
   // The monitor sits inside the unit, which the sign-off bench may not reach,
-  // so it is bound only in the phase build and its absence is reported.
+  // so it is bound only in the phase build and its absence is reported. The
+  // run that prints the figure must switch every port both ways.
   task automatic mux_figure(bit print);
     if (phase_monitors == 0) begin
       $display("clock-mux phase not measured: no phase monitor is bound in this build");
@@ -616,6 +623,21 @@ module sfl_tb;
     $display("narrowest phase at %s", min_phase_where);
     if (min_phase_ps < 450.0)
       fail($sformatf("clock-mux phase of %0.1f ps is under 450 ps", min_phase_ps));
+
+    for (int port = 0; port < 8; port++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if (switch_count[port][direction] == 0) begin
+          $display("PHASE port %0d %s not seen", port, switch_names[direction]);
+          if (print)
+            fail($sformatf("port %0d never switched %s", port, switch_names[direction]));
+          continue;
+        end
+        $display("PHASE port %0d %s high %0.1f low %0.1f switches %0d", port, switch_names[direction],
+                 switch_high_ps[port][direction], switch_low_ps[port][direction], switch_count[port][direction]);
+        if (switch_high_ps[port][direction] < 450.0 || switch_low_ps[port][direction] < 450.0)
+          fail($sformatf("port %0d %s phase under 450 ps", port, switch_names[direction]));
+      end
+    end
   endtask
 
   // ==========================================================================
