@@ -1657,14 +1657,22 @@ fabric_to_link high 500.0 low 500.0 switches 1``, or ``not seen`` where the
 run made no such switch. ``make bench-phase`` fails unless the
 ``modeswitch`` run lists all sixteen with both phases at 450 ps or more.
 
-In ``modeswitch`` each port is switched to link mode and back once, after
-it has been disabled and reports ``IDLE`` (integration notes, section 4.4).
-Its far end is not quiesced, so its PHY input still receives a flit every
-cycle, while remote traffic released shortly before the switch still
-passes on the other seven ports. The bench runs the RTL with ideal clocks and
-zero-delay cell models, so these figures check the mux's sequencing. The
-pulse widths of the routed mux are those of sign-off (integration notes,
-section 2.1).
+In ``modeswitch`` each port is switched to link mode and back once, after it
+has been disabled and reports ``IDLE`` (integration notes, section 4.4). Its
+far end is not quiesced, so its PHY input still receives an empty flit every
+cycle. The other seven ports carry steady traffic from about 30 cycles
+before the ``MODE`` write until about 40 cycles after the switch has
+completed. In every 16 cycles each of them receives a remote command with
+its partial and combined responses, and the ring-stop issues one local
+command. About half of the remote commands move a line. Each switch window,
+16 to 18 fclk cycles long, sees between 98 and 109 valid slots on the PHY
+inputs and outputs of those seven ports. The ``MODE`` write clears
+``FLUSHED``, so a local command that merges during the switch is retried,
+and the run gives these commands a RETRY local response so that their
+outcome does not depend on the cycle of the merge. The bench runs the RTL
+with ideal clocks and zero-delay cell models, so these figures check the
+mux's sequencing. The pulse widths of the routed mux are those of sign-off
+(integration notes, section 2.1).
 
 The results of ``make bench-phase`` on the RTL of commit 48132ab are given in
 the following table, in ps. The narrowest phase in every window is a half

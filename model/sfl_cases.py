@@ -644,18 +644,25 @@ def run_modeswitch():
                     traffic.remote(10 + 12 * k + other, other, presp_gap=20, cresp_gap=30)
             finish(unit)
 
-            # disable; commands on the other seven ports while the port is idle
+            # disable; traffic on the other seven ports through the switch
             disable_flushed(unit, port, mode=1 - mode)
             unit.apb_poll(port_status(port), IDLE, IDLE)
             unit.next_phase()
-            for k in range(4):
-                traffic.own_plain(4 + 6 * k)
-            quiet = [p for p in range(PORTS) if p not in (port, (port - 1) % PORTS)]
-            for k in range(12):
-                other = quiet[k % len(quiet)]
-                traffic.remote(4 + 10 * k, other, hop=0 if (other + 1) % PORTS == port else HOPS,
-                               presp_gap=20 if (other + 1) % PORTS != port else None, cresp_gap=None)
-            unit.step("WAIT", arg=60)
+            others = [p for p in range(PORTS) if p != port]
+            for k in range(6):
+                start = 4 + 16 * k
+
+                # The MODE write clears FLUSHED, so every own command that
+                # merges from then on is retried. The model keeps FLUSHED from
+                # the start of the phase, so these carry a RETRY local response.
+                presp = [traffic.random.choice([NULL, SHARED]) for _ in range(PORTS)]
+                unit.own_command(start, traffic.own_tags.take(), UPGRADE, traffic.address(), presp, lresp=RETRY)
+
+                for j, other in enumerate(others):
+                    line = "local" if (j + k) % 7 == 0 else "pass" if (j + k) % 2 else None
+                    traffic.remote(start + 1 + 2 * j, other, line=line, line_port=others[(j + 3) % 7],
+                                   presp_gap=20, cresp_gap=30)
+            unit.step("WAIT", arg=28)
 
             # switch while the remote traffic goes on
             unit.apb_write(port_ctrl(port), ctrl(enable=0, mode=mode))
