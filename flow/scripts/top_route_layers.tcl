@@ -17,3 +17,18 @@ set_global_routing_layer_adjustment M7 0.0
 # steps estimate them (set at the floorplan too, restated for a database
 # that was floorplanned before the setting).
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# No clock net keeps a non-default rule into global routing. With the
+# rules, a route that still has overflow after its iterations drops the
+# rule of one congested clock net and starts its iterations again (GRT-0273):
+# run T43 spent 41 minutes on 20 iterations and one such round and was
+# stopped. Its overflow lies in M6 over the partitions, on the pass-through
+# repeaters' nets, and at the centre of the SRAM row, not on the clock nets.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+utl::info FLW 984 "non-default rules taken off $ruled clock nets"
