@@ -1459,6 +1459,47 @@ size. They are listed in the following table.
      -
      - 38.5 mW
 
+6.4 Cell count
+--------------
+
+The requirements estimate the block at about 192,000 placed cells, from
+22,000 in each partition and 16,000 in the top. The placed counts of
+the first routed layout of the RTL of record are given in the following
+table, without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Run
+   * - Partition, each
+     - 22,000
+     - 25,955
+     - 33,123
+     - P18 after its ECO
+   * - Top, own cells
+     - 16,000
+     - 63,282
+     - 90,649
+     - T43 after its tree step
+   * - Block
+     - 192,000
+     - 270,922
+     - 355,633
+     - P18 and T43
+
+The partition is larger than estimated because the elastic buffer is 5
+entries deep rather than 4 (section 3.3), and because its ECO added
+4,147 hold cells, most of them on scan paths. The top's own logic is
+almost four times the estimate. The line buffer and the scheduler hold
+more than half of it (section 1), and the tree step's repair, clock tree
+and hold cells add about 27,000 cells more. The top's
+ECO adds about 1,600 cells to the figure above.
+
 7. Design for test
 ==================
 
@@ -1845,11 +1886,11 @@ listed in the following table.
      - The first round gives a bank first to a reader for which it is the
        only bank left.
 
-Two further rounds after the freeze changed the RTL for timing alone. Each
+Further rounds after the freeze changed the RTL for timing alone. Each
 change keeps every port and every architectural register cycle for cycle:
 every signal common to the two RTLs traces the same in all twelve bench
 runs, and assertions hold each added copy equal to the register that it
-copies. The RTL of record is that of commit a5d49a6, and the changes are
+copies. The RTL of record is that of commit 48132ab, and the changes are
 listed in the following table.
 
 .. list-table::
@@ -1888,6 +1929,10 @@ listed in the following table.
        tracker's lookups (-115.2 and -87.8 ps)
      - Each table is read by eighths, each from copies of the tag's bits of
        its own.
+   * - Run T42: ``rst_ring_io`` into the output ``ring_wdata_ready``
+       (-120.3 ps)
+     - The port's ready leaves from a register of its own, loaded with the
+       value that the write-data ready takes in the next cycle.
 
 The block outline is the die of section 6.2, 547.92 x 319.44 um. Its width
 is eight partition outlines of 57.24 um with 10 um channels and edges, and

@@ -125,13 +125,16 @@ top-final:
 # leaves 6_1_fill.odb there, and the stock final report and GDS merge follow.
 # The merge writes 6_1_merged.gds, which is copied to 6_final.gds, the name
 # that sign-off and the views read, as the stock GDS step does.
+# The ECO's router takes the route's pinned thread count and needs the
+# machine's memory to itself (killed at 27 GB beside a sign-off run, T43).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sfl_top/eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_WORK)/logs/asap7/sfl_top/eco \
 	    $(TOP_WORK)/reports/asap7/sfl_top/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	cp -r $(TOP_WORK)/objects/asap7/sfl_top/$(TOP_VARIANT)/. $(TOP_WORK)/objects/asap7/sfl_top/eco/
-	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef NUM_CORES=$(TOP_ROUTE_THREADS) \
+	    RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds-merged
 	cp $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
 

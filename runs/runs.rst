@@ -128,6 +128,7 @@ T39     40ea1f3, final outline   4 tree, hold pass      -148 (flow)      -19,056
 T40     c6990ce, SDFH sizing     3_3 stopped            --               --        --        --        not routed  --                        top_22
 T41     8ad6ffd, control tree    4 tree, shift hold     -115 (flow)      -3,448    +10.0     --        not routed  63,272 cells (own logic)  top_22
 T42     a5d49a6                  4 tree, hold pass      -105 (flow)      -522      +10.0     --        not routed  63,282 cells (own logic)  top_22
+T43     48132ab                  6_final, GDS           -242/-242        -22,510   -118.8    0         1           90,649 cells at the tree  top_23
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
@@ -210,6 +211,14 @@ GDS. Run T35 rebuilds it to global route with partition views from the
 tree-stage database of partition run P14 (record top_20); its slack is
 the flow SDC's after the last hold pass. P14 rebuilds P13 to
 ``6_final.odb`` with the same router counts; it was not signed off.
+
+Run T43 is the first routed top on the RTL of record. Its slack, TNS
+and hold are sign-off's on the final database before any ECO (setup at
+SS in fabric and link mode, fabric TNS at SS, and the worst hold of every
+mode and corner, link mode's PHY receive inputs at FF). Its DRC figure is
+the detailed router's count at the end, its overflow that of the global
+route after the clock nets' rules were taken off, and its cells are the
+tree step's, taps aside (record top_23).
 
 Runs T36 to T38 judge the top's new clock structure and the last RTL
 round at the tree step (record top_21). T36 takes the first frozen RTL,

@@ -10,16 +10,20 @@ set block [ord::get_db_block]
 # Parasitics
 # ============================================================================
 
-# Sign-off's own extraction when a run has left one, else the router's.
+# The final step's extraction (TOP_ECO_SPEF), else one of its own. An
+# extraction reaches the timer only through a SPEF: run T43's first ECO
+# extracted without reading one back, timed bare wires and read +59.1 ps
+# where sign-off read -241.8 ps.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(TOP_ECO_SPEF)] && [file exists $::env(TOP_ECO_SPEF)]} {
-    read_spef $::env(TOP_ECO_SPEF)
-} else {
+if {![info exists ::env(TOP_ECO_SPEF)] || ![file exists $::env(TOP_ECO_SPEF)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::env(TOP_ECO_SPEF) $::env(RESULTS_DIR)/6_0_eco_source.spef
+    write_spef $::env(TOP_ECO_SPEF)
 }
+read_spef $::env(TOP_ECO_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
@@ -33,6 +37,20 @@ remove_fillers
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
 }
 
 global_route -start_incremental
@@ -56,27 +74,38 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net with a new or resized cell on it are routed again.
+# Every net whose pins changed or moved is routed again from its guides.
+# Run T43's first ECO looked only at the nets of new and resized cells and
+# found none with a wire left, since the repair had already dropped them.
 set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr touched
+            incr wired
         }
+        incr touched
     }
 }
-utl::info FLW 950 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again"
-global_route -end_incremental
+utl::info FLW 950 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets to route again ($wired with wires taken off)"
+
+# The routed database leaves the global router no spare capacity, and the
+# first ECO of run T43 stopped here with GRT-0116: the detailed router
+# takes the few congested cells.
+global_route -end_incremental -allow_congestion
 
 # ============================================================================
 # Detailed route, fill and supplies
 # ============================================================================
+
+# A checkpoint ahead of the router, whose peak (27 GB at six threads) has
+# been the ECO's end when sign-off ran beside it
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -15,78 +15,73 @@ database.
 
 ![Top level after detailed routing](runs/sfl_top_route.png)
 
-The picture shows the routed top of run T33: the eight partition slots
-along the south edge, the line-buffer banks as four face-to-face pairs in
-the SRAM row above them with the PCT on the west and the RT on the east,
-the top's logic in the 65 um register band under the row, and the
-crossbar and pass-through wires on M6 and M7 over the row and the
-partitions, on the first frozen RTL and the taller die of that time.
-`runs/sfl_top_place.png` shows run T42 after its tree step (record top_22,
-on the final die of 547.92 x 319.44 um): the top's cells in the band
-between the SRAM row and the partitions, and `runs/sfl_port_route.png`
-the signed-off partition of run P18 after its ECO.
+The picture shows the routed top of run T43 on the final die of
+547.92 x 319.44 um, before its ECO: the eight partition slots along the
+south edge with the pass-through and crossbar wires on M6 over them, the
+line-buffer banks as four face-to-face pairs in the SRAM row at the
+north with the PCT on the west and the RT on the east, and the top's
+logic in the register band between the row and the partitions.
+`runs/sfl_top_place.png` shows run T42 after its tree step (record
+top_22), and `runs/sfl_port_route.png` the signed-off partition of run
+P18 after its ECO.
 
 ## Status
 
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
-of commit a5d49a6 (with ce9e3a5's rewrite of one index for Icarus); the
-function results are those of a local `make ci` on commit 9708d13, which
-passed all 18 steps in 1,008 s.
+of commit 48132ab. The function results are those of a local run of CI's
+function lane on commit 00282a0 (all eight steps passed in 893 s); the
+partition's layout steps in CI were last run in full on commit 9708d13.
 
 The RTL of both levels was frozen at commit ab40f25 after a last round
 of changes that answered run reports, review findings and failing bench
-runs (specification, section 10). Four rounds for timing alone followed
-on the top, each answering the worst start groups of a placed run (T38,
-T39, T41) and keeping every port and register cycle for cycle: every
+runs (specification, section 10). Five rounds for timing alone followed
+on the top, each answering the worst start groups of a placed run (T38
+to T42) and keeping every port and register cycle for cycle: every
 signal common to two consecutive RTLs traces the same in all twelve
 bench runs, and assertions hold each added copy equal to its register.
 
 **Partition.** On the outline of 57.24 x 154.44 um the partition routes
-in 979 s on eight threads with no violation (run P17, record port_12),
-where the taller outline took 2 h 54 min on six. Run P18 rebuilds it with
-the RTL's state encoding kept, so that signoff's `rtl` check passes, and
-with a buffer for the registers raised one tree level, so that clock slew
-at TT reads 53.2 ps against 60. Its ECO now runs a shift-mode round and
-then a round in the flow SDC, which repairs setup and hold where the
-sign-off SDCs hide paths from OpenSTA (clock gates with their enable or
-SE held at 1). After both rounds the
-partition's full sign-off run on the ECO's database reads **SIGNOFF
-PASS**, 28 checks passed, setup +13.1 ps and hold +11.8 ps in every mode
-and corner (run P18, record port_12). The flow-SDC round's hold repair
-added 4,147 cells, which took the routed density from 62.3% to 67.3%.
-`make port-clocks` on the routed database reads fclk 266.7 to 308.1 ps,
-pclk 266.7 to 295.0 ps and lclk 280.9 ps from the pin and 41.5 ps of
-skew, against 330, 330, 350 and 80 ps. The outline check holds the placed
-database at 57.7% (band 55 to 61%) and reports 62.3% routed.
+in 979 s on eight threads with no violation. Its ECO runs a shift-mode
+round and then a round in the flow SDC, which repairs setup and hold
+where the sign-off SDCs hide paths from OpenSTA (clock gates with their
+enable or SE held at 1). After both rounds the partition's full sign-off
+run reads **SIGNOFF PASS**, 28 checks passed, setup +13.1 ps and hold
++11.8 ps in every mode and corner (run P18, record port_12). The
+flow-SDC round's hold repair added 4,147 cells, which took the routed
+density from 62.3% to 67.3%. `make port-clocks` on the routed database
+reads fclk 266.7 to 308.1 ps, pclk 266.7 to 295.0 ps and lclk 280.9 ps
+from the pin and 41.5 ps of skew, against 330, 330, 350 and 80 ps. Every
+register of the clock multiplexer is timed by sign-off in fabric and link
+mode at SS and FF (`make mux-timing`, `runs/port_mux_timing.txt`, worst
+setup +587.6 ps and hold +20.0 ps). `make views-port` has written the
+partition's hand-off views from the signed-off database and its sign-off
+run.
 
-**Top.** The top has been judged at the tree step only, on the final
-outline (runs T39 to T42, record top_22), and not routed on this RTL.
-T42, on the RTL of record, reads setup -105.4 ps and TNS -522 ps in the
-flow SDC, and -120.3 ps in the fabric sign-off SDC on two endpoints
-(`rst_ring_io` into the output `ring_wdata_ready`) with -55.6 ps next
-(T41: -115.2 ps with five groups below -40 ps; T39: -147.7 ps and over a
-dozen; T38: -171.9 ps). T42's trunk reached four partition pins at about
-301 ps, against 200 ps in T41 and a budget of 230 ps, for a cause not yet
-read, so the clock figures here are T41's: the trunk reaches the
-partition pins at 199.0 to 200.4 ps, and the top's registers at 443.3 to
-542.0 ps (mean 485.4 ps), balanced to the partitions' registers at
-498.5 ps with no balance buffer. The hold pass reaches +10.0 ps in fabric
-and link mode at no setup cost, and `make top-shift-hold` repairs
-shift-mode hold from -126.8 to +10.1 ps (setup +601.7 ps). A stage ahead
-of the tree now buffers `scan_mode`, which reached the partitions and the
-clock-mux selects on one bare net (10.4 ns of slew on T39's placement),
-and every scan chain ends at its main branch's flop nearest the
-`scan_out` pin. The bump feed points are centred on the die's height.
-The routed figures of the top below are those of run T33 on the first
-frozen RTL, the latest routed data.
+**Top.** Run T43 is the first routed top on the RTL of record (record
+top_23). At the tree step it read -68.3 ps in the flow SDC and -82.9 ps
+in the fabric sign-off SDC (T42: -105.4 and -120.3 ps), with the trunk
+at 199.0 to 200.2 ps and the top's registers at 432.9 to 515.0 ps, once
+the balancing steps kept their first targets. Global routing ended with
+no overflow once the clock nets' non-default rules were taken off, and
+the detailed route left one M4 spacing violation at an SRAM's LEF
+obstruction, the same as in T33. Sign-off of the routed database, before
+any ECO, passes gatesim, equiv, rtl, lvs, drc, power, grid, crossings and
+the function checks, and fails slack (setup -241.8 ps at SS, 549
+endpoints, led by a hold cell ahead of a pass-through input buffer),
+electrical (3,173 slew pins at SS) and IR drop (VSS 2.41%, VDD 2.04%
+against 1.5%). The ECO, which now reads the final step's parasitics,
+repairs the routed database to -48.3 ps in the flow SDC, but its
+detailed route was killed for memory beside the sign-off run and has
+not been run again.
 
 Targets against measured figures, each with the run that made it:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Partition cells (`EB_DEPTH` 5) | 27,000 planned, ceiling 40,500 | 25,955 synthesized | P18, signoff size |
-| Top cells, own logic | 60,000 planned, ceiling 90,000 | 63,272 synthesized (buffers and ties aside); signoff's size check not run on this RTL | T41, Yosys |
+| Top cells, own logic | 60,000 planned, ceiling 90,000 | 63,282 synthesized (buffers and ties aside); signoff's size check passes | T42 (Yosys), T43 (signoff) |
+| Whole block, placed cells | about 192,000 (requirements) | 355,633: 90,649 in the top at its tree step and 33,123 in each partition, taps and fill aside (specification, section 6.4) | T43, P18 |
 | Partition setup WNS at SS, fabric and link | 0 | +13.1 ps (met) | P18 after its ECO, signoff |
 | Partition hold WNS, every mode and corner | 0 | +11.8 ps (met) | P18 after its ECO, signoff |
 | Partition DRC after detailed routing | 0 | 0 | P17, P18 |
@@ -96,60 +91,76 @@ Targets against measured figures, each with the run that made it:
 | Partition clock slew at TT | 60 ps | 53.4 ps (met) | P18 after its ECO, signoff |
 | Partition scan chains | 4, shift through each | 4 chains, shift passes | P10 final netlist |
 | Partition static IR drop | 1.0% share | 0.39% (met) | P18 after its ECO, signoff |
-| Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,214 flops) on the first frozen RTL | T33, `make own-shift` |
-| Top setup at the tree, flow SDC, estimated wires | 0 | -105.4 ps, TNS -522 ps (open) | T42 |
-| Top setup at the tree, fabric sign-off SDC | 0 | -120.3 ps on 2 endpoints, -55.6 ps next, TNS -889 ps (open) | T42 |
-| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.1 ps; link without the PHY receive inputs (`tool:` row) | T41 and T42 (fabric, link), T41 (shift); `make top-hold-pass`, `make top-shift-hold` |
-| Top setup WNS at SS, routed | 0 | -540.6 ps on the first frozen RTL (open) | T33, signoff |
-| Top global route overflow | 0 | 0 on the first frozen RTL | T33 |
-| Top DRC after detailed routing | 0 | 1 router violation at an SRAM's LEF obstruction on the first frozen RTL (open) | T33 |
-| fclk trunk to each partition pin | 230 ps | 199.0 to 200.4 ps at the tree step, estimated; 224.6 to 301.8 ps in T42 (open) | T41, T42 |
-| fclk insertion at the top's registers | 595 ps | 443.3 to 542.0 ps, estimated | T41 |
-| Die | from the floorplan | 547.92 x 319.44 um | T39 to T42 |
+| Clock-mux registers timed, fabric and link, SS and FF | every one | 24 flops and 2 gate enables, setup +587.6 ps, hold +20.0 ps | P18, `make mux-timing` |
+| Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,214 flops) on the first frozen RTL; not run on T43 | T33, `make own-shift` |
+| Top setup at the tree, flow SDC, estimated wires | 0 | -68.3 ps, TNS -1,262 ps | T43 |
+| Top setup at the tree, fabric sign-off SDC | 0 | -82.9 ps, TNS -2,640 ps | T43 |
+| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T43, `make top-hold-pass`, `make top-shift-hold` |
+| Top global route overflow | 0 | 0 | T43 |
+| Top router violations | 0 | 1, M4 spacing at an SRAM's LEF obstruction (open) | T43 |
+| Top DRC deck | clean | passes on 352 of 1,760 windows, the SRAMs as their LEF pins | T43, signoff |
+| Top LVS, gate-level simulation, equivalence | pass | pass | T43, signoff |
+| Top setup WNS at SS, routed | 0 | -241.8 ps, 549 endpoints, TNS -22.5 ns, before the ECO (open) | T43, signoff |
+| Top hold WNS, routed, fabric / shift | 0 | -44.3 ps at FF / -76.0 ps at TT, before the ECO (open) | T43, signoff |
+| Top slew pins at SS, routed | 0 | 3,173 before the ECO (open) | T43, signoff |
+| fclk trunk to each partition pin | 230 ps | 199.0 to 200.2 ps at the tree step, estimated | T43 |
+| fclk insertion at the top's registers | 595 ps | 432.9 to 515.0 ps at the tree step, estimated | T43 |
+| Die | from the floorplan | 547.92 x 319.44 um | T39 to T43 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
 | `lb_beats_per_cycle` | 8.0 | 7.94 (open) | `workload` |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
-| `min_mux_phase_ps` | 450 | 500 | `modeswitch` in `make bench-phase` |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 29 of 30, 19 / 20 of 20 in control | `make ci` on 9708d13 |
-| Coverage, lines and branches | 90% | top 99.57 / 99.04%, partition 98.96 / 98.97% | `make ci` on 9708d13 |
+| `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | 30 / 29 of 30, 19 / 20 of 20 in control | CI's function lane on 00282a0 |
+| Coverage, lines and branches | 90% | top 99.57 / 99.04%, partition 98.96 / 98.97% | CI's function lane on 00282a0 |
 | Channels | at most 12 um | 10.01 um | T33, `make own-channels` |
 | SLVT share | at most 25% of cells | top 16.2% (T33); partition: clock cells only | `make own-slvt` |
-| Static IR drop, top share | 1.5% | VDD 3.34%, VSS 2.73% on the first frozen RTL and the old bumps (open) | T33, signoff |
-| Static IR drop, both levels | 2.5% | 3.06% on the first frozen RTL (open) | T33 with P13, `make own-ir` |
-| CI time | about 20 minutes | 886 s and 1,008 s in two lanes (1,455 s serial) | local `make ci` on 5acc2ce and 9708d13 |
+| Static IR drop, top share | 1.5% | VSS 2.41%, VDD 2.04% (open) | T43, signoff |
+| Static IR drop, both levels | 2.5% | 3.06% on the first frozen RTL (open); not run on T43 | T33 with P13, `make own-ir` |
+| CI time | about 20 minutes | 886 s and 1,008 s in two lanes (1,455 s serial); function lane 893 s | local `make ci` on 5acc2ce and 9708d13, lane on 00282a0 |
 
 Closed so far:
 
 - Specification, interface, review table and integration notes (`doc/`),
   with the constraints of both levels by mode, every exception with its
-  reason, and the flow SDCs' differences (integration notes, section 7).
+  reason, the flow SDCs' differences (integration notes, section 7), the
+  pass-through bus, the clock multiplexer's sign-off timing and the
+  checks left to the chip (integration notes, sections 1.1, 2.1 and 9).
 - Murphi models of the messages and of the combined-response pipeline
   (`make model`, outside CI).
 - RTL of every unit at full size; the partition at `EB_DEPTH` 5.
 - The self-checking testbench: twelve runs, all passing on the RTL of
-  record, with mutants and coverage above their bars at both levels.
-  Two mutants survive as before: the line buffer's write-wait count
-  during reset (`top_lb.sv`), which changes no output because every
-  activation reloads the count, and a partition staging clock gate's test
-  enable held at 0, which acts only while `scan_en` is high.
+  record, with mutants and coverage above their bars at both levels. A
+  run now fails when a case file is missing or empty, or when it ends
+  short of its script (`make bench-selftest-missing`). Two mutants
+  survive as before: the line buffer's write-wait count during reset
+  (`top_lb.sv`), which changes no output because every activation
+  reloads the count, and a partition staging clock gate's test enable
+  held at 0, which acts only while `scan_en` is high.
+- The clock-mux switch test: every port switched both ways under
+  traffic on the other seven, narrowest high and low phase 500 ps at
+  every port and direction against 450 (specification, section 8.4).
 - The partition: SIGNOFF PASS on the final outline from the sources,
-  with its ECO rounds, clock targets and outline check met (run P18).
-- `make views`: the hand-off views of both levels from the signed-off
-  databases (integration notes, section 6). Run only on placed
-  databases with `VIEW_ESTIMATES=1` so far.
+  with its ECO rounds, clock targets and outline check met (run P18),
+  and its hand-off views written from that run (`make views-port`).
+- The top routed on the RTL of record with no global-route overflow, and
+  sign-off's gatesim, equiv, rtl, lvs, drc, power, grid and crossings
+  checks passing on it (run T43).
 - CI in two lanes side by side, 886 to 1,008 s on this machine.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- The top is not routed on the RTL of record: setup at the tree step is
-  -120.3 ps (T42), and routing waits until it is within about 5% of the
-  period. The output `ring_wdata_ready` is formed from `rst_ring_io`
-  through logic, and several other ring-stop outputs leave through a mux
-  rather than from a register; T42's trunk to four partition pins is
-  over its budget.
-  Its routed, sign-off, grid, clock-slew and port-skew figures are those
-  of run T33 on the first frozen RTL and the old bumps.
+- Top timing: setup -241.8 ps and hold -76.0 ps (shift, TT) on the routed
+  database before its ECO, and 3,173 slew pins (T43). The ECO repairs the
+  routed database to -48.3 ps in the flow SDC, but its detailed route has
+  not been run to the end. The worst tree-step group,
+  `u_ring/rdata_taken_q` into the ring-stop's read data (-82.9 ps), waits
+  for an RTL copy of its register per 16 bits.
+- One router violation at the top, an M4 spacing to the LEF obstruction
+  of `u_pct/u_sram_high`, as in T33; its cause at the SRAM's pin edge has
+  not been fixed.
+- The top's static drop: VSS 2.41% and VDD 2.04% against 1.5%, in one
+  column at x = 186 um over the PCT's SRAMs (T43); the grid is unchanged.
 - The partition's ECO round in the flow SDC adds 4,147 cells, most of
   them hold cells on scan paths under its 20 ps margin, and the routed
   density rises to 67.3% (57.7% placed, which the outline check judges).
@@ -158,18 +169,18 @@ Open (each miss stands in `signoff/pending` with its figure):
   partitions (a `tool:` row); the partition's own sign-off of the same
   ports and the flat timing stand in, and the top's hold pass leaves
   these inputs out.
-- The power grid: the bump rows are now centred on the die, but the drop
-  has not been measured on a layout since; the grid itself is unchanged.
 - A combined response lost after its merge, to a link reset or mode write
   of the port or to a failed port of a pass-through socket, leaves copies
   that the unit cannot correct (specification, section 2.5).
 - `lb_beats_per_cycle` 7.94 against the locked 8.0, after three attempts.
 - `min_mux_phase_ps`: signoff's design check refuses the bind that the
   phase monitor needs, so `make bench-phase` (500 ps) stands in (a
-  `tool:` row).
+  `tool:` row, tried again on commit 7aa3a27).
+- `make own-checks` (flat timing, the clock check, scan shift, the IR
+  split) and `make views-top` have not been run on T43, and the top's
+  views therefore come from no routed database yet.
 - The testbench never loses a line beat in the middle of a line in link
-  mode, and gate-level simulation of the top has not been run on this
-  RTL. Three of the top's four scan chains end 164 to 343 um from their
+  mode. Three of the top's four scan chains end 158 to 348 um from their
   pins, since the main clock branch has no flop nearer.
 - Opening SDFHx2 to SDFHx4 to the top's repair stalled global placement
   (run T40), so the top's scan flops stay at SDFHx1.
