@@ -144,6 +144,9 @@ lvs                    pass (metal and vias traced to the cells' pins)
 drc                    pass (352 of the die's 1,760 windows, the fakerams as
                        their LEF pins)
 parasitics, corners    pass
+sdc, constrained       pass
+clocks                 open, 18 of 21 items (port skew passes, clock-pin slew
+                       at TT fails)
 slack                  open, 39 of 54 items
 electrical             open, 1 of 19 items
 ir                     open, 0 of 2 items
@@ -171,6 +174,12 @@ the path from ``u_sched/presp_q`` at -150.2 ps), which placement
 estimates had not shown. Electrical fails on 3,173 slew pins at SS (worst
 ``input1016/A``, 786 ps, on the same input) and four capacitance pins,
 all hold cells.
+
+Every port-skew item of the clocks check passes, where run T33 read
+125.6 ps at SS against 50. Clock-pin slew at TT reads 137.4 ps against
+60 at ``u_lb/tx_data_n_q[0][126]``, on 121 of 13,541 pins in every mode,
+on leaves below the line buffer's split clock gates. The tree step's
+estimates had not shown it, and the cause has not been read further.
 
 The static drop reads 2.41% on VSS at ``clk_sram_2`` (186.1, 311.0 um)
 and 2.04% on VDD at ``u_pct/wire56818`` (186.2, 240.0 um), against the
@@ -206,3 +215,8 @@ The ECO's detailed route, and sign-off of an ECO database, were not
 run. ``make own-checks`` was not run on T43. Sign-off's clocks, routing,
 sdc, constrained, exceptions, levels and goals checks are given below
 where the run reached them.
+
+A map of the worst drop in 40 um tiles shows 10 to 17 mV over the whole
+SRAM row and register band from x = 120 to 440 um and 10 to 14 mV over
+the partitions' row, so the drop is the mesh's and not a local gap. Each
+bump feeds its M9 strap at three points under its pad, as before.

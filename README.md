@@ -69,8 +69,9 @@ obstruction, the same as in T33. Sign-off of the routed database, before
 any ECO, passes gatesim, equiv, rtl, lvs, drc, power, grid, crossings and
 the function checks, and fails slack (setup -241.8 ps at SS, 549
 endpoints, led by a hold cell ahead of a pass-through input buffer),
-electrical (3,173 slew pins at SS) and IR drop (VSS 2.41%, VDD 2.04%
-against 1.5%). The ECO, which now reads the final step's parasitics,
+electrical (3,173 slew pins at SS), clock-pin slew at TT (137.4 ps on
+121 pins) and IR drop (VSS 2.41%, VDD 2.04% against 1.5%). Every
+port-skew item passes (T33: 125.6 ps against 50). The ECO, which now reads the final step's parasitics,
 repairs the routed database to -48.3 ps in the flow SDC, but its
 detailed route was killed for memory beside the sign-off run and has
 not been run again.
@@ -103,6 +104,8 @@ Targets against measured figures, each with the run that made it:
 | Top setup WNS at SS, routed | 0 | -241.8 ps, 549 endpoints, TNS -22.5 ns, before the ECO (open) | T43, signoff |
 | Top hold WNS, routed, fabric / shift | 0 | -44.3 ps at FF / -76.0 ps at TT, before the ECO (open) | T43, signoff |
 | Top slew pins at SS, routed | 0 | 3,173 before the ECO (open) | T43, signoff |
+| Top port skew, routed | 50 ps | every port-skew item passes | T43, signoff |
+| Top clock-pin slew at TT, routed | 60 ps | 137.4 ps on 121 of 13,541 pins (open) | T43, signoff |
 | fclk trunk to each partition pin | 230 ps | 199.0 to 200.2 ps at the tree step, estimated | T43 |
 | fclk insertion at the top's registers | 595 ps | 432.9 to 515.0 ps at the tree step, estimated | T43 |
 | Die | from the floorplan | 547.92 x 319.44 um | T39 to T43 |
@@ -144,8 +147,8 @@ Closed so far:
   with its ECO rounds, clock targets and outline check met (run P18),
   and its hand-off views written from that run (`make views-port`).
 - The top routed on the RTL of record with no global-route overflow, and
-  sign-off's gatesim, equiv, rtl, lvs, drc, power, grid and crossings
-  checks passing on it (run T43).
+  sign-off's gatesim, equiv, rtl, lvs, drc, power, grid, crossings,
+  sdc, constrained and port-skew checks passing on it (run T43).
 - CI in two lanes side by side, 886 to 1,008 s on this machine.
 
 Open (each miss stands in `signoff/pending` with its figure):
@@ -159,8 +162,12 @@ Open (each miss stands in `signoff/pending` with its figure):
 - One router violation at the top, an M4 spacing to the LEF obstruction
   of `u_pct/u_sram_high`, as in T33; its cause at the SRAM's pin edge has
   not been fixed.
-- The top's static drop: VSS 2.41% and VDD 2.04% against 1.5%, in one
-  column at x = 186 um over the PCT's SRAMs (T43); the grid is unchanged.
+- The top's static drop: VSS 2.41% and VDD 2.04% against 1.5% (T43),
+  worst at x = 186 um over the PCT's SRAMs but 10 to 17 mV over the whole
+  SRAM row and register band, so the mesh itself must change; the grid is
+  unchanged since T33.
+- Clock-pin slew at TT on the routed top: 137.4 ps against 60 on 121
+  pins below the line buffer's split clock gates (T43).
 - The partition's ECO round in the flow SDC adds 4,147 cells, most of
   them hold cells on scan paths under its 20 ps margin, and the routed
   density rises to 67.3% (57.7% placed, which the outline check judges).
