@@ -126,8 +126,10 @@ Sign-off of the routed database
 -------------------------------
 
 ``signoff run`` on T43's final database (``-D variant=t43``, with the
-partition of P18 after its ECO), without the ECO stage, gave the results
-in the following table.
+partition of P18 after its ECO), without the ECO stage, took 77 minutes
+on eight jobs and ended in SIGNOFF FAIL, 22 checks passed. Its results
+are given in the following table, and its console lines are kept in
+``runs/top_23_signoff.txt``. It measured 190.2 mW on the workload run.
 
 =====================  ========================================================
 Check                  Result
@@ -147,6 +149,13 @@ parasitics, corners    pass
 sdc, constrained       pass
 clocks                 open, 18 of 21 items (port skew passes, clock-pin slew
                        at TT fails)
+routing                open, 4 of 5 items (the M4 spacing above)
+goals                  open (``lb_beats_per_cycle``, and the mux phase that
+                       the bench cannot measure without its bind)
+levels                 fail (the partition's PASS run predates the change
+                       of ``top_ring.sv`` and ``sfl_top.sv``)
+record                 fail (``runs/signoff.csv`` holds run T33's top
+                       figures)
 slack                  open, 39 of 54 items
 electrical             open, 1 of 19 items
 ir                     open, 0 of 2 items

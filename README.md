@@ -201,7 +201,8 @@ The test command, which CI runs, is:
 
 It runs `signoff run --only lock,design,bench,coverage` on both levels
 and the mutants of both levels, the
-clock-mux phase build and its self-test, the four-state check and its
+clock-mux phase build and its self-test, the bench's test on missing
+case files, the four-state check and its
 self-test, the partition's flow through global placement with its own
 checks, its pin places and their bad-input tests, early sign-off of both levels (the partition's
 placed database, the top's synthesized netlist), the floorplan and
@@ -231,6 +232,8 @@ Other entry points:
 | `make own-checks` | the project's own sign-off scripts and their bad-input tests |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO variant and its sign-off runs, in `build/views/`; also the last step of `make signoff` |
 | `make xcheck` | four-state Icarus simulation after reset |
+| `make mux-timing` | every clock-mux register's slack at SS and FF in fabric and link mode, from the partition's sign-off run, into `runs/port_mux_timing.txt` |
+| `make bench-selftest-missing` | the bench run without its case files and with one emptied, both of which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
