@@ -214,14 +214,25 @@ database at -236.7 ps in the flow SDC and repaired it as follows::
 
 Its detailed route was killed for memory at 27.4 GB, while the sign-off
 run above was using 20 GB. The ECO now writes a checkpoint ahead of its
-router and runs it on the route's fourteen threads, with the machine to
-itself.
+router and runs it on the route's fourteen threads. The third ECO, with
+the machine to itself, repeated the same repair, and its router took the
+whole die up again: the first pass stood at 60% with 18,448 violations
+after 9 minutes, at 34.1 GB, when it stopped on a pin with no access
+point::
+
+    [ERROR DRT-1231] Pin u_lb/wt_rot_q\[0\]\[5\]$_DFFE_PP_/SE does not have access point
+
+The partition's ECO meets the same error and runs again with the named
+pins' nets rerouted as well (``make port-eco``). The top's ECO has no
+such loop yet.
 
 Not run
 -------
 
-The ECO's detailed route, and sign-off of an ECO database, were not
-run. ``make own-checks`` was not run on T43. Sign-off's clocks, routing,
+No ECO of the top has reached the end of its detailed route, so no ECO
+database has been signed off. The partition's sign-off run that the top's
+levels check needs was started again on the current commit and stopped,
+to leave the memory to the ECO. ``make own-checks`` was not run on T43. Sign-off's clocks, routing,
 sdc, constrained, exceptions, levels and goals checks are given below
 where the run reached them.
 

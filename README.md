@@ -73,8 +73,9 @@ electrical (3,173 slew pins at SS), clock-pin slew at TT (137.4 ps on
 121 pins) and IR drop (VSS 2.41%, VDD 2.04% against 1.5%). Every
 port-skew item passes (T33: 125.6 ps against 50). The ECO, which now reads the final step's parasitics,
 repairs the routed database to -48.3 ps in the flow SDC, but its
-detailed route was killed for memory beside the sign-off run and has
-not been run again.
+detailed route stopped on a pin with no access point (DRT-1231), for
+which the top's ECO has no retry yet, after it had twice been killed
+for memory beside the sign-off run.
 
 Targets against measured figures, each with the run that made it:
 
@@ -155,8 +156,9 @@ Open (each miss stands in `signoff/pending` with its figure):
 
 - Top timing: setup -241.8 ps and hold -76.0 ps (shift, TT) on the routed
   database before its ECO, and 3,173 slew pins (T43). The ECO repairs the
-  routed database to -48.3 ps in the flow SDC, but its detailed route has
-  not been run to the end. The worst tree-step group,
+  routed database to -48.3 ps in the flow SDC, but its detailed route
+  stopped on DRT-1231, which the top's ECO does not yet retry as the
+  partition's does. The worst tree-step group,
   `u_ring/rdata_taken_q` into the ring-stop's read data (-82.9 ps), waits
   for an RTL copy of its register per 16 bits.
 - One router violation at the top, an M4 spacing to the LEF obstruction
