@@ -30,8 +30,10 @@ P18 after its ECO.
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
 of commit 48132ab. The function results are those of a local run of CI's
-function lane on commit 00282a0 (all eight steps passed in 893 s); the
-partition's layout steps in CI were last run in full on commit 9708d13.
+function lane on commit 00282a0 (all eight steps passed in 893 s), and
+CI's layout lane passed all ten steps in 729 s on commit 4d56be9. Run
+T43 was built from commit 48132ab up to its tree step and with the
+global-route setting of commit dbf112e from there on.
 
 The RTL of both levels was frozen at commit ab40f25 after a last round
 of changes that answered run reports, review findings and failing bench
@@ -121,7 +123,7 @@ Targets against measured figures, each with the run that made it:
 | SLVT share | at most 25% of cells | top 16.2% (T33); partition: clock cells only | `make own-slvt` |
 | Static IR drop, top share | 1.5% | VSS 2.41%, VDD 2.04% (open) | T43, signoff |
 | Static IR drop, both levels | 2.5% | 3.06% on the first frozen RTL (open); not run on T43 | T33 with P13, `make own-ir` |
-| CI time | about 20 minutes | 886 s and 1,008 s in two lanes (1,455 s serial); function lane 893 s | local `make ci` on 5acc2ce and 9708d13, lane on 00282a0 |
+| CI time | about 20 minutes | 886 s and 1,008 s in two lanes (1,455 s serial); function lane 893 s, layout lane 729 s | local `make ci` on 5acc2ce and 9708d13, lanes on 00282a0 and 4d56be9 |
 
 Closed so far:
 
