@@ -36,15 +36,7 @@ remove_fillers
 source [file join [file dirname [info script]] port_fastroute.tcl]
 global_route -start_incremental
 
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                    [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
+source [file join [file dirname [info script]] eco_nets.tcl]
 
 set block [ord::get_db_block]
 set locked {}

@@ -293,6 +293,8 @@ utl::info FLW 923 "[llength $clock_nets] clock nets handed to the tree builder"
 # Trunk nets are clock nets for the global router, which keeps clock nets
 # that drive no register on MIN_CLK_ROUTING_LAYER and above, and those that
 # the tree builder does not take get twice the spacing to their neighbours.
+# top_route_layers.tcl takes every clock net's rule off again before global
+# routing (run T43), so the spacing holds only for the tree steps.
 create_ndr -name clock_trunk -spacing *2 -width *1
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach cell $::clock_trunk_cells {

@@ -39,17 +39,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
+source [file join [file dirname [info script]] eco_nets.tcl]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
-        set pins_before([$net getName]) [net_pins $net]
+        set pins_before([$net getName]) [eco_net_pins $net]
     }
 }
 
@@ -74,9 +67,9 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Every net whose pins changed or moved is routed again from its guides.
-# Run T43's first ECO looked only at the nets of new and resized cells and
-# found none with a wire left, since the repair had already dropped them.
+# Every net whose pins changed, moved or were resized is routed again from
+# its guides. Run T43's first ECO looked only at the nets of new and resized
+# cells and counted none with a wire left.
 set touched 0
 set wired 0
 foreach net [$block getNets] {
@@ -84,7 +77,7 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr wired
