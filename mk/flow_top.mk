@@ -121,20 +121,49 @@ top-route-trial:
 top-final:
 	$(TOP_ORFS) finish
 
-# Timing ECO on the routed database, written as the variant eco: the script
-# leaves 6_1_fill.odb there, and the stock final report and GDS merge follow.
-# The merge writes 6_1_merged.gds, which is copied to 6_final.gds, the name
-# that sign-off and the views read, as the stock GDS step does.
+# Timing ECO on the routed database, written as the variant eco: the
+# repair (top_eco.tcl) ends on the checkpoint 6_0_eco_placed.odb, and the
+# route (top_eco_route.tcl) leaves 6_1_fill.odb there; the stock final
+# report and GDS merge follow. The merge writes 6_1_merged.gds, which is
+# copied to 6_final.gds, the name that sign-off and the views read, as the
+# stock GDS step does.
 # The ECO's router takes the route's pinned thread count and needs the
-# machine's memory to itself (killed at 27 GB beside a sign-off run, T43).
+# machine's memory to itself (killed at 27 GB beside a sign-off run, T43;
+# 34 GB alone).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sfl_top/eco
+TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/sfl_top/eco
 top-eco:
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_WORK)/logs/asap7/sfl_top/eco \
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_ECO_LOGS) \
 	    $(TOP_WORK)/reports/asap7/sfl_top/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	cp -r $(TOP_WORK)/objects/asap7/sfl_top/$(TOP_VARIANT)/. $(TOP_WORK)/objects/asap7/sfl_top/eco/
 	$(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef NUM_CORES=$(TOP_ROUTE_THREADS) \
 	    RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(MAKE) --no-print-directory top-eco-route
+
+# Unchanged cells within this distance of a changed one have their nets
+# routed again (flow/scripts/top_eco_route.tcl).
+TOP_ECO_NEIGHBOUR_UM = 0.5
+
+# A route that stops on DRT-1231 is run again from the checkpoint with the
+# named pins' nets rerouted as well, at most five times, and never twice
+# for the same pin, as make port-eco does.
+top-eco-route:
+	pins=''; for round in 1 2 3 4 5; do \
+	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
+	  $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ECO_ACCESS_PINS="$$pins" \
+	    TOP_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
+	    RUN_SCRIPT=$(abspath flow/scripts/top_eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run \
+	    && break; \
+	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have.*/\1/p' $(TOP_ECO_LOGS)/6_0_eco_route.log); \
+	  test -n "$$new" || break; \
+	  case " $$pins " in *" $$new "*) echo "ECO: DRT-1231 again at $$new"; break;; esac; \
+	  echo "ECO route round $$round stopped on DRT-1231 at $$new"; \
+	  cp $(TOP_ECO_LOGS)/6_0_eco_route.log $(TOP_ECO_LOGS)/6_0_eco_route_$$round.log; \
+	  pins="$$pins $$new"; \
+	done
+	grep -q '^ECO route: done' $(TOP_ECO_LOGS)/6_0_eco_route.log
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds-merged
 	cp $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
 
@@ -163,4 +192,4 @@ top-early:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
 .PHONY: top-port-views top-port-latency top-repair-trial top-hold-pass top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
-	top-grt top-route top-route-trial top-final top-eco top-timing top-image top-route-image top-early
+	top-grt top-route top-route-trial top-final top-eco top-eco-route top-timing top-image top-route-image top-early

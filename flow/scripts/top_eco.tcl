@@ -37,6 +37,7 @@ remove_fillers
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    set place_before([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 source [file join [file dirname [info script]] eco_nets.tcl]
@@ -93,17 +94,18 @@ utl::info FLW 950 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]
 global_route -end_incremental -allow_congestion
 
 # ============================================================================
-# Detailed route, fill and supplies
+# Checkpoint
 # ============================================================================
 
-# A checkpoint ahead of the router, whose peak (27 GB at six threads) has
-# been the ECO's end when sign-off ran beside it
+# The router runs in top_eco_route.tcl, from this checkpoint, so that a
+# round that stops on DRT-1231 restarts there and not from the repair. The
+# cells as they were routed go beside it: the route script compares them
+# with the checkpoint to find the cells that the repair added, resized or
+# moved.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_placed.sdc
+set out [open $::env(RESULTS_DIR)/6_0_eco_before.txt w]
+dict for {name master} $before {
+    puts $out [list $name $master {*}$place_before($name)]
+}
+close $out
