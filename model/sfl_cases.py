@@ -1283,6 +1283,15 @@ def run_burst():
         for port in range(PORTS):
             traffic.remote(40 * k, port, presp_gap=160, cresp_gap=None)
     finish(unit)
+
+    # Own reads whose lines leave on the read-data channel while the
+    # ring-stop stalls it: a beat offered and not taken is offered again,
+    # and the beat behind it waits.
+    unit.next_phase()
+    for k in range(4):
+        for port in range(PORTS):
+            traffic.own_read(12 * k + port, line_port=port)
+    finish(unit)
     unit.step("RING_STALL", data=0)
 
     # link-mode crossings bunch commands on the allocation queue (DR-9)

@@ -340,7 +340,25 @@ module top_ring (
 
   assign rdata_kept       = {rdata_head[138:11], rdata_head_valid ? rdata_head[10:0] : 11'd0};
   assign rdata_taken      = {rdata_behind[138:11], rdata_two_q ? rdata_behind[10:0] : 11'd0};
-  assign rdata_offer      = rdata_taken_q ? rdata_taken : rdata_kept;
+
+  // The offer's 139 bits each take their select from a copy of
+  // rdata_taken_q, one for every 16 bits, so that no single register
+  // drives the whole select (run T43: u_ring/rdata_taken_q to
+  // ring_rdata_beat at -82.9 ps after the tree step, through seven chained
+  // buffers). The copies are kept, because synthesis would merge equal
+  // registers, and an assertion holds each equal to rdata_taken_q.
+  (* keep *) logic [8:0] rdata_taken_copy;
+
+  for (genvar i = 0; i < 9; i++) begin : g_rdata_copy
+    (* keep *) always_ff @(posedge clk)
+      rdata_taken_copy[i] <= ring_rdata_valid && ring_rdata_ready;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 139; b++)
+      rdata_offer[b] = rdata_taken_copy[b / 16] ? rdata_taken[b] : rdata_kept[b];
+  end
+
   assign ring_rdata_valid = !rst_io && (rdata_taken_q ? rdata_two_q : rdata_head_valid);
   assign ring_rdata_tag   = rdata_offer[7:0];
   assign ring_rdata_beat  = rdata_offer[10:8];
@@ -417,6 +435,7 @@ module top_ring (
       assert (ring_wdata_ready_q == wdata_ready);
       assert (cresp_pop == cresp_move);
       assert (snoop_taken_copy == snoop_taken_q);
+      assert (rdata_taken_copy == {9{rdata_taken_q}});
       assert (lresp_valid_copy == {8{lresp_valid}});
       assert (lresp_tag_copy == {8{lresp_tag}});
       assert (lresp_gen_copy == {8{lresp_gen}});
