@@ -119,424 +119,916 @@ reason = "request fields and read data held stable while the request or acknowle
 # The fakeram Liberty's power does not follow the SRAM's size, so each
 # instance also carries the estimate of the requirements.
 # Feed points: flip-chip bumps of each rail on a 50 um grid, three points on
-# the M9 strap under each pad, written by flow/scripts/top_bumps.tcl
-# (make top-bumps) from the floorplan's grid.
+# each M9 strap of the rail under each 16 um pad, written by
+# flow/scripts/top_bumps.tcl (make top-bumps) from the floorplan's grid.
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64  = 2.5
 macro_mw.fakeram7_256x32 = 1.5
 sources.VDD = [
-    ["M9", 34.480, 3.720],
-    ["M9", 34.480, 9.720],
-    ["M9", 34.480, 15.720],
-    ["M9", 34.480, 53.720],
-    ["M9", 34.480, 59.720],
-    ["M9", 34.480, 65.720],
-    ["M9", 34.480, 103.720],
-    ["M9", 34.480, 109.720],
-    ["M9", 34.480, 115.720],
-    ["M9", 34.480, 153.720],
-    ["M9", 34.480, 159.720],
-    ["M9", 34.480, 165.720],
-    ["M9", 34.480, 203.720],
-    ["M9", 34.480, 209.720],
-    ["M9", 34.480, 215.720],
-    ["M9", 34.480, 253.720],
-    ["M9", 34.480, 259.720],
-    ["M9", 34.480, 265.720],
-    ["M9", 34.480, 303.720],
-    ["M9", 34.480, 309.720],
-    ["M9", 34.480, 315.720],
-    ["M9", 84.480, 3.720],
-    ["M9", 84.480, 9.720],
-    ["M9", 84.480, 15.720],
-    ["M9", 84.480, 53.720],
-    ["M9", 84.480, 59.720],
-    ["M9", 84.480, 65.720],
-    ["M9", 84.480, 103.720],
-    ["M9", 84.480, 109.720],
-    ["M9", 84.480, 115.720],
-    ["M9", 84.480, 153.720],
-    ["M9", 84.480, 159.720],
-    ["M9", 84.480, 165.720],
-    ["M9", 84.480, 203.720],
-    ["M9", 84.480, 209.720],
-    ["M9", 84.480, 215.720],
-    ["M9", 84.480, 253.720],
-    ["M9", 84.480, 259.720],
-    ["M9", 84.480, 265.720],
-    ["M9", 84.480, 303.720],
-    ["M9", 84.480, 309.720],
-    ["M9", 84.480, 315.720],
-    ["M9", 134.480, 3.720],
-    ["M9", 134.480, 9.720],
-    ["M9", 134.480, 15.720],
-    ["M9", 134.480, 53.720],
-    ["M9", 134.480, 59.720],
-    ["M9", 134.480, 65.720],
-    ["M9", 134.480, 103.720],
-    ["M9", 134.480, 109.720],
-    ["M9", 134.480, 115.720],
-    ["M9", 134.480, 153.720],
-    ["M9", 134.480, 159.720],
-    ["M9", 134.480, 165.720],
-    ["M9", 134.480, 203.720],
-    ["M9", 134.480, 209.720],
-    ["M9", 134.480, 215.720],
-    ["M9", 134.480, 253.720],
-    ["M9", 134.480, 259.720],
-    ["M9", 134.480, 265.720],
-    ["M9", 134.480, 303.720],
-    ["M9", 134.480, 309.720],
-    ["M9", 134.480, 315.720],
-    ["M9", 184.480, 3.720],
-    ["M9", 184.480, 9.720],
-    ["M9", 184.480, 15.720],
-    ["M9", 184.480, 53.720],
-    ["M9", 184.480, 59.720],
-    ["M9", 184.480, 65.720],
-    ["M9", 184.480, 103.720],
-    ["M9", 184.480, 109.720],
-    ["M9", 184.480, 115.720],
-    ["M9", 184.480, 153.720],
-    ["M9", 184.480, 159.720],
-    ["M9", 184.480, 165.720],
-    ["M9", 184.480, 203.720],
-    ["M9", 184.480, 209.720],
-    ["M9", 184.480, 215.720],
-    ["M9", 184.480, 253.720],
-    ["M9", 184.480, 259.720],
-    ["M9", 184.480, 265.720],
-    ["M9", 184.480, 303.720],
-    ["M9", 184.480, 309.720],
-    ["M9", 184.480, 315.720],
-    ["M9", 234.480, 3.720],
-    ["M9", 234.480, 9.720],
-    ["M9", 234.480, 15.720],
-    ["M9", 234.480, 53.720],
-    ["M9", 234.480, 59.720],
-    ["M9", 234.480, 65.720],
-    ["M9", 234.480, 103.720],
-    ["M9", 234.480, 109.720],
-    ["M9", 234.480, 115.720],
-    ["M9", 234.480, 153.720],
-    ["M9", 234.480, 159.720],
-    ["M9", 234.480, 165.720],
-    ["M9", 234.480, 203.720],
-    ["M9", 234.480, 209.720],
-    ["M9", 234.480, 215.720],
-    ["M9", 234.480, 253.720],
-    ["M9", 234.480, 259.720],
-    ["M9", 234.480, 265.720],
-    ["M9", 234.480, 303.720],
-    ["M9", 234.480, 309.720],
-    ["M9", 234.480, 315.720],
-    ["M9", 284.480, 3.720],
-    ["M9", 284.480, 9.720],
-    ["M9", 284.480, 15.720],
-    ["M9", 284.480, 53.720],
-    ["M9", 284.480, 59.720],
-    ["M9", 284.480, 65.720],
-    ["M9", 284.480, 103.720],
-    ["M9", 284.480, 109.720],
-    ["M9", 284.480, 115.720],
-    ["M9", 284.480, 153.720],
-    ["M9", 284.480, 159.720],
-    ["M9", 284.480, 165.720],
-    ["M9", 284.480, 203.720],
-    ["M9", 284.480, 209.720],
-    ["M9", 284.480, 215.720],
-    ["M9", 284.480, 253.720],
-    ["M9", 284.480, 259.720],
-    ["M9", 284.480, 265.720],
-    ["M9", 284.480, 303.720],
-    ["M9", 284.480, 309.720],
-    ["M9", 284.480, 315.720],
-    ["M9", 334.480, 3.720],
-    ["M9", 334.480, 9.720],
-    ["M9", 334.480, 15.720],
-    ["M9", 334.480, 53.720],
-    ["M9", 334.480, 59.720],
-    ["M9", 334.480, 65.720],
-    ["M9", 334.480, 103.720],
-    ["M9", 334.480, 109.720],
-    ["M9", 334.480, 115.720],
-    ["M9", 334.480, 153.720],
-    ["M9", 334.480, 159.720],
-    ["M9", 334.480, 165.720],
-    ["M9", 334.480, 203.720],
-    ["M9", 334.480, 209.720],
-    ["M9", 334.480, 215.720],
-    ["M9", 334.480, 253.720],
-    ["M9", 334.480, 259.720],
-    ["M9", 334.480, 265.720],
-    ["M9", 334.480, 303.720],
-    ["M9", 334.480, 309.720],
-    ["M9", 334.480, 315.720],
-    ["M9", 384.480, 3.720],
-    ["M9", 384.480, 9.720],
-    ["M9", 384.480, 15.720],
-    ["M9", 384.480, 53.720],
-    ["M9", 384.480, 59.720],
-    ["M9", 384.480, 65.720],
-    ["M9", 384.480, 103.720],
-    ["M9", 384.480, 109.720],
-    ["M9", 384.480, 115.720],
-    ["M9", 384.480, 153.720],
-    ["M9", 384.480, 159.720],
-    ["M9", 384.480, 165.720],
-    ["M9", 384.480, 203.720],
-    ["M9", 384.480, 209.720],
-    ["M9", 384.480, 215.720],
-    ["M9", 384.480, 253.720],
-    ["M9", 384.480, 259.720],
-    ["M9", 384.480, 265.720],
-    ["M9", 384.480, 303.720],
-    ["M9", 384.480, 309.720],
-    ["M9", 384.480, 315.720],
-    ["M9", 434.480, 3.720],
-    ["M9", 434.480, 9.720],
-    ["M9", 434.480, 15.720],
-    ["M9", 434.480, 53.720],
-    ["M9", 434.480, 59.720],
-    ["M9", 434.480, 65.720],
-    ["M9", 434.480, 103.720],
-    ["M9", 434.480, 109.720],
-    ["M9", 434.480, 115.720],
-    ["M9", 434.480, 153.720],
-    ["M9", 434.480, 159.720],
-    ["M9", 434.480, 165.720],
-    ["M9", 434.480, 203.720],
-    ["M9", 434.480, 209.720],
-    ["M9", 434.480, 215.720],
-    ["M9", 434.480, 253.720],
-    ["M9", 434.480, 259.720],
-    ["M9", 434.480, 265.720],
-    ["M9", 434.480, 303.720],
-    ["M9", 434.480, 309.720],
-    ["M9", 434.480, 315.720],
-    ["M9", 484.480, 3.720],
-    ["M9", 484.480, 9.720],
-    ["M9", 484.480, 15.720],
-    ["M9", 484.480, 53.720],
-    ["M9", 484.480, 59.720],
-    ["M9", 484.480, 65.720],
-    ["M9", 484.480, 103.720],
-    ["M9", 484.480, 109.720],
-    ["M9", 484.480, 115.720],
-    ["M9", 484.480, 153.720],
-    ["M9", 484.480, 159.720],
-    ["M9", 484.480, 165.720],
-    ["M9", 484.480, 203.720],
-    ["M9", 484.480, 209.720],
-    ["M9", 484.480, 215.720],
-    ["M9", 484.480, 253.720],
-    ["M9", 484.480, 259.720],
-    ["M9", 484.480, 265.720],
-    ["M9", 484.480, 303.720],
-    ["M9", 484.480, 309.720],
-    ["M9", 484.480, 315.720],
-    ["M9", 534.480, 3.720],
-    ["M9", 534.480, 9.720],
-    ["M9", 534.480, 15.720],
-    ["M9", 534.480, 53.720],
-    ["M9", 534.480, 59.720],
-    ["M9", 534.480, 65.720],
-    ["M9", 534.480, 103.720],
-    ["M9", 534.480, 109.720],
-    ["M9", 534.480, 115.720],
-    ["M9", 534.480, 153.720],
-    ["M9", 534.480, 159.720],
-    ["M9", 534.480, 165.720],
-    ["M9", 534.480, 203.720],
-    ["M9", 534.480, 209.720],
-    ["M9", 534.480, 215.720],
-    ["M9", 534.480, 253.720],
-    ["M9", 534.480, 259.720],
-    ["M9", 534.480, 265.720],
-    ["M9", 534.480, 303.720],
-    ["M9", 534.480, 309.720],
-    ["M9", 534.480, 315.720],
+    ["M9", 29.480, 3.720],
+    ["M9", 29.480, 9.720],
+    ["M9", 29.480, 15.720],
+    ["M9", 35.880, 3.720],
+    ["M9", 35.880, 9.720],
+    ["M9", 35.880, 15.720],
+    ["M9", 42.280, 3.720],
+    ["M9", 42.280, 9.720],
+    ["M9", 42.280, 15.720],
+    ["M9", 29.480, 53.720],
+    ["M9", 29.480, 59.720],
+    ["M9", 29.480, 65.720],
+    ["M9", 35.880, 53.720],
+    ["M9", 35.880, 59.720],
+    ["M9", 35.880, 65.720],
+    ["M9", 42.280, 53.720],
+    ["M9", 42.280, 59.720],
+    ["M9", 42.280, 65.720],
+    ["M9", 29.480, 103.720],
+    ["M9", 29.480, 109.720],
+    ["M9", 29.480, 115.720],
+    ["M9", 35.880, 103.720],
+    ["M9", 35.880, 109.720],
+    ["M9", 35.880, 115.720],
+    ["M9", 42.280, 103.720],
+    ["M9", 42.280, 109.720],
+    ["M9", 42.280, 115.720],
+    ["M9", 29.480, 153.720],
+    ["M9", 29.480, 159.720],
+    ["M9", 29.480, 165.720],
+    ["M9", 35.880, 153.720],
+    ["M9", 35.880, 159.720],
+    ["M9", 35.880, 165.720],
+    ["M9", 42.280, 153.720],
+    ["M9", 42.280, 159.720],
+    ["M9", 42.280, 165.720],
+    ["M9", 29.480, 203.720],
+    ["M9", 29.480, 209.720],
+    ["M9", 29.480, 215.720],
+    ["M9", 35.880, 203.720],
+    ["M9", 35.880, 209.720],
+    ["M9", 35.880, 215.720],
+    ["M9", 42.280, 203.720],
+    ["M9", 42.280, 209.720],
+    ["M9", 42.280, 215.720],
+    ["M9", 29.480, 253.720],
+    ["M9", 29.480, 259.720],
+    ["M9", 29.480, 265.720],
+    ["M9", 35.880, 253.720],
+    ["M9", 35.880, 259.720],
+    ["M9", 35.880, 265.720],
+    ["M9", 42.280, 253.720],
+    ["M9", 42.280, 259.720],
+    ["M9", 42.280, 265.720],
+    ["M9", 29.480, 303.720],
+    ["M9", 29.480, 309.720],
+    ["M9", 29.480, 315.720],
+    ["M9", 35.880, 303.720],
+    ["M9", 35.880, 309.720],
+    ["M9", 35.880, 315.720],
+    ["M9", 42.280, 303.720],
+    ["M9", 42.280, 309.720],
+    ["M9", 42.280, 315.720],
+    ["M9", 80.680, 3.720],
+    ["M9", 80.680, 9.720],
+    ["M9", 80.680, 15.720],
+    ["M9", 87.080, 3.720],
+    ["M9", 87.080, 9.720],
+    ["M9", 87.080, 15.720],
+    ["M9", 80.680, 53.720],
+    ["M9", 80.680, 59.720],
+    ["M9", 80.680, 65.720],
+    ["M9", 87.080, 53.720],
+    ["M9", 87.080, 59.720],
+    ["M9", 87.080, 65.720],
+    ["M9", 80.680, 103.720],
+    ["M9", 80.680, 109.720],
+    ["M9", 80.680, 115.720],
+    ["M9", 87.080, 103.720],
+    ["M9", 87.080, 109.720],
+    ["M9", 87.080, 115.720],
+    ["M9", 80.680, 153.720],
+    ["M9", 80.680, 159.720],
+    ["M9", 80.680, 165.720],
+    ["M9", 87.080, 153.720],
+    ["M9", 87.080, 159.720],
+    ["M9", 87.080, 165.720],
+    ["M9", 80.680, 203.720],
+    ["M9", 80.680, 209.720],
+    ["M9", 80.680, 215.720],
+    ["M9", 87.080, 203.720],
+    ["M9", 87.080, 209.720],
+    ["M9", 87.080, 215.720],
+    ["M9", 80.680, 253.720],
+    ["M9", 80.680, 259.720],
+    ["M9", 80.680, 265.720],
+    ["M9", 87.080, 253.720],
+    ["M9", 87.080, 259.720],
+    ["M9", 87.080, 265.720],
+    ["M9", 80.680, 303.720],
+    ["M9", 80.680, 309.720],
+    ["M9", 80.680, 315.720],
+    ["M9", 87.080, 303.720],
+    ["M9", 87.080, 309.720],
+    ["M9", 87.080, 315.720],
+    ["M9", 131.880, 3.720],
+    ["M9", 131.880, 9.720],
+    ["M9", 131.880, 15.720],
+    ["M9", 138.280, 3.720],
+    ["M9", 138.280, 9.720],
+    ["M9", 138.280, 15.720],
+    ["M9", 131.880, 53.720],
+    ["M9", 131.880, 59.720],
+    ["M9", 131.880, 65.720],
+    ["M9", 138.280, 53.720],
+    ["M9", 138.280, 59.720],
+    ["M9", 138.280, 65.720],
+    ["M9", 131.880, 103.720],
+    ["M9", 131.880, 109.720],
+    ["M9", 131.880, 115.720],
+    ["M9", 138.280, 103.720],
+    ["M9", 138.280, 109.720],
+    ["M9", 138.280, 115.720],
+    ["M9", 131.880, 153.720],
+    ["M9", 131.880, 159.720],
+    ["M9", 131.880, 165.720],
+    ["M9", 138.280, 153.720],
+    ["M9", 138.280, 159.720],
+    ["M9", 138.280, 165.720],
+    ["M9", 131.880, 203.720],
+    ["M9", 131.880, 209.720],
+    ["M9", 131.880, 215.720],
+    ["M9", 138.280, 203.720],
+    ["M9", 138.280, 209.720],
+    ["M9", 138.280, 215.720],
+    ["M9", 131.880, 253.720],
+    ["M9", 131.880, 259.720],
+    ["M9", 131.880, 265.720],
+    ["M9", 138.280, 253.720],
+    ["M9", 138.280, 259.720],
+    ["M9", 138.280, 265.720],
+    ["M9", 131.880, 303.720],
+    ["M9", 131.880, 309.720],
+    ["M9", 131.880, 315.720],
+    ["M9", 138.280, 303.720],
+    ["M9", 138.280, 309.720],
+    ["M9", 138.280, 315.720],
+    ["M9", 183.080, 3.720],
+    ["M9", 183.080, 9.720],
+    ["M9", 183.080, 15.720],
+    ["M9", 189.480, 3.720],
+    ["M9", 189.480, 9.720],
+    ["M9", 189.480, 15.720],
+    ["M9", 183.080, 53.720],
+    ["M9", 183.080, 59.720],
+    ["M9", 183.080, 65.720],
+    ["M9", 189.480, 53.720],
+    ["M9", 189.480, 59.720],
+    ["M9", 189.480, 65.720],
+    ["M9", 183.080, 103.720],
+    ["M9", 183.080, 109.720],
+    ["M9", 183.080, 115.720],
+    ["M9", 189.480, 103.720],
+    ["M9", 189.480, 109.720],
+    ["M9", 189.480, 115.720],
+    ["M9", 183.080, 153.720],
+    ["M9", 183.080, 159.720],
+    ["M9", 183.080, 165.720],
+    ["M9", 189.480, 153.720],
+    ["M9", 189.480, 159.720],
+    ["M9", 189.480, 165.720],
+    ["M9", 183.080, 203.720],
+    ["M9", 183.080, 209.720],
+    ["M9", 183.080, 215.720],
+    ["M9", 189.480, 203.720],
+    ["M9", 189.480, 209.720],
+    ["M9", 189.480, 215.720],
+    ["M9", 183.080, 253.720],
+    ["M9", 183.080, 259.720],
+    ["M9", 183.080, 265.720],
+    ["M9", 189.480, 253.720],
+    ["M9", 189.480, 259.720],
+    ["M9", 189.480, 265.720],
+    ["M9", 183.080, 303.720],
+    ["M9", 183.080, 309.720],
+    ["M9", 183.080, 315.720],
+    ["M9", 189.480, 303.720],
+    ["M9", 189.480, 309.720],
+    ["M9", 189.480, 315.720],
+    ["M9", 234.280, 3.720],
+    ["M9", 234.280, 9.720],
+    ["M9", 234.280, 15.720],
+    ["M9", 240.680, 3.720],
+    ["M9", 240.680, 9.720],
+    ["M9", 240.680, 15.720],
+    ["M9", 234.280, 53.720],
+    ["M9", 234.280, 59.720],
+    ["M9", 234.280, 65.720],
+    ["M9", 240.680, 53.720],
+    ["M9", 240.680, 59.720],
+    ["M9", 240.680, 65.720],
+    ["M9", 234.280, 103.720],
+    ["M9", 234.280, 109.720],
+    ["M9", 234.280, 115.720],
+    ["M9", 240.680, 103.720],
+    ["M9", 240.680, 109.720],
+    ["M9", 240.680, 115.720],
+    ["M9", 234.280, 153.720],
+    ["M9", 234.280, 159.720],
+    ["M9", 234.280, 165.720],
+    ["M9", 240.680, 153.720],
+    ["M9", 240.680, 159.720],
+    ["M9", 240.680, 165.720],
+    ["M9", 234.280, 203.720],
+    ["M9", 234.280, 209.720],
+    ["M9", 234.280, 215.720],
+    ["M9", 240.680, 203.720],
+    ["M9", 240.680, 209.720],
+    ["M9", 240.680, 215.720],
+    ["M9", 234.280, 253.720],
+    ["M9", 234.280, 259.720],
+    ["M9", 234.280, 265.720],
+    ["M9", 240.680, 253.720],
+    ["M9", 240.680, 259.720],
+    ["M9", 240.680, 265.720],
+    ["M9", 234.280, 303.720],
+    ["M9", 234.280, 309.720],
+    ["M9", 234.280, 315.720],
+    ["M9", 240.680, 303.720],
+    ["M9", 240.680, 309.720],
+    ["M9", 240.680, 315.720],
+    ["M9", 279.080, 3.720],
+    ["M9", 279.080, 9.720],
+    ["M9", 279.080, 15.720],
+    ["M9", 285.480, 3.720],
+    ["M9", 285.480, 9.720],
+    ["M9", 285.480, 15.720],
+    ["M9", 291.880, 3.720],
+    ["M9", 291.880, 9.720],
+    ["M9", 291.880, 15.720],
+    ["M9", 279.080, 53.720],
+    ["M9", 279.080, 59.720],
+    ["M9", 279.080, 65.720],
+    ["M9", 285.480, 53.720],
+    ["M9", 285.480, 59.720],
+    ["M9", 285.480, 65.720],
+    ["M9", 291.880, 53.720],
+    ["M9", 291.880, 59.720],
+    ["M9", 291.880, 65.720],
+    ["M9", 279.080, 103.720],
+    ["M9", 279.080, 109.720],
+    ["M9", 279.080, 115.720],
+    ["M9", 285.480, 103.720],
+    ["M9", 285.480, 109.720],
+    ["M9", 285.480, 115.720],
+    ["M9", 291.880, 103.720],
+    ["M9", 291.880, 109.720],
+    ["M9", 291.880, 115.720],
+    ["M9", 279.080, 153.720],
+    ["M9", 279.080, 159.720],
+    ["M9", 279.080, 165.720],
+    ["M9", 285.480, 153.720],
+    ["M9", 285.480, 159.720],
+    ["M9", 285.480, 165.720],
+    ["M9", 291.880, 153.720],
+    ["M9", 291.880, 159.720],
+    ["M9", 291.880, 165.720],
+    ["M9", 279.080, 203.720],
+    ["M9", 279.080, 209.720],
+    ["M9", 279.080, 215.720],
+    ["M9", 285.480, 203.720],
+    ["M9", 285.480, 209.720],
+    ["M9", 285.480, 215.720],
+    ["M9", 291.880, 203.720],
+    ["M9", 291.880, 209.720],
+    ["M9", 291.880, 215.720],
+    ["M9", 279.080, 253.720],
+    ["M9", 279.080, 259.720],
+    ["M9", 279.080, 265.720],
+    ["M9", 285.480, 253.720],
+    ["M9", 285.480, 259.720],
+    ["M9", 285.480, 265.720],
+    ["M9", 291.880, 253.720],
+    ["M9", 291.880, 259.720],
+    ["M9", 291.880, 265.720],
+    ["M9", 279.080, 303.720],
+    ["M9", 279.080, 309.720],
+    ["M9", 279.080, 315.720],
+    ["M9", 285.480, 303.720],
+    ["M9", 285.480, 309.720],
+    ["M9", 285.480, 315.720],
+    ["M9", 291.880, 303.720],
+    ["M9", 291.880, 309.720],
+    ["M9", 291.880, 315.720],
+    ["M9", 330.280, 3.720],
+    ["M9", 330.280, 9.720],
+    ["M9", 330.280, 15.720],
+    ["M9", 336.680, 3.720],
+    ["M9", 336.680, 9.720],
+    ["M9", 336.680, 15.720],
+    ["M9", 330.280, 53.720],
+    ["M9", 330.280, 59.720],
+    ["M9", 330.280, 65.720],
+    ["M9", 336.680, 53.720],
+    ["M9", 336.680, 59.720],
+    ["M9", 336.680, 65.720],
+    ["M9", 330.280, 103.720],
+    ["M9", 330.280, 109.720],
+    ["M9", 330.280, 115.720],
+    ["M9", 336.680, 103.720],
+    ["M9", 336.680, 109.720],
+    ["M9", 336.680, 115.720],
+    ["M9", 330.280, 153.720],
+    ["M9", 330.280, 159.720],
+    ["M9", 330.280, 165.720],
+    ["M9", 336.680, 153.720],
+    ["M9", 336.680, 159.720],
+    ["M9", 336.680, 165.720],
+    ["M9", 330.280, 203.720],
+    ["M9", 330.280, 209.720],
+    ["M9", 330.280, 215.720],
+    ["M9", 336.680, 203.720],
+    ["M9", 336.680, 209.720],
+    ["M9", 336.680, 215.720],
+    ["M9", 330.280, 253.720],
+    ["M9", 330.280, 259.720],
+    ["M9", 330.280, 265.720],
+    ["M9", 336.680, 253.720],
+    ["M9", 336.680, 259.720],
+    ["M9", 336.680, 265.720],
+    ["M9", 330.280, 303.720],
+    ["M9", 330.280, 309.720],
+    ["M9", 330.280, 315.720],
+    ["M9", 336.680, 303.720],
+    ["M9", 336.680, 309.720],
+    ["M9", 336.680, 315.720],
+    ["M9", 381.480, 3.720],
+    ["M9", 381.480, 9.720],
+    ["M9", 381.480, 15.720],
+    ["M9", 387.880, 3.720],
+    ["M9", 387.880, 9.720],
+    ["M9", 387.880, 15.720],
+    ["M9", 381.480, 53.720],
+    ["M9", 381.480, 59.720],
+    ["M9", 381.480, 65.720],
+    ["M9", 387.880, 53.720],
+    ["M9", 387.880, 59.720],
+    ["M9", 387.880, 65.720],
+    ["M9", 381.480, 103.720],
+    ["M9", 381.480, 109.720],
+    ["M9", 381.480, 115.720],
+    ["M9", 387.880, 103.720],
+    ["M9", 387.880, 109.720],
+    ["M9", 387.880, 115.720],
+    ["M9", 381.480, 153.720],
+    ["M9", 381.480, 159.720],
+    ["M9", 381.480, 165.720],
+    ["M9", 387.880, 153.720],
+    ["M9", 387.880, 159.720],
+    ["M9", 387.880, 165.720],
+    ["M9", 381.480, 203.720],
+    ["M9", 381.480, 209.720],
+    ["M9", 381.480, 215.720],
+    ["M9", 387.880, 203.720],
+    ["M9", 387.880, 209.720],
+    ["M9", 387.880, 215.720],
+    ["M9", 381.480, 253.720],
+    ["M9", 381.480, 259.720],
+    ["M9", 381.480, 265.720],
+    ["M9", 387.880, 253.720],
+    ["M9", 387.880, 259.720],
+    ["M9", 387.880, 265.720],
+    ["M9", 381.480, 303.720],
+    ["M9", 381.480, 309.720],
+    ["M9", 381.480, 315.720],
+    ["M9", 387.880, 303.720],
+    ["M9", 387.880, 309.720],
+    ["M9", 387.880, 315.720],
+    ["M9", 432.680, 3.720],
+    ["M9", 432.680, 9.720],
+    ["M9", 432.680, 15.720],
+    ["M9", 439.080, 3.720],
+    ["M9", 439.080, 9.720],
+    ["M9", 439.080, 15.720],
+    ["M9", 432.680, 53.720],
+    ["M9", 432.680, 59.720],
+    ["M9", 432.680, 65.720],
+    ["M9", 439.080, 53.720],
+    ["M9", 439.080, 59.720],
+    ["M9", 439.080, 65.720],
+    ["M9", 432.680, 103.720],
+    ["M9", 432.680, 109.720],
+    ["M9", 432.680, 115.720],
+    ["M9", 439.080, 103.720],
+    ["M9", 439.080, 109.720],
+    ["M9", 439.080, 115.720],
+    ["M9", 432.680, 153.720],
+    ["M9", 432.680, 159.720],
+    ["M9", 432.680, 165.720],
+    ["M9", 439.080, 153.720],
+    ["M9", 439.080, 159.720],
+    ["M9", 439.080, 165.720],
+    ["M9", 432.680, 203.720],
+    ["M9", 432.680, 209.720],
+    ["M9", 432.680, 215.720],
+    ["M9", 439.080, 203.720],
+    ["M9", 439.080, 209.720],
+    ["M9", 439.080, 215.720],
+    ["M9", 432.680, 253.720],
+    ["M9", 432.680, 259.720],
+    ["M9", 432.680, 265.720],
+    ["M9", 439.080, 253.720],
+    ["M9", 439.080, 259.720],
+    ["M9", 439.080, 265.720],
+    ["M9", 432.680, 303.720],
+    ["M9", 432.680, 309.720],
+    ["M9", 432.680, 315.720],
+    ["M9", 439.080, 303.720],
+    ["M9", 439.080, 309.720],
+    ["M9", 439.080, 315.720],
+    ["M9", 483.880, 3.720],
+    ["M9", 483.880, 9.720],
+    ["M9", 483.880, 15.720],
+    ["M9", 490.280, 3.720],
+    ["M9", 490.280, 9.720],
+    ["M9", 490.280, 15.720],
+    ["M9", 483.880, 53.720],
+    ["M9", 483.880, 59.720],
+    ["M9", 483.880, 65.720],
+    ["M9", 490.280, 53.720],
+    ["M9", 490.280, 59.720],
+    ["M9", 490.280, 65.720],
+    ["M9", 483.880, 103.720],
+    ["M9", 483.880, 109.720],
+    ["M9", 483.880, 115.720],
+    ["M9", 490.280, 103.720],
+    ["M9", 490.280, 109.720],
+    ["M9", 490.280, 115.720],
+    ["M9", 483.880, 153.720],
+    ["M9", 483.880, 159.720],
+    ["M9", 483.880, 165.720],
+    ["M9", 490.280, 153.720],
+    ["M9", 490.280, 159.720],
+    ["M9", 490.280, 165.720],
+    ["M9", 483.880, 203.720],
+    ["M9", 483.880, 209.720],
+    ["M9", 483.880, 215.720],
+    ["M9", 490.280, 203.720],
+    ["M9", 490.280, 209.720],
+    ["M9", 490.280, 215.720],
+    ["M9", 483.880, 253.720],
+    ["M9", 483.880, 259.720],
+    ["M9", 483.880, 265.720],
+    ["M9", 490.280, 253.720],
+    ["M9", 490.280, 259.720],
+    ["M9", 490.280, 265.720],
+    ["M9", 483.880, 303.720],
+    ["M9", 483.880, 309.720],
+    ["M9", 483.880, 315.720],
+    ["M9", 490.280, 303.720],
+    ["M9", 490.280, 309.720],
+    ["M9", 490.280, 315.720],
+    ["M9", 528.680, 3.720],
+    ["M9", 528.680, 9.720],
+    ["M9", 528.680, 15.720],
+    ["M9", 535.080, 3.720],
+    ["M9", 535.080, 9.720],
+    ["M9", 535.080, 15.720],
+    ["M9", 541.480, 3.720],
+    ["M9", 541.480, 9.720],
+    ["M9", 541.480, 15.720],
+    ["M9", 528.680, 53.720],
+    ["M9", 528.680, 59.720],
+    ["M9", 528.680, 65.720],
+    ["M9", 535.080, 53.720],
+    ["M9", 535.080, 59.720],
+    ["M9", 535.080, 65.720],
+    ["M9", 541.480, 53.720],
+    ["M9", 541.480, 59.720],
+    ["M9", 541.480, 65.720],
+    ["M9", 528.680, 103.720],
+    ["M9", 528.680, 109.720],
+    ["M9", 528.680, 115.720],
+    ["M9", 535.080, 103.720],
+    ["M9", 535.080, 109.720],
+    ["M9", 535.080, 115.720],
+    ["M9", 541.480, 103.720],
+    ["M9", 541.480, 109.720],
+    ["M9", 541.480, 115.720],
+    ["M9", 528.680, 153.720],
+    ["M9", 528.680, 159.720],
+    ["M9", 528.680, 165.720],
+    ["M9", 535.080, 153.720],
+    ["M9", 535.080, 159.720],
+    ["M9", 535.080, 165.720],
+    ["M9", 541.480, 153.720],
+    ["M9", 541.480, 159.720],
+    ["M9", 541.480, 165.720],
+    ["M9", 528.680, 203.720],
+    ["M9", 528.680, 209.720],
+    ["M9", 528.680, 215.720],
+    ["M9", 535.080, 203.720],
+    ["M9", 535.080, 209.720],
+    ["M9", 535.080, 215.720],
+    ["M9", 541.480, 203.720],
+    ["M9", 541.480, 209.720],
+    ["M9", 541.480, 215.720],
+    ["M9", 528.680, 253.720],
+    ["M9", 528.680, 259.720],
+    ["M9", 528.680, 265.720],
+    ["M9", 535.080, 253.720],
+    ["M9", 535.080, 259.720],
+    ["M9", 535.080, 265.720],
+    ["M9", 541.480, 253.720],
+    ["M9", 541.480, 259.720],
+    ["M9", 541.480, 265.720],
+    ["M9", 528.680, 303.720],
+    ["M9", 528.680, 309.720],
+    ["M9", 528.680, 315.720],
+    ["M9", 535.080, 303.720],
+    ["M9", 535.080, 309.720],
+    ["M9", 535.080, 315.720],
+    ["M9", 541.480, 303.720],
+    ["M9", 541.480, 309.720],
+    ["M9", 541.480, 315.720],
 ]
 sources.VSS = [
-    ["M9", 57.080, 28.720],
-    ["M9", 57.080, 34.720],
-    ["M9", 57.080, 40.720],
-    ["M9", 57.080, 78.720],
-    ["M9", 57.080, 84.720],
-    ["M9", 57.080, 90.720],
-    ["M9", 57.080, 128.720],
-    ["M9", 57.080, 134.720],
-    ["M9", 57.080, 140.720],
-    ["M9", 57.080, 178.720],
-    ["M9", 57.080, 184.720],
-    ["M9", 57.080, 190.720],
-    ["M9", 57.080, 228.720],
-    ["M9", 57.080, 234.720],
-    ["M9", 57.080, 240.720],
-    ["M9", 57.080, 278.720],
-    ["M9", 57.080, 284.720],
-    ["M9", 57.080, 290.720],
-    ["M9", 107.080, 28.720],
-    ["M9", 107.080, 34.720],
-    ["M9", 107.080, 40.720],
-    ["M9", 107.080, 78.720],
-    ["M9", 107.080, 84.720],
-    ["M9", 107.080, 90.720],
-    ["M9", 107.080, 128.720],
-    ["M9", 107.080, 134.720],
-    ["M9", 107.080, 140.720],
-    ["M9", 107.080, 178.720],
-    ["M9", 107.080, 184.720],
-    ["M9", 107.080, 190.720],
-    ["M9", 107.080, 228.720],
-    ["M9", 107.080, 234.720],
-    ["M9", 107.080, 240.720],
-    ["M9", 107.080, 278.720],
-    ["M9", 107.080, 284.720],
-    ["M9", 107.080, 290.720],
-    ["M9", 157.080, 28.720],
-    ["M9", 157.080, 34.720],
-    ["M9", 157.080, 40.720],
-    ["M9", 157.080, 78.720],
-    ["M9", 157.080, 84.720],
-    ["M9", 157.080, 90.720],
-    ["M9", 157.080, 128.720],
-    ["M9", 157.080, 134.720],
-    ["M9", 157.080, 140.720],
-    ["M9", 157.080, 178.720],
-    ["M9", 157.080, 184.720],
-    ["M9", 157.080, 190.720],
-    ["M9", 157.080, 228.720],
-    ["M9", 157.080, 234.720],
-    ["M9", 157.080, 240.720],
-    ["M9", 157.080, 278.720],
-    ["M9", 157.080, 284.720],
-    ["M9", 157.080, 290.720],
-    ["M9", 207.080, 28.720],
-    ["M9", 207.080, 34.720],
-    ["M9", 207.080, 40.720],
-    ["M9", 207.080, 78.720],
-    ["M9", 207.080, 84.720],
-    ["M9", 207.080, 90.720],
-    ["M9", 207.080, 128.720],
-    ["M9", 207.080, 134.720],
-    ["M9", 207.080, 140.720],
-    ["M9", 207.080, 178.720],
-    ["M9", 207.080, 184.720],
-    ["M9", 207.080, 190.720],
-    ["M9", 207.080, 228.720],
-    ["M9", 207.080, 234.720],
-    ["M9", 207.080, 240.720],
-    ["M9", 207.080, 278.720],
-    ["M9", 207.080, 284.720],
-    ["M9", 207.080, 290.720],
-    ["M9", 257.080, 28.720],
-    ["M9", 257.080, 34.720],
-    ["M9", 257.080, 40.720],
-    ["M9", 257.080, 78.720],
-    ["M9", 257.080, 84.720],
-    ["M9", 257.080, 90.720],
-    ["M9", 257.080, 128.720],
-    ["M9", 257.080, 134.720],
-    ["M9", 257.080, 140.720],
-    ["M9", 257.080, 178.720],
-    ["M9", 257.080, 184.720],
-    ["M9", 257.080, 190.720],
-    ["M9", 257.080, 228.720],
-    ["M9", 257.080, 234.720],
-    ["M9", 257.080, 240.720],
-    ["M9", 257.080, 278.720],
-    ["M9", 257.080, 284.720],
-    ["M9", 257.080, 290.720],
-    ["M9", 307.080, 28.720],
-    ["M9", 307.080, 34.720],
-    ["M9", 307.080, 40.720],
-    ["M9", 307.080, 78.720],
-    ["M9", 307.080, 84.720],
-    ["M9", 307.080, 90.720],
-    ["M9", 307.080, 128.720],
-    ["M9", 307.080, 134.720],
-    ["M9", 307.080, 140.720],
-    ["M9", 307.080, 178.720],
-    ["M9", 307.080, 184.720],
-    ["M9", 307.080, 190.720],
-    ["M9", 307.080, 228.720],
-    ["M9", 307.080, 234.720],
-    ["M9", 307.080, 240.720],
-    ["M9", 307.080, 278.720],
-    ["M9", 307.080, 284.720],
-    ["M9", 307.080, 290.720],
-    ["M9", 357.080, 28.720],
-    ["M9", 357.080, 34.720],
-    ["M9", 357.080, 40.720],
-    ["M9", 357.080, 78.720],
-    ["M9", 357.080, 84.720],
-    ["M9", 357.080, 90.720],
-    ["M9", 357.080, 128.720],
-    ["M9", 357.080, 134.720],
-    ["M9", 357.080, 140.720],
-    ["M9", 357.080, 178.720],
-    ["M9", 357.080, 184.720],
-    ["M9", 357.080, 190.720],
-    ["M9", 357.080, 228.720],
-    ["M9", 357.080, 234.720],
-    ["M9", 357.080, 240.720],
-    ["M9", 357.080, 278.720],
-    ["M9", 357.080, 284.720],
-    ["M9", 357.080, 290.720],
-    ["M9", 407.080, 28.720],
-    ["M9", 407.080, 34.720],
-    ["M9", 407.080, 40.720],
-    ["M9", 407.080, 78.720],
-    ["M9", 407.080, 84.720],
-    ["M9", 407.080, 90.720],
-    ["M9", 407.080, 128.720],
-    ["M9", 407.080, 134.720],
-    ["M9", 407.080, 140.720],
-    ["M9", 407.080, 178.720],
-    ["M9", 407.080, 184.720],
-    ["M9", 407.080, 190.720],
-    ["M9", 407.080, 228.720],
-    ["M9", 407.080, 234.720],
-    ["M9", 407.080, 240.720],
-    ["M9", 407.080, 278.720],
-    ["M9", 407.080, 284.720],
-    ["M9", 407.080, 290.720],
-    ["M9", 457.080, 28.720],
-    ["M9", 457.080, 34.720],
-    ["M9", 457.080, 40.720],
-    ["M9", 457.080, 78.720],
-    ["M9", 457.080, 84.720],
-    ["M9", 457.080, 90.720],
-    ["M9", 457.080, 128.720],
-    ["M9", 457.080, 134.720],
-    ["M9", 457.080, 140.720],
-    ["M9", 457.080, 178.720],
-    ["M9", 457.080, 184.720],
-    ["M9", 457.080, 190.720],
-    ["M9", 457.080, 228.720],
-    ["M9", 457.080, 234.720],
-    ["M9", 457.080, 240.720],
-    ["M9", 457.080, 278.720],
-    ["M9", 457.080, 284.720],
-    ["M9", 457.080, 290.720],
-    ["M9", 507.080, 28.720],
-    ["M9", 507.080, 34.720],
-    ["M9", 507.080, 40.720],
-    ["M9", 507.080, 78.720],
-    ["M9", 507.080, 84.720],
-    ["M9", 507.080, 90.720],
-    ["M9", 507.080, 128.720],
-    ["M9", 507.080, 134.720],
-    ["M9", 507.080, 140.720],
-    ["M9", 507.080, 178.720],
-    ["M9", 507.080, 184.720],
-    ["M9", 507.080, 190.720],
-    ["M9", 507.080, 228.720],
-    ["M9", 507.080, 234.720],
-    ["M9", 507.080, 240.720],
-    ["M9", 507.080, 278.720],
-    ["M9", 507.080, 284.720],
-    ["M9", 507.080, 290.720],
+    ["M9", 51.880, 28.720],
+    ["M9", 51.880, 34.720],
+    ["M9", 51.880, 40.720],
+    ["M9", 58.280, 28.720],
+    ["M9", 58.280, 34.720],
+    ["M9", 58.280, 40.720],
+    ["M9", 51.880, 78.720],
+    ["M9", 51.880, 84.720],
+    ["M9", 51.880, 90.720],
+    ["M9", 58.280, 78.720],
+    ["M9", 58.280, 84.720],
+    ["M9", 58.280, 90.720],
+    ["M9", 51.880, 128.720],
+    ["M9", 51.880, 134.720],
+    ["M9", 51.880, 140.720],
+    ["M9", 58.280, 128.720],
+    ["M9", 58.280, 134.720],
+    ["M9", 58.280, 140.720],
+    ["M9", 51.880, 178.720],
+    ["M9", 51.880, 184.720],
+    ["M9", 51.880, 190.720],
+    ["M9", 58.280, 178.720],
+    ["M9", 58.280, 184.720],
+    ["M9", 58.280, 190.720],
+    ["M9", 51.880, 228.720],
+    ["M9", 51.880, 234.720],
+    ["M9", 51.880, 240.720],
+    ["M9", 58.280, 228.720],
+    ["M9", 58.280, 234.720],
+    ["M9", 58.280, 240.720],
+    ["M9", 51.880, 278.720],
+    ["M9", 51.880, 284.720],
+    ["M9", 51.880, 290.720],
+    ["M9", 58.280, 278.720],
+    ["M9", 58.280, 284.720],
+    ["M9", 58.280, 290.720],
+    ["M9", 103.080, 28.720],
+    ["M9", 103.080, 34.720],
+    ["M9", 103.080, 40.720],
+    ["M9", 109.480, 28.720],
+    ["M9", 109.480, 34.720],
+    ["M9", 109.480, 40.720],
+    ["M9", 103.080, 78.720],
+    ["M9", 103.080, 84.720],
+    ["M9", 103.080, 90.720],
+    ["M9", 109.480, 78.720],
+    ["M9", 109.480, 84.720],
+    ["M9", 109.480, 90.720],
+    ["M9", 103.080, 128.720],
+    ["M9", 103.080, 134.720],
+    ["M9", 103.080, 140.720],
+    ["M9", 109.480, 128.720],
+    ["M9", 109.480, 134.720],
+    ["M9", 109.480, 140.720],
+    ["M9", 103.080, 178.720],
+    ["M9", 103.080, 184.720],
+    ["M9", 103.080, 190.720],
+    ["M9", 109.480, 178.720],
+    ["M9", 109.480, 184.720],
+    ["M9", 109.480, 190.720],
+    ["M9", 103.080, 228.720],
+    ["M9", 103.080, 234.720],
+    ["M9", 103.080, 240.720],
+    ["M9", 109.480, 228.720],
+    ["M9", 109.480, 234.720],
+    ["M9", 109.480, 240.720],
+    ["M9", 103.080, 278.720],
+    ["M9", 103.080, 284.720],
+    ["M9", 103.080, 290.720],
+    ["M9", 109.480, 278.720],
+    ["M9", 109.480, 284.720],
+    ["M9", 109.480, 290.720],
+    ["M9", 154.280, 28.720],
+    ["M9", 154.280, 34.720],
+    ["M9", 154.280, 40.720],
+    ["M9", 160.680, 28.720],
+    ["M9", 160.680, 34.720],
+    ["M9", 160.680, 40.720],
+    ["M9", 154.280, 78.720],
+    ["M9", 154.280, 84.720],
+    ["M9", 154.280, 90.720],
+    ["M9", 160.680, 78.720],
+    ["M9", 160.680, 84.720],
+    ["M9", 160.680, 90.720],
+    ["M9", 154.280, 128.720],
+    ["M9", 154.280, 134.720],
+    ["M9", 154.280, 140.720],
+    ["M9", 160.680, 128.720],
+    ["M9", 160.680, 134.720],
+    ["M9", 160.680, 140.720],
+    ["M9", 154.280, 178.720],
+    ["M9", 154.280, 184.720],
+    ["M9", 154.280, 190.720],
+    ["M9", 160.680, 178.720],
+    ["M9", 160.680, 184.720],
+    ["M9", 160.680, 190.720],
+    ["M9", 154.280, 228.720],
+    ["M9", 154.280, 234.720],
+    ["M9", 154.280, 240.720],
+    ["M9", 160.680, 228.720],
+    ["M9", 160.680, 234.720],
+    ["M9", 160.680, 240.720],
+    ["M9", 154.280, 278.720],
+    ["M9", 154.280, 284.720],
+    ["M9", 154.280, 290.720],
+    ["M9", 160.680, 278.720],
+    ["M9", 160.680, 284.720],
+    ["M9", 160.680, 290.720],
+    ["M9", 205.480, 28.720],
+    ["M9", 205.480, 34.720],
+    ["M9", 205.480, 40.720],
+    ["M9", 211.880, 28.720],
+    ["M9", 211.880, 34.720],
+    ["M9", 211.880, 40.720],
+    ["M9", 205.480, 78.720],
+    ["M9", 205.480, 84.720],
+    ["M9", 205.480, 90.720],
+    ["M9", 211.880, 78.720],
+    ["M9", 211.880, 84.720],
+    ["M9", 211.880, 90.720],
+    ["M9", 205.480, 128.720],
+    ["M9", 205.480, 134.720],
+    ["M9", 205.480, 140.720],
+    ["M9", 211.880, 128.720],
+    ["M9", 211.880, 134.720],
+    ["M9", 211.880, 140.720],
+    ["M9", 205.480, 178.720],
+    ["M9", 205.480, 184.720],
+    ["M9", 205.480, 190.720],
+    ["M9", 211.880, 178.720],
+    ["M9", 211.880, 184.720],
+    ["M9", 211.880, 190.720],
+    ["M9", 205.480, 228.720],
+    ["M9", 205.480, 234.720],
+    ["M9", 205.480, 240.720],
+    ["M9", 211.880, 228.720],
+    ["M9", 211.880, 234.720],
+    ["M9", 211.880, 240.720],
+    ["M9", 205.480, 278.720],
+    ["M9", 205.480, 284.720],
+    ["M9", 205.480, 290.720],
+    ["M9", 211.880, 278.720],
+    ["M9", 211.880, 284.720],
+    ["M9", 211.880, 290.720],
+    ["M9", 250.280, 28.720],
+    ["M9", 250.280, 34.720],
+    ["M9", 250.280, 40.720],
+    ["M9", 256.680, 28.720],
+    ["M9", 256.680, 34.720],
+    ["M9", 256.680, 40.720],
+    ["M9", 263.080, 28.720],
+    ["M9", 263.080, 34.720],
+    ["M9", 263.080, 40.720],
+    ["M9", 250.280, 78.720],
+    ["M9", 250.280, 84.720],
+    ["M9", 250.280, 90.720],
+    ["M9", 256.680, 78.720],
+    ["M9", 256.680, 84.720],
+    ["M9", 256.680, 90.720],
+    ["M9", 263.080, 78.720],
+    ["M9", 263.080, 84.720],
+    ["M9", 263.080, 90.720],
+    ["M9", 250.280, 128.720],
+    ["M9", 250.280, 134.720],
+    ["M9", 250.280, 140.720],
+    ["M9", 256.680, 128.720],
+    ["M9", 256.680, 134.720],
+    ["M9", 256.680, 140.720],
+    ["M9", 263.080, 128.720],
+    ["M9", 263.080, 134.720],
+    ["M9", 263.080, 140.720],
+    ["M9", 250.280, 178.720],
+    ["M9", 250.280, 184.720],
+    ["M9", 250.280, 190.720],
+    ["M9", 256.680, 178.720],
+    ["M9", 256.680, 184.720],
+    ["M9", 256.680, 190.720],
+    ["M9", 263.080, 178.720],
+    ["M9", 263.080, 184.720],
+    ["M9", 263.080, 190.720],
+    ["M9", 250.280, 228.720],
+    ["M9", 250.280, 234.720],
+    ["M9", 250.280, 240.720],
+    ["M9", 256.680, 228.720],
+    ["M9", 256.680, 234.720],
+    ["M9", 256.680, 240.720],
+    ["M9", 263.080, 228.720],
+    ["M9", 263.080, 234.720],
+    ["M9", 263.080, 240.720],
+    ["M9", 250.280, 278.720],
+    ["M9", 250.280, 284.720],
+    ["M9", 250.280, 290.720],
+    ["M9", 256.680, 278.720],
+    ["M9", 256.680, 284.720],
+    ["M9", 256.680, 290.720],
+    ["M9", 263.080, 278.720],
+    ["M9", 263.080, 284.720],
+    ["M9", 263.080, 290.720],
+    ["M9", 301.480, 28.720],
+    ["M9", 301.480, 34.720],
+    ["M9", 301.480, 40.720],
+    ["M9", 307.880, 28.720],
+    ["M9", 307.880, 34.720],
+    ["M9", 307.880, 40.720],
+    ["M9", 301.480, 78.720],
+    ["M9", 301.480, 84.720],
+    ["M9", 301.480, 90.720],
+    ["M9", 307.880, 78.720],
+    ["M9", 307.880, 84.720],
+    ["M9", 307.880, 90.720],
+    ["M9", 301.480, 128.720],
+    ["M9", 301.480, 134.720],
+    ["M9", 301.480, 140.720],
+    ["M9", 307.880, 128.720],
+    ["M9", 307.880, 134.720],
+    ["M9", 307.880, 140.720],
+    ["M9", 301.480, 178.720],
+    ["M9", 301.480, 184.720],
+    ["M9", 301.480, 190.720],
+    ["M9", 307.880, 178.720],
+    ["M9", 307.880, 184.720],
+    ["M9", 307.880, 190.720],
+    ["M9", 301.480, 228.720],
+    ["M9", 301.480, 234.720],
+    ["M9", 301.480, 240.720],
+    ["M9", 307.880, 228.720],
+    ["M9", 307.880, 234.720],
+    ["M9", 307.880, 240.720],
+    ["M9", 301.480, 278.720],
+    ["M9", 301.480, 284.720],
+    ["M9", 301.480, 290.720],
+    ["M9", 307.880, 278.720],
+    ["M9", 307.880, 284.720],
+    ["M9", 307.880, 290.720],
+    ["M9", 352.680, 28.720],
+    ["M9", 352.680, 34.720],
+    ["M9", 352.680, 40.720],
+    ["M9", 359.080, 28.720],
+    ["M9", 359.080, 34.720],
+    ["M9", 359.080, 40.720],
+    ["M9", 352.680, 78.720],
+    ["M9", 352.680, 84.720],
+    ["M9", 352.680, 90.720],
+    ["M9", 359.080, 78.720],
+    ["M9", 359.080, 84.720],
+    ["M9", 359.080, 90.720],
+    ["M9", 352.680, 128.720],
+    ["M9", 352.680, 134.720],
+    ["M9", 352.680, 140.720],
+    ["M9", 359.080, 128.720],
+    ["M9", 359.080, 134.720],
+    ["M9", 359.080, 140.720],
+    ["M9", 352.680, 178.720],
+    ["M9", 352.680, 184.720],
+    ["M9", 352.680, 190.720],
+    ["M9", 359.080, 178.720],
+    ["M9", 359.080, 184.720],
+    ["M9", 359.080, 190.720],
+    ["M9", 352.680, 228.720],
+    ["M9", 352.680, 234.720],
+    ["M9", 352.680, 240.720],
+    ["M9", 359.080, 228.720],
+    ["M9", 359.080, 234.720],
+    ["M9", 359.080, 240.720],
+    ["M9", 352.680, 278.720],
+    ["M9", 352.680, 284.720],
+    ["M9", 352.680, 290.720],
+    ["M9", 359.080, 278.720],
+    ["M9", 359.080, 284.720],
+    ["M9", 359.080, 290.720],
+    ["M9", 403.880, 28.720],
+    ["M9", 403.880, 34.720],
+    ["M9", 403.880, 40.720],
+    ["M9", 410.280, 28.720],
+    ["M9", 410.280, 34.720],
+    ["M9", 410.280, 40.720],
+    ["M9", 403.880, 78.720],
+    ["M9", 403.880, 84.720],
+    ["M9", 403.880, 90.720],
+    ["M9", 410.280, 78.720],
+    ["M9", 410.280, 84.720],
+    ["M9", 410.280, 90.720],
+    ["M9", 403.880, 128.720],
+    ["M9", 403.880, 134.720],
+    ["M9", 403.880, 140.720],
+    ["M9", 410.280, 128.720],
+    ["M9", 410.280, 134.720],
+    ["M9", 410.280, 140.720],
+    ["M9", 403.880, 178.720],
+    ["M9", 403.880, 184.720],
+    ["M9", 403.880, 190.720],
+    ["M9", 410.280, 178.720],
+    ["M9", 410.280, 184.720],
+    ["M9", 410.280, 190.720],
+    ["M9", 403.880, 228.720],
+    ["M9", 403.880, 234.720],
+    ["M9", 403.880, 240.720],
+    ["M9", 410.280, 228.720],
+    ["M9", 410.280, 234.720],
+    ["M9", 410.280, 240.720],
+    ["M9", 403.880, 278.720],
+    ["M9", 403.880, 284.720],
+    ["M9", 403.880, 290.720],
+    ["M9", 410.280, 278.720],
+    ["M9", 410.280, 284.720],
+    ["M9", 410.280, 290.720],
+    ["M9", 455.080, 28.720],
+    ["M9", 455.080, 34.720],
+    ["M9", 455.080, 40.720],
+    ["M9", 461.480, 28.720],
+    ["M9", 461.480, 34.720],
+    ["M9", 461.480, 40.720],
+    ["M9", 455.080, 78.720],
+    ["M9", 455.080, 84.720],
+    ["M9", 455.080, 90.720],
+    ["M9", 461.480, 78.720],
+    ["M9", 461.480, 84.720],
+    ["M9", 461.480, 90.720],
+    ["M9", 455.080, 128.720],
+    ["M9", 455.080, 134.720],
+    ["M9", 455.080, 140.720],
+    ["M9", 461.480, 128.720],
+    ["M9", 461.480, 134.720],
+    ["M9", 461.480, 140.720],
+    ["M9", 455.080, 178.720],
+    ["M9", 455.080, 184.720],
+    ["M9", 455.080, 190.720],
+    ["M9", 461.480, 178.720],
+    ["M9", 461.480, 184.720],
+    ["M9", 461.480, 190.720],
+    ["M9", 455.080, 228.720],
+    ["M9", 455.080, 234.720],
+    ["M9", 455.080, 240.720],
+    ["M9", 461.480, 228.720],
+    ["M9", 461.480, 234.720],
+    ["M9", 461.480, 240.720],
+    ["M9", 455.080, 278.720],
+    ["M9", 455.080, 284.720],
+    ["M9", 455.080, 290.720],
+    ["M9", 461.480, 278.720],
+    ["M9", 461.480, 284.720],
+    ["M9", 461.480, 290.720],
+    ["M9", 506.280, 28.720],
+    ["M9", 506.280, 34.720],
+    ["M9", 506.280, 40.720],
+    ["M9", 512.680, 28.720],
+    ["M9", 512.680, 34.720],
+    ["M9", 512.680, 40.720],
+    ["M9", 506.280, 78.720],
+    ["M9", 506.280, 84.720],
+    ["M9", 506.280, 90.720],
+    ["M9", 512.680, 78.720],
+    ["M9", 512.680, 84.720],
+    ["M9", 512.680, 90.720],
+    ["M9", 506.280, 128.720],
+    ["M9", 506.280, 134.720],
+    ["M9", 506.280, 140.720],
+    ["M9", 512.680, 128.720],
+    ["M9", 512.680, 134.720],
+    ["M9", 512.680, 140.720],
+    ["M9", 506.280, 178.720],
+    ["M9", 506.280, 184.720],
+    ["M9", 506.280, 190.720],
+    ["M9", 512.680, 178.720],
+    ["M9", 512.680, 184.720],
+    ["M9", 512.680, 190.720],
+    ["M9", 506.280, 228.720],
+    ["M9", 506.280, 234.720],
+    ["M9", 506.280, 240.720],
+    ["M9", 512.680, 228.720],
+    ["M9", 512.680, 234.720],
+    ["M9", 512.680, 240.720],
+    ["M9", 506.280, 278.720],
+    ["M9", 506.280, 284.720],
+    ["M9", 506.280, 290.720],
+    ["M9", 512.680, 278.720],
+    ["M9", 512.680, 284.720],
+    ["M9", 512.680, 290.720],
 ]

@@ -3,20 +3,25 @@
 # ----------------------------------------------------------------------------
 
 # Items {id x y} split by halving the longer side until each part holds at
-# most size items; the parts are balanced in count.
-proc location_split {items size} {
-  if {[llength $items] <= $size} {
+# most size items and, with a span given, spreads over at most span
+# database units on its longer side; the parts are balanced in count.
+proc location_split {items size {span 0}} {
+  if {[llength $items] <= $size && ($span <= 0 || [llength $items] < 2)} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && max($dx, $dy) <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -real -index $axis $items]
-  set parts [expr {([llength $sorted] + $size - 1) / $size}]
+  set parts [expr {max(2, ([llength $sorted] + $size - 1) / $size)}]
   set first [expr {(($parts + 1) / 2) * [llength $sorted] / $parts}]
-  return [concat [location_split [lrange $sorted 0 [expr {$first - 1}]] $size] \
-                 [location_split [lrange $sorted $first end] $size]]
+  return [concat [location_split [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+                 [location_split [lrange $sorted $first end] $size $span]]
 }
 
 # Centre {x y} of items {id x y}

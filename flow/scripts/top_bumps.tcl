@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
 # top_bumps.tcl                               Supply bump feed points on M9
 # ----------------------------------------------------------------------------
-# Bumps of each rail stand on a 50 um grid on its own M9 straps, which
-# repeat every 25 um: every second strap carries a column, and the VSS
-# columns and rows fall between the VDD ones. A bump feeds its strap at
-# three points under its 16 um pad.
+# Bumps of each rail stand on a 50 um grid over its own M9 straps, and the
+# VSS columns and rows fall between the VDD ones. A bump feeds each strap of
+# its rail under its 16 um pad at three points.
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -38,21 +37,41 @@ set height [expr {double([$die yMax]) / $dbu}]
 set rows    [expr {int(($height - 2 * $pad_half) / $pitch) + 1}]
 set first_y [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 
+# A bump's pad lands on every strap of its rail under it: with the straps
+# every 6.4 um (top_pdn.tcl) that is two or three of them. The columns keep
+# the 50 um pitch of the 25 um grid before it: VDD's 25 um east of its first
+# strap and VSS's 50 um, so that the two rails' columns alternate.
 set out [open $::env(TOP_BUMPS) w]
 puts $out "# Written by flow/scripts/top_bumps.tcl from [file tail $::env(TOP_ODB)]"
-foreach net {VDD VSS} first {1 2} offset {0.0 25.0} {
+foreach net {VDD VSS} column_offset {25.0 50.0} offset {0.0 25.0} {
     set straps [lsort -integer -index 0 [m9_straps $net]]
     if {[llength $straps] == 0} {
         utl::error FLW 960 "no M9 strap on $net"
     }
+    lassign [lindex $straps 0] x0 x1
+    set first_x [expr {($x0 + $x1) / 2.0 / $dbu + $column_offset}]
     set points {}
-    for {set index $first} {$index < [llength $straps]} {incr index 2} {
-        lassign [lindex $straps $index] x0 x1 y0 y1
-        set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set bumps 0
+    for {set column $first_x} {$column + $pad_half <= $width} {set column [expr {$column + $pitch}]} {
+        set under {}
+        foreach strap $straps {
+            lassign $strap x0 x1 y0 y1
+            if {$x0 / double($dbu) >= $column - $pad_half && $x1 / double($dbu) <= $column + $pad_half} {
+                lappend under $strap
+            }
+        }
+        if {[llength $under] == 0} {
+            utl::error FLW 962 "no $net strap under the bump column at x = $column um"
+        }
         for {set y [expr {$first_y + $offset}]} {$y + $pad_half <= $height} {set y [expr {$y + $pitch}]} {
-            foreach step $pad_points {
-                set point_y [expr {min(max($y + $step, $y0 / $dbu + 1.0), $y1 / $dbu - 1.0)}]
-                lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+            incr bumps
+            foreach strap $under {
+                lassign $strap x0 x1 y0 y1
+                set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
+                foreach step $pad_points {
+                    set point_y [expr {min(max($y + $step, $y0 / $dbu + 1.0), $y1 / $dbu - 1.0)}]
+                    lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+                }
             }
         }
     }
@@ -61,6 +80,6 @@ foreach net {VDD VSS} first {1 2} offset {0.0 25.0} {
         puts $out "    $point,"
     }
     puts $out "\]"
-    utl::info FLW 961 "$net: [expr {[llength $points] / 3}] bumps"
+    utl::info FLW 961 "$net: $bumps bumps, [llength $points] feed points"
 }
 close $out

@@ -293,8 +293,11 @@ utl::info FLW 923 "[llength $clock_nets] clock nets handed to the tree builder"
 # Trunk nets are clock nets for the global router, which keeps clock nets
 # that drive no register on MIN_CLK_ROUTING_LAYER and above, and those that
 # the tree builder does not take get twice the spacing to their neighbours.
-# top_route_layers.tcl takes every clock net's rule off again before global
-# routing (run T43), so the spacing holds only for the tree steps.
+# The tree builder applies no rule of its own (-apply_ndr none): run T43
+# gave its root nets one, and global routing with overflow left then dropped
+# one clock net's rule after each set of iterations and started again
+# (GRT-0273), so top_route_layers.tcl took every rule off. It now keeps the
+# trunk's.
 create_ndr -name clock_trunk -spacing *2 -width *1
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach cell $::clock_trunk_cells {
@@ -306,6 +309,6 @@ foreach cell $::clock_trunk_cells {
     }
 }
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -buf_list $::env(TOP_TREE_BUFFERS) \
     -clk_nets $clock_nets]

@@ -49,7 +49,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design_helper
+source [file join [file dirname [info script]] top_tree_repair.tcl]
+top_input_nets_hold 1
 repair_timing_helper -hold
+top_input_nets_hold 0
 repair_timing_helper -setup -max_passes $::env(TOP_REPAIR_PASSES)
 
 # New and resized cells move; every other cell stays where it was routed.

@@ -9,11 +9,16 @@
 # most TOP_GATE_SINKS registers that lie together, and the clone is placed
 # at its group's centre, so that the gates sit at the leaves of the main
 # tree and drive their registers directly or through one buffer.
+# A group also spreads over at most TOP_GATE_SPAN_UM: in run T43 a clone of
+# a line-buffer gate had 24 registers over 80 by 60 um, and the two
+# buffers below it gave 121 register clock pins 137.4 ps of slew at TT,
+# against signoff's 60 ps.
 
 source [file join [file dirname [info script]] clock_build_procs.tcl]
 
 set block [ord::get_db_block]
 set limit $::env(TOP_GATE_SINKS)
+set span  [expr {round($::env(TOP_GATE_SPAN_UM) * [$block getDbUnitsPerMicron])}]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -38,12 +43,12 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         lappend sinks [list [$iterm getId] [expr {([$box xMin] + [$box xMax]) / 2}] \
             [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[llength $sinks] <= $limit} {
+    set groups [location_split $sinks $limit $span]
+    if {[llength $groups] == 1} {
         continue
     }
     incr split
 
-    set groups [location_split $sinks $limit]
     set clock  [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm ENA] getNet]
     set test   [[$gate findITerm SE] getNet]
@@ -90,4 +95,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-utl::info FLW 950 "$split clock gates over $limit registers, $clones clones added"
+utl::info FLW 950 "$split clock gates over $limit registers or [ord::dbu_to_microns $span] um, $clones clones added"

@@ -107,11 +107,17 @@ foreach {west east} $banks {
     set x [expr {$x + $pair_width + $pair_space}]
 }
 
-# PCT stacked west of the row, facing east
+# PCT stacked west of the row, facing east. The two stand apart by
+# pct_gap, taken from their halos, since rd_out[0] lies 48 nm above the
+# macro's lower edge and the M4 obstruction covers the whole macro: abutted,
+# the upper SRAM's rd_out[0] wire broke M4 spacing to the lower SRAM in
+# every routed top (runs T33 and T43, the one router violation left).
+set pct_gap 0.54
 lassign [master_size [lindex $pct 0]] pct_width pct_height
 set pct_x [expr {$row_x - $flank_gap - $pct_width}]
-place_macro -macro_name [lindex $pct 0] -location [list $pct_x $sram_y] -orientation MY
-place_macro -macro_name [lindex $pct 1] -location [list $pct_x [expr {$sram_y + $pct_height}]] -orientation MY
+place_macro -macro_name [lindex $pct 0] -location [list $pct_x [expr {$sram_y - $pct_gap / 2}]] -orientation MY
+place_macro -macro_name [lindex $pct 1] -location [list $pct_x [expr {$sram_y + $pct_height + $pct_gap / 2}]] \
+    -orientation MY
 
 # RT east of the row, facing west
 place_macro -macro_name [lindex $rt 0] -location [list [expr {$row_x + $row_width + $flank_gap}] $sram_y] -orientation R0

@@ -16,8 +16,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 6.0
+# M8 and M9 carry nothing else (MAX_ROUTING_LAYER is M7). The deck allows
+# them 2 um of width, and at 0.4 ohm a square in sign-off a strap pair every
+# 25 um left the top's static drop at 2.41% on VSS and 2.04% on VDD (run
+# T43), spread over the whole SRAM row and register band. Pairs of 1.9 um
+# every 6.4 um give each rail four times the metal on both layers, with
+# the deck's 1 um spacing for wide edges kept between all straps.
+add_pdn_stripe -grid core -layer M8 -width 1.9   -spacing 1.3   -pitch 6.4  -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.9   -spacing 1.3   -pitch 6.4  -offset 6.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -18,17 +18,27 @@ set_global_routing_layer_adjustment M7 0.0
 # that was floorplanned before the setting).
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# No clock net keeps a non-default rule into global routing. With the
-# rules, a route that still has overflow after its iterations drops the
-# rule of one congested clock net and starts its iterations again (GRT-0273):
-# run T43 spent 41 minutes on 20 iterations and one such round and was
-# stopped. Its overflow lies in M6 over the partitions, on the pass-through
-# repeaters' nets, and at the centre of the SRAM row, not on the clock nets.
+# Only the trunk's nets keep a non-default rule into global routing. With
+# the tree builder's rules on its root nets too, a route that still had
+# overflow after its iterations dropped the rule of one congested clock net
+# and started its iterations again (GRT-0273): run T43 spent 41 minutes on
+# 20 iterations and one such round and was stopped. Its overflow lay in M6
+# over the partitions, on the pass-through repeaters' nets, and at the
+# centre of the SRAM row, not on the clock nets. The tree is now built with
+# -apply_ndr none; a rule other than the trunk's found here is taken off
+# and counted.
 set ruled 0
+set kept  0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] ne "CLOCK" || $rule eq "NULL"} {
+        continue
+    }
+    if {[$rule getName] eq "clock_trunk"} {
+        incr kept
+    } else {
         $net setNonDefaultRule NULL
         incr ruled
     }
 }
-utl::info FLW 984 "non-default rules taken off $ruled clock nets"
+utl::info FLW 984 "non-default rules: $kept trunk nets keep clock_trunk, $ruled other clock nets' rules taken off"

@@ -52,9 +52,16 @@ report_checks -path_delay min -group_path_count 5 -format end
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name == sfl_port" *] -filter "direction == input"]
 shift_figures "without the partition pins"
 
-# Shift setup has 10 ns of period, so hold may cost it.
+# Shift setup has 10 ns of period, so hold may cost it. The input ports'
+# nets are held (top_input_nets_hold): run T43's shift repair put its hold
+# cells between functional inputs such as mc_in_data[89] and their port
+# buffers, where fabric-mode setup paid for them (-241.8 ps at SS behind
+# hold69633 on mc_in_data[161]).
+source [file join [file dirname [info script]] top_tree_repair.tcl]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+top_input_nets_hold 1
 repair_timing_helper -hold -allow_setup_violations -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+top_input_nets_hold 0
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose

@@ -16,10 +16,43 @@ proc top_tree_figures {tag} {
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
 
+# The nets from input ports to their port buffers are held while hold is
+# repaired, so that a hold cell goes behind the port buffer, next to the
+# register that needs it. Run T43's sign-off found an HB4xp67 ahead of
+# input1016 on mc_in_data[161]: it drove 33 fF with 777 ps of slew, and
+# its path set the worst setup slack (-241.8 ps at SS).
+proc top_input_nets_hold {hold} {
+    set changed 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {$hold && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ::top_held_input_nets $net
+            incr changed
+        }
+    }
+    if {!$hold && [info exists ::top_held_input_nets]} {
+        foreach net $::top_held_input_nets {
+            $net setDoNotTouch 0
+            incr changed
+        }
+        set ::top_held_input_nets {}
+    }
+    return $changed
+}
+
 proc top_tree_hold {args} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing_helper -hold {*}$args -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+    top_input_nets_hold 1
+    set failed [catch {repair_timing_helper -hold {*}$args -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)} message]
+    top_input_nets_hold 0
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    if {$failed} {
+        error $message
+    }
 }
 
 proc top_tree_repair {} {
