@@ -7,11 +7,12 @@ OWN_OPENROAD = openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_STA      = sta -no_init -no_splash -threads $(OWN_THREADS) -exit
 OWN_LEF      = $(FLOW_HOME)/platforms/asap7/lef
 
-# Routed databases and signoff's out folders of both levels. Placed data can
-# stand in while developing: OWN_PARASITICS=none then times ideal wires.
-OWN_PORT_ODB     ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/6_final.odb
+# Routed databases and signoff's out folders of both levels: by default the
+# ECO variants, which make signoff and sign-off read. Placed data can stand
+# in while developing: OWN_PARASITICS=none then times ideal wires.
+OWN_PORT_ODB     ?= $(BUILD)/sfl_port/results/asap7/sfl_port/eco/6_final.odb
 OWN_PORT_PLACED_ODB ?= $(BUILD)/sfl_port/results/asap7/sfl_port/base/3_place.odb
-OWN_TOP_ODB      ?= $(BUILD)/sfl_top/results/asap7/sfl_top/base/6_final.odb
+OWN_TOP_ODB      ?= $(BUILD)/sfl_top/results/asap7/sfl_top/eco/6_final.odb
 OWN_PORT_OUT     ?= $(BUILD)/signoff_port
 OWN_TOP_OUT      ?= $(BUILD)/signoff_top
 OWN_PORT_NETLIST ?= $(OWN_PORT_OUT)/layout/final.v
