@@ -47,12 +47,22 @@ foreach net [$block getNets] {
     }
 }
 
+# The top's cell list (TOP_DONT_USE) holds here as at every other step, and
+# the HB delay cells are freed for the hold repair alone, as in the tree
+# step. Without set_dont_use, run T43's ECO let repair_design buffer long
+# wires with HB1xp67 (581 of its wire and slew buffers): sign-off then read
+# -328.3 ps at SS behind wire69999 and 0.97 ns of slew on clock-gate SE pins
+# behind wire70703, where the ECO's own timing, which had no parasitics for
+# the new nets, read -48.3 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design_helper
 source [file join [file dirname [info script]] top_tree_repair.tcl]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 top_input_nets_hold 1
 repair_timing_helper -hold
 top_input_nets_hold 0
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -setup -max_passes $::env(TOP_REPAIR_PASSES)
 
 # New and resized cells move; every other cell stays where it was routed.

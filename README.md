@@ -228,7 +228,8 @@ Other entry points:
 | `make port-place`, `make top-place` | each level through placement |
 | `make port-timing`, `make top-timing` | placed timing per mode at SS |
 | `make port-cts`, `port-grt`, `port-route`, `port-eco`, `port-views` | the partition from its tree to GDS, ECO and the views for the top |
-| `make top-cts`, `top-hold-pass`, `top-shift-hold`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top from its tree to GDS and ECO; the hold pass repairs hold in the fabric and link sign-off SDCs within setup slack, and the shift-hold step repairs shift-mode hold in a session of its own, partition input pins left out |
+| `make top-cts`, `top-hold-pass`, `top-shift-hold`, `top-grt`, `top-route`, `top-final`, `top-eco` | the top from its tree to GDS and ECO; the hold pass repairs hold in the fabric and link sign-off SDCs within setup slack, and the shift-hold step repairs shift-mode hold in a session of its own, partition input pins left out; no hold repair buffers an input port's net |
+| `make top-eco-route` | the top ECO's detailed route again from its checkpoint `6_0_eco_placed.odb`, with the nets beside changed cells rerouted and a retry for each pin that stops the router with DRT-1231 |
 | `make top-repair-trial` | the tree step's repair (`flow/scripts/top_tree_repair.tcl`) run again on its balanced and stitched database, with the settings given on the command line |
 | `make top-route-trial` | one detailed-route pass of the top, for layout and sign-off checks on a database that still has violations |
 | `make port-pins` | holds a view of the placed partition to the fixed pin places |
