@@ -1715,7 +1715,7 @@ with ideal clocks and zero-delay cell models, so these figures check the
 mux's sequencing. The pulse widths of the routed mux are those of sign-off
 (integration notes, section 2.1).
 
-The results of ``make bench-phase`` on the RTL of commit 48132ab are given in
+The results of ``make bench-phase`` on the RTL of commit 32b866d are given in
 the following table, in ps. The narrowest phase in every window is a half
 period of fclk, so no phase at a handover is narrower than a phase of the
 clocks themselves.
@@ -1890,8 +1890,11 @@ Further rounds after the freeze changed the RTL for timing alone. Each
 change keeps every port and every architectural register cycle for cycle:
 every signal common to the two RTLs traces the same in all twelve bench
 runs, and assertions hold each added copy equal to the register that it
-copies. The RTL of record is that of commit 48132ab, and the changes are
-listed in the following table.
+copies. The last change (run T43's read-data select) was checked by its
+assertions in all twelve runs, with the burst case's new phase of own reads
+under a stalled read-data channel; the traces were not compared for it.
+The RTL of record is that of commit 32b866d, and the changes are listed in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1933,6 +1936,10 @@ listed in the following table.
        (-120.3 ps)
      - The port's ready leaves from a register of its own, loaded with the
        value that the write-data ready takes in the next cycle.
+   * - Run T43: ``u_ring/rdata_taken_q`` into ``ring_rdata_beat`` at the
+       tree step (-82.9 ps, through seven chained buffers)
+     - The read-data offer takes its select from nine copies of the taken
+       register, one for every 16 of its 139 bits.
 
 The block outline is the die of section 6.2, 547.92 x 319.44 um. Its width
 is eight partition outlines of 57.24 um with 10 um channels and edges, and
