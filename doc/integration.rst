@@ -374,6 +374,19 @@ shared as 1.0% in each partition and 1.5% in the top level (7.0 mV and
 10.5 mV at 0.70 V). The chip's grid must deliver the supply at the block's
 M9 feed points within its own share.
 
+The top's grid has M1 and M2 rails on every row, M5 straps every 10.8 um,
+M6 straps every 5.4 um, M7 straps every 10.8 um, and on M8 and M9, which
+carry no signals, a VDD and a VSS strap of 1.9 um every 6.4 um. The bumps
+of each rail stand on a 50 um grid, 77 for VDD and 60 for VSS, with the
+VSS columns and rows between the VDD ones. Each 16 um pad lands on every
+M9 strap of its rail under it, two or three of them. ``make top-bumps``
+writes the feed points from the floorplan's grid, three on each strap
+under each pad, and ``signoff/sfl_top.toml`` lists them under
+``[power]``. The partitions' supply pins are their M5 straps, which the
+top's M6 straps cross and join. This grid is that of run T44, from
+commit 0d074fd on; run T43 had strap pairs of 1.6 um every 25 um on M8
+and M9.
+
 6. Hand-off views
 =================
 
