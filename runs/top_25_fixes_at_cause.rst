@@ -90,3 +90,13 @@ at both corners, reads -11.6 ps of setup (TNS -21.8 ps). Hold reads
 -79.3 ps, on ring-stop write-data inputs such as ``ring_wdata_data[95]``
 into ``u_ring/wdata_in_q[106]``, and -16.7 ps on shift paths of
 ``u_apb``; the routed ECO repairs hold on extracted parasitics.
+
+Detailed route
+--------------
+
+The detailed route ran on fourteen threads in 70 minutes, at 36.4 GB at
+its peak, and ended with **no violation**. Its passes read 43,872, 9,948,
+7,972, 658, 107, 32, 25, 25, 4, 4, 4 and then 0 (T43: 42,414 after the
+first, and one from the fifth pass to the thirtieth). The M4 spacing at
+the PCT's SRAMs, which T33 and T43 both left, did not come back with the
+two SRAMs 0.54 um apart.
