@@ -1484,21 +1484,23 @@ table, without taps and fill.
    * - Top, own cells
      - 16,000
      - 63,282
-     - 90,649
-     - T43 after its tree step
+     - 91,735
+     - T44 after its tree step
    * - Block
      - 192,000
      - 270,922
-     - 355,633
-     - P18 and T43
+     - 356,719
+     - P18 and T44
 
 The partition is larger than estimated because the elastic buffer is 5
 entries deep rather than 4 (section 3.3), and because its ECO added
 4,147 hold cells, most of them on scan paths. The top's own logic is
 almost four times the estimate. The line buffer and the scheduler hold
 more than half of it (section 1), and the tree step's repair, clock tree
-and hold cells add about 27,000 cells more. The top's
-ECO adds about 1,600 cells to the figure above.
+and hold cells add about 28,000 cells more. The top's synthesized count
+is that of the RTL before its last timing change (run T42), which added
+nine registers. The top's ECO adds about 2,000 cells to the figure above
+(2,013 in run T44).
 
 7. Design for test
 ==================

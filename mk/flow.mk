@@ -126,6 +126,7 @@ PORT_ECO_HOLD_MARGIN = 20
 
 # A round that stops on DRT-1231 is run again with the named pins' nets
 # rerouted as well, at most five times, and never twice for the same pin.
+# The names go through a file, since they can hold a dollar sign.
 # The first round reads the routed database, each later one the result of
 # the round before.
 port-eco:
@@ -143,10 +144,10 @@ PORT_ECO_LOG    = $(PORT_WORK)/logs/asap7/sfl_port/eco/6_0_eco_$(PORT_ECO_MODE).
 port-eco-round:
 	cp $(PORT_ECO_SOURCE)/6_final.odb $(PORT_ECO_DIR)/6_0_eco_source.odb
 	cp $(PORT_ECO_SOURCE)/6_final.spef $(PORT_ECO_DIR)/6_0_eco_source.spef
-	pins=''; for round in 1 2 3 4 5; do \
+	: > $(PORT_ECO_DIR)/access_pins.txt; for round in 1 2 3 4 5; do \
 	  FLOW_HOME=$(FLOW_HOME) SFL_ECO_ODB=$(PORT_ECO_DIR)/6_0_eco_source.odb \
 	    SFL_ECO_SPEF=$(PORT_ECO_DIR)/6_0_eco_source.spef SFL_ECO_DIR=$(PORT_ECO_DIR) \
-	    SFL_ECO_SDC=constraints/sfl_port_$(PORT_ECO_MODE).sdc SFL_ECO_ACCESS_PINS="$$pins" \
+	    SFL_ECO_SDC=constraints/sfl_port_$(PORT_ECO_MODE).sdc SFL_ECO_ACCESS_PINS_FILE=$(PORT_ECO_DIR)/access_pins.txt \
 	    SFL_ECO_SETUP_MARGIN=$(if $(filter shift,$(PORT_ECO_MODE)),,$(PORT_ECO_SETUP_MARGIN)) \
 	    HOLD_SLACK_MARGIN=$(PORT_ECO_HOLD_MARGIN) \
 	    DONT_USE_CELLS='$(PORT_DONT_USE)' \
@@ -155,9 +156,9 @@ port-eco-round:
 	  grep -q '^ECO after' $(PORT_ECO_LOG) && break; \
 	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have.*/\1/p' $(PORT_ECO_LOG)); \
 	  test -n "$$new" || break; \
-	  case " $$pins " in *" $$new "*) echo "ECO: DRT-1231 again at $$new"; break;; esac; \
+	  if grep -qxF -- "$$new" $(PORT_ECO_DIR)/access_pins.txt; then echo "ECO: DRT-1231 again at $$new"; break; fi; \
 	  echo "ECO round $$round stopped on DRT-1231 at $$new"; \
-	  pins="$$pins $$new"; \
+	  printf '%s\n' "$$new" >> $(PORT_ECO_DIR)/access_pins.txt; \
 	done
 	grep '^ECO' $(PORT_ECO_LOG)
 	grep -q '^ECO after' $(PORT_ECO_LOG)

@@ -147,20 +147,24 @@ TOP_ECO_NEIGHBOUR_UM = 0.5
 
 # A route that stops on DRT-1231 is run again from the checkpoint with the
 # named pins' nets rerouted as well, at most five times, and never twice
-# for the same pin, as make port-eco does.
+# for the same pin, as make port-eco does. The names go through a file:
+# they hold a dollar sign (u_rt/head_tag_q[0][7]$_DFFE_PP_/D), which the
+# shell expanded when run T44's ECO passed them in a variable.
 top-eco-route:
-	pins=''; for round in 1 2 3 4 5; do \
+	: > $(TOP_ECO_LOGS)/access_pins.txt; \
+	for round in 1 2 3 4 5; do \
 	  rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb; \
-	  $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_THREADS) TOP_ECO_ACCESS_PINS="$$pins" \
+	  $(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_THREADS) \
+	    TOP_ECO_ACCESS_PINS_FILE=$(TOP_ECO_LOGS)/access_pins.txt \
 	    TOP_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
 	    RUN_SCRIPT=$(abspath flow/scripts/top_eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run \
 	    && break; \
 	  new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have.*/\1/p' $(TOP_ECO_LOGS)/6_0_eco_route.log); \
 	  test -n "$$new" || break; \
-	  case " $$pins " in *" $$new "*) echo "ECO: DRT-1231 again at $$new"; break;; esac; \
+	  if grep -qxF -- "$$new" $(TOP_ECO_LOGS)/access_pins.txt; then echo "ECO: DRT-1231 again at $$new"; break; fi; \
 	  echo "ECO route round $$round stopped on DRT-1231 at $$new"; \
 	  cp $(TOP_ECO_LOGS)/6_0_eco_route.log $(TOP_ECO_LOGS)/6_0_eco_route_$$round.log; \
-	  pins="$$pins $$new"; \
+	  printf '%s\n' "$$new" >> $(TOP_ECO_LOGS)/access_pins.txt; \
 	done
 	grep -q '^ECO route: done' $(TOP_ECO_LOGS)/6_0_eco_route.log
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb

@@ -94,10 +94,15 @@ global_route -end_incremental
 # The router can stop with DRT-1231 on a pin whose net the ECO did not
 # touch, where a new cell now stands beside its old access (runs P9 and
 # P13). The error reaches Tcl without the pin's name, so make port-eco reads
-# the names from the log and runs the ECO again with SFL_ECO_ACCESS_PINS,
+# the names from the log and runs the ECO again with SFL_ECO_ACCESS_PINS_FILE,
 # whose nets then lose their wires too.
-set access_pins [expr {[info exists ::env(SFL_ECO_ACCESS_PINS)] ? $::env(SFL_ECO_ACCESS_PINS) : ""}]
-foreach pin_name [split [string trim $access_pins]] {
+set access_pins {}
+if {[info exists ::env(SFL_ECO_ACCESS_PINS_FILE)] && [file exists $::env(SFL_ECO_ACCESS_PINS_FILE)]} {
+  set in [open $::env(SFL_ECO_ACCESS_PINS_FILE) r]
+  set access_pins [split [string trim [read $in]] "\n"]
+  close $in
+}
+foreach pin_name $access_pins {
   if {$pin_name eq ""} {
     continue
   }

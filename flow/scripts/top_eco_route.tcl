@@ -108,9 +108,15 @@ utl::info FLW 985 "ECO route: [llength $changed] cells added, resized or moved; 
 # Pins named by an earlier round's DRT-1231
 # ============================================================================
 # The error reaches Tcl without the pin's name, so make top-eco reads it
-# from the log and runs this script again with TOP_ECO_ACCESS_PINS.
-set access_pins [expr {[info exists ::env(TOP_ECO_ACCESS_PINS)] ? $::env(TOP_ECO_ACCESS_PINS) : ""}]
-foreach pin_name [split [string trim $access_pins]] {
+# from the log and runs this script again with the names, one a line, in
+# TOP_ECO_ACCESS_PINS_FILE.
+set access_pins {}
+if {[info exists ::env(TOP_ECO_ACCESS_PINS_FILE)] && [file exists $::env(TOP_ECO_ACCESS_PINS_FILE)]} {
+    set in [open $::env(TOP_ECO_ACCESS_PINS_FILE) r]
+    set access_pins [split [string trim [read $in]] "\n"]
+    close $in
+}
+foreach pin_name $access_pins {
     if {$pin_name eq ""} {
         continue
     }
