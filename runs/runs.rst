@@ -129,6 +129,7 @@ T40     c6990ce, SDFH sizing     3_3 stopped            --               --     
 T41     8ad6ffd, control tree    4 tree, shift hold     -115 (flow)      -3,448    +10.0     --        not routed  63,272 cells (own logic)  top_22
 T42     a5d49a6                  4 tree, hold pass      -105 (flow)      -522      +10.0     --        not routed  63,282 cells (own logic)  top_22
 T43     48132ab                  6_final, GDS           -242/-242        -22,510   -118.8    0         1           90,649 cells at the tree  top_23
+T44     32b866d, flow 0d074fd    6_final, GDS           -227/-227        -12,810   -117.1    0         0           91,735 cells at the tree  top_25
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
@@ -219,6 +220,15 @@ mode and corner, link mode's PHY receive inputs at FF). Its DRC figure is
 the detailed router's count at the end, its overflow that of the global
 route after the clock nets' rules were taken off, and its cells are the
 tree step's, taps aside (record top_23).
+
+Run T44 takes the read-data select copies and the flow's fixes at the
+causes of T43's misses (record top_25). Its figures are sign-off's on the
+final database, whose ECO stopped on DRT-1231 and was not signed off
+(setup at SS in fabric and link mode, fabric TNS at SS, the worst hold of
+every mode and corner, link mode's PHY receive inputs at FF). Its DRC
+figure is the detailed router's count at the end, and its cells are the
+tree step's, taps aside. Record top_24 gives T43's ECO, routed in full
+and not signed off.
 
 Runs T36 to T38 judge the top's new clock structure and the last RTL
 round at the tree step (record top_21). T36 takes the first frozen RTL,
