@@ -96,28 +96,10 @@ global_route -end_incremental
 # P13). The error reaches Tcl without the pin's name, so make port-eco reads
 # the names from the log and runs the ECO again with SFL_ECO_ACCESS_PINS_FILE,
 # whose nets then lose their wires too.
-set access_pins {}
-if {[info exists ::env(SFL_ECO_ACCESS_PINS_FILE)] && [file exists $::env(SFL_ECO_ACCESS_PINS_FILE)]} {
-  set in [open $::env(SFL_ECO_ACCESS_PINS_FILE) r]
-  set access_pins [split [string trim [read $in]] "\n"]
-  close $in
-}
-foreach pin_name $access_pins {
-  if {$pin_name eq ""} {
-    continue
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO: no net on $pin_name"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::info FLW 966 "DRT-1231 on $pin_name in an earlier round: net [$net getName] routed again"
+set access_file [expr {[info exists ::env(SFL_ECO_ACCESS_PINS_FILE)] ? $::env(SFL_ECO_ACCESS_PINS_FILE) : ""}]
+foreach pair [eco_reroute_access_pins $access_file] {
+  lassign $pair pin_name net_name
+  utl::info FLW 966 "DRT-1231 on $pin_name in an earlier round: net $net_name routed again"
 }
 detailed_route -output_drc $::env(SFL_ECO_DIR)/eco_route_drc.rpt -verbose 1
 

@@ -107,31 +107,13 @@ utl::info FLW 985 "ECO route: [llength $changed] cells added, resized or moved; 
 # ============================================================================
 # Pins named by an earlier round's DRT-1231
 # ============================================================================
-# The error reaches Tcl without the pin's name, so make top-eco reads it
-# from the log and runs this script again with the names, one a line, in
-# TOP_ECO_ACCESS_PINS_FILE.
-set access_pins {}
-if {[info exists ::env(TOP_ECO_ACCESS_PINS_FILE)] && [file exists $::env(TOP_ECO_ACCESS_PINS_FILE)]} {
-    set in [open $::env(TOP_ECO_ACCESS_PINS_FILE) r]
-    set access_pins [split [string trim [read $in]] "\n"]
-    close $in
-}
-foreach pin_name $access_pins {
-    if {$pin_name eq ""} {
-        continue
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO route: no net on $pin_name"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 986 "DRT-1231 on $pin_name in an earlier round: net [$net getName] routed again"
+# make top-eco-route writes the names of an earlier round's DRT-1231 pins
+# to TOP_ECO_ACCESS_PINS_FILE (eco_nets.tcl).
+source [file join [file dirname [info script]] eco_nets.tcl]
+set access_file [expr {[info exists ::env(TOP_ECO_ACCESS_PINS_FILE)] ? $::env(TOP_ECO_ACCESS_PINS_FILE) : ""}]
+foreach pair [eco_reroute_access_pins $access_file] {
+    lassign $pair pin_name net_name
+    utl::info FLW 986 "DRT-1231 on $pin_name in an earlier round: net $net_name routed again"
 }
 
 # ============================================================================
