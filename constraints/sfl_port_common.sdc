@@ -38,15 +38,11 @@ if {!$functional} {
 # ============================================================================
 set clock_or [get_pins u_clkmux/u_pclk_or/u_cell/Y]
 
-# The mode fixes the mux select, so the idle side's gate stays closed and
-# only one source reaches the pclk registers. Case analysis on the OR input
-# leaves both clocks on those registers for check_setup, so the gate's clock
-# arc is disabled instead.
+# The mode fixes the mux select, and sfl_port_exceptions.sdc closes the idle
+# side's gate.
 if {$sfl_mode eq "link"} {
-  set_disable_timing -from CLK -to GCLK [get_cells u_clkmux/u_fclk_gate/u_cell]
   set pclk_master lclk
 } elseif {$functional} {
-  set_disable_timing -from CLK -to GCLK [get_cells u_clkmux/u_lclk_gate/u_cell]
   set pclk_master fclk
 }
 
@@ -82,20 +78,6 @@ if {$sfl_mode eq "flow"} {
 set_case_analysis [expr {$functional ? 0 : 1}] [get_ports scan_mode]
 if {$sfl_mode in {fabric link}} {
   set_case_analysis 0 [get_ports scan_en]
-}
-
-# ============================================================================
-# Scan chains
-# ============================================================================
-# A lockup latch joins two clock branches of a chain and carries only shift
-# data. With scan_en held low its path into the next scan input is no
-# functional path, and in link mode it would join fclk to lclk, so the
-# functional modes disable the latches' arcs.
-if {$sfl_mode in {fabric link}} {
-  set lockups [get_cells -quiet scan_lockup_*]
-  if {[llength $lockups]} {
-    set_disable_timing $lockups
-  }
 }
 
 # ============================================================================
@@ -187,45 +169,9 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ============================================================================
-# Crossings
+# Clock mux, lockups and crossings
 # ============================================================================
-# lclk and fclk never share a phase, and in link mode neither do pclk and
-# fclk. Every such crossing enters a two-flop synchronizer or an
-# elastic-buffer word that a synchronized Gray pointer qualifies. Bound each
-# to one fclk period, so that pointer bits arrive within a cycle of each
-# other, and drop the hold check, which no asynchronous transfer has.
-set mux_syncs [get_pins u_clkmux/u_*_sync/capture*/D]
-if {$sfl_mode eq "link"} {
-  set port_syncs [get_pins {u_hold_p/capture*/D u_request_p/capture*/D
-                            u_reset_p/capture*/D u_link_mode_p/capture*/D
-                            u_rx_eb/g_sync*/capture*/D u_tx_eb/g_sync*/capture*/D}]
-  set crossing_ends [concat $mux_syncs $port_syncs]
-} else {
-  set crossing_ends $mux_syncs
-}
+source constraints/sfl_port_exceptions.sdc
 if {$functional} {
-  set_max_delay 1000 -ignore_clock_latency -to $crossing_ends
-  set_false_path -hold -to $crossing_ends
-}
-
-# The fclk half clears the lclk half's enable asynchronously once lclk has
-# stopped, so that clear pin is a crossing from fclk. Its lclk clear
-# synchronizer keeps its recovery and removal checks.
-if {$functional} {
-  set lclk_enable_clear [get_pins u_clkmux/lclk_enable*/RESETN]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks fclk] -to $lclk_enable_clear
-  set_false_path -hold -from [get_clocks fclk] -to $lclk_enable_clear
-}
-
-# In link mode the buffer words are written on one clock and read on the
-# other, always at least two synchronizer cycles after their pointer moved.
-# The fabric-mode bypass around each buffer also joins the two clocks, but
-# its select holds it off for as long as the port is in link mode.
-if {$sfl_mode eq "link"} {
-  set rx_words [get_cells {u_rx_eb/entries* u_phy_rx/flit_*}]
-  set tx_words [get_cells {u_tx_eb/g_entry*.stored* u_tx/flit_*}]
-  set_max_delay 1000 -ignore_clock_latency -from $rx_words -to [get_clocks fclk]
-  set_false_path -hold -from $rx_words -to [get_clocks fclk]
-  set_max_delay 1000 -ignore_clock_latency -from $tx_words -to [get_clocks $phy_clock]
-  set_false_path -hold -from $tx_words -to [get_clocks $phy_clock]
+  sfl_port_exceptions "" $sfl_mode $phy_clock fclk
 }

@@ -95,47 +95,23 @@ if {![file readable $flat_sdc]} {
 set ::clock_tree_built 1
 source $flat_sdc
 
-# Inside each partition copy, as in constraints/sfl_port_common.sdc: the
-# mode fixes the mux select, pclk is a generated clock at the mux output,
-# and the clock-mux and port crossings keep their one-period bound.
+# Inside each partition copy: pclk is a generated clock at the mux output,
+# and the partition's own exceptions apply from the file that its SDC
+# sources (mux gate, lockup latches and crossings).
+source constraints/sfl_port_exceptions.sdc
 set functional [expr {$flat_mode ne "shift"}]
 for {set i 0} {$i < $flat_copies && $functional} {incr i} {
-  set mux u_port$i/u_clkmux
   if {$flat_mode eq "link"} {
-    set_disable_timing -from CLK -to GCLK [get_cells $mux/u_fclk_gate/u_cell]
     set master lclk$i
     set period 1280
   } else {
-    set_disable_timing -from CLK -to GCLK [get_cells $mux/u_lclk_gate/u_cell]
     set master fclk
     set period 1000
   }
   create_generated_clock -name pclk$i -divide_by 1 -add -source [get_ports $master] \
-    -master_clock $master [get_pins $mux/u_pclk_or/u_cell/Y]
+    -master_clock $master [get_pins u_port$i/u_clkmux/u_pclk_or/u_cell/Y]
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks pclk$i]
   set_clock_uncertainty -hold 8 [get_clocks pclk$i]
   set_propagated_clock [get_clocks pclk$i]
-
-  set ends [get_pins $mux/u_*_sync/capture*/D]
-  if {$flat_mode eq "link"} {
-    lappend ends {*}[get_pins [list u_port$i/u_hold_p/capture*/D u_port$i/u_request_p/capture*/D \
-      u_port$i/u_reset_p/capture*/D u_port$i/u_link_mode_p/capture*/D \
-      u_port$i/u_rx_eb/g_sync*/capture*/D u_port$i/u_tx_eb/g_sync*/capture*/D]]
-  }
-  set_max_delay 1000 -ignore_clock_latency -to $ends
-  set_false_path -hold -to $ends
-
-  # The fclk half's clear of the lclk enable, as in the partition's SDC
-  set enable_clear [get_pins $mux/lclk_enable*/RESETN]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks fclk] -to $enable_clear
-  set_false_path -hold -from [get_clocks fclk] -to $enable_clear
-
-  if {$flat_mode eq "link"} {
-    set rx_words [get_cells [list u_port$i/u_rx_eb/entries* u_port$i/u_phy_rx/flit_*]]
-    set tx_words [get_cells [list u_port$i/u_tx_eb/g_entry*.stored* u_port$i/u_tx/flit_*]]
-    set_max_delay 1000 -ignore_clock_latency -from $rx_words -to [get_clocks fclk]
-    set_false_path -hold -from $rx_words -to [get_clocks fclk]
-    set_max_delay 1000 -ignore_clock_latency -from $tx_words -to [get_clocks pclk$i]
-    set_false_path -hold -from $tx_words -to [get_clocks pclk$i]
-  }
+  sfl_port_exceptions u_port$i/ $flat_mode pclk$i fclk
 }
