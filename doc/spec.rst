@@ -1590,7 +1590,11 @@ and on no other. The runs are listed in the following table (plusarg
        field set, and commands with an own tag, first one on each port in
        turn with a nonzero hop count and then one on every port in the same
        cycle with a zero hop count, none of which may be forwarded and each
-       of which must add one to ``STRAY_COUNT``
+       of which must add one to ``STRAY_COUNT``. Last, pairs of lines into
+       port 0 that wait in its staging buffer together, the first with an
+       idle cycle after each beat, after one or two lines that lost a beat
+       to a failing flit or a line whose first beats fell in a link reset.
+       Every whole line must reach the port of its command.
    * - ``portdrop``
      - a port going down before it answers, and commands issued while it is
        down, with and without ``FLUSHED``
@@ -1617,12 +1621,23 @@ and on no other. The runs are listed in the following table (plusarg
        of each forwarded response checked, queue depths and overflow reporting, a full
        issue-order queue under MODIFIED responses, a local command held by
        a full allocation queue, and snoops that wait for a stalled
-       ring-stop and read the PCT
+       ring-stop and read the PCT. Then snoops held back by
+       ``ring_snp_ready``, which must leave one a cycle once it rises, three
+       lines waiting for the reader of port 4 and three for the ring-stop
+       reader, each set of which must leave in 24 cycles, local commands
+       after ``ISSUE_BURST`` is lowered on a full bucket, at most
+       ``ISSUE_BURST`` + ceil(n / ``ISSUE_GAP``) of them in any n cycles,
+       and 4,000 cycles at half a command a cycle, every command moving a
+       line, with lines arriving on the ports in rotation, for which the
+       run prints ``lb_beats_per_cycle``
    * - ``tagreuse``
      - a late partial response against a reused tag (seq check), and two
        tags taken in turn, each keeping its own issue number. With the own
        range moved, tag 00 is remote, and a line for it whose command
        failed CRC must be dropped after an earlier line for it has left.
+       A line for a tag whose last remote command was an UPGRADE must be
+       dropped, and lines that the ring-stop supplies in beat orders other
+       than 0 to 7 must leave with each beat's own data.
    * - ``clockstart``
      - power-on with lclk stopped and the mux starting on fclk, an lclk
        that stops before the switch back to fabric mode, a switch to link
@@ -1637,7 +1652,10 @@ and on no other. The runs are listed in the following table (plusarg
        same lclk phase.
    * - ``apb``
      - every register and field, W1C against new events, counters, access
-       during and right after each reset, and link mode in scan capture
+       during and right after each reset, a write cut off by a one-cycle
+       ``apb_rst_n`` with an access in the first apb_clk cycle after it,
+       which must be served with its own data, and link mode in scan
+       capture
 
 The sign-off rules for the bench forbid reaching inside the unit, so the
 clock-mux phase monitor cannot be bound in the bench that sign-off runs. It
@@ -1667,9 +1685,11 @@ window. The results are kept in the README.
      - >= 0.5
      - commands admitted per cycle
    * - ``lb_beats_per_cycle``
-     - ``workload``
+     - ``workload``, ``burst``
      - >= 8.0
-     - LB accesses per cycle
+     - LB accesses per cycle. The ``burst`` run measures it on 4,000 cycles
+       of lines moved back to back at half a command a cycle, and the
+       lower of the two figures is the one reported.
    * - ``link_flits_per_cycle``
      - ``linkrate``
      - >= 1.0

@@ -14,8 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sfl_model import (ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS, ADDR_ISSUE, ADDR_LATE_COUNT,   # noqa: E402
                        ADDR_OWN_TAGS, ADDR_STRAY_COUNT, ADDR_TIMEOUT, ID_VALUE, KIND_CMD,
                        KIND_CRESP, KIND_LINE, KIND_PRESP, LRESP_NONE, LRESP_WRONG_GEN, MODIFIED,
-                       NULL, PORTS, READ_EXCL, READ_SHARED, RETRY, SHARED, UPGRADE, Unit, self_test,
-                       port_ctrl, port_status)
+                       NULL, PORTS, READ_EXCL, READ_SHARED, RETRY, SHARED, STREAM_RDATA, STREAM_SNOOP,
+                       UPGRADE, Unit, self_test, port_ctrl, port_status)
 
 GENERATOR = "model/sfl_cases.py"
 
@@ -28,8 +28,12 @@ HOPS      = 2
 # command at FULL_QUEUE_OFFSET is offered while the allocation queue is
 # full. TIMEOUT_EDGE_DELAY is the longest answer delay that does not time
 # out with TIMEOUT 100, and JOIN_EDGE_DELAY the longest local-response delay
-# that still meets its passing response.
+# that still meets its passing response. A line at RESET_LINE_OFFSET
+# starts as the port's reset synchronizer lets go of link_rst_n0, so that
+# its first beats are ignored and the rest are staged. Its outcome rests on
+# that delay, so it is tolerated either way.
 FULL_QUEUE_OFFSET  = 46
+RESET_LINE_OFFSET  = 5
 TIMEOUT_EDGE_DELAY = 91
 JOIN_EDGE_DELAY    = 28
 
@@ -157,26 +161,31 @@ class Traffic:
                                      lresp=NULL, **options)
 
     def remote(self, offset, port, hop=HOPS, line=None, line_port=None, presp_gap=24, cresp_gap=60,
-               lresp=None, lresp_delay=2, tag=None, **options):
+               lresp=None, lresp_delay=2, tag=None, op=None, line_order=0, line_gap=16, **options):
         """Remote command with its passing partial response, combined response and line.
 
         line is None (no line), "local" (the ring-stop supplies it) or "pass" (it
-        arrives on line_port and leaves on the arrival port).
+        arrives on line_port and leaves on the arrival port). line_order picks
+        the beat order of either kind.
         """
         unit = self.unit
         tag = self.remote_tags.take() if tag is None else tag
         seq = self.random.randrange(4)
-        op = self.random.choice([READ_SHARED, READ_EXCL])
+        chosen = self.random.choice([READ_SHARED, READ_EXCL])
+        op = chosen if op is None else op
         wline = 0
+        wline_order = 0
         if lresp is None:
             lresp = MODIFIED if line == "local" else self.random.choice([NULL, SHARED])
         if line == "local":
             wline = unit.new_line()
+            wline_order = line_order
         command = unit.remote_item(offset, port, KIND_CMD, tag, seq=seq, code=op, hop=hop,
                                    addr=self.address(), line_id=wline, lresp=lresp,
-                                   lresp_delay=lresp_delay, **options)
+                                   lresp_delay=lresp_delay, order=wline_order, **options)
         if line == "pass":
-            unit.remote_item(offset + 16, line_port, KIND_LINE, tag, line_id=unit.new_line())
+            unit.remote_item(offset + line_gap, line_port, KIND_LINE, tag, line_id=unit.new_line(),
+                             order=line_order)
         if presp_gap is not None:
             unit.remote_item(offset + presp_gap, port, KIND_PRESP, tag, seq=seq, code=self.snoop_code())
         if cresp_gap is not None:
@@ -421,6 +430,230 @@ def idle_fast_lclk(unit, traffic):
 
 
 # ============================================================================
+# Line buffer, snoop queue, issue limiter and APB phases
+# ============================================================================
+
+def staging_open_line(unit, traffic, lead):
+    """Pairs of lines into port 0 that wait in staging together, after lines left open.
+
+    The lines ahead of the pairs arrive back to back, and those that lose a
+    beat to a failing flit stay open in staging (lead "second", "first" or
+    "both"). With lead "reset" the far end starts a line as link_rst_n0 is
+    released, so its first beats are ignored. Each pair is a line with an
+    idle cycle after each beat and a line right behind its last beat, and
+    every whole line must reach the port of its command.
+    """
+    leading = dict(second=[(1, -1), (2, 3)], first=[(3, 5), (4, -1)], both=[(5, 2), (6, 6)],
+                   reset=[(7, -1)])[lead]
+    unit.next_phase()
+    tags = []
+    for k in range(len(leading) + 6):
+        tag = traffic.remote_tags.take()
+        port = (3, 5)[k % 2]
+        unit.remote_item(4 + k, port, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0, addr=traffic.address(),
+                         lresp=NULL)
+        unit.remote_item(30 + k, port, KIND_PRESP, tag, seq=1, code=NULL)
+        tags.append(tag)
+
+    if lead == "reset":
+        unit.step("WAIT", arg=80)
+        unit.step("LINK_RESET", port=0, data=0)
+        unit.port_reset(0)
+        unit.step("WAIT", arg=20)
+        unit.next_phase()
+        unit.step("TOLERATE", data=1)
+        unit.remote_item(RESET_LINE_OFFSET, 0, KIND_LINE, tags[0], line_id=unit.new_line(), order=leading[0][0],
+                         lost=True)
+        unit.step("LINK_RESET", port=0, data=1)
+        unit.port_reset(0, False)
+        unit.apb_poll(port_status(0), 0, IN_RESET)
+        unit.step("WAIT", arg=100)
+        unit.step("FORGET")
+        unit.step("TOLERATE", data=0)
+    else:
+        for tag, (order, lost) in zip(tags, leading):
+            unit.remote_item(60, 0, KIND_LINE, tag, line_id=unit.new_line(), order=order, corrupt_beat=lost)
+        unit.step("WAIT", arg=200)
+        unit.port_error(0)
+        unit.apb_read(port_status(0), ERROR, ERROR)
+        unit.apb_write(port_ctrl(0), ctrl(clear=1))
+        unit.apb_poll(port_status(0), 0, ERROR)
+
+    unit.next_phase()
+    for k, start in enumerate((4, 44, 84)):
+        first, second = tags[len(leading) + 2 * k:len(leading) + 2 * k + 2]
+        unit.remote_item(start, 0, KIND_LINE, first, line_id=unit.new_line(), order=k + 1, spaced=True)
+        unit.remote_item(start, 0, KIND_LINE, second, line_id=unit.new_line(), order=k + 4)
+    finish(unit)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+
+
+def upgrade_opens_no_line(unit, traffic):
+    """A remote UPGRADE opens no line, so a line for its tag is dropped at its lookup.
+
+    The line follows the UPGRADE alone, then a READ_SHARED on the tag that
+    port 3 ignores while link_rst_n3 is asserted, then one that fails CRC
+    on port 2.
+    """
+    unit.next_phase()
+    tag = traffic.remote_tags.take()
+    traffic.remote(4, 2, tag=tag, op=UPGRADE, hop=0, presp_gap=30, cresp_gap=40)
+    finish(unit)
+    unit.next_phase()
+    unit.remote_item(4, 5, KIND_LINE, tag, line_id=unit.new_line())
+    finish(unit)
+
+    unit.next_phase()
+    tag = traffic.remote_tags.take()
+    traffic.remote(4, 2, tag=tag, op=UPGRADE, hop=0, presp_gap=30, cresp_gap=40)
+    finish(unit)
+    unit.step("LINK_RESET", port=3, data=0)
+    unit.port_reset(3)
+    unit.step("WAIT", arg=20)
+    unit.next_phase()
+    unit.remote_item(4, 3, KIND_CMD, tag, seq=1, code=READ_SHARED, hop=0, addr=traffic.address(), lresp=NULL)
+    unit.step("WAIT", arg=40)
+    unit.step("LINK_RESET", port=3, data=1)
+    unit.port_reset(3, False)
+    unit.apb_poll(port_status(3), 0, IN_RESET)
+    unit.next_phase()
+    unit.remote_item(4, 5, KIND_LINE, tag, line_id=unit.new_line())
+    finish(unit)
+
+    unit.next_phase()
+    tag = traffic.remote_tags.take()
+    traffic.remote(4, 2, tag=tag, op=UPGRADE, hop=0, presp_gap=30, cresp_gap=40)
+    finish(unit)
+    unit.next_phase()
+    unit.remote_item(4, 2, KIND_CMD, tag, seq=2, code=READ_SHARED, hop=0, addr=traffic.address(),
+                     corrupt=True)
+    unit.remote_item(20, 6, KIND_LINE, tag, line_id=unit.new_line())
+    unit.step("WAIT", arg=200)
+    unit.port_error(2)
+    unit.apb_read(port_status(2), ERROR, ERROR)
+    unit.apb_write(port_ctrl(2), ctrl(clear=1))
+    unit.apb_poll(port_status(2), 0, ERROR)
+    finish(unit)
+    unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
+
+
+def ring_line_order(unit, traffic):
+    """Lines that the ring-stop supplies in beat orders other than 0 to 7.
+
+    Each of the seven shuffled orders comes alone, and then eight lines
+    come back to back, each with its own order.
+    """
+    unit.next_phase()
+    for k in range(7):
+        traffic.remote(4 + 40 * k, k, hop=0, line="local", line_order=1 + k, presp_gap=30, cresp_gap=None)
+    finish(unit)
+    unit.next_phase()
+    for k in range(PORTS):
+        traffic.remote(4 + 2 * k, k, hop=0, line="local", line_order=k, presp_gap=40, cresp_gap=None)
+    finish(unit)
+
+
+def snoop_drain(unit, traffic):
+    """Snoops held back by ring_snp_ready leave one a cycle once it rises."""
+    for count in (4, 6):
+        unit.step("SNOOP_HOLD", data=1)
+        unit.next_phase()
+        for port in range(count):
+            traffic.remote(4 + 2 * port, port, hop=0, presp_gap=160, cresp_gap=None)
+        unit.step("WAIT", arg=50)
+        unit.step("STREAM", port=STREAM_SNOOP, arg=count)
+        unit.step("SNOOP_HOLD", data=0)
+        finish(unit)
+
+
+def reader_streams(unit, traffic):
+    """Three lines waiting for one reader leave in 24 cycles, on port 4 and on ring_rdata."""
+    unit.next_phase()
+    for k in range(3):
+        command = traffic.remote(4 + k, 4, hop=0, op=READ_SHARED, cresp_gap=None)
+        unit.remote_item(40, k, KIND_LINE, command.tag, line_id=unit.new_line())
+    unit.step("STREAM", port=4, arg=24)
+    finish(unit)
+
+    unit.next_phase()
+    for k in range(3):
+        traffic.own_read(4 + k, line_port=5 + k)
+    unit.step("STREAM", port=STREAM_RDATA, arg=24)
+    finish(unit)
+
+
+def issue_burst_lowered(unit, traffic):
+    """A full bucket, then ISSUE_BURST lowered, then local commands back to back.
+
+    The check allows ISSUE_BURST + ceil(n / ISSUE_GAP) commands in any n
+    cycles, so only a bucket that keeps two tokens too many shows within
+    its slack.
+    """
+    for gap, full, burst in ((8, 4, 1), (8, 4, 2), (10, 3, 1)):
+        unit.apb_write(ADDR_ISSUE, gap | full << 8)
+        unit.step("WAIT", arg=300)
+        unit.apb_write(ADDR_ISSUE, gap | burst << 8)
+        unit.step("WAIT", arg=300)
+        unit.step("ISSUE_CHECK", arg=gap, data=burst)
+        unit.next_phase()
+        for k in range(12):
+            traffic.own_plain(4)
+        finish(unit)
+        unit.step("ISSUE_CHECK", arg=0, data=0)
+
+
+def line_buffer_load(unit, traffic):
+    """Half a command a cycle, each moving a line with its beats back to back.
+
+    In every 16 cycles one own read whose line arrives on a port, one remote
+    command whose line the ring-stop supplies and six remote commands whose
+    lines arrive on a port other than their command's. Commands go to ports
+    at random, and lines arrive on the ports in rotation.
+    """
+    unit.apb_write(ADDR_ISSUE, 2 | 4 << 8)
+    unit.next_phase()
+    period = 16
+    lead = 16
+    arrival = 0
+    for k in range(270):
+        start = lead + k * period
+        traffic.own_read(start, line_port=arrival % PORTS)
+        arrival += 1
+        traffic.remote(start + 1, traffic.random.randrange(PORTS), line="local")
+        for j in range(6):
+            line_port = arrival % PORTS
+            arrival += 1
+            port = traffic.random.choice([p for p in range(PORTS) if p != line_port])
+            traffic.remote(start + 3 + 2 * j, port, line="pass", line_port=line_port)
+    unit.step("WAIT", arg=lead + 16 * period)
+    unit.step("WINDOW", data=1)
+    unit.step("WAIT", arg=4000)
+    unit.step("WINDOW", arg=4, data=0)
+    finish(unit)
+
+
+def apb_reset_cut(unit):
+    """A write cut off by a one-cycle apb_rst_n, and an access in the first cycle after it.
+
+    The cut-off write of TIMEOUT may be made or not. The access after it
+    must be served with its own data, a write made before its apb_pready.
+    """
+    unit.apb_write(ADDR_IRQ_ENABLE, 0x1BCD)
+    for wait in (0, 1):
+        unit.step("APB_ABANDON", port=wait, arg=ADDR_TIMEOUT, data=0x6F, mask=1)
+        unit.apb_write(ADDR_IRQ_ENABLE, 0x1F00)
+        unit.apb_read(ADDR_IRQ_ENABLE, 0x1F00, 0x1FFF)
+        unit.apb_write(ADDR_IRQ_ENABLE, 0x1BCD)
+        unit.step("APB_ABANDON", port=wait, arg=ADDR_TIMEOUT, data=0x6F, mask=1)
+        unit.apb_read(ADDR_IRQ_ENABLE, 0x1BCD, 0x1FFF)
+    unit.step("APB_ABANDON", port=1, arg=ADDR_TIMEOUT, data=0x6F, mask=3)
+    unit.apb_write(ADDR_IRQ_ENABLE, 0x1F00)
+    unit.apb_read(ADDR_IRQ_ENABLE, 0x1F00, 0x1FFF)
+    unit.apb_write(ADDR_TIMEOUT, 1024)
+    unit.apb_write(ADDR_IRQ_ENABLE, 1 << 11)
+
+
+# ============================================================================
 # Runs
 # ============================================================================
 
@@ -488,6 +721,7 @@ def run_apb():
     unit.apb_read(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8, 0xFFFF)
     unit.apb_read(port_ctrl(7), ctrl(enable=0, flushed=1, hops=7), 0x1F7)
     finish(unit)
+    apb_reset_cut(unit)
 
     # Scan mode bypasses every reset synchronizer, so ports held in reset
     # by their pins come out of it once scan_clk reaches them.
@@ -972,6 +1206,10 @@ def run_errors():
     finish(unit)
     unit.apb_write(ADDR_LATE_COUNT, 0)
     check_counters(unit)
+
+    for lead in ("second", "second", "first", "both", "reset"):
+        staging_open_line(unit, traffic, lead)
+    check_counters(unit)
     return unit
 
 
@@ -1307,6 +1545,11 @@ def run_burst():
         switch_mode(unit, port, 0)
     check_counters(unit)
     slot_queue_overflow(unit, traffic)
+    snoop_drain(unit, traffic)
+    reader_streams(unit, traffic)
+    issue_burst_lowered(unit, traffic)
+    line_buffer_load(unit, traffic)
+    check_counters(unit)
     return unit
 
 
@@ -1389,6 +1632,9 @@ def run_tagreuse():
     finish(unit)
     unit.apb_write(ADDR_IRQ_STATUS, 0x1FFF)
     unit.apb_write(ADDR_OWN_TAGS, OWN_BASE | OWN_LIMIT << 8)
+
+    upgrade_opens_no_line(unit, traffic)
+    ring_line_order(unit, traffic)
     return unit
 
 

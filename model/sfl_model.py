@@ -165,6 +165,8 @@ class RemoteItem:
     late: bool = False
     lost: bool = False
     invalid: bool = False
+    order: int = 0
+    spaced: bool = False
     own_tag: bool = False
     may_drop: bool = False
     stray: bool = False
@@ -179,7 +181,11 @@ OP = dict(END=0x00, WAIT=0x01, APB_WRITE=0x02, APB_READ=0x03, APB_POLL=0x04, PHA
           FABRIC_RESET=0x06, LINK_RESET=0x07, APB_RESET=0x08, LCLK=0x09, PARTNER_MODE=0x0A,
           TRAFFIC=0x0B, WINDOW=0x0D, DRAIN=0x0E, APB_SLVERR=0x0F, RING_STALL=0x10,
           MUX_FIGURE=0x11, PHASE_ARM=0x12, TOLERATE=0x13, FORGET=0x14, IDLE_DRAINED=0x15,
-          IRQ=0x16, SNOOPS_DROPPED=0x17, SCAN_MODE=0x18, LCLK_PERIOD=0x19, FLOOD=0x1A)
+          IRQ=0x16, SNOOPS_DROPPED=0x17, SCAN_MODE=0x18, LCLK_PERIOD=0x19, FLOOD=0x1A,
+          APB_ABANDON=0x1B, STREAM=0x1C, SNOOP_HOLD=0x1D, ISSUE_CHECK=0x1E)
+
+# stream targets beyond the ports
+STREAM_RDATA, STREAM_SNOOP = 8, 9
 
 
 # ============================================================================
@@ -377,8 +383,8 @@ class Unit:
 
         # A port in the error state still takes the line beats of flits that
         # pass CRC, so only a reset of the port or a failing flit loses a line.
-        # A line whose tag has no open line (its command was never allocated)
-        # is dropped at its lookup.
+        # A line whose tag has no open line (its command was never allocated,
+        # or was an UPGRADE) is dropped at its lookup.
         for item in ordered:
             ports = self.phase_ports[item.phase]
             source = ports[item.port]
@@ -396,7 +402,10 @@ class Unit:
                 if item.own_tag:
                     continue
                 arrival[item.tag] = item.port
-                open_lines.add(item.tag)
+                if item.code == UPGRADE:
+                    open_lines.discard(item.tag)
+                else:
+                    open_lines.add(item.tag)
                 snoops.append(dict(tag=item.tag, op=item.code, addr=item.addr, phase=item.phase,
                                    may_drop=item.may_drop))
                 local[item.tag] = item
@@ -488,7 +497,7 @@ class Unit:
                         | i.lresp_delay << 101 | i.lresp_mode << 113 | int(i.corrupt) << 115
                         | int(i.own_seq) << 116 | i.seq_delta << 117
                         | (1 << 119 | i.corrupt_beat << 120 if i.corrupt_beat >= 0 else 0)
-                        | int(i.invalid) << 123)
+                        | int(i.invalid) << 123 | i.order << 124 | int(i.spaced) << 127)
         emit("remote", 128, rows)
 
         rows = []

@@ -363,6 +363,8 @@ module sfl_tb;
   // APB master
   // ==========================================================================
 
+  bit apb_resume = 1'b0;
+
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr);
     int waited;
@@ -370,7 +372,9 @@ module sfl_tb;
     port_write = write && addr >= 12'h020 && addr < 12'h040;
     if (port_write)
       port_writing[addr[4:2]] = 1'b1;
-    @(negedge apb_clk);
+    if (!apb_resume)
+      @(negedge apb_clk);
+    apb_resume  = 1'b0;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -400,6 +404,33 @@ module sfl_tb;
       shadow_write(addr, wdata);
     if (port_write)
       port_writing[addr[4:2]] = 1'b0;
+  endtask
+
+  // A write whose access phase is cut off by apb_rst_n after wait_cycles.
+  // The master abandons it, and the next access starts its setup phase in
+  // the apb_clk cycle of the release. The write may or may not be made.
+  task automatic apb_abandon(logic [11:0] addr, logic [31:0] wdata, int wait_cycles, int hold_cycles);
+    @(negedge apb_clk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    apb_pstrb   = 4'hF;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    repeat (wait_cycles) begin
+      #0.001;
+      if (apb_pready)
+        fail($sformatf("apb: write of %03x completed before the reset that should cut it off", addr));
+      @(negedge apb_clk);
+    end
+    apb_rst_n   = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    repeat (hold_cycles) @(negedge apb_clk);
+    apb_rst_n   = 1'b1;
+    apb_resume  = 1'b1;
   endtask
 
   // The checkers need the own tag range, hop counts and modes as written.
@@ -580,6 +611,10 @@ module sfl_tb;
       $display("FIGURE lb_beats_per_cycle %0.4f", real'(window_lb_beats) / real'(window_cycles));
       $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
     end
+    if (figures[2]) begin
+      $display("FIGURE lb_beats_per_cycle %0.4f", real'(window_lb_beats) / real'(window_cycles));
+      $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
+    end
     if (figures[1]) begin
       least = 1.0e9;
       for (int i = 0; i < 8; i++) begin
@@ -641,6 +676,62 @@ module sfl_tb;
   endtask
 
   // ==========================================================================
+  // Back-to-back streams
+  // ==========================================================================
+
+  // Counts the next beats on a port or on ring_rdata, or the next snoops
+  // taken, from the first one, and fails if they need more cycles than
+  // there are beats or snoops.
+  int    stream_target = -1;
+  int    stream_wanted;
+  int    stream_seen;
+  int    stream_first;
+  string stream_cycles;
+
+  function automatic string stream_name(int target);
+    if (target == STREAM_RDATA)
+      return "ring_rdata";
+    if (target == STREAM_SNOOP)
+      return "ring_snp";
+    return $sformatf("port %0d", target);
+  endfunction
+
+  function automatic bit stream_event(int target);
+    if (target == STREAM_RDATA)
+      return ring_rdata_valid && ring_rdata_ready;
+    if (target == STREAM_SNOOP)
+      return ring_snp_valid && ring_snp_ready;
+    return phy_tx_valid[target] && phy_tx_data[target][DATA_VALID];
+  endfunction
+
+  always @(negedge fclk) begin
+    #0.002;
+    if (stream_target >= 0 && stream_seen < stream_wanted && stream_event(stream_target)) begin
+      if (stream_seen == 0)
+        stream_first = cycle;
+      stream_cycles = {stream_cycles, stream_seen == 0 ? "" : " ", $sformatf("%0d", cycle - stream_first)};
+      stream_seen++;
+      if (stream_seen == stream_wanted && cycle - stream_first + 1 > stream_wanted)
+        fail($sformatf("%s: %0d back-to-back transfers took %0d cycles, expected one a cycle (relative cycles %s)",
+                       stream_name(stream_target), stream_wanted, cycle - stream_first + 1, stream_cycles));
+    end
+  end
+
+  function automatic void stream_arm(int target, int wanted);
+    stream_target = target;
+    stream_wanted = wanted;
+    stream_seen   = 0;
+    stream_cycles = "";
+  endfunction
+
+  function automatic void stream_done();
+    if (stream_target >= 0 && stream_seen < stream_wanted)
+      fail($sformatf("%s: %0d of %0d expected transfers seen", stream_name(stream_target), stream_seen,
+                     stream_wanted));
+    stream_target = -1;
+  endfunction
+
+  // ==========================================================================
   // Drain and idle
   // ==========================================================================
 
@@ -680,6 +771,7 @@ module sfl_tb;
       report_pending();
     end
     check_own_sent();
+    stream_done();
   endtask
 
   // Every own command that has merged went out on exactly the ports that
@@ -966,6 +1058,14 @@ module sfl_tb;
           u_ring.snoops_dropped(int'(data));
         OP_FLOOD:
           flood_partners(int'(arg));
+        OP_APB_ABANDON:
+          apb_abandon(arg[11:0], data, int'(port), int'(mask));
+        OP_STREAM:
+          stream_arm(int'(port), int'(arg));
+        OP_SNOOP_HOLD:
+          u_ring.snoop_hold = data[0];
+        OP_ISSUE_CHECK:
+          u_ring.arm_issue_check(int'(arg), int'(data));
         OP_SCAN_MODE: begin
           @(negedge fclk);
           scan_mode = data[0];

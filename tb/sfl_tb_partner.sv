@@ -29,6 +29,8 @@ module sfl_tb_partner
     int          release_cycle;
     bit          corrupt;
     int          corrupt_beat;
+    logic [2:0]  order;
+    bit          spaced;
   } line_t;
 
   // ==========================================================================
@@ -49,6 +51,7 @@ module sfl_tb_partner
   bit          line_busy;
   line_t       line_now;
   int          line_beat;
+  bit          line_pause;
 
   int          expect_cmd   [$];
   int          expect_presp [$];
@@ -89,15 +92,29 @@ module sfl_tb_partner
     int total;
     total = cmd_queue.size() + presp_queue.size() + cresp_queue.size();
     total += own_wait.size() + line_queue.size() + int'(line_busy) + flood_left;
-    foreach (expect_cmd[i])
-      total += owed(int'(remote_mem[exp_fwd_mem[expect_cmd[i]][72:57]][7:0]));
-    foreach (expect_presp[i])
-      total += owed(int'(remote_mem[exp_fwd_mem[expect_presp[i]][72:57]][7:0]));
-    foreach (expect_cresp[i])
-      total += owed(int'(remote_mem[exp_fwd_mem[expect_cresp[i]][72:57]][7:0]));
+    // Each list is in phase order, so the count stops at the first entry
+    // of a later phase.
+    foreach (expect_cmd[i]) begin
+      if (!owed(int'(remote_mem[exp_fwd_mem[expect_cmd[i]][72:57]][7:0])))
+        break;
+      total++;
+    end
+    foreach (expect_presp[i]) begin
+      if (!owed(int'(remote_mem[exp_fwd_mem[expect_presp[i]][72:57]][7:0])))
+        break;
+      total++;
+    end
+    foreach (expect_cresp[i]) begin
+      if (!owed(int'(remote_mem[exp_fwd_mem[expect_cresp[i]][72:57]][7:0])))
+        break;
+      total++;
+    end
     for (int t = 0; t < 256; t++)
-      foreach (tx_lines[t][i])
-        total += owed(int'(exp_txline_mem[tx_lines[t][i]][34:27]));
+      foreach (tx_lines[t][i]) begin
+        if (!owed(int'(exp_txline_mem[tx_lines[t][i]][34:27])))
+          break;
+        total++;
+      end
     total += int'(arriving_tag >= 0);
 
     // Items of this phase still to be released. A slot that the unit drops
@@ -191,6 +208,8 @@ module sfl_tb_partner
           line.release_cycle = cycle;
           line.corrupt       = item[115];
           line.corrupt_beat  = item[119] ? int'(item[122:120]) : -1;
+          line.order         = item[126:124];
+          line.spaced        = item[127];
           line_queue.push_back(line);
         end
       endcase
@@ -265,6 +284,8 @@ module sfl_tb_partner
           line.release_cycle = cycle + int'(own_mem[slot.own][175:160]);
           line.corrupt       = 1'b0;
           line.corrupt_beat  = -1;
+          line.order         = 3'd0;
+          line.spaced        = 1'b0;
           line_queue.push_back(line);
         end
       end
@@ -279,18 +300,25 @@ module sfl_tb_partner
     end
 
     if (!line_busy && line_queue.size() > 0 && line_queue[0].release_cycle <= cycle) begin
-      line_now  = line_queue.pop_front();
-      line_busy = 1'b1;
-      line_beat = 0;
+      line_now   = line_queue.pop_front();
+      line_busy  = 1'b1;
+      line_beat  = 0;
+      line_pause = 1'b0;
     end
-    if (line_busy) begin
+
+    // A spaced line leaves one idle cycle after each beat but its last.
+    // The failing beat is counted by position, not by beat index.
+    if (line_busy && line_pause) begin
+      line_pause = 1'b0;
+    end else if (line_busy) begin
       body[DATA_VALID]        = 1'b1;
       body[DATA_TAG +: 8]     = line_now.tag;
-      body[DATA_BEAT +: 3]    = 3'(line_beat);
-      body[DATA_WORD +: 128]  = beat_data(line_now.line_id, 3'(line_beat));
+      body[DATA_BEAT +: 3]    = beat_order(line_now.order, line_beat);
+      body[DATA_WORD +: 128]  = beat_data(line_now.line_id, beat_order(line_now.order, line_beat));
       corrupt |= line_now.corrupt || line_beat == line_now.corrupt_beat;
       any = 1'b1;
       line_beat++;
+      line_pause = line_now.spaced;
       if (line_beat == 8)
         line_busy = 1'b0;
       if (window)
@@ -620,6 +648,7 @@ module sfl_tb_partner
     active         = 1'b0;
     remote_next    = 1;
     line_busy      = 1'b0;
+    line_pause     = 1'b0;
     arriving_tag   = -1;
     own_last_cresp = 0;
     flits_sent     = 0;

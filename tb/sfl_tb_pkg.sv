@@ -70,6 +70,14 @@ package sfl_tb_pkg;
   localparam logic [7:0] OP_SCAN_MODE      = 8'h18;
   localparam logic [7:0] OP_LCLK_PERIOD    = 8'h19;
   localparam logic [7:0] OP_FLOOD          = 8'h1A;
+  localparam logic [7:0] OP_APB_ABANDON    = 8'h1B;
+  localparam logic [7:0] OP_STREAM         = 8'h1C;
+  localparam logic [7:0] OP_SNOOP_HOLD     = 8'h1D;
+  localparam logic [7:0] OP_ISSUE_CHECK    = 8'h1E;
+
+  // stream targets beyond the ports
+  localparam int STREAM_RDATA = 8;
+  localparam int STREAM_SNOOP = 9;
 
   // remote item kinds
   localparam logic [2:0] KIND_CMD   = 3'd0;
@@ -213,6 +221,23 @@ package sfl_tb_pkg;
     for (int k = 0; k < 4; k++)
       word[32*k +: 32] = mix32({line_id, 5'd0, beat, k[7:0]});
     return word;
+  endfunction
+
+  // Beat order of a line on a link or on ring_wdata. Order 0 is 0 to 7,
+  // and no other order starts with beat 0.
+  function automatic logic [2:0] beat_order(logic [2:0] order, int position);
+    logic [23:0] table_row;
+    case (order)
+      3'd1:    table_row = {3'd2, 3'd3, 3'd0, 3'd7, 3'd1, 3'd5, 3'd6, 3'd4};
+      3'd2:    table_row = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+      3'd3:    table_row = {3'd4, 3'd0, 3'd5, 3'd1, 3'd6, 3'd2, 3'd7, 3'd3};
+      3'd4:    table_row = {3'd6, 3'd4, 3'd2, 3'd0, 3'd7, 3'd5, 3'd3, 3'd1};
+      3'd5:    table_row = {3'd0, 3'd2, 3'd4, 3'd6, 3'd1, 3'd3, 3'd5, 3'd7};
+      3'd6:    table_row = {3'd5, 3'd6, 3'd7, 3'd0, 3'd1, 3'd2, 3'd3, 3'd4};
+      3'd7:    table_row = {3'd6, 3'd0, 3'd4, 3'd1, 3'd7, 3'd2, 3'd5, 3'd3};
+      default: table_row = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+    endcase
+    return table_row[3 * position +: 3];
   endfunction
 
   // Expected results of later phases are not yet owed by the unit.

@@ -53,6 +53,7 @@ module sfl_tb_ring
   typedef struct {
     logic [7:0]  tag;
     logic [15:0] line_id;
+    logic [2:0]  order;
     int          release_cycle;
   } line_t;
 
@@ -63,6 +64,12 @@ module sfl_tb_ring
   bit          active;
   bit          clear_generations;
   int          stall_pct;
+  bit          snoop_hold;
+
+  int          issue_gap;
+  int          issue_burst;
+  int          issue_cycles [$];
+  bit          issue_failed;
   int          own_next;
   logic        own_gen [256];
   bit          gen_unsure [256];
@@ -113,11 +120,16 @@ module sfl_tb_ring
     total += int'(own_ring_next <= own_issued);
     total += int'(own_next <= own_count && int'(own_mem[own_next][7:0]) <= phase);
     for (int t = 0; t < 256; t++) begin
-      foreach (snp_expect[t][i])
-        if (!exp_snp_mem[snp_expect[t][i]][55])
-          total += owed(int'(exp_snp_mem[snp_expect[t][i]][54:47]));
-      foreach (cresp_expect[t][i])
-        total += owed(int'(exp_cresp_mem[cresp_expect[t][i]][23:16]));
+      foreach (snp_expect[t][i]) begin
+        if (!owed(int'(exp_snp_mem[snp_expect[t][i]][54:47])))
+          break;
+        total += int'(!exp_snp_mem[snp_expect[t][i]][55]);
+      end
+      foreach (cresp_expect[t][i]) begin
+        if (!owed(int'(exp_cresp_mem[cresp_expect[t][i]][23:16])))
+          break;
+        total++;
+      end
       foreach (rdata_expect[t][i])
         total += owed(int'(exp_rdata_mem[rdata_expect[t][i]][31:24]));
       total += int'(rdata_id[t] >= 0);
@@ -170,10 +182,11 @@ module sfl_tb_ring
     lresp_list.push_back(entry);
   endfunction
 
-  function automatic void push_line(logic [7:0] tag, logic [15:0] line_id, int due);
+  function automatic void push_line(logic [7:0] tag, logic [15:0] line_id, logic [2:0] order, int due);
     line_t entry;
     entry.tag           = tag;
     entry.line_id       = line_id;
+    entry.order         = order;
     entry.release_cycle = due;
     wdata_queue.push_back(entry);
   endfunction
@@ -198,6 +211,46 @@ module sfl_tb_ring
                  cycle + int'(own[85:74]));
     if (window)
       window_cmds++;
+    check_issue_rate();
+  endfunction
+
+  // Once ISSUE has been written, no n cycles may hold more than
+  // ISSUE_BURST + ceil(n / ISSUE_GAP) accepted local commands.
+  function automatic void arm_issue_check(int gap, int burst);
+    if (issue_gap > 0)
+      $display("ring: local commands with ISSUE_GAP %0d and ISSUE_BURST %0d accepted at relative cycles %s",
+               issue_gap, issue_burst, issue_pattern());
+    issue_gap    = gap;
+    issue_burst  = burst;
+    issue_failed = 1'b0;
+    issue_cycles.delete();
+  endfunction
+
+  function automatic void check_issue_rate();
+    int span;
+    int count;
+    int allowed;
+    if (issue_gap == 0)
+      return;
+    issue_cycles.push_back(cycle);
+    foreach (issue_cycles[i]) begin
+      span    = cycle - issue_cycles[i] + 1;
+      count   = issue_cycles.size() - i;
+      allowed = issue_burst + (span + issue_gap - 1) / issue_gap;
+      if (count > allowed && !issue_failed) begin
+        issue_failed = 1'b1;
+        fail($sformatf("ring: %0d local commands accepted in %0d cycles with ISSUE_GAP %0d and ISSUE_BURST %0d, at most %0d allowed (accepted at relative cycles %s)",
+                       count, span, issue_gap, issue_burst, allowed, issue_pattern()));
+      end
+    end
+  endfunction
+
+  function automatic string issue_pattern();
+    string text;
+    text = "";
+    foreach (issue_cycles[i])
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", issue_cycles[i] - issue_cycles[0])};
+    return text;
   endfunction
 
   function automatic void snoop_seen();
@@ -231,7 +284,7 @@ module sfl_tb_ring
     if (item[114:113] != LRESP_NONE)
       push_lresp(snp_tag, snp_gen ^ (item[114:113] == LRESP_WRONG_GEN), item[100:98], cycle + int'(item[112:101]));
     if (item[97:82] != 16'd0)
-      push_line(snp_tag, item[97:82], cycle + int'(item[112:101]) + 2);
+      push_line(snp_tag, item[97:82], item[126:124], cycle + int'(item[112:101]) + 2);
   endfunction
 
   // Commands that the unit must drop (tag out of range) get no response,
@@ -367,8 +420,8 @@ module sfl_tb_ring
     end
     wdata_valid = wdata_busy;
     wdata_tag   = wdata_now.tag;
-    wdata_beat  = 3'(wdata_next_beat);
-    wdata_data  = beat_data(wdata_now.line_id, 3'(wdata_next_beat));
+    wdata_beat  = beat_order(wdata_now.order, wdata_next_beat % 8);
+    wdata_data  = beat_data(wdata_now.line_id, beat_order(wdata_now.order, wdata_next_beat % 8));
   endfunction
 
   function automatic bit stall();
@@ -398,6 +451,10 @@ module sfl_tb_ring
     active            = 1'b0;
     clear_generations = 1'b0;
     stall_pct         = 0;
+    snoop_hold        = 1'b0;
+    issue_gap         = 0;
+    issue_burst       = 0;
+    issue_failed      = 1'b0;
     own_next          = 1;
     lresp_busy        = 1'b0;
     wdata_busy        = 1'b0;
@@ -438,7 +495,7 @@ module sfl_tb_ring
       drive_command();
       drive_lresp();
       drive_wdata();
-      snp_ready   = !stall();
+      snp_ready   = !stall() && !snoop_hold;
       cresp_ready = !stall();
       rdata_ready = !stall();
 
