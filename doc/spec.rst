@@ -334,17 +334,26 @@ cycle take eight different banks and do not collide. The rotation r is
 fixed when the first beat of the line is written, as r = (bank - beat)
 mod 8. The staging buffer of a port holds two lines and may interleave
 their writes (section 3.4), so the top tracks two lines per port by tag,
-each with its rotation and beat count.
+each with its rotation and beat count. The buffer starts a line only after
+the line before the last has left it, so the first beat of a line takes
+the place of that older line. A line that has lost a beat never reaches
+its eighth write. It is dropped eight cycles after the first beat of a
+newer line, when every beat that the buffer held for it has been written.
 
 The ring-stop writer takes the banks that no owner writes in that cycle,
-and it goes ahead of every reader. Its beats come in beat order, so a line
-keeps to one lane, the bank that steps by one each cycle as the receive
-writes do. The first beat of a line chooses its bank one cycle ahead, from
-registers alone: the lowest bank whose lane no writer uses in the cycle
-before, preferring a lane whose port has no line open, because a writer
-that is in a lane is likely to stay in it. That bank sets r. Each beat
-waits until its bank is free of the owner's receive write, and the bank it
-waits for is closed to reads in that cycle.
+and it goes ahead of every reader. The ring-stop may supply the beats of a
+line in any order. The first beat of a line chooses its bank one cycle
+ahead, from registers alone: the lowest bank whose lane no writer uses in
+the cycle before, preferring a lane whose port has no line open, because a
+writer that is in a lane is likely to stay in it. That bank sets r, and
+beat j is written into bank (j + r) mod 8. The bank of the next beat is
+also chosen a cycle ahead, before its index is known, as the bank of
+beat j + 1 (mod 8) after a write of beat j. A line in beat order, or in
+an order that wraps round from any beat, thus keeps to one lane, the bank
+that steps by one each cycle as the receive writes do, and is written at
+one beat per cycle. A beat that finds another bank chosen waits one cycle
+for its own. Each beat waits until its bank is free of the owner's receive
+write, and the bank it waits for is closed to reads in that cycle.
 
 In the cycle in which the eighth beat of a line is written, the line's
 record (tag, rotation and own flag) enters the line lookup queue, and
@@ -355,7 +364,11 @@ with the record, so no per-tag rotation is stored.
 
 Each port and the ring-stop has one reader, which takes the line at the head
 of its list and reads its eight beats in any order, at most one per cycle,
-from banks that no writer uses. A read granted in cycle c is made in
+from banks that no writer uses. The reader also holds the next line of its
+list, which it starts in the cycle after the last read of the line before.
+While lines wait, a reader that finds a bank in every cycle therefore
+reads one beat per cycle across lines, and three waiting lines leave in 24
+cycles. A read granted in cycle c is made in
 cycle c + 1, and its data leaves through the read crossbar in cycle c + 2.
 A beat for the ring-stop enters its output queue from the crossbar. A beat
 for a port is registered once more in the port's transmit stage, which is
@@ -874,11 +887,15 @@ The depths are derived in the following table.
        cycle. Overflow of the queue drops the response and sets
        ``IRQ_STATUS`` bit 12.
    * - Snoop queue
-     - 8
+     - 8, and 3 in the output stage
      - The same intake as the allocation queue, drained one per cycle while
        ``ring_snp_ready`` is high. A snoop that finds it full is dropped,
        its passing response merges RETRY, and the drop is counted in
-       ``LATE_COUNT``.
+       ``LATE_COUNT``. A waiting snoop is read from the PCT into a 4-place
+       output stage, which drives ``ring_snp``. The stage's room is counted
+       from registers alone, and a read sees its place free again three
+       cycles later (read, push, transfer), so the stage holds up to three
+       snoops to pass one a cycle after a stall.
    * - Local-response queue, per port
      - 8
      - One entry per remote command received on the port, freed when its
@@ -995,7 +1012,8 @@ The PCT serves allocations first. A line lookup uses the high half and a
 waiting snoop uses the low half only in a cycle without a remote
 allocation. A local allocation writes neither half, because a line for an
 own tag goes to the ring-stop without a lookup. A remote tag's open-line
-flag is a per-tag flop, set at its allocation and cleared by its first
+flag is a per-tag flop, set at the allocation of a command that moves a
+line, cleared at the allocation of an UPGRADE, and cleared by its first
 lookup. The destination that a lookup finds is registered once before it
 enters the RT. The RT holds the ready-line lists of the eight ports and the
 ring-stop, linked through its words, with the head and tail of each list in
@@ -1157,8 +1175,10 @@ in the following table.
    * - ``apb_rst_n`` alone
      - the APB interface and its synchronizers
      - every control register, mode, enable and mux
-     - a request already passed to fclk may complete, and its response is
-       lost
+     - a request already passed to fclk completes, and its response is
+       lost. A new access waits until that request's acknowledge has
+       fallen, and the access in the first apb_clk cycle after the reset
+       is then served with its own data
    * - ``fabric_rst_n`` and ``link_rst_n<i>`` together
      - everything of port i, including the mux, which clears to fclk
      -

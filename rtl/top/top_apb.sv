@@ -112,6 +112,11 @@ module top_apb (
 
   logic        start;
   logic        finish;
+  logic        req_next;
+  logic        started_q;
+  logic        live;
+  logic        pready_q;
+  logic        pslverr_q;
   logic [11:0] req_addr;
   logic [15:0] req_wdata;
   logic [1:0]  req_strb;
@@ -119,24 +124,47 @@ module top_apb (
   logic [31:0] rdata;
   logic        slverr;
 
-  // Hold off a new request until the previous acknowledge has fallen.
-  // Without this, a request cut short by an APB reset could complete on its
-  // stale acknowledge whenever fclk is slow against apb_clk.
-  assign start  = apb_psel & ~req & ~ack_apb & ~apb_pready;
+  // A new request waits until the previous acknowledge has fallen.
+  assign start  = apb_psel & ~req & ~ack_apb & ~pready_q & ~apb_rst;
   assign finish = req & ack_apb & ~fabric_rst_apb;
 
+  // Request handshake
+  // An APB reset alone does not cut the handshake. A request that it
+  // abandons runs on to its acknowledge and back to idle, so that no
+  // acknowledge is still on its way when the next request starts. Only
+  // both resets together clear req, as at power-on.
+  always_comb begin
+    req_next = req;
+    if (start)
+      req_next = 1'b1;
+    else if (finish)
+      req_next = 1'b0;
+    if (apb_rst && fabric_rst_apb)
+      req_next = 1'b0;
+  end
+
+  always_ff @(posedge apb_clk)
+    req <= req_next;
+
+  // Live request
+  // The reset synchronizer lags the pin by two cycles, so a reset seen in
+  // the first cycle after a start was asserted before the master began
+  // that transfer. Such a request stays live, and any older one is
+  // abandoned, to complete without apb_pready and with its response lost.
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      req         <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      started_q   <= 1'b0;
+      live        <= live & started_q & req_next;
+      pready_q    <= 1'b0;
+      pslverr_q   <= 1'b0;
     end else begin
-      apb_pready  <= finish;
-      apb_pslverr <= finish & slverr;
+      started_q   <= start;
+      pready_q    <= finish & live;
+      pslverr_q   <= finish & live & slverr;
       if (start)
-        req <= 1'b1;
+        live <= 1'b1;
       else if (finish)
-        req <= 1'b0;
+        live <= 1'b0;
     end
   end
 
@@ -151,8 +179,15 @@ module top_apb (
     end
   end
 
+  // A request that finishes in the cycle before the synchronized reset
+  // arrives belongs to a transfer that the master has abandoned, and the
+  // master may already be in the access phase of the next one. Its
+  // response is therefore masked by the reset itself.
+  assign apb_pready  = pready_q & ~apb_rst;
+  assign apb_pslverr = pslverr_q & ~apb_rst;
+
   always_ff @(posedge apb_clk) begin
-    if (finish)
+    if (finish & live)
       apb_prdata <= rdata;
   end
 
@@ -414,6 +449,18 @@ module top_apb (
       late_count <= {15'h0, late_event};
     else if (late_event && late_count != 16'hFFFF)
       late_count <= late_count + 16'h1;
+  end
+
+  // --- Checks ---------------------------------------------------------------
+
+  // Outside power-on, req falls only on its acknowledge and rises only
+  // after the acknowledge has fallen, and a live request is one in flight.
+  always_ff @(posedge apb_clk) begin
+    if (!(apb_rst && fabric_rst_apb)) begin
+      assert (!req || req_next || ack_apb);
+      assert (req || !req_next || !ack_apb);
+      assert (!live || req);
+    end
   end
 
 endmodule

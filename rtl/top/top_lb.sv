@@ -149,26 +149,35 @@ module top_lb (
 
   // --- Ring-stop writer -----------------------------------------------------
 
-  // Ring-stop beats come in beat order. The first beat of a line chooses
-  // its bank, and so r, and later beats follow r, so the line keeps to the
-  // lane of its first bank. A bank whose lane is written in the cycle
-  // before is avoided, because that writer is likely to go on in the lane,
-  // and a lane whose port has no line open is preferred. The choice is
-  // made a cycle ahead and registered, and so is the wanted bank, from the
-  // queue's valid and the writer's state of the next cycle. The beat is
-  // written when its owner leaves the bank free.
+  // Beat j of a ring-stop line is written into bank (j + r) mod 8. The first
+  // beat of a line chooses its bank, and so r. A bank whose lane is written
+  // in the cycle before is avoided, because that writer is likely to go on
+  // in the lane, and a lane whose port has no line open is preferred. The
+  // choice is made a cycle ahead and registered, and so is the wanted bank,
+  // from the queue's valid and the writer's state of the next cycle. The
+  // beat is written when its owner leaves the bank free.
+  //
+  // The next head's beat index is not known a cycle ahead, so after each
+  // write the writer aims at the bank of the next beat index, which serves
+  // beats in order and wrapped orders at one a cycle. A beat that finds
+  // another bank aimed at waits a cycle and is aimed at from the head. The
+  // index compare gates only the enables and the pop, as the own flag does.
   logic       wr_active_q;
   logic [7:0] wr_tag_q;
   logic [2:0] wr_rot_q;
   logic [2:0] wr_count_q;
+  logic [7:0] wr_seen_q;
   logic [7:0] wr_tag;
   logic [2:0] wr_beat;
   logic [2:0] wr_bank;
   logic [2:0] wr_first;
   logic [2:0] wr_first_q;
   logic [2:0] wr_next_q;
+  logic [2:0] wr_expect_q;
+  logic       wr_match;
   logic       wr_active_next;
   logic [2:0] wr_next_next;
+  logic [2:0] wr_expect_next;
   logic [2:0] wr_bank_next;
   logic       wr_grant;
   logic [7:0] wr_want;
@@ -210,7 +219,8 @@ module top_lb (
   assign wr_bank  = wr_active_q ? wr_next_q : wr_first_q;
   assign wr_want  = wdata_valid ? 8'h01 << wr_bank : 8'h0;
   assign wr_slot  = wr_want_q & ~owner_next;
-  assign wr_plan  = wdata_own ? 8'h0 : wr_slot;
+  assign wr_match = !wr_active_q || wr_beat == wr_expect_q;
+  assign wr_plan  = wdata_own || !wr_match ? 8'h0 : wr_slot;
   assign wr_grant = wr_plan != 8'h0;
 
   // An own tag has no port to go to, so its beats are dropped and flagged.
@@ -219,11 +229,16 @@ module top_lb (
   always_comb begin
     wr_active_next = wr_active_q;
     wr_next_next   = wr_next_q;
+    wr_expect_next = wr_expect_q;
     if (rst)
       wr_active_next = 1'b0;
     else if (wr_grant) begin
       wr_active_next = !wr_active_q || wr_count_q != 3'd7;
       wr_next_next   = wr_bank + 3'd1;
+      wr_expect_next = wr_beat + 3'd1;
+    end else if (wr_active_q && wdata_valid) begin
+      wr_next_next   = wr_rot_q + wr_beat;
+      wr_expect_next = wr_beat;
     end
     wr_bank_next = wr_active_next ? wr_next_next : wr_first;
   end
@@ -233,6 +248,7 @@ module top_lb (
   always_ff @(posedge clk) begin
     wr_active_q <= wr_active_next;
     wr_next_q   <= wr_next_next;
+    wr_expect_q <= wr_expect_next;
     wr_first_q  <= wr_first;
     wr_want_q   <= want_after;
     if (!rst && wr_grant) begin
@@ -240,8 +256,10 @@ module top_lb (
         wr_tag_q   <= wr_tag;
         wr_rot_q   <= wr_bank - wr_beat;
         wr_count_q <= 3'd1;
+        wr_seen_q  <= 8'h01 << wr_beat;
       end else begin
         wr_count_q <= wr_count_q + 3'd1;
+        wr_seen_q  <= wr_seen_q | 8'h01 << wr_beat;
       end
     end
   end
@@ -295,10 +313,8 @@ module top_lb (
   assign ring_room_next = 4'd4 - {1'b0, rdata_next_count} - {3'd0, rd_pend_q[RING]};
 
   logic               ring_ready_next;
-  logic [READERS-1:0] ready_next;
 
   assign ring_ready_next = rst || (rd_read[RING] ? ring_room_next > 4'd1 : ring_room_next != 4'd0);
-  assign ready_next      = {ring_ready_next, port_ready_next};
 
   always_ff @(posedge clk)
     ring_ready_q <= ring_ready_next;
@@ -692,11 +708,18 @@ module top_lb (
 
   // --- Reader state ---------------------------------------------------------
 
-  logic [2:0]         pend_bank [READERS];
+  // A reader holds a second line from its list, so that it starts the
+  // next line in the cycle after the last read of the line before.
+  logic               rd_held_q     [READERS];
+  logic [7:0]         rd_held_tag_q [READERS];
+  logic [2:0]         rd_held_rot_q [READERS];
+  logic [7:0]         rd_pend_tag_q [READERS];
+  logic [2:0]         rd_pend_rot_q [READERS];
+  logic [2:0]         pend_bank     [READERS];
 
   always_comb begin
     for (int d = 0; d < READERS; d++) begin
-      want[d]      = !rd_active_q[d];
+      want[d]      = !rd_held_q[d];
       rd_read[d]   = take[d] != 8'h0;
       pend_bank[d] = 3'd0;
       for (int k = 0; k < 8; k++)
@@ -706,40 +729,74 @@ module top_lb (
   end
 
   // A reader finishes when its last needed beat is granted. Grants come
-  // from the needed beats only, so that is known from the need alone and
-  // the grant itself is applied last.
-  logic [READERS-1:0] rd_last;
-
-  always_comb begin
-    for (int d = 0; d < READERS; d++)
-      rd_last[d] = (rd_need_q[d] & (rd_need_q[d] - 8'h1)) == 8'h0 && (rd_need_q[d] == 8'h0 || rd_read[d]);
-  end
-
-  // A line for a port in reset is taken from its list and dropped.
-  logic               active_next [READERS];
-  logic [7:0]         need_next   [READERS];
+  // from the needed beats only, so the need alone tells whether a read in
+  // this cycle, or none, ends the line.
+  logic [READERS-1:0] rd_last_read;
+  logic [READERS-1:0] rd_last_idle;
 
   always_comb begin
     for (int d = 0; d < READERS; d++) begin
-      active_next[d] = rd_active_q[d];
-      need_next[d]   = rd_need_q[d];
-      if (rst)
-        active_next[d] = 1'b0;
-      else if (grant[d]) begin
-        active_next[d] = !rd_drop[d];
-        need_next[d]   = 8'hFF;
-      end else begin
-        need_next[d] = rd_need_q[d] & ~take[d];
-        if (rd_last[d] || rd_drop[d])
-          active_next[d] = 1'b0;
-      end
+      rd_last_read[d] = (rd_need_q[d] & (rd_need_q[d] - 8'h1)) == 8'h0;
+      rd_last_idle[d] = rd_need_q[d] == 8'h0;
+    end
+  end
+
+  // The next line is the list's grant or else the held line. It takes the
+  // reader when the reader is free or finishing. A line for a port in reset
+  // is taken from its list and dropped, and so is a held one.
+  //
+  // Each next state is formed twice, for a read in this cycle and for none,
+  // and the read picks one last, because it ends the grant path.
+  logic [READERS-1:0] next_valid;
+  logic [7:0]         next_tag     [READERS];
+  logic [2:0]         next_rot     [READERS];
+  logic [READERS-1:0] switch_read;
+  logic [READERS-1:0] switch_idle;
+  logic [READERS-1:0] rd_switch;
+  logic [READERS-1:0] active_read;
+  logic [READERS-1:0] active_idle;
+  logic [READERS-1:0] held_read;
+  logic [READERS-1:0] held_idle;
+  logic [READERS-1:0] ready_read;
+  logic [READERS-1:0] ready_idle;
+  logic [7:0]         request_read [READERS];
+  logic [7:0]         request_idle [READERS];
+  logic [7:0]         take_kept    [READERS];
+  logic               active_next  [READERS];
+  logic               held_next    [READERS];
+  logic [7:0]         need_next    [READERS];
+
+  always_comb begin
+    for (int d = 0; d < READERS; d++) begin
+      next_valid[d]  = grant[d] || rd_held_q[d];
+      next_tag[d]    = grant[d] ? line_tag[8*d +: 8] : rd_held_tag_q[d];
+      next_rot[d]    = grant[d] ? line_rotation[3*d +: 3] : rd_held_rot_q[d];
+      switch_read[d] = next_valid[d] && (!rd_active_q[d] || rd_last_read[d]);
+      switch_idle[d] = next_valid[d] && (!rd_active_q[d] || rd_last_idle[d]);
+      active_read[d] = !rst && !rd_drop[d] && (switch_read[d] || (rd_active_q[d] && !rd_last_read[d]));
+      active_idle[d] = !rst && !rd_drop[d] && (switch_idle[d] || (rd_active_q[d] && !rd_last_idle[d]));
+      held_read[d]   = !rst && !rd_drop[d] && next_valid[d] && rd_active_q[d] && !rd_last_read[d];
+      held_idle[d]   = !rst && !rd_drop[d] && next_valid[d] && rd_active_q[d] && !rd_last_idle[d];
+      ready_read[d]  = d == RING ? rst || ring_room_next > 4'd1 : port_ready_next[d % 8];
+      ready_idle[d]  = d == RING ? rst || ring_room_next != 4'd0 : port_ready_next[d % 8];
+
+      request_read[d] = active_read[d] && ready_read[d] ? (switch_read[d] ? 8'hFF : rd_need_q[d]) : 8'h0;
+      request_idle[d] = active_idle[d] && ready_idle[d] ? (switch_idle[d] ? 8'hFF : rd_need_q[d]) : 8'h0;
+      take_kept[d]    = switch_read[d] ? 8'h0 : take[d];
+
+      rd_switch[d]   = rd_read[d] ? switch_read[d] : switch_idle[d];
+      active_next[d] = rd_read[d] ? active_read[d] : active_idle[d];
+      held_next[d]   = rd_read[d] ? held_read[d] : held_idle[d];
+      need_next[d]   = rd_read[d] ? (switch_read[d] ? 8'hFF : rd_need_q[d] & ~take[d])
+                                  : (switch_idle[d] ? 8'hFF : rd_need_q[d]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < READERS; d++) begin
       rd_active_q[d] <= active_next[d];
-      request_q[d]   <= active_next[d] && ready_next[d] ? need_next[d] : 8'h0;
+      rd_held_q[d]   <= held_next[d];
+      request_q[d]   <= rd_read[d] ? request_read[d] & ~take_kept[d] : request_idle[d];
       if (rst) begin
         rd_pend_q[d] <= 1'b0;
         rd_out_q[d]  <= 1'b0;
@@ -747,19 +804,25 @@ module top_lb (
         rd_pend_q[d] <= rd_read[d];
         rd_out_q[d]  <= rd_pend_q[d];
         rd_need_q[d] <= need_next[d];
+        if (rd_switch[d]) begin
+          rd_tag_q[d] <= next_tag[d];
+          rd_rot_q[d] <= next_rot[d];
+        end
         if (grant[d]) begin
-          rd_tag_q[d] <= line_tag[8*d +: 8];
-          rd_rot_q[d] <= line_rotation[3*d +: 3];
+          rd_held_tag_q[d] <= line_tag[8*d +: 8];
+          rd_held_rot_q[d] <= line_rotation[3*d +: 3];
         end
       end
 
-      // The line stays with the reader until the cycle after its last
-      // grant, so its tag and rotation are still held one cycle on. The
+      // The next line may take the reader in the cycle after the last
+      // grant, so each read carries its tag and rotation for a cycle. The
       // outgoing tag and beat are held inverted, as the bank registers are.
       rd_pend_bank_q[d]  <= take[d];
+      rd_pend_tag_q[d]   <= rd_tag_q[d];
+      rd_pend_rot_q[d]   <= rd_rot_q[d];
       rd_out_bank_q[d]   <= rd_pend_bank_q[d];
-      rd_out_tag_n_q[d]  <= ~rd_tag_q[d];
-      rd_out_beat_n_q[d] <= ~(pend_bank[d] - rd_rot_q[d]);
+      rd_out_tag_n_q[d]  <= ~rd_pend_tag_q[d];
+      rd_out_beat_n_q[d] <= ~(pend_bank[d] - rd_pend_rot_q[d]);
     end
   end
 
@@ -842,13 +905,23 @@ module top_lb (
 
   // The staging buffer of a partition holds two lines and may interleave
   // their writes, so each port tracks two lines by tag.
+  //
+  // A line that lost a beat never has its eighth write. The buffer starts a
+  // line only once the line before the last has left it, so a first beat
+  // takes that line's slot, and a line still open eight cycles after a
+  // newer line's first beat is dropped. Its last beat can come six cycles
+  // after that first beat.
   logic       wt_active_q [8][2];
   logic [7:0] wt_tag_q    [8][2];
   logic [2:0] wt_rot_q    [8][2];
   logic [2:0] wt_count_q  [8][2];
+  logic [7:0] wt_newest_q;
+  logic [2:0] wt_age_q    [8];
   logic [1:0] wt_hit      [8];
   logic [1:0] wt_done     [8];
   logic [7:0] wt_slot;
+  logic [7:0] wt_start;
+  logic [7:0] wt_expire;
   logic [8:0]   line_end;
   logic [107:0] line_info;
 
@@ -872,7 +945,9 @@ module top_lb (
                         && wt_tag_q[p][s] == beat_tag_q[p];
         wt_done[p][s] = wt_hit[p][s] && wt_count_q[p][s] == 3'd7;
       end
-      wt_slot[p]            = wt_hit[p][1] || (beat_first_q[p] && wt_active_q[p][0] && !wt_active_q[p][1]);
+      wt_start[p]           = beat_valid_q[p] && beat_first_q[p];
+      wt_expire[p]          = wt_age_q[p] == 3'd1;
+      wt_slot[p]            = beat_first_q[p] ? !wt_newest_q[p] : wt_hit[p][1];
       line_end[p]           = wt_done[p] != 2'b00;
       line_info[12*p +: 12] = {wt_own[2*p+wt_slot[p]], wt_rot_q[p][wt_slot[p]], wt_tag_q[p][wt_slot[p]]};
       port_quiet[p]         = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1];
@@ -901,20 +976,32 @@ module top_lb (
   end
 
   // A line cut off by a reset of its port is abandoned. A port in error
-  // keeps staging the beats of flits that pass CRC, so its lines stay open.
+  // keeps staging the beats of flits that pass CRC, so its lines stay open
+  // until a newer line ages them out.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
+      if (rst || port_in_reset[p]) begin
+        wt_newest_q[p] <= 1'b0;
+        wt_age_q[p]    <= 3'd0;
+      end else if (wt_start[p]) begin
+        wt_newest_q[p] <= wt_slot[p];
+        wt_age_q[p]    <= 3'd7;
+      end else if (wt_age_q[p] != 3'd0) begin
+        wt_age_q[p] <= wt_age_q[p] - 3'd1;
+      end
+
       for (int s = 0; s < 2; s++) begin
         if (rst || port_in_reset[p]) begin
           wt_active_q[p][s] <= 1'b0;
-        end else if (beat_valid_q[p] && beat_first_q[p] && wt_slot[p] == 1'(s)) begin
+        end else if (wt_start[p] && wt_slot[p] == 1'(s)) begin
           wt_active_q[p][s] <= 1'b1;
           wt_tag_q[p][s]    <= beat_tag_q[p];
           wt_rot_q[p][s]    <= beat_rot_q[p];
           wt_count_q[p][s]  <= 3'd1;
-        end else if (wt_hit[p][s]) begin
-          wt_count_q[p][s] <= wt_count_q[p][s] + 3'd1;
-          if (wt_done[p][s])
+        end else begin
+          if (wt_hit[p][s])
+            wt_count_q[p][s] <= wt_count_q[p][s] + 3'd1;
+          if (wt_done[p][s] || (wt_expire[p] && wt_newest_q[p] != 1'(s)))
             wt_active_q[p][s] <= 1'b0;
         end
       end
@@ -923,7 +1010,7 @@ module top_lb (
 
   always_comb begin
     for (int p = 0; p < 8; p++)
-      lines_idle[p] = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p]
+      lines_idle[p] = !beat_valid_q[p] && !wt_active_q[p][0] && !wt_active_q[p][1] && !rd_active_q[p] && !rd_held_q[p]
                       && !rd_pend_q[p] && !rd_out_q[p] && !tx_valid_q[p] && credit_q[p] == 4'd8 && list_empty[p]
                       && lookup_idle && line_push == 9'h0;
   end
@@ -934,8 +1021,10 @@ module top_lb (
     if (!rst) begin
       for (int s = 0; s < 9; s++)
         for (int d = 0; d < READERS; d++)
-          if (line_push[s])
+          if (line_push[s]) begin
             assert (!(rd_active_q[d] && rd_tag_q[d] == line_data[12*s +: 8]));
+            assert (!(rd_held_q[d] && rd_held_tag_q[d] == line_data[12*s +: 8]));
+          end
       for (int k = 0; k < 8; k++) begin
         assert (!(owner_next[k] && (wr_plan[k] || read_next[k])));
         assert (!(wr_plan[k] && read_next[k]));
@@ -945,12 +1034,16 @@ module top_lb (
         assert ($countones(take[d]) <= 1);
         assert ((take[d] & ~rd_need_q[d]) == 8'h0);
         assert (request_q[d] == (rd_active_q[d] && rd_ready[d] ? rd_need_q[d] : 8'h0));
+        assert (!rd_held_q[d] || rd_active_q[d] && !grant[d]);
+        assert (!rd_active_q[d] || rd_need_q[d] != 8'h0);
         if (d != RING)
           assert (ahead_single[d] == $onehot(ahead_open[d]));
       end
       for (int p = 0; p < 8; p++) begin
-        if (beat_valid_q[p] && beat_first_q[p] && !port_in_reset[p])
-          assert (!(wt_active_q[p][0] && wt_active_q[p][1]));
+        if (beat_valid_q[p] && !beat_first_q[p] && !port_in_reset[p])
+          assert ($onehot(wt_hit[p]));
+        if (wt_active_q[p][!wt_newest_q[p]])
+          assert (wt_age_q[p] != 3'd0);
         for (int s = 0; s < 2; s++)
           if (wt_hit[p][s])
             assert (beat_rot_q[p] == wt_rot_q[p][s]);
@@ -963,8 +1056,11 @@ module top_lb (
       assert (write_after_q == {3{rotate_up(owner_next | wr_slot, 3'd1)}});
       if (wdata_pop && wr_active_q && !wdata_own) begin
         assert (wr_tag == wr_tag_q);
-        assert (wr_beat == wr_count_q);
+        assert (!wr_seen_q[wr_beat]);
+        assert (wr_plan == 8'h01 << 3'(wr_rot_q + wr_beat));
       end
+      if (wr_active_q)
+        assert (wr_next_q == 3'(wr_rot_q + wr_expect_q) && $countones(wr_seen_q) == int'(wr_count_q));
     end
   end
 

@@ -41,7 +41,8 @@ module top_pct (
   output logic [3:0]    dest_port
 );
 
-  localparam logic [3:0] DEST_RING = 4'd8;
+  localparam logic [3:0] DEST_RING  = 4'd8;
+  localparam logic [2:0] OP_UPGRADE = 3'd2;
 
   // --- Allocation queue -----------------------------------------------------
 
@@ -154,8 +155,9 @@ module top_pct (
   logic [47:0] out_behind;
   logic        out_push;
   logic [47:0] out_data;
-  logic [1:0]  out_count;
-  logic [1:0]  out_next_count;
+  logic [2:0]  out_count;
+  logic [2:0]  out_next_count;
+  logic        out_room;
   logic        out_lost;
   logic        snoop_bypass_q;
 
@@ -186,7 +188,10 @@ module top_pct (
   // enable (run T33: ring_snp_ready at -335.4 ps through the bypass into
   // the write enables). The ring-stop is offered the entry behind the one
   // that leaves, or the allocation's own snoop when none is there.
-  top_queue #(.WIDTH(48), .DEPTH(2), .PUSHES(1), .COPIES(1'b1), .ENTRY_OUT(1'b1)) u_snoop_out (
+  // A read sees the place of its snoop free again three cycles later (read,
+  // push, transfer), so the queue uses three places of four to pass one
+  // waiting snoop a cycle.
+  top_queue #(.WIDTH(48), .DEPTH(4), .PUSHES(1), .COPIES(1'b1), .ENTRY_OUT(1'b1)) u_snoop_out (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -224,7 +229,7 @@ module top_pct (
     if (rst)
       snoop_bypass_q <= 1'b0;
     else
-      snoop_bypass_q <= next_remote && waiting_next_count == 4'd0 && !snoop_read && out_next_count != 2'd2;
+      snoop_bypass_q <= next_remote && waiting_next_count == 4'd0 && !snoop_read && out_next_count < 3'd2;
   end
 
   // The offer is formed for both outcomes of the last cycle's offer, from
@@ -238,11 +243,11 @@ module top_pct (
   (* keep *) logic [47:0] offer_kept;
   (* keep *) logic [47:0] offer_taken;
   logic        out_any_q;
-  logic        out_full_q;
+  logic        out_second_q;
   logic [7:0]  bypass_tag_q;
 
-  (* keep *) always_ff @(posedge clk) out_any_q  <= out_next_count != 2'd0;
-  (* keep *) always_ff @(posedge clk) out_full_q <= out_next_count == 2'd2;
+  (* keep *) always_ff @(posedge clk) out_any_q    <= out_next_count != 3'd0;
+  (* keep *) always_ff @(posedge clk) out_second_q <= out_next_count >= 3'd2;
 
   // The bypass takes the allocation head's tag from a register of its own,
   // loaded with the tag of the next head, because the head's tag reached
@@ -259,9 +264,9 @@ module top_pct (
   assign bypass_offer = {alloc_entry[46:11], snoop_bypass_q ? bypass_data[11:0] : 12'd0};
 
   assign offer_kept_valid  = out_any_q || snoop_bypass_q;
-  assign offer_taken_valid = out_full_q || snoop_bypass_q;
+  assign offer_taken_valid = out_second_q || snoop_bypass_q;
   assign offer_kept        = out_any_q ? out_head : bypass_offer;
-  assign offer_taken       = out_full_q ? out_behind : bypass_offer;
+  assign offer_taken       = out_second_q ? out_behind : bypass_offer;
 
   assign snoop_valid = snoop_taken_copy ? offer_taken_valid : offer_kept_valid;
   assign snoop_head  = snoop_taken ? offer_taken : offer_kept;
@@ -300,8 +305,18 @@ module top_pct (
   assign lookup_read  = line_valid && !line_to_ring && !line_alloc_remote_q;
   assign line_take    = lookup_read || (line_valid && line_to_ring);
   assign lookup_idle  = !line_valid && !lookup_read_q && !bypass_q && !dest_valid;
-  assign snoop_read   = waiting_valid && !alloc_remote
-                        && {1'b0, out_count} - {2'd0, snoop_taken} + {2'd0, snoop_read_q} < 3'd2;
+  assign snoop_read   = waiting_valid && !alloc_remote && out_room;
+
+  // Room for a read is counted from registers only: the output queue after
+  // this cycle's transfer and push must hold at most two snoops.
+  always_comb begin
+    case (out_count)
+      3'd0, 3'd1: out_room = 1'b1;
+      3'd2:       out_room = snoop_taken || !snoop_read_q;
+      3'd3:       out_room = snoop_taken && !snoop_read_q;
+      default:    out_room = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -349,10 +364,11 @@ module top_pct (
 
   // --- Open lines -----------------------------------------------------------
 
-  // A remote tag opens a line at its allocation, and its first lookup closes
-  // it. A line whose command was lost to a reset of its arrival port finds
-  // its tag closed and is dropped, because the table still names the port of
-  // an earlier command.
+  // A remote tag's flag is written at each allocation, open for a command
+  // that moves a line and closed for an UPGRADE, and its first lookup
+  // closes it. A line whose command was lost to a reset of its arrival port
+  // finds its tag closed and is dropped, because the table still names the
+  // port of an earlier command.
   logic [255:0] open_q;
   logic         open_seen_q;
 
@@ -362,7 +378,7 @@ module top_pct (
       open_seen_q <= 1'b0;
     end else begin
       if (alloc_remote)
-        open_q[alloc_entry[7:0]] <= 1'b1;
+        open_q[alloc_entry[7:0]] <= alloc_entry[10:8] != OP_UPGRADE;
       if (lookup_read)
         open_q[line_head[7:0]] <= 1'b0;
       open_seen_q <= open_q[line_head[7:0]];
@@ -388,6 +404,14 @@ module top_pct (
 
   // --- Checks ---------------------------------------------------------------
 
+  logic       upgrade_seen_q;
+  logic [7:0] upgrade_tag_q;
+
+  always_ff @(posedge clk) begin
+    upgrade_seen_q <= !rst && alloc_remote && alloc_entry[10:8] == OP_UPGRADE;
+    upgrade_tag_q  <= alloc_entry[7:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (line_alloc_remote_q == alloc_remote);
@@ -399,8 +423,10 @@ module top_pct (
       assert (!(snoop_read_q && snoop_bypass_q));
       assert (alloc_push[8:1] == 8'h0 || alloc_first_tag == first_remote_tag);
       assert (!alloc_next_kept || alloc_next_stored[7:0] == alloc_behind_tag);
-      assert (out_any_q == (out_count != 2'd0) && out_full_q == (out_count == 2'd2));
-      assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && out_count != 2'd2));
+      assert (out_any_q == (out_count != 3'd0) && out_second_q == (out_count >= 3'd2));
+      assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && out_count < 3'd2));
+      assert (out_count <= 3'd3 && !(out_count == 3'd3 && snoop_read_q));
+      assert (!upgrade_seen_q || !open_q[upgrade_tag_q]);
     end
   end
 

@@ -90,21 +90,29 @@ module top_ring (
   // --- Issue limiter --------------------------------------------------------
 
   logic [2:0] tokens_q;
+  logic [2:0] tokens_held;
+  logic [2:0] tokens_idle;
+  logic [2:0] tokens_spent;
   logic [7:0] gap_q;
   logic       refill;
 
   assign refill = gap_q + 8'd1 >= issue_gap;
+
+  // Tokens above a lowered ISSUE_BURST are dropped in the first cycle that
+  // sees the new burst, so the bucket never holds more than it. Both
+  // outcomes are formed from registers, and the accept, which carries the
+  // ring-stop's valid, selects last.
+  assign tokens_held  = tokens_q > issue_burst ? issue_burst : tokens_q;
+  assign tokens_idle  = refill && tokens_held < issue_burst ? tokens_held + 3'd1 : tokens_held;
+  assign tokens_spent = refill ? tokens_held : tokens_held - 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tokens_q <= 3'd1;
       gap_q    <= 8'd0;
     end else begin
-      gap_q <= refill ? 8'd0 : gap_q + 8'd1;
-      if (refill && !cmd_accept && tokens_q < issue_burst)
-        tokens_q <= tokens_q + 3'd1;
-      else if (cmd_accept && !(refill && tokens_q <= issue_burst))
-        tokens_q <= tokens_q - 3'd1;
+      gap_q    <= refill ? 8'd0 : gap_q + 8'd1;
+      tokens_q <= cmd_accept ? tokens_spent : tokens_idle;
     end
   end
 
@@ -426,8 +434,15 @@ module top_ring (
 
   // --- Checks ---------------------------------------------------------------
 
+  logic [2:0] burst_seen_q;
+
+  always_ff @(posedge clk)
+    burst_seen_q <= issue_burst;
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (tokens_q <= burst_seen_q);
+      assert (!cmd_accept || tokens_held != 3'd0);
       assert (!rdata_lost);
       assert (rdata_two_q == (rdata_held > 4'd1));
       assert (!cresp_out_lost);
