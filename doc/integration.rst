@@ -879,7 +879,10 @@ gives what holds a false path or a disabled arc inside one clock, and
      - not inside one clock
 
 The exceptions of the partition are listed in the following table in the
-same way.
+same way. The clock-mux gate disables, the lockup-latch disable and the
+crossing bounds are kept in ``constraints/sfl_port_exceptions.sdc``, which
+the partition's SDC sources and the flat timing across both levels sources
+again for each copy, so that both apply the same set.
 
 .. list-table::
    :header-rows: 1
