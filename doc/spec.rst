@@ -1599,7 +1599,10 @@ and on no other. The runs are listed in the following table (plusarg
        each mux output and the latency bound on every command
    * - ``resets``
      - each reset alone in mid-traffic, and an access in the first cycle
-       after it ends
+       after it ends. Every port must read ``IDLE`` = 1 while still disabled
+       after the fabric reset, and again after a link reset of its own taken
+       once it had drained and been disabled, with no line through it
+       between the reset and the read
    * - ``errors``
      - CRC errors on every port, each held until its own ``ERR_CLEAR``,
        error cleared with commands outstanding, stray and late responses,

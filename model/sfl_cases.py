@@ -335,6 +335,33 @@ def reset_open_line(unit, traffic):
     finish(unit)
 
 
+def idle_after_link_reset(unit, traffic):
+    """A link reset of each drained, disabled port, which must then read IDLE.
+
+    Every port has carried lines before, so its staging-line records hold
+    real tags. The reset abandons them, and the port must read IDLE as soon
+    as it leaves reset, with no line through it in between.
+    """
+    unit.next_phase()
+    for port in range(PORTS):
+        unit.apb_write(port_ctrl(port), ctrl(enable=0))
+        unit.apb_poll(port_status(port), IDLE, IDLE)
+        unit.step("LINK_RESET", port=port, data=0)
+        unit.port_reset(port)
+        unit.step("WAIT", arg=40)
+        unit.step("LINK_RESET", port=port, data=1)
+        unit.port_reset(port, False)
+        unit.apb_poll(port_status(port), 0, IN_RESET)
+        unit.apb_read(port_status(port), IDLE, 0xFF1F)
+        unit.apb_write(port_ctrl(port), ctrl())
+
+    # a line into and out of every port
+    unit.next_phase()
+    for port in range(PORTS):
+        traffic.remote(4 + 2 * port, port, line="pass", line_port=(port + 3) % PORTS)
+    finish(unit)
+
+
 def link_reset_pulse(unit, traffic):
     """A link reset pulse on port 0 in link mode that only its pclk synchronizers catch.
 
@@ -972,6 +999,11 @@ def run_resets():
     unit.step("FABRIC_RESET", data=1)
     unit.apb_read(ADDR_ID, ID_VALUE)
     finish(unit)
+
+    # every port disabled and idle
+    for port in range(PORTS):
+        unit.apb_read(port_status(port), IDLE, 0xFF1F)
+
     configure(unit)
     traffic.own_tags = Tags(OWN_BASE + 1, OWN_LIMIT)
     unit.next_phase()
@@ -989,6 +1021,7 @@ def run_resets():
     unit.apb_read(port_ctrl(3), ctrl(), 0x1F7)
     finish(unit)
 
+    idle_after_link_reset(unit, traffic)
     reset_open_line(unit, traffic)
     link_reset_pulse(unit, traffic)
 
