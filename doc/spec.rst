@@ -1499,28 +1499,28 @@ table, without taps and fill.
    * - Partition, each
      - 22,000
      - 25,955
-     - 33,123
-     - P18 after its ECO
+     - 33,032
+     - P19 after its ECO
    * - Top, own cells
      - 16,000
      - 63,282
-     - 91,735
-     - T44 after its tree step
+     - 93,163
+     - T45 after its tree step
    * - Block
      - 192,000
      - 270,922
-     - 356,719
-     - P18 and T44
+     - 357,419
+     - P19 and T45
 
 The partition is larger than estimated because the elastic buffer is 5
 entries deep rather than 4 (section 3.3), and because its ECO added
-4,147 hold cells, most of them on scan paths. The top's own logic is
+about 4,000 hold cells, most of them on scan paths. The top's own logic is
 almost four times the estimate. The line buffer and the scheduler hold
 more than half of it (section 1), and the tree step's repair, clock tree
 and hold cells add about 28,000 cells more. The top's synthesized count
-is that of the RTL before its last timing change (run T42), which added
-nine registers. The top's ECO adds about 2,000 cells to the figure above
-(2,013 in run T44).
+is that of the RTL before its last rounds (run T42). The hold steps after
+the tree add 642 cells in run T45, and the top's ECO added 2,013 in run
+T44.
 
 7. Design for test
 ==================
