@@ -61,9 +61,9 @@ not been run on P19; the top's own views of the partition
 **Top.** Run T45 (record top_26) builds the RTL of record on the
 flow of T44. At the tree step it reads -60.6 ps in the flow SDC and
 -61.2 ps in the fabric sign-off SDC (T44: -47.9 ps), and global routing
-ends with no overflow. Its detailed route read 45,379 violations after
-its first pass (T44: 43,872) and was stopped in its second pass, before
-it could end, so T45 has no routed database yet. Sign-off, the ECO, the
+ends with no overflow. Its detailed route read 45,379 and then 10,207
+violations after its first two passes (T44: 43,872 and 9,948) and was
+stopped in its third pass, before it could end, so T45 has no routed database yet. Sign-off, the ECO, the
 top's hand-off views and the project's own checks have therefore not
 been run on it. The routed figures in the table below that name T44 are those of the previous RTL of record (commit
 32b866d), signed off before its ECO (record top_25): 23 checks passed,
@@ -92,7 +92,7 @@ Targets against measured figures, each with the run that made it:
 | Top setup at the tree, fabric sign-off SDC | 0 | -61.2 ps, TNS -653 ps | T45, `make top-hold-pass` |
 | Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T45, `make top-hold-pass`, `make top-shift-hold` |
 | Top global route overflow | 0 | 0 | T45 |
-| Top router violations | 0 | not reached: 45,379 after the first pass, route stopped (T44: 0) | T45 |
+| Top router violations | 0 | not reached: 10,207 after the second pass, route stopped (T44: 0) | T45 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
 | Top LVS, gate-level simulation, equivalence | pass | pass | T44, signoff (previous RTL) |
 | Top setup WNS at SS, routed | 0 | -226.9 ps, 457 endpoints, TNS -12.8 ns, before the ECO (open); flat -253.5 ps | T44, signoff (previous RTL) |
