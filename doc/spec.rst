@@ -1484,7 +1484,7 @@ size. They are listed in the following table.
 
 The requirements estimate the block at about 192,000 placed cells, from
 22,000 in each partition and 16,000 in the top. The placed counts of
-the first routed layout of the RTL of record are given in the following
+the latest layouts of the RTL of record are given in the following
 table, without taps and fill.
 
 .. list-table::
@@ -1517,7 +1517,7 @@ entries deep rather than 4 (section 3.3), and because its ECO added
 about 4,000 hold cells, most of them on scan paths. The top's own logic is
 almost four times the estimate. The line buffer and the scheduler hold
 more than half of it (section 1), and the tree step's repair, clock tree
-and hold cells add about 28,000 cells more. The top's synthesized count
+and hold cells add about 30,000 cells more. The top's synthesized count
 is that of the RTL before its last rounds (run T42). The hold steps after
 the tree add 642 cells in run T45, and the top's ECO added 2,013 in run
 T44.
