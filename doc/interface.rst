@@ -94,7 +94,7 @@ clock domain is in effect, from a synchronizer delay after ``fabric_rst_n``
      - 256
      - pclk<i>
      - transmitted flit
-     - 0
+     - not reset
    * - ``ring_cmd_valid``
      - in
      - 1
@@ -184,7 +184,7 @@ clock domain is in effect, from a synchronizer delay after ``fabric_rst_n``
      - 8, 3, 128
      - fclk
      - tag, beat index, beat
-     - 0
+     - 0, 0, not reset
    * - ``ring_wdata_valid``
      - in
      - 1
@@ -301,18 +301,21 @@ of delay whatever the resets do.
 3. PHY links
 ============
 
-Each PHY link carries one flit per pclk cycle in each direction, without
-flow control. A cycle with ``valid`` low carries an idle flit. The receiver
-checks the CRC of every valid flit and drops a failing flit whole, which
-puts the port in the error state. In the error state the port ignores the
-command, partial-response and combined-response slots of the flits that
-pass CRC, and of the flit right after the failing one, but still takes
-their line beats. While the port is in reset or switching mode, it ignores
-``phy<i>_rx_*``. While it is in reset or disabled with nothing left to
-drain, it sends idle flits. An enabled port sends valid flits, with empty
-slots when it has nothing to send. The partition takes ``fab_enable``
-through a register at its pin, so its transmitter follows
-``PORT_CTRL.ENABLE`` one fclk cycle after the register.
+Each PHY link carries one flit per pclk cycle in each direction, without flow
+control. A cycle with ``valid`` low carries an idle flit. The receiver checks
+the CRC of every valid flit and drops a failing flit whole, which puts the
+port in the error state. In the error state the port ignores the command,
+partial-response and combined-response slots of the flits that pass CRC, and
+of the flit right after the failing one, but still takes their line beats.
+While the port is in reset or switching mode, it ignores ``phy<i>_rx_*``. In
+fabric mode the first flit taken after ``link_rst_n<i>`` rises is the one that
+the PHY input register takes at the twelfth fclk edge after the rise, and in
+link mode the delay depends on the phase of lclk<i>. In both modes the far end
+must start sending only once ``PORT_STATUS.IN_RESET`` reads 0. While the port
+is in reset or disabled with nothing left to drain, it sends idle flits. An
+enabled port sends valid flits, with empty slots when it has nothing to send.
+The partition takes ``fab_enable`` through a register at its pin, so its
+transmitter follows ``PORT_CTRL.ENABLE`` one fclk cycle after the register.
 
 In fabric mode the partner must run its link from the same reference, and
 the flit that leaves on ``phy<i>_tx_data`` is timed against fclk. In link mode
@@ -374,6 +377,12 @@ rules on the two sides are given in the following table.
      - The local response must be accepted within the window of the
        specification, section 2.8, and the local snoopers protect the line
        as that section states. The unit never waits for the response.
+   * - Local response to an own command
+     - Taken from a ``ring_lresp`` transfer at the edge of the command's
+       ``ring_cmd`` transfer or later, until the merge, with the generation
+       that the command's allocation gives the tag. The unit makes that
+       change only when the command leaves (specification, section 2.2). An
+       earlier response is dropped as late.
    * - Payload while idle
      - The tag, generation, op, response and beat outputs of ``ring_snp``,
        ``ring_cresp`` and ``ring_rdata`` read 0 while their ``valid`` is low
@@ -422,7 +431,8 @@ The register map is given in the following table, with i = 0 to 7.
      - ``OWN_TAGS``
      - RW
      - 0x0000
-     - [7:0] ``OWN_TAG_BASE``, [15:8] ``OWN_TAG_LIMIT`` (inclusive)
+     - [7:0] ``OWN_TAG_BASE``, [15:8] ``OWN_TAG_LIMIT`` (inclusive), the
+       range empty when the base is above the limit
    * - 0x008
      - ``TIMEOUT``
      - RW
@@ -535,15 +545,20 @@ listed here or in the specification, section 2.7, is free.
      - Outcome
    * - Two commands on one tag, which the software's tag ranges prevent
      - Not checked. The second allocation replaces the PCT entry and toggles
-       the generation bit, so the first command's local response is dropped
-       as late and its passing response merges RETRY. Own commands keep
-       their issue order and seq numbers. If both move a line, the lines
-       share LB entry t and the data delivered is undefined, but every beat
-       is delivered once and nothing hangs.
+       the generation bit, and the merge of the local responses and
+       ``LATE_COUNT`` are then undefined. Own commands keep their issue order
+       and seq numbers. If both move a line, the lines share LB entry t. For
+       a remote tag the first line written whole after both allocations goes
+       to the port of the second command, and the other is dropped at its
+       lookup (specification, section 3.6). Nothing hangs.
    * - A local command and a forwarded command in one cycle
      - The forwarded command goes out. The local command waits and is sent
        on every port that is up in the first cycle in which no port
-       forwards a command.
+       forwards a command. A command with hops left whose next port is down
+       is not forwarded but still holds the local command back. A local
+       command is allocated in the cycle after its ``ring_cmd`` transfer at
+       the earliest, and the PHY output registers take it at the fifth
+       rising edge after the transfer.
    * - Remote commands on several ports and a local command allocating in one
        cycle
      - All enter the allocation queue, the local command first and the
@@ -701,17 +716,18 @@ and registered at both ends. They are listed in the following table.
      - 1
      - one pulse per freed entry of the 8-beat transmit data queue
 
-The top holds 8 credits per port after reset and spends one per beat. A
-beat reaches ``fab_tx_data`` three cycles after its read is granted, so a
-credit returns to the top seven cycles after it is spent (the
-specification, section 3.5). The partition holds ``fab_lbw_valid`` low and
+The top holds 8 credits per port after reset and spends one per beat. A beat
+reaches ``fab_tx_data`` three cycles after its read is granted, so a credit
+returns to the top seven cycles after it is spent (the specification, section
+3.5). In fabric mode a beat leaves in the flit of the slots that reach
+``fab_tx_*`` in the same cycle. The partition holds ``fab_lbw_valid`` low and
 returns no credit while in reset, and the top holds the port's credits at 8
 meanwhile. The partition reports what it receives in ``fab_rx_*`` whether
 enabled or not, except while in reset or in the error state. In the error
-state it still passes the line beats of flits that pass CRC on
-``fab_lbw_*``. The partition merges
-``fab_tx_lresp`` into ``fab_tx_presp`` by priority. A passing response
-without a local response arrives from the top with RETRY already merged.
+state it still passes the line beats of flits that pass CRC on ``fab_lbw_*``.
+The partition merges ``fab_tx_lresp`` into ``fab_tx_presp`` by priority. A
+passing response without a local response arrives from the top with RETRY
+already merged.
 
 The other ports of the partition are ``fclk``, ``lclk``, ``scan_clk``,
 ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``, ``scan_mode``, and the PHY

@@ -269,8 +269,8 @@ The unit handles each kind of traffic as follows.
 
 1. A local command from the ring-stop is allocated in the PCT and sent in the
    command slot of every port that is up in the same cycle, with that port's
-   ``HOPS`` as its hop count. It waits for a cycle in which no port forwards
-   a command.
+   ``HOPS`` as its hop count. It waits for a cycle in which no command with
+   hops left arrives on any port, forwarded or not.
 2. A remote command received on port i is allocated in the PCT, offered to
    the local snoopers on ``ring_snp`` and, when its hop count is nonzero,
    forwarded on port (i + 1) mod 8 with the count reduced by one.
@@ -312,8 +312,9 @@ line is written into the LB once and read from it once. The unit routes a
 line by its tag alone, as follows.
 
 * A line received on a port for an own tag goes to the ring-stop
-  (``ring_rdata``). It may arrive on any port, from the owner that answered
-  MODIFIED or from the home memory.
+  (``ring_rdata``). The line of a MODIFIED answer arrives on the port that
+  carried that answer, and a line from the home memory may arrive on any
+  port.
 * A line received on a port for a remote tag is sent on the port on which
   that tag's command arrived, which the PCT entry names.
 * A line that the local socket supplies (``ring_wdata``) for a remote tag is
@@ -428,7 +429,9 @@ which arrives before the error state is registered. It still writes the line
 beats of flits that pass CRC into the LB, so that lines granted to other
 commands before the error still reach their requesters. Software clears the
 state with ``ERR_CLEAR``, and commands sent before that are never awaited on
-the port.
+the port. The error also empties the port's local-response queue, so the
+passing response of a command received before the error merges RETRY, and
+a local response given for that command is counted late.
 
 A command that arrives on a port with a tag in the own range is dropped,
 whatever its hop count. It is neither allocated, offered to the local
@@ -440,14 +443,14 @@ its origin. Like a partial response that fails the check of section 2.6,
 rule 5, each is counted as a stray in ``STRAY_COUNT`` and ``IRQ_STATUS``
 bit 9, which the Causeway-SFL interface, section 5, describes.
 
-The timeout is kept for the head of the issue-order queue only, which is
-the oldest own command that has not merged. One counter counts fclk cycles
-and restarts whenever the head changes. When it reaches ``TIMEOUT`` while
-the head still lacks partial responses, every port that is up and still
-owes one goes to the error state, and RETRY is merged for it. A later
-command is timed only once it is the head, so a timeout can fire later than
-a count from the command's issue would give, and never earlier. A
-``TIMEOUT`` of 0 turns the timeout off.
+The timeout is kept for the head of the issue-order queue only, which is the
+oldest own command that has not merged. One counter counts fclk cycles and
+restarts whenever the head changes. When it reaches or passes ``TIMEOUT``
+while the head still lacks partial responses, every port that is up and still
+owes one goes to the error state, and RETRY is merged for it. A later command
+is timed only once it is the head, so a timeout can fire later than a count
+from the command's issue would give, and never earlier. A ``TIMEOUT`` of 0
+turns the timeout off.
 
 The top abandons the lines of a port only on a reset of that port, a mode
 change included. A line that the port was receiving is dropped with the
@@ -699,6 +702,12 @@ registered with it at stage 4 (``fab_tx_lresp``), and the partition merges
 the two at stage 6. The passing response takes the oldest entry with its
 tag and seq, and older entries are discarded with it, because their
 responses can no longer pass on this port.
+
+A forwarded combined response takes 9 cycles from the PHY input register of
+port i to the PHY output register of port i + 1, one more than a command,
+because it passes the forwarded combined-response queue of port i + 1 on its
+way to the distribution register. Waiting in that queue, behind older
+responses or an own combined response, adds to this.
 
 The partition's receive pipeline is three stages (0 to 2) and its transmit
 pipeline four (5 to 8 for commands). Ports stand in folded order in the
