@@ -4,7 +4,7 @@
 # Below each gate the tree builder put a root buffer and one or two more
 # levels before the leaves, about 75 ps from a gate to its 128 registers.
 # Here the registers of a gate are split into clusters of at most
-# gate_cluster by halving the longer side, one leaf buffer drives each
+# gate_cluster within gate_span by halving the longer side, one leaf buffer drives each
 # cluster from its centroid, and the gate drives the leaves itself, or
 # through one buffer for each gate_leaves of them.
 set block [ord::get_db_block]
@@ -13,6 +13,7 @@ set gate_master   [$db findMaster ICGx4_ASAP7_75t_SL]
 set middle_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set leaf_master   [$db findMaster BUFx12f_ASAP7_75t_SL]
 set gate_cluster  $::env(SFL_GATE_CLUSTER)
+set gate_span     [expr {int($::env(SFL_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 set gate_leaves   $::env(SFL_GATE_LEAVES)
 set gate_direct   $::env(SFL_GATE_DIRECT)
 
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
   $inst swapMaster $gate_master
 
   # Leaf clusters, then their drivers
-  set clusters [location_split $sinks $gate_cluster]
+  set clusters [location_split $sinks $gate_cluster $gate_span]
   set leaf_items {}
   foreach cluster $clusters {
     lappend leaf_items [list $cluster {*}[location_centre $cluster]]

@@ -29,10 +29,9 @@ shift_hold_summary before
 # ============================================================================
 # Repair
 # ============================================================================
-# The flow SDC frees scan_en from setup, so nothing else times its tree. As
-# placement buffered it, one branch was a chain of 30 buffers that took
-# 4.35 ns at SS against the 4.2 ns that shift mode leaves (run P10). Setup
-# repair with a wide margin swaps that chain to LVT.
+# The flow SDC frees scan_en from setup, so nothing else times its tree.
+# Setup repair here, with a wide margin, keeps it inside what shift mode
+# leaves.
 repair_timing -setup -setup_margin $::env(SFL_SHIFT_SETUP_MARGIN) -skip_last_gasp -verbose
 shift_hold_summary setup
 

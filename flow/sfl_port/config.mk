@@ -100,6 +100,14 @@ export PLACE_DENSITY              = 0.66
 # global routing. At none, four routed pins of run P8 reached 349 ps at SS,
 # the worst a scan input that the stitched chain drives.
 export SLEW_MARGIN                = 20
+
+# scan_en drives every scan flop. Its tree is built by location ahead of
+# repair_design (port_scan_enable_tree.tcl): leaves of at most 40 loads
+# within 20 um, and branches of at most eight.
+export PRE_RESIZE_TCL             = $(SFL_HOOKS)/port_scan_enable_tree.tcl
+export SFL_SCAN_EN_LEAF           = 40
+export SFL_SCAN_EN_SPAN           = 20
+export SFL_SCAN_EN_BRANCH         = 8
 export POST_DETAIL_PLACE_TCL      = $(SFL_HOOKS)/port_place.tcl
 export SFL_REPAIR_MAX_UTILIZATION = 70
 export SFL_PLACE_TNS_END_PERCENT  = 100
@@ -121,10 +129,13 @@ export SFL_SCAN_FIRST         = 0
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Below each clock gate: leaf clusters of at most 30 registers, driven by
-# the gate itself up to two leaves and through one buffer for each eight
-# leaves beyond that (port_clock_gates.tcl)
+# Below each clock gate: leaf clusters of at most 30 registers within
+# 18 um, driven by the gate itself up to two leaves and through one buffer
+# for each eight leaves beyond that (port_clock_gates.tcl). Run P19's
+# clusters of 25 registers over 25 um read up to 77.6 ps of clock slew at
+# TT where the router's tree reached half of them through 2 kohm.
 export SFL_GATE_CLUSTER = 30
+export SFL_GATE_SPAN    = 18
 export SFL_GATE_DIRECT  = 2
 export SFL_GATE_LEAVES  = 8
 
