@@ -1661,7 +1661,18 @@ and on no other. The runs are listed in the following table (plusarg
        ``ISSUE_BURST`` + ceil(n / ``ISSUE_GAP``) of them in any n cycles,
        and 4,000 cycles at half a command a cycle, every command moving a
        line, with lines arriving on the ports in rotation, for which the
-       run prints ``lb_beats_per_cycle``
+       run prints ``lb_beats_per_cycle``. Last, a snoop whose command is in
+       its PHY input register two to six cycles before ``ring_snp_ready``
+       rises after a stall, which must leave with the
+       two that waited through the stall in the first three cycles after
+       the rise, remote commands with lines of both kinds under random
+       stalls of ``ring_snp_ready``, and the same 4,000-cycle load with each
+       ring-stop line in a shuffled beat order, whose figure is printed as
+       well. In the phases that stall ``ring_snp_ready``, a snoop is owed
+       from four cycles after its command is in the PHY input register, and
+       no earlier than one cycle after the snoop before it, and
+       ``ring_snp_valid`` must be high in every cycle in which a snoop is
+       owed and ``ring_snp_ready`` is high
    * - ``tagreuse``
      - a late partial response against a reused tag (seq check), and two
        tags taken in turn, each keeping its own issue number. With the own
@@ -1669,7 +1680,13 @@ and on no other. The runs are listed in the following table (plusarg
        failed CRC must be dropped after an earlier line for it has left.
        A line for a tag whose last remote command was an UPGRADE must be
        dropped, and lines that the ring-stop supplies in beat orders other
-       than 0 to 7 must leave with each beat's own data.
+       than 0 to 7 must leave with each beat's own data. Then ring-stop
+       lines in shuffled beat orders while no line arrives on a port, six
+       spaced apart and then 320 at one every 8 cycles on the ports in turn,
+       every beat of which must be taken in the cycle in which it is
+       offered, and 4,000 cycles at half a command a cycle with every line
+       arriving whole on one port and leaving on another, for which the run
+       prints ``lb_beats_per_cycle``.
    * - ``clockstart``
      - power-on with lclk stopped and the mux starting on fclk, an lclk
        that stops before the switch back to fabric mode, a switch to link
@@ -1717,11 +1734,12 @@ window. The results are kept in the README.
      - >= 0.5
      - commands admitted per cycle
    * - ``lb_beats_per_cycle``
-     - ``workload``, ``burst``
+     - ``workload``, ``burst``, ``tagreuse``
      - >= 8.0
-     - LB accesses per cycle. The ``burst`` run measures it on 4,000 cycles
-       of lines moved back to back at half a command a cycle, and the
-       lower of the two figures is the one reported.
+     - LB accesses per cycle. The ``burst`` and ``tagreuse`` runs measure
+       it on 4,000 cycles of lines moved back to back at half a command a
+       cycle, in three loads (section 8.2), and the lowest of the four
+       figures is the one reported.
    * - ``link_flits_per_cycle``
      - ``linkrate``
      - >= 1.0

@@ -37,6 +37,11 @@ RESET_LINE_OFFSET  = 5
 TIMEOUT_EDGE_DELAY = 91
 JOIN_EDGE_DELAY    = 28
 
+# A snoop with nothing ahead of it is offered four cycles after its command
+# is in the PHY input register (specification, section 2.8). The bench
+# counts from the cycle in which it drives the command, one earlier.
+SNOOP_LATENCY = 5
+
 # PORT_STATUS fields
 IDLE, ERROR, LINK_MODE, SWITCHING, IN_RESET = 1, 2, 4, 8, 16
 
@@ -580,10 +585,55 @@ def ring_line_order(unit, traffic):
     finish(unit)
 
 
+def ring_writer_rate(unit, traffic):
+    """Ring-stop lines in shuffled beat orders, with no line arriving on a port.
+
+    Six lines come spaced apart, then one every 8 cycles on the ports in
+    turn for 320 lines, each in an order drawn from the seven other than
+    0 to 7. No owner writes a bank, so every offered beat must be taken in
+    its cycle.
+    """
+    for count, spacing in ((6, 40), (320, 8)):
+        unit.step("WDATA_CHECK", data=1)
+        unit.next_phase()
+        for k in range(count):
+            traffic.remote(4 + spacing * k, k % PORTS, hop=0, op=READ_SHARED, line="local",
+                           line_order=traffic.random.randrange(1, PORTS), presp_gap=30, cresp_gap=None)
+        finish(unit, 8000)
+        unit.step("WDATA_CHECK", data=0)
+
+
+def port_to_port_load(unit, traffic):
+    """Half a command a cycle, every line arriving on one port and leaving on another.
+
+    In every 16 cycles eight remote reads in the even cycles, on ports
+    three apart in turn, each with its responses and a line that arrives
+    whole on another port drawn at random. A tag comes back after 384
+    cycles, long after its line has left.
+    """
+    unit.next_phase()
+    period = 16
+    lead = 16
+    number = 0
+    for k in range(270):
+        start = lead + k * period
+        for j in range(8):
+            port = 3 * number % PORTS
+            number += 1
+            line_port = (port + traffic.random.randrange(1, PORTS)) % PORTS
+            traffic.remote(start + 2 * j, port, op=READ_SHARED, line="pass", line_port=line_port)
+    unit.step("WAIT", arg=lead + 16 * period)
+    unit.step("WINDOW", data=1)
+    unit.step("WAIT", arg=4000)
+    unit.step("WINDOW", arg=4, data=0)
+    finish(unit)
+
+
 def snoop_drain(unit, traffic):
     """Snoops held back by ring_snp_ready leave one a cycle once it rises."""
     for count in (4, 6):
         unit.step("SNOOP_HOLD", data=1)
+        unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
         unit.next_phase()
         for port in range(count):
             traffic.remote(4 + 2 * port, port, hop=0, presp_gap=160, cresp_gap=None)
@@ -591,6 +641,52 @@ def snoop_drain(unit, traffic):
         unit.step("STREAM", port=STREAM_SNOOP, arg=count)
         unit.step("SNOOP_HOLD", data=0)
         finish(unit)
+        unit.step("SNOOP_CHECK")
+
+
+def snoop_stall_end(unit, traffic):
+    """A snoop allocated in the last cycles of a ring_snp_ready stall.
+
+    Commands on ports 0 and 1 wait through the stall, and one on port 3
+    is driven three to seven cycles before ring_snp_ready rises, so that it
+    is allocated while the output stage still holds the first two. The
+    three must leave in the first three cycles after the rise.
+    """
+    rise = 30
+    for lead in range(3, 8):
+        unit.step("SNOOP_HOLD", data=1)
+        unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
+        unit.next_phase()
+        for offset, port in ((2, 0), (4, 1), (rise - lead, 3)):
+            traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
+        unit.step("WAIT", arg=rise)
+        unit.step("STREAM", port=STREAM_SNOOP, arg=3)
+        unit.step("SNOOP_HOLD", data=0)
+        finish(unit)
+        unit.step("SNOOP_CHECK")
+
+
+def snoop_stall_traffic(unit, traffic):
+    """Remote commands under random ring-stop stalls, with lines of both kinds.
+
+    Three commands arrive together every 12 cycles, on the ports in turn.
+    A third of them has a line from the ring-stop and a third a line from
+    another port.
+    """
+    unit.step("RING_STALL", data=50)
+    unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
+    unit.next_phase()
+    for k in range(180):
+        port = k % PORTS
+        options = dict(presp_gap=160, cresp_gap=None)
+        if k % 3 == 1:
+            options.update(line="local", line_order=traffic.random.randrange(PORTS))
+        elif k % 3 == 2:
+            options.update(line="pass", line_port=(port + traffic.random.randrange(1, PORTS)) % PORTS)
+        traffic.remote(4 + 12 * (k // 3), port, **options)
+    finish(unit)
+    unit.step("SNOOP_CHECK")
+    unit.step("RING_STALL", data=0)
 
 
 def reader_streams(unit, traffic):
@@ -629,13 +725,15 @@ def issue_burst_lowered(unit, traffic):
         unit.step("ISSUE_CHECK", arg=0, data=0)
 
 
-def line_buffer_load(unit, traffic):
+def line_buffer_load(unit, traffic, shuffled=False):
     """Half a command a cycle, each moving a line with its beats back to back.
 
     In every 16 cycles one own read whose line arrives on a port, one remote
     command whose line the ring-stop supplies and six remote commands whose
     lines arrive on a port other than their command's. Commands go to ports
-    at random, and lines arrive on the ports in rotation.
+    at random, and lines arrive on the ports in rotation. With shuffled set,
+    each ring-stop line comes in a beat order drawn from the seven other
+    than 0 to 7.
     """
     unit.apb_write(ADDR_ISSUE, 2 | 4 << 8)
     unit.next_phase()
@@ -646,7 +744,8 @@ def line_buffer_load(unit, traffic):
         start = lead + k * period
         traffic.own_read(start, line_port=arrival % PORTS)
         arrival += 1
-        traffic.remote(start + 1, traffic.random.randrange(PORTS), line="local")
+        order = traffic.random.randrange(1, PORTS) if shuffled else 0
+        traffic.remote(start + 1, traffic.random.randrange(PORTS), line="local", line_order=order)
         for j in range(6):
             line_port = arrival % PORTS
             arrival += 1
@@ -1549,11 +1648,13 @@ def run_burst():
     # PCT, which then reads their address and op from its low half. The
     # passing responses come late enough for every delayed local response.
     unit.step("RING_STALL", data=60)
+    unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
     unit.next_phase()
     for k in range(4):
         for port in range(PORTS):
             traffic.remote(40 * k, port, presp_gap=160, cresp_gap=None)
     finish(unit)
+    unit.step("SNOOP_CHECK")
 
     # Own reads whose lines leave on the read-data channel while the
     # ring-stop stalls it: a beat offered and not taken is offered again,
@@ -1582,6 +1683,10 @@ def run_burst():
     reader_streams(unit, traffic)
     issue_burst_lowered(unit, traffic)
     line_buffer_load(unit, traffic)
+    check_counters(unit)
+    snoop_stall_end(unit, traffic)
+    snoop_stall_traffic(unit, traffic)
+    line_buffer_load(unit, traffic, shuffled=True)
     check_counters(unit)
     return unit
 
@@ -1668,6 +1773,8 @@ def run_tagreuse():
 
     upgrade_opens_no_line(unit, traffic)
     ring_line_order(unit, traffic)
+    ring_writer_rate(unit, traffic)
+    port_to_port_load(unit, traffic)
     return unit
 
 

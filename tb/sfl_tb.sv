@@ -612,6 +612,7 @@ module sfl_tb;
       $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
     end
     if (figures[2]) begin
+      $display("line-buffer load of phase %0d", phase);
       $display("FIGURE lb_beats_per_cycle %0.4f", real'(window_lb_beats) / real'(window_cycles));
       $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
     end
@@ -1066,6 +1067,11 @@ module sfl_tb;
           u_ring.snoop_hold = data[0];
         OP_ISSUE_CHECK:
           u_ring.arm_issue_check(int'(arg), int'(data));
+        OP_WDATA_CHECK:
+          u_ring.arm_wdata_check(data[0]);
+        // the latency in arg, 0 to disarm
+        OP_SNOOP_CHECK:
+          u_ring.arm_snoop_check(int'(arg));
         OP_SCAN_MODE: begin
           @(negedge fclk);
           scan_mode = data[0];

@@ -264,6 +264,8 @@ module sfl_tb_partner
       remote_drive_cycle[slot.source] = cycle;
       if (!slot.invalid)
         remote_index[slot.body[CMD_TAG +: 8]] = slot.source;
+      if (snoop_check && !slot.invalid && !slot.corrupt && !is_own(slot.body[CMD_TAG +: 8]))
+        snoop_arrivals.push_back(cycle);
       if (window)
         window_cmds++;
     end

@@ -74,6 +74,8 @@ package sfl_tb_pkg;
   localparam logic [7:0] OP_STREAM         = 8'h1C;
   localparam logic [7:0] OP_SNOOP_HOLD     = 8'h1D;
   localparam logic [7:0] OP_ISSUE_CHECK    = 8'h1E;
+  localparam logic [7:0] OP_WDATA_CHECK    = 8'h1F;
+  localparam logic [7:0] OP_SNOOP_CHECK    = 8'h20;
 
   // stream targets beyond the ports
   localparam int STREAM_RDATA = 8;
@@ -152,6 +154,10 @@ package sfl_tb_pkg;
   int          remote_index [256];
   int          snoop_wait_max;
   int          remote_drive_cycle [MAX_REMOTE];
+
+  // remote commands sent while the snoop drain check is armed, by cycle
+  bit          snoop_check;
+  int          snoop_arrivals [$];
 
   // figures
   bit          window;

@@ -93,6 +93,20 @@ module sfl_tb_ring
   bit          lresp_fire;
   bit          wdata_fire;
 
+  bit          wdata_check;
+  int          wdata_offered;
+  int          wdata_refused;
+  int          wdata_check_start;
+  string       wdata_refusals;
+
+  int          snoop_latency;
+  int          snoop_due [$];
+  int          snoop_due_last;
+  int          snoop_owed [$];
+  int          snoop_taken;
+  int          snoop_early;
+  int          snoop_bubbles;
+
   // ==========================================================================
   // Expected outcomes
   // ==========================================================================
@@ -424,6 +438,108 @@ module sfl_tb_ring
     wdata_data  = beat_data(wdata_now.line_id, beat_order(wdata_now.order, wdata_next_beat % 8));
   endfunction
 
+  // ==========================================================================
+  // Ring-stop writer rate
+  // ==========================================================================
+
+  // While armed, every ring_wdata beat must be taken in the cycle it is
+  // offered. Only loads in which no line arrives on a port arm it, so no
+  // owner's receive write can take a bank from the writer.
+  function automatic void arm_wdata_check(bit on);
+    if (on) begin
+      wdata_check       = 1'b1;
+      wdata_offered     = 0;
+      wdata_refused     = 0;
+      wdata_check_start = cycle;
+      wdata_refusals    = "";
+      return;
+    end
+    if (!wdata_check)
+      return;
+    wdata_check = 1'b0;
+    $display("ring_wdata: %0d beats offered, %0d refused, %0.4f beats per offered cycle", wdata_offered,
+             wdata_refused, wdata_offered == 0 ? 0.0 : real'(wdata_offered - wdata_refused) / real'(wdata_offered));
+    if (wdata_offered == 0)
+      fail("ring_wdata: no beat offered while the writer rate was checked");
+    if (wdata_refused > 0)
+      fail($sformatf("ring_wdata: ready low in %0d of %0d cycles with a beat offered and no port line moving, expected one beat a cycle (first at relative cycles %s)",
+                     wdata_refused, wdata_offered, wdata_refusals));
+  endfunction
+
+  function automatic void wdata_check_step();
+    if (!wdata_check || !wdata_valid)
+      return;
+    wdata_offered++;
+    if (wdata_ready)
+      return;
+    if (wdata_refused < 12)
+      wdata_refusals = {wdata_refusals, wdata_refused == 0 ? "" : " ", $sformatf("%0d", cycle - wdata_check_start)};
+    wdata_refused++;
+  endfunction
+
+  // ==========================================================================
+  // Snoop drain
+  // ==========================================================================
+
+  // Each remote command sent while armed owes a snoop from latency cycles
+  // after its drive, and the allocation takes one command a cycle, so a
+  // snoop is owed no earlier than one cycle after the one before it. While
+  // a snoop is owed, ring_snp_valid must be high in every cycle in which
+  // ring_snp_ready is high. Phases that arm it send no local commands,
+  // which would take allocation cycles, and drop no snoop.
+  function automatic void arm_snoop_check(int latency);
+    if (latency > 0) begin
+      snoop_check    = 1'b1;
+      snoop_latency  = latency;
+      snoop_arrivals.delete();
+      snoop_due.delete();
+      snoop_due_last = -1;
+      snoop_owed.delete();
+      snoop_taken    = 0;
+      snoop_early    = 0;
+      snoop_bubbles  = 0;
+      return;
+    end
+    if (!snoop_check)
+      return;
+    snoop_check = 1'b0;
+    $display("ring_snp: %0d snoops taken, %0d of them before the modelled latency, %0d idle cycles with a snoop owed",
+             snoop_taken, snoop_early, snoop_bubbles);
+    if (snoop_taken == 0)
+      fail("ring_snp: no snoop taken while the drain was checked");
+    if (snoop_owed.size() > 0 || snoop_due.size() > 0)
+      fail($sformatf("ring_snp: %0d snoops still owed at the end of the check", snoop_owed.size() + snoop_due.size()));
+  endfunction
+
+  function automatic void snoop_check_step();
+    int due;
+    if (!snoop_check)
+      return;
+    while (snoop_arrivals.size() > 0) begin
+      due = snoop_arrivals.pop_front() + snoop_latency;
+      if (due <= snoop_due_last)
+        due = snoop_due_last + 1;
+      snoop_due_last = due;
+      snoop_due.push_back(due);
+    end
+    while (snoop_due.size() > 0 && snoop_due[0] <= cycle)
+      snoop_owed.push_back(snoop_due.pop_front());
+    if (snoop_owed.size() > 0 && snp_ready && !snp_valid) begin
+      snoop_bubbles++;
+      fail($sformatf("ring_snp: no snoop offered with ring_snp_ready high and %0d owed, the oldest for %0d cycles",
+                     snoop_owed.size(), cycle - snoop_owed[0]));
+    end
+    if (snp_valid && snp_ready) begin
+      snoop_taken++;
+      if (snoop_owed.size() > 0) begin
+        void'(snoop_owed.pop_front());
+      end else if (snoop_due.size() > 0) begin
+        void'(snoop_due.pop_front());
+        snoop_early++;
+      end
+    end
+  endfunction
+
   function automatic bit stall();
     return int'(mix32(32'(cycle) ^ 32'h5A5A0000) % 100) < stall_pct;
   endfunction
@@ -461,6 +577,8 @@ module sfl_tb_ring
     cmd_fire          = 1'b0;
     lresp_fire        = 1'b0;
     wdata_fire        = 1'b0;
+    wdata_check       = 1'b0;
+    snoop_check       = 1'b0;
     for (int t = 0; t < 256; t++)
       rdata_id[t] = -1;
     forget_generations();
@@ -501,6 +619,8 @@ module sfl_tb_ring
 
       // transfers at the next edge
       #0.001;
+      wdata_check_step();
+      snoop_check_step();
       cmd_fire   = cmd_valid && cmd_ready;
       lresp_fire = lresp_valid && lresp_ready;
       wdata_fire = wdata_valid && wdata_ready;
