@@ -343,18 +343,21 @@ newer line, when every beat that the buffer held for it has been written.
 
 The ring-stop writer takes the banks that no owner writes in that cycle,
 and it goes ahead of every reader. The ring-stop may supply the beats of a
-line in any order. The first beat of a line chooses its bank one cycle
-ahead, from registers alone: the lowest bank whose lane no writer uses in
-the cycle before, preferring a lane whose port has no line open, because a
-writer that is in a lane is likely to stay in it. That bank sets r, and
-beat j is written into bank (j + r) mod 8. The bank of the next beat is
-also chosen a cycle ahead, before its index is known, as the bank of
-beat j + 1 (mod 8) after a write of beat j. A line in beat order, or in
-an order that wraps round from any beat, thus keeps to one lane, the bank
-that steps by one each cycle as the receive writes do, and is written at
-one beat per cycle. A beat that finds another bank chosen waits one cycle
-for its own. Each beat waits until its bank is free of the owner's receive
-write, and the bank it waits for is closed to reads in that cycle.
+line in any order. Each beat passes through a stage register of the
+writer, which it enters from the head of the ring-stop write queue in a
+cycle in which the stage is empty or the beat in it is written, and its
+bank is chosen as it enters, so the writer's bank is known one cycle
+ahead from registers alone. The first beat of a line chooses the lowest
+bank whose lane no writer uses in the cycle before, preferring a lane
+whose port has no line open, because a writer that is in a lane is likely
+to stay in it. That bank sets r, and beat j is written into bank
+(j + r) mod 8. A staged beat waits only while the owner's receive write
+takes its bank, and the bank it waits for is closed to reads in that
+cycle. A first beat that waits chooses its bank again for the next cycle.
+The writer thus takes one beat per cycle in any beat order whenever no
+owner's receive write takes its bank. A beat at the head of the queue in
+cycle c is written in cycle c + 2 at the earliest. The beats of an own tag
+are dropped at the head of the queue and never staged.
 
 In the cycle in which the eighth beat of a line is written, the line's
 record (tag, rotation and own flag) enters the line lookup queue, and
@@ -898,13 +901,16 @@ The depths are derived in the following table.
    * - Snoop queue
      - 8, and 3 in the output stage
      - The same intake as the allocation queue, drained one per cycle while
-       ``ring_snp_ready`` is high. A snoop that finds it full is dropped,
-       its passing response merges RETRY, and the drop is counted in
-       ``LATE_COUNT``. A waiting snoop is read from the PCT into a 4-place
-       output stage, which drives ``ring_snp``. The stage's room is counted
-       from registers alone, and a read sees its place free again three
-       cycles later (read, push, transfer), so the stage holds up to three
-       snoops to pass one a cycle after a stall.
+       ``ring_snp_ready`` is high. A snoop whose allocation finds nothing
+       waiting, no read in flight and at most two snoops in the 4-place
+       output stage, counting one taken in the cycle before, enters the
+       stage from its allocation entry. Any other snoop waits in the queue
+       and is read from the PCT into the stage, which drives ``ring_snp``.
+       The stage's room is counted from registers alone, and a read sees
+       its place free again three cycles later (read, push, transfer), so
+       the stage holds up to three snoops to pass one a cycle after a
+       stall. A snoop that finds the queue full is dropped, its passing
+       response merges RETRY, and the drop is counted in ``LATE_COUNT``.
    * - Local-response queue, per port
      - 8
      - One entry per remote command received on the port, freed when its
@@ -991,9 +997,9 @@ following table.
      - at the allocation of a remote command
    * -
      - read of address and op
-     - for a snoop that had to wait in the snoop queue. A snoop with nothing
-       ahead of it is offered in its allocation cycle from the allocation
-       entry and reads nothing.
+     - for a snoop that had to wait in the snoop queue. A snoop that finds
+       nothing waiting and at most two snoops in the output stage enters
+       the stage from the allocation entry and reads nothing.
    * - PCT high half
      - write of the arrival port
      - at the allocation of a remote command

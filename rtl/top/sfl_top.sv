@@ -612,7 +612,6 @@ module sfl_top (
   logic [2:0]   rdata_count;
   logic [2:0]   rdata_next_count;
   logic         wdata_valid;
-  logic         wdata_next_valid;
   logic [138:0] wdata_data;
   logic         wdata_pop;
   logic         wdata_own;
@@ -848,7 +847,6 @@ module sfl_top (
     .port_tx_data        (port_tx_data),
     .port_tx_data_credit (port_tx_data_credit),
     .wdata_valid         (wdata_valid),
-    .wdata_next_valid    (wdata_next_valid),
     .wdata_data          (wdata_data),
     .wdata_pop           (wdata_pop),
     .wdata_own           (wdata_own),
@@ -930,7 +928,6 @@ module sfl_top (
     .ring_wdata_beat  (ring_wdata_beat),
     .ring_wdata_data  (ring_wdata_data),
     .wdata_valid      (wdata_valid),
-    .wdata_next_valid (wdata_next_valid),
     .wdata_data       (wdata_data),
     .wdata_pop        (wdata_pop)
   );

@@ -25,7 +25,6 @@ module top_lb (
 
   // ring-stop beats
   input  logic           wdata_valid,
-  input  logic           wdata_next_valid,
   input  logic [138:0]   wdata_data,
   output logic           wdata_pop,
   output logic           wdata_own,
@@ -152,44 +151,44 @@ module top_lb (
   // Beat j of a ring-stop line is written into bank (j + r) mod 8. The first
   // beat of a line chooses its bank, and so r. A bank whose lane is written
   // in the cycle before is avoided, because that writer is likely to go on
-  // in the lane, and a lane whose port has no line open is preferred. The
-  // choice is made a cycle ahead and registered, and so is the wanted bank,
-  // from the queue's valid and the writer's state of the next cycle. The
-  // beat is written when its owner leaves the bank free.
+  // in the lane, and a lane whose port has no line open is preferred.
   //
-  // The next head's beat index is not known a cycle ahead, so after each
-  // write the writer aims at the bank of the next beat index, which serves
-  // beats in order and wrapped orders at one a cycle. A beat that finds
-  // another bank aimed at waits a cycle and is aimed at from the head. The
-  // index compare gates only the enables and the pop, as the own flag does.
-  logic       wr_active_q;
-  logic [7:0] wr_tag_q;
-  logic [2:0] wr_rot_q;
-  logic [2:0] wr_count_q;
-  logic [7:0] wr_seen_q;
-  logic [7:0] wr_tag;
-  logic [2:0] wr_beat;
-  logic [2:0] wr_bank;
-  logic [2:0] wr_first;
-  logic [2:0] wr_first_q;
-  logic [2:0] wr_next_q;
-  logic [2:0] wr_expect_q;
-  logic       wr_match;
-  logic       wr_active_next;
-  logic [2:0] wr_next_next;
-  logic [2:0] wr_expect_next;
-  logic [2:0] wr_bank_next;
-  logic       wr_grant;
-  logic [7:0] wr_want;
-  logic [7:0] wr_want_q;
-  logic [7:0] want_after;
-  logic [7:0] wr_slot;
-  logic [7:0] wr_plan;
-  logic [7:0] port_quiet;
-  logic [7:0] quiet_next;
-  logic [7:0] lane_clear;
-  logic [7:0] lane_quiet;
-  logic [7:0] bank_write_q;
+  // The head beat moves into a stage register whenever the stage is empty
+  // or its beat is written, and the bank of the beat is registered with
+  // it, so that the wanted bank is known a cycle ahead in any beat order.
+  // The staged beat is written when its owner leaves the bank free, and the
+  // bank is closed to reads meanwhile. A staged first beat chooses its bank
+  // again in each cycle that it waits.
+  logic         stage_valid_q;
+  logic [2:0]   stage_beat_q;
+  logic [2:0]   stage_rot_q;
+  logic [135:0] stage_word_n_q;
+  logic [7:0]   stage_tag;
+  logic         stage_free;
+  logic         stage_take;
+  logic         stage_hold;
+  logic [2:0]   stage_beat_next;
+  logic [2:0]   stage_rot_next;
+  logic [2:0]   stage_bank_next;
+  logic         wr_active_q;
+  logic [7:0]   wr_tag_q;
+  logic [2:0]   wr_rot_q;
+  logic [2:0]   wr_count_q;
+  logic [7:0]   wr_seen_q;
+  logic [7:0]   wr_tag;
+  logic [2:0]   wr_beat;
+  logic [2:0]   wr_first;
+  logic         wr_active_next;
+  logic         wr_grant;
+  logic [7:0]   wr_want;
+  logic [7:0]   wr_want_q;
+  logic [7:0]   want_after;
+  logic [7:0]   wr_slot;
+  logic [7:0]   port_quiet;
+  logic [7:0]   quiet_next;
+  logic [7:0]   lane_clear;
+  logic [7:0]   lane_quiet;
+  logic [7:0]   bank_write_q;
 
   assign wr_tag    = wdata_data[7:0];
   assign wr_beat   = wdata_data[10:8];
@@ -199,7 +198,7 @@ module top_lb (
   // after it is port (k - phase - 1) mod 8, as the offers are registered,
   // and bank k then continues the lane of bank k - 1 of the next cycle.
   assign quiet_next = rotate_up(port_quiet, phase + 3'd1);
-  assign lane_clear = ~rotate_up(owner_next | wr_plan, 3'd1);
+  assign lane_clear = ~rotate_up(owner_next | wr_slot, 3'd1);
   assign lane_quiet = lane_clear & quiet_next;
 
   always_comb begin
@@ -214,53 +213,59 @@ module top_lb (
     end
   end
 
-  // The wanted bank keeps the readers off it. The own flag only gates the
-  // write, as an own tag is rare.
-  assign wr_bank  = wr_active_q ? wr_next_q : wr_first_q;
-  assign wr_want  = wdata_valid ? 8'h01 << wr_bank : 8'h0;
-  assign wr_slot  = wr_want_q & ~owner_next;
-  assign wr_match = !wr_active_q || wr_beat == wr_expect_q;
-  assign wr_plan  = wdata_own || !wr_match ? 8'h0 : wr_slot;
-  assign wr_grant = wr_plan != 8'h0;
+  // Staged beat
+  assign stage_tag = ~stage_word_n_q[135:128];
+  assign wr_want   = stage_valid_q ? 8'h01 << 3'(stage_rot_q + stage_beat_q) : 8'h0;
+  assign wr_slot   = wr_want_q & ~owner_next;
+  assign wr_grant  = wr_slot != 8'h0;
 
-  // An own tag has no port to go to, so its beats are dropped and flagged.
-  assign wdata_pop = wr_grant || wdata_own;
+  // An own tag has no port to go to, so its beats are dropped from the head
+  // and flagged.
+  assign stage_free = !stage_valid_q || wr_grant;
+  assign stage_take = wdata_valid && stage_free && !wdata_own;
+  assign stage_hold = stage_valid_q && !wr_grant;
+  assign wdata_pop  = wdata_valid && stage_free || wdata_own;
 
+  // Line state after this cycle's write, and the staged beat's bank
   always_comb begin
     wr_active_next = wr_active_q;
-    wr_next_next   = wr_next_q;
-    wr_expect_next = wr_expect_q;
     if (rst)
       wr_active_next = 1'b0;
-    else if (wr_grant) begin
+    else if (wr_grant)
       wr_active_next = !wr_active_q || wr_count_q != 3'd7;
-      wr_next_next   = wr_bank + 3'd1;
-      wr_expect_next = wr_beat + 3'd1;
-    end else if (wr_active_q && wdata_valid) begin
-      wr_next_next   = wr_rot_q + wr_beat;
-      wr_expect_next = wr_beat;
-    end
-    wr_bank_next = wr_active_next ? wr_next_next : wr_first;
+
+    stage_beat_next = stage_free ? wr_beat : stage_beat_q;
+    stage_rot_next  = wr_active_next ? stage_rot_q : wr_first - stage_beat_next;
+    stage_bank_next = wr_active_next ? stage_rot_q + stage_beat_next : wr_first;
   end
 
-  assign want_after = wdata_next_valid && !rst ? 8'h01 << wr_bank_next : 8'h0;
+  assign want_after = (stage_take || stage_hold) && !rst ? 8'h01 << stage_bank_next : 8'h0;
 
   always_ff @(posedge clk) begin
-    wr_active_q <= wr_active_next;
-    wr_next_q   <= wr_next_next;
-    wr_expect_q <= wr_expect_next;
-    wr_first_q  <= wr_first;
-    wr_want_q   <= want_after;
+    stage_valid_q <= !rst && (stage_take || stage_hold);
+    stage_rot_q   <= stage_rot_next;
+    wr_want_q     <= want_after;
+    wr_active_q   <= wr_active_next;
     if (!rst && wr_grant) begin
       if (!wr_active_q) begin
-        wr_tag_q   <= wr_tag;
-        wr_rot_q   <= wr_bank - wr_beat;
+        wr_tag_q   <= stage_tag;
+        wr_rot_q   <= stage_rot_q;
         wr_count_q <= 3'd1;
-        wr_seen_q  <= 8'h01 << wr_beat;
+        wr_seen_q  <= 8'h01 << stage_beat_q;
       end else begin
         wr_count_q <= wr_count_q + 3'd1;
-        wr_seen_q  <= wr_seen_q | 8'h01 << wr_beat;
+        wr_seen_q  <= wr_seen_q | 8'h01 << stage_beat_q;
       end
+    end
+  end
+
+  // The stage loads whenever it frees, so that the own-tag compare stays
+  // off its clock gate. The word is held inverted, as the bank registers
+  // are.
+  always_ff @(posedge clk) begin
+    if (stage_free) begin
+      stage_beat_q   <= wr_beat;
+      stage_word_n_q <= ~{wr_tag, wdata_data[138:11]};
     end
   end
 
@@ -602,10 +607,6 @@ module top_lb (
   // offers' cycle. The address registers are loaded each cycle, because a
   // hold would cost a select per bit.
   //
-  // The ring-stop beat's own-tag flag gates only the enables. The data and
-  // address registers take the beat whether or not it is written, so the
-  // tag compare stays off their selects.
-  //
   // Each bank's selects have their own copies, one for each quarter of the
   // word, so that a select drives 34 gates next to its bank rather than
   // 1,088 along the row. The copies are kept, because synthesis would merge
@@ -624,7 +625,6 @@ module top_lb (
   logic [135:0] write_word [8];
   logic [SLICES-1:0] keep_high [8];
   logic [SLICES-1:0] keep_low  [8];
-  logic [7:0]   write_next;
   logic [7:0]   write_slot;
   logic [7:0]   read_tag   [8];
   logic [7:0]   addr_next  [8];
@@ -637,7 +637,7 @@ module top_lb (
       offer_word[p] = {beat_tag_q[p], beat_data_q[p]};
   end
 
-  assign ring_word = {wr_tag, wdata_data[138:11]};
+  assign ring_word = ~stage_word_n_q;
 
   for (genvar k = 0; k < 8; k++) begin : g_rotate
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -665,7 +665,6 @@ module top_lb (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      write_next[k] = owner_next[k] || wr_plan[k];
       write_slot[k] = owner_next[k] || wr_slot[k];
       read_tag[k]   = 8'h0;
       for (int d = 0; d < READERS; d++)
@@ -676,8 +675,8 @@ module top_lb (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      bank_enable_q[k] <= write_next[k] || read_next[k];
-      bank_write_q[k]  <= write_next[k];
+      bank_enable_q[k] <= write_slot[k] || read_next[k];
+      bank_write_q[k]  <= write_slot[k];
       bank_addr_n_q[k] <= ~addr_next[k];
     end
   end
@@ -1026,8 +1025,8 @@ module top_lb (
             assert (!(rd_held_q[d] && rd_held_tag_q[d] == line_data[12*s +: 8]));
           end
       for (int k = 0; k < 8; k++) begin
-        assert (!(owner_next[k] && (wr_plan[k] || read_next[k])));
-        assert (!(wr_plan[k] && read_next[k]));
+        assert (!(owner_next[k] && (wr_slot[k] || read_next[k])));
+        assert (!(wr_slot[k] && read_next[k]));
         assert ($countones(bank_grant[k]) <= 1);
       end
       for (int d = 0; d < READERS; d++) begin
@@ -1054,13 +1053,16 @@ module top_lb (
       assert (wr_want_q == wr_want);
       assert (bank_free_q == {3{~owner_next & ~wr_want_q}} && bank_free_again_q == (~owner_next & ~wr_want_q));
       assert (write_after_q == {3{rotate_up(owner_next | wr_slot, 3'd1)}});
-      if (wdata_pop && wr_active_q && !wdata_own) begin
-        assert (wr_tag == wr_tag_q);
-        assert (!wr_seen_q[wr_beat]);
-        assert (wr_plan == 8'h01 << 3'(wr_rot_q + wr_beat));
+      assert (wdata_pop == (wdata_valid && (!stage_valid_q || wr_grant) || wdata_own));
+      assert (stage_valid_q ? $onehot(wr_want_q) : wr_want_q == 8'h0);
+      assert (!stage_valid_q || wr_grant || (wr_want_q & owner_next) != 8'h0);
+      if (stage_valid_q && wr_active_q) begin
+        assert (stage_tag == wr_tag_q);
+        assert (!wr_seen_q[stage_beat_q]);
+        assert (wr_want_q == 8'h01 << 3'(wr_rot_q + stage_beat_q));
       end
       if (wr_active_q)
-        assert (wr_next_q == 3'(wr_rot_q + wr_expect_q) && $countones(wr_seen_q) == int'(wr_count_q));
+        assert (stage_rot_q == wr_rot_q && $countones(wr_seen_q) == int'(wr_count_q));
     end
   end
 

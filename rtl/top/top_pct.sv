@@ -216,8 +216,10 @@ module top_pct (
   // the allocation head and the two snoop queues, so that the ring-stop
   // outputs start at registers. A snoop is offered at once when its
   // allocation is remote with a local-response entry, nothing waits and the
-  // output queue will hold at most the snoop offered now. The bypass takes
-  // the second place of the output queue when that snoop stays.
+  // output queue holds at most two snoops in its cycle, counting one taken
+  // in the cycle before. The bypass then takes the place behind them. A
+  // snoop sent round the read path instead would leave up to two cycles
+  // after the queue has emptied.
   // When the allocation queue runs empty, a local command at push 0 comes
   // first, and its late valid only blocks the offer.
   logic next_remote;
@@ -229,7 +231,7 @@ module top_pct (
     if (rst)
       snoop_bypass_q <= 1'b0;
     else
-      snoop_bypass_q <= next_remote && waiting_next_count == 4'd0 && !snoop_read && out_next_count < 3'd2;
+      snoop_bypass_q <= next_remote && waiting_next_count == 4'd0 && !snoop_read && out_next_count < 3'd3;
   end
 
   // The offer is formed for both outcomes of the last cycle's offer, from
@@ -424,7 +426,7 @@ module top_pct (
       assert (alloc_push[8:1] == 8'h0 || alloc_first_tag == first_remote_tag);
       assert (!alloc_next_kept || alloc_next_stored[7:0] == alloc_behind_tag);
       assert (out_any_q == (out_count != 3'd0) && out_second_q == (out_count >= 3'd2));
-      assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && out_count < 3'd2));
+      assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && out_count < 3'd3));
       assert (out_count <= 3'd3 && !(out_count == 3'd3 && snoop_read_q));
       assert (!upgrade_seen_q || !open_q[upgrade_tag_q]);
     end

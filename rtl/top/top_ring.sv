@@ -74,7 +74,6 @@ module top_ring (
   input  logic [2:0]    ring_wdata_beat,
   input  logic [127:0]  ring_wdata_data,
   output logic          wdata_valid,
-  output logic          wdata_next_valid,
   output logic [138:0]  wdata_data,
   input  logic          wdata_pop
 );
@@ -412,8 +411,6 @@ module top_ring (
     // verilator lint_on PINCONNECTEMPTY
     .next_count (wdata_next_count)
   );
-
-  assign wdata_next_valid = wdata_next_count != 2'd0;
 
   assign wdata_ready      = !rst_io && !(wdata_count == 2'd2 && wdata_in_valid_q);
 
