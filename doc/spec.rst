@@ -1667,16 +1667,20 @@ and on no other. The runs are listed in the following table (plusarg
        ``ISSUE_BURST`` + ceil(n / ``ISSUE_GAP``) of them in any n cycles,
        and 4,000 cycles at half a command a cycle, every command moving a
        line, with lines arriving on the ports in rotation, for which the
-       run prints ``lb_beats_per_cycle``. Last, a snoop whose command is in
+       run prints ``lb_beats_per_cycle``. Then a snoop whose command is in
        its PHY input register two to six cycles before ``ring_snp_ready``
        rises after a stall, which must leave with the
        two that waited through the stall in the first three cycles after
        the rise, remote commands with lines of both kinds under random
        stalls of ``ring_snp_ready``, and the same 4,000-cycle load with each
        ring-stop line in a shuffled beat order, whose figure is printed as
-       well. In the phases that stall ``ring_snp_ready``, a snoop is owed
-       from four cycles after its command is in the PHY input register, and
-       no earlier than one cycle after the snoop before it, and
+       well. Last, three or six snoops that wait through a stall and one or
+       two commands in their PHY input registers from four cycles before
+       the rise to one cycle after it, whose snoops must all leave one a
+       cycle from the rise. In the phases that stall ``ring_snp_ready``, a
+       snoop is owed from four cycles after its command is in the PHY
+       input register, and no earlier than one cycle after the snoop
+       before it, and
        ``ring_snp_valid`` must be high in every cycle in which a snoop is
        owed and ``ring_snp_ready`` is high
    * - ``tagreuse``

@@ -644,23 +644,24 @@ def snoop_drain(unit, traffic):
         unit.step("SNOOP_CHECK")
 
 
-def snoop_stall_end(unit, traffic):
-    """A snoop allocated in the last cycles of a ring_snp_ready stall.
+def snoop_stall_end(unit, traffic, variants):
+    """Snoops allocated late in a ring_snp_ready stall or just after it ends.
 
-    Commands on ports 0 and 1 wait through the stall, and one on port 3
-    is driven three to seven cycles before ring_snp_ready rises, so that it
-    is allocated while the output stage still holds the first two. The
-    three must leave in the first three cycles after the rise.
+    ring_snp_ready rises in cycle 30. In each variant some commands, on
+    ports 0 upwards two cycles apart, wait through the stall, and the late
+    ones are in their PHY input registers in the cycles listed. All of the
+    snoops must leave one a cycle from the rise.
     """
     rise = 30
-    for lead in range(3, 8):
+    for waiting, late in variants:
         unit.step("SNOOP_HOLD", data=1)
         unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
         unit.next_phase()
-        for offset, port in ((2, 0), (4, 1), (rise - lead, 3)):
+        commands = [(2 + 2 * k, k) for k in range(waiting)] + [(cycle - 1, port) for cycle, port in late]
+        for offset, port in commands:
             traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
         unit.step("WAIT", arg=rise)
-        unit.step("STREAM", port=STREAM_SNOOP, arg=3)
+        unit.step("STREAM", port=STREAM_SNOOP, arg=len(commands))
         unit.step("SNOOP_HOLD", data=0)
         finish(unit)
         unit.step("SNOOP_CHECK")
@@ -1684,10 +1685,19 @@ def run_burst():
     issue_burst_lowered(unit, traffic)
     line_buffer_load(unit, traffic)
     check_counters(unit)
-    snoop_stall_end(unit, traffic)
+
+    # A third snoop allocated while the output stage still holds the two
+    # that waited through the stall.
+    snoop_stall_end(unit, traffic, [(2, [(cycle, 3)]) for cycle in range(28, 23, -1)])
     snoop_stall_traffic(unit, traffic)
     line_buffer_load(unit, traffic, shuffled=True)
     check_counters(unit)
+
+    # Snoops allocated in the cycle after the last waiting snoop is read
+    # from the PCT. None of them is allocated in a cycle in which a waiting
+    # snoop must be read, because the allocation takes the PCT low half.
+    snoop_stall_end(unit, traffic, [(6, [(30, 6)]), (6, [(30, 6), (31, 7)]), (6, [(27, 6)]),
+                                    (6, [(26, 6), (27, 7)]), (3, [(26, 6), (27, 7)]), (3, [(27, 6), (28, 7)])])
     return unit
 
 
