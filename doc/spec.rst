@@ -899,18 +899,21 @@ The depths are derived in the following table.
        cycle. Overflow of the queue drops the response and sets
        ``IRQ_STATUS`` bit 12.
    * - Snoop queue
-     - 8, and 3 in the output stage
+     - 8, and 4 in the output stage
      - The same intake as the allocation queue, drained one per cycle while
        ``ring_snp_ready`` is high. A snoop whose allocation finds nothing
-       waiting, no read in flight and at most two snoops in the 4-place
-       output stage, counting one taken in the cycle before, enters the
-       stage from its allocation entry. Any other snoop waits in the queue
-       and is read from the PCT into the stage, which drives ``ring_snp``.
-       The stage's room is counted from registers alone, and a read sees
-       its place free again three cycles later (read, push, transfer), so
-       the stage holds up to three snoops to pass one a cycle after a
-       stall. A snoop that finds the queue full is dropped, its passing
-       response merges RETRY, and the drop is counted in ``LATE_COUNT``.
+       waiting and a free place in the 4-place output stage, counting one
+       taken in the cycle before, enters the stage from its allocation
+       entry, behind a snoop read in the cycle before. Any other snoop
+       waits in the queue and is read from the PCT into the stage, which
+       drives ``ring_snp``. The stage's room is counted from registers
+       alone, and a read sees its place free again three cycles later
+       (read, push, transfer), so a read is made while the stage will hold
+       at most two snoops, and the fourth place takes an allocation's snoop
+       that enters with the last read. A waiting snoop is not read in a
+       cycle in which a remote allocation writes the PCT's low half. A
+       snoop that finds the queue full is dropped, its passing response
+       merges RETRY, and the drop is counted in ``LATE_COUNT``.
    * - Local-response queue, per port
      - 8
      - One entry per remote command received on the port, freed when its
@@ -998,8 +1001,8 @@ following table.
    * -
      - read of address and op
      - for a snoop that had to wait in the snoop queue. A snoop that finds
-       nothing waiting and at most two snoops in the output stage enters
-       the stage from the allocation entry and reads nothing.
+       nothing waiting and a free place in the output stage enters the
+       stage from the allocation entry and reads nothing.
    * - PCT high half
      - write of the arrival port
      - at the allocation of a remote command

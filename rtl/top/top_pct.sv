@@ -153,13 +153,14 @@ module top_pct (
   logic [47:0] bypass_offer;
   logic [47:0] out_head;
   logic [47:0] out_behind;
-  logic        out_push;
-  logic [47:0] out_data;
+  logic [1:0]  out_push;
+  logic [95:0] out_data;
   logic [2:0]  out_count;
   logic [2:0]  out_next_count;
   logic        out_room;
   logic        out_lost;
   logic        snoop_bypass_q;
+  logic        snoop_direct_q;
 
   top_queue #(.WIDTH(9), .DEPTH(8), .PUSHES(1), .SHIFT(1'b1)) u_snoop_queue (
     .clk        (clk),
@@ -190,8 +191,11 @@ module top_pct (
   // that leaves, or the allocation's own snoop when none is there.
   // A read sees the place of its snoop free again three cycles later (read,
   // push, transfer), so the queue uses three places of four to pass one
-  // waiting snoop a cycle.
-  top_queue #(.WIDTH(48), .DEPTH(4), .PUSHES(1), .COPIES(1'b1), .ENTRY_OUT(1'b1)) u_snoop_out (
+  // waiting snoop a cycle. The last waiting snoop and the next allocation's
+  // snoop can enter in the same cycle, the read's first because it is older,
+  // and the fourth place takes the allocation's. Both pushes fit in the room
+  // counted before the transfer, so the transfer reaches no write enable.
+  top_queue #(.WIDTH(48), .DEPTH(4), .PUSHES(2), .COPIES(1'b1), .ROOM_KEPT(1'b1), .ENTRY_OUT(1'b1)) u_snoop_out (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -214,24 +218,30 @@ module top_pct (
 
   // The offer on ring_snp is decided a cycle ahead, from the next state of
   // the allocation head and the two snoop queues, so that the ring-stop
-  // outputs start at registers. A snoop is offered at once when its
-  // allocation is remote with a local-response entry, nothing waits and the
-  // output queue holds at most two snoops in its cycle, counting one taken
-  // in the cycle before. The bypass then takes the place behind them. A
-  // snoop sent round the read path instead would leave up to two cycles
-  // after the queue has emptied.
+  // outputs start at registers. A snoop bypasses the snoop queue and the
+  // read when its allocation is remote with a local-response entry, nothing
+  // waits and the output queue has a free place in its cycle, counting one
+  // taken in the cycle before. A snoop sent round the read path instead
+  // would leave up to two cycles after the queue has emptied. The bypass is
+  // offered in its own cycle only when no read pushes with it, because the
+  // snoop read ahead of it is older.
   // When the allocation queue runs empty, a local command at push 0 comes
   // first, and its late valid only blocks the offer.
   logic next_remote;
+  logic next_bypass;
 
   assign next_remote = alloc_next_kept ? !alloc_next_stored[50] && alloc_next_stored[54]
                                        : !alloc_push[0] && alloc_push[8:1] != 8'h0 && first_remote_room;
+  assign next_bypass = next_remote && waiting_next_count == 4'd0 && out_next_count != 3'd4;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       snoop_bypass_q <= 1'b0;
-    else
-      snoop_bypass_q <= next_remote && waiting_next_count == 4'd0 && !snoop_read && out_next_count < 3'd3;
+      snoop_direct_q <= 1'b0;
+    end else begin
+      snoop_bypass_q <= next_bypass;
+      snoop_direct_q <= next_bypass && !snoop_read;
+    end
   end
 
   // The offer is formed for both outcomes of the last cycle's offer, from
@@ -263,10 +273,10 @@ module top_pct (
 
   assign snoop_bypass = snoop_bypass_q;
   assign bypass_data  = {alloc_entry[46:11], alloc_entry[10:8], snoop_data[8], bypass_tag_q};
-  assign bypass_offer = {alloc_entry[46:11], snoop_bypass_q ? bypass_data[11:0] : 12'd0};
+  assign bypass_offer = {alloc_entry[46:11], snoop_direct_q ? bypass_data[11:0] : 12'd0};
 
-  assign offer_kept_valid  = out_any_q || snoop_bypass_q;
-  assign offer_taken_valid = out_second_q || snoop_bypass_q;
+  assign offer_kept_valid  = out_any_q || snoop_direct_q;
+  assign offer_taken_valid = out_second_q || snoop_direct_q;
   assign offer_kept        = out_any_q ? out_head : bypass_offer;
   assign offer_taken       = out_second_q ? out_behind : bypass_offer;
 
@@ -389,8 +399,8 @@ module top_pct (
 
   // --- Results --------------------------------------------------------------
 
-  assign out_push = snoop_read_q || snoop_bypass;
-  assign out_data = snoop_read_q ? {low_rdata[35:0], low_rdata[38:36], snoop_head_q} : bypass_data;
+  assign out_push = {snoop_bypass, snoop_read_q};
+  assign out_data = {bypass_data, low_rdata[35:0], low_rdata[38:36], snoop_head_q};
 
   // The destination is registered once more, so that the read data of the
   // high half reaches no list decision in the response tracker.
@@ -408,10 +418,19 @@ module top_pct (
 
   logic       upgrade_seen_q;
   logic [7:0] upgrade_tag_q;
+  logic [1:0] read_blocked_q;
 
   always_ff @(posedge clk) begin
     upgrade_seen_q <= !rst && alloc_remote && alloc_entry[10:8] == OP_UPGRADE;
     upgrade_tag_q  <= alloc_entry[7:0];
+  end
+
+  // Read refused for a remote allocation
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_blocked_q <= 2'b11;
+    else
+      read_blocked_q <= {read_blocked_q[0], waiting_valid && alloc_remote};
   end
 
   always_ff @(posedge clk) begin
@@ -422,13 +441,17 @@ module top_pct (
       assert (!(snoop_read && alloc_remote));
       assert (!waiting_lost);
       assert (!out_lost);
-      assert (!(snoop_read_q && snoop_bypass_q));
+      assert (snoop_direct_q == (snoop_bypass_q && !snoop_read_q));
       assert (alloc_push[8:1] == 8'h0 || alloc_first_tag == first_remote_tag);
       assert (!alloc_next_kept || alloc_next_stored[7:0] == alloc_behind_tag);
       assert (out_any_q == (out_count != 3'd0) && out_second_q == (out_count >= 3'd2));
-      assert (snoop_bypass_q == (snoop_push && !waiting_valid && !snoop_read_q && out_count < 3'd3));
-      assert (out_count <= 3'd3 && !(out_count == 3'd3 && snoop_read_q));
+      assert (snoop_bypass_q == (snoop_push && !waiting_valid && out_count != 3'd4));
+      assert (!(out_count >= 3'd3 && snoop_read_q));
       assert (!upgrade_seen_q || !open_q[upgrade_tag_q]);
+
+      // A snoop held in the unit is offered, unless a remote allocation
+      // took the low half from a waiting snoop's read two cycles before.
+      assert (snoop_valid || read_blocked_q[1] || !(waiting_valid || snoop_read_q || snoop_push));
     end
   end
 
