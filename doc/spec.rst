@@ -1800,7 +1800,7 @@ with ideal clocks and zero-delay cell models, so these figures check the
 mux's sequencing. The pulse widths of the routed mux are those of sign-off
 (integration notes, section 2.1).
 
-The results of ``make bench-phase`` on the RTL of commit 35151ac are given in
+The results of ``make bench-phase`` on the RTL of commit 9832407 are given in
 the following table, in ps. The narrowest phase in every window is a half
 period of fclk, so no phase at a handover is narrower than a phase of the
 clocks themselves.
@@ -1974,14 +1974,18 @@ listed in the following table.
 Further rounds after the freeze changed the RTL for timing, and one
 brought the line buffer, the APB interface, the snoop output stage, the
 issue limiter and the open-line flag to sections 2.4, 2.6, 3.5, 3.6 and
-4.4, each with a bench phase of section 8.2. Each timing
+4.4, each with a bench phase of section 8.2. A later round gave the
+ring-stop writer a stage register, so that it takes one beat a cycle in
+any beat order, and the snoop output stage two pushes a cycle, so that
+snoops drain one a cycle after a stall, again each with a bench phase.
+Each timing
 change keeps every port and every architectural register cycle for cycle:
 every signal common to the two RTLs traces the same in all twelve bench
 runs, and assertions hold each added copy equal to the register that it
 copies. The last change (run T43's read-data select) was checked by its
 assertions in all twelve runs, with the burst case's new phase of own reads
 under a stalled read-data channel; the traces were not compared for it.
-The RTL of record is that of commit 35151ac, and the timing changes are
+The RTL of record is that of commit 9832407, and the timing changes are
 listed in the following table.
 
 .. list-table::
