@@ -108,11 +108,11 @@ Targets against measured figures, each with the run that made it:
 | Die | from the floorplan | 547.92 x 319.44 um | T39 to T45 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
-| `lb_beats_per_cycle` | 8.0 | 7.9550 at the lowest (open): 7.9863 in `workload`, 7.9550 in `burst` | `workload`, `burst` on 35151ac |
+| `lb_beats_per_cycle` | 8.0 | 7.9470 at the lowest (open): 7.9837 in `workload`, 7.9535 and 7.9470 (ring-stop lines in shuffled beat order) in `burst`, 7.9793 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 9832407 |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
-| `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 35151ac |
+| `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 0aed73a); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.53 / 99.12% (on 35151ac); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | top 99.59 / 99.27% (on 9832407); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
 
@@ -162,12 +162,16 @@ Open (each miss stands in `signoff/pending` with its figure):
   top_25), with the lockup latches then timed in fabric and link mode.
 - A combined response lost after its merge leaves copies that the unit
   cannot correct (specification, section 2.5).
-- `lb_beats_per_cycle` 7.9550 at the lowest against the locked 8.0.
-  Ring-stop lines whose beats neither ascend nor wrap round are written at
-  about one beat every two cycles, and a port's tracked line that lost a
-  beat is released eight cycles after a newer line starts, a bound that
-  rests on the partition's staging order and is held by a bench
-  assertion.
+- `lb_beats_per_cycle` 7.9470 at the lowest against the locked 8.0, on
+  the balanced load with ring-stop lines in shuffled beat order. A port's
+  tracked line that lost a beat is released eight cycles after a newer
+  line starts, a bound that rests on the partition's staging order and is
+  held by a bench assertion.
+- A waiting snoop is not read from the PCT in a cycle in which a remote
+  allocation writes the PCT's low half, so under remote allocations a
+  backlog of snoops drains at less than one a cycle (specification,
+  section 3.5). The bench's drain check cannot tell such a cycle from a
+  lost one, so its phases avoid it.
 - `min_mux_phase_ps`: signoff refuses the phase monitor's bind, so
   `make bench-phase` (500 ps) stands in (a `tool:` row).
 - `make views-top` has not been run, since no signed-off or ECO database
