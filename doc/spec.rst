@@ -1677,10 +1677,15 @@ and on no other. The runs are listed in the following table (plusarg
        the rise, remote commands with lines of both kinds under random
        stalls of ``ring_snp_ready``, and the same 4,000-cycle load with each
        ring-stop line in a shuffled beat order, whose figure is printed as
-       well. Last, three or six snoops that wait through a stall and one or
+       well. Then three or six snoops that wait through a stall and one or
        two commands in their PHY input registers from four cycles before
        the rise to one cycle after it, whose snoops must all leave one a
-       cycle from the rise. In the phases that stall ``ring_snp_ready``, a
+       cycle from the rise. Last, six snoops that wait through a stall while
+       remote commands are allocated in the cycles of their reads, three in
+       a row near the rise or one every other cycle from just before it,
+       each command with an address of its own. These snoops leave later
+       by design, so their drain is not checked. In the other phases that
+       stall ``ring_snp_ready``, a
        snoop is owed from four cycles after its command is in the PHY
        input register, and no earlier than one cycle after the snoop
        before it, and

@@ -667,6 +667,33 @@ def snoop_stall_end(unit, traffic, variants):
         unit.step("SNOOP_CHECK")
 
 
+def snoop_stall_reads(unit, traffic, variants):
+    """Remote allocations in the cycles in which snoops that waited through a stall are read.
+
+    ring_snp_ready rises in cycle 30. In each variant some commands, on
+    ports 0 upwards two cycles apart, wait through the stall, and the late
+    ones, on the ports after them in turn, are in their PHY input registers
+    in the cycles listed. Each remote allocation puts the read of a waiting
+    snoop off by a cycle, so the drain is not checked. Every address is new
+    to the run, so that a snoop read from the entry being allocated shows
+    in the snoop check.
+    """
+    rise = 30
+    seen = {item.addr for item in unit.remote if item.kind == KIND_CMD}
+    for waiting, late in variants:
+        unit.step("SNOOP_HOLD", data=1)
+        unit.next_phase()
+        commands = [(2 + 2 * k, k) for k in range(waiting)]
+        commands += [(cycle - 1, (waiting + k) % PORTS) for k, cycle in enumerate(late)]
+        for offset, port in commands:
+            command = traffic.remote(offset, port, hop=0, presp_gap=160, cresp_gap=None)
+            assert command.addr not in seen
+            seen.add(command.addr)
+        unit.step("WAIT", arg=rise)
+        unit.step("SNOOP_HOLD", data=0)
+        finish(unit)
+
+
 def snoop_stall_traffic(unit, traffic):
     """Remote commands under random ring-stop stalls, with lines of both kinds.
 
@@ -1698,6 +1725,12 @@ def run_burst():
     # snoop must be read, because the allocation takes the PCT low half.
     snoop_stall_end(unit, traffic, [(6, [(30, 6)]), (6, [(30, 6), (31, 7)]), (6, [(27, 6)]),
                                     (6, [(26, 6), (27, 7)]), (3, [(26, 6), (27, 7)]), (3, [(27, 6), (28, 7)])])
+
+    # Snoops that wait through a stall while remote commands keep taking
+    # the PCT low half, three in a row near the rise or one every other
+    # cycle from just before it.
+    snoop_stall_reads(unit, traffic, [(6, [27, 28, 29]), (6, [28, 29, 30]), (6, list(range(26, 42, 2))),
+                                      (6, list(range(27, 43, 2)))])
     return unit
 
 
