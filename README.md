@@ -111,7 +111,7 @@ Targets against measured figures, each with the run that made it:
 | `lb_beats_per_cycle` | 8.0 | 7.9470 at the lowest (open): 7.9837 in `workload`, 7.9535 and 7.9470 (ring-stop lines in shuffled beat order) in `burst`, 7.9793 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 9832407 |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 0aed73a); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 6c39e28); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | top 99.59 / 99.27% (on 9832407); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
