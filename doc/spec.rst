@@ -1517,28 +1517,29 @@ table, without taps and fill.
    * - Partition, each
      - 22,000
      - 25,955
-     - 33,032
-     - P19 after its ECO
+     - 33,303
+     - P20 after its ECO
    * - Top, own cells
      - 16,000
-     - 63,282
-     - 93,163
-     - T45 after its tree step
+     - 73,756
+     - 94,449
+     - T47 after its tree step
    * - Block
      - 192,000
-     - 270,922
-     - 357,419
-     - P19 and T45
+     - 281,396
+     - 360,873
+     - P20 and T47
 
 The partition is larger than estimated because the elastic buffer is 5
-entries deep rather than 4 (section 3.3), and because its ECO added
-about 4,000 hold cells, most of them on scan paths. The top's own logic is
+entries deep rather than 4 (section 3.3), and because its routed count
+rises from 27,884 to 33,303 through its ECO, whose repair reports 1,416
+hold buffers, most of them on scan paths. The top's own logic is
 almost four times the estimate. The line buffer and the scheduler hold
 more than half of it (section 1), and the tree step's repair, clock tree
 and hold cells add about 30,000 cells more. The top's synthesized count
-is that of the RTL before its last rounds (run T42). The hold steps after
-the tree add 642 cells in run T45, and the top's ECO added 2,013 in run
-T44.
+is that of the RTL of record, counted by Yosys with its buffers (run
+T47). The hold steps after the tree add 39 cells in run T47, and the
+top's ECO added 2,013 in run T44.
 
 7. Design for test
 ==================

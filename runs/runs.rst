@@ -33,6 +33,7 @@ P17    ab40f25, final outline      6_final (eco)    +1.6/+1.6     0           +0
 P18    P17, encoding, raised buf   6_final (eco)    -7.4/-7.4     -17.4       -3.1      0         0            28,976 cells, 62.3%       port_12
 P18    ECO, shift and flow rounds  6_final (eco)    +13.1/+13.1   0           +11.8     0         0            33,123 cells, 67.3%       port_12
 P19    P18 rebuilt from sources    6_final (eco)    -73.8 shift   --          +11.9     0         0            33,032 cells              port_13
+P20    scan_en tree, leaf span     6_final (eco)    +16.2/+16.2   0           +10.6     0         0            33,303 cells              port_14
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
@@ -132,6 +133,7 @@ T42     a5d49a6                  4 tree, hold pass      -105 (flow)      -522   
 T43     48132ab                  6_final, GDS           -242/-242        -22,510   -118.8    0         1           90,649 cells at the tree  top_23
 T44     32b866d, flow 0d074fd    6_final, GDS           -227/-227        -12,810   -117.1    0         0           91,735 cells at the tree  top_25
 T45     35151ac, flow 3a33b94    5_2 route, 3rd pass    -61 (fabric)     -653      +10.0     0         stopped     93,163 cells at the tree  top_26
+T47     9832407, flow f317fe6    4 tree, shift hold     -99 (fabric)     -1,545    +10.0     --        not routed  94,449 cells at the tree  top_27
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the

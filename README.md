@@ -23,49 +23,51 @@ line-buffer banks as four face-to-face pairs in the SRAM row at the
 north with the PCT on the west and the RT on the east, and the top's
 logic in the register band between the row and the partitions.
 `runs/sfl_top_place.png` shows run T42 after its tree step (record
-top_22), and `runs/sfl_port_route.png` the partition of run P18 after its ECO.
+top_22), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
 
 ## Status
 
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
-of commit 35151ac, and record top_26 lists its last round. Run P19
-rebuilt the partition from the sources with the flow of commit 3a33b94,
-and run T45 built the top from the RTL of record on P19's views with the
-same flow. A local run of CI (`.ci/run` on a fresh clone of commit
-c8a2fa0) passed all 19 steps in 659 s; CI has not been run locally on
-the later commits.
+of commit 9832407, and record top_27 lists its last round. Run P20
+rebuilt the partition from the sources with the flow of commit f317fe6
+(record port_14), and run T47 built the top from the RTL of record on
+P20's views with the same flow, up to global routing. A local run of CI
+(`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
+659 s; CI has not been run locally on the later commits.
 
 The RTL of both levels was frozen at commit ab40f25 (specification,
 section 10). Later rounds on the top answered the worst start groups of
 placed or tree-step runs (T38 to T43), keeping every port and register
-cycle for cycle, and one round brought the line buffer, the APB
+cycle for cycle, and two rounds brought the line buffer, the APB
 interface, the snoop output stage, the issue limiter and the open-line
 flag to the specification, each change with a bench phase that fails
 without it.
 
 **Partition.** On the outline of 57.24 x 154.44 um the partition routes
 with no violation, and its ECO runs a shift-mode round and then a round
-in the flow SDC. Run P19, rebuilt on an empty build folder (record
-port_13), passes 25 sign-off checks and fails two items that run P18 of
-the same RTL passed: setup in shift mode at SS (-73.8 ps on 21
-scan-enable pins, behind a serial buffer chain on `scan_en` and an ECO
-hold cell on its input net) and clock-pin slew at TT (77.6 ps on 12 pins
-against 60). P19 repeats P18's synthesis but not its layout exactly, and
-the cause has not been found. Every register of the clock multiplexer is
-timed by sign-off in fabric and link mode at SS and FF (`make
-mux-timing`, `runs/port_mux_timing.txt`, from P18). `make views-port` has
-not been run on P19; the top's own views of the partition
-(`make port-views`) come from P19.
+in the flow SDC. Run P20 (record port_14) rebuilt it with a buffer tree
+for `scan_en` ahead of placement's repair, in place of the serial chain
+of 173 buffers that had missed shift-mode setup in run P19, and with
+clock-gate leaf clusters kept within 18 um, since a P19 leaf of 25
+registers over 25 um read 77.6 ps of clock slew at TT. Its sign-off passes every check (SIGNOFF PASS, 27 checks passed): setup
++16.2 ps and hold +10.6 ps over every mode and corner, and 45.4 ps of
+clock-pin slew at TT against 60.
+Every register of the clock multiplexer is timed by sign-off in fabric
+and link mode at SS and FF (`make mux-timing`, `runs/port_mux_timing.txt`,
+from P18). `make views-port` has not been run on P20; the top's own
+views of the partition (`make port-views`) come from P20's routed
+database before its ECO.
 
-**Top.** Run T45 (record top_26) builds the RTL of record on the
-flow of T44. At the tree step it reads -60.6 ps in the flow SDC and
--61.2 ps in the fabric sign-off SDC (T44: -47.9 ps), and global routing
-ends with no overflow. Its detailed route read 45,379 and then 10,207
-violations after its first two passes (T44: 43,872 and 9,948) and was
-stopped in its third pass, before it could end, so T45 has no routed database yet. Sign-off, the ECO, the
-top's hand-off views and the project's own checks have therefore not
-been run on it. The routed figures in the table below that name T44 are those of the previous RTL of record (commit
+**Top.** Run T47 (record top_27) builds the RTL of record on P20's
+views. At the tree step it reads -98.0 ps in the flow SDC and -98.6 ps
+in the fabric sign-off SDC (T45 on the previous RTL: -60.6 ps), led by
+the line buffer's read grants into the enable of a clock gate whose
+clock arrives 169 ps before the launching register's. Its global route was in the last of its 20 congestion iterations when
+this session ended, so it has no result. The
+detailed route, the top's ECO, its sign-off, its hand-off views and the
+project's own checks have not been run on T47. The routed figures in the
+table below that name T44 are those of an earlier RTL of record (commit
 32b866d), signed off before its ECO (record top_25): 23 checks passed,
 every routing, clock and IR item among them, and slack (setup -226.9 ps
 at SS) and electrical (2,764 slew pins) failed.
@@ -74,25 +76,25 @@ Targets against measured figures, each with the run that made it:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Partition cells (`EB_DEPTH` 5) | 27,000 planned, ceiling 40,500 | 25,955 synthesized | P19, signoff size |
-| Top cells, own logic | 60,000 planned, ceiling 90,000 | 73,074 in synthesis (Yosys count, buffers included); 93,163 after the tree step, taps aside | T45 |
-| Whole block, placed cells | about 192,000 (requirements) | 357,419: 93,163 in the top at its tree step and 33,032 in each partition, taps and fill aside (specification, section 6.4) | T45, P19 |
-| Partition setup WNS at SS, every mode | 0 | -73.8 ps in shift mode (open); P18 met +13.1 ps | P19 after its ECO, signoff |
-| Partition hold WNS, every mode and corner | 0 | +11.9 ps (met) | P19 after its ECO, signoff |
-| Partition DRC after detailed routing | 0 | 0 | P19 |
+| Partition cells (`EB_DEPTH` 5) | 27,000 planned, ceiling 40,500 | 25,955 synthesized | P20, signoff size |
+| Top cells, own logic | 60,000 planned, ceiling 90,000 | 73,756 in synthesis (Yosys count, buffers included); 94,449 after the tree step, taps aside | T47 |
+| Whole block, placed cells | about 192,000 (requirements) | 360,873: 94,449 in the top at its tree step and 33,303 in each partition, taps and fill aside (specification, section 6.4) | T47, P20 |
+| Partition setup WNS at SS, every mode | 0 | +16.2 ps (met) | P20 after its ECO, signoff |
+| Partition hold WNS, every mode and corner | 0 | +10.6 ps (met) | P20 after its ECO, signoff |
+| Partition DRC after detailed routing | 0 | 0 | P20 |
 | Partition outline, utilization | 58% placed | 57.7% placed (62.3% routed, reported) | P18, `make own-outline` |
 | Skew within a partition | 80 ps | 41.5 ps (`make port-clocks`), 70.3 ps (signoff) | P18 after its ECO |
 | fclk / pclk / lclk insertion inside the partition | 330 / 330 / 350 ps | 308.1 / 295.0 / 280.9 ps | P18 after its ECO, `make port-clocks` |
-| Partition clock slew at TT | 60 ps | 77.6 ps on 12 pins (open); P18 read 53.4 ps | P19 after its ECO, signoff |
+| Partition clock slew at TT | 60 ps | 45.4 ps (P19: 77.6 ps on 12 pins) | P20 after its ECO, signoff |
 | Partition scan chains | 4, shift through each | 4 chains, shift passes | P10 final netlist |
-| Partition static IR drop | 1.0% share | passes | P19 after its ECO, signoff |
+| Partition static IR drop | 1.0% share | passes | P20 after its ECO, signoff |
 | Clock-mux registers timed, fabric and link, SS and FF | every one | 24 flops and 2 gate enables, setup +587.6 ps, hold +20.0 ps | P18, `make mux-timing` |
 | Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,364 flops) | T44, `make own-shift` |
-| Top setup at the tree, flow SDC, estimated wires | 0 | -60.6 ps, TNS -371 ps | T45 |
-| Top setup at the tree, fabric sign-off SDC | 0 | -61.2 ps, TNS -653 ps | T45, `make top-hold-pass` |
-| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T45, `make top-hold-pass`, `make top-shift-hold` |
-| Top global route overflow | 0 | 0 | T45 |
-| Top router violations | 0 | not reached: 10,207 after the second pass, route stopped (T44: 0) | T45 |
+| Top setup at the tree, flow SDC, estimated wires | 0 | -98.0 ps, TNS -1,550 ps | T47 |
+| Top setup at the tree, fabric sign-off SDC | 0 | -98.6 ps, TNS -1,545 ps | T47, `make top-hold-pass` |
+| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T47, `make top-hold-pass`, `make top-shift-hold` |
+| Top global route overflow | 0 | not finished on T47 (T45: 0) | T47 |
+| Top router violations | 0 | not run on T47 (T44: 0) | T47 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
 | Top LVS, gate-level simulation, equivalence | pass | pass | T44, signoff (previous RTL) |
 | Top setup WNS at SS, routed | 0 | -226.9 ps, 457 endpoints, TNS -12.8 ns, before the ECO (open); flat -253.5 ps | T44, signoff (previous RTL) |
@@ -100,12 +102,12 @@ Targets against measured figures, each with the run that made it:
 | Top slew pins at SS, routed | 0 | 2,764 before the ECO (open) | T44, signoff (previous RTL) |
 | Top port skew, routed | 50 ps | every port-skew item passes | T44, signoff (previous RTL) |
 | Top clock-pin slew at TT, routed | 60 ps | every clock-slew item passes | T44, signoff (previous RTL) |
-| fclk trunk to each partition pin | 230 ps | 199.4 to 200.3 ps at the tree step; 185.0 to 189.2 ps routed and flat on T44 | T45, T44 `make own-clock` |
-| fclk insertion at the top's registers | 595 ps | 431.2 to 489.8 ps at the tree step, mean 465.5 ps; 515.7 ps routed and flat on T44 | T45, T44 `make own-clock` |
+| fclk trunk to each partition pin | 230 ps | 199.4 to 200.3 ps at T45's tree step; 185.0 to 189.2 ps routed and flat on T44 | T45, T44 `make own-clock` |
+| fclk insertion at the top's registers | 595 ps | 431.2 to 489.8 ps at T45's tree step, mean 465.5 ps; 515.7 ps routed and flat on T44 | T45, T44 `make own-clock` |
 | Channels | at most 12 um | 10.01 um | T44, `make own-channels` (same floorplan) |
 | Static IR drop, top share | 1.5% | VSS 1.42%, VDD 1.36% (met) | T44, signoff (previous RTL, same grid) |
 | Static IR drop, both levels | 2.5% | 1.477% (met) | T44 with P18, `make own-ir` |
-| Die | from the floorplan | 547.92 x 319.44 um | T39 to T45 |
+| Die | from the floorplan | 547.92 x 319.44 um | T39 to T47 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
 | `lb_beats_per_cycle` | 8.0 | 7.9470 at the lowest (open): 7.9837 in `workload`, 7.9535 and 7.9470 (ring-stop lines in shuffled beat order) in `burst`, 7.9793 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 9832407 |
@@ -138,19 +140,19 @@ Closed so far:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top sign-off on the RTL of record: run T45 stopped in its detailed route,
-  so neither sign-off nor the project's own checks have been run on it.
-- Top setup: -60.6 ps at T45's tree step in the flow SDC; the routed
-  figure of the earlier RTL was -226.9 ps at SS (T44), weak cells on long
-  routed wires that the estimates did not show. The placed database's
-  worst paths now include the line buffer's idle term into the status
-  read register (record top_26).
-- The top's ECO has not been run on T45; on T44 it stopped on DRT-1231
+- Top sign-off on the RTL of record: run T47 reached its global route, which
+  did not finish, so neither its detailed route, sign-off nor the project's own checks have
+  been run on it.
+- Top setup: -98.0 ps at T47's tree step in the flow SDC, led by the line
+  buffer's read grants into an inferred clock gate's enable; the routed
+  figure of an earlier RTL was -226.9 ps at SS (T44), weak cells on long
+  routed wires that the estimates did not show.
+- The top's ECO has not been run on T47; on T44 it stopped on DRT-1231
   and its retry then failed on a pin name (fixed since). Its own timing
   has no parasitics for the nets that it adds (EST-0027).
-- The partition: setup in shift mode at SS (-73.8 ps) and clock-pin slew
-  at TT (77.6 ps) on run P19, which P18 of the same RTL met; the flow did
-  not repeat P18's layout, for a cause not yet found.
+- The top of T47 was built on views of P20's routed database before
+  P20's ECO; the top's ECO and sign-off must read the views of the ECO
+  database.
 - The partition's ECO round in the flow SDC adds about 4,000 cells, and
   the routed density rises to about 67% (57.7% placed, which the outline
   check judges).
