@@ -73,9 +73,9 @@ were the APB status read and the own-tag range registers.
 Global route
 ------------
 
-Global routing started at 19:40 and was in the last of its 20 congestion
-iterations when the session ended at 20:50, so it left no database and
-no figure. T45's global route of the previous RTL ended with no overflow
+Global routing started at 19:40, ran its 20 extra congestion iterations
+and was in a second series of them (7 of 20) when it was stopped at
+20:46 for the session's end, so it left no database and no figure. T45's global route of the previous RTL ended with no overflow
 after 14 extra iterations.
 
 Not run

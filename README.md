@@ -63,8 +63,8 @@ database before its ECO.
 views. At the tree step it reads -98.0 ps in the flow SDC and -98.6 ps
 in the fabric sign-off SDC (T45 on the previous RTL: -60.6 ps), led by
 the line buffer's read grants into the enable of a clock gate whose
-clock arrives 169 ps before the launching register's. Its global route was in the last of its 20 congestion iterations when
-this session ended, so it has no result. The
+clock arrives 169 ps before the launching register's. Its global route was stopped unfinished at the session's end, in a
+second series of congestion iterations, so it has no result. The
 detailed route, the top's ECO, its sign-off, its hand-off views and the
 project's own checks have not been run on T47. The routed figures in the
 table below that name T44 are those of an earlier RTL of record (commit
