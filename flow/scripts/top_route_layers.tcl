@@ -18,27 +18,28 @@ set_global_routing_layer_adjustment M7 0.0
 # that was floorplanned before the setting).
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Only the trunk's nets keep a non-default rule into global routing. With
-# the tree builder's rules on its root nets too, a route that still had
-# overflow after its iterations dropped the rule of one congested clock net
-# and started its iterations again (GRT-0273): run T43 spent 41 minutes on
-# 20 iterations and one such round and was stopped. Its overflow lay in M6
-# over the partitions, on the pass-through repeaters' nets, and at the
-# centre of the SRAM row, not on the clock nets. The tree is now built with
-# -apply_ndr none; a rule other than the trunk's found here is taken off
-# and counted.
+# No clock net keeps a non-default rule into global routing. A route that
+# still has overflow after its iterations drops the rule of one clock net
+# and starts all its iterations again (GRT-0273), once for each ruled net:
+# run T43 spent 41 minutes on 20 iterations and one such round, and run
+# T47 (seven gcells one track over, in M6 over the partitions, after 15
+# iterations) dropped the rule of the fclk root net, 90 um from any
+# overflow, and was stopped in its second round after an hour. The trunk's
+# nets are marked here and get their rule back in top_route_ndr.tcl, ahead
+# of the detailed router, which routes them at twice the spacing.
 set ruled 0
-set kept  0
+set marked 0
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {[$net getSigType] ne "CLOCK" || $rule eq "NULL"} {
+    if {$rule eq "NULL"} {
         continue
     }
     if {[$rule getName] eq "clock_trunk"} {
-        incr kept
+        odb::dbBoolProperty_create $net sfl_trunk_ndr 1
+        incr marked
     } else {
-        $net setNonDefaultRule NULL
         incr ruled
     }
+    $net setNonDefaultRule NULL
 }
-utl::info FLW 984 "non-default rules: $kept trunk nets keep clock_trunk, $ruled other clock nets' rules taken off"
+utl::info FLW 984 "non-default rules: $marked trunk nets marked for the detailed route, $ruled other nets' rules taken off"

@@ -180,6 +180,7 @@ export TOP_HOLD_BUFFER_PERCENT = 40
 export MIN_ROUTING_LAYER       = M2
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_SCRIPTS)/top_route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(TOP_SCRIPTS)/top_route_ndr.tcl
 
 # The router's last passes each clear about one track at the centre of the
 # SRAM row (run T23: 348 tracks over after 5 passes, 55 after 10, 6 after
