@@ -644,54 +644,39 @@ def snoop_drain(unit, traffic):
         unit.step("SNOOP_CHECK")
 
 
-def snoop_stall_end(unit, traffic, variants):
-    """Snoops allocated late in a ring_snp_ready stall or just after it ends.
+def snoop_stall(unit, traffic, variants, drain=True):
+    """Snoops that wait through a ring_snp_ready stall, and snoops allocated as it ends.
 
     ring_snp_ready rises in cycle 30. In each variant some commands, on
     ports 0 upwards two cycles apart, wait through the stall, and the late
-    ones are in their PHY input registers in the cycles listed. All of the
-    snoops must leave one a cycle from the rise.
+    ones are in their PHY input registers in the cycles listed, each with
+    its port. Every address is new to the run, so that a snoop read from
+    the entry being allocated shows in the snoop check. With drain set, all
+    of the snoops must leave one a cycle from the rise. Without it the late
+    commands are remote allocations in the cycles in which waiting snoops
+    are read, and each one puts such a read off by a cycle, so the drain is
+    not checked.
     """
     rise = 30
-    for waiting, late in variants:
-        unit.step("SNOOP_HOLD", data=1)
-        unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
-        unit.next_phase()
-        commands = [(2 + 2 * k, k) for k in range(waiting)] + [(cycle - 1, port) for cycle, port in late]
-        for offset, port in commands:
-            traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
-        unit.step("WAIT", arg=rise)
-        unit.step("STREAM", port=STREAM_SNOOP, arg=len(commands))
-        unit.step("SNOOP_HOLD", data=0)
-        finish(unit)
-        unit.step("SNOOP_CHECK")
-
-
-def snoop_stall_reads(unit, traffic, variants):
-    """Remote allocations in the cycles in which snoops that waited through a stall are read.
-
-    ring_snp_ready rises in cycle 30. In each variant some commands, on
-    ports 0 upwards two cycles apart, wait through the stall, and the late
-    ones, on the ports after them in turn, are in their PHY input registers
-    in the cycles listed. Each remote allocation puts the read of a waiting
-    snoop off by a cycle, so the drain is not checked. Every address is new
-    to the run, so that a snoop read from the entry being allocated shows
-    in the snoop check.
-    """
-    rise = 30
+    op = READ_SHARED if drain else None
     seen = {item.addr for item in unit.remote if item.kind == KIND_CMD}
     for waiting, late in variants:
         unit.step("SNOOP_HOLD", data=1)
+        if drain:
+            unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
         unit.next_phase()
-        commands = [(2 + 2 * k, k) for k in range(waiting)]
-        commands += [(cycle - 1, (waiting + k) % PORTS) for k, cycle in enumerate(late)]
+        commands = [(2 + 2 * k, k) for k in range(waiting)] + [(cycle - 1, port) for cycle, port in late]
         for offset, port in commands:
-            command = traffic.remote(offset, port, hop=0, presp_gap=160, cresp_gap=None)
+            command = traffic.remote(offset, port, hop=0, op=op, presp_gap=160, cresp_gap=None)
             assert command.addr not in seen
             seen.add(command.addr)
         unit.step("WAIT", arg=rise)
+        if drain:
+            unit.step("STREAM", port=STREAM_SNOOP, arg=len(commands))
         unit.step("SNOOP_HOLD", data=0)
         finish(unit)
+        if drain:
+            unit.step("SNOOP_CHECK")
 
 
 def snoop_stall_traffic(unit, traffic):
@@ -1715,7 +1700,7 @@ def run_burst():
 
     # A third snoop allocated while the output stage still holds the two
     # that waited through the stall.
-    snoop_stall_end(unit, traffic, [(2, [(cycle, 3)]) for cycle in range(28, 23, -1)])
+    snoop_stall(unit, traffic, [(2, [(cycle, 3)]) for cycle in range(28, 23, -1)])
     snoop_stall_traffic(unit, traffic)
     line_buffer_load(unit, traffic, shuffled=True)
     check_counters(unit)
@@ -1723,14 +1708,15 @@ def run_burst():
     # Snoops allocated in the cycle after the last waiting snoop is read
     # from the PCT. None of them is allocated in a cycle in which a waiting
     # snoop must be read, because the allocation takes the PCT low half.
-    snoop_stall_end(unit, traffic, [(6, [(30, 6)]), (6, [(30, 6), (31, 7)]), (6, [(27, 6)]),
-                                    (6, [(26, 6), (27, 7)]), (3, [(26, 6), (27, 7)]), (3, [(27, 6), (28, 7)])])
+    snoop_stall(unit, traffic, [(6, [(30, 6)]), (6, [(30, 6), (31, 7)]), (6, [(27, 6)]),
+                                (6, [(26, 6), (27, 7)]), (3, [(26, 6), (27, 7)]), (3, [(27, 6), (28, 7)])])
 
     # Snoops that wait through a stall while remote commands keep taking
     # the PCT low half, three in a row near the rise or one every other
-    # cycle from just before it.
-    snoop_stall_reads(unit, traffic, [(6, [27, 28, 29]), (6, [28, 29, 30]), (6, list(range(26, 42, 2))),
-                                      (6, list(range(27, 43, 2)))])
+    # cycle from just before it, on ports 6 upwards in turn.
+    cycles = [[27, 28, 29], [28, 29, 30], list(range(26, 42, 2)), list(range(27, 43, 2))]
+    variants = [(6, [(cycle, (6 + k) % PORTS) for k, cycle in enumerate(late)]) for late in cycles]
+    snoop_stall(unit, traffic, variants, drain=False)
     return unit
 
 
