@@ -55,9 +55,9 @@ registers over 25 um read 77.6 ps of clock slew at TT. Its sign-off passes every
 clock-pin slew at TT against 60.
 Every register of the clock multiplexer is timed by sign-off in fabric
 and link mode at SS and FF (`make mux-timing`, `runs/port_mux_timing.txt`,
-from P18). `make views-port` has not been run on P20; the top's own
-views of the partition (`make port-views`) come from P20's routed
-database before its ECO.
+from P20's sign-off). `make views-port` writes the partition's hand-off
+views from P20's ECO database and its sign-off run, and the top's own
+views of the partition (`make port-views`) come from the same database.
 
 **Top.** Run T47 (record top_27) builds the RTL of record on P20's
 views. At the tree step it reads -98.0 ps in the flow SDC and -98.6 ps
@@ -88,7 +88,7 @@ Targets against measured figures, each with the run that made it:
 | Partition clock slew at TT | 60 ps | 45.4 ps (P19: 77.6 ps on 12 pins) | P20 after its ECO, signoff |
 | Partition scan chains | 4, shift through each | 4 chains, shift passes | P10 final netlist |
 | Partition static IR drop | 1.0% share | passes | P20 after its ECO, signoff |
-| Clock-mux registers timed, fabric and link, SS and FF | every one | 24 flops and 2 gate enables, setup +587.6 ps, hold +20.0 ps | P18, `make mux-timing` |
+| Clock-mux registers timed, fabric and link, SS and FF | every one | 24 flops and 2 gate enables, flops' setup +589.3 ps and hold +20.6 ps, enables' setup +506.8 ps | P20, `make mux-timing` |
 | Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,364 flops) | T44, `make own-shift` |
 | Top setup at the tree, flow SDC, estimated wires | 0 | -98.0 ps, TNS -1,550 ps | T47 |
 | Top setup at the tree, fabric sign-off SDC | 0 | -98.6 ps, TNS -1,545 ps | T47, `make top-hold-pass` |
