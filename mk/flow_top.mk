@@ -132,14 +132,17 @@ top-final:
 # 34 GB alone).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sfl_top/eco
 TOP_ECO_LOGS    = $(TOP_WORK)/logs/asap7/sfl_top/eco
-top-eco:
+top-eco: top-eco-repair
+	$(MAKE) --no-print-directory top-eco-route
+
+# The repair alone, up to the checkpoint that top-eco-route starts from
+top-eco-repair:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/objects/asap7/sfl_top/eco $(TOP_ECO_LOGS) \
 	    $(TOP_WORK)/reports/asap7/sfl_top/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	cp -r $(TOP_WORK)/objects/asap7/sfl_top/$(TOP_VARIANT)/. $(TOP_WORK)/objects/asap7/sfl_top/eco/
 	$(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_SPEF=$(TOP_RESULTS)/6_final.spef NUM_CORES=$(TOP_ROUTE_THREADS) \
 	    RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
-	$(MAKE) --no-print-directory top-eco-route
 
 # Unchanged cells within this distance of a changed one have their nets
 # routed again (flow/scripts/top_eco_route.tcl).
@@ -195,5 +198,5 @@ top-route-image:
 top-early:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
-.PHONY: top-port-views top-port-latency top-repair-trial top-hold-pass top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
+.PHONY: top-eco-repair top-port-views top-port-latency top-repair-trial top-hold-pass top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
 	top-grt top-route top-route-trial top-final top-eco top-eco-route top-timing top-image top-route-image top-early
