@@ -93,8 +93,8 @@ Targets against measured figures, each with the run that made it:
 | Top setup at the tree, flow SDC, estimated wires | 0 | -98.0 ps, TNS -1,550 ps | T47 |
 | Top setup at the tree, fabric sign-off SDC | 0 | -98.6 ps, TNS -1,545 ps | T47, `make top-hold-pass` |
 | Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T47, `make top-hold-pass`, `make top-shift-hold` |
-| Top global route overflow | 0 | not finished on T47 (T45: 0) | T47 |
-| Top router violations | 0 | not run on T47 (T44: 0) | T47 |
+| Top global route overflow | 0 | 0, after 13 extra iterations | T47 |
+| Top router violations | 0 | 0, after 14 passes | T47 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
 | Top LVS, gate-level simulation, equivalence | pass | pass | T44, signoff (previous RTL) |
 | Top setup WNS at SS, routed | 0 | -226.9 ps, 457 endpoints, TNS -12.8 ns, before the ECO (open); flat -253.5 ps | T44, signoff (previous RTL) |
@@ -150,9 +150,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The top's ECO has not been run on T47; on T44 it stopped on DRT-1231
   and its retry then failed on a pin name (fixed since). Its own timing
   has no parasitics for the nets that it adds (EST-0027).
-- The top of T47 was built on views of P20's routed database before
-  P20's ECO; the top's ECO and sign-off must read the views of the ECO
-  database.
+- The tree of T47 was built on views of P20's routed database before
+  P20's ECO (fclk insertion 293.7 ps); the views of the ECO database,
+  which the top's route and sign-off read, give 294.1 ps and the same
+  LEF.
 - The partition's ECO round in the flow SDC adds about 4,000 cells, and
   the routed density rises to about 67% (57.7% placed, which the outline
   check judges).
