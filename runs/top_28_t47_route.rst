@@ -52,3 +52,42 @@ east corner of line-buffer bank 4 (x = 280 to 300 um, y = 210 to 235 um),
 on that bank's read-data nets. The first pass took 55 minutes and the
 second 58 (T44's whole route: 70 minutes). No antenna violation was
 found after it.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run`` on T47's final database (``-D variant=t47 -D
+synth_variant=t47 -D port_variant=eco``, ten jobs, every check but bench,
+coverage and mutants, which ran on the RTL of record, and drc, which ran
+beside it in its own folder) started at 02:08 and had not ended when the
+session closed at 03:05. These checks had passed::
+
+    PASS  lock, design, size, placement, structure, equiv, rtl, gatesim,
+          crossings, grid, macros, power, parasitics, corners, lvs
+
+Its STA sessions had all ended; their ``sta.tsv`` reads, before the
+top's ECO:
+
+=============  ====================================  =========================================
+Mode, corner   Setup                                 Hold
+=============  ====================================  =========================================
+fabric SS      -139.4 ps, 760 endpoints, -26.1 ns    -38.2 ps, 221 endpoints
+fabric FF      met                                   -40.7 ps, 516 endpoints
+link SS        -139.4 ps, 736 endpoints              -154.6 ps, 2,209 (PHY receive inputs)
+shift FF       met                                   -97.2 ps, 743 endpoints
+=============  ====================================  =========================================
+
+The worst setup path ends at ``u_lb/lane_q[2][1]`` in the ring-stop
+writer; the APB address into the own-tag range registers follows at
+-100.2 ps. The worst hold misses are on ``u_mc/stage1_data``, at the
+wire-buffered line-merge nets. About 2,910 pins exceed the 0.32 ns slew
+limit at SS (worst ``u_mc/stage1_data[147]/D``, 647.1 ps). The link-mode
+hold figure is the PHY receive inputs of the ``tool:`` row.
+
+Not run
+-------
+
+The top's ECO (``make top-eco-repair`` and ``make top-eco-route``), the
+end of this sign-off run (routing, ir, slack, clocks, electrical, sdc,
+constrained, exceptions, levels and goals had no verdict yet), its drc,
+``make views-top`` and the project's own checks, flat timing among them.

@@ -32,7 +32,7 @@ runs named beside them (records in `runs/`). The RTL of record is that
 of commit 9832407, and record top_27 lists its last round. Run P20
 rebuilt the partition from the sources with the flow of commit f317fe6
 (record port_14), and run T47 built the top from the RTL of record on
-P20's views with the same flow, up to global routing. A local run of CI
+P20's views with the same flow, to its routed database. A local run of CI
 (`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
 659 s; CI has not been run locally on the later commits.
 
@@ -59,18 +59,20 @@ from P20's sign-off). `make views-port` writes the partition's hand-off
 views from P20's ECO database and its sign-off run, and the top's own
 views of the partition (`make port-views`) come from the same database.
 
-**Top.** Run T47 (record top_27) builds the RTL of record on P20's
-views. At the tree step it reads -98.0 ps in the flow SDC and -98.6 ps
-in the fabric sign-off SDC (T45 on the previous RTL: -60.6 ps), led by
-the line buffer's read grants into the enable of a clock gate whose
-clock arrives 169 ps before the launching register's. Its global route was stopped unfinished at the session's end, in a
-second series of congestion iterations, so it has no result. The
-detailed route, the top's ECO, its sign-off, its hand-off views and the
-project's own checks have not been run on T47. The routed figures in the
-table below that name T44 are those of an earlier RTL of record (commit
-32b866d), signed off before its ECO (record top_25): 23 checks passed,
-every routing, clock and IR item among them, and slack (setup -226.9 ps
-at SS) and electrical (2,764 slew pins) failed.
+**Top.** Run T47 (records top_27 and top_28) builds the RTL of record on
+P20's views. At the tree step it reads -98.0 ps in the flow SDC and
+-98.6 ps in the fabric sign-off SDC (T45 on the previous RTL: -60.6 ps).
+With the trunk's non-default rule held back until the detailed route,
+its global route ends with no overflow, and its detailed route with no
+violation after 14 passes. Sign-off of its final database, before the
+top's ECO, had not ended when the session closed: lock, design, size,
+placement, structure, equiv, rtl, gatesim, crossings, grid, macros,
+power, parasitics, corners and lvs passed, and its STA reports read
+-139.4 ps of setup at SS, hold misses up to -40.7 ps in fabric and
+-97.2 ps in shift mode, and about 2,910 slew pins at SS. The top's ECO,
+a complete sign-off, its hand-off views and the project's own checks
+have not been run on T47. The table's figures that name T44 are those of
+an earlier RTL of record (commit 32b866d, record top_25).
 
 Targets against measured figures, each with the run that made it:
 
@@ -96,10 +98,10 @@ Targets against measured figures, each with the run that made it:
 | Top global route overflow | 0 | 0, after 13 extra iterations | T47 |
 | Top router violations | 0 | 0, after 14 passes | T47 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
-| Top LVS, gate-level simulation, equivalence | pass | pass | T44, signoff (previous RTL) |
-| Top setup WNS at SS, routed | 0 | -226.9 ps, 457 endpoints, TNS -12.8 ns, before the ECO (open); flat -253.5 ps | T44, signoff (previous RTL) |
-| Top hold WNS, routed, fabric / shift | 0 | -25.1 ps at FF / -60.0 ps at TT, before the ECO (open) | T44, signoff (previous RTL) |
-| Top slew pins at SS, routed | 0 | 2,764 before the ECO (open) | T44, signoff (previous RTL) |
+| Top LVS, gate-level simulation, equivalence | pass | pass; also placement, structure, rtl, crossings, grid, macros, power, parasitics and corners | T47, signoff (run not ended, record top_28) |
+| Top setup WNS at SS, routed | 0 | -139.4 ps, 760 endpoints, TNS -26.1 ns, before the ECO (open) | T47, signoff's STA reports (run not ended) |
+| Top hold WNS, routed, fabric / shift | 0 | -40.7 ps at FF / -97.2 ps at FF, before the ECO (open) | T47, signoff's STA reports (run not ended) |
+| Top slew pins at SS, routed | 0 | about 2,910 before the ECO (open) | T47, signoff's STA reports (run not ended) |
 | Top port skew, routed | 50 ps | every port-skew item passes | T44, signoff (previous RTL) |
 | Top clock-pin slew at TT, routed | 60 ps | every clock-slew item passes | T44, signoff (previous RTL) |
 | fclk trunk to each partition pin | 230 ps | 199.4 to 200.3 ps at T45's tree step; 185.0 to 189.2 ps routed and flat on T44 | T45, T44 `make own-clock` |
@@ -140,16 +142,18 @@ Closed so far:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top sign-off on the RTL of record: run T47 reached its global route, which
-  did not finish, so neither its detailed route, sign-off nor the project's own checks have
-  been run on it.
-- Top setup: -98.0 ps at T47's tree step in the flow SDC, led by the line
-  buffer's read grants into an inferred clock gate's enable; the routed
-  figure of an earlier RTL was -226.9 ps at SS (T44), weak cells on long
-  routed wires that the estimates did not show.
-- The top's ECO has not been run on T47; on T44 it stopped on DRT-1231
-  and its retry then failed on a pin name (fixed since). Its own timing
-  has no parasitics for the nets that it adds (EST-0027).
+- Top sign-off on the RTL of record: run T47 is routed with no router
+  violation (record top_28). Its sign-off run (every layout check but
+  drc, which ran beside it) had not ended when the session closed; the
+  checks that had ended passed, and the slack and slew figures above come
+  from that run's STA reports. The top's ECO, a complete sign-off and
+  the project's own checks (flat timing among them) have not been run on
+  T47.
+- Top setup: -139.4 ps at SS routed (T47, before the ECO), led by the
+  line buffer's ring-stop writer and the APB address into the own-tag
+  range registers; -98.0 ps at the tree step in the flow SDC.
+- The top's ECO has not been run on T47. Its own timing has no
+  parasitics for the nets that it adds (EST-0027).
 - The tree of T47 was built on views of P20's routed database before
   P20's ECO (fclk insertion 293.7 ps); the views of the ECO database,
   which the top's route and sign-off read, give 294.1 ps and the same
