@@ -133,7 +133,7 @@ T42     a5d49a6                  4 tree, hold pass      -105 (flow)      -522   
 T43     48132ab                  6_final, GDS           -242/-242        -22,510   -118.8    0         1           90,649 cells at the tree  top_23
 T44     32b866d, flow 0d074fd    6_final, GDS           -227/-227        -12,810   -117.1    0         0           91,735 cells at the tree  top_25
 T45     35151ac, flow 3a33b94    5_2 route, 3rd pass    -61 (fabric)     -653      +10.0     0         stopped     93,163 cells at the tree  top_26
-T47     9832407, flow 7cdc344    6_final, GDS           -139 (fabric)    -26,097   -40.7     0         0           94,449 cells at the tree  top_28
+T47     9832407, flow 7cdc344    6_final, GDS           -139/-139        -26,097   -40.7     0         0           94,449 cells at the tree  top_28
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
