@@ -32,7 +32,8 @@ runs named beside them (records in `runs/`). The RTL of record is that
 of commit 9832407, and record top_27 lists its last round. Run P20
 rebuilt the partition from the sources with the flow of commit f317fe6
 (record port_14), and run T47 built the top from the RTL of record on
-P20's views with the same flow, to its routed database. A local run of CI
+P20's views with the same flow to its tree step, and routed it with the
+flow of commit 7cdc344 (record top_28). A local run of CI
 (`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
 659 s; CI has not been run locally on the later commits.
 
