@@ -362,8 +362,8 @@ are dropped at the head of the queue and never staged.
 In the cycle in which the eighth beat of a line is written, the line's
 record (tag, rotation and own flag) enters the line lookup queue, and
 every read of the line comes later. A line for an own tag
-joins the ready-line list of the ring-stop at once. Any other line reads its
-arrival port from the PCT and joins that port's list. The rotation travels
+joins the ready-line list of the ring-stop at once. Any other line reads the
+arrival port of its tag's command (section 3.6) and joins that port's list. The rotation travels
 with the record, so no per-tag rotation is stored.
 
 Each port and the ring-stop has one reader, which takes the line at the head
@@ -910,10 +910,11 @@ The depths are derived in the following table.
        alone, and a read sees its place free again three cycles later
        (read, push, transfer), so a read is made while the stage will hold
        at most two snoops, and the fourth place takes an allocation's snoop
-       that enters with the last read. A waiting snoop is not read in a
-       cycle in which a remote allocation writes the PCT's low half. A
-       snoop that finds the queue full is dropped, its passing response
-       merges RETRY, and the drop is counted in ``LATE_COUNT``.
+       that enters with the last read. A waiting snoop is read in every
+       cycle in which the stage has room, unless more than four remote
+       allocations come back to back (section 3.6). A snoop that finds the
+       queue full is dropped, its passing response merges RETRY, and the
+       drop is counted in ``LATE_COUNT``.
    * - Local-response queue, per port
      - 8
      - One entry per remote command received on the port, freed when its
@@ -921,8 +922,10 @@ The depths are derived in the following table.
        snoop, and it is handled as a snoop dropped for a full snoop queue.
    * - Line lookup queue
      - 8
-     - Takes every finished line, up to nine in a cycle, and passes one a
-       cycle to the PCT (section 3.6). Overflow drops the line and sets
+     - Takes every finished line, up to nine in a cycle, and passes one in
+       every cycle to the lookup, which reads per-tag flops and waits for
+       no PCT access (section 3.6). Lines finish at most one a cycle on
+       average, so a backlog drains. Overflow drops the line and sets
        ``IRQ_STATUS`` bit 8.
    * - Issue-order queue
      - 16
@@ -985,7 +988,9 @@ timing stage reads an SRAM. The fields read at fixed timing are kept in
 flops and queues: the generation bit and seq of each tag in per-tag flops,
 the local responses in the local-response queues and the issue-order queue,
 and the rotation of a line in its record. The PCT is built as two halves,
-each one ``fakeram_256x64``. The accesses of each SRAM are listed in the
+each one ``fakeram_256x64``, that hold the same word for each remote tag:
+its address and op. The arrival port and the open-line flag of each remote
+tag are per-tag flops. The accesses of each SRAM are listed in the
 following table.
 
 .. list-table::
@@ -1000,19 +1005,23 @@ following table.
      - at the allocation of a remote command
    * -
      - read of address and op
-     - for a snoop that had to wait in the snoop queue. A snoop that finds
-       nothing waiting and a free place in the output stage enters the
-       stage from the allocation entry and reads nothing.
+     - for a snoop that had to wait in the snoop queue, in a cycle without a
+       remote allocation. A snoop that finds nothing waiting and a free
+       place in the output stage enters the stage from the allocation entry
+       and reads nothing.
    * - PCT high half
-     - write of the arrival port
-     - at the allocation of a remote command
+     - write of address and op
+     - from the head of the copy queue, in a cycle in which no snoop reads
+       the half
    * -
-     - read of the arrival port
-     - at the lookup of a finished line for a remote tag
+     - read of address and op
+     - for a waiting snoop in a cycle with a remote allocation, when the
+       copy queue is not full
    * - RT, one ``fakeram7_256x32``
      - write of a finished line's tag and rotation into the word of the
        line ahead of it
-     - when the line joins a ready-line list that is not empty
+     - after the line joins a ready-line list that is not empty, from the
+       write queue in a cycle without a list read
    * -
      - read of the next line's tag and rotation
      - when a line leaves a list that holds two or more
@@ -1026,24 +1035,41 @@ following table.
      - in banks that no writer uses, one per reader per cycle, each from
        the bank's register one cycle after its grant
 
-The PCT serves allocations first. A line lookup uses the high half and a
-waiting snoop uses the low half only in a cycle without a remote
-allocation. A local allocation writes neither half, because a line for an
-own tag goes to the ring-stop without a lookup. A remote tag's open-line
-flag is a per-tag flop, set at the allocation of a command that moves a
-line, cleared at the allocation of an UPGRADE, and cleared by its first
-lookup. The destination that a lookup finds is registered once before it
-enters the RT. The RT holds the ready-line lists of the eight ports and the
-ring-stop, linked through its words, with the head and tail of each list in
-flops, so a list of one line needs no access. A tag has at most one line in
-the LB, so a list whose head equals its tail holds one line, and no count is
-kept. A list write goes ahead of a list read.
+Each remote allocation writes the low half and enters a 4-entry copy queue,
+from which the high half takes the same word in a cycle in which no snoop
+reads it. A waiting snoop is read from the low half in a cycle without a
+remote allocation and from the high half in a cycle with one. A snoop
+whose word is still in the copy queue takes it from there and reads
+neither half. Only a remote allocation while the copy queue is full, which
+takes more than four remote allocations back to back, holds a read back. A
+local allocation writes neither half, because a line for an own tag goes to
+the ring-stop without a lookup.
 
-Each half of the PCT and the RT thus take at most two accesses per command,
-at times that can move. At 0.5 commands per cycle that is at most 1.0
-access per cycle for each. A command moves at most one line, so the LB
-takes 16 accesses per command, 8.0 beats per cycle across its eight banks
-at 0.5 commands per cycle.
+A remote tag's arrival port is written at each allocation. Its open-line
+flag is set at the allocation of a command that moves a line, cleared at
+the allocation of an UPGRADE, and cleared by its first lookup. An
+allocation and a lookup of one tag in the same cycle leave the flag set.
+The lookup reads both flops in every cycle, and the destination that it
+finds is registered once before it enters the RT. The RT holds the
+ready-line lists of the eight ports and the ring-stop, linked through its
+words, with the head and tail of each list in flops, so a list of one line
+needs no access. A tag has at most one line in the LB, so a list whose head
+equals its tail holds one line, and no count is kept. A list read goes ahead
+of a list write, and each write waits in a 4-entry write queue for a cycle
+without a read. A read whose word is still in the queue takes it from
+there, and only a full queue holds a read back. A reader asks for its next
+line as it starts a line, eight reads ahead, so a list read may wait up to
+six cycles behind the reads of other lists and a full write queue without
+costing a beat, and the RTL asserts that none waits longer.
+
+At 0.5 commands per cycle each half of the PCT takes 0.5 writes per cycle,
+which leaves one read per cycle across the two halves for the waiting
+snoops, twice their arrival rate, so a backlog left by a ``ring_snp_ready``
+stall drains. The RT takes at most two accesses per line, at most 1.0 per
+cycle at that rate, and its reads, for which readers wait, go first. A
+command moves at most one line, so the LB takes 16 accesses per command,
+8.0 beats per cycle across its eight banks at 0.5 commands per cycle, which
+is every access the banks can make.
 
 4. Clocks, modes and resets
 ===========================
@@ -1577,10 +1603,13 @@ pipeline cycle by cycle with the PCT, RT, flop tables and queues. Both check
 ownership, data, order and deadlock, and each counterexample becomes a case
 of a testbench run.
 
-The design differs from the models in one place. A pass-through socket in
+The design differs from the models in two places. A pass-through socket in
 the message model merges a passing response by tag alone. The RTL also
 matches seq (section 3.1), which drops a stale response that the model lets
-take the new local response.
+take the new local response. The pipeline model's line lookups share the
+PCT with the allocations and wait for them. The RTL's lookups read per-tag
+flops (section 3.6) and wait for nothing, and the allocations go first in
+both, so the model's bound on the allocation queue still holds.
 
 8.2 Testbench runs
 ------------------
@@ -1681,17 +1710,18 @@ and on no other. The runs are listed in the following table (plusarg
        well. Then three or six snoops that wait through a stall and one or
        two commands in their PHY input registers from four cycles before
        the rise to one cycle after it, whose snoops must all leave one a
-       cycle from the rise. Last, six snoops that wait through a stall while
-       remote commands are allocated in the cycles of their reads, three in
-       a row near the rise or one every other cycle from just before it,
-       each command with an address of its own. These snoops leave later
-       by design, so their drain is not checked. In the other phases that
-       stall ``ring_snp_ready``, a
-       snoop is owed from four cycles after its command is in the PHY
-       input register, and no earlier than one cycle after the snoop
-       before it, and
-       ``ring_snp_valid`` must be high in every cycle in which a snoop is
-       owed and ``ring_snp_ready`` is high
+       cycle from the rise. Then a remote UPGRADE every other cycle for
+       380 cycles with ``ring_snp_ready`` low for 16 cycles, whose waiting
+       snoops must leave one a cycle from the rise, every later snoop four
+       cycles after its command. Last, six snoops that wait through a stall
+       while remote commands are allocated in the cycles of their reads,
+       three in a row near the rise or one every other cycle from just
+       before it, each command with an address of its own, which must also
+       leave one a cycle from the rise. In the phases that stall
+       ``ring_snp_ready``, a snoop is owed from four cycles after its
+       command is in the PHY input register, and no earlier than one cycle
+       after the snoop before it, and ``ring_snp_valid`` must be high in
+       every cycle in which a snoop is owed and ``ring_snp_ready`` is high
    * - ``tagreuse``
      - a late partial response against a reused tag (seq check), and two
        tags taken in turn, each keeping its own issue number. With the own
@@ -1705,7 +1735,10 @@ and on no other. The runs are listed in the following table (plusarg
        every beat of which must be taken in the cycle in which it is
        offered, and 4,000 cycles at half a command a cycle with every line
        arriving whole on one port and leaving on another, for which the run
-       prints ``lb_beats_per_cycle``.
+       prints ``lb_beats_per_cycle``. Last, 96 remote reads one every other
+       cycle whose lines arrive whole on all eight ports at once from cycle
+       60. In both, every line must leave with its data and ``IRQ_STATUS``
+       bit 8 must stay clear.
    * - ``clockstart``
      - power-on with lclk stopped and the mux starting on fclk, an lclk
        that stops before the switch back to fabric mode, a switch to link

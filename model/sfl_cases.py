@@ -198,6 +198,14 @@ class Traffic:
                              code=self.random.choice([NULL, SHARED, MODIFIED]), hop=1)
         return command
 
+    def remote_shared(self, offset, port, tag, op, presp_gap, cresp_gap):
+        """Remote command at the end of its chain, answered SHARED by every socket."""
+        unit = self.unit
+        seq = self.random.randrange(4)
+        unit.remote_item(offset, port, KIND_CMD, tag, seq=seq, code=op, hop=0, addr=self.address(), lresp=SHARED)
+        unit.remote_item(offset + presp_gap, port, KIND_PRESP, tag, seq=seq, code=SHARED)
+        unit.remote_item(offset + cresp_gap, port, KIND_CRESP, tag, seq=seq, code=SHARED, hop=0)
+
 
 # ============================================================================
 # Port partition phases
@@ -609,8 +617,10 @@ def port_to_port_load(unit, traffic):
     In every 16 cycles eight remote reads in the even cycles, on ports
     three apart in turn, each with its responses and a line that arrives
     whole on another port drawn at random. A tag comes back after 384
-    cycles, long after its line has left.
+    cycles, long after its line has left. No line may be lost to a full
+    line lookup queue, which would set IRQ_STATUS bit 8.
     """
+    unit.apb_write(ADDR_IRQ_STATUS, 1 << 8)
     unit.next_phase()
     period = 16
     lead = 16
@@ -626,6 +636,28 @@ def port_to_port_load(unit, traffic):
     unit.step("WINDOW", data=1)
     unit.step("WAIT", arg=4000)
     unit.step("WINDOW", arg=4, data=0)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 1 << 8)
+    finish(unit)
+
+
+def lookup_burst(unit, traffic):
+    """Lines finishing on every port at once while remote reads allocate every other cycle.
+
+    Remote read k (k = 0 to 95) takes tag 80 to DF in turn and is in the
+    PHY input register of port 3k mod 8 in cycle 2k. Its partial and
+    combined responses come 16 and 26 cycles after it. Line k arrives whole
+    on port k mod 8 from cycle 60, behind the port's line before it and no
+    earlier than 30 cycles after its command. Every line must leave with
+    its data, and IRQ_STATUS bit 8 must stay clear.
+    """
+    unit.apb_write(ADDR_IRQ_STATUS, 1 << 8)
+    unit.next_phase()
+    lead = 4
+    for k in range(96):
+        traffic.remote_shared(lead + 2 * k, 3 * k % PORTS, 0x80 + k, READ_SHARED, 16, 26)
+        unit.remote_item(lead + max(60, 2 * k + 30), k % PORTS, KIND_LINE, 0x80 + k, line_id=unit.new_line())
+    unit.step("WAIT", arg=400)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 1 << 8)
     finish(unit)
 
 
@@ -644,39 +676,58 @@ def snoop_drain(unit, traffic):
         unit.step("SNOOP_CHECK")
 
 
-def snoop_stall(unit, traffic, variants, drain=True):
+def snoop_stall(unit, traffic, variants):
     """Snoops that wait through a ring_snp_ready stall, and snoops allocated as it ends.
 
     ring_snp_ready rises in cycle 30. In each variant some commands, on
     ports 0 upwards two cycles apart, wait through the stall, and the late
     ones are in their PHY input registers in the cycles listed, each with
     its port. Every address is new to the run, so that a snoop read from
-    the entry being allocated shows in the snoop check. With drain set, all
-    of the snoops must leave one a cycle from the rise. Without it the late
-    commands are remote allocations in the cycles in which waiting snoops
-    are read, and each one puts such a read off by a cycle, so the drain is
-    not checked.
+    the entry being allocated shows in the snoop check. All of the snoops
+    must leave one a cycle from the rise. Commands later than one cycle
+    after the rise are left out of the stream count, because the backlog
+    may be gone before they arrive, and the snoop check covers them.
     """
     rise = 30
-    op = READ_SHARED if drain else None
     seen = {item.addr for item in unit.remote if item.kind == KIND_CMD}
     for waiting, late in variants:
         unit.step("SNOOP_HOLD", data=1)
-        if drain:
-            unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
+        unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
         unit.next_phase()
         commands = [(2 + 2 * k, k) for k in range(waiting)] + [(cycle - 1, port) for cycle, port in late]
         for offset, port in commands:
-            command = traffic.remote(offset, port, hop=0, op=op, presp_gap=160, cresp_gap=None)
+            command = traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
             assert command.addr not in seen
             seen.add(command.addr)
         unit.step("WAIT", arg=rise)
-        if drain:
-            unit.step("STREAM", port=STREAM_SNOOP, arg=len(commands))
+        streamed = waiting + sum(1 for cycle, port in late if cycle <= rise + 1)
+        unit.step("STREAM", port=STREAM_SNOOP, arg=streamed)
         unit.step("SNOOP_HOLD", data=0)
         finish(unit)
-        if drain:
-            unit.step("SNOOP_CHECK")
+        unit.step("SNOOP_CHECK")
+
+
+def snoop_backlog(unit, traffic):
+    """A backlog of snoops after a ring_snp_ready stall while remote commands keep allocating.
+
+    Remote UPGRADE k (k = 0 to 189), each with a tag of its own, is in the
+    PHY input register of port 3k mod 8 in cycle 2k. Its partial and
+    combined responses come 60 and 70 cycles after it. ring_snp_ready is
+    low in cycles 40 to 55.
+    The waiting snoops must leave one a cycle from the rise, and every
+    later snoop four cycles after its command.
+    """
+    unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY)
+    unit.next_phase()
+    lead = 4
+    for k in range(190):
+        traffic.remote_shared(lead - 1 + 2 * k, 3 * k % PORTS, traffic.remote_tags.take(), UPGRADE, 60, 70)
+    unit.step("WAIT", arg=lead + 40)
+    unit.step("SNOOP_HOLD", data=1)
+    unit.step("WAIT", arg=16)
+    unit.step("SNOOP_HOLD", data=0)
+    finish(unit)
+    unit.step("SNOOP_CHECK")
 
 
 def snoop_stall_traffic(unit, traffic):
@@ -1706,17 +1757,18 @@ def run_burst():
     check_counters(unit)
 
     # Snoops allocated in the cycle after the last waiting snoop is read
-    # from the PCT. None of them is allocated in a cycle in which a waiting
-    # snoop must be read, because the allocation takes the PCT low half.
+    # from the PCT.
     snoop_stall(unit, traffic, [(6, [(30, 6)]), (6, [(30, 6), (31, 7)]), (6, [(27, 6)]),
                                 (6, [(26, 6), (27, 7)]), (3, [(26, 6), (27, 7)]), (3, [(27, 6), (28, 7)])])
 
-    # Snoops that wait through a stall while remote commands keep taking
-    # the PCT low half, three in a row near the rise or one every other
-    # cycle from just before it, on ports 6 upwards in turn.
+    snoop_backlog(unit, traffic)
+
+    # Snoops that wait through a stall while remote commands are allocated
+    # in the cycles of their reads, three in a row near the rise or one
+    # every other cycle from just before it, on ports 6 upwards in turn.
     cycles = [[27, 28, 29], [28, 29, 30], list(range(26, 42, 2)), list(range(27, 43, 2))]
     variants = [(6, [(cycle, (6 + k) % PORTS) for k, cycle in enumerate(late)]) for late in cycles]
-    snoop_stall(unit, traffic, variants, drain=False)
+    snoop_stall(unit, traffic, variants)
     return unit
 
 
@@ -1803,7 +1855,14 @@ def run_tagreuse():
     upgrade_opens_no_line(unit, traffic)
     ring_line_order(unit, traffic)
     ring_writer_rate(unit, traffic)
+
+    # The load's draws restart from seed 6, so that it does not rest on the
+    # phases before it. Its lines bunch at the line lookup queue more than
+    # those of most seeds.
+    traffic.random.seed(6)
     port_to_port_load(unit, traffic)
+    lookup_burst(unit, traffic)
+    check_counters(unit, late=1)
     return unit
 
 

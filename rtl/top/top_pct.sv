@@ -53,10 +53,8 @@ module top_pct (
   logic [55:0] alloc_next_stored;
   logic [55:0] alloc_behind;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0]  alloc_next_count;
   logic [7:0]  first_remote_tag;
   logic        first_remote_room;
-  logic        first_remote_own;
 
   top_queue #(.WIDTH(56), .DEPTH(8), .PUSHES(9), .LOOKAHEAD(1'b1), .NEXT_BITS(56), .SHIFT(1'b1), .COPIES(1'b1),
               .DRAIN(1'b1), .OPEN_WRITE(1'b1), .ENTRY_OUT(1'b1)) u_alloc_queue (
@@ -73,7 +71,9 @@ module top_pct (
     .next_kept  (alloc_next_kept),
     .next_head  (alloc_next_stored),
     .next_entry (alloc_behind),
-    .next_count (alloc_next_count)
+    // verilator lint_off PINCONNECTEMPTY
+    .next_count ()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   assign alloc_room  = alloc_entry[54];
@@ -91,12 +91,10 @@ module top_pct (
   always_comb begin
     first_remote_tag  = 8'd0;
     first_remote_room = 1'b0;
-    first_remote_own  = 1'b0;
     for (int k = 8; k >= 1; k--) begin
       if (alloc_push[k]) begin
         first_remote_tag  = alloc_data[56*k +: 8];
         first_remote_room = alloc_data[56*k + 54];
-        first_remote_own  = alloc_data[56*k + 50];
       end
     end
   end
@@ -113,7 +111,7 @@ module top_pct (
   logic        line_to_ring;
   logic        line_take;
 
-  top_queue #(.WIDTH(12), .DEPTH(8), .PUSHES(9), .SHIFT(1'b1), .COPIES(1'b1)) u_line_queue (
+  top_queue #(.WIDTH(12), .DEPTH(8), .PUSHES(9), .SHIFT(1'b1), .COPIES(1'b1), .DRAIN(1'b1)) u_line_queue (
     .clk        (clk),
     .rst        (rst),
     .flush      (1'b0),
@@ -285,39 +283,83 @@ module top_pct (
 
   // --- Access arbitration ---------------------------------------------------
 
-  // The line lookup yields to an allocation through a register of its own,
-  // formed from the allocation queue's next head, because the head's own
-  // bit reached the line queue's pop and clock gates through the buffers of
-  // its other loads (run T39: u_pct/u_alloc_queue/entry_q[0][50] at
-  // -100.2 ps into the gate of u_pct/u_line_queue). It is kept, so that
-  // synthesis does not form the bit from the head again.
-  logic            next_own;
-  (* keep *) logic line_alloc_remote_q;
+  // Both halves hold the address and op of every remote command. The low
+  // half is written at the allocation. The high half takes the same word
+  // from a copy queue, in a cycle in which no waiting snoop reads it, so a
+  // waiting snoop can be read in every cycle at the admission rate: from
+  // the low half in a cycle without a remote allocation, else from the high
+  // half, else from the copy queue when its word is still there. Only a
+  // full copy queue and a remote allocation together hold a read back.
+  localparam int COPY_DEPTH = 4;
 
-  assign next_own = alloc_next_kept ? alloc_next_stored[50]
-                  : alloc_push[0]   ? alloc_data[50] : first_remote_own;
+  logic        alloc_remote;
+  logic        lookup_read;
+  logic        lookup_read_q;
+  logic [7:0]  lookup_tag_q;
+  logic [2:0]  lookup_rot_q;
+  logic [2:0]  lookup_port_q;
+  logic        bypass_q;
+  logic        snoop_wanted;
+  logic        read_low;
+  logic        read_high;
+  logic        read_copy;
+  logic [1:0]  read_source_q;
+  logic [38:0] copy_hit_data;
+  logic [38:0] copy_read_q;
 
-  (* keep *) always_ff @(posedge clk)
-    line_alloc_remote_q <= alloc_next_count != 4'd0 && !next_own;
-
-  // The low half takes the address and op of each remote command at
-  // allocation and the snoop's read of them. The high half takes the
-  // arrival port of each remote command at allocation and the line lookup.
-  // Allocations always go first.
-  logic       alloc_remote;
-  logic       lookup_read;
-  logic       lookup_read_q;
-  logic [7:0] lookup_tag_q;
-  logic [2:0] lookup_rot_q;
-  logic       bypass_q;
+  logic [7:0]  copy_tag_q  [COPY_DEPTH];
+  logic [38:0] copy_data_q [COPY_DEPTH];
+  logic [2:0]  copy_count_q;
+  logic        copy_full;
+  logic        copy_write;
+  logic [COPY_DEPTH-1:0] copy_hit;
 
   assign alloc_remote = alloc_valid && !alloc_own;
   assign alloc_write  = alloc_valid;
   assign alloc_pop    = alloc_write;
-  assign lookup_read  = line_valid && !line_to_ring && !line_alloc_remote_q;
-  assign line_take    = lookup_read || (line_valid && line_to_ring);
+  assign lookup_read  = line_valid && !line_to_ring;
+  assign line_take    = line_valid;
   assign lookup_idle  = !line_valid && !lookup_read_q && !bypass_q && !dest_valid;
-  assign snoop_read   = waiting_valid && !alloc_remote && out_room;
+
+  // Copy queue hits, newest last
+  always_comb begin
+    copy_hit_data = copy_data_q[0];
+    for (int k = 0; k < COPY_DEPTH; k++) begin
+      copy_hit[k] = 3'(k) < copy_count_q && copy_tag_q[k] == waiting_head[7:0];
+      if (copy_hit[k])
+        copy_hit_data = copy_data_q[k];
+    end
+  end
+
+  assign copy_full    = copy_count_q == 3'(COPY_DEPTH);
+  assign snoop_wanted = waiting_valid && out_room;
+  assign read_copy    = snoop_wanted && copy_hit != '0;
+  assign read_low     = snoop_wanted && !read_copy && !alloc_remote;
+  assign read_high    = snoop_wanted && !read_copy && alloc_remote && !copy_full;
+  assign snoop_read   = read_copy || read_low || read_high;
+  assign copy_write   = copy_count_q != 3'd0 && !read_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_count_q <= 3'd0;
+    end else begin
+      copy_count_q <= copy_count_q - 3'(copy_write) + 3'(alloc_remote);
+    end
+  end
+
+  // The head stays in entry 0, so the write takes no read mux.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COPY_DEPTH; k++) begin
+      if (copy_write) begin
+        copy_tag_q[k]  <= copy_tag_q[(k+1) % COPY_DEPTH];
+        copy_data_q[k] <= copy_data_q[(k+1) % COPY_DEPTH];
+      end
+      if (alloc_remote && 3'(k) == copy_count_q - 3'(copy_write)) begin
+        copy_tag_q[k]  <= alloc_entry[7:0];
+        copy_data_q[k] <= {alloc_entry[10:8], alloc_entry[46:11]};
+      end
+    end
+  end
 
   // Room for a read is counted from registers only: the output queue after
   // this cycle's transfer and push must hold at most two snoops.
@@ -345,13 +387,14 @@ module top_pct (
   // --- Table ----------------------------------------------------------------
 
   logic [38:0] low_rdata;
-  logic [2:0]  high_port;
+  logic [38:0] high_rdata;
+  logic [38:0] read_data;
   logic [24:0] low_unused;
-  logic [60:0] high_unused;
+  logic [24:0] high_unused;
 
   sfl_sram_256x64 u_sram_low (
     .clk   (clk),
-    .ce    (alloc_remote || snoop_read),
+    .ce    (alloc_remote || read_low),
     .we    (alloc_remote),
     .addr  (alloc_remote ? alloc_entry[7:0] : waiting_head[7:0]),
     .wdata ({25'd0, alloc_entry[10:8], alloc_entry[46:11]}),
@@ -360,50 +403,64 @@ module top_pct (
 
   sfl_sram_256x64 u_sram_high (
     .clk   (clk),
-    .ce    (alloc_remote || lookup_read),
-    .we    (alloc_remote),
-    .addr  (alloc_remote ? alloc_entry[7:0] : line_head[7:0]),
-    .wdata ({61'd0, alloc_port}),
-    .rdata ({high_unused, high_port})
+    .ce    (copy_write || read_high),
+    .we    (copy_write),
+    .addr  (copy_write ? copy_tag_q[0] : waiting_head[7:0]),
+    .wdata ({25'd0, copy_data_q[0]}),
+    .rdata ({high_unused, high_rdata})
   );
 
   always_ff @(posedge clk) begin
     if (snoop_read)
       snoop_head_q <= waiting_head;
-    lookup_tag_q <= line_head[7:0];
-    lookup_rot_q <= line_head[10:8];
+    if (read_copy)
+      copy_read_q <= copy_hit_data;
+    read_source_q <= {read_copy, read_high};
+    lookup_tag_q  <= line_head[7:0];
+    lookup_rot_q  <= line_head[10:8];
   end
 
-  // --- Open lines -----------------------------------------------------------
+  assign read_data = read_source_q[1] ? copy_read_q
+                   : read_source_q[0] ? high_rdata : low_rdata;
+
+  // --- Open lines and arrival ports ------------------------------------------
 
   // A remote tag's flag is written at each allocation, open for a command
   // that moves a line and closed for an UPGRADE, and its first lookup
   // closes it. A line whose command was lost to a reset of its arrival port
-  // finds its tag closed and is dropped, because the table still names the
-  // port of an earlier command.
+  // finds its tag closed and is dropped, because the arrival port is still
+  // that of an earlier command. An allocation and a lookup of one tag in
+  // the same cycle leave the flag open for the new command.
   logic [255:0] open_q;
   logic         open_seen_q;
+  logic [2:0]   port_q [256];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q      <= '0;
       open_seen_q <= 1'b0;
     end else begin
-      if (alloc_remote)
-        open_q[alloc_entry[7:0]] <= alloc_entry[10:8] != OP_UPGRADE;
       if (lookup_read)
         open_q[line_head[7:0]] <= 1'b0;
+      if (alloc_remote)
+        open_q[alloc_entry[7:0]] <= alloc_entry[10:8] != OP_UPGRADE;
       open_seen_q <= open_q[line_head[7:0]];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_remote)
+      port_q[alloc_entry[7:0]] <= alloc_port;
+    lookup_port_q <= port_q[line_head[7:0]];
   end
 
   // --- Results --------------------------------------------------------------
 
   assign out_push = {snoop_bypass, snoop_read_q};
-  assign out_data = {bypass_data, low_rdata[35:0], low_rdata[38:36], snoop_head_q};
+  assign out_data = {bypass_data, read_data[35:0], read_data[38:36], snoop_head_q};
 
-  // The destination is registered once more, so that the read data of the
-  // high half reaches no list decision in the response tracker.
+  // The destination is registered once more, so that the port read from
+  // the table reaches no list decision in the response tracker.
   always_ff @(posedge clk) begin
     if (rst)
       dest_valid <= 1'b0;
@@ -411,7 +468,7 @@ module top_pct (
       dest_valid <= (lookup_read_q && open_seen_q) || bypass_q;
     dest_tag      <= lookup_tag_q;
     dest_rotation <= lookup_rot_q;
-    dest_port     <= bypass_q ? DEST_RING : {1'b0, high_port};
+    dest_port     <= bypass_q ? DEST_RING : {1'b0, lookup_port_q};
   end
 
   // --- Checks ---------------------------------------------------------------
@@ -425,20 +482,21 @@ module top_pct (
     upgrade_tag_q  <= alloc_entry[7:0];
   end
 
-  // Read refused for a remote allocation
+  // Read held back by a full copy queue
   always_ff @(posedge clk) begin
     if (rst)
       read_blocked_q <= 2'b11;
     else
-      read_blocked_q <= {read_blocked_q[0], waiting_valid && alloc_remote};
+      read_blocked_q <= {read_blocked_q[0], waiting_valid && alloc_remote && copy_full && copy_hit == '0};
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (line_alloc_remote_q == alloc_remote);
       assert (bypass_tag_q == alloc_entry[7:0]);
-      assert (!(lookup_read && alloc_remote));
-      assert (!(snoop_read && alloc_remote));
+      assert (!(read_low && alloc_remote));
+      assert (!(read_high && copy_write));
+      assert ($onehot0({read_copy, read_low, read_high}));
+      assert (copy_count_q <= 3'(COPY_DEPTH));
       assert (!waiting_lost);
       assert (!out_lost);
       assert (snoop_direct_q == (snoop_bypass_q && !snoop_read_q));
@@ -449,8 +507,8 @@ module top_pct (
       assert (!(out_count >= 3'd3 && snoop_read_q));
       assert (!upgrade_seen_q || !open_q[upgrade_tag_q]);
 
-      // A snoop held in the unit is offered, unless a remote allocation
-      // took the low half from a waiting snoop's read two cycles before.
+      // A snoop held in the unit is offered, unless a full copy queue held
+      // a waiting snoop's read back two cycles before.
       assert (snoop_valid || read_blocked_q[1] || !(waiting_valid || snoop_read_q || snoop_push));
     end
   end

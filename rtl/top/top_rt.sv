@@ -145,10 +145,11 @@ module top_rt (
   logic [LISTS-1:0] single_take;
   logic [LISTS-1:0] read_want;
   logic [LISTS-1:0] read_grant;
-  logic             push_write;
+  logic             link_push;
   logic             read_issue;
   logic [3:0]       read_list;
   logic [10:0]      rdata;
+  logic [10:0]      read_word;
   logic [20:0]      rdata_unused;
 
   always_comb begin
@@ -159,7 +160,26 @@ module top_rt (
     end
   end
 
-  assign push_write = push_valid && filled_q[push_dest] && !single_take[push_dest];
+  assign link_push = push_valid && filled_q[push_dest] && !single_take[push_dest];
+
+  // Link writes
+  // A list read goes ahead of a list write, because a reader waits for the
+  // read and nothing waits for the write. Each link write waits in a short
+  // queue, and a read of a word still in the queue takes it from there.
+  // Only a full queue holds a read back.
+  localparam int WRITE_DEPTH = 4;
+
+  logic [7:0]             write_addr_q [WRITE_DEPTH];
+  logic [10:0]            write_data_q [WRITE_DEPTH];
+  logic [2:0]             write_count_q;
+  logic                   write_full;
+  logic                   write_sram;
+  logic [WRITE_DEPTH-1:0] write_hit;
+  logic [10:0]            write_hit_data;
+  logic                   read_forward_q;
+  logic [10:0]            read_forward_data_q;
+
+  assign write_full = write_count_q == 3'(WRITE_DEPTH);
 
   // Round-robin over the lists that need their next head read: the first
   // list from the pointer on, else the first list of all
@@ -179,7 +199,7 @@ module top_rt (
         upper_found = 1'b1;
       end
     end
-    read_issue = !push_write && read_want != '0;
+    read_issue = !write_full && read_want != '0;
     read_list  = upper_found ? first_upper : first_any;
     read_grant = '0;
     if (read_issue)
@@ -196,14 +216,50 @@ module top_rt (
     end
   end
 
+  assign write_sram = write_count_q != 3'd0 && !read_issue;
+
+  // Write queue hits, newest last
+  always_comb begin
+    write_hit_data = write_data_q[0];
+    for (int k = 0; k < WRITE_DEPTH; k++) begin
+      write_hit[k] = 3'(k) < write_count_q && write_addr_q[k] == head_tag_q[read_list];
+      if (write_hit[k])
+        write_hit_data = write_data_q[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_count_q <= 3'd0;
+    else
+      write_count_q <= write_count_q - 3'(write_sram) + 3'(link_push);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < WRITE_DEPTH; k++) begin
+      if (write_sram) begin
+        write_addr_q[k] <= write_addr_q[(k+1) % WRITE_DEPTH];
+        write_data_q[k] <= write_data_q[(k+1) % WRITE_DEPTH];
+      end
+      if (link_push && 3'(k) == write_count_q - 3'(write_sram)) begin
+        write_addr_q[k] <= tail_q[push_dest];
+        write_data_q[k] <= {push_rotation, push_tag};
+      end
+    end
+    read_forward_q      <= write_hit != '0;
+    read_forward_data_q <= write_hit_data;
+  end
+
   sfl_sram_256x32 u_sram (
     .clk   (clk),
-    .ce    (push_write || read_issue),
-    .we    (push_write),
-    .addr  (push_write ? tail_q[push_dest] : head_tag_q[read_list]),
-    .wdata ({21'd0, push_rotation, push_tag}),
+    .ce    (write_sram || read_issue),
+    .we    (write_sram),
+    .addr  (write_sram ? write_addr_q[0] : head_tag_q[read_list]),
+    .wdata ({21'd0, write_data_q[0]}),
     .rdata ({rdata_unused, rdata})
   );
+
+  assign read_word = read_forward_q ? read_forward_data_q : rdata;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,8 +282,8 @@ module top_rt (
           head_known_q[d] <= 1'b0;
         if (read_pending_q && read_list_q == 4'(d)) begin
           head_known_q[d] <= 1'b1;
-          head_tag_q[d]   <= rdata[7:0];
-          head_rot_q[d]   <= rdata[10:8];
+          head_tag_q[d]   <= read_word[7:0];
+          head_rot_q[d]   <= read_word[10:8];
         end
         if (push_valid && push_dest == 4'(d)) begin
           tail_q[d] <= push_tag;
@@ -243,9 +299,26 @@ module top_rt (
 
   // --- Checks ---------------------------------------------------------------
 
+  // A reader asks for its next line as it starts a line, eight reads
+  // ahead, so a list read that waits up to six cycles behind a full write
+  // queue and the reads of other lists costs the reader no beat.
+  logic [2:0] read_wait_q [LISTS];
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < LISTS; d++) begin
+      if (rst || !read_want[d] || read_grant[d])
+        read_wait_q[d] <= 3'd0;
+      else if (read_wait_q[d] != 3'd7)
+        read_wait_q[d] <= read_wait_q[d] + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push_write && read_issue));
+      for (int d = 0; d < LISTS; d++)
+        assert (read_wait_q[d] < 3'd7);
+      assert (!(write_sram && read_issue));
+      assert (write_count_q <= 3'(WRITE_DEPTH));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       assert (gen_part_q == issue_tag[7:5] && seq_part_q == issue_tag[7:5]);
