@@ -1717,7 +1717,11 @@ and on no other. The runs are listed in the following table (plusarg
        while remote commands are allocated in the cycles of their reads,
        three in a row near the rise or one every other cycle from just
        before it, each command with an address of its own, which must also
-       leave one a cycle from the rise. In the phases that stall
+       leave one a cycle from the rise. Then nine snoops that wait through
+       a stall while seven remote commands come back to back, which fill
+       the PCT's copy queue and hold reads back (section 3.6), so only the
+       content and order of those snoops are checked. In the other phases
+       that stall
        ``ring_snp_ready``, a snoop is owed from four cycles after its
        command is in the PHY input register, and no earlier than one cycle
        after the snoop before it, and ``ring_snp_valid`` must be high in

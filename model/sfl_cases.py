@@ -730,6 +730,27 @@ def snoop_backlog(unit, traffic):
     unit.step("SNOOP_CHECK")
 
 
+def copy_queue_full(unit, traffic):
+    """Seven remote commands back to back as nine snoops that waited through a stall are read.
+
+    The allocations fill the PCT's copy queue, which then holds a waiting
+    snoop's read back in an allocation cycle (specification, section 3.6),
+    so the drain is not checked here. Every snoop must still carry the
+    address and op of its own command, in allocation order.
+    """
+    seen = {item.addr for item in unit.remote if item.kind == KIND_CMD}
+    unit.step("SNOOP_HOLD", data=1)
+    unit.next_phase()
+    commands = [(2 + 2 * k, k % PORTS) for k in range(9)] + [(27 + k, (1 + k) % PORTS) for k in range(7)]
+    for offset, port in commands:
+        command = traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
+        assert command.addr not in seen
+        seen.add(command.addr)
+    unit.step("WAIT", arg=30)
+    unit.step("SNOOP_HOLD", data=0)
+    finish(unit)
+
+
 def snoop_stall_traffic(unit, traffic):
     """Remote commands under random ring-stop stalls, with lines of both kinds.
 
@@ -1769,6 +1790,7 @@ def run_burst():
     cycles = [[27, 28, 29], [28, 29, 30], list(range(26, 42, 2)), list(range(27, 43, 2))]
     variants = [(6, [(cycle, (6 + k) % PORTS) for k, cycle in enumerate(late)]) for late in cycles]
     snoop_stall(unit, traffic, variants)
+    copy_queue_full(unit, traffic)
     return unit
 
 

@@ -29,11 +29,13 @@ top_22), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
 
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
-of commit 9832407, and record top_27 lists its last round. Run P20
-rebuilt the partition from the sources with the flow of commit f317fe6
-(record port_14), and run T47 built the top from the RTL of record on
-P20's views with the same flow to its tree step, and routed it with the
-flow of commit 7cdc344 (record top_28). A local run of CI
+of commit de6beba, which changes only the top's PCT and RT (specification,
+section 3.6) from the RTL of commit 9832407. Run P20 rebuilt the
+partition from the sources with the flow of commit f317fe6 (record
+port_14); the partition's RTL has not changed since. Run T47 built the
+top from the RTL of commit 9832407 on P20's views to its tree step, and
+routed it with the flow of commit 7cdc344 (record top_28). No layout of
+the top on the RTL of record has been routed yet; run T48 builds one. A local run of CI
 (`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
 659 s; CI has not been run locally on the later commits.
 
@@ -60,8 +62,8 @@ from P20's sign-off). `make views-port` writes the partition's hand-off
 views from P20's ECO database and its sign-off run, and the top's own
 views of the partition (`make port-views`) come from the same database.
 
-**Top.** Run T47 (records top_27 and top_28) builds the RTL of record on
-P20's views. At the tree step it reads -98.0 ps in the flow SDC and
+**Top.** Run T47 (records top_27 and top_28) builds the RTL of commit
+9832407, the RTL of record before the PCT and RT change, on P20's views. At the tree step it reads -98.0 ps in the flow SDC and
 -98.6 ps in the fabric sign-off SDC (T45 on the previous RTL: -60.6 ps).
 With the trunk's non-default rule held back until the detailed route,
 its global route ends with no overflow, and its detailed route with no
@@ -113,11 +115,11 @@ Targets against measured figures, each with the run that made it:
 | Die | from the floorplan | 547.92 x 319.44 um | T39 to T47 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
-| `lb_beats_per_cycle` | 8.0 | 7.9470 at the lowest (open): 7.9837 in `workload`, 7.9535 and 7.9470 (ring-stop lines in shuffled beat order) in `burst`, 7.9793 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 9832407 |
+| `lb_beats_per_cycle` | 8.0 | 7.9342 at the lowest (open): 7.9850 in `workload`, 7.9342 and 7.9432 (ring-stop lines in shuffled beat order) in `burst`, 7.9845 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on de6beba |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 6c39e28); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.59 / 99.27% (on 9832407); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on de6beba); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
 
@@ -170,16 +172,20 @@ Open (each miss stands in `signoff/pending` with its figure):
   top_25), with the lockup latches then timed in fabric and link mode.
 - A combined response lost after its merge leaves copies that the unit
   cannot correct (specification, section 2.5).
-- `lb_beats_per_cycle` 7.9470 at the lowest against the locked 8.0, on
-  the balanced load with ring-stop lines in shuffled beat order. A port's
+- `lb_beats_per_cycle` 7.9342 at the lowest against the locked 8.0, on
+  the balanced load of `burst`. The eight banks have no spare access at
+  8.0 beats a cycle (specification, section 3.6), and the shortfall of
+  the bank arbitration has not been analysed further. A port's
   tracked line that lost a beat is released eight cycles after a newer
   line starts, a bound that rests on the partition's staging order and is
   held by a bench assertion.
-- A waiting snoop is not read from the PCT in a cycle in which a remote
-  allocation writes the PCT's low half, so under remote allocations a
-  backlog of snoops drains at less than one a cycle (specification,
-  section 3.5). The bench's drain check cannot tell such a cycle from a
-  lost one, so its phases avoid it.
+- A waiting snoop's read is held back in a cycle with a remote
+  allocation while the PCT's copy queue is full, which takes more than
+  four remote allocations back to back (specification, section 3.6). The
+  bench's `burst` run reaches it in one phase, whose drain is therefore
+  not checked (three reads held back, the snoops' content and order
+  checked), and the PCT's assertion excuses a snoop not offered two
+  cycles after such a cycle.
 - `min_mux_phase_ps`: signoff refuses the phase monitor's bind, so
   `make bench-phase` (500 ps) stands in (a `tool:` row).
 - `make views-top` has not been run, since no signed-off or ECO database
