@@ -170,6 +170,13 @@ export TOP_TREE_REPAIR_PASSES = 4
 export TOP_LAST_SETUP_PASSES  = 2
 export TOP_REPAIR_PASSES      = 10
 export TOP_HOLD_BUFFER_PERCENT = 40
+# repair_design works on placement estimates, which fall short of the
+# extraction on long nets. On run T47's final database the extracted wire
+# capacitance of a sample of 2,256 nets was 1.20 times the estimate for
+# nets of 3 to 30 fF, and 2,910 pins read over the 320 ps slew limit at SS
+# (median 351 ps, 90th percentile 413 ps) where the estimate found 26.
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 20
 
 # ============================================================================
 # Routing
