@@ -81,6 +81,12 @@ top-bumps:
 	    openroad -exit -no_splash flow/scripts/top_bumps.tcl
 	cat $(TOP_WORK)/bumps.toml
 
+# Wire capacitance of sampled nets on placement estimates and on the
+# extraction, from a routed variant (flow/scripts/top_rc_compare.tcl)
+top-rc-compare:
+	$(TOP_ORFS) RUN_SCRIPT=$(abspath flow/scripts/top_rc_compare.tcl) \
+	    RUN_LOG_NAME_STEM=rc_compare run
+
 top-cts:
 	$(TOP_ORFS) cts
 
@@ -198,5 +204,5 @@ top-route-image:
 top-early:
 	signoff run signoff/sfl_top.toml --early $(TOP_RESULTS)/$(TOP_PLACED) --out $(BUILD)/signoff_early_top
 
-.PHONY: top-eco-repair top-port-views top-port-latency top-repair-trial top-hold-pass top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
+.PHONY: top-eco-repair top-port-views top-port-latency top-repair-trial top-rc-compare top-hold-pass top-shift-hold top-bumps top-synth top-floorplan top-place top-place-repair top-cts \
 	top-grt top-route top-route-trial top-final top-eco top-eco-route top-timing top-image top-route-image top-early
