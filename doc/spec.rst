@@ -924,8 +924,9 @@ The depths are derived in the following table.
      - 8
      - Takes every finished line, up to nine in a cycle, and passes one in
        every cycle to the lookup, which reads per-tag flops and waits for
-       no PCT access (section 3.6). Lines finish at most one a cycle on
-       average, so a backlog drains. Overflow drops the line and sets
+       no PCT access (section 3.6). Lines finish at most one every two
+       cycles on average, so a backlog drains. Overflow drops the line and
+       sets
        ``IRQ_STATUS`` bit 8.
    * - Issue-order queue
      - 16
@@ -1045,12 +1046,15 @@ takes more than four remote allocations back to back, holds a read back. A
 local allocation writes neither half, because a line for an own tag goes to
 the ring-stop without a lookup.
 
-A remote tag's arrival port is written at each allocation. Its open-line
-flag is set at the allocation of a command that moves a line, cleared at
-the allocation of an UPGRADE, and cleared by its first lookup. An
-allocation and a lookup of one tag in the same cycle leave the flag set.
-The lookup reads both flops in every cycle, and the destination that it
-finds is registered once before it enters the RT. The RT holds the
+A remote tag's arrival port is written one cycle after each allocation. Its
+open-line flag is set in the same way for a command that moves a line,
+cleared for an UPGRADE, and cleared by its first lookup. A line's lookup
+reads both flops one cycle after the line reaches the head of the lookup
+queue, so it sees every allocation made before then, and an allocation in
+that cycle of the line's own tag leaves the flag set. Each 32 tags of the
+two tables are read and written with a copy of the tag of their own. The
+destination that a lookup finds is registered once before it enters the
+RT. The RT holds the
 ready-line lists of the eight ports and the ring-stop, linked through its
 words, with the head and tail of each list in flops, so a list of one line
 needs no access. A tag has at most one line in the LB, so a list whose head

@@ -132,6 +132,34 @@ module top_pct (
 
   assign line_to_ring = line_head[11];
 
+  // The head's record is registered once before its lookup, with a copy of
+  // the tag for each 32 entries of the open-line and arrival-port tables
+  // and one that picks the group, because one tag register reached the 1,024
+  // table flops through a chain of about 40 buffers (run T48:
+  // u_pct/lookup_port_q at -461 ps after the tree step's repair). The copies
+  // are kept, because synthesis would merge them.
+  localparam int GROUPS = 8;
+
+  logic       stage_valid_q;
+  logic       stage_ring_q;
+  logic [7:0] stage_tag_q;
+  logic [2:0] stage_rot_q;
+  logic [2:0] stage_group_q;
+  logic [7:0][4:0] stage_low_q;
+
+  always_ff @(posedge clk) begin
+    stage_valid_q <= !rst && line_valid;
+    stage_ring_q  <= line_to_ring;
+    stage_tag_q   <= line_head[7:0];
+    stage_rot_q   <= line_head[10:8];
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_stage
+    (* keep *) always_ff @(posedge clk) stage_low_q[g] <= line_head[4:0];
+  end
+
+  (* keep *) always_ff @(posedge clk) stage_group_q <= line_head[7:5];
+
   // --- Snoop queues ---------------------------------------------------------
 
   // A snoop waits here for its address and op from the low half. When
@@ -317,9 +345,9 @@ module top_pct (
   assign alloc_remote = alloc_valid && !alloc_own;
   assign alloc_write  = alloc_valid;
   assign alloc_pop    = alloc_write;
-  assign lookup_read  = line_valid && !line_to_ring;
+  assign lookup_read  = stage_valid_q && !stage_ring_q;
   assign line_take    = line_valid;
-  assign lookup_idle  = !line_valid && !lookup_read_q && !bypass_q && !dest_valid;
+  assign lookup_idle  = !line_valid && !stage_valid_q && !lookup_read_q && !bypass_q && !dest_valid;
 
   // Copy queue hits, newest last
   always_comb begin
@@ -379,7 +407,7 @@ module top_pct (
       snoop_read_q  <= 1'b0;
     end else begin
       lookup_read_q <= lookup_read;
-      bypass_q      <= line_valid && line_to_ring;
+      bypass_q      <= stage_valid_q && stage_ring_q;
       snoop_read_q  <= snoop_read;
     end
   end
@@ -416,8 +444,8 @@ module top_pct (
     if (read_copy)
       copy_read_q <= copy_hit_data;
     read_source_q <= {read_copy, read_high};
-    lookup_tag_q  <= line_head[7:0];
-    lookup_rot_q  <= line_head[10:8];
+    lookup_tag_q  <= stage_tag_q;
+    lookup_rot_q  <= stage_rot_q;
   end
 
   assign read_data = read_source_q[1] ? copy_read_q
@@ -429,29 +457,52 @@ module top_pct (
   // that moves a line and closed for an UPGRADE, and its first lookup
   // closes it. A line whose command was lost to a reset of its arrival port
   // finds its tag closed and is dropped, because the arrival port is still
-  // that of an earlier command. An allocation and a lookup of one tag in
-  // the same cycle leave the flag open for the new command.
-  logic [255:0] open_q;
-  logic         open_seen_q;
-  logic [2:0]   port_q [256];
+  // that of an earlier command. The tables take each allocation one cycle
+  // late, from registers with a copy of the tag for each 32 entries, as the
+  // lookup reads them, so a lookup still sees every allocation made before
+  // its line reached the head. An allocation and a lookup of one tag in the
+  // same cycle leave the flag open for the new command.
+  logic               table_write_q;
+  logic               table_open_q;
+  logic [2:0]         table_port_q;
+  logic [7:0][7:0]    table_tag_q;
+  logic [255:0]       open_q;
+  logic [2:0]         port_q [256];
+  logic [GROUPS-1:0]  group_open;
+  logic [2:0]         group_port [GROUPS];
+  logic               open_seen_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      open_q      <= '0;
-      open_seen_q <= 1'b0;
-    end else begin
-      if (lookup_read)
-        open_q[line_head[7:0]] <= 1'b0;
-      if (alloc_remote)
-        open_q[alloc_entry[7:0]] <= alloc_entry[10:8] != OP_UPGRADE;
-      open_seen_q <= open_q[line_head[7:0]];
+    table_write_q <= !rst && alloc_remote;
+    table_open_q  <= alloc_entry[10:8] != OP_UPGRADE;
+    table_port_q  <= alloc_port;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_table
+    (* keep *) always_ff @(posedge clk) table_tag_q[g] <= alloc_entry[7:0];
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < 32; e++) begin
+        if (rst) begin
+          open_q[32*g + e] <= 1'b0;
+        end else begin
+          if (lookup_read && stage_group_q == 3'(g) && stage_low_q[g] == 5'(e))
+            open_q[32*g + e] <= 1'b0;
+          if (table_write_q && table_tag_q[g] == 8'(32*g + e))
+            open_q[32*g + e] <= table_open_q;
+        end
+        if (table_write_q && table_tag_q[g] == 8'(32*g + e))
+          port_q[32*g + e] <= table_port_q;
+      end
     end
+
+    assign group_open[g] = open_q[{3'(g), stage_low_q[g]}];
+    assign group_port[g] = port_q[{3'(g), stage_low_q[g]}];
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_remote)
-      port_q[alloc_entry[7:0]] <= alloc_port;
-    lookup_port_q <= port_q[line_head[7:0]];
+    open_seen_q   <= !rst && group_open[stage_group_q];
+    lookup_port_q <= group_port[stage_group_q];
   end
 
   // --- Results --------------------------------------------------------------
@@ -478,8 +529,8 @@ module top_pct (
   logic [1:0] read_blocked_q;
 
   always_ff @(posedge clk) begin
-    upgrade_seen_q <= !rst && alloc_remote && alloc_entry[10:8] == OP_UPGRADE;
-    upgrade_tag_q  <= alloc_entry[7:0];
+    upgrade_seen_q <= !rst && table_write_q && !table_open_q;
+    upgrade_tag_q  <= table_tag_q[0];
   end
 
   // Read held back by a full copy queue
@@ -506,6 +557,7 @@ module top_pct (
       assert (snoop_bypass_q == (snoop_push && !waiting_valid && out_count != 3'd4));
       assert (!(out_count >= 3'd3 && snoop_read_q));
       assert (!upgrade_seen_q || !open_q[upgrade_tag_q]);
+      assert (!stage_valid_q || (stage_group_q == stage_tag_q[7:5] && stage_low_q[0] == stage_tag_q[4:0]));
 
       // A snoop held in the unit is offered, unless a full copy queue held
       // a waiting snoop's read back two cycles before.
