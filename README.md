@@ -29,13 +29,15 @@ top_22), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
 
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
-of commit de6beba, which changes only the top's PCT and RT (specification,
+of commit 8fa5e6d, which changes only the top's PCT and RT (specification,
 section 3.6) from the RTL of commit 9832407. Run P20 rebuilt the
 partition from the sources with the flow of commit f317fe6 (record
 port_14); the partition's RTL has not changed since. Run T47 built the
 top from the RTL of commit 9832407 on P20's views to its tree step, and
 routed it with the flow of commit 7cdc344 (record top_28). No layout of
-the top on the RTL of record has been routed yet; run T48 builds one. A local run of CI
+the top on the RTL of record has been routed yet (record top_29): run
+T48, on the RTL of commit de6beba, was stopped in its tree step, and
+run T49 builds the RTL of record. A local run of CI
 (`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
 659 s; CI has not been run locally on the later commits.
 
@@ -53,7 +55,8 @@ in the flow SDC. Run P20 (record port_14) rebuilt it with a buffer tree
 for `scan_en` ahead of placement's repair, in place of the serial chain
 of 173 buffers that had missed shift-mode setup in run P19, and with
 clock-gate leaf clusters kept within 18 um, since a P19 leaf of 25
-registers over 25 um read 77.6 ps of clock slew at TT. Its sign-off passes every check (SIGNOFF PASS, 27 checks passed): setup
+registers over 25 um read 77.6 ps of clock slew at TT. Its sign-off passes every check (SIGNOFF PASS, 27 checks passed, run again
+on commit ef16a26 with the same result): setup
 +16.2 ps and hold +10.6 ps over every mode and corner, and 45.4 ps of
 clock-pin slew at TT against 60.
 Every register of the clock multiplexer is timed by sign-off in fabric
@@ -115,11 +118,11 @@ Targets against measured figures, each with the run that made it:
 | Die | from the floorplan | 547.92 x 319.44 um | T39 to T47 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
-| `lb_beats_per_cycle` | 8.0 | 7.9342 at the lowest (open): 7.9850 in `workload`, 7.9342 and 7.9432 (ring-stop lines in shuffled beat order) in `burst`, 7.9845 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on de6beba |
+| `lb_beats_per_cycle` | 8.0 | 7.9390 at the lowest (open): 7.9883 in `workload`, 7.9390 and 7.9515 (ring-stop lines in shuffled beat order) in `burst`, 7.9840 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 8fa5e6d |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 6c39e28); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on de6beba); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 8fa5e6d); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
 
@@ -172,7 +175,7 @@ Open (each miss stands in `signoff/pending` with its figure):
   top_25), with the lockup latches then timed in fabric and link mode.
 - A combined response lost after its merge leaves copies that the unit
   cannot correct (specification, section 2.5).
-- `lb_beats_per_cycle` 7.9342 at the lowest against the locked 8.0, on
+- `lb_beats_per_cycle` 7.9390 at the lowest against the locked 8.0, on
   the balanced load of `burst`. The eight banks have no spare access at
   8.0 beats a cycle (specification, section 3.6), and the shortfall of
   the bank arbitration has not been analysed further. A port's
