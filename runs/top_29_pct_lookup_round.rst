@@ -1,0 +1,74 @@
+Top runs T48 and T49: the PCT and RT round
+==========================================
+
+Run T48 built the top from the RTL of commit de6beba, which lets the
+PCT's line lookup and waiting snoops read in any cycle and the RT's list
+reads go ahead of its list writes (specification, section 3.6), on
+P20's ECO views and GDS, with the flow of commit 2244d82. It was stopped
+in its tree step. Run T49 builds the RTL of commit 8fa5e6d, which mends
+the path that stopped T48.
+
+Synthesis
+---------
+
+Yosys counts 79,423 cells for T48 against 73,756 for T47: the arrival
+port of each remote tag now stands in 768 flops beside the open-line
+flags, with their write enables and read multiplexers, and the PCT has a
+4-entry copy queue and the RT a 4-entry write queue.
+
+Placement and the repair_design margins
+---------------------------------------
+
+Commit 2244d82 gives every repair_design of the top a margin of 25% on
+slew and 20% on capacitance, from T47's final database (``make
+top-rc-compare``): the extracted wire capacitance of 2,256 sampled nets
+was 1.20 times the placement estimate for nets of 3 to 30 fF, and 2,910
+pins read over the 320 ps slew limit at SS after extraction (median
+351 ps) against 26 on the estimate. Placement's repair then found more to
+do than on T47::
+
+    T47  [INFO RSZ-0038] Inserted 12163 buffers in 3956 nets.
+    T48  [INFO RSZ-0038] Inserted 19162 buffers in 5462 nets.
+
+The lookup's tables
+-------------------
+
+Placement estimates on T48's placed database read -882.3 ps into
+``u_pct/lookup_port_q[0]`` and -745.7 ps into ``u_pct/open_seen_q``, each
+through a chain of about 40 wire and slew buffers on the line queue's head
+register ``u_pct/u_line_queue/entry_q[0][0]``, which selected among the
+1,024 flops of the two tables. On T47, with the flag table alone, the same
+start point read -180.0 ps into ``open_seen_q``. The tree step's repair
+began at -944.9 ps (TNS -305.6 ns) and still stood at -461.1 ps on
+``u_pct/lookup_port_q[2]`` after 890 iterations, when T48 was stopped::
+
+    [INFO FLW-0966] before repair: setup WNS -944.9 ps, TNS -305642 ps, hold WNS -76.3 ps
+
+Commit 8fa5e6d registers the head's record once before the lookup, with a
+copy of the tag's low bits for each 32 entries and one copy of the high
+bits that picks the group, as the RT's generation table does, and writes
+both tables one cycle after the allocation from registers with a tag copy
+per group. Lines reach the RT one cycle later; the bench passes and the
+line-buffer figures move by less than 0.01.
+
+A lost half hour
+----------------
+
+T48's tree step first placed the top again from synthesis: the RTL files'
+modification times had been refreshed by a copy of unchanged content, and
+the flow's make took the results as stale. That run was stopped in its
+global placement, and the tree step started again from the first
+placement with ``TOP_KEEP``, which holds the results named in it as
+current.
+
+Results
+-------
+
+=======  ============================  ==================================
+Run      Stage reached                 Worst setup (flow SDC, estimated)
+=======  ============================  ==================================
+T47      routed (record top_28)        -98.0 ps at the tree step
+T48      tree step, stopped in repair  -461.1 ps after 890 iterations
+=======  ============================  ==================================
+
+T49's figures are added as its stages end.
