@@ -148,22 +148,20 @@ Closed so far:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top sign-off on the RTL of record: run T47 is routed with no router
-  violation (record top_28). Its sign-off run (every layout check but
-  drc, which ran beside it) had not ended when the session closed; the
-  checks that had ended passed, and the slack and slew figures above come
-  from that run's STA reports. The top's ECO, a complete sign-off and
-  the project's own checks (flat timing among them) have not been run on
-  T47.
-- Top setup: -139.4 ps at SS routed (T47, before the ECO), led by the
+- Top layout and sign-off on the RTL of record (commit 8fa5e6d): run
+  T49 builds it and has not been routed. No sign-off, ECO, hand-off
+  views or own checks have been run on it. The last routed top is T47,
+  on the RTL of commit 9832407 (record top_28), whose sign-off run
+  (every layout check but drc, which ran beside it) had not ended: the
+  checks that had ended passed, and the slack and slew figures above
+  come from its STA reports.
+- Top setup: -139.4 ps at SS routed on T47 (before the ECO), led by the
   line buffer's ring-stop writer and the APB address into the own-tag
-  range registers; -98.0 ps at the tree step in the flow SDC.
-- The top's ECO has not been run on T47. Its own timing has no
-  parasitics for the nets that it adds (EST-0027).
-- The tree of T47 was built on views of P20's routed database before
-  P20's ECO (fclk insertion 293.7 ps); the views of the ECO database,
-  which the top's route and sign-off read, give 294.1 ps and the same
-  LEF.
+  range registers; -98.0 ps at T47's tree step in the flow SDC.
+- The top's ECO last ran to the end on T43 (record top_24); on T44 its
+  route stopped on a pin without access (record top_25), and it has not
+  been run on T47. Its own timing has no parasitics for the nets that it
+  adds (EST-0027).
 - The partition's ECO round in the flow SDC adds about 4,000 cells, and
   the routed density rises to about 67% (57.7% placed, which the outline
   check judges).
