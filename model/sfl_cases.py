@@ -661,6 +661,29 @@ def lookup_burst(unit, traffic):
     finish(unit)
 
 
+def lines_after_lookup(unit, traffic):
+    """A second line for any remote tag finds the tag closed and is dropped.
+
+    Each of the 192 remote tags in turn takes a READ_SHARED whose line
+    arrives whole on another port and leaves on the command's port. Then a
+    line that no command opened arrives for each tag, eight at a time on
+    the eight ports, and every one of them must be dropped at its lookup.
+    Every entry of the open-line and arrival-port tables is thus written,
+    read and closed.
+    """
+    tags = list(range(OWN_LIMIT + 1, 0x100))
+    unit.next_phase()
+    for k, tag in enumerate(tags):
+        port = k % PORTS
+        traffic.remote(4 + 4 * k, port, tag=tag, hop=0, op=READ_SHARED, line="pass",
+                       line_port=(port + 1 + k % (PORTS - 1)) % PORTS, presp_gap=30, cresp_gap=40)
+    finish(unit)
+    unit.next_phase()
+    for k, tag in enumerate(tags):
+        unit.remote_item(4 + 8 * (k // PORTS), k % PORTS, KIND_LINE, tag, line_id=unit.new_line())
+    finish(unit)
+
+
 def snoop_drain(unit, traffic):
     """Snoops held back by ring_snp_ready leave one a cycle once it rises."""
     for count in (4, 6):
@@ -1884,6 +1907,7 @@ def run_tagreuse():
     traffic.random.seed(6)
     port_to_port_load(unit, traffic)
     lookup_burst(unit, traffic)
+    lines_after_lookup(unit, traffic)
     check_counters(unit, late=1)
     return unit
 
