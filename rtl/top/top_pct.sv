@@ -132,20 +132,25 @@ module top_pct (
 
   assign line_to_ring = line_head[11];
 
-  // The head's record is registered once before its lookup, with a copy of
-  // the tag for each 32 entries of the open-line and arrival-port tables
-  // and one that picks the group, because one tag register reached the 1,024
-  // table flops through a chain of about 40 buffers (run T48:
-  // u_pct/lookup_port_q at -461 ps after the tree step's repair). The copies
-  // are kept, because synthesis would merge them.
-  localparam int GROUPS = 8;
+  // The head's record is registered once before its lookup, with copies
+  // of the tag beside the open-line and arrival-port tables: the low bits
+  // for each block of 8 tags, the middle bits for each 64 and the high
+  // bits once, so that no copy drives more than 16 multiplexer inputs.
+  // One tag register for all 1,024 table flops was reached through a chain
+  // of about 40 buffers (run T48: u_pct/lookup_port_q at -461 ps after the
+  // tree step's repair), and one copy for each 32 tags through 30 (run T49:
+  // -443.9 ps at placement). The copies are kept, because synthesis would
+  // merge them.
+  localparam int BLOCKS = 32;
 
-  logic       stage_valid_q;
-  logic       stage_ring_q;
-  logic [7:0] stage_tag_q;
-  logic [2:0] stage_rot_q;
-  logic [2:0] stage_group_q;
-  logic [7:0][4:0] stage_low_q;
+  logic                   stage_valid_q;
+  logic                   stage_ring_q;
+  logic [7:0]             stage_tag_q;
+  logic [2:0]             stage_rot_q;
+  logic [BLOCKS-1:0][2:0] stage_low_q;
+  logic [BLOCKS-1:0]      stage_block_q;
+  logic [3:0][2:0]        stage_mid_q;
+  logic [1:0]             stage_high_q;
 
   always_ff @(posedge clk) begin
     stage_valid_q <= !rst && line_valid;
@@ -154,11 +159,16 @@ module top_pct (
     stage_rot_q   <= line_head[10:8];
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_stage
-    (* keep *) always_ff @(posedge clk) stage_low_q[g] <= line_head[4:0];
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_stage_block
+    (* keep *) always_ff @(posedge clk) stage_low_q[b]   <= line_head[2:0];
+    (* keep *) always_ff @(posedge clk) stage_block_q[b] <= line_head[7:3] == 5'(b);
   end
 
-  (* keep *) always_ff @(posedge clk) stage_group_q <= line_head[7:5];
+  for (genvar q = 0; q < 4; q++) begin : g_stage_quarter
+    (* keep *) always_ff @(posedge clk) stage_mid_q[q] <= line_head[5:3];
+  end
+
+  (* keep *) always_ff @(posedge clk) stage_high_q <= line_head[7:6];
 
   // --- Snoop queues ---------------------------------------------------------
 
@@ -458,51 +468,65 @@ module top_pct (
   // closes it. A line whose command was lost to a reset of its arrival port
   // finds its tag closed and is dropped, because the arrival port is still
   // that of an earlier command. The tables take each allocation one cycle
-  // late, from registers with a copy of the tag for each 32 entries, as the
-  // lookup reads them, so a lookup still sees every allocation made before
+  // late, from registers copied as the lookup's are, with the data copied
+  // for each 32 tags, so a lookup still sees every allocation made before
   // its line reached the head. An allocation and a lookup of one tag in the
   // same cycle leave the flag open for the new command.
-  logic               table_write_q;
-  logic               table_open_q;
-  logic [2:0]         table_port_q;
-  logic [7:0][7:0]    table_tag_q;
-  logic [255:0]       open_q;
-  logic [2:0]         port_q [256];
-  logic [GROUPS-1:0]  group_open;
-  logic [2:0]         group_port [GROUPS];
-  logic               open_seen_q;
+  logic [BLOCKS-1:0]      table_block_q;
+  logic [BLOCKS-1:0][2:0] table_low_q;
+  logic [7:0]             table_open_q;
+  logic [7:0][2:0]        table_port_q;
+  logic                   table_write_q;
+  logic                   table_upgrade_q;
+  logic [7:0]             table_tag_q;
+  logic [255:0]           open_q;
+  logic [2:0]             port_q [256];
+  logic [BLOCKS-1:0]      block_open;
+  logic [2:0]             block_port [BLOCKS];
+  logic [3:0]             quarter_open;
+  logic [2:0]             quarter_port [4];
+  logic                   open_seen_q;
 
-  always_ff @(posedge clk) begin
-    table_write_q <= !rst && alloc_remote;
-    table_open_q  <= alloc_entry[10:8] != OP_UPGRADE;
-    table_port_q  <= alloc_port;
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_table_block
+    (* keep *) always_ff @(posedge clk) table_block_q[b] <= !rst && alloc_remote && alloc_entry[7:3] == 5'(b);
+    (* keep *) always_ff @(posedge clk) table_low_q[b]   <= alloc_entry[2:0];
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_table
-    (* keep *) always_ff @(posedge clk) table_tag_q[g] <= alloc_entry[7:0];
+  for (genvar g = 0; g < 8; g++) begin : g_table_data
+    (* keep *) always_ff @(posedge clk) table_open_q[g] <= alloc_entry[10:8] != OP_UPGRADE;
+    (* keep *) always_ff @(posedge clk) table_port_q[g] <= alloc_port;
+  end
 
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < 32; e++) begin
-        if (rst) begin
-          open_q[32*g + e] <= 1'b0;
-        end else begin
-          if (lookup_read && stage_group_q == 3'(g) && stage_low_q[g] == 5'(e))
-            open_q[32*g + e] <= 1'b0;
-          if (table_write_q && table_tag_q[g] == 8'(32*g + e))
-            open_q[32*g + e] <= table_open_q;
-        end
-        if (table_write_q && table_tag_q[g] == 8'(32*g + e))
-          port_q[32*g + e] <= table_port_q;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 256; t++) begin
+      if (rst) begin
+        open_q[t] <= 1'b0;
+      end else begin
+        if (lookup_read && stage_block_q[t / 8] && stage_low_q[t / 8] == 3'(t % 8))
+          open_q[t] <= 1'b0;
+        if (table_block_q[t / 8] && table_low_q[t / 8] == 3'(t % 8))
+          open_q[t] <= table_open_q[t / 32];
       end
+      if (table_block_q[t / 8] && table_low_q[t / 8] == 3'(t % 8))
+        port_q[t] <= table_port_q[t / 32];
     end
+  end
 
-    assign group_open[g] = open_q[{3'(g), stage_low_q[g]}];
-    assign group_port[g] = port_q[{3'(g), stage_low_q[g]}];
+  // Lookup, in three levels of multiplexers
+  always_comb begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_open[b] = open_q[{5'(b), stage_low_q[b]}];
+      block_port[b] = port_q[{5'(b), stage_low_q[b]}];
+    end
+    for (int q = 0; q < 4; q++) begin
+      quarter_open[q] = block_open[{2'(q), stage_mid_q[q]}];
+      quarter_port[q] = block_port[{2'(q), stage_mid_q[q]}];
+    end
   end
 
   always_ff @(posedge clk) begin
-    open_seen_q   <= !rst && group_open[stage_group_q];
-    lookup_port_q <= group_port[stage_group_q];
+    open_seen_q   <= !rst && quarter_open[stage_high_q];
+    lookup_port_q <= quarter_port[stage_high_q];
   end
 
   // --- Results --------------------------------------------------------------
@@ -529,8 +553,11 @@ module top_pct (
   logic [1:0] read_blocked_q;
 
   always_ff @(posedge clk) begin
-    upgrade_seen_q <= !rst && table_write_q && !table_open_q;
-    upgrade_tag_q  <= table_tag_q[0];
+    table_write_q   <= !rst && alloc_remote;
+    table_upgrade_q <= alloc_entry[10:8] == OP_UPGRADE;
+    table_tag_q     <= alloc_entry[7:0];
+    upgrade_seen_q  <= !rst && table_write_q && table_upgrade_q;
+    upgrade_tag_q   <= table_tag_q;
   end
 
   // Read held back by a full copy queue
@@ -557,7 +584,9 @@ module top_pct (
       assert (snoop_bypass_q == (snoop_push && !waiting_valid && out_count != 3'd4));
       assert (!(out_count >= 3'd3 && snoop_read_q));
       assert (!upgrade_seen_q || !open_q[upgrade_tag_q]);
-      assert (!stage_valid_q || (stage_group_q == stage_tag_q[7:5] && stage_low_q[0] == stage_tag_q[4:0]));
+      assert (!stage_valid_q || (stage_high_q == stage_tag_q[7:6] && stage_mid_q[0] == stage_tag_q[5:3]
+                                 && stage_low_q[0] == stage_tag_q[2:0] && stage_block_q[stage_tag_q[7:3]]));
+      assert (table_write_q == (table_block_q != '0));
 
       // A snoop held in the unit is offered, unless a full copy queue held
       // a waiting snoop's read back two cycles before.
