@@ -758,13 +758,16 @@ def copy_queue_full(unit, traffic):
 
     The allocations fill the PCT's copy queue, which then holds a waiting
     snoop's read back in an allocation cycle (specification, section 3.6),
-    so the drain is not checked here. Every snoop must still carry the
-    address and op of its own command, in allocation order.
+    so the drain is not checked here. Eight more commands, one every other
+    cycle, keep snoops waiting while the queue drains, so that some are
+    read from the high half in allocation cycles. Every snoop must still
+    carry the address and op of its own command, in allocation order.
     """
     seen = {item.addr for item in unit.remote if item.kind == KIND_CMD}
     unit.step("SNOOP_HOLD", data=1)
     unit.next_phase()
-    commands = [(2 + 2 * k, k % PORTS) for k in range(9)] + [(27 + k, (1 + k) % PORTS) for k in range(7)]
+    commands = ([(2 + 2 * k, k % PORTS) for k in range(9)] + [(27 + k, (1 + k) % PORTS) for k in range(7)]
+                + [(35 + 2 * k, (4 + k) % PORTS) for k in range(8)])
     for offset, port in commands:
         command = traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
         assert command.addr not in seen

@@ -480,7 +480,7 @@ module top_pct (
   logic                   table_upgrade_q;
   logic [7:0]             table_tag_q;
   logic [255:0]           open_q;
-  logic [2:0]             port_q [256];
+  logic [255:0][2:0]      port_q;
   logic [BLOCKS-1:0]      block_open;
   logic [2:0]             block_port [BLOCKS];
   logic [3:0]             quarter_open;
