@@ -1,12 +1,12 @@
-Top runs T48 and T49: the PCT and RT round
-==========================================
+Top runs T48 to T51: the PCT and RT round
+=========================================
 
 Run T48 built the top from the RTL of commit de6beba, which lets the
 PCT's line lookup and waiting snoops read in any cycle and the RT's list
 reads go ahead of its list writes (specification, section 3.6), on
 P20's ECO views and GDS, with the flow of commit 2244d82. It was stopped
-in its tree step. Run T49 builds the RTL of commit 8fa5e6d, which mends
-the path that stopped T48.
+in its tree step, and so were T49 and T50, each on a mend of the path
+that stopped the run before it. Run T51 builds the RTL of commit 57725aa.
 
 Synthesis
 ---------
@@ -71,4 +71,27 @@ T47      routed (record top_28)        -98.0 ps at the tree step
 T48      tree step, stopped in repair  -461.1 ps after 890 iterations
 =======  ============================  ==================================
 
-T49's figures are added as its stages end.
+Runs T49 and T50
+----------------
+
+T49 (commit 8fa5e6d) took one copy of the tag's low bits for each 32
+tags. Placement estimates still read -443.9 ps into
+``u_pct/lookup_port_q[0]``, from ``u_pct/stage_low_q[36]`` through 30
+buffers, and T49 was stopped in its tree step. T50 (commit 2b5f9b6)
+copied the low bits for each block of 8 tags and read in three levels,
+and placement still read -443.5 ps, from ``u_pct/stage_low_q[94]``. Its
+synthesized netlist showed why: the unpacked arrival-port array had been
+inferred as a memory, and its 32 read ports came out on one address
+decoder driven by block 31's copy, which had 750 sinks behind 84 buffers
+while the other copies drove a few loads each. Commit 57725aa declares
+the table as a packed vector; a Yosys run of ``top_pct`` alone then
+leaves no memory for it and one multiplexer per block.
+
+=======  ============================  ==================================
+Run      Stage reached                 Worst setup (flow SDC, estimated)
+=======  ============================  ==================================
+T49      tree step, stopped            -443.9 ps at placement
+T50      tree step, stopped            -443.5 ps at placement
+=======  ============================  ==================================
+
+T51's figures are added as its stages end.

@@ -29,15 +29,16 @@ top_22), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
 
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
-of commit 8fa5e6d, which changes only the top's PCT and RT (specification,
+of commit 57725aa, which changes only the top's PCT and RT (specification,
 section 3.6) from the RTL of commit 9832407. Run P20 rebuilt the
 partition from the sources with the flow of commit f317fe6 (record
 port_14); the partition's RTL has not changed since. Run T47 built the
 top from the RTL of commit 9832407 on P20's views to its tree step, and
 routed it with the flow of commit 7cdc344 (record top_28). No layout of
-the top on the RTL of record has been routed yet (record top_29): run
-T48, on the RTL of commit de6beba, was stopped in its tree step, and
-run T49 builds the RTL of record. A local run of CI
+the top on the RTL of record has been routed yet (record top_29): runs
+T48, T49 and T50, on the RTL of commits de6beba, 8fa5e6d and 2b5f9b6,
+were stopped at placement or their tree step on the line lookup's table
+read, and run T51 builds the RTL of record. A local run of CI
 (`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
 659 s; CI has not been run locally on the later commits.
 
@@ -118,11 +119,11 @@ Targets against measured figures, each with the run that made it:
 | Die | from the floorplan | 547.92 x 319.44 um | T39 to T47 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
-| `lb_beats_per_cycle` | 8.0 | 7.9390 at the lowest (open): 7.9883 in `workload`, 7.9390 and 7.9515 (ring-stop lines in shuffled beat order) in `burst`, 7.9840 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 8fa5e6d |
+| `lb_beats_per_cycle` | 8.0 | 7.9390 at the lowest (open): 7.9883 in `workload`, 7.9390 and 7.9515 (ring-stop lines in shuffled beat order) in `burst`, 7.9840 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 57725aa |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 6c39e28); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 8fa5e6d); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
+| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 2b5f9b6); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
 
@@ -138,18 +139,21 @@ Closed so far:
   (`make model`, outside CI).
 - RTL of every unit at full size; the partition at `EB_DEPTH` 5.
 - The self-checking testbench: twelve runs, all passing on the RTL of
-  record, with mutants and coverage above their bars. One top mutant
-  survives in the logic of a port's tracked-line count at its reset,
-  which reasoning says no output can show (record top_26), and one
-  partition mutant, a staging clock gate's test enable held at 0.
+  record, with mutants and coverage above their bars. Two top mutants
+  survive, which reasoning says no output can show: one in the logic of
+  a port's tracked-line count at its reset (record top_26), and one that
+  keeps the PCT's registered open-line flag out of reset, whose only
+  reader, the lookup's valid, is itself reset (on 8fa5e6d). One
+  partition mutant survives, a staging clock gate's test enable held at
+  0.
 - The clock-mux switch test: narrowest phase 500 ps at every port and
   direction against 450 (specification, section 8.4).
 - CI in two lanes side by side, 659 s on this machine.
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top layout and sign-off on the RTL of record (commit 8fa5e6d): run
-  T49 builds it and has not been routed. No sign-off, ECO, hand-off
+- Top layout and sign-off on the RTL of record (commit 57725aa): run
+  T51 builds it and has not been routed. No sign-off, ECO, hand-off
   views or own checks have been run on it. The last routed top is T47,
   on the RTL of commit 9832407 (record top_28), whose sign-off run
   (every layout check but drc, which ran beside it) had not ended: the
