@@ -135,8 +135,8 @@ T44     32b866d, flow 0d074fd    6_final, GDS           -227/-227        -12,810
 T45     35151ac, flow 3a33b94    5_2 route, 3rd pass    -61 (fabric)     -653      +10.0     0         stopped     93,163 cells at the tree  top_26
 T47     9832407, flow 7cdc344    6_final, GDS           -139/-139        -26,097   -40.7     0         0           94,449 cells at the tree  top_28
 T48     de6beba, flow 2244d82    4 tree, stopped        -461 (flow)      -58,358   --        --        not routed  79,423 cells (Yosys)      top_29
-T49     8fa5e6d, flow c86e683    4 tree, stopped           -444 (placed)    --        --        --        not routed  79,800 cells (Yosys)      top_29
-T50     2b5f9b6, flow c86e683    4 tree, stopped           -444 (placed)    --        --        --        not routed  80,300 cells (Yosys)      top_29
+T49     8fa5e6d, flow c86e683    4 tree, stopped        -444 (placed)    --        --        --        not routed  79,800 cells (Yosys)      top_29
+T50     2b5f9b6, flow c86e683    4 tree, stopped        -444 (placed)    --        --        --        not routed  80,300 cells (Yosys)      top_29
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
