@@ -122,8 +122,8 @@ Targets against measured figures, each with the run that made it:
 | `lb_beats_per_cycle` | 8.0 | 7.9390 at the lowest (open): 7.9883 in `workload`, 7.9390 and 7.9515 (ring-stop lines in shuffled beat order) in `burst`, 7.9840 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 57725aa |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20 in control (on 6c39e28); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 2b5f9b6); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control (on 57725aa); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 57725aa); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
 
@@ -143,7 +143,7 @@ Closed so far:
   survive, which reasoning says no output can show: one in the logic of
   a port's tracked-line count at its reset (record top_26), and one that
   keeps the PCT's registered open-line flag out of reset, whose only
-  reader, the lookup's valid, is itself reset (on 8fa5e6d). One
+  reader is gated by the lookup's valid, itself reset (on 57725aa). One
   partition mutant survives, a staging clock gate's test enable held at
   0.
 - The clock-mux switch test: narrowest phase 500 ps at every port and
