@@ -39,8 +39,8 @@ the top on the RTL of record has been routed yet (record top_29): runs
 T48, T49 and T50, on the RTL of commits de6beba, 8fa5e6d and 2b5f9b6,
 were stopped at placement or their tree step on the line lookup's table
 read, and run T51 builds the RTL of record. A local run of CI
-(`.ci/run` on a fresh clone of commit c8a2fa0) passed all 19 steps in
-659 s; CI has not been run locally on the later commits.
+(`.ci/run` on a fresh clone of commit a6da93f, at low priority beside
+T51's tree step) passed all 19 steps in 1,697 s.
 
 The RTL of both levels was frozen at commit ab40f25 (specification,
 section 10). Later rounds on the top answered the worst start groups of
@@ -125,7 +125,7 @@ Targets against measured figures, each with the run that made it:
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control (on 57725aa); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 57725aa); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
-| CI time | about 20 minutes | 659 s for all 19 steps in two lanes | local `.ci/run` on c8a2fa0 |
+| CI time | about 20 minutes | 1,697 s for all 19 steps in two lanes, beside a six-thread tree step (659 s alone on c8a2fa0) | local `.ci/run` on a6da93f |
 
 Closed so far:
 
@@ -148,7 +148,8 @@ Closed so far:
   0.
 - The clock-mux switch test: narrowest phase 500 ps at every port and
   direction against 450 (specification, section 8.4).
-- CI in two lanes side by side, 659 s on this machine.
+- CI in two lanes side by side, 659 s on this machine with nothing
+  beside it (c8a2fa0).
 
 Open (each miss stands in `signoff/pending` with its figure):
 
