@@ -94,4 +94,31 @@ T49      tree step, stopped            -443.9 ps at placement
 T50      tree step, stopped            -443.5 ps at placement
 =======  ============================  ==================================
 
-T51's figures are added as its stages end.
+Run T51
+-------
+
+T51 builds the RTL of commit 57725aa with the flow of commit c86e683 on
+P20's views. Yosys counts 80,516 cells. At placement the lookup's table
+read now meets with +186.8 ps (``u_pct/lookup_port_q[1]``), and the worst
+path through the PCT is the snoop offer to ``ring_snp_addr`` at
+-254.4 ps, against -379.3 ps into ``u_pct/snoop_direct_q`` on T47's
+placed database (ideal clocks, placement estimates, both). The tree
+step::
+
+    [INFO FLW-0966] before repair: setup WNS -378.3 ps, TNS -142204 ps, hold WNS -75.5 ps
+    [INFO FLW-0966] after setup repair: setup WNS -169.2 ps, TNS -7291 ps, hold WNS -72.6 ps
+    [INFO FLW-0966] after the last repair: setup WNS -86.2 ps, TNS -938 ps, hold WNS -31.4 ps
+
+T47 had read -526.1 ps before its repair and -98.0 ps (TNS -1,550 ps)
+after it. The worst of T51's 45 failing endpoints is ``u_rt/alloc_gen``,
+the generation looked up for the next allocation. The fclk trunk reaches
+the partition pins in 199.4 to 200.5 ps, and the top's 15,304 registers
+in 450.7 to 506.2 ps (mean 481.1 ps). The hold passes then read, in the
+sign-off SDCs::
+
+    [INFO FLW-0966] fabric mode after hold repair: setup WNS -86.2 ps, TNS -1551 ps, hold WNS 10.0 ps
+    [INFO FLW-0966] link mode after hold repair: setup WNS -86.2 ps, TNS -1551 ps, hold WNS 10.0 ps
+    [INFO FLW-0970] shift mode after repair: setup WNS 613.4 ps, hold WNS 10.0 ps, hold TNS 0.0 ps
+
+Link-mode hold leaves out the PHY receive inputs (-154.1 ps before the
+pass), as in every earlier run (the ``tool:`` row of ``signoff/pending``).

@@ -66,28 +66,29 @@ from P20's sign-off). `make views-port` writes the partition's hand-off
 views from P20's ECO database and its sign-off run, and the top's own
 views of the partition (`make port-views`) come from the same database.
 
-**Top.** Run T47 (records top_27 and top_28) builds the RTL of commit
-9832407, the RTL of record before the PCT and RT change, on P20's views. At the tree step it reads -98.0 ps in the flow SDC and
--98.6 ps in the fabric sign-off SDC (T45 on the previous RTL: -60.6 ps).
-With the trunk's non-default rule held back until the detailed route,
-its global route ends with no overflow, and its detailed route with no
-violation after 14 passes. Sign-off of its final database, before the
-top's ECO, had not ended when the session closed: lock, design, size,
-placement, structure, equiv, rtl, gatesim, crossings, grid, macros,
-power, parasitics, corners and lvs passed, and its STA reports read
--139.4 ps of setup at SS, hold misses up to -40.7 ps in fabric and
--97.2 ps in shift mode, and about 2,910 slew pins at SS. The top's ECO,
-a complete sign-off, its hand-off views and the project's own checks
-have not been run on T47. The table's figures that name T44 are those of
-an earlier RTL of record (commit 32b866d, record top_25).
+**Top.** Run T51 (record top_29) builds the RTL of record on P20's views.
+Its tree step reads -86.2 ps in the flow SDC and in the fabric sign-off
+SDC (45 endpoints, the worst the RT's generation lookup for the next
+allocation), and its hold passes leave +10.0 ps in every mode. It has not
+been routed. Run T47 (records top_27 and top_28) built the RTL of commit
+9832407, before the PCT and RT change. With the trunk's non-default rule
+held back until the detailed route, its global route ended with no
+overflow, and its detailed route with no violation after 14 passes.
+Sign-off of its final database, before the top's ECO, had not ended when
+the session closed: lock, design, size, placement, structure, equiv, rtl,
+gatesim, crossings, grid, macros, power, parasitics, corners and lvs
+passed, and its STA reports read -139.4 ps of setup at SS, hold misses
+up to -40.7 ps in fabric and -97.2 ps in shift mode, and about 2,910
+slew pins at SS. The table's routed figures name T47 and, where they
+name T44, an earlier RTL of record (commit 32b866d, record top_25).
 
 Targets against measured figures, each with the run that made it:
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Partition cells (`EB_DEPTH` 5) | 27,000 planned, ceiling 40,500 | 25,955 synthesized | P20, signoff size |
-| Top cells, own logic | 60,000 planned, ceiling 90,000 | 73,756 in synthesis (Yosys count, buffers included); 94,449 after the tree step, taps aside | T47 |
-| Whole block, placed cells | about 192,000 (requirements) | 360,873: 94,449 in the top at its tree step and 33,303 in each partition, taps and fill aside (specification, section 6.4) | T47, P20 |
+| Top cells, own logic | 60,000 planned, ceiling 90,000 | 80,516 in synthesis (Yosys count, buffers included); 108,376 after the tree step, taps aside (T47: 94,469) | T51 |
+| Whole block, placed cells | about 192,000 (requirements) | 374,800: 108,376 in the top at its tree step and 33,303 in each partition, taps and fill aside (specification, section 6.4) | T51, P20 |
 | Partition setup WNS at SS, every mode | 0 | +16.2 ps (met) | P20 after its ECO, signoff |
 | Partition hold WNS, every mode and corner | 0 | +10.6 ps (met) | P20 after its ECO, signoff |
 | Partition DRC after detailed routing | 0 | 0 | P20 |
@@ -99,9 +100,9 @@ Targets against measured figures, each with the run that made it:
 | Partition static IR drop | 1.0% share | passes | P20 after its ECO, signoff |
 | Clock-mux registers timed, fabric and link, SS and FF | every one | 24 flops and 2 gate enables, flops' setup +589.3 ps and hold +20.6 ps, enables' setup +506.8 ps | P20, `make mux-timing` |
 | Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,364 flops) | T44, `make own-shift` |
-| Top setup at the tree, flow SDC, estimated wires | 0 | -98.0 ps, TNS -1,550 ps | T47 |
-| Top setup at the tree, fabric sign-off SDC | 0 | -98.6 ps, TNS -1,545 ps | T47, `make top-hold-pass` |
-| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T47, `make top-hold-pass`, `make top-shift-hold` |
+| Top setup at the tree, flow SDC, estimated wires | 0 | -86.2 ps, TNS -938 ps, 45 endpoints (T47: -98.0 ps) | T51 |
+| Top setup at the tree, fabric sign-off SDC | 0 | -86.2 ps, TNS -1,551 ps | T51, `make top-hold-pass` |
+| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T51, `make top-hold-pass`, `make top-shift-hold` |
 | Top global route overflow | 0 | 0, after 13 extra iterations | T47 |
 | Top router violations | 0 | 0, after 14 passes | T47 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
@@ -111,8 +112,8 @@ Targets against measured figures, each with the run that made it:
 | Top slew pins at SS, routed | 0 | about 2,910 before the ECO (open) | T47, signoff's STA reports (run not ended) |
 | Top port skew, routed | 50 ps | every port-skew item passes | T44, signoff (previous RTL) |
 | Top clock-pin slew at TT, routed | 60 ps | every clock-slew item passes | T44, signoff (previous RTL) |
-| fclk trunk to each partition pin | 230 ps | 199.4 to 200.3 ps at T45's tree step; 185.0 to 189.2 ps routed and flat on T44 | T45, T44 `make own-clock` |
-| fclk insertion at the top's registers | 595 ps | 431.2 to 489.8 ps at T45's tree step, mean 465.5 ps; 515.7 ps routed and flat on T44 | T45, T44 `make own-clock` |
+| fclk trunk to each partition pin | 230 ps | 199.4 to 200.5 ps at T51's tree step; 185.0 to 189.2 ps routed and flat on T44 | T51, T44 `make own-clock` |
+| fclk insertion at the top's registers | 595 ps | 450.7 to 506.2 ps at T51's tree step, mean 481.1 ps; 515.7 ps routed and flat on T44 | T51, T44 `make own-clock` |
 | Channels | at most 12 um | 10.01 um | T44, `make own-channels` (same floorplan) |
 | Static IR drop, top share | 1.5% | VSS 1.42%, VDD 1.36% (met) | T44, signoff (previous RTL, same grid) |
 | Static IR drop, both levels | 2.5% | 1.477% (met) | T44 with P18, `make own-ir` |
