@@ -22,8 +22,8 @@ south edge with the pass-through and crossbar wires on M6 over them, the
 line-buffer banks as four face-to-face pairs in the SRAM row at the
 north with the PCT on the west and the RT on the east, and the top's
 logic in the register band between the row and the partitions.
-`runs/sfl_top_place.png` shows run T42 after its tree step (record
-top_22), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
+`runs/sfl_top_place.png` shows run T51 (the RTL of record) after its tree
+step (record top_29), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
 
 ## Status
 
