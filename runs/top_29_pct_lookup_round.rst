@@ -122,3 +122,14 @@ sign-off SDCs::
 
 Link-mode hold leaves out the PHY receive inputs (-154.1 ps before the
 pass), as in every earlier run (the ``tool:`` row of ``signoff/pending``).
+
+The global route, with the trunk's rule held back as in T47, ended with
+no overflow after 12 extra iterations, in 40 minutes (T47: 13 and 37
+minutes), and the antenna check after it found no violation::
+
+    Total         18690257       3658238           19.57%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2355746 um
+    [INFO GRT-0014] Routed nets: 114969
+
+T51 stops there for now: its detailed route, final step, ECO, sign-off,
+own checks and hand-off views have not been run.

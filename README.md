@@ -69,8 +69,9 @@ views of the partition (`make port-views`) come from the same database.
 **Top.** Run T51 (record top_29) builds the RTL of record on P20's views.
 Its tree step reads -86.2 ps in the flow SDC and in the fabric sign-off
 SDC (45 endpoints, the worst the RT's generation lookup for the next
-allocation), and its hold passes leave +10.0 ps in every mode. It has not
-been routed. Run T47 (records top_27 and top_28) built the RTL of commit
+allocation), and its hold passes leave +10.0 ps in every mode. Its
+global route ends with no overflow after 12 extra iterations; it has not
+been routed in detail. Run T47 (records top_27 and top_28) built the RTL of commit
 9832407, before the PCT and RT change. With the trunk's non-default rule
 held back until the detailed route, its global route ended with no
 overflow, and its detailed route with no violation after 14 passes.
