@@ -137,7 +137,7 @@ T47     9832407, flow 7cdc344    6_final, GDS           -139/-139        -26,097
 T48     de6beba, flow 2244d82    4 tree, stopped        -461 (flow)      -58,358   --        --        not routed  79,423 cells (Yosys)      top_29
 T49     8fa5e6d, flow c86e683    4 tree, stopped        -444 (placed)    --        --        --        not routed  79,800 cells (Yosys)      top_29
 T50     2b5f9b6, flow c86e683    4 tree, stopped        -444 (placed)    --        --        --        not routed  80,300 cells (Yosys)      top_29
-T51     57725aa, flow c86e683    5_1 global route       -86 (flow)       -938      +10.0     0         not routed  108,376 cells at the tree top_29
+T51     57725aa, flow c86e683    5_1 global route       -86 (flow)       -938      +10.0     0         not routed  108,376 cells at tree     top_29
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the
