@@ -16,7 +16,8 @@ database.
 ![Top level after detailed routing](runs/sfl_top_route.png)
 
 The picture shows the routed top of run T47, built from the RTL of
-record on the final die of 547.92 x 319.44 um, before its ECO (no
+commit 9832407 (the RTL of record before the PCT and RT change) on the
+final die of 547.92 x 319.44 um, before its ECO (no
 router violation, record top_28): the eight partition slots along the
 south edge with the pass-through and crossbar wires on M6 over them, the
 line-buffer banks as four face-to-face pairs in the SRAM row at the
