@@ -911,8 +911,7 @@ The depths are derived in the following table.
        (read, push, transfer), so a read is made while the stage will hold
        at most two snoops, and the fourth place takes an allocation's snoop
        that enters with the last read. A waiting snoop is read in every
-       cycle in which the stage has room, unless more than four remote
-       allocations come back to back (section 3.6). A snoop that finds the
+       cycle in which the stage has room (section 3.6). A snoop that finds the
        queue full is dropped, its passing response merges RETRY, and the
        drop is counted in ``LATE_COUNT``.
    * - Local-response queue, per port
@@ -1016,8 +1015,8 @@ following table.
        the half
    * -
      - read of address and op
-     - for a waiting snoop in a cycle with a remote allocation, when the
-       copy queue is not full
+     - for a waiting snoop in a cycle with a remote allocation, once its
+       word has left the copy queue
    * - RT, one ``fakeram7_256x32``
      - write of a finished line's tag and rotation into the word of the
        line ahead of it
@@ -1036,15 +1035,18 @@ following table.
      - in banks that no writer uses, one per reader per cycle, each from
        the bank's register one cycle after its grant
 
-Each remote allocation writes the low half and enters a 4-entry copy queue,
-from which the high half takes the same word in a cycle in which no snoop
-reads it. A waiting snoop is read from the low half in a cycle without a
-remote allocation and from the high half in a cycle with one. A snoop
+Each remote allocation writes the low half and enters a 16-entry copy
+queue, from which the high half takes the same word in a cycle in which no
+snoop reads it. A waiting snoop is read from the low half in a cycle without
+a remote allocation and from the high half in a cycle with one. A snoop
 whose word is still in the copy queue takes it from there and reads
-neither half. Only a remote allocation while the copy queue is full, which
-takes more than four remote allocations back to back, holds a read back. A
-local allocation writes neither half, because a line for an own tag goes to
-the ring-stop without a lookup.
+neither half. While snoops wait, the copy queue grows by one word in a
+cycle with a remote allocation and shrinks by one in a cycle without, and
+under the admission rule the cycles with an allocation outnumber the others
+in any window by at most 2B = 12. The queue therefore never fills, and no
+read is held back, which the RTL asserts. A local allocation writes
+neither half, because a line for an own tag goes to the ring-stop without a
+lookup.
 
 A remote tag's arrival port is written one cycle after each allocation. Its
 open-line flag is set in the same way for a command that moves a line,
@@ -1058,13 +1060,15 @@ RT. The RT holds the
 ready-line lists of the eight ports and the ring-stop, linked through its
 words, with the head and tail of each list in flops, so a list of one line
 needs no access. A tag has at most one line in the LB, so a list whose head
-equals its tail holds one line, and no count is kept. A list read goes ahead
-of a list write, and each write waits in a 4-entry write queue for a cycle
-without a read. A read whose word is still in the queue takes it from
-there, and only a full queue holds a read back. A reader asks for its next
-line as it starts a line, eight reads ahead, so a list read may wait up to
-six cycles behind the reads of other lists and a full write queue without
-costing a beat, and the RTL asserts that none waits longer.
+equals its tail holds one line, and no count is kept. A list read always
+goes ahead of a list write, and each write waits in a 16-entry write queue
+for a cycle without a read. A read whose word is still in the queue takes it
+from there. A line brings at most one write and one read, and the LB's banks
+move at most one line a cycle in and out together, so the queue takes the
+writes of a burst while the reads go first. The RTL asserts that it never
+overflows. A reader asks for its next line as it starts a line, eight reads
+ahead, so a list read may wait up to six cycles behind the reads of other
+lists without costing a beat, and the RTL asserts that none waits longer.
 
 At 0.5 commands per cycle each half of the PCT takes 0.5 writes per cycle,
 which leaves one read per cycle across the two halves for the waiting

@@ -324,11 +324,12 @@ module top_pct (
   // Both halves hold the address and op of every remote command. The low
   // half is written at the allocation. The high half takes the same word
   // from a copy queue, in a cycle in which no waiting snoop reads it, so a
-  // waiting snoop can be read in every cycle at the admission rate: from
-  // the low half in a cycle without a remote allocation, else from the high
-  // half, else from the copy queue when its word is still there. Only a
-  // full copy queue and a remote allocation together hold a read back.
-  localparam int COPY_DEPTH = 4;
+  // waiting snoop can be read in every cycle: from the low half in a cycle
+  // without a remote allocation, else from the high half, else from the
+  // copy queue when its word is still there. While snoops wait, the copy
+  // queue grows only in cycles with a remote allocation and shrinks in the
+  // others, so the admission rule bounds it at 2 x 6 words. It holds 16.
+  localparam int COPY_DEPTH = 16;
 
   logic        alloc_remote;
   logic        lookup_read;
@@ -347,7 +348,7 @@ module top_pct (
 
   logic [7:0]  copy_tag_q  [COPY_DEPTH];
   logic [38:0] copy_data_q [COPY_DEPTH];
-  logic [2:0]  copy_count_q;
+  logic [4:0]  copy_count_q;
   logic        copy_full;
   logic        copy_write;
   logic [COPY_DEPTH-1:0] copy_hit;
@@ -363,25 +364,25 @@ module top_pct (
   always_comb begin
     copy_hit_data = copy_data_q[0];
     for (int k = 0; k < COPY_DEPTH; k++) begin
-      copy_hit[k] = 3'(k) < copy_count_q && copy_tag_q[k] == waiting_head[7:0];
+      copy_hit[k] = 5'(k) < copy_count_q && copy_tag_q[k] == waiting_head[7:0];
       if (copy_hit[k])
         copy_hit_data = copy_data_q[k];
     end
   end
 
-  assign copy_full    = copy_count_q == 3'(COPY_DEPTH);
+  assign copy_full    = copy_count_q == 5'(COPY_DEPTH);
   assign snoop_wanted = waiting_valid && out_room;
   assign read_copy    = snoop_wanted && copy_hit != '0;
   assign read_low     = snoop_wanted && !read_copy && !alloc_remote;
   assign read_high    = snoop_wanted && !read_copy && alloc_remote && !copy_full;
   assign snoop_read   = read_copy || read_low || read_high;
-  assign copy_write   = copy_count_q != 3'd0 && !read_high;
+  assign copy_write   = copy_count_q != 5'd0 && !read_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      copy_count_q <= 3'd0;
+      copy_count_q <= 5'd0;
     end else begin
-      copy_count_q <= copy_count_q - 3'(copy_write) + 3'(alloc_remote);
+      copy_count_q <= copy_count_q - 5'(copy_write) + 5'(alloc_remote);
     end
   end
 
@@ -392,7 +393,7 @@ module top_pct (
         copy_tag_q[k]  <= copy_tag_q[(k+1) % COPY_DEPTH];
         copy_data_q[k] <= copy_data_q[(k+1) % COPY_DEPTH];
       end
-      if (alloc_remote && 3'(k) == copy_count_q - 3'(copy_write)) begin
+      if (alloc_remote && 5'(k) == copy_count_q - 5'(copy_write)) begin
         copy_tag_q[k]  <= alloc_entry[7:0];
         copy_data_q[k] <= {alloc_entry[10:8], alloc_entry[46:11]};
       end
@@ -470,8 +471,8 @@ module top_pct (
   // that of an earlier command. The tables take each allocation one cycle
   // late, from registers copied as the lookup's are, with the data copied
   // for each 32 tags, so a lookup still sees every allocation made before
-  // its line reached the head. An allocation and a lookup of one tag in the
-  // same cycle leave the flag open for the new command.
+  // its line reached the head. An allocation of the tag in the cycle in
+  // which its line reaches the head leaves the flag open for the new command.
   logic [BLOCKS-1:0]      table_block_q;
   logic [BLOCKS-1:0][2:0] table_low_q;
   logic [7:0]             table_open_q;
@@ -479,6 +480,7 @@ module top_pct (
   logic                   table_write_q;
   logic                   table_upgrade_q;
   logic [7:0]             table_tag_q;
+  logic [255:0]           table_entry;
   logic [255:0]           open_q;
   logic [255:0][2:0]      port_q;
   logic [BLOCKS-1:0]      block_open;
@@ -497,6 +499,11 @@ module top_pct (
     (* keep *) always_ff @(posedge clk) table_port_q[g] <= alloc_port;
   end
 
+  always_comb begin
+    for (int t = 0; t < 256; t++)
+      table_entry[t] = table_block_q[t / 8] && table_low_q[t / 8] == 3'(t % 8);
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 256; t++) begin
       if (rst) begin
@@ -504,10 +511,10 @@ module top_pct (
       end else begin
         if (lookup_read && stage_block_q[t / 8] && stage_low_q[t / 8] == 3'(t % 8))
           open_q[t] <= 1'b0;
-        if (table_block_q[t / 8] && table_low_q[t / 8] == 3'(t % 8))
+        if (table_entry[t])
           open_q[t] <= table_open_q[t / 32];
       end
-      if (table_block_q[t / 8] && table_low_q[t / 8] == 3'(t % 8))
+      if (table_entry[t])
         port_q[t] <= table_port_q[t / 32];
     end
   end
@@ -550,7 +557,6 @@ module top_pct (
 
   logic       upgrade_seen_q;
   logic [7:0] upgrade_tag_q;
-  logic [1:0] read_blocked_q;
 
   always_ff @(posedge clk) begin
     table_write_q   <= !rst && alloc_remote;
@@ -560,21 +566,14 @@ module top_pct (
     upgrade_tag_q   <= table_tag_q;
   end
 
-  // Read held back by a full copy queue
-  always_ff @(posedge clk) begin
-    if (rst)
-      read_blocked_q <= 2'b11;
-    else
-      read_blocked_q <= {read_blocked_q[0], waiting_valid && alloc_remote && copy_full && copy_hit == '0};
-  end
-
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (bypass_tag_q == alloc_entry[7:0]);
       assert (!(read_low && alloc_remote));
       assert (!(read_high && copy_write));
       assert ($onehot0({read_copy, read_low, read_high}));
-      assert (copy_count_q <= 3'(COPY_DEPTH));
+      assert (copy_count_q <= 5'(COPY_DEPTH));
+      assert (!snoop_wanted || snoop_read);
       assert (!waiting_lost);
       assert (!out_lost);
       assert (snoop_direct_q == (snoop_bypass_q && !snoop_read_q));
@@ -588,9 +587,8 @@ module top_pct (
                                  && stage_low_q[0] == stage_tag_q[2:0] && stage_block_q[stage_tag_q[7:3]]));
       assert (table_write_q == (table_block_q != '0));
 
-      // A snoop held in the unit is offered, unless a full copy queue held
-      // a waiting snoop's read back two cycles before.
-      assert (snoop_valid || read_blocked_q[1] || !(waiting_valid || snoop_read_q || snoop_push));
+      // A snoop held in the unit is offered
+      assert (snoop_valid || !(waiting_valid || snoop_read_q || snoop_push));
     end
   end
 

@@ -163,23 +163,22 @@ module top_rt (
   assign link_push = push_valid && filled_q[push_dest] && !single_take[push_dest];
 
   // Link writes
-  // A list read goes ahead of a list write, because a reader waits for the
-  // read and nothing waits for the write. Each link write waits in a short
-  // queue, and a read of a word still in the queue takes it from there.
-  // Only a full queue holds a read back.
-  localparam int WRITE_DEPTH = 4;
+  // A list read always goes ahead of a list write, because a reader waits
+  // for the read and nothing waits for the write. Each link write waits in
+  // a queue, and a read of a word still in the queue takes it from there.
+  // A line brings at most one write and one read, and the line buffer
+  // moves at most one line a cycle in and out together, so the queue takes
+  // a burst's writes while the reads go first.
+  localparam int WRITE_DEPTH = 16;
 
   logic [7:0]             write_addr_q [WRITE_DEPTH];
   logic [10:0]            write_data_q [WRITE_DEPTH];
-  logic [2:0]             write_count_q;
-  logic                   write_full;
+  logic [4:0]             write_count_q;
   logic                   write_sram;
   logic [WRITE_DEPTH-1:0] write_hit;
   logic [10:0]            write_hit_data;
   logic                   read_forward_q;
   logic [10:0]            read_forward_data_q;
-
-  assign write_full = write_count_q == 3'(WRITE_DEPTH);
 
   // Round-robin over the lists that need their next head read: the first
   // list from the pointer on, else the first list of all
@@ -199,7 +198,7 @@ module top_rt (
         upper_found = 1'b1;
       end
     end
-    read_issue = !write_full && read_want != '0;
+    read_issue = read_want != '0;
     read_list  = upper_found ? first_upper : first_any;
     read_grant = '0;
     if (read_issue)
@@ -216,13 +215,13 @@ module top_rt (
     end
   end
 
-  assign write_sram = write_count_q != 3'd0 && !read_issue;
+  assign write_sram = write_count_q != 5'd0 && !read_issue;
 
   // Write queue hits, newest last
   always_comb begin
     write_hit_data = write_data_q[0];
     for (int k = 0; k < WRITE_DEPTH; k++) begin
-      write_hit[k] = 3'(k) < write_count_q && write_addr_q[k] == head_tag_q[read_list];
+      write_hit[k] = 5'(k) < write_count_q && write_addr_q[k] == head_tag_q[read_list];
       if (write_hit[k])
         write_hit_data = write_data_q[k];
     end
@@ -230,9 +229,9 @@ module top_rt (
 
   always_ff @(posedge clk) begin
     if (rst)
-      write_count_q <= 3'd0;
+      write_count_q <= 5'd0;
     else
-      write_count_q <= write_count_q - 3'(write_sram) + 3'(link_push);
+      write_count_q <= write_count_q - 5'(write_sram) + 5'(link_push);
   end
 
   always_ff @(posedge clk) begin
@@ -241,7 +240,7 @@ module top_rt (
         write_addr_q[k] <= write_addr_q[(k+1) % WRITE_DEPTH];
         write_data_q[k] <= write_data_q[(k+1) % WRITE_DEPTH];
       end
-      if (link_push && 3'(k) == write_count_q - 3'(write_sram)) begin
+      if (link_push && 5'(k) == write_count_q - 5'(write_sram)) begin
         write_addr_q[k] <= tail_q[push_dest];
         write_data_q[k] <= {push_rotation, push_tag};
       end
@@ -300,8 +299,8 @@ module top_rt (
   // --- Checks ---------------------------------------------------------------
 
   // A reader asks for its next line as it starts a line, eight reads
-  // ahead, so a list read that waits up to six cycles behind a full write
-  // queue and the reads of other lists costs the reader no beat.
+  // ahead, so a list read that waits up to six cycles behind the reads of
+  // other lists costs the reader no beat.
   logic [2:0] read_wait_q [LISTS];
 
   always_ff @(posedge clk) begin
@@ -318,7 +317,7 @@ module top_rt (
       for (int d = 0; d < LISTS; d++)
         assert (read_wait_q[d] < 3'd7);
       assert (!(write_sram && read_issue));
-      assert (write_count_q <= 3'(WRITE_DEPTH));
+      assert (write_count_q <= 5'(WRITE_DEPTH));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       assert (gen_part_q == issue_tag[7:5] && seq_part_q == issue_tag[7:5]);
