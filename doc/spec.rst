@@ -1721,19 +1721,30 @@ and on no other. The runs are listed in the following table (plusarg
        cycle from the rise. Then a remote UPGRADE every other cycle for
        380 cycles with ``ring_snp_ready`` low for 16 cycles, whose waiting
        snoops must leave one a cycle from the rise, every later snoop four
-       cycles after its command. Last, six snoops that wait through a stall
+       cycles after its command. Then six snoops that wait through a stall
        while remote commands are allocated in the cycles of their reads,
        three in a row near the rise or one every other cycle from just
        before it, each command with an address of its own, which must also
-       leave one a cycle from the rise. Then nine snoops that wait through
-       a stall while seven remote commands come back to back, which fill
-       the PCT's copy queue and hold reads back (section 3.6), so only the
-       content and order of those snoops are checked. In the other phases
-       that stall
-       ``ring_snp_ready``, a snoop is owed from four cycles after its
-       command is in the PHY input register, and no earlier than one cycle
-       after the snoop before it, and ``ring_snp_valid`` must be high in
-       every cycle in which a snoop is owed and ``ring_snp_ready`` is high
+       leave one a cycle from the rise, and nine snoops that wait through a
+       stall while seven remote commands come back to back. Then 94 remote
+       UPGRADEs within the admission rule of section 3.5, with commands 27
+       to 43 in runs of three cycles each followed by an idle cycle, and
+       ``ring_snp_ready`` low for 18 and then 20 cycles from 40 cycles
+       after the first command, so that nine or ten snoops wait through
+       the stall and the runs keep 26 snoops leaving back to back from the
+       rise. In these last two, no snoop may be dropped or leave out of
+       allocation order, and the backlog must leave one a cycle from the
+       rise. Last, a load from 12 seeds, each given 480 cycles to settle
+       before its 4,000-cycle window: in every 16 cycles one own read whose
+       line arrives on a port, one remote command whose line the ring-stop
+       supplies in a shuffled beat order and six whose lines arrive whole
+       on another port drawn at random, with the remote commands on ports
+       three apart. The run prints every seed's ``lb_beats_per_cycle`` and
+       the lowest. In every phase that stalls ``ring_snp_ready``, a snoop
+       is owed from four cycles after its command is in the PHY input
+       register, and no earlier than one cycle after the snoop before it,
+       and ``ring_snp_valid`` must be high in every cycle in which a snoop
+       is owed and ``ring_snp_ready`` is high
    * - ``tagreuse``
      - a late partial response against a reused tag (seq check), and two
        tags taken in turn, each keeping its own issue number. With the own
@@ -1747,10 +1758,17 @@ and on no other. The runs are listed in the following table (plusarg
        every beat of which must be taken in the cycle in which it is
        offered, and 4,000 cycles at half a command a cycle with every line
        arriving whole on one port and leaving on another, for which the run
-       prints ``lb_beats_per_cycle``. Last, 96 remote reads one every other
+       prints ``lb_beats_per_cycle``. Then 96 remote reads one every other
        cycle whose lines arrive whole on all eight ports at once from cycle
-       60. In both, every line must leave with its data and ``IRQ_STATUS``
-       bit 8 must stay clear.
+       60. Last, the rated load from 12 seeds, each given 480 cycles to
+       settle before its 4,000-cycle window: eight remote reads in every 16
+       cycles with hop count 0, on ports three apart, each line arriving
+       whole in a shuffled beat order on another port drawn at random, from
+       2 cycles after its command or behind that port's line before it.
+       The run prints every seed's ``lb_beats_per_cycle`` and the lowest,
+       and no list read of the RT may wait longer than section 3.6 allows.
+       In all of these, every line must leave with its data and
+       ``IRQ_STATUS`` bit 8 must stay clear.
    * - ``clockstart``
      - power-on with lclk stopped and the mux starting on fclk, an lclk
        that stops before the switch back to fabric mode, a switch to link
@@ -1802,7 +1820,7 @@ window. The results are kept in the README.
      - >= 8.0
      - LB accesses per cycle. The ``burst`` and ``tagreuse`` runs measure
        it on 4,000 cycles of lines moved back to back at half a command a
-       cycle, in three loads (section 8.2), and the lowest of the four
+       cycle, in the loads of section 8.2, and the lowest of all the
        figures is the one reported.
    * - ``link_flits_per_cycle``
      - ``linkrate``

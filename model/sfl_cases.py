@@ -37,6 +37,15 @@ RESET_LINE_OFFSET  = 5
 TIMEOUT_EDGE_DELAY = 91
 JOIN_EDGE_DELAY    = 28
 
+# Seeded line-buffer loads run LOAD_LEAD cycles into steady state before
+# their figure window opens. A tag comes back no earlier than
+# TAG_REUSE_MARGIN cycles after its line has arrived, which leaves the line
+# ample time to leave the unit.
+LOAD_SEEDS       = range(1, 13)
+LOAD_LEAD        = 480
+LOAD_WINDOW      = 4000
+TAG_REUSE_MARGIN = 120
+
 # A snoop with nothing ahead of it is offered four cycles after its command
 # is in the PHY input register (specification, section 2.8). The bench
 # counts from the cycle in which it drives the command, one earlier.
@@ -753,18 +762,20 @@ def snoop_backlog(unit, traffic):
     unit.step("SNOOP_CHECK")
 
 
-def copy_queue_full(unit, traffic):
-    """Seven remote commands back to back as nine snoops that waited through a stall are read.
+def snoop_stall_allocation_run(unit, traffic):
+    """Nine snoops that wait through a stall, read while seven remote commands come back to back.
 
-    The allocations fill the PCT's copy queue, which then holds a waiting
-    snoop's read back in an allocation cycle (specification, section 3.6),
-    so the drain is not checked here. Eight more commands, one every other
-    cycle, keep snoops waiting while the queue drains, so that some are
-    read from the high half in allocation cycles. Every snoop must still
-    carry the address and op of its own command, in allocation order.
+    ring_snp_ready rises in cycle 30. The seven allocations from cycle 28
+    fall in the cycles of the waiting snoops' reads, so those reads come
+    from the PCT's high half or its copy queue. Eight more commands, one
+    every other cycle, keep snoops waiting while the copy queue empties.
+    All of the snoops must leave one a cycle from the rise, in allocation
+    order, each with the address and op of its own command.
     """
+    rise = 30
     seen = {item.addr for item in unit.remote if item.kind == KIND_CMD}
     unit.step("SNOOP_HOLD", data=1)
+    unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY, data=1)
     unit.next_phase()
     commands = ([(2 + 2 * k, k % PORTS) for k in range(9)] + [(27 + k, (1 + k) % PORTS) for k in range(7)]
                 + [(35 + 2 * k, (4 + k) % PORTS) for k in range(8)])
@@ -772,9 +783,51 @@ def copy_queue_full(unit, traffic):
         command = traffic.remote(offset, port, hop=0, op=READ_SHARED, presp_gap=160, cresp_gap=None)
         assert command.addr not in seen
         seen.add(command.addr)
-    unit.step("WAIT", arg=30)
+    unit.step("WAIT", arg=rise)
+    unit.step("STREAM", port=STREAM_SNOOP, arg=sum(1 for offset, port in commands if offset <= rise))
     unit.step("SNOOP_HOLD", data=0)
     finish(unit)
+    unit.step("SNOOP_CHECK")
+
+
+def snoop_backlog_runs(unit, traffic):
+    """A snoop backlog after a ring_snp_ready stall, kept up by remote commands in runs of three.
+
+    Remote UPGRADE k (k = 0 to 93) takes tag 40 + k and is in the PHY input
+    register of port 3k mod 8. Commands 0 to 26 come every other cycle from
+    cycle 0, commands 27 to 43 in runs of three cycles, each run followed
+    by an idle cycle, from cycle 55, and commands 44 to 93 every other cycle
+    from cycle 88. Their partial and combined responses, both SHARED, come
+    60 and 70 cycles after them. ring_snp_ready is low from cycle 40 for 18
+    cycles, and in a second pass for 20. The snoops that wait through the
+    stall and those that join the backlog behind them must leave one a
+    cycle from the rise, in allocation order, and none may be dropped.
+    """
+    lead = 4
+    stall_start = 40
+    cycles = list(range(0, 54, 2)) + [55 + 4 * (k // 3) + k % 3 for k in range(17)] + list(range(88, 188, 2))
+    for first in range(len(cycles)):
+        for last in range(first, len(cycles)):
+            assert last - first + 1 <= 6 + (cycles[last] - cycles[first] + 1) / 2
+
+    for stall in (18, 20):
+        # snoops that must leave back to back from the rise
+        rise = stall_start + stall
+        backlog = 0
+        for cycle in cycles:
+            if stall_start <= cycle + 4 <= rise + backlog:
+                backlog += 1
+        unit.step("SNOOP_CHECK", arg=SNOOP_LATENCY, data=1)
+        unit.next_phase()
+        for k, cycle in enumerate(cycles):
+            traffic.remote_shared(lead - 1 + cycle, 3 * k % PORTS, 0x40 + k, UPGRADE, 60, 70)
+        unit.step("WAIT", arg=lead + stall_start)
+        unit.step("SNOOP_HOLD", data=1)
+        unit.step("WAIT", arg=stall)
+        unit.step("STREAM", port=STREAM_SNOOP, arg=backlog)
+        unit.step("SNOOP_HOLD", data=0)
+        finish(unit)
+        unit.step("SNOOP_CHECK")
 
 
 def snoop_stall_traffic(unit, traffic):
@@ -867,6 +920,76 @@ def line_buffer_load(unit, traffic, shuffled=False):
     unit.step("WAIT", arg=4000)
     unit.step("WINDOW", arg=4, data=0)
     finish(unit)
+
+
+def rated_line_load(unit, traffic, seed):
+    """The rated load: eight remote reads in every 16 cycles, each line arriving whole on another port.
+
+    Read n is in the PHY input register of port 3n mod 8 in cycle 2n, with
+    tag 40 + n mod 192 and hop count 0, and its partial and combined
+    responses come 16 and 26 cycles after it. Its line arrives in a
+    shuffled beat order on one of the seven other ports drawn at random,
+    from 2 cycles after the command or right behind that port's line
+    before it. A tag comes back only long after its line has arrived. The
+    figure is taken over 4,000 cycles from cycle 480. Every line must leave
+    with its data, and IRQ_STATUS bit 8 must stay clear.
+    """
+    traffic.random.seed(seed)
+    unit.apb_write(ADDR_IRQ_STATUS, 1 << 8)
+    unit.next_phase()
+    lead = 4
+    port_free = [0] * PORTS
+    arrived = {}
+    for n in range((LOAD_LEAD + LOAD_WINDOW) // 2):
+        cycle = 2 * n
+        tag = OWN_LIMIT + 1 + n % (0xFF - OWN_LIMIT)
+        assert arrived.get(tag, -TAG_REUSE_MARGIN) + TAG_REUSE_MARGIN <= cycle
+        port = 3 * n % PORTS
+        line_port = (port + traffic.random.randrange(1, PORTS)) % PORTS
+        port_free[line_port] = max(cycle + 2, port_free[line_port]) + 8
+        arrived[tag] = port_free[line_port]
+        traffic.remote(lead - 1 + cycle, port, tag=tag, hop=0, op=READ_SHARED, line="pass", line_port=line_port,
+                       line_order=traffic.random.randrange(1, PORTS), line_gap=2, presp_gap=16, cresp_gap=26)
+    load_window(unit, lead, seed)
+    unit.apb_read(ADDR_IRQ_STATUS, 0, 1 << 8)
+    finish(unit)
+
+
+def balanced_line_load(unit, traffic, seed):
+    """The line-buffer load at half a command a cycle, with commands on ports three apart.
+
+    In every 16 cycles one own read whose line arrives on a port drawn at
+    random, one remote command whose line the ring-stop supplies in a
+    shuffled beat order and six remote commands whose lines arrive whole on
+    one of the seven other ports drawn at random. The remote commands
+    arrive on ports three apart in turn. The figure is taken over 4,000
+    cycles from cycle 480.
+    """
+    traffic.random.seed(seed)
+    unit.apb_write(ADDR_ISSUE, 2 | 4 << 8)
+    unit.next_phase()
+    lead = 4
+    period = 16
+    number = 0
+    for k in range((LOAD_LEAD + LOAD_WINDOW) // period):
+        start = lead + k * period
+        traffic.own_read(start, line_port=traffic.random.randrange(PORTS))
+        traffic.remote(start + 1, 3 * number % PORTS, line="local", line_order=traffic.random.randrange(1, PORTS))
+        number += 1
+        for j in range(6):
+            port = 3 * number % PORTS
+            number += 1
+            traffic.remote(start + 3 + 2 * j, port, line="pass",
+                           line_port=(port + traffic.random.randrange(1, PORTS)) % PORTS)
+    load_window(unit, lead, seed)
+    finish(unit)
+
+
+def load_window(unit, lead, seed):
+    unit.step("WAIT", arg=lead + LOAD_LEAD)
+    unit.step("WINDOW", data=1)
+    unit.step("WAIT", arg=LOAD_WINDOW)
+    unit.step("WINDOW", port=seed, arg=4 | 8, data=0)
 
 
 def apb_reset_cut(unit):
@@ -1816,7 +1939,14 @@ def run_burst():
     cycles = [[27, 28, 29], [28, 29, 30], list(range(26, 42, 2)), list(range(27, 43, 2))]
     variants = [(6, [(cycle, (6 + k) % PORTS) for k, cycle in enumerate(late)]) for late in cycles]
     snoop_stall(unit, traffic, variants)
-    copy_queue_full(unit, traffic)
+    snoop_stall_allocation_run(unit, traffic)
+    snoop_backlog_runs(unit, traffic)
+    check_counters(unit)
+
+    for seed in LOAD_SEEDS:
+        balanced_line_load(unit, traffic, seed)
+    unit.step("LB_LOWEST")
+    check_counters(unit)
     return unit
 
 
@@ -1911,6 +2041,9 @@ def run_tagreuse():
     port_to_port_load(unit, traffic)
     lookup_burst(unit, traffic)
     lines_after_lookup(unit, traffic)
+    for seed in LOAD_SEEDS:
+        rated_line_load(unit, traffic, seed)
+    unit.step("LB_LOWEST")
     check_counters(unit, late=1)
     return unit
 

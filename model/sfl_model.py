@@ -183,10 +183,14 @@ OP = dict(END=0x00, WAIT=0x01, APB_WRITE=0x02, APB_READ=0x03, APB_POLL=0x04, PHA
           MUX_FIGURE=0x11, PHASE_ARM=0x12, TOLERATE=0x13, FORGET=0x14, IDLE_DRAINED=0x15,
           IRQ=0x16, SNOOPS_DROPPED=0x17, SCAN_MODE=0x18, LCLK_PERIOD=0x19, FLOOD=0x1A,
           APB_ABANDON=0x1B, STREAM=0x1C, SNOOP_HOLD=0x1D, ISSUE_CHECK=0x1E, WDATA_CHECK=0x1F,
-          SNOOP_CHECK=0x20)
+          SNOOP_CHECK=0x20, LB_LOWEST=0x21)
 
 # stream targets beyond the ports
 STREAM_RDATA, STREAM_SNOOP = 8, 9
+
+# table sizes of the bench, entry 0 holding the count
+BENCH_ENTRIES = dict(script=1024, own=8192, exp_own=8192, remote=131072, exp_fwd=131072, exp_snp=65536,
+                     exp_cresp=65536, exp_rdata=65536, exp_txline=65536)
 
 
 # ============================================================================
@@ -455,6 +459,8 @@ class Unit:
 
         def emit(suffix, width, rows):
             digits = (width + 3) // 4
+            if len(rows) >= BENCH_ENTRIES[suffix]:
+                raise ValueError(f"{self.name}: {len(rows)} entries do not fit the bench's table for {suffix}")
             if any(row >> width for row in rows):
                 raise ValueError(f"{self.name}: a field overflows its place in {suffix}")
             path = os.path.join(folder, f"{self.name}.{suffix}.hex")
@@ -504,7 +510,7 @@ class Unit:
         rows = []
         for f in expected["forwards"]:
             rows.append(f["port"] | f["kind"] << 3 | f["tag"] << 5 | f["seq"] << 13 | f["code"] << 15
-                        | f["hop"] << 18 | f["addr"] << 21 | f["source"] << 57 | int(f["exact"]) << 73)
+                        | f["hop"] << 18 | f["addr"] << 21 | fits(f["source"], 20) << 57 | int(f["exact"]) << 77)
         emit("exp_fwd", 96, rows)
 
         emit("exp_snp", 56, [s["tag"] | s["op"] << 8 | s["addr"] << 11 | s["phase"] << 47

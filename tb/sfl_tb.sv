@@ -567,6 +567,8 @@ module sfl_tb;
       own_last_answer[n] = -1;
     end
     snoop_wait_max  = 0;
+    set_loads       = 0;
+    set_misses      = 0;
     phase_monitors  = 0;
     min_phase_ps    = 1.0e9;
     phase_armed     = 1'b0;
@@ -590,7 +592,14 @@ module sfl_tb;
     window = 1'b1;
   endtask
 
-  task automatic window_close(logic [15:0] figures);
+  // Seeded loads of one kind are collected into a set, whose lowest
+  // line-buffer figure is printed at its end.
+  int  set_loads;
+  int  set_misses;
+  int  set_first_phase;
+  real set_lowest;
+
+  task automatic window_close(logic [15:0] figures, int seed);
     real least;
     real rate;
     window = 1'b0;
@@ -612,9 +621,21 @@ module sfl_tb;
       $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
     end
     if (figures[2]) begin
-      $display("line-buffer load of phase %0d", phase);
+      if (figures[3])
+        $display("line-buffer load of phase %0d, seed %0d", phase, seed);
+      else
+        $display("line-buffer load of phase %0d", phase);
       $display("FIGURE lb_beats_per_cycle %0.4f", real'(window_lb_beats) / real'(window_cycles));
       $display("window of %0d cycles: %0d commands, %0d line-buffer beats", window_cycles, window_cmds, window_lb_beats);
+    end
+    if (figures[3]) begin
+      rate = real'(window_lb_beats) / real'(window_cycles);
+      if (set_loads == 0 || rate < set_lowest)
+        set_lowest = rate;
+      if (set_loads == 0)
+        set_first_phase = phase;
+      set_loads++;
+      set_misses += int'(rate < 8.0);
     end
     if (figures[1]) begin
       least = 1.0e9;
@@ -632,6 +653,22 @@ module sfl_tb;
       end
       $display("FIGURE link_flits_per_cycle %0.4f", least);
     end
+  endtask
+
+  // A figure under the target is reported here and kept as an open goal,
+  // so it does not fail the run.
+  task automatic set_close();
+    if (set_loads == 0) begin
+      fail("no seeded line-buffer load to report");
+      return;
+    end
+    $display("lowest of %0d line-buffer loads, phases %0d to %0d", set_loads, set_first_phase, phase);
+    $display("FIGURE lb_beats_per_cycle %0.4f", set_lowest);
+    if (set_misses > 0)
+      $display("lb_beats_per_cycle misses the target of 8.0 in %0d of %0d loads, lowest %0.4f", set_misses, set_loads,
+               set_lowest);
+    set_loads  = 0;
+    set_misses = 0;
   endtask
 
   // narrowest phases by port and switch direction, written by the monitors
@@ -754,6 +791,7 @@ module sfl_tb;
              g_link[0].u_partner.pending(), g_link[1].u_partner.pending(), g_link[2].u_partner.pending(),
              g_link[3].u_partner.pending(), g_link[4].u_partner.pending(), g_link[5].u_partner.pending(),
              g_link[6].u_partner.pending(), g_link[7].u_partner.pending());
+    u_ring.report_owed();
     for (int n = own_sent_checked + 1; n < own_ring_next; n++)
       if (cresp_checked(n) && (cresp_ports(n) & ~own_cresp_mask[n]) != 8'h00)
         $display("combined response %0d tag %02x owed on ports %08b, seen on %08b", n, exp_own_mem[n][7:0],
@@ -1033,7 +1071,7 @@ module sfl_tb;
           if (data[0])
             window_open();
           else
-            window_close(arg);
+            window_close(arg, int'(port));
         OP_DRAIN:
           drain(int'(arg) * 16);
         OP_RING_STALL:
@@ -1069,9 +1107,11 @@ module sfl_tb;
           u_ring.arm_issue_check(int'(arg), int'(data));
         OP_WDATA_CHECK:
           u_ring.arm_wdata_check(data[0]);
-        // the latency in arg, 0 to disarm
+        // the latency in arg, 0 to disarm, and the order check in data
         OP_SNOOP_CHECK:
-          u_ring.arm_snoop_check(int'(arg));
+          u_ring.arm_snoop_check(int'(arg), data[0]);
+        OP_LB_LOWEST:
+          set_close();
         OP_SCAN_MODE: begin
           @(negedge fclk);
           scan_mode = data[0];

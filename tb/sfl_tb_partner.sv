@@ -95,17 +95,17 @@ module sfl_tb_partner
     // Each list is in phase order, so the count stops at the first entry
     // of a later phase.
     foreach (expect_cmd[i]) begin
-      if (!owed(int'(remote_mem[exp_fwd_mem[expect_cmd[i]][72:57]][7:0])))
+      if (!owed(int'(remote_mem[exp_fwd_mem[expect_cmd[i]][76:57]][7:0])))
         break;
       total++;
     end
     foreach (expect_presp[i]) begin
-      if (!owed(int'(remote_mem[exp_fwd_mem[expect_presp[i]][72:57]][7:0])))
+      if (!owed(int'(remote_mem[exp_fwd_mem[expect_presp[i]][76:57]][7:0])))
         break;
       total++;
     end
     foreach (expect_cresp[i]) begin
-      if (!owed(int'(remote_mem[exp_fwd_mem[expect_cresp[i]][72:57]][7:0])))
+      if (!owed(int'(remote_mem[exp_fwd_mem[expect_cresp[i]][76:57]][7:0])))
         break;
       total++;
     end
@@ -145,9 +145,9 @@ module sfl_tb_partner
     own_wait.delete();
     line_queue.delete();
     line_busy = 1'b0;
-    expect_cmd   = expect_cmd.find(i) with (!owed(int'(remote_mem[exp_fwd_mem[i][72:57]][7:0])));
-    expect_presp = expect_presp.find(i) with (!owed(int'(remote_mem[exp_fwd_mem[i][72:57]][7:0])));
-    expect_cresp = expect_cresp.find(i) with (!owed(int'(remote_mem[exp_fwd_mem[i][72:57]][7:0])));
+    expect_cmd   = expect_cmd.find(i) with (!owed(int'(remote_mem[exp_fwd_mem[i][76:57]][7:0])));
+    expect_presp = expect_presp.find(i) with (!owed(int'(remote_mem[exp_fwd_mem[i][76:57]][7:0])));
+    expect_cresp = expect_cresp.find(i) with (!owed(int'(remote_mem[exp_fwd_mem[i][76:57]][7:0])));
     for (int t = 0; t < 256; t++)
       tx_lines[t] = tx_lines[t].find(i) with (!owed(int'(exp_txline_mem[i][34:27])));
     arriving_tag = -1;
@@ -466,9 +466,9 @@ module sfl_tb_partner
 
   function automatic void check_latency(logic [95:0] wanted, int stages, string what);
     int seen;
-    if (!wanted[73] || link_mode || port_mode[(PORT + 7) % 8])
+    if (!wanted[77] || link_mode || port_mode[(PORT + 7) % 8])
       return;
-    seen = cycle - remote_drive_cycle[wanted[72:57]] - 1;
+    seen = cycle - remote_drive_cycle[wanted[76:57]] - 1;
     if (seen != stages)
       fail($sformatf("port %0d: %s tag %02x took %0d cycles, expected %0d", PORT, what, wanted[12:5], seen, stages));
   endfunction

@@ -38,10 +38,10 @@ package sfl_tb_pkg;
   // ==========================================================================
 
   localparam int MAX_SCRIPT = 1024;
-  localparam int MAX_OWN    = 4096;
-  localparam int MAX_REMOTE = 16384;
-  localparam int MAX_FWD    = 16384;
-  localparam int MAX_SET    = 8192;
+  localparam int MAX_OWN    = 8192;
+  localparam int MAX_REMOTE = 131072;
+  localparam int MAX_FWD    = 131072;
+  localparam int MAX_SET    = 65536;
 
   // script ops
   localparam logic [7:0] OP_END            = 8'h00;
@@ -76,6 +76,7 @@ package sfl_tb_pkg;
   localparam logic [7:0] OP_ISSUE_CHECK    = 8'h1E;
   localparam logic [7:0] OP_WDATA_CHECK    = 8'h1F;
   localparam logic [7:0] OP_SNOOP_CHECK    = 8'h20;
+  localparam logic [7:0] OP_LB_LOWEST      = 8'h21;
 
   // stream targets beyond the ports
   localparam int STREAM_RDATA = 8;

@@ -106,6 +106,8 @@ module sfl_tb_ring
   int          snoop_taken;
   int          snoop_early;
   int          snoop_bubbles;
+  bit          snoop_order;
+  int          snoop_last;
 
   // ==========================================================================
   // Expected outcomes
@@ -149,6 +151,25 @@ module sfl_tb_ring
       total += int'(rdata_id[t] >= 0);
     end
     return total;
+  endfunction
+
+  function automatic void report_owed();
+    string snoops;
+    string cresps;
+    snoops = "";
+    cresps = "";
+    for (int t = 0; t < 256; t++) begin
+      foreach (snp_expect[t][i])
+        if (owed(int'(exp_snp_mem[snp_expect[t][i]][54:47])) && !exp_snp_mem[snp_expect[t][i]][55])
+          snoops = {snoops, $sformatf(" %02x", t)};
+      foreach (cresp_expect[t][i])
+        if (owed(int'(exp_cresp_mem[cresp_expect[t][i]][23:16])))
+          cresps = {cresps, $sformatf(" %02x", t)};
+    end
+    if (snoops != "")
+      $display("ring: snoops still owed, tags%s", snoops);
+    if (cresps != "")
+      $display("ring: combined responses still owed, tags%s", cresps);
   endfunction
 
   // Own combined responses that have reached the ring-stop but not yet
@@ -286,6 +307,11 @@ module sfl_tb_ring
     end
     index = snp_expect[snp_tag].pop_front();
     used["exp_snp"]++;
+    if (snoop_order && index < snoop_last)
+      fail($sformatf("ring: snoop tag %02x (snoop %0d of the run) offered after snoop %0d, out of allocation order",
+                     snp_tag, index, snoop_last));
+    if (index > snoop_last)
+      snoop_last = index;
     if (snp_op != exp_snp_mem[index][10:8] || snp_addr != exp_snp_mem[index][46:11])
       fail($sformatf("ring: snoop tag %02x op %0d addr %09x, expected op %0d addr %09x", snp_tag, snp_op, snp_addr,
                      exp_snp_mem[index][10:8], exp_snp_mem[index][46:11]));
@@ -486,10 +512,14 @@ module sfl_tb_ring
   // snoop is owed no earlier than one cycle after the one before it. While
   // a snoop is owed, ring_snp_valid must be high in every cycle in which
   // ring_snp_ready is high. Phases that arm it send no local commands,
-  // which would take allocation cycles, and drop no snoop.
-  function automatic void arm_snoop_check(int latency);
+  // which would take allocation cycles, and drop no snoop. With order set,
+  // the snoops must also leave in the order of the expected list, which
+  // holds them in allocation order when no two commands arrive together.
+  function automatic void arm_snoop_check(int latency, bit order);
     if (latency > 0) begin
       snoop_check    = 1'b1;
+      snoop_order    = order;
+      snoop_last     = 0;
       snoop_latency  = latency;
       snoop_arrivals.delete();
       snoop_due.delete();
@@ -500,6 +530,7 @@ module sfl_tb_ring
       snoop_bubbles  = 0;
       return;
     end
+    snoop_order = 1'b0;
     if (!snoop_check)
       return;
     snoop_check = 1'b0;
@@ -579,6 +610,8 @@ module sfl_tb_ring
     wdata_fire        = 1'b0;
     wdata_check       = 1'b0;
     snoop_check       = 1'b0;
+    snoop_order       = 1'b0;
+    snoop_last        = 0;
     for (int t = 0; t < 256; t++)
       rdata_id[t] = -1;
     forget_generations();
