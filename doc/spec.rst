@@ -1061,12 +1061,14 @@ ready-line lists of the eight ports and the ring-stop, linked through its
 words, with the head and tail of each list in flops, so a list of one line
 needs no access. A tag has at most one line in the LB, so a list whose head
 equals its tail holds one line, and no count is kept. A list read always
-goes ahead of a list write, and each write waits in a 16-entry write queue
+goes ahead of a list write, and each write waits in a 32-entry write queue
 for a cycle without a read. A read whose word is still in the queue takes it
 from there. A line brings at most one write and one read, and the LB's banks
-move at most one line a cycle in and out together, so the queue takes the
-writes of a burst while the reads go first. The RTL asserts that it never
-overflows. A reader asks for its next line as it starts a line, eight reads
+move at most one line a cycle in and out together, so in any window the
+queue grows only by the lines finished ahead of the lookup (nine in one
+cycle, eight in the lookup queue and three in the lookup stage and
+destination registers) and by the reads for the nine readers' lines in
+progress, 29 words at most. The RTL asserts that it never overflows. A reader asks for its next line as it starts a line, eight reads
 ahead, so a list read may wait up to six cycles behind the reads of other
 lists without costing a beat, and the RTL asserts that none waits longer.
 

@@ -166,14 +166,17 @@ module top_rt (
   // A list read always goes ahead of a list write, because a reader waits
   // for the read and nothing waits for the write. Each link write waits in
   // a queue, and a read of a word still in the queue takes it from there.
-  // A line brings at most one write and one read, and the line buffer
-  // moves at most one line a cycle in and out together, so the queue takes
-  // a burst's writes while the reads go first.
-  localparam int WRITE_DEPTH = 16;
+  // A line brings at most one write and one read, and the line buffer's
+  // banks move at most one line a cycle in and out together. Beyond that,
+  // the queue can only take the lines already finished ahead of the lookup
+  // (nine in a cycle, eight queued, three in the stage and destination
+  // registers) and the reads of the nine readers' lines in progress, at
+  // most 29 words.
+  localparam int WRITE_DEPTH = 32;
 
   logic [7:0]             write_addr_q [WRITE_DEPTH];
   logic [10:0]            write_data_q [WRITE_DEPTH];
-  logic [4:0]             write_count_q;
+  logic [5:0]             write_count_q;
   logic                   write_sram;
   logic [WRITE_DEPTH-1:0] write_hit;
   logic [10:0]            write_hit_data;
@@ -215,13 +218,13 @@ module top_rt (
     end
   end
 
-  assign write_sram = write_count_q != 5'd0 && !read_issue;
+  assign write_sram = write_count_q != 6'd0 && !read_issue;
 
   // Write queue hits, newest last
   always_comb begin
     write_hit_data = write_data_q[0];
     for (int k = 0; k < WRITE_DEPTH; k++) begin
-      write_hit[k] = 5'(k) < write_count_q && write_addr_q[k] == head_tag_q[read_list];
+      write_hit[k] = 6'(k) < write_count_q && write_addr_q[k] == head_tag_q[read_list];
       if (write_hit[k])
         write_hit_data = write_data_q[k];
     end
@@ -229,9 +232,9 @@ module top_rt (
 
   always_ff @(posedge clk) begin
     if (rst)
-      write_count_q <= 5'd0;
+      write_count_q <= 6'd0;
     else
-      write_count_q <= write_count_q - 5'(write_sram) + 5'(link_push);
+      write_count_q <= write_count_q - 6'(write_sram) + 6'(link_push);
   end
 
   always_ff @(posedge clk) begin
@@ -240,7 +243,7 @@ module top_rt (
         write_addr_q[k] <= write_addr_q[(k+1) % WRITE_DEPTH];
         write_data_q[k] <= write_data_q[(k+1) % WRITE_DEPTH];
       end
-      if (link_push && 5'(k) == write_count_q - 5'(write_sram)) begin
+      if (link_push && 6'(k) == write_count_q - 6'(write_sram)) begin
         write_addr_q[k] <= tail_q[push_dest];
         write_data_q[k] <= {push_rotation, push_tag};
       end
@@ -317,7 +320,7 @@ module top_rt (
       for (int d = 0; d < LISTS; d++)
         assert (read_wait_q[d] < 3'd7);
       assert (!(write_sram && read_issue));
-      assert (write_count_q <= 5'(WRITE_DEPTH));
+      assert (write_count_q <= 6'(WRITE_DEPTH));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       assert (gen_part_q == issue_tag[7:5] && seq_part_q == issue_tag[7:5]);
