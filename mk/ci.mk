@@ -14,6 +14,10 @@ CI_STEPS := \
 	xcheck-selftest=xcheck-selftest \
 	xcheck=xcheck \
 	own-bad=own-checks-bad \
+	unit-apb=unit-apb \
+	unit-apb-bad=unit-apb-bad \
+	unit-top=unit-top \
+	unit-top-bad=unit-top-bad \
 	:: \
 	port-gpl=port-gpl \
 	port-gpl-bad=port-gpl-bad \

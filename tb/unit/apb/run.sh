@@ -5,14 +5,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=${OUT:-build/apb_rtl/bench}
+out=${OUT:-${BUILD:-build}/apb_rtl/bench}
+log=${LOG:-$out/run.log}
 mkdir -p "$out"
 
-verilator --binary --timing -j 2 -Wno-fatal --top-module top_apb_tb \
+verilator --binary --timing --assert -j 2 -Wno-fatal --top-module top_apb_tb \
     --Mdir "$out" -o top_apb_tb \
     tb/unit/apb/top_apb_tb.sv rtl/top/top_apb.sv \
-    rtl/lib/sfl_sync.sv rtl/lib/sfl_rst_sync.sv > "$out/build.log"
+    rtl/lib/sfl_sync.sv rtl/lib/sfl_rst_sync.sv > "$out/build.log" 2>&1 || {
+    tail -20 "$out/build.log"
+    exit 1
+}
 
-"$out/top_apb_tb" | tee "$out/run.log"
-grep -qx "BENCH PASS" "$out/run.log"
-! grep -q "BENCH FAIL" "$out/run.log"
+"$out/top_apb_tb" "$@" | tee "$log"
+grep -qx "BENCH PASS" "$log"
+! grep -q "BENCH FAIL" "$log"

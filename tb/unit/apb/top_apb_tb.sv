@@ -18,6 +18,12 @@ module top_apb_tb;
 
   localparam int          WAIT_LIMIT       = 200;
 
+  // The expected ID can be changed by plusarg, to see the checks fail.
+  logic [31:0] id_value = 32'h53464C01;
+
+  initial
+    void'($value$plusargs("expect_id=%h", id_value));
+
   // --- Clocks ---------------------------------------------------------------
 
   logic apb_clk;
@@ -57,6 +63,8 @@ module top_apb_tb;
   logic [7:0]  port_err_clear;
   logic [7:0]  own_tag_base;
   logic [7:0]  own_tag_limit;
+  logic        own_tags_load;
+  logic [15:0] own_tags_value;
   logic [15:0] timeout_cycles;
   logic [7:0]  issue_gap;
   logic [2:0]  issue_burst;
@@ -68,7 +76,7 @@ module top_apb_tb;
   logic [7:0]  port_in_reset  = 8'h0;
   logic [63:0] port_awaited   = 64'h0;
   logic [12:0] irq_event      = 13'h0;
-  logic        stray_event    = 1'b0;
+  logic [4:0]  stray_add      = 5'd0;
   logic        late_event     = 1'b0;
 
   top_apb dut (
@@ -95,6 +103,8 @@ module top_apb_tb;
     .port_err_clear (port_err_clear),
     .own_tag_base   (own_tag_base),
     .own_tag_limit  (own_tag_limit),
+    .own_tags_load  (own_tags_load),
+    .own_tags_value (own_tags_value),
     .timeout_cycles (timeout_cycles),
     .issue_gap      (issue_gap),
     .issue_burst    (issue_burst),
@@ -105,7 +115,7 @@ module top_apb_tb;
     .port_in_reset  (port_in_reset),
     .port_awaited   (port_awaited),
     .irq_event      (irq_event),
-    .stray_event    (stray_event),
+    .stray_add      (stray_add),
     .late_event     (late_event)
   );
 
@@ -115,7 +125,7 @@ module top_apb_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("BENCH FAIL %0t ns: %s", $time, message);
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
   endtask
 
   task automatic expect_value(input string what, input logic [31:0] seen, input logic [31:0] wanted);
@@ -134,6 +144,21 @@ module top_apb_tb;
       reset_cycles <= 0;
     if (reset_cycles >= 3 && apb_pready)
       fail("apb_pready high during reset");
+  end
+
+  // Copy of OWN_TAGS loaded as the line buffer loads its own
+  logic [15:0] own_tags_copy;
+
+  always @(posedge fclk) begin
+    if (fabric_rst)
+      own_tags_copy <= 16'h0;
+    else if (own_tags_load)
+      own_tags_copy <= own_tags_value;
+  end
+
+  always @(negedge fclk) begin
+    if (!fabric_rst && own_tags_copy !== {own_tag_limit, own_tag_base})
+      fail($sformatf("OWN_TAGS copy 0x%04h, register 0x%04h", own_tags_copy, {own_tag_limit, own_tag_base}));
   end
 
   // ERR_CLEAR pulses, counted per port
@@ -230,20 +255,36 @@ module top_apb_tb;
     irq_event = 13'h0;
   endtask
 
-  task automatic pulse_stray(input int count);
+  task automatic pulse_stray(input int count, input logic [4:0] amount = 5'd1);
     repeat (count) begin
       @(negedge fclk);
-      stray_event = 1'b1;
+      stray_add = amount;
       @(negedge fclk);
-      stray_event = 1'b0;
+      stray_add = 5'd0;
     end
   endtask
 
-  task automatic hold_stray(input int count);
+  task automatic hold_stray(input int count, input logic [4:0] amount = 5'd1);
     @(negedge fclk);
-    stray_event = 1'b1;
+    stray_add = amount;
     repeat (count) @(negedge fclk);
-    stray_event = 1'b0;
+    stray_add = 5'd0;
+  endtask
+
+  // Raises events in the fclk cycle in which the unit carries out the next
+  // write, taken from its write strobe because no pin shows that cycle.
+  task automatic events_with_write(input logic [12:0] irq_bits, input logic [4:0] strays,
+                                   input logic late);
+    @(negedge fclk);
+    while (!dut.write_access)
+      @(negedge fclk);
+    irq_event  = irq_bits;
+    stray_add  = strays;
+    late_event = late;
+    @(negedge fclk);
+    irq_event  = 13'h0;
+    stray_add  = 5'd0;
+    late_event = 1'b0;
   endtask
 
   task automatic pulse_late(input int count);
@@ -266,7 +307,7 @@ module top_apb_tb;
   // --- Reset values ---------------------------------------------------------
 
   task automatic check_reset_values();
-    apb_check(ADDR_ID,          32'h53464C01);
+    apb_check(ADDR_ID,          id_value);
     apb_check(ADDR_OWN_TAGS,    32'h0);
     apb_check(ADDR_TIMEOUT,     32'd1024);
     apb_check(ADDR_ISSUE,       32'h102);
@@ -290,13 +331,15 @@ module top_apb_tb;
 
   logic [31:0] ctrl_value;
   logic [11:0] ctrl_addr;
+  logic [31:0] timeout_value;
+  logic [31:0] cut_value;
 
   initial begin
     // Transfer held through both resets, completing after release
     fork
       begin
         apb_access(1'b0, ADDR_ID, 32'h0, 4'h0, read_data, read_error);
-        expect_value("ID read across reset", read_data, 32'h53464C01);
+        expect_value("ID read across reset", read_data, id_value);
       end
       begin
         repeat (20) @(negedge apb_clk);
@@ -312,7 +355,7 @@ module top_apb_tb;
 
     $display("read and write of every register");
     apb_write(ADDR_ID, 32'hFFFFFFFF);
-    apb_check(ADDR_ID, 32'h53464C01);
+    apb_check(ADDR_ID, id_value);
     apb_write(ADDR_OWN_TAGS, 32'hFFFF3A10);
     apb_check(ADDR_OWN_TAGS, 32'h3A10);
     expect_value("own_tag_base",  {24'h0, own_tag_base},  32'h10);
@@ -411,6 +454,44 @@ module top_apb_tb;
     apb_check(ADDR_LATE_COUNT,  32'd0);
     apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
 
+    $display("strays added in one step");
+    pulse_stray(1, 5'd24);
+    apb_check(ADDR_STRAY_COUNT, 32'd24);
+    apb_check(ADDR_IRQ_STATUS,  32'h0200);
+    pulse_stray(2, 5'd31);
+    apb_check(ADDR_STRAY_COUNT, 32'd86);
+    apb_write(ADDR_STRAY_COUNT, 32'h0);
+    hold_stray(2730, 5'd24);
+    apb_check(ADDR_STRAY_COUNT, 32'hFFF0);
+    pulse_stray(1, 5'd24);
+    apb_check(ADDR_STRAY_COUNT, 32'hFFFF);
+    pulse_stray(1, 5'd31);
+    apb_check(ADDR_STRAY_COUNT, 32'hFFFF);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
+
+    $display("clearing writes against events of the same cycle");
+    pulse_stray(3, 5'd5);
+    fork
+      apb_write(ADDR_STRAY_COUNT, 32'h0);
+      events_with_write(13'h0, 5'd24, 1'b0);
+    join
+    apb_check(ADDR_STRAY_COUNT, 32'd24);
+    pulse_late(3);
+    fork
+      apb_write(ADDR_LATE_COUNT, 32'h0);
+      events_with_write(13'h0, 5'd0, 1'b1);
+    join
+    apb_check(ADDR_LATE_COUNT, 32'd1);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
+    pulse_irq(13'h0003);
+    fork
+      apb_write(ADDR_IRQ_STATUS, 32'h0003);
+      events_with_write(13'h0001, 5'd0, 1'b0);
+    join
+    apb_check(ADDR_IRQ_STATUS, 32'h0001);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
+    apb_check(ADDR_IRQ_STATUS, 32'h0);
+
     $display("PORT_STATUS");
     port_idle      = 8'b1010_0101;
     port_error     = 8'b0000_0000;
@@ -488,6 +569,9 @@ module top_apb_tb;
     apb_check(ADDR_PORT_CTRL + 12'h04, 32'h0005);
     apb_check(ADDR_OWN_TAGS, 32'hAADD);
     apb_check(ADDR_PORT_STATUS + 12'h1C, status_word(7));
+    apb_write(ADDR_PORT_STATUS + 12'h04, 32'hFFFF);
+    apb_check(ADDR_PORT_STATUS + 12'h04, status_word(1));
+    apb_check(ADDR_PORT_CTRL + 12'h04, 32'h0005);
 
     $display("APB reset alone");
     apb_write(ADDR_IRQ_ENABLE, 32'h0001);
@@ -533,6 +617,44 @@ module top_apb_tb;
       apb_check(ADDR_OWN_TAGS, 32'h5566);
     end
 
+    // Writes of TIMEOUT cut off by an APB reset of one or four cycles at each
+    // point up to the access phase, abandoned by the master at the reset.
+    // The next access starts its setup phase in the cycle of the release and
+    // must be served with its own data. The write may or may not be made.
+    timeout_value = 32'hFF34;
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int hold = 1; hold <= 4; hold += 3) begin
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b1;
+        apb_paddr   = ADDR_TIMEOUT;
+        cut_value   = 32'h0300 + 32'(4 * offset + hold);
+        apb_pwdata  = cut_value;
+        apb_pstrb   = 4'hF;
+        repeat (offset) begin
+          @(negedge apb_clk);
+          apb_penable = 1'b1;
+        end
+        apb_rst_n   = 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        repeat (hold) begin
+          @(negedge apb_clk);
+          if (apb_pready)
+            fail("apb_pready for an abandoned write");
+        end
+        apb_rst_n = 1'b1;
+        apb_check(ADDR_OWN_TAGS, 32'h5566);
+        apb_access(1'b0, ADDR_TIMEOUT, 32'h0, 4'h0, read_data, read_error);
+        if (read_data !== timeout_value && read_data !== cut_value)
+          fail($sformatf("TIMEOUT 0x%08h after a cut-off write of 0x%08h over 0x%08h",
+                         read_data, cut_value, timeout_value));
+        $display("  cut at %0d for %0d: TIMEOUT 0x%04h", offset, hold, read_data[15:0]);
+        timeout_value = read_data;
+      end
+    end
+    apb_write(ADDR_TIMEOUT, 32'hFF34);
+
     $display("fabric reset during a transfer");
     fork
       begin
@@ -551,6 +673,22 @@ module top_apb_tb;
     apb_check(ADDR_TIMEOUT, 32'h0077);
     wait_irq(1'b0);
     apb_write(ADDR_TIMEOUT, 32'd1024);
+    check_reset_values();
+
+    $display("access right after a fabric reset");
+    apb_write(ADDR_TIMEOUT, 32'h0055);
+    apb_write(ADDR_PORT_CTRL + 12'h14, 32'h0017);
+    @(negedge fclk);
+    fabric_rst = 1'b1;
+    repeat (4) @(negedge apb_clk);
+    @(negedge fclk);
+    fabric_rst = 1'b0;
+    @(negedge apb_clk);
+    apb_write(ADDR_OWN_TAGS, 32'h4321);
+    apb_check(ADDR_OWN_TAGS, 32'h4321);
+    apb_check(ADDR_TIMEOUT, 32'd1024);
+    apb_check(ADDR_PORT_CTRL + 12'h14, 32'h0000);
+    apb_write(ADDR_OWN_TAGS, 32'h0);
     check_reset_values();
 
     $display("back-to-back transfers");

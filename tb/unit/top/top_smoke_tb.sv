@@ -251,13 +251,20 @@ module top_smoke_tb;
   int expect_cmd   = 8;
   int expect_cresp = 10;
 
+  // The unit's assertions stay off until every reset has been held and
+  // released, because its registers start at arbitrary values and the
+  // reset copies of the top reach the units one cycle after the
+  // synchronizer. The resets are held together for four apb_clk cycles.
   initial begin
+    $assertoff;
     void'($value$plusargs("expect_cmd=%d", expect_cmd));
     void'($value$plusargs("expect_cresp=%d", expect_cresp));
-    repeat (4) @(posedge fclk);
+    repeat (4) @(posedge apb_clk);
+    @(negedge fclk);
     link_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;
     apb_rst_n    = 1'b1;
+    $asserton;
     repeat (10) @(posedge fclk);
 
     // own tags 0x10 to 0x1F, ports 0 and 1 up, the rest flushed

@@ -201,9 +201,7 @@ Open (each miss stands in `signoff/pending` with its figure):
   of the top exists.
 - The testbench never loses a line beat in the middle of a line in link
   mode. Three of the top's four scan chains end 160 to 347 um from their
-  pins. The top's scan flops stay at SDFHx1. `tb/unit/apb` no longer
-  builds against `top_apb`, whose pins have changed since it was written;
-  it is not part of any make target.
+  pins. The top's scan flops stay at SDFHx1.
 
 ## Using the repository
 
@@ -215,7 +213,8 @@ It runs `signoff run --only lock,design,bench,coverage` on both levels
 and the mutants of both levels, the
 clock-mux phase build and its self-test, the bench's test on missing
 case files, the four-state check and its
-self-test, the partition's flow through global placement with its own
+self-test, the unit benches of `top_apb` and of the top with their
+wrong-value tests, the partition's flow through global placement with its own
 checks, its pin places and their bad-input tests, early sign-off of both levels (the partition's
 placed database, the top's synthesized netlist), the floorplan and
 scan-target check with its bad-input test, and the own sign-off scripts
@@ -247,6 +246,7 @@ Other entry points:
 | `make xcheck` | four-state Icarus simulation after reset |
 | `make mux-timing` | every clock-mux register's slack at SS and FF in fabric and link mode, from the partition's sign-off run, into `runs/port_mux_timing.txt` |
 | `make bench-selftest-missing` | the bench run without its case files and with one emptied, both of which must fail |
+| `make unit-apb`, `make unit-top` | the unit benches of `top_apb` and of the top's fixed latencies. `unit-apb-bad` and `unit-top-bad` run each with a wrong expected value, which must fail |
 
 Build output goes to `build/`, which may be a link to a cache folder.
 
