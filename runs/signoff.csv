@@ -1,6 +1,6 @@
 name,figure,value
 sfl_port,bench_cmds_per_cycle,0.5
-sfl_port,bench_lb_beats_per_cycle,7.985
+sfl_port,bench_lb_beats_per_cycle,7.9883
 sfl_port,bench_link_flits_per_cycle,1
 sfl_port,bench_port_flits_per_cycle,1
 sfl_port,cell_area_um2,5648.1
@@ -11,7 +11,7 @@ sfl_port,exceptions,15
 sfl_port,hold_slack_ns,0.01055
 sfl_port,max_delays_ns,1
 sfl_port,period_ns,1
-sfl_port,power_mw,7.5325
+sfl_port,power_mw,7.53818
 sfl_port,setup_slack_ns,0.016204
 sfl_port,synth_cells,25955
 sfl_port,timed_endpoints,56750
