@@ -5,8 +5,8 @@ Run P21 rebuilds the partition from the sources of run P20 (RTL of commit
 ab40f25, flow unchanged since commit f317fe6) on an empty build folder,
 because the databases of P20 were no longer on the machine. It ran with
 ``make port-synth`` to ``make port-eco``, every stage on six threads and
-the detailed route on eight, with nothing else on the machine until the
-ECO. The top's views of the partition (``make port-views``) and its fclk
+the detailed route on eight, beside short bench and mutant runs of the
+top's RTL. The top's views of the partition (``make port-views``) and its fclk
 latency (``make top-port-latency``) were then written from P21's ECO
 database, one corner a session.
 

@@ -34,6 +34,7 @@ P18    P17, encoding, raised buf   6_final (eco)    -7.4/-7.4     -17.4       -3
 P18    ECO, shift and flow rounds  6_final (eco)    +13.1/+13.1   0           +11.8     0         0            33,123 cells, 67.3%       port_12
 P19    P18 rebuilt from sources    6_final (eco)    -73.8 shift   --          +11.9     0         0            33,032 cells              port_13
 P20    scan_en tree, leaf span     6_final (eco)    +16.2/+16.2   0           +10.6     0         0            33,303 cells              port_14
+P21    P20 rebuilt from sources    6_final (eco)    +16.2/+16.2   0           +10.6     0         0            33,303 cells              port_15
 =====  ==========================  ===============  ============  ==========  ========  ========  ===========  ========================  ======
 
 Runs P3 and P4 share the outline of 57.24 x 169.83 um and the flow of
