@@ -1015,8 +1015,7 @@ following table.
        the half
    * -
      - read of address and op
-     - for a waiting snoop in a cycle with a remote allocation, once its
-       word has left the copy queue
+     - for a waiting snoop in a cycle with a remote allocation
    * - RT, one ``fakeram7_256x32``
      - write of a finished line's tag and rotation into the word of the
        line ahead of it
@@ -1037,16 +1036,16 @@ following table.
 
 Each remote allocation writes the low half and enters a 16-entry copy
 queue, from which the high half takes the same word in a cycle in which no
-snoop reads it. A waiting snoop is read from the low half in a cycle without
-a remote allocation and from the high half in a cycle with one. A snoop
-whose word is still in the copy queue takes it from there and reads
-neither half. While snoops wait, the copy queue grows by one word in a
-cycle with a remote allocation and shrinks by one in a cycle without, and
-under the admission rule the cycles with an allocation outnumber the others
-in any window by at most 2B = 12. The queue therefore never fills, and no
-read is held back, which the RTL asserts. A local allocation writes
-neither half, because a line for an own tag goes to the ring-stop without a
-lookup.
+snoop reads it. A waiting snoop is read from the low half in a cycle
+without a remote allocation and from the high half in a cycle with one.
+When the word read from the high half is still in the copy queue, the
+queue's word is taken instead in the cycle after the read. While snoops
+wait, the copy queue grows by one word in a cycle with a remote allocation
+and shrinks by one in a cycle without, and under the admission rule the
+cycles with an allocation outnumber the others in any window by at most
+2B = 12. The queue therefore never fills, and no read is held back, which
+the RTL asserts. A local allocation writes neither half, because a line
+for an own tag goes to the ring-stop without a lookup.
 
 A remote tag's arrival port is written one cycle after each allocation. Its
 open-line flag is set in the same way for a command that moves a line,

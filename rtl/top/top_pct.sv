@@ -324,11 +324,12 @@ module top_pct (
   // Both halves hold the address and op of every remote command. The low
   // half is written at the allocation. The high half takes the same word
   // from a copy queue, in a cycle in which no waiting snoop reads it, so a
-  // waiting snoop can be read in every cycle: from the low half in a cycle
-  // without a remote allocation, else from the high half, else from the
-  // copy queue when its word is still there. While snoops wait, the copy
-  // queue grows only in cycles with a remote allocation and shrinks in the
-  // others, so the admission rule bounds it at 2 x 6 words. It holds 16.
+  // waiting snoop is read in every cycle: from the low half in a cycle
+  // without a remote allocation, else from the high half. A word still in
+  // the copy queue replaces the high half's in the cycle after the read.
+  // While snoops wait, the copy queue grows only in cycles with a remote
+  // allocation and shrinks in the others, so the admission rule bounds it
+  // at 2 x 6 words. It holds 16.
   localparam int COPY_DEPTH = 16;
 
   logic        alloc_remote;
@@ -341,16 +342,19 @@ module top_pct (
   logic        snoop_wanted;
   logic        read_low;
   logic        read_high;
-  logic        read_copy;
-  logic [1:0]  read_source_q;
+  logic        read_high_q;
   logic [38:0] copy_hit_data;
-  logic [38:0] copy_read_q;
 
-  logic [7:0]  copy_tag_q  [COPY_DEPTH];
-  logic [38:0] copy_data_q [COPY_DEPTH];
-  logic [4:0]  copy_count_q;
-  logic        copy_full;
-  logic        copy_write;
+  // The copy queue is a ring, so that an entry is written from its tail
+  // pointer alone. Only the newest word of a tag is live for the reads.
+  logic [7:0]            copy_tag_q  [COPY_DEPTH];
+  logic [38:0]           copy_data_q [COPY_DEPTH];
+  logic [COPY_DEPTH-1:0] copy_live_q;
+  logic [3:0]            copy_head_q;
+  logic [3:0]            copy_tail_q;
+  logic [4:0]            copy_count_q;
+  logic                  copy_full;
+  logic                  copy_write;
   logic [COPY_DEPTH-1:0] copy_hit;
 
   assign alloc_remote = alloc_valid && !alloc_own;
@@ -360,43 +364,48 @@ module top_pct (
   assign line_take    = line_valid;
   assign lookup_idle  = !line_valid && !stage_valid_q && !lookup_read_q && !bypass_q && !dest_valid;
 
-  // Copy queue hits, newest last
-  always_comb begin
-    copy_hit_data = copy_data_q[0];
-    for (int k = 0; k < COPY_DEPTH; k++) begin
-      copy_hit[k] = 5'(k) < copy_count_q && copy_tag_q[k] == waiting_head[7:0];
-      if (copy_hit[k])
-        copy_hit_data = copy_data_q[k];
-    end
-  end
-
   assign copy_full    = copy_count_q == 5'(COPY_DEPTH);
   assign snoop_wanted = waiting_valid && out_room;
-  assign read_copy    = snoop_wanted && copy_hit != '0;
-  assign read_low     = snoop_wanted && !read_copy && !alloc_remote;
-  assign read_high    = snoop_wanted && !read_copy && alloc_remote && !copy_full;
-  assign snoop_read   = read_copy || read_low || read_high;
+  assign read_low     = snoop_wanted && !alloc_remote;
+  assign read_high    = snoop_wanted && alloc_remote && !copy_full;
+  assign snoop_read   = read_low || read_high;
   assign copy_write   = copy_count_q != 5'd0 && !read_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       copy_count_q <= 5'd0;
+      copy_head_q  <= 4'd0;
+      copy_tail_q  <= 4'd0;
+      copy_live_q  <= '0;
     end else begin
       copy_count_q <= copy_count_q - 5'(copy_write) + 5'(alloc_remote);
+      copy_head_q  <= copy_head_q + 4'(copy_write);
+      copy_tail_q  <= copy_tail_q + 4'(alloc_remote);
+      for (int k = 0; k < COPY_DEPTH; k++) begin
+        if ((copy_write && copy_head_q == 4'(k)) || (alloc_remote && copy_tag_q[k] == alloc_entry[7:0]))
+          copy_live_q[k] <= 1'b0;
+        if (alloc_remote && copy_tail_q == 4'(k))
+          copy_live_q[k] <= 1'b1;
+      end
     end
   end
 
-  // The head stays in entry 0, so the write takes no read mux.
   always_ff @(posedge clk) begin
     for (int k = 0; k < COPY_DEPTH; k++) begin
-      if (copy_write) begin
-        copy_tag_q[k]  <= copy_tag_q[(k+1) % COPY_DEPTH];
-        copy_data_q[k] <= copy_data_q[(k+1) % COPY_DEPTH];
-      end
-      if (alloc_remote && 5'(k) == copy_count_q - 5'(copy_write)) begin
+      if (alloc_remote && copy_tail_q == 4'(k)) begin
         copy_tag_q[k]  <= alloc_entry[7:0];
         copy_data_q[k] <= {alloc_entry[10:8], alloc_entry[46:11]};
       end
+    end
+  end
+
+  // Hit of the tag read from the high half in the cycle before. That read
+  // wrote nothing from the queue, and its allocation took another tag.
+  always_comb begin
+    copy_hit_data = '0;
+    for (int k = 0; k < COPY_DEPTH; k++) begin
+      copy_hit[k] = copy_live_q[k] && copy_tag_q[k] == snoop_head_q[7:0];
+      copy_hit_data |= copy_hit[k] ? copy_data_q[k] : '0;
     end
   end
 
@@ -444,23 +453,21 @@ module top_pct (
     .clk   (clk),
     .ce    (copy_write || read_high),
     .we    (copy_write),
-    .addr  (copy_write ? copy_tag_q[0] : waiting_head[7:0]),
-    .wdata ({25'd0, copy_data_q[0]}),
+    .addr  (copy_write ? copy_tag_q[copy_head_q] : waiting_head[7:0]),
+    .wdata ({25'd0, copy_data_q[copy_head_q]}),
     .rdata ({high_unused, high_rdata})
   );
 
   always_ff @(posedge clk) begin
     if (snoop_read)
       snoop_head_q <= waiting_head;
-    if (read_copy)
-      copy_read_q <= copy_hit_data;
-    read_source_q <= {read_copy, read_high};
+    read_high_q   <= read_high;
     lookup_tag_q  <= stage_tag_q;
     lookup_rot_q  <= stage_rot_q;
   end
 
-  assign read_data = read_source_q[1] ? copy_read_q
-                   : read_source_q[0] ? high_rdata : low_rdata;
+  assign read_data = !read_high_q    ? low_rdata
+                   : copy_hit != '0 ? copy_hit_data : high_rdata;
 
   // --- Open lines and arrival ports ------------------------------------------
 
@@ -571,7 +578,8 @@ module top_pct (
       assert (bypass_tag_q == alloc_entry[7:0]);
       assert (!(read_low && alloc_remote));
       assert (!(read_high && copy_write));
-      assert ($onehot0({read_copy, read_low, read_high}));
+      assert (!(read_low && read_high));
+      assert ($onehot0(copy_hit));
       assert (copy_count_q <= 5'(COPY_DEPTH));
       assert (!snoop_wanted || snoop_read);
       assert (!waiting_lost);

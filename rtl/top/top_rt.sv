@@ -174,14 +174,21 @@ module top_rt (
   // most 29 words.
   localparam int WRITE_DEPTH = 32;
 
+  // The queue is a ring, so that an entry is written from its tail pointer
+  // alone. Only the newest write of a word is live for the reads.
   logic [7:0]             write_addr_q [WRITE_DEPTH];
   logic [10:0]            write_data_q [WRITE_DEPTH];
+  logic [WRITE_DEPTH-1:0] write_live_q;
+  logic [4:0]             write_head_q;
+  logic [4:0]             write_tail_q;
   logic [5:0]             write_count_q;
+  logic                   write_full;
   logic                   write_sram;
   logic [WRITE_DEPTH-1:0] write_hit;
   logic [10:0]            write_hit_data;
-  logic                   read_forward_q;
-  logic [10:0]            read_forward_data_q;
+  logic [7:0]             read_addr_q;
+
+  assign write_full = write_count_q == 6'(WRITE_DEPTH);
 
   // Round-robin over the lists that need their next head read: the first
   // list from the pointer on, else the first list of all
@@ -220,48 +227,55 @@ module top_rt (
 
   assign write_sram = write_count_q != 6'd0 && !read_issue;
 
-  // Write queue hits, newest last
-  always_comb begin
-    write_hit_data = write_data_q[0];
-    for (int k = 0; k < WRITE_DEPTH; k++) begin
-      write_hit[k] = 6'(k) < write_count_q && write_addr_q[k] == head_tag_q[read_list];
-      if (write_hit[k])
-        write_hit_data = write_data_q[k];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count_q <= 6'd0;
+      write_head_q  <= 5'd0;
+      write_tail_q  <= 5'd0;
+      write_live_q  <= '0;
+    end else begin
+      write_count_q <= write_count_q - 6'(write_sram) + 6'(link_push);
+      write_head_q  <= write_head_q + 5'(write_sram);
+      write_tail_q  <= write_tail_q + 5'(link_push);
+      for (int k = 0; k < WRITE_DEPTH; k++) begin
+        if ((write_sram && write_head_q == 5'(k)) || (link_push && write_addr_q[k] == tail_q[push_dest]))
+          write_live_q[k] <= 1'b0;
+        if (link_push && write_tail_q == 5'(k))
+          write_live_q[k] <= 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      write_count_q <= 6'd0;
-    else
-      write_count_q <= write_count_q - 6'(write_sram) + 6'(link_push);
-  end
-
+  // The tail entry takes every finished line, and the pointer keeps it.
   always_ff @(posedge clk) begin
     for (int k = 0; k < WRITE_DEPTH; k++) begin
-      if (write_sram) begin
-        write_addr_q[k] <= write_addr_q[(k+1) % WRITE_DEPTH];
-        write_data_q[k] <= write_data_q[(k+1) % WRITE_DEPTH];
-      end
-      if (link_push && 6'(k) == write_count_q - 6'(write_sram)) begin
+      if (push_valid && !write_full && write_tail_q == 5'(k)) begin
         write_addr_q[k] <= tail_q[push_dest];
         write_data_q[k] <= {push_rotation, push_tag};
       end
     end
-    read_forward_q      <= write_hit != '0;
-    read_forward_data_q <= write_hit_data;
+  end
+
+  // Hit of the word read in the cycle before. That cycle wrote nothing to
+  // the SRAM, and its link write was to another word.
+  always_comb begin
+    write_hit_data = '0;
+    for (int k = 0; k < WRITE_DEPTH; k++) begin
+      write_hit[k] = write_live_q[k] && write_addr_q[k] == read_addr_q;
+      write_hit_data |= write_hit[k] ? write_data_q[k] : '0;
+    end
   end
 
   sfl_sram_256x32 u_sram (
     .clk   (clk),
     .ce    (write_sram || read_issue),
     .we    (write_sram),
-    .addr  (write_sram ? write_addr_q[0] : head_tag_q[read_list]),
-    .wdata ({21'd0, write_data_q[0]}),
+    .addr  (write_sram ? write_addr_q[write_head_q] : head_tag_q[read_list]),
+    .wdata ({21'd0, write_data_q[write_head_q]}),
     .rdata ({rdata_unused, rdata})
   );
 
-  assign read_word = read_forward_q ? read_forward_data_q : rdata;
+  assign read_word = write_hit != '0 ? write_hit_data : rdata;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,6 +287,7 @@ module top_rt (
     end else begin
       read_pending_q <= read_issue;
       read_list_q    <= read_list;
+      read_addr_q    <= head_tag_q[read_list];
       if (read_issue)
         rr_q <= read_list == 4'(LISTS - 1) ? 4'd0 : read_list + 4'd1;
       for (int d = 0; d < LISTS; d++) begin
@@ -321,6 +336,8 @@ module top_rt (
         assert (read_wait_q[d] < 3'd7);
       assert (!(write_sram && read_issue));
       assert (write_count_q <= 6'(WRITE_DEPTH));
+      assert (!(write_full && link_push));
+      assert (!read_pending_q || $onehot0(write_hit));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       assert (gen_part_q == issue_tag[7:5] && seq_part_q == issue_tag[7:5]);
