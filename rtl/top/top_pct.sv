@@ -580,6 +580,7 @@ module top_pct (
       assert (!(read_high && copy_write));
       assert (!(read_low && read_high));
       assert ($onehot0(copy_hit));
+      assert (!(read_high && alloc_entry[7:0] == waiting_head[7:0]));
       assert (copy_count_q <= 5'(COPY_DEPTH));
       assert (!snoop_wanted || snoop_read);
       assert (!waiting_lost);

@@ -338,6 +338,7 @@ module top_rt (
       assert (write_count_q <= 6'(WRITE_DEPTH));
       assert (!(write_full && link_push));
       assert (!read_pending_q || $onehot0(write_hit));
+      assert (!(read_issue && link_push && tail_q[push_dest] == head_tag_q[read_list]));
       assert (!(push_valid && push_dest > 4'd8));
       assert (!alloc_remote || alloc_gen == !gen_q[alloc_tag]);
       assert (gen_part_q == issue_tag[7:5] && seq_part_q == issue_tag[7:5]);
