@@ -23,25 +23,26 @@ south edge with the pass-through and crossbar wires on M6 over them, the
 line-buffer banks as four face-to-face pairs in the SRAM row at the
 north with the PCT on the west and the RT on the east, and the top's
 logic in the register band between the row and the partitions.
-`runs/sfl_top_place.png` shows run T51 (the RTL of record) after its tree
-step (record top_29), and `runs/sfl_port_route.png` the partition of run P20 after its ECO.
+`runs/sfl_top_place.png` shows run T51 (RTL 57725aa) after its tree
+step (record top_29), and `runs/sfl_port_route.png` the partition of run
+P20 after its ECO, which run P21 repeats.
 
 ## Status
 
 The design is **not signed off**. Figures in this section come from the
 runs named beside them (records in `runs/`). The RTL of record is that
-of commit 57725aa, which changes only the top's PCT and RT (specification,
-section 3.6) from the RTL of commit 9832407. Run P20 rebuilt the
-partition from the sources with the flow of commit f317fe6 (record
-port_14); the partition's RTL has not changed since. Run T47 built the
-top from the RTL of commit 9832407 on P20's views to its tree step, and
-routed it with the flow of commit 7cdc344 (record top_28). No layout of
-the top on the RTL of record has been routed yet (record top_29): runs
-T48, T49 and T50, on the RTL of commits de6beba, 8fa5e6d and 2b5f9b6,
-were stopped at placement or their tree step on the line lookup's table
-read, and run T51 builds the RTL of record. A local run of CI
-(`.ci/run` on a fresh clone of commit a6da93f, at low priority beside
-T51's tree step) passed all 19 steps in 1,697 s.
+of commit 2c48c73. It differs from the RTL of commit 57725aa only in the
+top's PCT and RT (specification, sections 3.5 and 3.6): the PCT's copy
+queue holds 16 words and the RT's write queue 32, both as rings, so that
+no waiting snoop's read and no list read is held back under the
+admission rule. Run P21 rebuilt the partition from the sources of run P20
+(RTL of commit ab40f25, flow of commit f317fe6) on an empty build folder,
+with the same figures (record port_15). No layout of the top on the RTL
+of record has been routed yet (record top_30): run T52, on commit
+de9403c, was stopped at its tree step on the copy queue's write enables,
+and run T53 builds the RTL of record. The last routed top, run T47, is of
+the RTL of commit 9832407 (record top_28), which lacks the line lookup
+mend of commit 57725aa.
 
 The RTL of both levels was frozen at commit ab40f25 (specification,
 section 10). Later rounds on the top answered the worst start groups of
@@ -57,22 +58,24 @@ in the flow SDC. Run P20 (record port_14) rebuilt it with a buffer tree
 for `scan_en` ahead of placement's repair, in place of the serial chain
 of 173 buffers that had missed shift-mode setup in run P19, and with
 clock-gate leaf clusters kept within 18 um, since a P19 leaf of 25
-registers over 25 um read 77.6 ps of clock slew at TT. Its sign-off passes every check (SIGNOFF PASS, 27 checks passed, run again
-on commit ef16a26 with the same result): setup
+registers over 25 um read 77.6 ps of clock slew at TT. Its sign-off passes every check (SIGNOFF PASS, 27 checks passed), and so
+does that of its rebuild P21 on commit de9403c (record port_15): setup
 +16.2 ps and hold +10.6 ps over every mode and corner, and 45.4 ps of
 clock-pin slew at TT against 60.
 Every register of the clock multiplexer is timed by sign-off in fabric
 and link mode at SS and FF (`make mux-timing`, `runs/port_mux_timing.txt`,
-from P20's sign-off). `make views-port` writes the partition's hand-off
-views from P20's ECO database and its sign-off run, and the top's own
+from P21's sign-off). `make views-port` writes the partition's hand-off
+views from P21's ECO database and its sign-off run, and the top's own
 views of the partition (`make port-views`) come from the same database.
 
-**Top.** Run T51 (record top_29) builds the RTL of record on P20's views.
-Its tree step reads -86.2 ps in the flow SDC and in the fabric sign-off
-SDC (45 endpoints, the worst the RT's generation lookup for the next
-allocation), and its hold passes leave +10.0 ps in every mode. Its
-global route ends with no overflow after 12 extra iterations; it has not
-been routed in detail. Run T47 (records top_27 and top_28) built the RTL of commit
+**Top.** Run T53 (record top_30) builds the RTL of record on P21's views
+and has reached its tree step; it has not been routed. Run T51 (record
+top_29) built the RTL of commit 57725aa on P20's views. Its tree step
+read -86.2 ps in the flow SDC and in the fabric sign-off SDC (45
+endpoints, the worst the RT's generation lookup for the next
+allocation), its hold passes left +10.0 ps in every mode, and its global
+route ended with no overflow after 12 extra iterations; its databases
+were lost with the build folder before its detailed route. Run T47 (records top_27 and top_28) built the RTL of commit
 9832407, before the PCT and RT change. With the trunk's non-default rule
 held back until the detailed route, its global route ended with no
 overflow, and its detailed route with no violation after 14 passes.
@@ -122,11 +125,11 @@ Targets against measured figures, each with the run that made it:
 | Die | from the floorplan | 547.92 x 319.44 um | T39 to T47 |
 | `port_flits_per_cycle` | 1.0 | 1.0 | `workload` |
 | `cmds_per_cycle` | 0.5 | 0.5 | `workload` |
-| `lb_beats_per_cycle` | 8.0 | 7.9390 at the lowest (open): 7.9883 in `workload`, 7.9390 and 7.9515 (ring-stop lines in shuffled beat order) in `burst`, 7.9840 in `tagreuse` (every line port to port) | `workload`, `burst`, `tagreuse` on 57725aa |
+| `lb_beats_per_cycle` | 8.0 | 7.9150 at the lowest (open): 7.9883 in `workload`; over 12 seeds each, 7.9150 to 7.9335 at the rated load in `tagreuse` (every line port to port) and 7.9733 to 7.9832 on the balanced load in `burst`; 7.9390 and 7.9515 on `burst`'s fixed balanced loads | `workload`, `burst`, `tagreuse` on 2c48c73 |
 | `link_flits_per_cycle` | 1.0 | 1.0 | `linkrate` |
 | `min_mux_phase_ps` | 450 | 500 at every port, both switch directions | `modeswitch` in `make bench-phase` on 9832407 |
-| Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control (on 57725aa); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.61 / 99.15% (on 57725aa); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
+| Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control (on 2c48c73); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | top 99.62 / 99.15% (on 2c48c73); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
 | CI time | about 20 minutes | 1,697 s for all 19 steps in two lanes, beside a six-thread tree step (659 s alone on c8a2fa0) | local `.ci/run` on a6da93f |
 
@@ -146,9 +149,11 @@ Closed so far:
   survive, which reasoning says no output can show: one in the logic of
   a port's tracked-line count at its reset (record top_26), and one that
   keeps the PCT's registered open-line flag out of reset, whose only
-  reader is gated by the lookup's valid, itself reset (on 57725aa). One
+  reader is gated by the lookup's valid, itself reset (on 2c48c73). One
   partition mutant survives, a staging clock gate's test enable held at
   0.
+- Unit benches of `top_apb` and of the top's fixed latencies, each with a
+  wrong-value run that must fail (`make unit-apb`, `make unit-top`).
 - The clock-mux switch test: narrowest phase 500 ps at every port and
   direction against 450 (specification, section 8.4).
 - CI in two lanes side by side, 659 s on this machine with nothing
@@ -156,9 +161,13 @@ Closed so far:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top layout and sign-off on the RTL of record (commit 57725aa): run
-  T51 builds it and has not been routed. No sign-off, ECO, hand-off
-  views or own checks have been run on it. The last routed top is T47,
+- Top layout and sign-off on the RTL of record (commit 2c48c73): run
+  T53 builds it and has not been routed. No sign-off, ECO, hand-off
+  views or own checks have been run on it. The four serious defects
+  mended in commits 35151ac and 57725aa, and the mends of commits
+  7ff7a24 to 2c48c73 (snoop reads and list reads never held back), hold
+  at the pins in the bench, but no layout that carries them all has been
+  routed or signed off. The last routed top is T47,
   on the RTL of commit 9832407 (record top_28), whose sign-off run
   (every layout check but drc, which ran beside it) had not ended: the
   checks that had ended passed, and the slack and slew figures above
@@ -181,20 +190,22 @@ Open (each miss stands in `signoff/pending` with its figure):
   top_25), with the lockup latches then timed in fabric and link mode.
 - A combined response lost after its merge leaves copies that the unit
   cannot correct (specification, section 2.5).
-- `lb_beats_per_cycle` 7.9390 at the lowest against the locked 8.0, on
-  the balanced load of `burst`. The eight banks have no spare access at
-  8.0 beats a cycle (specification, section 3.6), and the shortfall of
-  the bank arbitration has not been analysed further. A port's
+- `lb_beats_per_cycle` 7.9150 at the lowest against the locked 8.0, at
+  the rated load of `tagreuse` (12 seeds, every line port to port), where
+  the unit falls about 20 lines behind the load in 4,000 cycles. The
+  eight banks have no spare access at 8.0 beats a cycle (specification,
+  section 3.6), and the shortfall of the bank arbitration has not been
+  analysed further. A port's
   tracked line that lost a beat is released eight cycles after a newer
   line starts, a bound that rests on the partition's staging order and is
   held by a bench assertion.
-- A waiting snoop's read is held back in a cycle with a remote
-  allocation while the PCT's copy queue is full, which takes more than
-  four remote allocations back to back (specification, section 3.6). The
-  bench's `burst` run reaches it in one phase, whose drain is therefore
-  not checked (three reads held back, the snoops' content and order
-  checked), and the PCT's assertion excuses a snoop not offered two
-  cycles after such a cycle.
+- The RT's bound of six cycles on a list read's wait (specification,
+  section 3.6) holds in every bench run, 12 seeds of the rated load among
+  them, and the RTL asserts it, but it rests on how the readers' line
+  starts fall and is not proved for every input within the admission
+  rule. The PCT's copy queue (at most 12 words of 16) and the RT's write
+  queue (at most 29 of 32) are sized by derivation, and their overflow is
+  asserted.
 - `min_mux_phase_ps`: signoff refuses the phase monitor's bind, so
   `make bench-phase` (500 ps) stands in (a `tool:` row).
 - `make views-top` has not been run, since no signed-off or ECO database
