@@ -57,3 +57,30 @@ endpoint), and ``u_rt/seq_high_q[155]`` at -313.9 ps, from
 ``u_crl/issue_full`` through the issue valid into the issue-number
 table. The worst of all is the line buffer's reset ``rst_lb`` through its
 buffer tree into ``u_lb/write_after_q`` (-441.7 ps), as in T47.
+
+The tree step took 45 minutes, and its repair reads, in the flow SDC::
+
+    [INFO FLW-0966] before repair: setup WNS -462.2 ps, TNS -325057 ps, hold WNS -72.3 ps
+    [INFO FLW-0966] after setup repair: setup WNS -226.7 ps, TNS -41148 ps, hold WNS -72.3 ps
+    [INFO FLW-0966] after hold repair within setup slack: setup WNS -226.7 ps, TNS -41174 ps, hold WNS 10.0 ps
+    [INFO FLW-0966] after the last repair: setup WNS -90.9 ps, TNS -3063 ps, hold WNS -33.7 ps
+
+T51 had read -378.3 ps before its repair and -86.2 ps (TNS -938 ps, 45
+endpoints) after it. During the first repair the worst endpoint stood at
+-259.4 ps for over 500 iterations on the enable of a clock gate in the
+line buffer (``u_lb/_45233_/ENA``), reached from ``rst_lb`` through its
+buffer tree, and the last repair ended on 132 failing endpoints, the
+worst ``u_sched/tx_cmd_n[4][10]`` (-90.9 ps), after ``ring_snp_addr[20]``
+had stood at -113.7 ps for most of it. The fclk trunk reaches the
+partition pins in 199.1 to 200.2 ps, and the top's 16,427 registers in
+455.7 to 516.8 ps (mean 482.9 ps).
+Taps aside, the top holds 115,235 cells after the tree step (T51:
+108,376). The hold passes then read, in the sign-off SDCs::
+
+    [INFO FLW-0966] fabric mode after hold repair: setup WNS -90.8 ps, TNS -3338 ps, hold WNS 10.0 ps
+    [INFO FLW-0966] link mode after hold repair: setup WNS -90.8 ps, TNS -3338 ps, hold WNS 10.0 ps
+    [INFO FLW-0970] shift mode after repair: setup WNS 506.6 ps, hold WNS 10.0 ps, hold TNS 0.0 ps
+
+Link-mode hold leaves out the PHY receive inputs (-154.1 ps before the
+pass), as in every earlier run (the ``tool:`` row of ``signoff/pending``).
+``runs/sfl_top_place.png`` shows T53's tree-step database.

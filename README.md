@@ -23,8 +23,8 @@ south edge with the pass-through and crossbar wires on M6 over them, the
 line-buffer banks as four face-to-face pairs in the SRAM row at the
 north with the PCT on the west and the RT on the east, and the top's
 logic in the register band between the row and the partitions.
-`runs/sfl_top_place.png` shows run T51 (RTL 57725aa) after its tree
-step (record top_29), and `runs/sfl_port_route.png` the partition of run
+`runs/sfl_top_place.png` shows run T53 (the RTL of record) after its
+tree step (record top_30), and `runs/sfl_port_route.png` the partition of run
 P20 after its ECO, which run P21 repeats.
 
 ## Status
@@ -68,8 +68,11 @@ from P21's sign-off). `make views-port` writes the partition's hand-off
 views from P21's ECO database and its sign-off run, and the top's own
 views of the partition (`make port-views`) come from the same database.
 
-**Top.** Run T53 (record top_30) builds the RTL of record on P21's views
-and has reached its tree step; it has not been routed. Run T51 (record
+**Top.** Run T53 (record top_30) builds the RTL of record on P21's views.
+Its tree step reads -90.9 ps in the flow SDC and -90.8 ps in the fabric
+sign-off SDC (132 endpoints, the worst the scheduler's transmit command
+register), and its hold passes leave +10.0 ps in every mode. It has not
+been routed. Run T51 (record
 top_29) built the RTL of commit 57725aa on P20's views. Its tree step
 read -86.2 ps in the flow SDC and in the fabric sign-off SDC (45
 endpoints, the worst the RT's generation lookup for the next
@@ -92,8 +95,8 @@ Targets against measured figures, each with the run that made it:
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Partition cells (`EB_DEPTH` 5) | 27,000 planned, ceiling 40,500 | 25,955 synthesized | P20, signoff size |
-| Top cells, own logic | 60,000 planned, ceiling 90,000 | 80,516 in synthesis (Yosys count, buffers included); 108,376 after the tree step, taps aside (T47: 94,469) | T51 |
-| Whole block, placed cells | about 192,000 (requirements) | 374,800: 108,376 in the top at its tree step and 33,303 in each partition, taps and fill aside (specification, section 6.4) | T51, P20 |
+| Top cells, own logic | 60,000 planned, ceiling 90,000 | 85,604 in synthesis (Yosys count, buffers included); 115,235 after the tree step, taps aside (T51: 108,376) | T53 |
+| Whole block, placed cells | about 192,000 (requirements) | 381,659: 115,235 in the top at its tree step and 33,303 in each partition, taps and fill aside (specification, section 6.4) | T53, P21 |
 | Partition setup WNS at SS, every mode | 0 | +16.2 ps (met) | P20 after its ECO, signoff |
 | Partition hold WNS, every mode and corner | 0 | +10.6 ps (met) | P20 after its ECO, signoff |
 | Partition DRC after detailed routing | 0 | 0 | P20 |
@@ -105,9 +108,9 @@ Targets against measured figures, each with the run that made it:
 | Partition static IR drop | 1.0% share | passes | P20 after its ECO, signoff |
 | Clock-mux registers timed, fabric and link, SS and FF | every one | 24 flops and 2 gate enables, flops' setup +589.3 ps and hold +20.6 ps, enables' setup +506.8 ps | P20, `make mux-timing` |
 | Top scan chains | `scan_in[35:0]` to `scan_out[35:0]`, shift through each | 36 of 36 shift (76,364 flops) | T44, `make own-shift` |
-| Top setup at the tree, flow SDC, estimated wires | 0 | -86.2 ps, TNS -938 ps, 45 endpoints (T47: -98.0 ps) | T51 |
-| Top setup at the tree, fabric sign-off SDC | 0 | -86.2 ps, TNS -1,551 ps | T51, `make top-hold-pass` |
-| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T51, `make top-hold-pass`, `make top-shift-hold` |
+| Top setup at the tree, flow SDC, estimated wires | 0 | -90.9 ps, TNS -3,063 ps, 132 endpoints (T51: -86.2 ps) | T53 |
+| Top setup at the tree, fabric sign-off SDC | 0 | -90.8 ps, TNS -3,338 ps | T53, `make top-hold-pass` |
+| Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T53, `make top-hold-pass`, `make top-shift-hold` |
 | Top global route overflow | 0 | 0, after 13 extra iterations | T47 |
 | Top router violations | 0 | 0, after 14 passes | T47 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
@@ -117,8 +120,8 @@ Targets against measured figures, each with the run that made it:
 | Top slew pins at SS, routed | 0 | about 2,910 before the ECO (open) | T47, signoff's STA reports (run not ended) |
 | Top port skew, routed | 50 ps | every port-skew item passes | T44, signoff (previous RTL) |
 | Top clock-pin slew at TT, routed | 60 ps | every clock-slew item passes | T44, signoff (previous RTL) |
-| fclk trunk to each partition pin | 230 ps | 199.4 to 200.5 ps at T51's tree step; 185.0 to 189.2 ps routed and flat on T44 | T51, T44 `make own-clock` |
-| fclk insertion at the top's registers | 595 ps | 450.7 to 506.2 ps at T51's tree step, mean 481.1 ps; 515.7 ps routed and flat on T44 | T51, T44 `make own-clock` |
+| fclk trunk to each partition pin | 230 ps | 199.1 to 200.2 ps at T53's tree step; 185.0 to 189.2 ps routed and flat on T44 | T53, T44 `make own-clock` |
+| fclk insertion at the top's registers | 595 ps | 455.7 to 516.8 ps at T53's tree step, mean 482.9 ps; 515.7 ps routed and flat on T44 | T53, T44 `make own-clock` |
 | Channels | at most 12 um | 10.01 um | T44, `make own-channels` (same floorplan) |
 | Static IR drop, top share | 1.5% | VSS 1.42%, VDD 1.36% (met) | T44, signoff (previous RTL, same grid) |
 | Static IR drop, both levels | 2.5% | 1.477% (met) | T44 with P18, `make own-ir` |
@@ -131,7 +134,7 @@ Targets against measured figures, each with the run that made it:
 | Mutants, top / partition | 26 of 30, 14 of 20 in control | top 30 of 30, 18 of 20 in control (on 2c48c73); partition 29 of 30, 20 of 20 (on 00282a0) | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | top 99.62 / 99.15% (on 2c48c73); partition 98.96 / 98.97% (on 00282a0) | `signoff run --only coverage` |
 | SLVT share | at most 25% of cells | top 21.5% (T44), partition 1.4% (P18) | `make own-slvt` |
-| CI time | about 20 minutes | 1,697 s for all 19 steps in two lanes, beside a six-thread tree step (659 s alone on c8a2fa0) | local `.ci/run` on a6da93f |
+| CI time | about 20 minutes | 1,133 s for all 23 steps in two lanes, at low priority beside a six-thread tree step (659 s alone on c8a2fa0, before the unit benches) | local `.ci/run` on a fresh clone of 2c48c73 |
 
 Closed so far:
 
