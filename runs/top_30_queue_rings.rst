@@ -84,3 +84,12 @@ Taps aside, the top holds 115,235 cells after the tree step (T51:
 Link-mode hold leaves out the PHY receive inputs (-154.1 ps before the
 pass), as in every earlier run (the ``tool:`` row of ``signoff/pending``).
 ``runs/sfl_top_place.png`` shows T53's tree-step database.
+
+Read again on the tree step's database with propagated clocks and
+placement estimates, the failing endpoints fall into four groups: the
+scheduler's transmit command registers (``u_sched/tx_cmd_n[4][10]``),
+the enables of the line buffer's clock gates behind ``rst_lb``
+(``u_lb/_45216_/ENA``), the ring-stop's read-data queue
+(``u_ring/u_rdata_queue/entry_q[2]``), and the snoop offer on
+``ring_snp_addr`` and ``ring_snp_op``. None of them runs through the PCT's
+copy queue or the RT's write queue.
