@@ -93,3 +93,17 @@ the enables of the line buffer's clock gates behind ``rst_lb``
 (``u_ring/u_rdata_queue/entry_q[2]``), and the snoop offer on
 ``ring_snp_addr`` and ``ring_snp_op``. None of them runs through the PCT's
 copy queue or the RT's write queue.
+
+Global route
+------------
+
+The global route, with the trunk's rule held back as in T47 and T51,
+ended with no overflow after 13 extra iterations, in 17.5 minutes (T51:
+12 and 40 minutes), and the antenna check after it found no violation::
+
+    Total         18685068       3757030           20.11%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2431230 um
+    [INFO GRT-0014] Routed nets: 121780
+
+The detailed route started from T53's global-route database on fourteen
+threads.

@@ -71,8 +71,9 @@ views of the partition (`make port-views`) come from the same database.
 **Top.** Run T53 (record top_30) builds the RTL of record on P21's views.
 Its tree step reads -90.9 ps in the flow SDC and -90.8 ps in the fabric
 sign-off SDC (132 endpoints, the worst the scheduler's transmit command
-register), and its hold passes leave +10.0 ps in every mode. It has not
-been routed. Run T51 (record
+register), its hold passes leave +10.0 ps in every mode, and its global
+route ends with no overflow after 13 extra iterations. It has not been
+routed in detail. Run T51 (record
 top_29) built the RTL of commit 57725aa on P20's views. Its tree step
 read -86.2 ps in the flow SDC and in the fabric sign-off SDC (45
 endpoints, the worst the RT's generation lookup for the next
@@ -111,7 +112,7 @@ Targets against measured figures, each with the run that made it:
 | Top setup at the tree, flow SDC, estimated wires | 0 | -90.9 ps, TNS -3,063 ps, 132 endpoints (T51: -86.2 ps) | T53 |
 | Top setup at the tree, fabric sign-off SDC | 0 | -90.8 ps, TNS -3,338 ps | T53, `make top-hold-pass` |
 | Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T53, `make top-hold-pass`, `make top-shift-hold` |
-| Top global route overflow | 0 | 0, after 13 extra iterations | T47 |
+| Top global route overflow | 0 | 0, after 13 extra iterations (2,431,230 um) | T53 |
 | Top router violations | 0 | 0, after 14 passes | T47 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
 | Top LVS, gate-level simulation, equivalence | pass | pass; also placement, structure, rtl, crossings, grid, macros, power, parasitics and corners | T47, signoff (run not ended, record top_28) |
