@@ -16,7 +16,8 @@ database.
 ![Top level after detailed routing](runs/sfl_top_route.png)
 
 The picture shows the routed top of run T47, built from the RTL of
-commit 9832407 (the RTL of record before the PCT and RT change) on the
+commit 9832407 (before the PCT and RT changes of commits 57725aa to
+2c48c73) on the
 final die of 547.92 x 319.44 um, before its ECO (no
 router violation, record top_28): the eight partition slots along the
 south edge with the pass-through and crossbar wires on M6 over them, the
@@ -80,7 +81,7 @@ endpoints, the worst the RT's generation lookup for the next
 allocation), its hold passes left +10.0 ps in every mode, and its global
 route ended with no overflow after 12 extra iterations; its databases
 were lost with the build folder before its detailed route. Run T47 (records top_27 and top_28) built the RTL of commit
-9832407, before the PCT and RT change. With the trunk's non-default rule
+9832407, before the PCT and RT changes. With the trunk's non-default rule
 held back until the detailed route, its global route ended with no
 overflow, and its detailed route with no violation after 14 passes.
 Sign-off of its final database, before the top's ECO, had not ended when
