@@ -199,8 +199,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   the rated load of `tagreuse` (12 seeds, every line port to port), where
   the unit falls about 20 lines behind the load in 4,000 cycles. The
   eight banks have no spare access at 8.0 beats a cycle (specification,
-  section 3.6), and the shortfall of the bank arbitration has not been
-  analysed further. A port's
+  section 3.6). A count of idle bank-cycles at that load puts 88% of the
+  loss on the bank arbitration's pick rounds and 12% on readers that offer
+  only their current line; a third pick round recovers about half of it
+  but lengthens the grant path, and is not in the RTL (the pending row
+  gives the figures). A port's
   tracked line that lost a beat is released eight cycles after a newer
   line starts, a bound that rests on the partition's staging order and is
   held by a bench assertion.
