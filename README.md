@@ -179,7 +179,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   come from its STA reports.
 - Top setup: -139.4 ps at SS routed on T47 (before the ECO), led by the
   line buffer's ring-stop writer and the APB address into the own-tag
-  range registers; -98.0 ps at T47's tree step in the flow SDC.
+  range registers; -90.9 ps at T53's tree step in the flow SDC, led by
+  the scheduler's transmit command registers, the line buffer's clock-gate
+  enables behind `rst_lb`, the ring-stop's read-data queue and the snoop
+  offer on `ring_snp_addr`.
 - The top's ECO last ran to the end on T43 (record top_24); on T44 its
   route stopped on a pin without access (record top_25), and it has not
   been run on T47. Its own timing has no parasitics for the nets that it
@@ -203,7 +206,11 @@ Open (each miss stands in `signoff/pending` with its figure):
   loss on the bank arbitration's pick rounds and 12% on readers that offer
   only their current line; a third pick round recovers about half of it
   but lengthens the grant path, and is not in the RTL (the pending row
-  gives the figures). A port's
+  gives the figures). The line buffer has no interlock for a tag that
+  comes back while its line is still being read, only an assertion: a
+  variant with slower reads, tried outside the tree, broke it at the rated
+  load, so the unit relies on the rule that a tag comes back only after
+  its line has left. A port's
   tracked line that lost a beat is released eight cycles after a newer
   line starts, a bound that rests on the partition's staging order and is
   held by a bench assertion.
