@@ -140,7 +140,7 @@ T49     8fa5e6d, flow c86e683    4 tree, stopped        -444 (placed)    --     
 T50     2b5f9b6, flow c86e683    4 tree, stopped        -444 (placed)    --        --        --        not routed  80,300 cells (Yosys)      top_29
 T51     57725aa, flow c86e683    5_1 global route       -86 (flow)       -938      +10.0     0         not routed  108,376 cells at tree     top_29
 T52     de9403c, flow c86e683    4 tree, stopped        -606 (placed)    --        --        --        not routed  87,222 cells synthesized  top_30
-T53     2c48c73, flow c86e683    5_1 global route       -91 (flow)       -3,063    +10.0     0         not routed  115,235 cells at tree     top_30
+T53     2c48c73, flow c86e683    6_final, GDS           -91 (flow)       -3,063    +10.0     0         0            115,235 cells at tree     top_30
 ======  =======================  =====================  ===============  ========  ========  ========  ==========  ========================  ======
 
 Runs T12 and T13 use the partition abstract of T5. Link mode had the

@@ -105,5 +105,41 @@ ended with no overflow after 13 extra iterations, in 17.5 minutes (T51:
     [INFO GRT-0018] Total wirelength: 2431230 um
     [INFO GRT-0014] Routed nets: 121780
 
-The detailed route started from T53's global-route database on fourteen
-threads.
+Detailed route
+--------------
+
+The detailed route ran on fourteen threads in 100 minutes, at 38.7 GB at
+its peak, and ended with no violation after 14 passes, with 2,170,252 um
+of wire and 1,561,829 vias; the antenna check after it found no
+violation. The passes read::
+
+    [INFO DRT-0199]   Number of violations = 53122.
+    [INFO DRT-0199]   Number of violations = 11719.
+    [INFO DRT-0199]   Number of violations = 10022.
+    [INFO DRT-0199]   Number of violations = 1014.
+    [INFO DRT-0199]   Number of violations = 159.
+    [INFO DRT-0199]   Number of violations = 86.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+T47's route had taken 3 hours 16 minutes for the same count of passes,
+with 55 and 58 minutes for its first two (T53: 26 and 31). The final
+step wrote ``6_final.odb``, its GDS with the partitions merged and its
+SPEF in 13 minutes.
+
+The top's ECO (``make top-eco``) then started on the final database with
+its extracted parasitics. Before its repair, its session (flow SDC, both
+corners) read::
+
+    worst slack max -236.91
+    worst slack min -23.85
+    [INFO RSZ-0034] Found 1234 slew violations.
+    [INFO RSZ-0036] Found 7 capacitance violations.
+    [INFO RSZ-0046] Found 889 endpoints with hold violations.
+    [INFO RSZ-0094] Found 903 endpoints with setup violations.
+
+After its slew and hold repair, the setup repair began at -150.9 ps on
+``u_apb/rdata[0]`` (TNS -33.8 ns). T47, the last routed top before it,
+had read 2,910 slew pins at SS in sign-off's STA reports. The ECO was
+still running when the session closed, so it left no result, and
+sign-off, ``make own-checks`` and ``make views-top`` were not run on T53.

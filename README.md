@@ -39,9 +39,9 @@ no waiting snoop's read and no list read is held back under the
 admission rule. Run P21 rebuilt the partition from the sources of run P20
 (RTL of commit ab40f25, flow of commit f317fe6) on an empty build folder,
 with the same figures (record port_15). No layout of the top on the RTL
-of record has been routed yet (record top_30): run T52, on commit
+of record has been signed off (record top_30): run T52, on commit
 de9403c, was stopped at its tree step on the copy queue's write enables,
-and run T53 builds the RTL of record. The last routed top, run T47, is of
+and run T53 built the RTL of record and routed it with no violation. The last routed top, run T47, is of
 the RTL of commit 9832407 (record top_28), which lacks the line lookup
 mend of commit 57725aa.
 
@@ -72,9 +72,13 @@ views of the partition (`make port-views`) come from the same database.
 **Top.** Run T53 (record top_30) builds the RTL of record on P21's views.
 Its tree step reads -90.9 ps in the flow SDC and -90.8 ps in the fabric
 sign-off SDC (132 endpoints, the worst the scheduler's transmit command
-register), its hold passes leave +10.0 ps in every mode, and its global
-route ends with no overflow after 13 extra iterations. It has not been
-routed in detail. Run T51 (record
+register), its hold passes leave +10.0 ps in every mode, its global
+route ends with no overflow after 13 extra iterations, and its detailed
+route with no violation after 14 passes (100 minutes). Its final
+database and GDS were written. Before the ECO's repair, the ECO's session
+read -236.9 ps of setup and -23.9 ps of hold in the flow SDC, with 1,234
+slew and 7 capacitance violations; the ECO did not end in the session, and
+no sign-off, own checks or hand-off views have been run on T53. Run T51 (record
 top_29) built the RTL of commit 57725aa on P20's views. Its tree step
 read -86.2 ps in the flow SDC and in the fabric sign-off SDC (45
 endpoints, the worst the RT's generation lookup for the next
@@ -114,7 +118,7 @@ Targets against measured figures, each with the run that made it:
 | Top setup at the tree, fabric sign-off SDC | 0 | -90.8 ps, TNS -3,338 ps | T53, `make top-hold-pass` |
 | Top hold at the tree, fabric / link / shift sign-off SDC | 0 | +10.0 / +10.0 / +10.0 ps; link without the PHY receive inputs (`tool:` row) | T53, `make top-hold-pass`, `make top-shift-hold` |
 | Top global route overflow | 0 | 0, after 13 extra iterations (2,431,230 um) | T53 |
-| Top router violations | 0 | 0, after 14 passes | T47 |
+| Top router violations | 0 | 0, after 14 passes (T47: 0 after 14) | T53 |
 | Top DRC deck | clean | passes on sampled windows, the SRAMs as their LEF pins | T44, signoff (previous RTL) |
 | Top LVS, gate-level simulation, equivalence | pass | pass; also placement, structure, rtl, crossings, grid, macros, power, parasitics and corners | T47, signoff (run not ended, record top_28) |
 | Top setup WNS at SS, routed | 0 | -139.4 ps, 760 endpoints, TNS -26.1 ns, before the ECO (open) | T47, signoff's STA reports (run not ended) |
@@ -166,9 +170,9 @@ Closed so far:
 
 Open (each miss stands in `signoff/pending` with its figure):
 
-- Top layout and sign-off on the RTL of record (commit 2c48c73): run
-  T53 builds it and has not been routed. No sign-off, ECO, hand-off
-  views or own checks have been run on it. The four serious defects
+- Top sign-off on the RTL of record (commit 2c48c73): run T53 routed it
+  with no router violation, but no ECO, sign-off, hand-off views or own
+  checks have been run on it. The four serious defects
   mended in commits 35151ac and 57725aa, and the mends of commits
   7ff7a24 to 2c48c73 (snoop reads and list reads never held back), hold
   at the pins in the bench, but no layout that carries them all has been
