@@ -125,7 +125,8 @@ violation. The passes read::
 T47's route had taken 3 hours 16 minutes for the same count of passes,
 with 55 and 58 minutes for its first two (T53: 26 and 31). The final
 step wrote ``6_final.odb``, its GDS with the partitions merged and its
-SPEF in 13 minutes.
+SPEF in 13 minutes. ``runs/sfl_top_route.png`` shows T53's final
+database (``make top-route-image``).
 
 The top's ECO (``make top-eco``) then started on the final database with
 its extracted parasitics. Before its repair, its session (flow SDC, both

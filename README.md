@@ -15,11 +15,9 @@ database.
 
 ![Top level after detailed routing](runs/sfl_top_route.png)
 
-The picture shows the routed top of run T47, built from the RTL of
-commit 9832407 (before the PCT and RT changes of commits 57725aa to
-2c48c73) on the
-final die of 547.92 x 319.44 um, before its ECO (no
-router violation, record top_28): the eight partition slots along the
+The picture shows the routed top of run T53, built from the RTL of
+record (commit 2c48c73) on the final die of 547.92 x 319.44 um, before
+its ECO (no router violation, record top_30): the eight partition slots along the
 south edge with the pass-through and crossbar wires on M6 over them, the
 line-buffer banks as four face-to-face pairs in the SRAM row at the
 north with the PCT on the west and the RT on the east, and the top's
