@@ -106,23 +106,30 @@ bench-phase-selftest:
 # ============================================================================
 # Missing case files
 # ============================================================================
-# One run from a folder without tests/cases, and one from a copy with an
-# emptied case file, must both end with BENCH FAIL.
+# One run from a folder without tests/cases, one from a copy with an
+# emptied case file and one from a copy without a table's part file must
+# all end with BENCH FAIL.
 MISSING_DIR = $(BENCH_DIR)/missing
 
 bench-selftest-missing: bench-build
 	@rm -rf $(MISSING_DIR)
-	@mkdir -p $(MISSING_DIR)/none $(MISSING_DIR)/empty/tests
+	@mkdir -p $(MISSING_DIR)/none $(MISSING_DIR)/empty/tests $(MISSING_DIR)/part/tests
 	cp -r tests/cases $(MISSING_DIR)/empty/tests/cases
 	: > $(MISSING_DIR)/empty/tests/cases/workload.exp_fwd.hex
+	cp -r tests/cases $(MISSING_DIR)/part/tests/cases
+	rm $(MISSING_DIR)/part/tests/cases/burst.remote.part2.hex
 	cd $(MISSING_DIR)/none && $(abspath $(BENCH_OBJ))/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD) \
 		> $(abspath $(MISSING_DIR))/none.log 2>&1 || true
 	cd $(MISSING_DIR)/empty && $(abspath $(BENCH_OBJ))/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD) \
 		> $(abspath $(MISSING_DIR))/empty.log 2>&1 || true
+	cd $(MISSING_DIR)/part && $(abspath $(BENCH_OBJ))/V$(BENCH_TOP) +test=burst +period_ns=$(BENCH_PERIOD) \
+		> $(abspath $(MISSING_DIR))/part.log 2>&1 || true
 	grep -m1 "workload.script.hex is missing or empty" $(MISSING_DIR)/none.log
 	grep -m1 "workload.exp_fwd.hex is missing or empty" $(MISSING_DIR)/empty.log
 	[ "$$(grep -v '^- ' $(MISSING_DIR)/none.log | tail -n 1)" = "BENCH FAIL" ]
+	grep -m1 "burst.remote.part2.hex is missing or empty" $(MISSING_DIR)/part.log
 	[ "$$(grep -v '^- ' $(MISSING_DIR)/empty.log | tail -n 1)" = "BENCH FAIL" ]
-	@echo "bench-selftest-missing: the missing and the empty case files were caught"
+	[ "$$(grep -v '^- ' $(MISSING_DIR)/part.log | tail -n 1)" = "BENCH FAIL" ]
+	@echo "bench-selftest-missing: the missing, the empty and the absent part case files were caught"
 
 .PHONY: cases bench-build bench bench-phase bench-phase-selftest bench-selftest-missing

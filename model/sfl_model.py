@@ -188,6 +188,11 @@ OP = dict(END=0x00, WAIT=0x01, APB_WRITE=0x02, APB_READ=0x03, APB_POLL=0x04, PHA
 # stream targets beyond the ports
 STREAM_RDATA, STREAM_SNOOP = 8, 9
 
+# A table longer than CASE_PART_ROWS entries continues in files
+# <run>.<table>.part<k>.hex, each starting at its own address, so that no
+# case file grows past about 2 MB. The bench has the same constant.
+CASE_PART_ROWS = 32768
+
 # table sizes of the bench, entry 0 holding the count
 BENCH_ENTRIES = dict(script=1024, own=8192, exp_own=8192, remote=131072, exp_fwd=131072, exp_snp=65536,
                      exp_cresp=65536, exp_rdata=65536, exp_txline=65536)
@@ -463,12 +468,15 @@ class Unit:
                 raise ValueError(f"{self.name}: {len(rows)} entries do not fit the bench's table for {suffix}")
             if any(row >> width for row in rows):
                 raise ValueError(f"{self.name}: a field overflows its place in {suffix}")
-            path = os.path.join(folder, f"{self.name}.{suffix}.hex")
-            with open(path, "w") as handle:
-                handle.write(banner + "\n")
-                handle.write(f"{len(rows):0{digits}x}\n")
-                for row in rows:
-                    handle.write(f"{row:0{digits}x}\n")
+            entries = [len(rows)] + rows
+            for part, first in enumerate(range(0, len(entries), CASE_PART_ROWS)):
+                name = f"{self.name}.{suffix}.hex" if part == 0 else f"{self.name}.{suffix}.part{part}.hex"
+                with open(os.path.join(folder, name), "w") as handle:
+                    handle.write(banner + "\n")
+                    if part > 0:
+                        handle.write(f"@{first:x}\n")
+                    for entry in entries[first:first + CASE_PART_ROWS]:
+                        handle.write(f"{entry:0{digits}x}\n")
 
         script = [(op << 88) | (port << 80) | (arg << 64) | (data << 32) | mask
                   for op, port, arg, data, mask in self.script]

@@ -484,6 +484,20 @@ module sfl_tb;
     return filled;
   endfunction
 
+  // A table continues in part files of CASE_PART_ROWS entries each, as
+  // many as its count needs, and every one of them must be there.
+  localparam int CASE_PART_ROWS = 32768;
+
+`define LOAD_PARTS(TABLE, MEMORY) \
+    for (int part = 1; part * CASE_PART_ROWS <= int'(MEMORY[0]); part++) begin \
+      string part_path; \
+      part_path = $sformatf("%s.%s.part%0d.hex", prefix, TABLE, part); \
+      if (case_file_filled(part_path)) \
+        $readmemh(part_path, MEMORY); \
+      else \
+        fail($sformatf("case file %s is missing or empty", part_path)); \
+    end
+
   task automatic load_cases();
     string prefix;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -507,6 +521,17 @@ module sfl_tb;
     $readmemh({prefix, ".exp_cresp.hex"}, exp_cresp_mem);
     $readmemh({prefix, ".exp_rdata.hex"}, exp_rdata_mem);
     $readmemh({prefix, ".exp_txline.hex"}, exp_txline_mem);
+    `LOAD_PARTS("script", script_mem)
+    `LOAD_PARTS("own", own_mem)
+    `LOAD_PARTS("exp_own", exp_own_mem)
+    `LOAD_PARTS("remote", remote_mem)
+    `LOAD_PARTS("exp_fwd", exp_fwd_mem)
+    `LOAD_PARTS("exp_snp", exp_snp_mem)
+    `LOAD_PARTS("exp_cresp", exp_cresp_mem)
+    `LOAD_PARTS("exp_rdata", exp_rdata_mem)
+    `LOAD_PARTS("exp_txline", exp_txline_mem)
+    if (errors > 0)
+      return;
     own_count    = int'(own_mem[0]);
     remote_count = int'(remote_mem[0]);
 
