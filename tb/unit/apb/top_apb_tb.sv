@@ -287,6 +287,17 @@ module top_apb_tb;
     late_event = 1'b0;
   endtask
 
+  // A clearing write with events in the cycle that carries it out
+  task automatic clear_beside_events(input logic [11:0] addr, input logic [31:0] wdata,
+                                     input logic [12:0] irq_bits, input logic [4:0] strays,
+                                     input logic late, input logic [31:0] wanted);
+    fork
+      apb_write(addr, wdata);
+      events_with_write(irq_bits, strays, late);
+    join
+    apb_check(addr, wanted);
+  endtask
+
   task automatic pulse_late(input int count);
     @(negedge fclk);
     late_event = 1'b1;
@@ -471,24 +482,12 @@ module top_apb_tb;
 
     $display("clearing writes against events of the same cycle");
     pulse_stray(3, 5'd5);
-    fork
-      apb_write(ADDR_STRAY_COUNT, 32'h0);
-      events_with_write(13'h0, 5'd24, 1'b0);
-    join
-    apb_check(ADDR_STRAY_COUNT, 32'd24);
+    clear_beside_events(ADDR_STRAY_COUNT, 32'h0, 13'h0, 5'd24, 1'b0, 32'd24);
     pulse_late(3);
-    fork
-      apb_write(ADDR_LATE_COUNT, 32'h0);
-      events_with_write(13'h0, 5'd0, 1'b1);
-    join
-    apb_check(ADDR_LATE_COUNT, 32'd1);
+    clear_beside_events(ADDR_LATE_COUNT, 32'h0, 13'h0, 5'd0, 1'b1, 32'd1);
     apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
     pulse_irq(13'h0003);
-    fork
-      apb_write(ADDR_IRQ_STATUS, 32'h0003);
-      events_with_write(13'h0001, 5'd0, 1'b0);
-    join
-    apb_check(ADDR_IRQ_STATUS, 32'h0001);
+    clear_beside_events(ADDR_IRQ_STATUS, 32'h0003, 13'h0001, 5'd0, 1'b0, 32'h0001);
     apb_write(ADDR_IRQ_STATUS, 32'hFFFF);
     apb_check(ADDR_IRQ_STATUS, 32'h0);
 
